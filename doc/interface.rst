@@ -1,0 +1,391 @@
+.. ===========================================================================
+.. interface.rst : Cobar-MOB ports, registers and ordering outcomes
+.. ===========================================================================
+
+===================================
+Cobar-MOB interface specification
+===================================
+
+1. Conventions
+==============
+
+Every link is valid/ready. A transfer takes place on a rising edge of its
+clock when valid and ready are both high in the cycle before that edge. A
+valid, once high, stays high with its payload unchanged until the transfer,
+with one exception: a held load response of a flushed bundle is withdrawn
+(section 4.4). Ready may depend on valid.
+
+Bundle numbers are 6 bits and wrap at 64. The age of a bundle is its distance
+from the oldest held bundle, ``(bundle - sq_oldest_bundle) mod 64``. Operations
+of one bundle see memory as it was before the bundle, so "older" always means
+a strictly older bundle.
+
+Byte ``i`` of a 16-byte line is ``data[8*i+7:8*i]`` and is enabled by
+``be[i]``. Address bits [5:4] select the match bank and the data-cache bank.
+
+All ``cl``, ``dc`` and ``sq`` ports and the test ports are timed on ``clk``.
+The ``s_axi`` ports and ``irq`` are timed on ``axi_clk``.
+
+2. Ports
+========
+
+2.1 Clocks and resets
+---------------------
+
+The clocks and resets enter at the southwest corner.
+
+============= ===== ===== ==================================================
+Port          Dir   Width Description
+============= ===== ===== ==================================================
+clk           in    1     core clock, 1.111 ns
+axi_clk       in    1     ``clk`` divided by two outside the block, rising
+                          edges aligned with ``clk``
+rst_n         in    1     active-low reset of the ``clk`` domain,
+                          synchronous to ``clk``
+axi_rst_n     in    1     active-low reset of the ``axi_clk`` domain,
+                          synchronous to ``axi_clk``
+============= ===== ===== ==================================================
+
+2.2 Cluster ports
+-----------------
+
+Each cluster ``c`` (0 to 3) has the ports below, with prefix ``cl<c>_``.
+Clusters 0 and 1 are on the west edge, clusters 2 and 3 on the east edge.
+
+================ ===== ===== ===============================================
+Port             Dir   Width Description
+================ ===== ===== ===============================================
+req_valid        in    1     operation request
+req_ready        out   1     request accepted on this edge
+req_store        in    1     1 for a store, 0 for a load
+req_addr         in    28    byte address bits [31:4] (line address)
+req_be           in    16    byte enables within the line, not all zero
+req_bundle       in    6     bundle number
+req_data         in    128   store data (don't care for a load)
+req_payload      in    44    load payload, returned with the response
+                             (don't care for a store)
+rsp_valid        out   1     load response
+rsp_ready        in    1     response taken on this edge
+rsp_status       out   2     ``01`` no-match, ``10`` forward, ``11`` replay
+rsp_data         out   128   forwarded data; valid only with status forward
+rsp_payload      out   44    the load's payload, with every status
+================ ===== ===== ===============================================
+
+2.3 Data-cache ports
+--------------------
+
+Each data-cache bank ``b`` (0 to 3) has a write port with prefix ``dc<b>_``
+on the north edge.
+
+================ ===== ===== ===============================================
+Port             Dir   Width Description
+================ ===== ===== ===============================================
+valid            out   1     store write request
+ready            in    1     write accepted on this edge
+addr             out   28    line address bits [31:4]; bits [5:4] equal ``b``
+be               out   16    byte enables
+data             out   128   store data
+poison           out   1     the data failed its parity check (section 4.7)
+================ ===== ===== ===============================================
+
+2.4 Sequencer port
+------------------
+
+The sequencer port has prefix ``sq_`` and lies on the south edge.
+
+================ ===== ===== ===============================================
+Port             Dir   Width Description
+================ ===== ===== ===============================================
+commit_valid     in    1     commit one bundle
+commit_bundle    in    6     the bundle committed; must be the oldest
+                             uncommitted bundle
+flush_valid      in    1     flush a bundle and every younger one
+flush_bundle     in    6     the oldest bundle flushed
+ack              out   4     bit ``c`` pulses once for each acknowledged
+                             operation of cluster ``c``, in acceptance order
+replay_valid     out   1     a replay or violation is recorded
+replay_bundle    out   6     the oldest bundle with a recorded replay or
+                             violation
+oldest_bundle    out   6     oldest bundle held anywhere in the block
+flush_done       out   1     one-cycle pulse that ends a flush
+================ ===== ===== ===============================================
+
+2.5 AXI4-Lite port
+------------------
+
+The configuration port is an AXI4-Lite slave with prefix ``s_axi_`` on
+``axi_clk``, with a 12-bit byte address and 32-bit data. Protection bits are
+not used and are not ports.
+
+================ ===== ===== ===============================================
+Port             Dir   Width Description
+================ ===== ===== ===============================================
+awvalid, awready in,out 1,1  write address handshake
+awaddr           in    12    write byte address
+wvalid, wready   in,out 1,1  write data handshake
+wdata            in    32    write data
+wstrb            in    4     write byte strobes
+bvalid, bready   out,in 1,1  write response handshake
+bresp            out   2     ``00`` OKAY, ``10`` SLVERR
+arvalid, arready in,out 1,1  read address handshake
+araddr           in    12    read byte address
+rvalid, rready   out,in 1,1  read data handshake
+rdata            out   32    read data
+rresp            out   2     ``00`` OKAY, ``10`` SLVERR
+================ ===== ===== ===============================================
+
+2.6 Test and interrupt ports
+----------------------------
+
+================ ===== ===== ===============================================
+Port             Dir   Width Description
+================ ===== ===== ===============================================
+scan_enable      in    1     scan shift enable, 0 in functional and BIST use
+mbist_mode       in    1     1 selects the BIST controllers onto the macros
+scan_in          in    16    scan chain inputs
+scan_out         out   16    scan chain outputs, tied low in the RTL
+irq              out   1     error interrupt, on ``axi_clk``
+================ ===== ===== ===============================================
+
+``scan_enable`` and ``mbist_mode`` are static in each mode: ``func`` has both
+low, ``bist`` has ``mbist_mode`` high, ``shift`` has ``scan_enable`` high.
+
+3. Resets
+=========
+
+Both resets are synchronous and active low. Only control state is reset.
+Macro contents and data registers are not.
+
+================ =========== ===================================================
+Reset            Min length  Effect
+================ =========== ===================================================
+rst_n            4 ``clk``   Empties the queues, match banks, pipelines, drain
+                 cycles      and replay records; the next bundle to commit and
+                             the oldest held bundle become 0; BIST controllers
+                             stop and their status clears; STATUS, counters and
+                             the replay select clear.
+axi_rst_n        2 ``axi_clk`` Returns the AXI4-Lite slave to idle, abandons any
+                 cycles      transfer in progress, and returns CONFIG and
+                             IRQ_ENABLE to their reset values; ``irq`` is low.
+================ =========== ===================================================
+
+The minimum lengths cover one ``axi_clk`` edge inside every ``rst_n`` pulse
+and two inside every ``axi_rst_n`` pulse, so registers that one domain reads
+from the other have settled before the reset ends.
+
+No port accepts a transfer while the logic behind it is in reset. While
+``rst_n`` is low, from the first cycle, ``cl*_req_ready``, ``cl*_rsp_valid``,
+``dc*_valid``, ``sq_ack``, ``sq_replay_valid`` and ``sq_flush_done`` are low
+and every ``clk`` input is ignored. While ``axi_rst_n`` is low, from the first
+cycle, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. An access may be made
+in the first cycle after either reset ends.
+
+``rst_n`` alone leaves the AXI4-Lite slave working. Reads then return the reset
+values of the ``clk`` domain registers, and writes to those registers are
+ignored. ``axi_rst_n`` alone leaves the ``clk`` domain working with the reset
+value of CONFIG. After a BIST pass the ``clk`` domain must be reset before
+functional use.
+
+4. Operation
+============
+
+4.1 Requests and responses
+--------------------------
+
+A cluster sends at most one operation per cycle. ``req_ready`` is low while
+the cluster's input register holds an operation that cannot enter its match
+bank in that cycle, so a cluster queue issues in order and stops taking
+requests while its head waits.
+
+Every accepted load gets exactly one response on its own cluster's response
+port, unless its bundle is flushed first or the response is dropped (section
+4.4). Responses of one cluster return in acceptance order. With no contention
+the response is loaded into the output register exactly 8 cycles after the
+load was accepted into the input register.
+
+============ ================================================================
+Status       Meaning
+============ ================================================================
+forward      The youngest older store that overlaps the load covers every
+             enabled byte. ``rsp_data`` holds that store's data in those
+             bytes; other bytes are don't care.
+no-match     No older store still held in the block overlaps the load. The
+             cluster uses the data it read from the cache when the load was
+             accepted.
+replay       The load must be reissued: a partial overlap, a lost read-port
+             arbitration, a parity error on the forward read or the payload
+             read, or no match-bank entry free for it. The load is recorded
+             for replay.
+============ ================================================================
+
+The cluster reads the data cache for a load in the cycle in which the block
+accepts the load. A cache write is visible to reads from the cycle after its
+handshake.
+
+4.2 Acknowledgement and commit
+------------------------------
+
+An operation is acknowledged on ``sq_ack[c]``:
+
+* a store, once it has searched its bank and any violation it found is
+  visible on ``sq_replay_bundle``;
+* a load, once its forward or no-match response has entered the output
+  register. A load answered with replay, or whose response is dropped, is
+  never acknowledged.
+
+Acknowledgements of one cluster are in acceptance order, at most one per
+cycle. The sequencer commits bundles in order, one per cycle at most, and
+commits a bundle only when every operation of it has been acknowledged and
+``sq_replay_valid`` does not show that bundle or an older one. A commit of a
+bundle other than the oldest uncommitted one is ignored and sets
+STATUS.COMMIT_ERROR. A load leaves the block at commit. A committed store
+stays until it has drained.
+
+``sq_oldest_bundle`` is the older of the next bundle to commit and the oldest
+bundle with a store still anywhere in the block, drained or not. At most 64
+bundles from ``sq_oldest_bundle`` on may be outstanding, so bundle numbers never
+alias. After ``rst_n`` the first bundle is 0.
+
+4.3 Replay and flush
+--------------------
+
+Every replay response, dropped response and violation records its bundle.
+``sq_replay_bundle`` shows the oldest recorded bundle. It reflects a violation
+no later than the cycle in which the store that found it is acknowledged.
+
+A flush of bundle ``f`` removes every uncommitted operation whose bundle is
+``f`` or younger, wherever it is: input registers, match banks, pipelines,
+queues and held responses, and clears the replay records of those bundles.
+Operations accepted in the flush cycle are covered. Committed stores are
+never removed. ``sq_flush_done`` pulses exactly two cycles after the flush
+cycle. Acknowledgements seen before the ``sq_flush_done`` cycle may belong to
+flushed operations, and the sequencer discards them beyond its count of
+surviving operations. Acknowledgements from the ``sq_flush_done`` cycle on
+belong to surviving or reissued operations. The core must not present an
+operation of a flushed bundle from the cycle after the flush until
+``sq_flush_done``, nor send another flush in that time.
+
+4.4 Held and dropped responses
+------------------------------
+
+A response that meets a busy output register (``rsp_valid`` high and
+``rsp_ready`` low in that cycle) is dropped, not acknowledged, and its bundle
+is recorded for replay. A flush of a bundle withdraws that bundle's held
+response: ``rsp_valid`` falls in the cycle after the flush cycle.
+
+4.5 Forwarding and violations
+-----------------------------
+
+A load searches the stores of strictly older bundles that overlap at least
+one enabled byte. Committed stores are older than every uncommitted
+operation. Among stores of one bundle the highest cluster counts as
+youngest. A store searches the loads of strictly younger bundles already in
+its bank with overlapping bytes. Each one found is a violation, and the
+oldest such bundle is recorded for replay.
+
+4.6 Drain
+---------
+
+Committed stores drain to their cache bank oldest first; stores of one bundle
+drain in cluster order. A drained store stays visible to loads accepted no
+later than its handshake cycle until each of them has searched its bank.
+
+4.7 Parity
+----------
+
+Store data carries 8 even parity bits, one per 16-bit half-word, and the load
+payload 2, one per 22 bits. They are generated when written and checked when
+read. An error on a forward or payload read answers the load with replay. An
+error on a drain read sends the write with ``poison`` set and sets
+STATUS.DRAIN_POISON.
+
+5. Registers
+============
+
+Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses
+answer SLVERR, reads then return 0 and writes do nothing. Writes to read-only
+fields are ignored, and byte strobes apply to RW fields.
+
+======= ============== ===== ====== ===============================================
+Offset  Name           Type  Domain Fields
+======= ============== ===== ====== ===============================================
+0x000   ID             RO    axi    [31:0] 0x4D4F_4201
+0x004   CONFIG         RW    axi    [4:0] DRAIN_HWM, reset 24: undrained
+                                    committed stores of one cluster above which
+                                    the drain takes the read port first
+0x008   STATUS         W1C   clk    [0] DRAIN_POISON, [1] COMMIT_ERROR,
+                                    [2] BIST_DONE; sticky
+0x00C   IRQ_ENABLE     RW    axi    [2:0] enables for STATUS bits, reset 0
+0x010   BIST_CONTROL   W     clk    [0] START: write 1 to start a pass
+0x014   BIST_STATUS    RO    clk    [0] BUSY, [1] DONE, [2] FAIL (any macro)
+0x018   BIST_FAIL      RO    clk    [17:0] one bit per macro (section 6)
+0x01C   BIST_CYCLES    RO    clk    [15:0] ``clk`` cycles of the last pass
+0x020   REPLAY_COUNT   RO    clk    [31:0] replay and dropped responses
+0x024   VIOLATION_COUNT RO   clk    [31:0] violations found
+0x028   FORWARD_COUNT  RO    clk    [31:0] forward responses
+0x030   REPLAY_SELECT  RW    clk    [5:0] bundle, [9:8] cluster
+0x034   REPLAY_RECORD  RO    clk    [31:0] record of the selected bundle and
+                                    cluster (section 4.8 of the specification)
+======= ============== ===== ====== ===============================================
+
+``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
+Counters wrap. A write of START while BUSY is set, or while ``mbist_mode`` is
+low, is ignored. REPLAY_RECORD is valid from the fourth ``axi_clk`` cycle
+after the write of REPLAY_SELECT.
+
+6. Memory BIST
+==============
+
+With ``mbist_mode`` high the five controllers drive the macros, and a write of
+START runs March C- on all 18 macros together. One pass takes fewer than
+20,000 ``clk`` cycles. BIST_FAIL bit ``4*c + m`` reports macro ``m`` of
+cluster ``c`` (0, 1, 2 store data A, B, C, 3 load payload), and bits 16 and 17
+report replay state macros 0 and 1.
+
+========== =========================================================
+Controller Macros
+========== =========================================================
+mbist0     store data A, B, C and load payload of cluster 0
+mbist1     store data A, B, C and load payload of cluster 1
+mbist2     store data A, B, C and load payload of cluster 2
+mbist3     store data A, B, C and load payload of cluster 3
+mbist4     replay state 0 and 1
+========== =========================================================
+
+7. Outcomes where requests meet
+===============================
+
+The table gives the outcome, or states that the order is free, wherever two
+requests can meet on one address or resource.
+
+=========================================== =====================================================
+Case                                        Outcome
+=========================================== =====================================================
+Store and load of one bundle, any overlap   Neither sees the other: no forward, no violation.
+Older store reaches the bank first          The load forwards (full cover) or replays (partial).
+Younger load reaches the bank first         The store records a violation for the load's bundle.
+Store and load at one bank in adjacent      Same as the arrival order above; a bank takes one
+cycles                                      operation per cycle, lowest cluster first on a tie
+                                            of round-robin priority.
+Two requests for one bank in one cycle      One enters (round-robin); the other waits in its
+                                            input register with ``req_ready`` low.
+Two forward reads of one cluster's macros   One wins (round-robin by bank); the others reply
+in one cycle                                replay.
+Drain read against a forward read           The forward read wins unless the owner's undrained
+                                            committed stores exceed DRAIN_HWM; then the drain
+                                            wins and the forward read replies replay.
+Commit and flush in one cycle               Both apply; the commit is of an older bundle.
+Flush against a held response               A flushed bundle's held response is withdrawn.
+Flush against operations in flight          Every flushed operation is removed; no response.
+New response against a held response        The new response is dropped and recorded.
+Drain handshake against a waiting load      The drained store stays until the waiting load has
+                                            searched its bank.
+Store arriving at a full bank               Waits in its input register.
+Load arriving at a bank with no entry       Replies replay without taking an entry.
+for it
+AXI4-Lite write and read to one register    Independent channels; a read completing in the
+in one cycle                                cycle of the write returns the old value.
+AXI4-Lite write address and data            Either order; the write happens when both are held.
+START while BUSY                            Ignored.
+=========================================== =====================================================
