@@ -120,16 +120,21 @@ not used and are not ports.
 ================ ===== ===== ===============================================
 Port             Dir   Width Description
 ================ ===== ===== ===============================================
-awvalid, awready in,out 1,1  write address handshake
+awvalid          in    1     write address valid
+awready          out   1     write address ready
 awaddr           in    12    write byte address
-wvalid, wready   in,out 1,1  write data handshake
+wvalid           in    1     write data valid
+wready           out   1     write data ready
 wdata            in    32    write data
 wstrb            in    4     write byte strobes
-bvalid, bready   out,in 1,1  write response handshake
+bvalid           out   1     write response valid
+bready           in    1     write response ready
 bresp            out   2     ``00`` OKAY, ``10`` SLVERR
-arvalid, arready in,out 1,1  read address handshake
+arvalid          in    1     read address valid
+arready          out   1     read address ready
 araddr           in    12    read byte address
-rvalid, rready   out,in 1,1  read data handshake
+rvalid           out   1     read data valid
+rready           in    1     read data ready
 rdata            out   32    read data
 rresp            out   2     ``00`` OKAY, ``10`` SLVERR
 ================ ===== ===== ===============================================
@@ -156,18 +161,18 @@ low, ``bist`` has ``mbist_mode`` high, ``shift`` has ``scan_enable`` high.
 Both resets are synchronous and active low. Only control state is reset.
 Macro contents and data registers are not.
 
-================ =========== ===================================================
-Reset            Min length  Effect
-================ =========== ===================================================
-rst_n            4 ``clk``   Empties the queues, match banks, pipelines, drain
-                 cycles      and replay records; the next bundle to commit and
-                             the oldest held bundle become 0; BIST controllers
-                             stop and their status clears; STATUS, counters and
-                             the replay select clear.
-axi_rst_n        2 ``axi_clk`` Returns the AXI4-Lite slave to idle, abandons any
-                 cycles      transfer in progress, and returns CONFIG and
-                             IRQ_ENABLE to their reset values; ``irq`` is low.
-================ =========== ===================================================
+=========== ============== ===================================================
+Reset       Min length     Effect
+=========== ============== ===================================================
+rst_n       4 clk cycles   Empties the queues, match banks, pipelines, drain
+                           and replay flags; the next bundle to commit and
+                           the oldest held bundle become 0; BIST controllers
+                           stop and their status clears; STATUS, counters and
+                           the replay select clear.
+axi_rst_n   2 axi_clk      Returns the AXI4-Lite slave to idle, abandons any
+            cycles         transfer in progress, and returns CONFIG and
+                           IRQ_ENABLE to their reset values; ``irq`` is low.
+=========== ============== ===================================================
 
 The minimum lengths cover one ``axi_clk`` edge inside every ``rst_n`` pulse
 and two inside every ``axi_rst_n`` pulse, so registers that one domain reads
@@ -193,10 +198,11 @@ functional use.
 4.1 Requests and responses
 --------------------------
 
-A cluster sends at most one operation per cycle. ``req_ready`` is low while
-the cluster's input register holds an operation that cannot enter its match
-bank in that cycle, so a cluster queue issues in order and stops taking
-requests while its head waits.
+A cluster sends at most one operation per cycle and presents its operations
+in bundle order, at most one operation of each bundle. ``req_ready`` is low
+while the cluster's input register holds an operation that cannot enter its
+match bank or take a queue slot in that cycle, so a cluster queue issues in
+order and stops taking requests while its head waits.
 
 Every accepted load gets exactly one response on its own cluster's response
 port, unless its bundle is flushed first or the response is dropped (section
@@ -263,8 +269,8 @@ cycle. Acknowledgements seen before the ``sq_flush_done`` cycle may belong to
 flushed operations, and the sequencer discards them beyond its count of
 surviving operations. Acknowledgements from the ``sq_flush_done`` cycle on
 belong to surviving or reissued operations. The core must not present an
-operation of a flushed bundle from the cycle after the flush until
-``sq_flush_done``, nor send another flush in that time.
+operation of a flushed bundle, nor send another flush, in the cycle after the
+flush cycle. It may do so from the ``sq_flush_done`` cycle on.
 
 4.4 Held and dropped responses
 ------------------------------
@@ -307,38 +313,43 @@ Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses
 answer SLVERR, reads then return 0 and writes do nothing. Writes to read-only
 fields are ignored, and byte strobes apply to RW fields.
 
-======= ============== ===== ====== ===============================================
-Offset  Name           Type  Domain Fields
-======= ============== ===== ====== ===============================================
-0x000   ID             RO    axi    [31:0] 0x4D4F_4201
-0x004   CONFIG         RW    axi    [4:0] DRAIN_HWM, reset 24: undrained
-                                    committed stores of one cluster above which
-                                    the drain takes the read port first
-0x008   STATUS         W1C   clk    [0] DRAIN_POISON, [1] COMMIT_ERROR,
-                                    [2] BIST_DONE; sticky
-0x00C   IRQ_ENABLE     RW    axi    [2:0] enables for STATUS bits, reset 0
-0x010   BIST_CONTROL   W     clk    [0] START: write 1 to start a pass
-0x014   BIST_STATUS    RO    clk    [0] BUSY, [1] DONE, [2] FAIL (any macro)
-0x018   BIST_FAIL      RO    clk    [17:0] one bit per macro (section 6)
-0x01C   BIST_CYCLES    RO    clk    [15:0] ``clk`` cycles of the last pass
-0x020   REPLAY_COUNT   RO    clk    [31:0] replay and dropped responses
-0x024   VIOLATION_COUNT RO   clk    [31:0] violations found
-0x028   FORWARD_COUNT  RO    clk    [31:0] forward responses
-0x030   REPLAY_SELECT  RW    clk    [5:0] bundle, [9:8] cluster
-0x034   REPLAY_RECORD  RO    clk    [31:0] record of the selected bundle and
-                                    cluster (section 4.8 of the specification)
-======= ============== ===== ====== ===============================================
+======= ================ ===== ====== ===============================================
+Offset  Name             Type  Domain Fields
+======= ================ ===== ====== ===============================================
+0x000   ID               RO    axi    [31:0] 0x4D4F_4201
+0x004   CONFIG           RW    axi    [4:0] DRAIN_HWM, reset 24: undrained
+                                      committed stores of one cluster above which
+                                      the drain takes the read port first
+0x008   STATUS           W1C   clk    [0] DRAIN_POISON, [1] COMMIT_ERROR,
+                                      [2] BIST_DONE; sticky
+0x00C   IRQ_ENABLE       RW    axi    [2:0] enables for STATUS bits, reset 0
+0x010   BIST_CONTROL     W     clk    [0] START: write 1 to start a pass
+0x014   BIST_STATUS      RO    clk    [0] BUSY, [1] DONE, [2] FAIL (any macro)
+0x018   BIST_FAIL        RO    clk    [17:0] one bit per macro (section 6)
+0x01C   BIST_CYCLES      RO    clk    [15:0] ``clk`` cycles of the last pass
+0x020   REPLAY_COUNT     RO    clk    [31:0] replay and dropped responses
+0x024   VIOLATION_COUNT  RO    clk    [31:0] violations found
+0x028   FORWARD_COUNT    RO    clk    [31:0] forward responses
+0x030   REPLAY_SELECT    RW    clk    [5:0] bundle, [9:8] cluster
+0x034   REPLAY_RECORD    RO    clk    [31:0] record of the selected bundle and
+                                      cluster (section 4.8 of the specification)
+======= ================ ===== ====== ===============================================
 
 ``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
 Counters wrap. A write of START while BUSY is set, or while ``mbist_mode`` is
 low, is ignored. REPLAY_RECORD is valid from the fourth ``axi_clk`` cycle
-after the write of REPLAY_SELECT.
+after the write of REPLAY_SELECT. It is a diagnostic: the record macros are
+not reset, so a field is meaningful only for a bundle that is currently
+flagged and for the event that wrote it. DRAIN_HWM must be set below
+``BANK_DEPTH``.
 
 6. Memory BIST
 ==============
 
 With ``mbist_mode`` high the five controllers drive the macros, and a write of
-START runs March C- on all 18 macros together. One pass takes fewer than
+START runs March C- on all 18 macros together. The block must be idle when
+BIST starts: every bundle sent has committed and drained, so
+``sq_oldest_bundle`` equals the next bundle to commit. One pass takes fewer than
 20,000 ``clk`` cycles. BIST_FAIL bit ``4*c + m`` reports macro ``m`` of
 cluster ``c`` (0, 1, 2 store data A, B, C, 3 load payload), and bits 16 and 17
 report replay state macros 0 and 1.
@@ -366,8 +377,7 @@ Store and load of one bundle, any overlap   Neither sees the other: no forward, 
 Older store reaches the bank first          The load forwards (full cover) or replays (partial).
 Younger load reaches the bank first         The store records a violation for the load's bundle.
 Store and load at one bank in adjacent      Same as the arrival order above; a bank takes one
-cycles                                      operation per cycle, lowest cluster first on a tie
-                                            of round-robin priority.
+cycles                                      operation per cycle.
 Two requests for one bank in one cycle      One enters (round-robin); the other waits in its
                                             input register with ``req_ready`` low.
 Two forward reads of one cluster's macros   One wins (round-robin by bank); the others reply

@@ -13,15 +13,36 @@ Cobar-MOB is the memory-order buffer of one media core. It takes one load or
 store per cycle from each of four clusters, orders them by bundle, forwards
 store data to younger loads, detects loads that ran ahead of an older store to
 the same bytes, and drains committed stores to four data-cache banks. It is one
-flat ASAP7 block with 18 register-file macros, a 900 MHz core clock, at-speed
-memory BIST and full scan. The ports, registers and outcomes seen at the ports
-are given in the interface specification.
+flat ASAP7 block of about 50,000 cells with 18 register-file macros, a 900 MHz
+core clock, at-speed memory BIST and full scan. The ports, registers and the
+outcomes seen at the ports are given in the interface specification.
 
-The sizing parameter is ``BANK_DEPTH`` (D, 20 to 32): the entries of each match
-bank and the slots of each cluster queue. The window holds ``4*D`` operations.
+The main figures of the block are listed below.
+
+======================== ==================================================
+Figure                   Value
+======================== ==================================================
+Core clock               900 MHz (``clk``, 1.111 ns)
+AXI4-Lite clock          450 MHz (``axi_clk``, ``clk`` divided by two)
+Sustained rate           4 operations per cycle without bank conflicts
+Load to response         8 cycles without contention
+Window                   4 x ``BANK_DEPTH`` operations, 64 bundles
+Macros                   16 ``fakeregfile_32x46``, 2 ``fakeregfile_64x64``
+Cells                    about 50,000 at synthesis
+Scan                     16 chains of at most 1,000 flops
+Memory BIST              March C- on all 18 macros in one pass
+======================== ==================================================
+
+The sizing parameter is ``BANK_DEPTH`` (D, 20 to 32). It sets the entries of
+each match bank and the slots of each cluster queue, so the window holds
+``4*D`` operations. D is set once, after the first synthesis, to the value
+whose cell count comes nearest 50,000 within the flop budget of section 11.1.
+The plan starts from 32.
 
 2. Units
 ========
+
+The block is built from the units below. Each module is one file.
 
 ============== =============== ====== =============================================
 Unit           Module          Copies Contents
@@ -47,8 +68,7 @@ configuration  mob_csr         1      AXI4-Lite slave and axi_clk registers
 memory BIST    mob_mbist       5      March C- controller, per-macro compare
 macro wrappers mob_rf_32x46,   16, 2  macro, BIST multiplexer, clock gates
                mob_rf_64x64
-cells          mob_clock_gate, many   ICG wrapper, two-flop synchronizer
-               mob_sync
+clock gate     mob_clock_gate  many   ICG cell wrapper
 ============== =============== ====== =============================================
 
 3. Pipeline
@@ -57,48 +77,55 @@ cells          mob_clock_gate, many   ICG wrapper, two-flop synchronizer
 3.1 Load forwarding loop
 ------------------------
 
-The loop is 8 cycles from the edge that accepts a load into its input register
-(e0) to the edge that loads its response into the output register (e8), when
-nothing contends. Every load takes the same 8 stages whatever its status, so
-responses of one cluster stay in order.
+The loop is 8 cycles from the edge that accepts a load into its cluster's input
+register (e0) to the edge that loads its response into the output register
+(e8), when nothing contends. Every load takes the same 8 stages whatever its
+status, so the responses of one cluster stay in order. Logic may move between
+stages, but the total may not change.
+
+The stages are planned as follows.
 
 ===== ======================= =============== ===============================================
 Edge  Register                Place           Work in the cycle before the edge
 ===== ======================= =============== ===============================================
 e0    input register          requester edge  port to register
 e1    bank request, entry     centre          crossbar, round-robin arbitration, free-entry
-                                              pick, entry write; store data and load payload
-                                              written to the requester's macros
+                                              pick and entry write, with the store data or
+                                              load payload written to the requester's macros
 e2    compare                 bank            bundle ages, tag equality, byte overlap, byte
                                               cover, older and younger masks
 e3    pick 1                  bank            youngest older overlapping store (loads) or
                                               oldest younger overlapping load (stores),
                                               D to 4
-e4    pick 2                  bank            4 to 1, cover test, status; read-port request
+e4    pick 2                  bank            4 to 1, cover test, status, read-port request
 e5    owner read register     owner cluster   read-port arbitration per owner, slot number
                                               routed to the owner
-e6    (macro read address)    owner cluster   BIST multiplexer; store data macros sample
-e7    forward data            requester side  macro read, 138-bit data crossbar; payload
+e6    (macro read address)    owner cluster   BIST multiplexer, store data macros sample
+e7    forward data            requester side  macro read, 138-bit data crossbar, payload
                                               macro samples
 e8    output register         requester edge  parity check, payload read data, status
 ===== ======================= =============== ===============================================
 
-Only e7 and e8 are 138 bits wide.
+Only e7 carries the 138-bit word, because each wide stage costs about 550
+flops. The e8 output register holds the 128 checked data bits with the
+payload and status.
 
 3.2 Bank entry
 --------------
 
-An operation takes a bank entry on the edge it enters the bank (e1), so a
-request compares against every entry written on an earlier edge. A load
+An operation takes a bank entry on the edge on which it enters the bank (e1),
+so a request compares against every entry written on an earlier edge. A load
 searches stores and a store searches loads, so a request never matches its own
 entry.
+
+An entry holds the fields below.
 
 ============ ===== ==========================================================
 Field        Bits  Use
 ============ ===== ==========================================================
 valid        1     entry in use
 store        1     kind
-committed    1     set when the entry's bundle commits (stores only stay)
+committed    1     set when the entry's bundle commits (only stores stay)
 bundle       6     bundle number
 tag          26    address bits [31:6]
 be           16    byte enables
@@ -111,13 +138,13 @@ retention    5     a wait bit per cluster and a final cycle (section 3.6)
 3.3 Ages
 --------
 
-Every age in one cycle is taken from the registered oldest held bundle ``P``:
-``age = (bundle - P) mod 64``. Committed entries rank older than uncommitted
+Every age in one cycle is taken from the registered oldest held bundle ``P``,
+as ``age = (bundle - P) mod 64``. Committed entries rank older than uncommitted
 ones. The pick key for "youngest" is ``{~committed, age, owner}``, so within a
 bundle the highest cluster is youngest. A load picks the largest key among
 older overlapping stores (age strictly less than its own, or committed). A
 store picks the smallest key among younger overlapping loads (age strictly
-greater). The same tree serves both with the key inverted for stores.
+greater). One tree serves both, with the key inverted for stores.
 
 ``P`` is the oldest of the next bundle to commit and the bundle of each
 cluster queue's oldest occupied slot. A queue slot outlives its bank entry
@@ -132,38 +159,39 @@ take an entry when more than four are free, or when any is free and its bundle
 is the next bundle to commit. A store that cannot take an entry waits in its
 input register. A load that cannot take one enters the pipeline without an
 entry, searches nothing and is answered replay. No load ever waits for an
-entry, so a bank full of retained stores cannot deadlock (a load waiting for
-an entry would hold every retained store).
+entry, so a bank full of retained stores cannot deadlock. A load waiting for
+an entry would hold every retained store.
 
 3.5 Response status
 -------------------
 
-At e4 a load has its status: replay if it had no entry or its pick is a
-partial cover, forward if the picked store covers every enabled byte, and
+At e4 a load has its status. It is replay if the load had no entry or its pick
+is a partial cover, forward if the picked store covers every enabled byte, and
 no-match if nothing overlapped. A forward needs the owner's read port at e5.
-Round-robin by bank decides between forward reads of one owner, and a drain
-read loses to a forward read unless the owner's undrained committed stores
-exceed DRAIN_HWM. A forward that loses becomes replay. At e8 a parity error on
-the forward data or payload turns the status to replay, and a busy output
-register drops the response.
+Round-robin by bank decides between forward reads of one owner. A drain read
+loses to a forward read unless the owner's undrained committed stores exceed
+DRAIN_HWM. A forward that loses becomes replay. At e8 a parity error on the
+forward data or payload turns the status to replay, and a busy output register
+drops the response.
 
 3.6 Drain and retention
 -----------------------
 
 Each bank picks its oldest committed store whose drain read has not been
 issued (key ``{age, owner}``, smallest first) and issues its drain read to the
-owner's read port. The read returns at e7-equivalent into the drain write
-register with the tag and byte enables from the entry. If the write register
-is still busy when data returns, that read and every later read in flight for
-the bank are discarded and re-picked, so stores of one bank reach the cache in
-pick order. A bank issues at most one drain read every two cycles.
+owner's read port. The read returns at the e7-equivalent edge into the drain
+write register, with the tag and byte enables from the entry. If the write
+register is still busy when the data returns, that read and every later read
+in flight for the bank are discarded and picked again, so the stores of one
+bank reach the cache in pick order. A bank issues at most one drain read every
+two cycles.
 
 On the handshake edge ``T`` the entry becomes drained and its retention bits
-are set: one wait bit for each cluster whose input register holds a load for
-this bank, and the final bit. A wait bit clears when that cluster's input
-register issues. When all wait bits are clear the final bit clears a cycle
-later, and the entry is then freed. A load accepted no later than ``T`` is
-either comparing at ``T`` or waiting in its input register, so it sees the
+are set. There is one wait bit for each cluster whose input register holds a
+load for this bank, and the final bit. A wait bit clears when that cluster's
+input register issues. When all wait bits are clear, the final bit clears a
+cycle later and the entry is then freed. A load accepted no later than ``T``
+is either comparing at ``T`` or waiting in its input register, so it sees the
 store. Loads are never held for an entry (section 3.4), so retention always
 ends.
 
@@ -179,9 +207,9 @@ forward over released slots. A flush moves the newest slot back to the first
 flushed one.
 
 The acknowledgement pointer walks the ring in order and emits one
-acknowledgement per cycle for a slot whose operation is done (section 4.2 of
-the interface specification). A flush that removes slots at or beyond the
-pointer moves it back with the ring.
+acknowledgement per cycle for a slot whose operation is done (the interface
+specification, section 4.2). When a flush removes slots at or beyond the
+pointer, the pointer moves back with the ring.
 
 3.8 Commit and flush
 --------------------
@@ -189,53 +217,553 @@ pointer moves it back with the ring.
 ``sq_commit_valid`` and ``sq_flush_valid`` are registered and applied one
 cycle later to every queue, bank, pipeline stage and the replay unit, all
 measured from the same ``P``. Commit marks stores committed and frees loads.
-Flush removes uncommitted entries whose age is at least the flushed bundle's
-age. Stages e0 to e8 annul flushed operations, and the output register
-withdraws a flushed held response. ``sq_flush_done`` follows one cycle later.
+Flush removes the uncommitted entries whose age is at least the flushed
+bundle's age. Stages e0 to e8 annul flushed operations, and the output
+register withdraws a flushed held response. ``sq_flush_done`` follows one
+cycle later.
 
-4. Replay unit
-==============
+4. Ordering and replay
+======================
 
-4.1 Flags and report
---------------------
+4.1 Bundle order
+----------------
+
+Each cluster sends its operations in bundle order, at most one of each
+bundle, so a queue's acceptance order is its bundle order. The operations of
+one bundle see memory as it was before the bundle. A load therefore never
+forwards from, and is never flagged by, a store of its own bundle, and only
+stores of strictly older bundles count as older. Stores of one bundle to the
+same bytes drain in cluster order, so the highest cluster's data is written
+last.
+
+4.2 Forwarding
+--------------
+
+A load forwards from the youngest older store that overlaps it when that
+store covers every byte the load enables. A partial cover is answered replay,
+and the replay repeats until the older store drains. It always drains,
+because it belongs to a strictly older bundle, which commits first.
+
+4.3 Violations
+--------------
+
+A store writes its data into its own cluster's macros at e1 and enters its
+bank like a load. At its compare stage it searches the younger loads with
+byte overlap that are already in the bank, and each one found is a violation.
+Every load in the bank was answered from a search that could not see later
+arrivals, so any older store that arrives later must flag it. Only the oldest
+violating bundle is recorded.
+
+4.4 Acknowledgement and commit
+------------------------------
+
+Every operation is acknowledged to the sequencer, in order per cluster. A
+store is acknowledged once it has passed its compare stage and any violation
+it found is shown on ``sq_replay_bundle``. A load is acknowledged only once a
+forward or no-match response is in its output register, and never for a replay
+or a dropped response. The sequencer commits a bundle only when every
+operation of it has been acknowledged and no replay of it or an older bundle
+is reported. No load therefore commits before an older store has searched, or
+with an answer that is later lost.
+
+The sequencer commits bundles in order, and a flush removes only uncommitted
+entries. A load leaves its bank and queue at commit. Committed stores drain
+oldest first per cache bank, each queue in bundle order.
+
+4.5 Flush
+---------
+
+A flush removes every uncommitted operation of the flushed bundle and
+younger, wherever it is held. Its timing, and the sequencer's rules for
+acknowledgements around it, are given in the interface specification,
+section 4.3. ``sq_flush_done`` comes two cycles after the flush cycle, once
+the acknowledgement pointers have moved back (section 3.7), so an
+acknowledgement in flight for a flushed operation can never be taken for one
+of a reissued operation.
+
+4.6 Progress
+------------
+
+The block relies on four rules to keep the window moving. The reserve of
+section 3.4 lets the oldest uncommitted bundle enter every bank, so it can
+always be acknowledged. No load waits for an entry, so retention always ends.
+A partial-overlap replay ends when the older store drains. The drain needs
+only the cache banks to accept writes eventually.
+
+4.7 Replay flags and report
+---------------------------
 
 The replay unit keeps one flag per bundle in flops. A replay response, a
 dropped response or a violation sets its bundle's flag. The report is the
-flagged bundle of smallest age, registered. Flush clears the flags of the
-flushed bundles and commit the flag of the committed bundle.
+flagged bundle of smallest age, registered. A flush clears the flags of the
+flushed bundles, and a commit clears the flag of the committed bundle.
 
-4.2 Records
------------
+4.8 Replay records
+------------------
 
-Each bundle has a 128-bit record in the two 64x64 macros (word = bundle),
-32 bits per cluster: macro 0 holds clusters 0 and 1, macro 1 clusters 2 and 3,
-written with the write mask of the cluster's field. A record field holds
-``[31]`` valid, ``[30:28]`` cause (1 partial overlap, 2 read-port conflict,
-3 parity, 4 dropped response, 5 violation, 6 no entry), ``[27:26]`` the store's
-cluster for a violation, ``[25:20]`` the store's bundle, ``[19:0]`` address
-bits [23:4]. Each macro takes one write per cycle. When several events reach
-one macro in a cycle, the one of the oldest bundle is written and the others
-keep only their flags. The CSR reads a record through the read port, which
-nothing else uses outside BIST.
+Each bundle has a 128-bit record in the two 64x64 macros (word = bundle), with
+32 bits per cluster. Macro 0 holds clusters 0 and 1, and macro 1 holds
+clusters 2 and 3. A field is written with the write mask of its cluster.
 
-5. Clocks and modes
-===================
+A record field is laid out as follows.
 
-``clk`` is 1.111 ns. ``axi_clk`` is ``clk`` divided by two outside the block
-with rising edges aligned, so paths between the two clocks are timed as
-synchronous and need no synchronizer. Modes: ``func`` (both test pins low),
-``bist`` (``mbist_mode`` high, the wrappers select the BIST controllers and
-the functional macro inputs are not timed), ``shift`` (``scan_enable`` high,
-both clocks 10 ns). The macro clocks are gated in each wrapper by the read and
-write enables.
+======= ==================================================================
+Bits    Content
+======= ==================================================================
+[31]    valid
+[30:28] cause: 1 partial overlap, 2 read-port conflict, 3 parity,
+        4 dropped response, 5 violation, 6 no entry
+[27:26] the store's cluster, for a violation
+[25:20] the store's bundle
+[19:0]  address bits [23:4]
+======= ==================================================================
 
-6. Memory BIST
-==============
+Each macro takes one write per cycle. When several events reach one macro in a
+cycle, the event of the oldest bundle is written and the others keep only
+their flags. The CSR reads a record through the read port, which nothing else
+uses outside BIST.
 
-Each controller runs March C- over its macros in parallel:
-up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with solid
+5. Memories
+===========
+
+Every macro is a kit two-port register file with one read and one write port,
+placed behind a project wrapper that holds the BIST multiplexer and the clock
+gates. The macros are used as follows.
+
+================== =================== ===== ======================================== ============
+Macro              Kit cell            Count Use                                      Size (um)
+================== =================== ===== ======================================== ============
+store data A, B, C fakeregfile_32x46   12    128 data and 8 parity bits per slot,     6.08 x 16.8
+                                             2 columns unused
+load payload       fakeregfile_32x46   4     44-bit payload and 2 parity bits         6.08 x 16.8
+replay state       fakeregfile_64x64   2     one 128-bit record per bundle            8.36 x 28.0
+================== =================== ===== ======================================== ============
+
+Each queue slot owns one word in its cluster's four 32x46 macros. Those words
+are always written whole, so their write masks are tied high. The kit's macro
+view is typical-only, so the flow applies a 10% derate to the macros, and every
+figure that rests on it is an estimate. The read output is valid 218 ps after
+the read clock, and every input needs 50 ps of setup and 50 ps of hold. The
+kit's own simulation models do not have the LEF's ports, so the project writes
+its own models with the LEF's pins. The macro clocks are gated in each wrapper
+by the read and write enables.
+
+6. Clocks, resets and modes
+===========================
+
+The block has two clocks and two resets, listed below. All of them enter at
+the southwest corner, where the core's clock spine ends.
+
+========== ======= ============================ =====================================
+Name       Kind    Value                        Notes
+========== ======= ============================ =====================================
+clk        clock   1.111 ns (900 MHz)           core clock
+axi_clk    clock   2.222 ns (450 MHz)           ``clk`` divided by two outside the
+                                                block, rising edges aligned
+rst_n      reset   active low, synchronous      clears the ``clk`` domain
+                   to ``clk``
+axi_rst_n  reset   active low, synchronous      clears the AXI4-Lite slave and the
+                   to ``axi_clk``               ``axi_clk`` registers
+========== ======= ============================ =====================================
+
+Because the rising edges of ``axi_clk`` are aligned with those of ``clk``,
+paths between the two clocks are timed as synchronous and need no
+synchronizer. Flops are reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Only control state is reset. The minimum reset lengths and
+the effect of each reset alone are given in the interface specification,
+section 3.
+
+Three modes are timed. The test ports select them and hold static values in
+each mode.
+
+====== =============== ============== ======================= ==========================================
+Mode   ``scan_enable`` ``mbist_mode`` Clocks                  Timed
+====== =============== ============== ======================= ==========================================
+func   0               0              1.111 ns and 2.222 ns   all functional paths
+bist   0               1              1.111 ns and 2.222 ns   BIST controller to macro and back at
+                                                              speed, AXI4-Lite
+shift  1               0              both 10 ns (100 MHz)    scan chains
+====== =============== ============== ======================= ==========================================
+
+In ``bist`` the wrappers select the BIST controllers, and the functional
+macro inputs are not timed. Setup uncertainty is 33 ps and hold uncertainty
+8 ps in every mode. Setup is timed at SS (0.63 V, 100 C), and hold at SS and
+FF, with 5% on-chip variation. Every path into or out of a macro keeps 40 ps
+of setup slack in ``func`` and ``bist``.
+
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Scan is inserted after synthesis by the project's own script, which swaps
+every flop for its scan equivalent. There are 16 chains, none over 1,000
+flops, stitched in placement order. The ``axi_clk`` flops form a chain of
+their own, so no chain crosses clocks, and the ``clk`` flops fill the other
+15. Clock gates take ``scan_enable`` on their test pin, so every flop shifts.
+In the RTL, ``scan_out`` is tied low.
+
+7.2 Memory BIST
+---------------
+
+Memory BIST runs March C- at speed on every macro and reports each macro
+separately over AXI4-Lite. One controller serves each cluster's four macros
+(``mbist0`` to ``mbist3``) and one serves the two replay macros (``mbist4``),
+and the five run together. The map of controllers to macros and to the bits of
+BIST_FAIL is given in the interface specification, section 6.
+
+Each controller runs March C- over its macros in parallel, as
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with solid
 data backgrounds. A read and a write of one element use the read and write
-ports in one cycle, the write following the read of the previous address, so a
-pass over 64 words takes about 6 x 64 cycles plus the read latency. Each macro
-has its own comparator and sticky fail bit. The controllers run together, and
-the pass ends when all five are done.
+ports in one cycle, the write following the read of the previous address. A
+pass over 64 words therefore takes about 6 x 64 cycles plus the read latency,
+well inside the specification's 20,000 cycles for one pass. Each macro has its
+own comparator and sticky fail bit. The pass ends when all five controllers are
+done. The block must be idle when BIST starts, and a reset of the ``clk``
+domain follows BIST before functional use.
+
+8. Floorplan
+============
+
+The floorplan follows the data flow. Each cluster's port registers lie along
+its own edge, its four macros next to them, and its queue logic between the
+macros and the centre. Clusters 0 and 2 take the north half of their edge,
+clusters 1 and 3 the south half. The address crossbar and the four banks fill
+the centre, each bank under its cache bank's pins on the north edge, bank 0
+westmost. The drain registers lie along the north edge. The replay unit and
+its two macros lie in the south centre near the sequencer pins, and the
+configuration registers and BIST status near the AXI4-Lite pins in the south
+west.
+
+The regions below are planned on the estimated core of section 11.2
+(181.44 x 113.40 um, origin at the southwest corner of the core).
+
+================== ========================= ==========================================
+Region             Place (x, y in um)        Contents
+================== ========================= ==========================================
+cluster 0          0 to 46, 57 to 113        port registers, macro group, queue logic
+cluster 1          0 to 46, 0 to 57          the same
+cluster 2          135 to 181, 57 to 113     the same, mirrored
+cluster 3          135 to 181, 0 to 57       the same, mirrored
+banks 0 to 3       46 to 135, 45 to 113      one column each, about 22 um wide
+crossbars          46 to 135, 32 to 45       address crossbar, data crossbar
+drain              along the north edge      cache write registers
+configuration      46 to 75, 0 to 32         AXI4-Lite slave, status registers
+replay unit        75 to 106, 0 to 32        replay flags, two 64x64 macros
+commit and flush   106 to 135, 0 to 32       sequencer port registers
+================== ========================= ==========================================
+
+Each cluster's four macros form two columns of two. The pins of both columns
+face one shared channel, so one column is mirrored (MY) and the other
+unrotated (R0). The channel holds at least 6 um of placeable rows beyond the
+halos, for the BIST multiplexers, the owner read register and hold buffers at
+the pin faces. The two replay macros stand the same way. Macros are never
+rotated by 90 degrees, because their pins are on M4 and would leave the track
+grid. Halos keep standard cells 2 um clear of each macro. Signals that cross a
+macro column use M5 to M7 above it.
+
+Port pins use M4 and M6 on the west and east edges and M5 and M7 on the north
+and south edges, alternating between the two layers. Signals stop at M7, and
+M8 and M9 carry only power.
+
+9. Clock tree
+=============
+
+The clock tree is built from the southwest pin with a trunk on M6 and M7 to the
+centre and a balanced tree from there. Insertion must stay within 350 ps from
+the pin at SS, and skew within 80 ps with the macro clock pins included, both
+measured by a project script. A default RVT tree cannot meet that (section
+11.7), so the clock buffers are LVT or SLVT, chosen by script, and the clock
+wires are estimated and routed on M5 and above.
+
+Macro clock pins are taken off the tree before clock tree synthesis and hung
+after it, one level above the leaves, on buffers large enough for their 25 fF.
+Each macro pin, behind its wrapper's clock gate, is thereby clocked 30 to 50 ps
+before the registers that drive it. That early clock pays most of the macros'
+50 ps hold with useful skew. It costs the same time on the short paths into
+the macros (the e1 write and the e6 read address) and gives it back to the
+wide read stage into e7.
+
+``axi_clk`` gets its own tree, balanced to ``clk`` at the registers that cross
+between them.
+
+10. Power
+=========
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9
+that carries the block's supply pins. The M5 straps cross each macro's M4
+supply pins. Static IR drop must stay within 3% per rail at the power that the
+workload gives. Sign-off adds the specification's 1.5 mW for each 32x46 macro
+and 2.5 mW for each 64x64 macro to the power that the macros' Liberty gives.
+That is conservative, and the Liberty part alone is about 5 mW a macro with
+free-running clocks. The wrappers therefore gate the macro clocks with their
+enables, and the straps over each macro group are sized for at least 20 mW
+(section 11.8).
+
+Flops and most logic are LVT or RVT. At most 25% of the cells may be SLVT,
+measured by a project script, so SLVT is given by script to clock buffers and
+critical paths and is never made the first Vt.
+
+11. Sizes and margins
+=====================
+
+The figures below are estimates from the plan. The first synthesis replaces
+the cell, flop and area figures, and the first routed run the timing figures.
+Figures that rest on the typical-only macro model stay estimates.
+
+11.1 Flop budget and scan chains
+--------------------------------
+
+The ``axi_clk`` flops keep a chain of their own, so the ``clk`` flops must fit
+the other 15 chains of at most 1,000. The budget is 14,700 ``clk`` flops (980 a
+chain), which leaves 300 flops of slack for the chain balance. The flop count is
+a hard budget per clock, counted at every synthesis.
+
+The plan's flop estimate per unit at D = 32 is given below.
+
+=================== ====== ============ ============
+Unit                Copies Flops each   Flops
+=================== ====== ============ ============
+cluster queue       4      1,000        4,000
+address crossbar    1      250          250
+match bank          4      2,000        8,000
+data crossbar       1      560          560
+drain               1      750          750
+replay unit         1      250          250
+commit and flush    1      80           80
+memory BIST         5      100          500
+configuration       1      400          400 (``axi_clk``)
+total                                   14,790
+``clk`` flops                           14,390
+=================== ====== ============ ============
+
+The bank entry of section 3.2 has 65 bits, so the entries alone take
+65 x D flops a bank, 2,080 at D = 32, which is more than the plan's 2,000 for
+the whole bank. With a compare register of 3 bits an entry and about 200 flops
+of bank pipeline registers, a bank takes about 68 x D + 200 flops. Each queue
+adds about 10 flops of slot state per slot. With the other units at the plan's
+figures, the ``clk`` flops come to about 5,900 + 312 x D.
+
+The estimate gives the margins below against the 14,700 budget.
+
+===== ============ ============
+D     ``clk``      Margin
+      flops
+===== ============ ============
+20    12,150       2,550
+24    13,400       1,300
+28    14,650       50
+32    15,900       -1,200
+===== ============ ============
+
+D = 32 is therefore not expected to fit, and the first synthesis count sets D.
+The ``axi_clk`` chain holds about 400 flops, well inside 1,000.
+
+11.2 Area and outline
+---------------------
+
+The core is sized from the netlist with scan flops, because the scan swap adds
+about 0.073 um2 a flop (``SDFHx1`` against ``DFFHQNx1``), or about 1,060 um2 for
+14,500 flops. The plan's figures give the outline below.
+
+=============================== =============== ======================================
+Item                            Area (um2)      Basis
+=============================== =============== ======================================
+standard cells                  7,500           50,000 cells at 0.15 um2
+scan swap                       1,060           14,500 flops at 0.073 um2
+macros, 32x46                   1,634           16 at 6.08 x 16.8 um
+macros, 64x64                   468             2 at 8.36 x 28.0 um
+total                           10,662
+core at 52%                     20,505
+core, whole rows                20,575          420 rows, 181.44 x 113.40 um
+=============================== =============== ======================================
+
+The height is a whole number of 0.27 um rows, and because 1.6 rows is exactly
+eight 0.054 um sites, the width falls on the site grid. Margins of five rows
+and forty sites keep the die at 1.6:1, which gives a die of
+185.76 x 116.10 um. Hold buffers, the clock tree and repair come on top of the
+synthesis count.
+
+The macro groups with their halos block about 3,940 um2 of the core (section
+11.4), so the standard cells fill about 51% of the placeable area at synthesis.
+
+11.3 Pins per edge
+------------------
+
+The ports of the interface specification fall on the edges as below. Track
+counts are taken along the core edges on the two pin layers of each edge.
+
+======= ================================= ====== ======== ==========
+Edge    Ports                             Pins   Tracks   Used
+======= ================================= ====== ======== ==========
+west    ``cl0_``, ``cl1_`` (225 in,       802    4,133    19%
+        176 out each)
+east    ``cl2_``, ``cl3_``                802    4,133    19%
+north   ``dc0_`` to ``dc3_`` (1 in,       700    6,615    11%
+        174 out each)
+south   ``sq_`` 32, ``s_axi_`` 106, test  177    6,615    3%
+        34, ``irq``, clocks and resets 4
+======= ================================= ====== ======== ==========
+
+The west and east edges (113.40 um) carry 2,362 M4 tracks at 0.048 um and
+1,771 M6 tracks at 0.064 um. The north and south edges (181.44 um) carry 3,780 M5
+tracks and 2,835 M7 tracks. Each cluster puts 401 pins on half an edge, about one
+pin per 0.13 um, or one pin in five tracks. The supply straps that cross the
+edges take a few percent of the tracks, so every edge keeps ample room.
+
+11.4 Macro channel
+------------------
+
+Each cluster group is two columns of two 32x46 macros, 16.8 um tall each,
+whose pins face a shared channel. The group measures as follows.
+
+=============================== ============== =================================
+Part                            Size (um)      Note
+=============================== ============== =================================
+column of two macros            6.08 x 33.6    pins on the channel face
+channel between macro bodies    10.0           2 um halo, 6 um rows, 2 um halo
+group with outer halos          26.16 x 37.6   983.6 um2
+placeable channel               6.0 x 33.6     201.6 um2
+=============================== ============== =================================
+
+A group's macros have about 230 inputs (46 write data, 5 and 5 address bits
+and 2 enables each, with the write masks tied high) and 184 outputs. The
+channel must hold one BIST multiplexer per input (about 30 um2), the owner
+read register (about 5 um2), buffers on the read data (about 20 um2) and hold
+buffers. One hold buffer per input takes about 16 um2, so the channel is about
+35% full. Without the early macro clock of section 9, up to five hold buffers
+per input would be needed. They would take about 80 um2 and bring the channel
+near 70%, too full to route. The four groups block about 3,130 um2 of the core
+and the replay pair a further 815 um2.
+
+11.5 Bank depth and window
+--------------------------
+
+At four operations a cycle spread over the four banks, each bank takes one
+operation a cycle. A bank therefore needs, beyond its 4 reserved entries, as
+many entries as an entry lives in cycles, and a queue as many slots as a slot
+lives. The lifetimes below assume a sequencer that commits in the cycle after
+the last acknowledgement of a bundle, and cache banks that keep ready high.
+
+======================= ====================================== ================
+Holder                  From and to                            Cycles (est.)
+======================= ====================================== ================
+load, entry and slot    e1 to the commit applied               10
+store, bank entry       e1 to the entry freed after retention  15
+store, queue slot       e1 to the slot released                20
+======================= ====================================== ================
+
+A store is acknowledged near e6, committed by e9, read for the drain from
+e10, handed to its cache bank at about e14 and freed two cycles later. Its slot
+follows 5 cycles after that.
+
+The table gives the margin, in cycles of extra sequencer or cache delay, at
+full rate with stores only.
+
+===== ================= ============ ============= ============
+D     Window (ops)      Entry margin Slot margin   Margin
+===== ================= ============ ============= ============
+20    80                1            0             0
+24    96                5            4             4
+28    112               9            8             8
+32    128               13           12            12
+===== ================= ============ ============= ============
+
+D = 20 is the least depth that sustains the rate, with no margin, which sets
+the bottom of the range. At one bundle a cycle, ``sq_oldest_bundle`` trails
+the newest bundle by about 20 bundles, so the 64-bundle limit does not bind at
+full rate.
+
+11.6 Forwarding loop timing
+---------------------------
+
+The stage estimates below take the worst placement on the outline of section
+11.2, with a west requester, a bank at the far side of the centre and an east
+owner. They assume SS at 0.63 V with LVT and RVT cells: 100 ps clock to output,
+35 ps setup, 40 ps a logic level and 80 ps per 100 um of buffered M5 to M7
+wire. A cycle leaves 1,078 ps after the setup uncertainty, and a macro path
+1,038 ps after its 40 ps slack. The macro read is 218 ps, or 240 ps with the
+10% derate, and the macro clock runs 30 to 50 ps early (section 9).
+
+===== ============================ ======== ======================================= ====== ======
+Stage Path                         Wire     Logic                                   Delay  Margin
+                                   (um)                                             (ps)   (ps)
+===== ============================ ======== ======================================= ====== ======
+e1    input register to bank 3     170      arbitration and 4:1 select (6 levels),  631    447
+                                            entry write fanout (3 levels)
+e2    request to D entries         60       fanout (4 levels), age and compare      743    335
+                                            (8 levels), merge (2 levels)
+e3    pick 1                       30       8-way key pick (11 levels)              599    479
+e4    pick 2                       20       4-way pick (9 levels), cover and        631    447
+                                            status (3 levels)
+e5    bank 0 to owner cluster 3    155      arbitration (7 levels), slot select     619    459
+                                            (2 levels)
+e6    owner register to macro      15       BIST multiplexer, buffer, macro setup,  292    746
+                                            50 ps early macro clock
+e7    owner 3 macros to cluster 0  180      macro read less 30 ps, owner select     469    569
+                                            (2 levels)
+e8    payload macro to output      15       macro read less 30 ps, parity of 23     627    411
+                                            bits (5 XOR levels at 50 ps), status
+                                            (3 levels)
+===== ============================ ======== ======================================= ====== ======
+
+The margins must also absorb the clock skew (up to 80 ps) and the 5% on-chip
+variation. The compare stage (e2) and the payload path into e8 have the least
+margin. The e6, e7 and e8 figures rest on the typical-only macro model.
+
+11.7 Clock insertion
+--------------------
+
+The trunk runs about 150 um from the southwest pin to the centre of the core,
+and the tree reaches up to about 145 um further to the east corners. It clocks
+about 14,500 flops and 36 macro clock pins of 25 fF.
+
+The insertion is budgeted as follows, at SS.
+
+============== ================================== =========== ==============
+Part           Route                              Length (um) Budget (ps)
+============== ================================== =========== ==============
+trunk          southwest pin to centre, M6 and M7 150         80
+tree           centre to leaves, about 8 levels   145         240
+total                                                         320
+limit                                                         350
+============== ================================== =========== ==============
+
+The same tree in RVT comes to about 410 to 470 ps and in LVT to about 320 to
+370 ps, so LVT is the base and SLVT is used where the script finds it needed.
+A 25 fF macro clock pin on a small leaf buffer would break the 60 ps clock slew
+target, so those pins hang on large buffers one level up. Because the macro
+pins arrive 30 to 50 ps before the registers and the 80 ps skew includes them,
+the registers themselves must stay within about 30 ps of each other. Clock
+buffers add about 1,000 cells, about 2% of the cells, well inside the 25% SLVT
+limit. Making SLVT the first Vt would make every flop SLVT, about 29% of the
+cells.
+
+11.8 Macro power and IR drop
+----------------------------
+
+The macros' Liberty gives 1.345 pJ on every edge of both clock pins and
+129 uW of leakage. With free-running clocks that is about 5 mW a macro. With
+the clocks gated by their enables, a 32x46 macro clocks on about half the
+cycles at the sustained rate, while the replay macros clock only on replay
+events.
+
+The macro power for the IR check is estimated as below, in mW a macro and in
+mW for all 18.
+
+============ ===== ============= ============= ============= =============
+Macro        Count Specification Liberty,      Liberty,      Sign-off,
+                                 free-running  gated (est.)  gated (est.)
+============ ===== ============= ============= ============= =============
+32x46        16    1.5           4.97          2.8           4.3
+64x64        2     2.5           4.97          0.2           2.7
+all 18             29            89            45            74
+============ ===== ============= ============= ============= =============
+
+A cluster group of four macros then draws about 17 mW, against the 20 mW for
+which its straps are sized, where free-running clocks would draw about 26 mW.
+The IR limit is 3% of the supply on each rail, 21 mV at the typical 0.70 V.
+The logic power comes from the workload run, and the drop is checked by
+sign-off on the routed grid. The Liberty figures rest on the typical-only macro
+model and are estimates.

@@ -1,0 +1,133 @@
+# =============================================================================
+# cobar_mob.sdc : clocks, port budgets and derates of every mode
+# =============================================================================
+# Times are in ps and loads in fF. The mode file sets cobar_mode first.
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists cobar_mode] || $cobar_mode ni {func bist shift flow}} {
+    error "cobar_mob.sdc: set cobar_mode to func, bist, shift or flow before sourcing"
+}
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+if {$cobar_mode eq "shift"} {
+    set clk_period     10000
+    set axi_clk_period 10000
+} else {
+    set clk_period     1111
+    set axi_clk_period 2222
+}
+
+create_clock -name clk     -period $clk_period     [get_ports clk]
+create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
+
+# axi_clk is clk divided by two outside the block with rising edges aligned,
+# so the two clocks stay in one group and every path between them is timed.
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only, so they carry twice the margin.
+set register_files [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $register_files
+set_timing_derate -late  1.10 -cell_delay $register_files
+
+# -----------------------------------------------------------------------------
+# Test pins
+# -----------------------------------------------------------------------------
+
+switch $cobar_mode {
+    func {
+        # Functional use holds both test pins low, so scan and BIST paths are not timed.
+        set_case_analysis 0 [get_ports scan_enable]
+        # The wrappers select the functional macro inputs.
+        set_case_analysis 0 [get_ports mbist_mode]
+    }
+    bist {
+        # BIST runs with scan off.
+        set_case_analysis 0 [get_ports scan_enable]
+        # The wrappers select the BIST controllers, and only their macro paths are timed.
+        set_case_analysis 1 [get_ports mbist_mode]
+    }
+    shift {
+        # Scan shift holds every scan flop on its scan input.
+        set_case_analysis 1 [get_ports scan_enable]
+        # BIST is off while the chains shift.
+        set_case_analysis 0 [get_ports mbist_mode]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Each budget is the delay outside the block, counted from the mean clock
+# arrival at the registers. Minimum delays are zero.
+
+set budget(cluster)   445
+set budget(cache)     555
+set budget(sequencer) 500
+set budget(axi)       1100
+set budget(test)      500
+set budget(reset)     500
+
+set core_clock [at_mean_arrival clk]
+set axi_clock  [at_mean_arrival axi_clk]
+
+proc port_budget {clock delay inputs outputs} {
+    if {[llength $inputs]} {
+        set_input_delay {*}$clock -max $delay $inputs
+        set_input_delay {*}$clock -min 0      $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$clock -max $delay $outputs
+        set_output_delay {*}$clock -min 0      $outputs
+    }
+}
+
+# clusters 0 to 3, west and east edges
+port_budget $core_clock $budget(cluster) \
+    [get_ports -filter "direction == input"  cl*_*] \
+    [get_ports -filter "direction == output" cl*_*]
+
+# data-cache banks 0 to 3, north edge
+port_budget $core_clock $budget(cache) \
+    [get_ports -filter "direction == input"  dc*_*] \
+    [get_ports -filter "direction == output" dc*_*]
+
+# sequencer, south edge
+port_budget $core_clock $budget(sequencer) \
+    [get_ports -filter "direction == input"  sq_*] \
+    [get_ports -filter "direction == output" sq_*]
+
+# AXI4-Lite slave and interrupt on axi_clk
+port_budget $axi_clock $budget(axi) \
+    [get_ports -filter "direction == input"  s_axi_*] \
+    [concat [get_ports -filter "direction == output" s_axi_*] [get_ports irq]]
+
+# test ports on clk
+port_budget $core_clock $budget(test) \
+    [get_ports {scan_in[*] scan_enable mbist_mode}] \
+    [get_ports {scan_out[*]}]
+
+# synchronous resets
+port_budget $core_clock $budget(reset) [get_ports rst_n]     {}
+port_budget $axi_clock  $budget(reset) [get_ports axi_rst_n] {}

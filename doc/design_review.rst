@@ -1,0 +1,268 @@
+.. ===========================================================================
+.. design_review.rst : Cobar-MOB review findings and their covers
+.. ===========================================================================
+
+===========================
+Cobar-MOB design review
+===========================
+
+1. Method
+=========
+
+The plan was reviewed before design work against the requirements alone. Each
+fault was shown by a concrete case worked step by step through the plan, or by
+a budget recomputed from the kit's data. Severity is high where a requirement,
+sign-off or data integrity fails, and medium where rework or a likely miss
+follows. Every fault below was fixed in the specification before RTL. A later
+change to the architecture is reviewed the same way.
+
+The cover names the testbench run, model or flow check that must show the
+fault fixed. The state column reads "planned" until that cover has run.
+
+2. Review of the plan
+=====================
+
+The first review found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 30 6 30 18 6
+
+   * - ID
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - DR-1
+     - Committed stores waiting to drain look youngest
+     - Store S of bundle 9 commits while ``dc0_ready`` is low, and the age
+       origin moves to bundle 10. S then measures 63, so a load of bundle 11 to
+       the same bytes misses it and reads the stale line, and a flush from
+       bundle 12 removes S although it has committed.
+     - high
+     - Ages are measured from the oldest held bundle ``P``. A committed bit
+       ranks every committed entry older, a flush removes only uncommitted
+       entries, and ``P`` is reported so that the sequencer never runs 64
+       bundles ahead.
+     - ``test=directed_drain``, ``model/mob_messages.m``
+     - planned
+   * - DR-2
+     - Age taken against a moving pointer
+     - A load of bundle 12 measures 2 at e1 with ``P`` at 10. Bundles 10 and 11
+       commit on that edge, so at e2 a younger store of bundle 13 measures 1,
+       is taken as older, and forwards.
+     - high
+     - The request and every entry are measured from one registered ``P`` in
+       the same cycle.
+     - ``model/mob_bank.m``, ``test=directed_order`` with a commit every cycle
+       during forwarding
+     - planned
+   * - DR-3
+     - Same-bundle partial overlap replays for ever
+     - In bundle 20, cluster 0 stores bytes 0 to 3 and cluster 1 loads bytes 0
+       to 7 of one line. With cluster 0 counted older, the load replays, the
+       flush removes the store too, and the reissued bundle meets the same
+       overlap.
+     - high
+     - Operations of one bundle see memory as it was before the bundle, so
+       only strictly older bundles count, and stores of one bundle drain in
+       cluster order.
+     - ``model/mob_messages.m`` with a progress check,
+       ``test=directed_order``
+     - planned
+   * - DR-4
+     - A load can commit before an older store has searched
+     - Cluster 1's head waits for a busy bank with store S of bundle 10 behind
+       it. A load of bundle 11 to the same bytes is answered no-match, and
+       bundle 11 commits with stale data.
+     - high
+     - Every operation is acknowledged in order per cluster once it has
+       compared and any violation is reported, and a bundle commits only when
+       all of its operations are acknowledged.
+     - ``test=conflict`` with a store held at its queue head,
+       ``model/mob_messages.m``
+     - planned
+   * - DR-5
+     - A drained store leaves before earlier loads have searched
+     - The cache write of store S is visible from cycle T, and S leaves its
+       bank at T. A load to the same bytes accepted at T - 1, or earlier and
+       held behind a busy bank, compares after T and finds S neither in the
+       bank nor in its cache read.
+     - high
+     - The cluster reads the cache in the acceptance cycle, a write is visible
+       from the cycle after its handshake, and a drained store is retained
+       until every load accepted by then has compared.
+     - ``test=directed_drain`` with a load held at its queue head,
+       ``model/mob_bank.m``
+     - planned
+   * - DR-6
+     - A held response survives a flush
+     - The response of a load of bundle 7 waits with ``rsp_ready`` low. A flush
+       from bundle 5 reissues bundle 7 under the same number, and the cluster
+       takes the stale response for the new one.
+     - high
+     - A flush withdraws the held response of a flushed bundle, the one
+       exception to the valid/ready rule.
+     - ``test=directed_flush``
+     - planned
+   * - DR-7
+     - A drain-read parity error has no action
+     - A committed store fails parity on its drain read. Replay cannot help a
+       committed bundle, and the cache link has no way to mark the data.
+     - medium
+     - A drain-side error is never replayed. The write carries the poison bit,
+       and STATUS.DRAIN_POISON raises ``irq``. A forward-side error replays the
+       load.
+     - ``test=directed_drain`` with a macro word corrupted through the
+       project's macro model
+     - planned
+   * - DR-8
+     - Read-port conflicts cost the sustained rate
+     - Two loads of one cycle forward from one cluster's macros, which have one
+       read port, so one replays and its bundle is flushed. A cluster that
+       stores every cycle also needs its read port every cycle for the drain.
+     - medium
+     - The drain takes a read port only in cycles without a forward read until
+       DRAIN_HWM is passed. A lost forward still replays, because a delay path
+       would need about 750 flops against a margin of about 300, and two
+       forwards from one owner count as a bank conflict.
+     - ``test=conflict`` for the rate with same-owner forwards,
+       ``test=workload``
+     - planned
+   * - DR-9
+     - Clock insertion of 350 ps is likely missed
+     - About 140 um of trunk and eight tree levels for 14,500 flops and 36
+       macro clock pins give 410 to 470 ps at SS in RVT. A 25 fF macro pin on
+       a small leaf buffer breaks the 60 ps clock slew target, and SLVT as the
+       first Vt makes 29% of the cells SLVT.
+     - high
+     - About 80 ps of trunk and 240 ps of tree, LVT or SLVT clock buffers
+       chosen by script, clock wires on M5 and above, macro clock pins on large
+       buffers one level above the leaves, and LVT or RVT as the first Vt.
+     - clock insertion and skew script at SS with the macro pins, SLVT share
+       script
+     - planned
+   * - DR-10
+     - Macro power for IR drop is below what sign-off uses
+     - The macros' Liberty gives about 5 mW a macro with free-running clocks,
+       89 mW for all 18, against the 29 mW of the stated figures, and sign-off
+       adds the two.
+     - medium
+     - The wrappers gate the macro clocks with their enables, and the straps
+       over each macro group are sized for at least 20 mW.
+     - sign-off IR check with the activity of ``test=workload``
+     - planned
+   * - DR-11
+     - The outline leaves out the scan flops
+     - 50,000 cells at 0.15 um2 hold only for plain flops. The scan swap adds
+       about 1,060 um2, so a 173 x 108 um core starts at 57%, not 52%.
+     - medium
+     - The core is sized from the netlist with scan flops, about
+       181 x 113 um, and recomputed at the first synthesis.
+     - ``scripts/check_floorplan`` on the placed design
+     - planned
+   * - DR-12
+     - The macro pin channel is all halo
+     - With both columns of a group facing the same way, the inner column's
+       pins face a 4 um gap that two halos fill, while about 1,900 macro inputs
+       need a BIST multiplexer and up to five hold buffers each.
+     - medium
+     - The two columns of a group face one shared channel (MY and R0) with at
+       least 6 um of rows beyond the halos, the 32x46 write masks are tied
+       high, and the macro clocks run 30 to 50 ps ahead of their driving
+       registers to pay most of the hold.
+     - ``scripts/check_floorplan`` for orientation and keep-outs, placement
+       run record with congestion and hold buffer counts
+     - planned
+   * - DR-13
+     - Flop budget checked against the wrong capacity
+     - The ``axi_clk`` flops need a chain of their own, so the ``clk`` flops
+       must fit 15 chains of 1,000, not 16. The unit table summed to 14,810
+       flops, not 14,500, and missed the forward path's merge register.
+     - medium
+     - The ``clk`` flops are held to 14,700 and counted per clock at every
+       synthesis, and the wide forward path has two register stages (e7 and
+       e8) instead of three.
+     - flop count per clock at each synthesis, scan chain length and flush
+       script
+     - planned
+
+3. Second review
+================
+
+A second review worked the ordering cases through the plan as fixed above.
+It found the faults below, each of which held for the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 30 6 30 18 6
+
+   * - ID
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - R2-1
+     - Loads acknowledged before their answer is final
+     - A load is acknowledged once it has compared, and its bundle commits.
+       Its response then meets a held output register and is dropped, or its
+       forward read fails parity, and the replay arrives for a bundle that has
+       already committed.
+     - high
+     - A load is acknowledged only once a forward or no-match response is in
+       its output register, never for a replay or a dropped response.
+     - ``model/mob_messages.m``, ``test=directed_flush`` with
+       ``rsp_ready`` low, ``test=directed_drain`` with a corrupted forward word
+     - planned
+   * - R2-2
+     - A drained store's data word is overwritten before a load reads it
+     - Store S drains as a load to the same bytes is accepted, and retention
+       keeps S in its bank. The load picks S at e4, but S's slot was released
+       with its entry, and the cluster's next store writes that word before
+       the load's macro read at e6.
+     - high
+     - A store's queue slot is released 5 cycles after its bank entry is
+       freed.
+     - ``model/mob_bank.m``, ``test=directed_drain``
+     - planned
+   * - R2-3
+     - The age origin omits drained stores and operations not yet received
+     - Drained store 4 is retained while committed store 5 to the same bytes
+       is in the bank. The origin has passed bundle 4, so store 4 measures 63
+       and is picked as youngest. A late store of an older bundle is likewise
+       measured from an origin that has moved past it.
+     - high
+     - ``P`` is the oldest of the next bundle to commit and each queue's
+       oldest occupied slot, which outlives its bank entry.
+     - ``model/mob_bank.m``, ``test=directed_drain``, ``test=random`` with
+       bundle wrap
+     - planned
+   * - R2-4
+     - A full bank deadlocks on retention
+     - A bank holds only drained stores, each retained for a load in a
+       cluster's input register. That load waits for a free entry, which only
+       the retained stores can release.
+     - high
+     - A load that finds no free entry enters without one and is answered
+       replay, so no load waits for an entry and retention always ends.
+     - ``model/mob_bank.m`` with the deadlock check, ``test=directed_drain``
+       with cache ready held low
+     - planned
+   * - R2-5
+     - Acknowledgements in flight across a flush are ambiguous
+     - A flush from bundle 8 arrives while an acknowledgement of cluster 1's
+       bundle-9 load is in flight. Bundle 9 is reissued at once, and the
+       sequencer cannot tell whether the pulse belongs to the old load or the
+       new one, so it may commit bundle 9 before the new load has searched.
+     - high
+     - ``sq_flush_done`` pulses two cycles after the flush. Acknowledgements
+       before it may be of flushed operations and are discarded beyond the
+       count of survivors, and those from it on belong to surviving or
+       reissued operations. The core sends no operation of a flushed bundle,
+       and no second flush, until it.
+     - ``model/mob_messages.m``, ``test=directed_flush``
+     - planned

@@ -1,0 +1,89 @@
+#!/usr/bin/env tclsh
+# ===========================================================================
+# run_bench.tcl : build the testbench once and run every listed run
+# ===========================================================================
+#
+# Usage: tclsh scripts/run_bench.tcl ?-threads N? ?-only NAME? ?-extra FILE ...?
+
+package require json
+
+set threads 4
+set only    ""
+set extra   {}
+set index   0
+while {$index < [llength $argv]} {
+    set option [lindex $argv $index]
+    set value  [lindex $argv [expr {$index + 1}]]
+    switch -- $option {
+        -threads { set threads $value }
+        -only    { set only $value }
+        -extra   { lappend extra $value }
+        default  { puts stderr "run_bench: unknown option $option"; exit 2 }
+    }
+    incr index 2
+}
+
+# ---------------------------------------------------------------------------
+# Design description
+# ---------------------------------------------------------------------------
+set handle [open design.json r]
+set design [json::json2dict [read $handle]]
+close $handle
+
+set bench    [dict get $design bench]
+set period   [dict get [lindex [dict get $design clocks] 0] period_ns]
+set models   [lsort [glob -nocomplain tb/models/*.sv]]
+set sources  [concat [dict get $design files] $models $extra [dict get $bench files]]
+set folder   build/bench
+file mkdir $folder
+
+# ---------------------------------------------------------------------------
+# Build
+# ---------------------------------------------------------------------------
+set command [list verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+    --timescale [dict get $bench timescale] --top-module [dict get $bench top] \
+    -j $threads --build-jobs $threads -Mdir $folder/obj -o bench {*}$sources]
+puts "run_bench: building [dict get $bench top] from [llength $sources] files"
+if {[catch {exec {*}$command >& $folder/build.log} message]} {
+    puts "run_bench: build failed, see $folder/build.log"
+    puts [exec tail -n 30 $folder/build.log]
+    puts "0 passed, 1 failed"
+    exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+set passed 0
+set failed 0
+foreach plusargs [dict get $bench plusargs] {
+    set name [string map {"+" "" " " ","} $plusargs]
+    if {$only ne "" && ![string match *$only* $name]} {
+        continue
+    }
+    set log   $folder/[string map {= _ , _} $name].log
+    set start [clock milliseconds]
+    set status [catch {exec timeout 120 $folder/obj/bench {*}$plusargs +period_ns=$period >& $log}]
+    set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
+    set handle [open $log r]
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    set last [lindex $lines end]
+    set bad [lsearch -regexp $lines {BENCH FAIL|%Error|\$error|Assertion failed}]
+    if {$status == 0 && $last eq "BENCH PASS" && $bad < 0} {
+        incr passed
+        set verdict PASS
+    } else {
+        incr failed
+        set verdict FAIL
+    }
+    foreach line [lsearch -all -inline -regexp $lines {^FIGURE }] {
+        puts "  $name: $line"
+    }
+    puts [format "%-4s %-60s %6s s" $verdict $name $seconds]
+    if {$verdict eq "FAIL"} {
+        puts [join [lrange $lines end-8 end] "\n"]
+    }
+}
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
