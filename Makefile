@@ -5,8 +5,9 @@
 SHELL        := /bin/bash
 THREADS      ?= 4
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all test lint bench model signoff-quick clean help
+.PHONY: all test lint bench docs model signoff-quick clean help
 
 all: test
 
@@ -20,12 +21,18 @@ help:
 # Verification
 # ---------------------------------------------------------------------------
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module cobar_mob $(RTL) tb/models/*.sv
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-SPECIFYIGN --top-module cobar_mob $(RTL) tb/models/*.sv $(KIT_CELLS)
 
 bench:
-	tclsh scripts/run_bench.tcl -threads $(THREADS)
+	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS)
 
 test: lint bench
+
+docs:
+	@for file in doc/*.rst README.md; do \
+	    case $$file in *.rst) python3 -m docutils --strict --halt=2 $$file > /dev/null || exit 1 ;; esac ; \
+	done
+	@echo "docs: every page renders"
 
 model:
 	$(MAKE) -C model

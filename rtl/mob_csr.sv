@@ -122,9 +122,10 @@ module mob_csr (
     end
   end
 
-  // Address and data stay put from capture until the clk domain has taken a
-  // write, because the next capture waits for the write to fire. Only wdata
-  // bits [9:8] and [5:0] are kept, as no register has other writable bits.
+  // The clk domain takes a write one clk cycle after it fires, and nothing new
+  // is captured before the next axi_clk edge, so these registers are still
+  // stable then. Only wdata bits [9:8] and [5:0] are kept, as no register has
+  // other writable bits.
   always_ff @(posedge axi_clk) begin
     if (s_axi_awvalid && s_axi_awready) begin
       write_index  <= s_axi_awaddr[5:2];

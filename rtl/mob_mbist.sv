@@ -93,26 +93,26 @@ module mob_mbist #(
   // ---------------------------------------------------------------------------
   logic read_expected;
   logic read_last;
-  logic step_write_pending;
-  logic step_write_value;
+  logic write_pending;
+  logic pending_value;
   logic write_value;
 
   // Read request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bist_read_enable   <= 1'b0;
-      step_write_pending <= 1'b0;
-      read_last          <= 1'b0;
+      bist_read_enable <= 1'b0;
+      write_pending    <= 1'b0;
+      read_last        <= 1'b0;
     end else begin
-      bist_read_enable   <= step_read;
-      step_write_pending <= step_write;
-      read_last          <= step_last;
+      bist_read_enable <= step_read;
+      write_pending    <= step_write;
+      read_last        <= step_last;
     end
   end
 
   always_ff @(posedge clk) begin
     bist_read_address <= address;
-    step_write_value  <= step_value;
+    pending_value     <= step_value;
     read_expected     <= step_expected;
   end
 
@@ -121,13 +121,13 @@ module mob_mbist #(
     if (!rst_n) begin
       bist_write_enable <= 1'b0;
     end else begin
-      bist_write_enable <= step_write_pending;
+      bist_write_enable <= write_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     bist_write_address <= bist_read_address;
-    write_value        <= step_write_value;
+    write_value        <= pending_value;
   end
 
   assign bist_write_data = {DATA_BITS{write_value}};

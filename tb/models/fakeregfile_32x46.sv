@@ -23,7 +23,8 @@ module fakeregfile_32x46 (
   // Fault injection
   // ---------------------------------------------------------------------------
   // +rf_fault=TEXT selects every instance whose path contains TEXT. Bit
-  // +rf_fault_bit of word +rf_fault_word is then stored inverted on each write.
+  // +rf_fault_bit of word +rf_fault_word is then stored inverted by every
+  // write whose mask enables it.
   bit          fault_enable = 1'b0;
   int unsigned fault_word   = 0;
   int unsigned fault_bit    = 0;
