@@ -1,0 +1,751 @@
+// ===========================================================================
+// mob_cq.sv : cluster queue, port registers and store macros
+// ===========================================================================
+
+module mob_cq #(
+  parameter int BANK_DEPTH = 32,
+  parameter int CLUSTER    = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_enable,
+  input  logic             mbist_mode,
+
+  // cluster request port
+  input  logic             req_valid,
+  output logic             req_ready,
+  input  logic             req_store,
+  input  logic [27:0]      req_addr,
+  input  logic [15:0]      req_be,
+  input  logic [5:0]       req_bundle,
+  input  logic [127:0]     req_data,
+  input  logic [43:0]      req_payload,
+
+  // cluster response port
+  output logic             rsp_valid,
+  input  logic             rsp_ready,
+  output logic [1:0]       rsp_status,
+  output logic [127:0]     rsp_data,
+  output logic [43:0]      rsp_payload,
+
+  // ordering state
+  input  logic [5:0]       oldest,
+  input  logic             commit_apply,
+  input  logic [5:0]       commit_bundle,
+  input  logic             flush_apply,
+  input  logic [5:0]       flush_age,
+  output logic             head_valid,
+  output logic [5:0]       head_bundle,
+  output logic             ack,
+
+  // input register to the address crossbar
+  output logic             op_valid,
+  output logic             op_store,
+  output logic             op_stale,
+  output logic             op_room,
+  input  logic             op_hold_lost,
+  output logic [1:0]       op_bank,
+  output logic [5:0]       op_bundle,
+  output logic [25:0]      op_tag,
+  output logic [15:0]      op_be,
+  output logic [4:0]       op_slot,
+  input  logic             op_issue,
+
+  // store search finished
+  input  logic             store_done,
+  input  logic [4:0]       store_done_slot,
+
+  // owner read port
+  input  logic             owner_read,
+  input  logic [4:0]       owner_read_slot,
+  output logic [135:0]     store_read_data,
+
+  // load result (e5) and forward data (e7)
+  input  logic             result_valid,
+  input  logic [1:0]       result_status,
+  input  logic [2:0]       result_cause,
+  input  logic [1:0]       result_owner,
+  input  logic [4:0]       result_slot,
+  input  logic [5:0]       result_bundle,
+  input  logic [19:0]      result_address,
+  output logic             forward_capture,
+  output logic [1:0]       forward_owner,
+  input  logic [135:0]     forward_data,
+
+  // slot release and drain progress
+  input  logic [3:0]       release_valid,
+  input  logic [3:0][1:0]  release_owner,
+  input  logic [3:0][4:0]  release_slot,
+  input  logic [3:0]       drained_valid,
+  input  logic [3:0][1:0]  drained_owner,
+  input  logic [4:0]       drain_hwm,
+  output logic             drain_urgent,
+
+  // replay events and counters
+  output logic             early_event_valid,
+  output logic [5:0]       early_event_bundle,
+  output logic [2:0]       early_event_cause,
+  output logic [19:0]      early_event_address,
+  output logic             late_event_valid,
+  output logic [5:0]       late_event_bundle,
+  output logic [2:0]       late_event_cause,
+  output logic [19:0]      late_event_address,
+  output logic             replay_counted,
+  output logic             forward_counted,
+
+  // BIST
+  input  logic             bist_read_enable,
+  input  logic [4:0]       bist_read_address,
+  input  logic             bist_write_enable,
+  input  logic [4:0]       bist_write_address,
+  input  logic [45:0]      bist_write_data,
+  output logic [183:0]     bist_read_data
+);
+
+  localparam logic [1:0] STATUS_NO_MATCH = 2'd1;
+  localparam logic [1:0] STATUS_FORWARD  = 2'd2;
+  localparam logic [1:0] STATUS_REPLAY   = 2'd3;
+
+  localparam logic [2:0] CAUSE_PARITY    = 3'd3;
+  localparam logic [2:0] CAUSE_DROPPED   = 3'd4;
+
+  localparam logic [1:0] SLOT_FREE       = 2'd0;
+  localparam logic [1:0] SLOT_BUSY       = 2'd1;
+  localparam logic [1:0] SLOT_DONE       = 2'd2;
+  localparam logic [1:0] SLOT_ACKED      = 2'd3;
+
+  localparam int SLOTS = 32;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+  function automatic logic [5:0] lowest_set(input logic [31:0] vector);
+    logic [15:0]      found1;
+    logic [15:0][0:0] index1;
+    logic [7:0]       found2;
+    logic [7:0][1:0]  index2;
+    logic [3:0]       found3;
+    logic [3:0][2:0]  index3;
+    logic [1:0]       found4;
+    logic [1:0][3:0]  index4;
+    for (int node = 0; node < 16; node++) begin
+      found1[node] = vector[2*node] || vector[2*node+1];
+      index1[node] = !vector[2*node];
+    end
+    for (int node = 0; node < 8; node++) begin
+      found2[node] = found1[2*node] || found1[2*node+1];
+      index2[node] = found1[2*node] ? {1'b0, index1[2*node]} : {1'b1, index1[2*node+1]};
+    end
+    for (int node = 0; node < 4; node++) begin
+      found3[node] = found2[2*node] || found2[2*node+1];
+      index3[node] = found2[2*node] ? {1'b0, index2[2*node]} : {1'b1, index2[2*node+1]};
+    end
+    for (int node = 0; node < 2; node++) begin
+      found4[node] = found3[2*node] || found3[2*node+1];
+      index4[node] = found3[2*node] ? {1'b0, index3[2*node]} : {1'b1, index3[2*node+1]};
+    end
+    return {found4[0] || found4[1], found4[0] ? {1'b0, index4[0]} : {1'b1, index4[1]}};
+  endfunction
+
+  // First set bit at or after start, wrapping round the ring
+  function automatic logic [5:0] first_from(input logic [31:0] vector, input logic [4:0] start);
+    logic [31:0] upper;
+    logic [5:0]  upper_search;
+    logic [5:0]  whole_search;
+    for (int position = 0; position < 32; position++) begin
+      upper[position] = vector[position] && (5'(position) >= start);
+    end
+    upper_search = lowest_set(upper);
+    whole_search = lowest_set(vector);
+    return upper_search[5] ? upper_search : whole_search;
+  endfunction
+
+  function automatic logic [5:0] count_ones(input logic [31:0] vector);
+    logic [15:0][1:0] sum1;
+    logic [7:0][2:0]  sum2;
+    logic [3:0][3:0]  sum3;
+    logic [1:0][4:0]  sum4;
+    for (int node = 0; node < 16; node++) begin
+      sum1[node] = {1'b0, vector[2*node]} + {1'b0, vector[2*node+1]};
+    end
+    for (int node = 0; node < 8; node++) begin
+      sum2[node] = {1'b0, sum1[2*node]} + {1'b0, sum1[2*node+1]};
+    end
+    for (int node = 0; node < 4; node++) begin
+      sum3[node] = {1'b0, sum2[2*node]} + {1'b0, sum2[2*node+1]};
+    end
+    for (int node = 0; node < 2; node++) begin
+      sum4[node] = {1'b0, sum3[2*node]} + {1'b0, sum3[2*node+1]};
+    end
+    return {1'b0, sum4[0]} + {1'b0, sum4[1]};
+  endfunction
+
+  function automatic logic [4:0] ring_next(input logic [4:0] position);
+    return (position == 5'(BANK_DEPTH - 1)) ? 5'd0 : position + 5'd1;
+  endfunction
+
+  function automatic logic [4:0] ring_previous(input logic [4:0] position);
+    return (position == 5'd0) ? 5'(BANK_DEPTH - 1) : position - 5'd1;
+  endfunction
+
+  function automatic logic [5:0] ring_distance(input logic [4:0] to, input logic [4:0] from);
+    return (to >= from) ? 6'(to - from) : 6'(to) + 6'(BANK_DEPTH) - 6'(from);
+  endfunction
+
+  function automatic logic flushed_by(input logic apply, input logic [5:0] bundle_value,
+                                     input logic [5:0] reference, input logic [5:0] threshold);
+    logic [5:0] distance;
+    distance = bundle_value - reference;
+    return apply && (distance >= threshold);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Slots
+  // ---------------------------------------------------------------------------
+  logic [BANK_DEPTH-1:0][1:0] slot_state;
+  logic [BANK_DEPTH-1:0]      slot_store;
+  logic [BANK_DEPTH-1:0][5:0] slot_bundle;
+  logic [4:0]                 head;
+  logic [4:0]                 tail;
+  logic [5:0]                 count;
+
+  logic [SLOTS-1:0]           occupied;
+  logic [SLOTS-1:0]           pending;
+  logic [SLOTS-1:0]           done_state;
+  logic [SLOTS-1:0]           store_kind;
+  logic [SLOTS-1:0][5:0]      bundle;
+
+  for (genvar position = 0; position < SLOTS; position++) begin : g_view
+    if (position < BANK_DEPTH) begin : g_real
+      assign occupied[position]   = slot_state[position] != SLOT_FREE;
+      assign pending[position]    = (slot_state[position] == SLOT_BUSY) || (slot_state[position] == SLOT_DONE);
+      assign done_state[position] = slot_state[position] == SLOT_DONE;
+      assign store_kind[position] = slot_store[position];
+      assign bundle[position]     = slot_bundle[position];
+    end else begin : g_pad
+      assign occupied[position]   = 1'b0;
+      assign pending[position]    = 1'b0;
+      assign done_state[position] = 1'b0;
+      assign store_kind[position] = 1'b0;
+      assign bundle[position]     = 6'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input register (e0)
+  // ---------------------------------------------------------------------------
+  // The slot is taken when the request is accepted, and the store data or
+  // load payload is written to the macros on that edge. A request is taken
+  // whenever the input register is empty or issuing, so the register only
+  // issues while the ring keeps a slot free for the request behind it.
+  logic        in_valid;
+  logic        in_store;
+  logic        in_stale;
+  logic [27:0] in_addr;
+  logic [15:0] in_be;
+  logic [5:0]  in_bundle;
+  logic        in_flushed;
+  logic        room;
+  logic        accept;
+
+  assign room       = count < 6'(BANK_DEPTH);
+  assign in_flushed = in_valid && flushed_by(flush_apply, in_bundle, oldest, flush_age);
+  assign req_ready  = rst_n && (!in_valid || op_issue);
+  assign accept     = req_valid && req_ready;
+
+  assign op_valid  = in_valid;
+  assign op_store  = in_store;
+  assign op_stale  = in_stale;
+  assign op_room   = room;
+  assign op_bank   = in_addr[1:0];
+  assign op_bundle = in_bundle;
+  assign op_tag    = in_addr[27:2];
+  assign op_be     = in_be;
+  assign op_slot   = ring_previous(tail);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (accept) begin
+      in_valid <= 1'b1;
+    end else if (op_issue || in_flushed) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  // A load that gave up its hold on a drained store while it waited for a
+  // slot may have missed that store, so it is answered replay.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_stale <= 1'b0;
+    end else if (op_hold_lost) begin
+      in_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_store  <= req_store;
+      in_addr   <= req_addr;
+      in_be     <= req_be;
+      in_bundle <= req_bundle;
+    end
+  end
+
+  // Macro write data with parity
+  logic [137:0] store_word;
+  logic [45:0]  payload_word;
+  logic [7:0]   store_parity;
+
+  always_comb begin
+    for (int half = 0; half < 8; half++) begin
+      store_parity[half] = ^req_data[16*half +: 16];
+    end
+  end
+
+  assign store_word   = {2'b00, store_parity, req_data};
+  assign payload_word = {^req_payload[43:22], ^req_payload[21:0], req_payload};
+
+  // ---------------------------------------------------------------------------
+  // Slot events
+  // ---------------------------------------------------------------------------
+  logic [SLOTS-1:0] slot_flushed;
+  logic [SLOTS-1:0] slot_committed;
+  logic [SLOTS-1:0] slot_released;
+  logic             load_done;
+  logic [4:0]       load_done_slot;
+  logic [5:0]       ack_search;
+  logic             ack_now;
+
+  always_comb begin
+    for (int position = 0; position < SLOTS; position++) begin
+      slot_flushed[position]   = occupied[position] && flushed_by(flush_apply, bundle[position], oldest, flush_age);
+      slot_committed[position] = commit_apply && occupied[position] && (bundle[position] == commit_bundle);
+      slot_released[position] = 1'b0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (release_valid[bank] && release_owner[bank] == 2'(CLUSTER) && release_slot[bank] == 5'(position)) begin
+          slot_released[position] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Acknowledgement of the oldest operation not yet acknowledged. A load is
+  // acknowledged on the edge its response enters the output register.
+  assign ack_search = first_from(pending, head);
+  assign ack_now    = ack_search[5] && !slot_flushed[ack_search[4:0]]
+                   && (done_state[ack_search[4:0]] || (load_done && load_done_slot == ack_search[4:0]));
+
+  logic acknowledged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledged <= 1'b0;
+    end else begin
+      acknowledged <= ack_now;
+    end
+  end
+
+  assign ack = rst_n && acknowledged;
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < BANK_DEPTH; position++) begin
+      if (!rst_n) begin
+        slot_state[position] <= SLOT_FREE;
+      end else if (accept && tail == 5'(position)) begin
+        slot_state[position] <= SLOT_BUSY;
+      end else if (slot_flushed[position] || slot_released[position]
+                || (slot_committed[position] && !slot_store[position])) begin
+        slot_state[position] <= SLOT_FREE;
+      end else if (ack_now && ack_search[4:0] == 5'(position)) begin
+        slot_state[position] <= SLOT_ACKED;
+      end else if (slot_state[position] == SLOT_BUSY
+                && ((store_done && store_done_slot == 5'(position))
+                 || (load_done && load_done_slot == 5'(position)))) begin
+        slot_state[position] <= SLOT_DONE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < BANK_DEPTH; position++) begin
+      if (accept && tail == 5'(position)) begin
+        slot_store[position]  <= req_store;
+        slot_bundle[position] <= req_bundle;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring pointers
+  // ---------------------------------------------------------------------------
+  // The head skips released slots, including those freed in this cycle. A
+  // flush cuts the ring back to its first flushed slot, and the flushed
+  // slots always end the ring because a cluster issues bundles in order.
+  logic [SLOTS-1:0] staying;
+  logic [5:0]       head_search;
+  logic [5:0]       flush_search;
+  logic [4:0]       head_next;
+
+  assign staying      = occupied & ~slot_released & ~(slot_committed & ~store_kind);
+  assign head_search  = first_from(staying, head);
+  assign flush_search = first_from(slot_flushed, head);
+  assign head_next    = head_search[5] ? head_search[4:0] : tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= 5'd0;
+      tail  <= 5'd0;
+      count <= 6'd0;
+    end else begin
+      head <= head_next;
+      if (flush_search[5]) begin
+        tail  <= flush_search[4:0];
+        count <= ring_distance(flush_search[4:0], head_next);
+      end else begin
+        if (accept) begin
+          tail <= ring_next(tail);
+        end
+        if (head_search[5]) begin
+          count <= count - ring_distance(head_search[4:0], head) + 6'(accept);
+        end else begin
+          count <= 6'(accept);
+        end
+      end
+    end
+  end
+
+  assign head_valid  = count != 6'd0;
+  assign head_bundle = bundle[head];
+
+  // ---------------------------------------------------------------------------
+  // Undrained committed stores
+  // ---------------------------------------------------------------------------
+  logic [5:0] undrained;
+  logic [5:0] committed_stores;
+  logic [2:0] drained_here;
+
+  assign committed_stores = count_ones(slot_committed & store_kind);
+
+  always_comb begin
+    drained_here = 3'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      drained_here = drained_here + 3'(drained_valid[bank] && drained_owner[bank] == 2'(CLUSTER));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      undrained <= 6'd0;
+    end else begin
+      undrained <= undrained + committed_stores - 6'(drained_here);
+    end
+  end
+
+  assign drain_urgent = undrained > 6'(drain_hwm);
+
+  // ---------------------------------------------------------------------------
+  // Owner read register (e5)
+  // ---------------------------------------------------------------------------
+  logic       read_valid;
+  logic [4:0] read_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= owner_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (owner_read) begin
+      read_slot <= owner_read_slot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+  logic [45:0] data_read_a;
+  logic [45:0] data_read_b;
+  logic [45:0] data_read_c;
+  logic [45:0] payload_read;
+  logic        data_write;
+  logic        payload_write;
+  logic        e6_valid;
+  logic [4:0]  e6_slot;
+
+  assign data_write    = accept && req_store;
+  assign payload_write = accept && !req_store;
+
+  mob_rf_32x46 u_rf_data0 (
+    .clk                (clk),
+    .scan_enable        (scan_enable),
+    .mbist_mode         (mbist_mode),
+    .read_enable        (read_valid),
+    .read_address       (read_slot),
+    .read_data          (data_read_a),
+    .write_enable       (data_write),
+    .write_address      (tail),
+    .write_data         (store_word[45:0]),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    (bist_write_data)
+  );
+
+  mob_rf_32x46 u_rf_data1 (
+    .clk                (clk),
+    .scan_enable        (scan_enable),
+    .mbist_mode         (mbist_mode),
+    .read_enable        (read_valid),
+    .read_address       (read_slot),
+    .read_data          (data_read_b),
+    .write_enable       (data_write),
+    .write_address      (tail),
+    .write_data         (store_word[91:46]),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    (bist_write_data)
+  );
+
+  mob_rf_32x46 u_rf_data2 (
+    .clk                (clk),
+    .scan_enable        (scan_enable),
+    .mbist_mode         (mbist_mode),
+    .read_enable        (read_valid),
+    .read_address       (read_slot),
+    .read_data          (data_read_c),
+    .write_enable       (data_write),
+    .write_address      (tail),
+    .write_data         (store_word[137:92]),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    (bist_write_data)
+  );
+
+  mob_rf_32x46 u_rf_payload (
+    .clk                (clk),
+    .scan_enable        (scan_enable),
+    .mbist_mode         (mbist_mode),
+    .read_enable        (e6_valid),
+    .read_address       (e6_slot),
+    .read_data          (payload_read),
+    .write_enable       (payload_write),
+    .write_address      (tail),
+    .write_data         (payload_word),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    (bist_write_data)
+  );
+
+  assign store_read_data = {data_read_c[43:0], data_read_b, data_read_a};
+  assign bist_read_data  = {payload_read, data_read_c, data_read_b, data_read_a};
+
+  // ---------------------------------------------------------------------------
+  // e5: load result
+  // ---------------------------------------------------------------------------
+  logic        e5_valid;
+  logic [1:0]  e5_status;
+  logic [2:0]  e5_cause;
+  logic [1:0]  e5_owner;
+  logic [4:0]  e5_slot;
+  logic [5:0]  e5_bundle;
+  logic [19:0] e5_address;
+  logic        e5_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e5_valid <= 1'b0;
+    end else begin
+      e5_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      e5_status  <= result_status;
+      e5_cause   <= result_cause;
+      e5_owner   <= result_owner;
+      e5_slot    <= result_slot;
+      e5_bundle  <= result_bundle;
+      e5_address <= result_address;
+    end
+  end
+
+  assign e5_live = e5_valid && !flushed_by(flush_apply, e5_bundle, oldest, flush_age);
+
+  // Replay found by the search or the read-port arbitration
+  assign early_event_valid   = e5_live && (e5_status == STATUS_REPLAY);
+  assign early_event_bundle  = e5_bundle;
+  assign early_event_cause   = e5_cause;
+  assign early_event_address = e5_address;
+
+  // ---------------------------------------------------------------------------
+  // e6: macro read address
+  // ---------------------------------------------------------------------------
+  logic [1:0]  e6_status;
+  logic [1:0]  e6_owner;
+  logic [5:0]  e6_bundle;
+  logic [19:0] e6_address;
+  logic        e6_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e6_valid <= 1'b0;
+    end else begin
+      e6_valid <= e5_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e5_live) begin
+      e6_status  <= e5_status;
+      e6_owner   <= e5_owner;
+      e6_slot    <= e5_slot;
+      e6_bundle  <= e5_bundle;
+      e6_address <= e5_address;
+    end
+  end
+
+  assign e6_live         = e6_valid && !flushed_by(flush_apply, e6_bundle, oldest, flush_age);
+  assign forward_capture = e6_live && (e6_status == STATUS_FORWARD);
+  assign forward_owner   = e6_owner;
+
+  // ---------------------------------------------------------------------------
+  // e7: forward data and payload read
+  // ---------------------------------------------------------------------------
+  logic        e7_valid;
+  logic [1:0]  e7_status;
+  logic [4:0]  e7_slot;
+  logic [5:0]  e7_bundle;
+  logic [19:0] e7_address;
+  logic        e7_live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e7_valid <= 1'b0;
+    end else begin
+      e7_valid <= e6_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e6_live) begin
+      e7_status  <= e6_status;
+      e7_slot    <= e6_slot;
+      e7_bundle  <= e6_bundle;
+      e7_address <= e6_address;
+    end
+  end
+
+  assign e7_live = e7_valid && !flushed_by(flush_apply, e7_bundle, oldest, flush_age);
+
+  // Parity
+  logic data_error;
+  logic payload_error;
+  logic parity_error;
+
+  always_comb begin
+    data_error = 1'b0;
+    for (int half = 0; half < 8; half++) begin
+      if (^{forward_data[128+half], forward_data[16*half +: 16]}) begin
+        data_error = 1'b1;
+      end
+    end
+  end
+
+  assign payload_error = (^{payload_read[44], payload_read[21:0]}) || (^{payload_read[45], payload_read[43:22]});
+  assign parity_error  = ((e7_status == STATUS_FORWARD) && data_error)
+                      || ((e7_status != STATUS_REPLAY) && payload_error);
+
+  // ---------------------------------------------------------------------------
+  // e8: output register
+  // ---------------------------------------------------------------------------
+  logic        out_valid;
+  logic [5:0]  out_bundle;
+  logic        withdraw;
+  logic        shown;
+  logic        busy;
+  logic        take;
+  logic        dropped;
+  logic [1:0]  final_status;
+
+  assign withdraw     = out_valid && flushed_by(flush_apply, out_bundle, oldest, flush_age);
+  assign shown        = out_valid && !withdraw;
+  assign busy         = shown && !rsp_ready;
+  assign take         = e7_live && !busy;
+  assign dropped      = e7_live && busy;
+  assign final_status = parity_error ? STATUS_REPLAY : e7_status;
+
+  assign load_done      = take && (final_status != STATUS_REPLAY);
+  assign load_done_slot = e7_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      rsp_status <= STATUS_NO_MATCH;
+    end else if (take) begin
+      out_valid  <= 1'b1;
+      rsp_status <= final_status;
+    end else if (withdraw || (shown && rsp_ready)) begin
+      out_valid  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_bundle  <= e7_bundle;
+      rsp_payload <= payload_read[43:0];
+    end
+    if (take && final_status == STATUS_FORWARD) begin
+      rsp_data <= forward_data[127:0];
+    end
+  end
+
+  assign rsp_valid = rst_n && shown;
+
+  // Late replay record: parity error or dropped response of a load that
+  // the search had answered forward or no-match
+  logic        late_valid;
+  logic [5:0]  late_bundle;
+  logic [2:0]  late_cause;
+  logic [19:0] late_address;
+  logic        late_now;
+
+  assign late_now = e7_live && (e7_status != STATUS_REPLAY) && (parity_error || dropped);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid      <= 1'b0;
+      replay_counted  <= 1'b0;
+      forward_counted <= 1'b0;
+    end else begin
+      late_valid      <= late_now;
+      replay_counted  <= e7_live && (dropped || final_status == STATUS_REPLAY);
+      forward_counted <= take && (final_status == STATUS_FORWARD);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_now) begin
+      late_bundle  <= e7_bundle;
+      late_cause   <= dropped ? CAUSE_DROPPED : CAUSE_PARITY;
+      late_address <= e7_address;
+    end
+  end
+
+  assign late_event_valid   = late_valid && !flushed_by(flush_apply, late_bundle, oldest, flush_age);
+  assign late_event_bundle  = late_bundle;
+  assign late_event_cause   = late_cause;
+  assign late_event_address = late_address;
+
+endmodule

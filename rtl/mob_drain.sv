@@ -1,0 +1,181 @@
+// ===========================================================================
+// mob_drain.sv : drain reads and data-cache write registers
+// ===========================================================================
+
+module mob_drain (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // bank drain picks
+  input  logic [3:0]            pick_valid,
+  input  logic [3:0][4:0]       pick_entry,
+  input  logic [3:0][1:0]       pick_owner,
+  input  logic [3:0][4:0]       pick_slot,
+
+  // read-port arbitration
+  output logic [3:0]            request,
+  output logic [3:0][1:0]       request_owner,
+  output logic [3:0][4:0]       request_slot,
+  input  logic [3:0]            grant,
+  input  logic [3:0][135:0]     store_read_data,
+
+  // entry state in the banks
+  output logic [3:0]            issue,
+  output logic [3:0][4:0]       issue_entry,
+  output logic [3:0]            discard,
+  output logic [3:0][4:0]       discard_entry,
+  output logic [3:0]            done,
+  output logic [3:0][4:0]       done_entry,
+  output logic [3:0][1:0]       done_owner,
+  output logic [3:0][4:0]       read_entry,
+  input  logic [3:0][25:0]      entry_tag,
+  input  logic [3:0][15:0]      entry_be,
+
+  // data-cache write ports
+  output logic [3:0]            dc_valid,
+  input  logic [3:0]            dc_ready,
+  output logic [3:0][27:0]      dc_addr,
+  output logic [3:0][15:0]      dc_be,
+  output logic [3:0][127:0]     dc_data,
+  output logic [3:0]            dc_poison,
+  output logic                  poison_event,
+
+  // line of the store that drained on the last edge
+  output logic [3:0]            settle_valid,
+  output logic [3:0][25:0]      settle_tag,
+  output logic [3:0][15:0]      settle_be
+);
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline per bank
+  // ---------------------------------------------------------------------------
+  // The read is issued into the owner read register, the macro samples it
+  // on the next edge and the data lands in the write register on the edge
+  // after. A bank issues only while its write register is empty and not in
+  // the cycle right after an issue, when its registered pick is stale.
+  logic [3:0]      issue_valid;
+  logic [3:0][1:0] issue_owner;
+  logic [3:0][4:0] issued_entry;
+  logic [3:0]      read_valid;
+  logic [3:0][1:0] read_owner;
+  logic [3:0]      write_valid;
+  logic [3:0][4:0] write_entry;
+  logic [3:0][1:0] write_owner;
+  logic [3:0][7:0] write_parity;
+  logic [3:0]      handshake;
+  logic [3:0]      held;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      request[bank]       = pick_valid[bank] && !issue_valid[bank] && !write_valid[bank];
+      request_owner[bank] = pick_owner[bank];
+      request_slot[bank]  = pick_slot[bank];
+      issue[bank]         = request[bank] && grant[bank];
+      issue_entry[bank]   = pick_entry[bank];
+      handshake[bank]     = write_valid[bank] && dc_ready[bank];
+      held[bank]          = write_valid[bank] && !dc_ready[bank];
+      discard[bank]       = read_valid[bank] && held[bank];
+      discard_entry[bank] = read_entry[bank];
+      done[bank]          = handshake[bank];
+      done_entry[bank]    = write_entry[bank];
+      done_owner[bank]    = write_owner[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 4'd0;
+      read_valid  <= 4'd0;
+    end else begin
+      issue_valid <= issue;
+      read_valid  <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (issue[bank]) begin
+        issue_owner[bank]  <= pick_owner[bank];
+        issued_entry[bank] <= pick_entry[bank];
+      end
+      if (issue_valid[bank]) begin
+        read_owner[bank] <= issue_owner[bank];
+        read_entry[bank] <= issued_entry[bank];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write registers
+  // ---------------------------------------------------------------------------
+  // A read that returns while the write register is still held is
+  // discarded, and its store goes back to waiting for a new pick.
+  logic [3:0] capture;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      capture[bank] = read_valid[bank] && !held[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (capture[bank]) begin
+          write_valid[bank] <= 1'b1;
+        end else if (handshake[bank]) begin
+          write_valid[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [3:0][135:0] returned;
+  logic [3:0][7:0]   half_error;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write
+    assign returned[bank] = store_read_data[read_owner[bank]];
+
+    always_ff @(posedge clk) begin
+      if (capture[bank]) begin
+        write_entry[bank]  <= read_entry[bank];
+        write_owner[bank]  <= read_owner[bank];
+        dc_addr[bank]      <= {entry_tag[bank], 2'(bank)};
+        dc_be[bank]        <= entry_be[bank];
+        dc_data[bank]      <= returned[bank][127:0];
+        write_parity[bank] <= returned[bank][135:128];
+      end
+    end
+
+    // Ports and poison
+    for (genvar half = 0; half < 8; half++) begin : g_half
+      assign half_error[bank][half] = ^{write_parity[bank][half], dc_data[bank][16*half +: 16]};
+    end
+
+    assign dc_valid[bank]  = rst_n && write_valid[bank];
+    assign dc_poison[bank] = write_valid[bank] && (half_error[bank] != 8'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      poison_event <= 1'b0;
+      settle_valid <= 4'd0;
+    end else begin
+      poison_event <= |(handshake & dc_poison);
+      settle_valid <= handshake;
+    end
+  end
+
+  // Loads still to search the drained store are found by its line
+  for (genvar bank = 0; bank < 4; bank++) begin : g_settle
+    always_ff @(posedge clk) begin
+      if (handshake[bank]) begin
+        settle_tag[bank] <= dc_addr[bank][27:2];
+        settle_be[bank]  <= dc_be[bank];
+      end
+    end
+  end
+
+endmodule

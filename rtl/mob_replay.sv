@@ -1,0 +1,346 @@
+// ===========================================================================
+// mob_replay.sv : replay flags, oldest report and record macros
+// ===========================================================================
+
+module mob_replay (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_enable,
+  input  logic                  mbist_mode,
+
+  // ordering state
+  input  logic [5:0]            oldest,
+  input  logic                  commit_apply,
+  input  logic [5:0]            commit_bundle,
+  input  logic                  flush_apply,
+  input  logic [5:0]            flush_age,
+
+  // violations found by the banks
+  input  logic [3:0]            violation_valid,
+  input  logic [3:0][5:0]       violation_bundle,
+  input  logic [3:0][1:0]       violation_cluster,
+  input  logic [3:0][1:0]       violation_store_cluster,
+  input  logic [3:0][5:0]       violation_store_bundle,
+  input  logic [3:0][19:0]      violation_address,
+
+  // load replays per cluster, from the search and from the output register
+  input  logic [3:0]            early_valid,
+  input  logic [3:0][5:0]       early_bundle,
+  input  logic [3:0][2:0]       early_cause,
+  input  logic [3:0][19:0]      early_address,
+  input  logic [3:0]            late_valid,
+  input  logic [3:0][5:0]       late_bundle,
+  input  logic [3:0][2:0]       late_cause,
+  input  logic [3:0][19:0]      late_address,
+
+  // sequencer report
+  output logic                  sq_replay_valid,
+  output logic [5:0]            sq_replay_bundle,
+
+  // record read
+  input  logic [7:0]            replay_select,
+  input  logic                  replay_select_write,
+  output logic [31:0]           replay_record,
+
+  // BIST
+  input  logic                  bist_read_enable,
+  input  logic [5:0]            bist_read_address,
+  input  logic                  bist_write_enable,
+  input  logic [5:0]            bist_write_address,
+  input  logic [63:0]           bist_write_data,
+  output logic [127:0]          bist_read_data
+);
+
+  localparam logic [2:0] CAUSE_VIOLATION = 3'd5;
+
+  function automatic logic [5:0] lowest_set(input logic [31:0] vector);
+    logic [15:0]      found1;
+    logic [15:0][0:0] index1;
+    logic [7:0]       found2;
+    logic [7:0][1:0]  index2;
+    logic [3:0]       found3;
+    logic [3:0][2:0]  index3;
+    logic [1:0]       found4;
+    logic [1:0][3:0]  index4;
+    for (int node = 0; node < 16; node++) begin
+      found1[node] = vector[2*node] || vector[2*node+1];
+      index1[node] = !vector[2*node];
+    end
+    for (int node = 0; node < 8; node++) begin
+      found2[node] = found1[2*node] || found1[2*node+1];
+      index2[node] = found1[2*node] ? {1'b0, index1[2*node]} : {1'b1, index1[2*node+1]};
+    end
+    for (int node = 0; node < 4; node++) begin
+      found3[node] = found2[2*node] || found2[2*node+1];
+      index3[node] = found2[2*node] ? {1'b0, index2[2*node]} : {1'b1, index2[2*node+1]};
+    end
+    for (int node = 0; node < 2; node++) begin
+      found4[node] = found3[2*node] || found3[2*node+1];
+      index4[node] = found3[2*node] ? {1'b0, index3[2*node]} : {1'b1, index3[2*node+1]};
+    end
+    return {found4[0] || found4[1], found4[0] ? {1'b0, index4[0]} : {1'b1, index4[1]}};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Events
+  // ---------------------------------------------------------------------------
+  // Twelve sources: a violation from each bank, and per cluster a replay
+  // from the search and a parity error or dropped response from the
+  // output register. The sources have already removed flushed bundles.
+  localparam int SOURCES = 12;
+
+  logic [SOURCES-1:0]       event_valid;
+  logic [SOURCES-1:0][5:0]  event_bundle;
+  logic [SOURCES-1:0][1:0]  event_cluster;
+  logic [SOURCES-1:0][31:0] event_field;
+  logic [SOURCES-1:0]       event_macro;
+  logic [SOURCES-1:0]       event_upper;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_event
+    assign event_macro[source] = event_cluster[source][1];
+    assign event_upper[source] = event_cluster[source][0];
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      event_valid[bank]   = violation_valid[bank];
+      event_bundle[bank]  = violation_bundle[bank];
+      event_cluster[bank] = violation_cluster[bank];
+      event_field[bank]   = {1'b1, CAUSE_VIOLATION, violation_store_cluster[bank],
+                             violation_store_bundle[bank], violation_address[bank]};
+    end
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      event_valid[4+cluster]   = early_valid[cluster];
+      event_bundle[4+cluster]  = early_bundle[cluster];
+      event_cluster[4+cluster] = 2'(cluster);
+      event_field[4+cluster]   = {1'b1, early_cause[cluster], 8'd0, early_address[cluster]};
+      event_valid[8+cluster]   = late_valid[cluster];
+      event_bundle[8+cluster]  = late_bundle[cluster];
+      event_cluster[8+cluster] = 2'(cluster);
+      event_field[8+cluster]   = {1'b1, late_cause[cluster], 8'd0, late_address[cluster]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Flags
+  // ---------------------------------------------------------------------------
+  logic [63:0] flag;
+  logic [63:0] flag_set;
+  logic [63:0] flag_clear;
+  logic [63:0] flag_kept;
+
+  always_comb begin
+    logic [5:0] distance;
+    flag_set = 64'd0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (event_valid[source]) begin
+        flag_set[event_bundle[source]] = 1'b1;
+      end
+    end
+    for (int number = 0; number < 64; number++) begin
+      distance           = 6'(number) - oldest;
+      flag_clear[number] = (flush_apply && distance >= flush_age)
+                        || (commit_apply && 6'(number) == commit_bundle);
+    end
+  end
+
+  assign flag_kept = flag & ~flag_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag <= 64'd0;
+    end else begin
+      flag <= (flag | flag_set) & ~flag_clear;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Oldest flagged bundle
+  // ---------------------------------------------------------------------------
+  // The report leaves out the bundles cleared in the same cycle, so a
+  // flushed bundle is gone from the port by the sq_flush_done cycle.
+  logic [63:0]  rotated;
+  logic [5:0]   lower_search;
+  logic [5:0]   upper_search;
+  logic         report_found;
+  logic [5:0]   report_age;
+
+  assign rotated      = (flag_kept >> oldest) | (flag_kept << (7'd64 - {1'b0, oldest}));
+  assign lower_search = lowest_set(rotated[31:0]);
+  assign upper_search = lowest_set(rotated[63:32]);
+  assign report_found = lower_search[5] || upper_search[5];
+  assign report_age   = lower_search[5] ? {1'b0, lower_search[4:0]} : {1'b1, upper_search[4:0]};
+
+  logic report_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_valid     <= 1'b0;
+      sq_replay_bundle <= 6'd0;
+    end else begin
+      report_valid     <= report_found;
+      sq_replay_bundle <= oldest + report_age;
+    end
+  end
+
+  assign sq_replay_valid = rst_n && report_valid;
+
+  // ---------------------------------------------------------------------------
+  // Record writes
+  // ---------------------------------------------------------------------------
+  // Each macro holds two clusters and takes one write per cycle, the event
+  // of the oldest bundle. The first write of a bundle since its flag was
+  // cleared writes the whole word, so the other cluster's field reads zero.
+  logic [1:0][63:0]  written;
+  logic [1:0]        record_write;
+  logic [1:0][5:0]   record_address;
+  logic [1:0][63:0]  record_data;
+  logic [1:0][63:0]  record_mask;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : g_record
+    logic [3:0] winner;
+    logic       upper;
+
+    always_comb begin
+      logic [14:0]      node_valid;
+      logic [14:0][5:0] node_age;
+      logic [14:0][3:0] node_source;
+      logic [3:0]       source;
+      for (int leaf = 0; leaf < 8; leaf++) begin
+        if (leaf < 4) begin
+          source = 4'(leaf);
+        end else begin
+          source = 4'(4 + 2 * macro + (leaf - 4) % 2 + 4 * ((leaf - 4) / 2));
+        end
+        node_valid[7+leaf]  = event_valid[source] && (event_macro[source] == 1'(macro));
+        node_age[7+leaf]    = event_bundle[source] - oldest;
+        node_source[7+leaf] = source;
+      end
+      for (int node = 6; node >= 0; node--) begin
+        if (node_valid[2*node+1] && (!node_valid[2*node+2] || node_age[2*node+1] <= node_age[2*node+2])) begin
+          node_valid[node]  = 1'b1;
+          node_age[node]    = node_age[2*node+1];
+          node_source[node] = node_source[2*node+1];
+        end else begin
+          node_valid[node]  = node_valid[2*node+2];
+          node_age[node]    = node_age[2*node+2];
+          node_source[node] = node_source[2*node+2];
+        end
+      end
+      record_write[macro] = node_valid[0];
+      winner              = node_source[0];
+    end
+
+    assign upper                 = event_upper[winner];
+    assign record_address[macro] = event_bundle[winner];
+    assign record_data[macro]    = upper ? {event_field[winner], 32'd0} : {32'd0, event_field[winner]};
+    assign record_mask[macro]    = !written[macro][record_address[macro]] ? {64{1'b1}}
+                                 : upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        written[macro] <= 64'd0;
+      end else begin
+        for (int number = 0; number < 64; number++) begin
+          if (flag_clear[number]) begin
+            written[macro][number] <= 1'b0;
+          end else if (record_write[macro] && record_address[macro] == 6'(number)) begin
+            written[macro][number] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record read
+  // ---------------------------------------------------------------------------
+  logic [1:0]       read_enable;
+  logic [1:0][63:0] read_data;
+  logic             read_pending;
+  logic             read_upper;
+  logic             read_macro;
+  logic             read_written;
+  logic [63:0]      written_selected;
+  logic [63:0]      read_selected;
+
+  assign written_selected = replay_select[7] ? written[1] : written[0];
+  assign read_selected    = read_macro ? read_data[1] : read_data[0];
+
+  always_comb begin
+    read_enable[0] = replay_select_write && !replay_select[7];
+    read_enable[1] = replay_select_write && replay_select[7];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= replay_select_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_select_write) begin
+      read_upper   <= replay_select[6];
+      read_macro   <= replay_select[7];
+      read_written <= written_selected[replay_select[5:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_record <= 32'd0;
+    end else if (read_pending) begin
+      if (!read_written) begin
+        replay_record <= 32'd0;
+      end else if (read_upper) begin
+        replay_record <= read_selected[63:32];
+      end else begin
+        replay_record <= read_selected[31:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+  mob_rf_64x64 u_rf_record0 (
+    .clk                (clk),
+    .scan_enable        (scan_enable),
+    .mbist_mode         (mbist_mode),
+    .read_enable        (read_enable[0]),
+    .read_address       (replay_select[5:0]),
+    .read_data          (read_data[0]),
+    .write_enable       (record_write[0]),
+    .write_address      (record_address[0]),
+    .write_data         (record_data[0]),
+    .write_mask         (record_mask[0]),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    (bist_write_data)
+  );
+
+  mob_rf_64x64 u_rf_record1 (
+    .clk                (clk),
+    .scan_enable        (scan_enable),
+    .mbist_mode         (mbist_mode),
+    .read_enable        (read_enable[1]),
+    .read_address       (replay_select[5:0]),
+    .read_data          (read_data[1]),
+    .write_enable       (record_write[1]),
+    .write_address      (record_address[1]),
+    .write_data         (record_data[1]),
+    .write_mask         (record_mask[1]),
+    .bist_read_enable   (bist_read_enable),
+    .bist_read_address  (bist_read_address),
+    .bist_write_enable  (bist_write_enable),
+    .bist_write_address (bist_write_address),
+    .bist_write_data    (bist_write_data)
+  );
+
+  assign bist_read_data = {read_data[1], read_data[0]};
+
+endmodule
