@@ -68,7 +68,9 @@ foreach plusargs [dict get $bench plusargs] {
     set handle [open $log r]
     set lines [split [string trimright [read $handle] "\n"] "\n"]
     close $handle
-    set last [lindex $lines end]
+    # Verilator closes with its own report lines after $finish
+    set verdicts [lsearch -all -inline -not -regexp $lines {^(FIGURE |- (Verilator|S i m|.*: Verilog )|\s*$)}]
+    set last [string trim [lindex $verdicts end]]
     set bad [lsearch -regexp $lines {BENCH FAIL|%Error|\$error|Assertion failed}]
     if {$status == 0 && $last eq "BENCH PASS" && $bad < 0} {
         incr passed
