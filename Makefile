@@ -21,7 +21,7 @@ help:
 # Verification
 # ---------------------------------------------------------------------------
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP -Wno-SPECIFYIGN --top-module cobar_mob $(RTL) tb/models/*.sv $(KIT_CELLS)
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module cobar_mob scripts/lint.vlt $(RTL) tb/models/*.sv $(KIT_CELLS)
 
 bench:
 	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS)
@@ -44,6 +44,7 @@ signoff-quick:
 # Flow
 # ---------------------------------------------------------------------------
 -include flow/flow.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf build/bench build/flow build/signoff

@@ -135,7 +135,13 @@ module mob_csr (
       write_data   <= {s_axi_wdata[9:8], s_axi_wdata[5:0]};
       write_strobe <= s_axi_wstrb[1:0];
     end
-    if (write_fire) begin
+  end
+
+  // Response codes are reset so that no response output is unknown
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      write_error <= 1'b0;
+    end else if (write_fire) begin
       write_error <= !write_mapped;
     end
   end
@@ -235,6 +241,13 @@ module mob_csr (
   always_ff @(posedge axi_clk) begin
     if (s_axi_arvalid && s_axi_arready) begin
       read_data  <= read_value;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      read_error <= 1'b0;
+    end else if (s_axi_arvalid && s_axi_arready) begin
       read_error <= !register_mapped(s_axi_araddr);
     end
   end
