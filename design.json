@@ -46,7 +46,7 @@
   "model": "tb/mob_ref_model.sv",
   "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cobar_mob_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cobar_mob_flow.sdc"]},
   "goal": {"figure": "bench_ops_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -40,7 +40,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The register files have a typical view only, so they carry twice the margin.
-set register_files [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64}]
+# The derate is set on the instances, which write_sdc keeps for later stages.
+set register_files [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
+if {![llength $register_files]} { error "cobar_mob.sdc: no register-file instance to derate" }
 set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late  1.10 -cell_delay $register_files
 
@@ -87,12 +89,15 @@ set budget(cache)     555
 set budget(sequencer) 500
 set budget(axi)       1100
 set budget(test)      500
-set budget(reset)     500
+# The resets gate the handshake outputs in their first cycle, so they must
+# come from the core's reset registers beside the southwest corner.
+set budget(reset)     150
 
 set core_clock [at_mean_arrival clk]
 set axi_clock  [at_mean_arrival axi_clk]
 
 proc port_budget {clock delay inputs outputs} {
+    if {![llength $inputs] && ![llength $outputs]} { error "port_budget: no port to constrain" }
     if {[llength $inputs]} {
         set_input_delay {*}$clock -max $delay $inputs
         set_input_delay {*}$clock -min 0      $inputs

@@ -1,12 +1,8 @@
 # =============================================================================
-# cobar_mob_flow.sdc : implementation constraints, test pins left free
+# cobar_mob_flow.sdc : implementation constraints with the test pins free
 # =============================================================================
-# The flow repairs the functional and BIST paths together and the scan paths
-# for hold, so no test pin is held here. The sign-off modes hold them.
+# No test pin is held, so the flow repairs functional and BIST paths together
+# and the scan paths for hold. The sign-off modes hold the test pins.
 
 set cobar_mode flow
 source constraints/cobar_mob.sdc
-
-# scan_enable and mbist_mode are static in every mode and change only while
-# the block is idle, so no path starts at them.
-set_false_path -from [get_ports {scan_enable mbist_mode}]

@@ -7,73 +7,83 @@
 # Design
 # -----------------------------------------------------------------------------
 
-export DESIGN_NAME        = cobar_mob
-export DESIGN_NICKNAME    = cobar_mob
-export PLATFORM           = asap7
+export DESIGN_NAME             = cobar_mob
+export DESIGN_NICKNAME         = cobar_mob
+export PLATFORM                = asap7
+export VERILOG_FILES          ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SYNTH_HDL_FRONTEND      = slang
+export SDC_FILE                = constraints/cobar_mob_flow.sdc
+export COBAR_SDC               = constraints/cobar_mob_flow.sdc
 
-BANK_DEPTH               ?= 32
-export VERILOG_FILES     ?= $(sort $(wildcard rtl/*.sv))
-export VERILOG_TOP_PARAMS = BANK_DEPTH $(BANK_DEPTH)
-export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = constraints/cobar_mob_flow.sdc
-export COBAR_SDC          = constraints/cobar_mob_flow.sdc
+# The RTL's own BANK_DEPTH applies unless one is given for a size count.
+ifneq ($(BANK_DEPTH),)
+export VERILOG_TOP_PARAMS      = BANK_DEPTH $(BANK_DEPTH)
+endif
 
 # -----------------------------------------------------------------------------
 # Register-file macros
 # -----------------------------------------------------------------------------
 
-export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
-                            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-                            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export GDS_ALLOW_EMPTY    = fake.*
+export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+                                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+                                 $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY         = fake.*
 
 # -----------------------------------------------------------------------------
 # Corners and threshold voltages
 # -----------------------------------------------------------------------------
-# Synthesis maps at the slow corner. The register files have one typical view,
-# which serves both corners.
+# Synthesis maps at the slow corner. The register files have one typical
+# view, which serves both corners. No SLVT cell is used.
 
-export CORNER             = WC
-export CORNERS            = slow fast
-export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ASAP7_USE_VT       = LVT RVT
+export CORNER                  = WC
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT            = LVT RVT
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
-export ABC_CLOCK_PERIOD_IN_PS = 1111
-export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_CANONICALIZE_TCL  = flow/synth_gating.tcl
+export COBAR_CLOCK_GATING     ?= 1
+export POST_SYNTH_TCL          = flow/synth_count.tcl
 
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
+# The pins go in through the footprint hook, before the macros are placed
+# against them. Tapcell cuts the rows 2 um around each macro, which is the
+# macro keep-out.
 
-export COBAR_UTILIZATION  = 52
-export COBAR_ASPECT_RATIO = 1.6
-export PRE_FLOORPLAN_TCL  = flow/floorplan.tcl
-export FOOTPRINT_TCL      = flow/pins.tcl
-export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = flow/macros.tcl
-export MACRO_PLACE_HALO   = 2 2
-export MACRO_ROWS_HALO_X  = 2
-export MACRO_ROWS_HALO_Y  = 2
-export PDN_TCL            = flow/pdn.tcl
+export COBAR_UTILIZATION       = 52
+export COBAR_ASPECT_RATIO      = 1.6
+export PRE_FLOORPLAN_TCL       = flow/floorplan.tcl
+export FOOTPRINT_TCL           = flow/pins.tcl
+export POST_FLOORPLAN_TCL      = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL     = flow/macros.tcl
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+export PDN_TCL                 = flow/pdn.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.62
-export PRE_GLOBAL_PLACE_TCL = flow/place.tcl
+export PLACE_DENSITY           = 0.62
+export POST_GLOBAL_PLACE_TCL   = flow/place.tcl
+export POST_RESIZE_TCL         = flow/place.tcl
+export POST_DETAIL_PLACE_TCL   = flow/place_report.tcl
 
 # -----------------------------------------------------------------------------
 # Routing layers
 # -----------------------------------------------------------------------------
 # Signals stop at M7. M8 and M9 carry only the supply mesh.
 
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M7
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7

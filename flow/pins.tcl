@@ -73,12 +73,14 @@ place_along east $clearance                    [expr {$middle - $clearance}] [po
 # -----------------------------------------------------------------------------
 # Data-cache banks, north
 # -----------------------------------------------------------------------------
-# Bank 0 is westmost. Each bank takes a quarter of the edge, above its match bank.
+# The cache pins take the middle 60% of the edge, between the cluster macro
+# groups, so that each match bank can sit under its own bank's pins. Bank 0
+# is westmost.
 
-set quarter [expr {$width / 4}]
+set span [expr {0.6 * $width / 4}]
 for {set bank 0} {$bank < 4} {incr bank} {
-    place_along north [expr {$bank * $quarter + $clearance}] [expr {($bank + 1) * $quarter - $clearance}] \
-        [ports_matching dc${bank}_*]
+    set start [expr {0.2 * $width + $bank * $span}]
+    place_along north [expr {$start + $clearance}] [expr {$start + $span - $clearance}] [ports_matching dc${bank}_*]
 }
 
 # -----------------------------------------------------------------------------

@@ -1,3 +1,7 @@
 # =============================================================================
-# place.tcl : placement settings before global placement
+# place.tcl : supply connections of cells added during placement
 # =============================================================================
+# Timing-driven placement and repair add buffers with open supply pins. The
+# connection rules stored by the power grid step join them.
+
+global_connect

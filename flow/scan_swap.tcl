@@ -36,6 +36,17 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Clock gates that synthesis added have their test pin tied low.
+set rewired 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    if {[$test getNet] eq $scan_enable} continue
+    $test disconnect
+    $test connect $scan_enable
+    incr rewired
+}
+
 # -----------------------------------------------------------------------------
 # Flops per clock
 # -----------------------------------------------------------------------------
@@ -48,4 +59,4 @@ foreach clock [all_clocks] {
     }
     dict set per_clock [get_name $clock] $count
 }
-utl::info FLW 932 "swapped $swapped flops to scan flops; per clock: $per_clock"
+utl::info FLW 932 "swapped $swapped flops to scan flops, joined $rewired clock gates to scan_enable; per clock: $per_clock"

@@ -40,7 +40,7 @@ driver   = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name     = "*rst_n"
 modes    = ["func", "bist", "shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.15]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

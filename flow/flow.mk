@@ -1,0 +1,102 @@
+# =============================================================================
+# flow.mk : flow targets from synthesis through placement
+# =============================================================================
+# Included by the top Makefile. Results go to build/flow/results/asap7/
+# cobar_mob/$(FLOW_VARIANT), logs and reports beside them.
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_VARIANT ?= base
+
+FLOW_WORK    := build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/cobar_mob/$(FLOW_VARIANT)
+FLOW_CHECKS   = $(FLOW_WORK)/checks/$(FLOW_VARIANT)
+FLOW_TIMEOUT := timeout 3600
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# DFFHQx4, the flop that yosys prefers and that has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+           NUM_CORES=$(FLOW_THREADS) $(if $(BANK_DEPTH),BANK_DEPTH=$(BANK_DEPTH)) \
+           DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place flow-ci check-place check-floorplan check-floorplan-bad place-image
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# -----------------------------------------------------------------------------
+# Checks of a placed database
+# -----------------------------------------------------------------------------
+# PLACED names the database, LEGAL says whether its cells are legalized.
+
+PLACED ?= 3_place
+LEGAL  ?= 1
+CHAINS ?= 0
+
+check-place:
+	@mkdir -p $(FLOW_CHECKS)
+	COBAR_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	COBAR_ODB=$(FLOW_RESULTS)/$(PLACED).odb COBAR_SDC=constraints/cobar_mob_flow.sdc COBAR_LEGAL=$(LEGAL) \
+	    $(FLOW_TIMEOUT) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_place.tcl \
+	    2>&1 | tee $(FLOW_CHECKS)/check_place.log; exit $${PIPESTATUS[0]}
+
+check-floorplan:
+	@mkdir -p $(FLOW_CHECKS)
+	COBAR_ODB=$(FLOW_RESULTS)/$(PLACED).odb COBAR_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	COBAR_CONFIG=flow/config.mk COBAR_LEGAL=$(LEGAL) COBAR_CHAINS=$(CHAINS) \
+	    $(FLOW_TIMEOUT) openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
+	    2>&1 | tee $(FLOW_CHECKS)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+# The floorplan check must fail on a damaged copy of the placed database and
+# name each fault that tests/cases/floorplan_faults.tcl plants.
+check-floorplan-bad:
+	@mkdir -p $(FLOW_CHECKS)
+	COBAR_ODB=$(FLOW_RESULTS)/$(PLACED).odb COBAR_DAMAGED=$(FLOW_CHECKS)/damaged.odb \
+	    $(FLOW_TIMEOUT) openroad -exit -no_splash tests/cases/floorplan_faults.tcl
+	sed 's/^\(export *MAX_ROUTING_LAYER *=\).*/\1 M8/' flow/config.mk > $(FLOW_CHECKS)/damaged_config.mk
+	! COBAR_ODB=$(FLOW_CHECKS)/damaged.odb COBAR_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	  COBAR_CONFIG=$(FLOW_CHECKS)/damaged_config.mk COBAR_LEGAL=$(LEGAL) COBAR_CHAINS=$(CHAINS) \
+	    $(FLOW_TIMEOUT) openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
+	    > $(FLOW_CHECKS)/check_floorplan_bad.log 2>&1
+	grep -q "FLOORPLAN CHECK FAIL" $(FLOW_CHECKS)/check_floorplan_bad.log
+	grep -q "columns do not face each other" $(FLOW_CHECKS)/check_floorplan_bad.log
+	grep -q "port cl2_req_valid is on the west edge" $(FLOW_CHECKS)/check_floorplan_bad.log
+	grep -q "lies within 2.0 um of" $(FLOW_CHECKS)/check_floorplan_bad.log
+	grep -q "MAX_ROUTING_LAYER is M8" $(FLOW_CHECKS)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check found every planted fault"
+
+# -----------------------------------------------------------------------------
+# Placement picture
+# -----------------------------------------------------------------------------
+
+place-image:
+	@mkdir -p $(FLOW_CHECKS) doc/images
+	COBAR_ODB=$(FLOW_RESULTS)/$(PLACED).odb COBAR_BOXES=$(FLOW_CHECKS)/boxes.txt \
+	    $(FLOW_TIMEOUT) openroad -exit -no_splash flow/place_image.tcl > $(FLOW_CHECKS)/place_image.log 2>&1
+	$(FLOW_TIMEOUT) klayout -zz -r flow/place_image.py \
+	    -rd boxes=$(FLOW_CHECKS)/boxes.txt -rd image=doc/images/placement.png
+	test -s doc/images/placement.png
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Through global placement, then the constraint, macro, supply and floorplan
+# checks on that database. The stock metrics reports are left out for time.
+
+flow-ci:
+	$(ORFS) 3_3_place_gp SKIP_REPORT_METRICS=1
+	$(MAKE) --no-print-directory check-place PLACED=3_3_place_gp LEGAL=0
+	$(MAKE) --no-print-directory check-floorplan PLACED=3_3_place_gp LEGAL=0

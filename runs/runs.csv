@@ -1,0 +1,15 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells
+01_synth_d32,2026-12-24,42efb11+,synthesis,,,,,,18762,,141738
+01_synth_d28,2026-12-24,42efb11+,synthesis,,,,,,17341,,130083
+01_synth_d24,2026-12-24,42efb11+,synthesis,,,,,,15689,,116161
+01_synth_d20,2026-12-24,42efb11+,synthesis,,,,,,14124,,102881
+01_synth_d32_abc_area,2026-12-24,42efb11+,synthesis,,,,,,18649,,147014
+02_place_d20,2026-12-24,42efb11+,detailed placement,-923.8,-2969471,-15.9,0,,16549,56.5,120861
+03_clock_gating_d20_synth,2026-12-25,42efb11+,synthesis,,,,,,12859,,89814
+03_clock_gating_d20,2026-12-25,42efb11+,detailed placement,-849.8,-1878204,-13.0,,,15328,57.0,108729
+01_synth_gated_d32,2026-12-25,42efb11+,synthesis,,,,,,17002,,122734
+01_synth_gated_d28,2026-12-25,42efb11+,synthesis,,,,,,15581,,111825
+01_synth_gated_d24,2026-12-25,42efb11+,synthesis,,,,,,14163,,100208
+01_synth_gated_d20,2026-12-25,42efb11+,synthesis,,,,,,12783,,89289
+04_cache_pins_d20,2026-12-25,42efb11+,detailed placement,-981.9,-3221261,-11.2,0,,15227,56.9,108061
+05_flow_ci_d32,2026-12-25,42efb11+,global placement,-1181.6,,,,,20620,57.6,145234
