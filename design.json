@@ -33,13 +33,13 @@
       "+test=workload",
       "+test=conflict",
       "+test=directed_order",
-      "+test=directed_drain",
+      "+test=directed_drain +rf_fault=u_cq3.u_rf_data0 +rf_fault_word=0 +rf_fault_bit=5",
       "+test=directed_flush",
       "+test=random +seed=1",
       "+test=resets",
       "+test=axi",
       "+test=bist",
-      "+test=bist_fault +rf_fault=u_cq2.u_rf_data1 +rf_fault_word=7 +rf_fault_bit=13"
+      "+test=bist_fault +rf_fault=u_cq2.u_rf_data1 +rf_fault_word=7 +rf_fault_bit=13 +bist_fail_bit=9"
     ]
   },
   "spec": "doc/spec.rst",

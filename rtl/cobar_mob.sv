@@ -231,11 +231,7 @@ module cobar_mob #(
   // ===========================================================================
   // ordering state
   logic [5:0]         oldest;
-  logic [5:0]         next_commit;
   logic               commit_apply;
-  logic [5:0]         commit_bundle;
-  logic               flush_apply;
-  logic [5:0]         flush_age;
   logic [3:0]         head_valid;
   logic [3:0][5:0]    head_bundle;
 
@@ -243,6 +239,7 @@ module cobar_mob #(
   logic [3:0]         op_valid;
   logic [3:0]         op_store;
   logic [3:0]         op_stale;
+  logic [3:0]         op_next;
   logic [3:0]         op_room;
   logic [3:0][1:0]    op_bank;
   logic [3:0][5:0]    op_bundle;
@@ -281,6 +278,7 @@ module cobar_mob #(
   logic [3:0][1:0]    bank_owner;
   logic [3:0][4:0]    bank_owner_slot;
   logic [3:0]         bank_violation;
+  logic [3:0]         bank_violation_counted;
   logic [3:0][5:0]    bank_violation_bundle;
 
   // drain
@@ -298,7 +296,8 @@ module cobar_mob #(
   logic [3:0][4:0]    drain_discard_entry;
   logic [3:0]         drain_done;
   logic [3:0][4:0]    drain_done_entry;
-  logic [3:0][1:0]    drain_done_owner;
+  logic [3:0]         drained_valid;
+  logic [3:0][1:0]    drained_owner;
   logic [3:0][4:0]    drain_read_entry;
   logic [3:0][25:0]   drain_tag;
   logic [3:0][15:0]   drain_be;
@@ -375,20 +374,15 @@ module cobar_mob #(
     .sq_commit_valid    (sq_commit_valid),
     .sq_commit_bundle   (sq_commit_bundle),
     .sq_flush_valid     (sq_flush_valid),
-    .sq_flush_bundle    (sq_flush_bundle),
     .sq_oldest_bundle   (sq_oldest_bundle),
     .sq_flush_done      (sq_flush_done),
     .head_valid         (head_valid),
     .head_bundle        (head_bundle),
     .oldest             (oldest),
-    .next_commit        (next_commit),
     .commit_apply       (commit_apply),
-    .commit_bundle      (commit_bundle),
-    .flush_apply        (flush_apply),
-    .flush_age          (flush_age),
     .replay_counted     (replay_counted),
     .forward_counted    (forward_counted),
-    .violation_found    (bank_violation),
+    .violation_found    (bank_violation_counted),
     .commit_error_event (commit_error_event),
     .replay_events      (replay_events),
     .violation_events   (violation_events),
@@ -421,15 +415,15 @@ module cobar_mob #(
     .rsp_payload         (rsp_payload[0]),
     .oldest              (oldest),
     .commit_apply        (commit_apply),
-    .commit_bundle       (commit_bundle),
-    .flush_apply         (flush_apply),
-    .flush_age           (flush_age),
+    .sq_flush_valid      (sq_flush_valid),
+    .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[0]),
     .head_bundle         (head_bundle[0]),
     .ack                 (sq_ack[0]),
     .op_valid            (op_valid[0]),
     .op_store            (op_store[0]),
     .op_stale            (op_stale[0]),
+    .op_next             (op_next[0]),
     .op_room             (op_room[0]),
     .op_hold_lost        (hold_lost[0]),
     .op_bank             (op_bank[0]),
@@ -456,8 +450,8 @@ module cobar_mob #(
     .release_valid       (release_valid),
     .release_owner       (release_owner),
     .release_slot        (release_slot),
-    .drained_valid       (drain_done),
-    .drained_owner       (drain_done_owner),
+    .drained_valid       (drained_valid),
+    .drained_owner       (drained_owner),
     .drain_hwm           (drain_hwm),
     .drain_urgent        (drain_urgent[0]),
     .early_event_valid   (early_valid[0]),
@@ -501,15 +495,15 @@ module cobar_mob #(
     .rsp_payload         (rsp_payload[1]),
     .oldest              (oldest),
     .commit_apply        (commit_apply),
-    .commit_bundle       (commit_bundle),
-    .flush_apply         (flush_apply),
-    .flush_age           (flush_age),
+    .sq_flush_valid      (sq_flush_valid),
+    .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[1]),
     .head_bundle         (head_bundle[1]),
     .ack                 (sq_ack[1]),
     .op_valid            (op_valid[1]),
     .op_store            (op_store[1]),
     .op_stale            (op_stale[1]),
+    .op_next             (op_next[1]),
     .op_room             (op_room[1]),
     .op_hold_lost        (hold_lost[1]),
     .op_bank             (op_bank[1]),
@@ -536,8 +530,8 @@ module cobar_mob #(
     .release_valid       (release_valid),
     .release_owner       (release_owner),
     .release_slot        (release_slot),
-    .drained_valid       (drain_done),
-    .drained_owner       (drain_done_owner),
+    .drained_valid       (drained_valid),
+    .drained_owner       (drained_owner),
     .drain_hwm           (drain_hwm),
     .drain_urgent        (drain_urgent[1]),
     .early_event_valid   (early_valid[1]),
@@ -581,15 +575,15 @@ module cobar_mob #(
     .rsp_payload         (rsp_payload[2]),
     .oldest              (oldest),
     .commit_apply        (commit_apply),
-    .commit_bundle       (commit_bundle),
-    .flush_apply         (flush_apply),
-    .flush_age           (flush_age),
+    .sq_flush_valid      (sq_flush_valid),
+    .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[2]),
     .head_bundle         (head_bundle[2]),
     .ack                 (sq_ack[2]),
     .op_valid            (op_valid[2]),
     .op_store            (op_store[2]),
     .op_stale            (op_stale[2]),
+    .op_next             (op_next[2]),
     .op_room             (op_room[2]),
     .op_hold_lost        (hold_lost[2]),
     .op_bank             (op_bank[2]),
@@ -616,8 +610,8 @@ module cobar_mob #(
     .release_valid       (release_valid),
     .release_owner       (release_owner),
     .release_slot        (release_slot),
-    .drained_valid       (drain_done),
-    .drained_owner       (drain_done_owner),
+    .drained_valid       (drained_valid),
+    .drained_owner       (drained_owner),
     .drain_hwm           (drain_hwm),
     .drain_urgent        (drain_urgent[2]),
     .early_event_valid   (early_valid[2]),
@@ -661,15 +655,15 @@ module cobar_mob #(
     .rsp_payload         (rsp_payload[3]),
     .oldest              (oldest),
     .commit_apply        (commit_apply),
-    .commit_bundle       (commit_bundle),
-    .flush_apply         (flush_apply),
-    .flush_age           (flush_age),
+    .sq_flush_valid      (sq_flush_valid),
+    .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[3]),
     .head_bundle         (head_bundle[3]),
     .ack                 (sq_ack[3]),
     .op_valid            (op_valid[3]),
     .op_store            (op_store[3]),
     .op_stale            (op_stale[3]),
+    .op_next             (op_next[3]),
     .op_room             (op_room[3]),
     .op_hold_lost        (hold_lost[3]),
     .op_bank             (op_bank[3]),
@@ -696,8 +690,8 @@ module cobar_mob #(
     .release_valid       (release_valid),
     .release_owner       (release_owner),
     .release_slot        (release_slot),
-    .drained_valid       (drain_done),
-    .drained_owner       (drain_done_owner),
+    .drained_valid       (drained_valid),
+    .drained_owner       (drained_owner),
     .drain_hwm           (drain_hwm),
     .drain_urgent        (drain_urgent[3]),
     .early_event_valid   (early_valid[3]),
@@ -724,11 +718,11 @@ module cobar_mob #(
   mob_addr_xbar u_addr_xbar (
     .clk              (clk),
     .rst_n            (rst_n),
-    .flush_apply      (flush_apply),
-    .next_commit      (next_commit),
+    .sq_flush_valid   (sq_flush_valid),
     .op_valid         (op_valid),
     .op_store         (op_store),
     .op_stale         (op_stale),
+    .op_next          (op_next),
     .op_room          (op_room),
     .op_bank          (op_bank),
     .op_bundle        (op_bundle),
@@ -764,9 +758,8 @@ module cobar_mob #(
     .rst_n                   (rst_n),
     .oldest                  (oldest),
     .commit_apply            (commit_apply),
-    .commit_bundle           (commit_bundle),
-    .flush_apply             (flush_apply),
-    .flush_age               (flush_age),
+    .sq_flush_valid          (sq_flush_valid),
+    .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[0]),
     .request_store           (request_store[0]),
     .request_allocate        (request_allocate[0]),
@@ -792,6 +785,7 @@ module cobar_mob #(
     .result_owner            (bank_owner[0]),
     .result_owner_slot       (bank_owner_slot[0]),
     .result_violation        (bank_violation[0]),
+    .counted_violation       (bank_violation_counted[0]),
     .result_violation_bundle (bank_violation_bundle[0]),
     .drain_valid             (pick_valid[0]),
     .drain_entry             (pick_entry[0]),
@@ -819,9 +813,8 @@ module cobar_mob #(
     .rst_n                   (rst_n),
     .oldest                  (oldest),
     .commit_apply            (commit_apply),
-    .commit_bundle           (commit_bundle),
-    .flush_apply             (flush_apply),
-    .flush_age               (flush_age),
+    .sq_flush_valid          (sq_flush_valid),
+    .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[1]),
     .request_store           (request_store[1]),
     .request_allocate        (request_allocate[1]),
@@ -847,6 +840,7 @@ module cobar_mob #(
     .result_owner            (bank_owner[1]),
     .result_owner_slot       (bank_owner_slot[1]),
     .result_violation        (bank_violation[1]),
+    .counted_violation       (bank_violation_counted[1]),
     .result_violation_bundle (bank_violation_bundle[1]),
     .drain_valid             (pick_valid[1]),
     .drain_entry             (pick_entry[1]),
@@ -874,9 +868,8 @@ module cobar_mob #(
     .rst_n                   (rst_n),
     .oldest                  (oldest),
     .commit_apply            (commit_apply),
-    .commit_bundle           (commit_bundle),
-    .flush_apply             (flush_apply),
-    .flush_age               (flush_age),
+    .sq_flush_valid          (sq_flush_valid),
+    .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[2]),
     .request_store           (request_store[2]),
     .request_allocate        (request_allocate[2]),
@@ -902,6 +895,7 @@ module cobar_mob #(
     .result_owner            (bank_owner[2]),
     .result_owner_slot       (bank_owner_slot[2]),
     .result_violation        (bank_violation[2]),
+    .counted_violation       (bank_violation_counted[2]),
     .result_violation_bundle (bank_violation_bundle[2]),
     .drain_valid             (pick_valid[2]),
     .drain_entry             (pick_entry[2]),
@@ -929,9 +923,8 @@ module cobar_mob #(
     .rst_n                   (rst_n),
     .oldest                  (oldest),
     .commit_apply            (commit_apply),
-    .commit_bundle           (commit_bundle),
-    .flush_apply             (flush_apply),
-    .flush_age               (flush_age),
+    .sq_flush_valid          (sq_flush_valid),
+    .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[3]),
     .request_store           (request_store[3]),
     .request_allocate        (request_allocate[3]),
@@ -957,6 +950,7 @@ module cobar_mob #(
     .result_owner            (bank_owner[3]),
     .result_owner_slot       (bank_owner_slot[3]),
     .result_violation        (bank_violation[3]),
+    .counted_violation       (bank_violation_counted[3]),
     .result_violation_bundle (bank_violation_bundle[3]),
     .drain_valid             (pick_valid[3]),
     .drain_entry             (pick_entry[3]),
@@ -1032,7 +1026,8 @@ module cobar_mob #(
     .discard_entry   (drain_discard_entry),
     .done            (drain_done),
     .done_entry      (drain_done_entry),
-    .done_owner      (drain_done_owner),
+    .drained_valid   (drained_valid),
+    .drained_owner   (drained_owner),
     .read_entry      (drain_read_entry),
     .entry_tag       (drain_tag),
     .entry_be        (drain_be),
@@ -1058,9 +1053,8 @@ module cobar_mob #(
     .mbist_mode              (mbist_mode),
     .oldest                  (oldest),
     .commit_apply            (commit_apply),
-    .commit_bundle           (commit_bundle),
-    .flush_apply             (flush_apply),
-    .flush_age               (flush_age),
+    .sq_flush_valid          (sq_flush_valid),
+    .sq_flush_bundle         (sq_flush_bundle),
     .violation_valid         (bank_violation),
     .violation_bundle        (bank_violation_bundle),
     .violation_cluster       (bank_owner),

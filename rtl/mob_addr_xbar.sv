@@ -6,13 +6,13 @@ module mob_addr_xbar (
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic                  flush_apply,
-  input  logic [5:0]            next_commit,
+  input  logic                  sq_flush_valid,
 
   // input registers
   input  logic [3:0]            op_valid,
   input  logic [3:0]            op_store,
   input  logic [3:0]            op_stale,
+  input  logic [3:0]            op_next,
   input  logic [3:0]            op_room,
   input  logic [3:0][1:0]       op_bank,
   input  logic [3:0][5:0]       op_bundle,
@@ -51,17 +51,21 @@ module mob_addr_xbar (
   // that cannot take an entry waits. A load always enters and, without an
   // entry, is answered replay. An operation also waits while a flush applies
   // and while its queue has no slot for the request behind it.
-  logic [3:0]      commits_next;
+  logic            flush_apply;
   logic [3:0][3:0] entry_allowed;
   logic [3:0][3:0] wanted;
 
-  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_oldest
-    assign commits_next[cluster] = op_bundle[cluster] == next_commit;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_apply <= 1'b0;
+    end else begin
+      flush_apply <= sq_flush_valid;
+    end
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     for (genvar cluster = 0; cluster < 4; cluster++) begin : g_cluster
-      assign entry_allowed[bank][cluster] = free_plenty[bank] || (free_any[bank] && commits_next[cluster]);
+      assign entry_allowed[bank][cluster] = free_plenty[bank] || (free_any[bank] && op_next[cluster]);
       assign wanted[bank][cluster]        = op_valid[cluster] && op_room[cluster] && !flush_apply
                                          && (op_bank[cluster] == 2'(bank))
                                          && (!op_store[cluster] || entry_allowed[bank][cluster]);
@@ -71,24 +75,31 @@ module mob_addr_xbar (
   // ---------------------------------------------------------------------------
   // Round-robin per bank
   // ---------------------------------------------------------------------------
-  logic [3:0][1:0] pointer;
-  logic [3:0]      granted;
-  logic [3:0][1:0] winner;
+  // The order of the clusters is decoded from each pointer ahead of the
+  // requests, so a grant is one test against every cluster ahead of it.
+  logic [3:0][1:0]      pointer;
+  logic [3:0][3:0][3:0] ahead;
+  logic [3:0][3:0]      grant;
+  logic [3:0]           granted;
+  logic [3:0][1:0]      winner;
 
   always_comb begin
-    logic [1:0] position;
-    logic [3:0] candidates;
     for (int bank = 0; bank < 4; bank++) begin
-      granted[bank] = 1'b0;
-      winner[bank]  = 2'd0;
-      candidates    = wanted[bank];
-      for (int step = 3; step >= 0; step--) begin
-        position = pointer[bank] + 2'(step);
-        if (candidates[position]) begin
-          granted[bank] = 1'b1;
-          winner[bank]  = position;
+      for (int first = 0; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          ahead[bank][first][second] = 2'(2'(first) - pointer[bank]) < 2'(2'(second) - pointer[bank]);
         end
       end
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        grant[bank][cluster] = wanted[bank][cluster];
+        for (int other = 0; other < 4; other++) begin
+          if (wanted[bank][other] && ahead[bank][other][cluster]) begin
+            grant[bank][cluster] = 1'b0;
+          end
+        end
+      end
+      granted[bank] = wanted[bank] != 4'd0;
+      winner[bank]  = {grant[bank][2] || grant[bank][3], grant[bank][1] || grant[bank][3]};
     end
   end
 
@@ -106,22 +117,28 @@ module mob_addr_xbar (
   // Routing
   // ---------------------------------------------------------------------------
   always_comb begin
-    logic [3:0] allowed;
     op_issue = 4'd0;
     for (int bank = 0; bank < 4; bank++) begin
-      allowed = entry_allowed[bank];
-      if (granted[bank]) begin
-        op_issue[winner[bank]] = 1'b1;
-      end
+      op_issue               = op_issue | grant[bank];
       request_valid[bank]    = granted[bank];
-      request_store[bank]    = op_store[winner[bank]];
-      request_allocate[bank] = (op_store[winner[bank]] || !op_stale[winner[bank]])
-                            && allowed[winner[bank]];
-      request_bundle[bank]   = op_bundle[winner[bank]];
-      request_tag[bank]      = op_tag[winner[bank]];
-      request_be[bank]       = op_be[winner[bank]];
+      request_store[bank]    = 1'b0;
+      request_allocate[bank] = 1'b0;
+      request_bundle[bank]   = 6'd0;
+      request_tag[bank]      = 26'd0;
+      request_be[bank]       = 16'd0;
+      request_slot[bank]     = 5'd0;
       request_cluster[bank]  = winner[bank];
-      request_slot[bank]     = op_slot[winner[bank]];
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        if (grant[bank][cluster]) begin
+          request_store[bank]    = request_store[bank] | op_store[cluster];
+          request_allocate[bank] = request_allocate[bank]
+                                 | ((op_store[cluster] || !op_stale[cluster]) && entry_allowed[bank][cluster]);
+          request_bundle[bank]   = request_bundle[bank] | op_bundle[cluster];
+          request_tag[bank]      = request_tag[bank] | op_tag[cluster];
+          request_be[bank]       = request_be[bank] | op_be[cluster];
+          request_slot[bank]     = request_slot[bank] | op_slot[cluster];
+        end
+      end
     end
   end
 

@@ -9,12 +9,11 @@ module mob_bank #(
   input  logic        clk,
   input  logic        rst_n,
 
-  // ordering state, all ages taken from oldest
+  // ordering state
   input  logic [5:0]  oldest,
   input  logic        commit_apply,
-  input  logic [5:0]  commit_bundle,
-  input  logic        flush_apply,
-  input  logic [5:0]  flush_age,
+  input  logic        sq_flush_valid,
+  input  logic [5:0]  sq_flush_bundle,
 
   // request from the address crossbar (e1)
   input  logic        request_valid,
@@ -44,6 +43,7 @@ module mob_bank #(
   output logic [1:0]  result_owner,
   output logic [4:0]  result_owner_slot,
   output logic        result_violation,
+  output logic        counted_violation,
   output logic [5:0]  result_violation_bundle,
 
   // drain
@@ -83,60 +83,6 @@ module mob_bank #(
   localparam int ENTRIES       = 32;
   localparam int GROUP_SIZE    = (BANK_DEPTH + 3) / 4;
   localparam int RELEASE_DELAY = 4;
-
-  // ---------------------------------------------------------------------------
-  // Entries
-  // ---------------------------------------------------------------------------
-  logic [BANK_DEPTH-1:0]       entry_valid;
-  logic [BANK_DEPTH-1:0]       entry_store;
-  logic [BANK_DEPTH-1:0]       entry_committed;
-  logic [BANK_DEPTH-1:0][5:0]  entry_bundle;
-  logic [BANK_DEPTH-1:0][25:0] entry_tag;
-  logic [BANK_DEPTH-1:0][15:0] entry_be;
-  logic [BANK_DEPTH-1:0][1:0]  entry_owner;
-  logic [BANK_DEPTH-1:0][4:0]  entry_slot;
-  logic [BANK_DEPTH-1:0][1:0]  entry_drain;
-  logic [BANK_DEPTH-1:0][3:0]  entry_wait;
-
-  // Per-entry views padded to 32, so the trees below have a fixed shape
-  logic [ENTRIES-1:0]          valid;
-  logic [ENTRIES-1:0]          store;
-  logic [ENTRIES-1:0]          committed;
-  logic [ENTRIES-1:0][5:0]     bundle;
-  logic [ENTRIES-1:0][5:0]     age;
-  logic [ENTRIES-1:0][1:0]     owner;
-  logic [ENTRIES-1:0][4:0]     slot;
-  logic [ENTRIES-1:0][25:0]    tag;
-  logic [ENTRIES-1:0][15:0]    be;
-  logic [ENTRIES-1:0][1:0]     drain_state;
-  logic [ENTRIES-1:0][3:0]     wait_bits;
-
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_view
-    if (entry < BANK_DEPTH) begin : g_real
-      assign valid[entry]       = entry_valid[entry];
-      assign store[entry]       = entry_store[entry];
-      assign committed[entry]   = entry_committed[entry];
-      assign bundle[entry]      = entry_bundle[entry];
-      assign owner[entry]       = entry_owner[entry];
-      assign slot[entry]        = entry_slot[entry];
-      assign tag[entry]         = entry_tag[entry];
-      assign be[entry]          = entry_be[entry];
-      assign drain_state[entry] = entry_drain[entry];
-      assign wait_bits[entry]   = entry_wait[entry];
-    end else begin : g_pad
-      assign valid[entry]       = 1'b0;
-      assign store[entry]       = 1'b0;
-      assign committed[entry]   = 1'b0;
-      assign bundle[entry]      = 6'd0;
-      assign owner[entry]       = 2'd0;
-      assign slot[entry]        = 5'd0;
-      assign tag[entry]         = 26'd0;
-      assign be[entry]          = 16'd0;
-      assign drain_state[entry] = DRAIN_WAITING;
-      assign wait_bits[entry]   = 4'd0;
-    end
-    assign age[entry] = bundle[entry] - oldest;
-  end
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -190,6 +136,101 @@ module mob_bank #(
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Ordering state
+  // ---------------------------------------------------------------------------
+  // Ages are 7-bit keys {bundle < origin, bundle}, which order like
+  // (bundle - origin) mod 64 without a subtraction. The origin is a local copy
+  // of the oldest held bundle, one cycle old.
+  logic [5:0] origin;
+  logic [6:0] next_commit;
+  logic       flush_valid;
+  logic [5:0] flush_bundle;
+  logic [6:0] flush_key;
+
+  assign flush_key    = {flush_bundle < origin, flush_bundle};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      origin      <= 6'd0;
+      next_commit <= 7'd0;
+      flush_valid <= 1'b0;
+    end else begin
+      origin      <= oldest;
+      next_commit <= next_commit + 7'(commit_apply);
+      flush_valid <= sq_flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sq_flush_valid) begin
+      flush_bundle <= sq_flush_bundle;
+    end
+  end
+
+  function automatic logic [6:0] age_key(input logic [5:0] value, input logic [5:0] reference);
+    return {value < reference, value};
+  endfunction
+
+  function automatic logic flushed_by(input logic apply, input logic [6:0] key, input logic [6:0] threshold);
+    return apply && (key >= threshold);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+  logic [BANK_DEPTH-1:0]       entry_valid;
+  logic [BANK_DEPTH-1:0]       entry_store;
+  logic [BANK_DEPTH-1:0]       entry_committed;
+  logic [BANK_DEPTH-1:0][5:0]  entry_bundle;
+  logic [BANK_DEPTH-1:0][25:0] entry_tag;
+  logic [BANK_DEPTH-1:0][15:0] entry_be;
+  logic [BANK_DEPTH-1:0][1:0]  entry_owner;
+  logic [BANK_DEPTH-1:0][4:0]  entry_slot;
+  logic [BANK_DEPTH-1:0][1:0]  entry_drain;
+  logic [BANK_DEPTH-1:0][3:0]  entry_wait;
+
+  // Per-entry views padded to 32
+  logic [ENTRIES-1:0]          valid;
+  logic [ENTRIES-1:0]          store;
+  logic [ENTRIES-1:0]          committed;
+  logic [ENTRIES-1:0][5:0]     bundle;
+  logic [ENTRIES-1:0][6:0]     key;
+  logic [ENTRIES-1:0][1:0]     owner;
+  logic [ENTRIES-1:0][4:0]     slot;
+  logic [ENTRIES-1:0][25:0]    tag;
+  logic [ENTRIES-1:0][15:0]    be;
+  logic [ENTRIES-1:0][1:0]     drain_state;
+  logic [ENTRIES-1:0][3:0]     wait_bits;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_view
+    if (entry < BANK_DEPTH) begin : g_real
+      assign valid[entry]       = entry_valid[entry];
+      assign store[entry]       = entry_store[entry];
+      assign committed[entry]   = entry_committed[entry];
+      assign bundle[entry]      = entry_bundle[entry];
+      assign key[entry]         = age_key(entry_bundle[entry], origin);
+      assign owner[entry]       = entry_owner[entry];
+      assign slot[entry]        = entry_slot[entry];
+      assign tag[entry]         = entry_tag[entry];
+      assign be[entry]          = entry_be[entry];
+      assign drain_state[entry] = entry_drain[entry];
+      assign wait_bits[entry]   = entry_wait[entry];
+    end else begin : g_pad
+      assign valid[entry]       = 1'b0;
+      assign store[entry]       = 1'b0;
+      assign committed[entry]   = 1'b0;
+      assign bundle[entry]      = 6'd0;
+      assign key[entry]         = 7'd0;
+      assign owner[entry]       = 2'd0;
+      assign slot[entry]        = 5'd0;
+      assign tag[entry]         = 26'd0;
+      assign be[entry]          = 16'd0;
+      assign drain_state[entry] = DRAIN_WAITING;
+      assign wait_bits[entry]   = 4'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Commit and flush
   // ---------------------------------------------------------------------------
   logic [ENTRIES-1:0] flushed;
@@ -197,21 +238,80 @@ module mob_bank #(
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      flushed[entry]    = flush_apply && valid[entry] && !committed[entry] && (age[entry] >= flush_age);
-      commit_hit[entry] = commit_apply && valid[entry] && !committed[entry] && (bundle[entry] == commit_bundle);
+      flushed[entry]    = valid[entry] && !committed[entry] && flushed_by(flush_valid, key[entry], flush_key);
+      commit_hit[entry] = commit_apply && valid[entry] && !committed[entry] && (bundle[entry] == next_commit[5:0]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // e1: bank request
+  // ---------------------------------------------------------------------------
+  logic        e1_valid;
+  logic        e1_store;
+  logic        e1_search;
+  logic [5:0]  e1_bundle;
+  logic [25:0] e1_tag;
+  logic [15:0] e1_be;
+  logic [1:0]  e1_cluster;
+  logic [4:0]  e1_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      e1_store   <= request_store;
+      e1_search  <= request_allocate;
+      e1_bundle  <= request_bundle;
+      e1_tag     <= request_tag;
+      e1_be      <= request_be;
+      e1_cluster <= request_cluster;
+      e1_slot    <= request_slot;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Allocation
   // ---------------------------------------------------------------------------
+  // The entry is written from the e1 register at the end of the compare, so
+  // the crossbar's grant stops at that register. A request still compares
+  // against every entry of the requests that entered the bank before it.
+  logic       e1_flushed;
+  logic       e1_entry;
   logic [5:0] free_search;
   logic       allocate;
   logic [4:0] allocate_entry;
 
+  assign e1_flushed     = flushed_by(flush_valid, age_key(e1_bundle, origin), flush_key);
   assign free_search    = lowest_set(~valid);
-  assign allocate       = request_valid && request_allocate && free_search[5];
+  assign e1_entry       = e1_search && free_search[5];
+  assign allocate       = e1_valid && e1_entry && !e1_flushed;
   assign allocate_entry = free_search[4:0];
+
+  // Free count for the reserve, after this edge's allocation and the one of
+  // the request granted in this cycle. It is taken from the entries at the
+  // start of the cycle, so entries that free on this edge count a cycle
+  // late, which only errs towards the reserve.
+  logic [5:0] free_count;
+  logic [1:0] free_taken;
+
+  assign free_count = count_ones(~valid) - 6'(ENTRIES - BANK_DEPTH);
+  assign free_taken = 2'(allocate) + 2'(request_valid && request_allocate);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_plenty <= 1'b0;
+      free_any    <= 1'b0;
+    end else begin
+      free_plenty <= free_count >= 6'd5 + 6'(free_taken);
+      free_any    <= free_count >= 6'd1 + 6'(free_taken);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Retention and free
@@ -219,28 +319,45 @@ module mob_bank #(
   // A drained store is freed once no load accepted by its cache write still
   // has to search it. With no overlapping load in an input register it goes
   // straight from the settle cycle. One entry is freed per cycle so that the
-  // slot release to the owner queue is a single message.
+  // slot release to the owner queue is a single message. A retained entry
+  // goes first, which leaves the late overlap test to choose only between
+  // the settling entry and nothing. At most one entry settles per cycle.
   logic [ENTRIES-1:0] free_ready;
+  logic [ENTRIES-1:0] settling;
   logic [5:0]         free_search_retained;
+  logic               retained_now;
+  logic [4:0]         retained_entry;
+  logic               settle_now;
+  logic [1:0]         settle_owner;
+  logic [4:0]         settle_slot;
   logic               free_now;
-  logic [4:0]         free_entry;
+  logic [1:0]         free_owner;
+  logic [4:0]         free_slot;
   logic [ENTRIES-1:0] free_select;
 
   always_comb begin
+    settle_owner = 2'd0;
+    settle_slot  = 5'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       free_ready[entry] = valid[entry] && committed[entry]
-                       && (((drain_state[entry] == DRAIN_RETAINED) && (wait_bits[entry] == 4'd0))
-                        || ((drain_state[entry] == DRAIN_SETTLE) && !settle_overlap));
+                       && (drain_state[entry] == DRAIN_RETAINED) && (wait_bits[entry] == 4'd0);
+      settling[entry]   = valid[entry] && (drain_state[entry] == DRAIN_SETTLE);
+      settle_owner      = settle_owner | (owner[entry] & {2{settling[entry]}});
+      settle_slot       = settle_slot | (slot[entry] & {5{settling[entry]}});
     end
   end
 
   assign free_search_retained = lowest_set(free_ready);
-  assign free_now             = free_search_retained[5];
-  assign free_entry           = free_search_retained[4:0];
+  assign retained_now         = free_search_retained[5];
+  assign retained_entry       = free_search_retained[4:0];
+  assign settle_now           = !retained_now && (settling != '0) && !settle_overlap;
+  assign free_now             = retained_now || settle_now;
+  assign free_owner           = retained_now ? owner[retained_entry] : settle_owner;
+  assign free_slot            = retained_now ? slot[retained_entry] : settle_slot;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      free_select[entry] = free_now && (free_entry == 5'(entry));
+      free_select[entry] = (retained_now && (retained_entry == 5'(entry))) || (settle_now && settling[entry]);
     end
   end
 
@@ -250,29 +367,6 @@ module mob_bank #(
       if (valid[entry] && drain_state[entry] == DRAIN_RETAINED) begin
         retaining = retaining | wait_bits[entry];
       end
-    end
-  end
-
-  // Free count for the reserve, registered from the next state
-  logic [ENTRIES-1:0] remaining;
-  logic [5:0]         free_count;
-
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      remaining[entry] = valid[entry] && !flushed[entry] && !free_select[entry]
-                      && !(commit_hit[entry] && !store[entry]);
-    end
-  end
-
-  assign free_count = count_ones(~remaining) - 6'(ENTRIES - BANK_DEPTH);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_plenty <= 1'b0;
-      free_any    <= 1'b0;
-    end else begin
-      free_plenty <= allocate ? (free_count >= 6'd6) : (free_count >= 6'd5);
-      free_any    <= allocate ? (free_count >= 6'd2) : (free_count >= 6'd1);
     end
   end
 
@@ -330,12 +424,12 @@ module mob_bank #(
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < BANK_DEPTH; entry++) begin
       if (allocate && allocate_entry == 5'(entry)) begin
-        entry_store[entry]  <= request_store;
-        entry_bundle[entry] <= request_bundle;
-        entry_tag[entry]    <= request_tag;
-        entry_be[entry]     <= request_be;
-        entry_owner[entry]  <= request_cluster;
-        entry_slot[entry]   <= request_slot;
+        entry_store[entry]  <= e1_store;
+        entry_bundle[entry] <= e1_bundle;
+        entry_tag[entry]    <= e1_tag;
+        entry_be[entry]     <= e1_be;
+        entry_owner[entry]  <= e1_cluster;
+        entry_slot[entry]   <= e1_slot;
       end
     end
   end
@@ -354,8 +448,8 @@ module mob_bank #(
   end
 
   always_ff @(posedge clk) begin
-    release_pipe_owner <= {release_pipe_owner[RELEASE_DELAY-2:0], owner[free_entry]};
-    release_pipe_slot  <= {release_pipe_slot[RELEASE_DELAY-2:0], slot[free_entry]};
+    release_pipe_owner <= {release_pipe_owner[RELEASE_DELAY-2:0], free_owner};
+    release_pipe_slot  <= {release_pipe_slot[RELEASE_DELAY-2:0], free_slot};
   end
 
   assign release_valid = release_pipe_valid[RELEASE_DELAY-1];
@@ -363,50 +457,17 @@ module mob_bank #(
   assign release_slot  = release_pipe_slot[RELEASE_DELAY-1];
 
   // ---------------------------------------------------------------------------
-  // e1: bank request
-  // ---------------------------------------------------------------------------
-  logic        e1_valid;
-  logic        e1_store;
-  logic        e1_search;
-  logic [5:0]  e1_bundle;
-  logic [25:0] e1_tag;
-  logic [15:0] e1_be;
-  logic [1:0]  e1_cluster;
-  logic [4:0]  e1_slot;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e1_valid <= 1'b0;
-    end else begin
-      e1_valid <= request_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (request_valid) begin
-      e1_store   <= request_store;
-      e1_search  <= request_allocate;
-      e1_bundle  <= request_bundle;
-      e1_tag     <= request_tag;
-      e1_be      <= request_be;
-      e1_cluster <= request_cluster;
-      e1_slot    <= request_slot;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Compare
   // ---------------------------------------------------------------------------
   // A load searches older stores and a store searches younger loads, so a
   // request never meets its own entry. A load without an entry searches
   // nothing and is answered replay.
-  logic [5:0]         e1_age;
+  logic [6:0]         e1_key;
   logic               e1_live;
   logic [ENTRIES-1:0] compare_match;
-  logic [ENTRIES-1:0] compare_cover;
 
-  assign e1_age  = e1_bundle - oldest;
-  assign e1_live = e1_valid && !(flush_apply && e1_age >= flush_age);
+  assign e1_key  = age_key(e1_bundle, origin);
+  assign e1_live = e1_valid && !e1_flushed;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -416,13 +477,12 @@ module mob_bank #(
       same_line = tag[entry] == e1_tag;
       overlap   = (be[entry] & e1_be) != 16'd0;
       if (e1_store) begin
-        ordered = !committed[entry] && (age[entry] > e1_age);
+        ordered = !committed[entry] && (key[entry] > e1_key);
       end else begin
-        ordered = committed[entry] || (age[entry] < e1_age);
+        ordered = committed[entry] || (key[entry] < e1_key);
       end
-      compare_match[entry] = e1_live && e1_search && valid[entry] && !flushed[entry]
+      compare_match[entry] = e1_live && e1_entry && valid[entry] && !flushed[entry]
                           && (store[entry] != e1_store) && same_line && overlap && ordered;
-      compare_cover[entry] = (e1_be & ~be[entry]) == 16'd0;
     end
   end
 
@@ -436,8 +496,8 @@ module mob_bank #(
   logic [17:0]        e2_tag;
   logic [1:0]         e2_cluster;
   logic [4:0]         e2_slot;
+  logic [15:0]        e2_be;
   logic [ENTRIES-1:0] e2_match;
-  logic [ENTRIES-1:0] e2_cover;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -452,12 +512,12 @@ module mob_bank #(
   always_ff @(posedge clk) begin
     if (e1_live) begin
       e2_store   <= e1_store;
-      e2_search  <= e1_search;
+      e2_search  <= e1_entry;
       e2_bundle  <= e1_bundle;
       e2_tag     <= e1_tag[17:0];
       e2_cluster <= e1_cluster;
       e2_slot    <= e1_slot;
-      e2_cover   <= compare_cover;
+      e2_be      <= e1_be;
     end
   end
 
@@ -465,49 +525,90 @@ module mob_bank #(
   // Pick 1: youngest older store or oldest younger load, per group
   // ---------------------------------------------------------------------------
   // The key is {not committed, age, owner}, so within one bundle the highest
-  // cluster is youngest. A store inverts the key and the same tree then
-  // finds the smallest. Entry fields are read here, one cycle after the
+  // cluster is youngest. A load takes the largest key and a store the
+  // smallest. Every pair of entries in a group is ranked from entry state
+  // alone, in parallel with nothing else, and the winner is the matching
+  // entry that beats every other match. Ties go to the lower entry, so there
+  // is exactly one winner. Entry fields are read here, one cycle after the
   // compare, because a freed entry is rewritten two edges after it frees at
-  // the earliest.
-  logic [5:0]              e2_age;
+  // the earliest. A winner flushed in this cycle leaves its group empty,
+  // because every match on its far side is flushed too.
   logic                    e2_live;
   logic [3:0]              group_found;
-  logic [3:0][4:0]         group_entry;
+  logic [3:0]              group_committed;
+  logic [3:0]              group_wrap;
+  logic [3:0]              group_flushed;
+  logic [3:0]              group_cover;
+  logic [3:0][5:0]         group_bundle;
+  logic [3:0][1:0]         group_owner;
+  logic [3:0][4:0]         group_slot;
 
-  assign e2_age  = e2_bundle - oldest;
-  assign e2_live = e2_valid && !(flush_apply && e2_age >= flush_age);
+  assign e2_live = e2_valid && !flushed_by(flush_valid, age_key(e2_bundle, origin), flush_key);
 
-  always_comb begin
-    logic [14:0]      node_valid;
-    logic [14:0][8:0] node_rank;
-    logic [14:0][4:0] node_entry;
-    int               entry;
-    for (int group = 0; group < 4; group++) begin
+  for (genvar group = 0; group < 4; group++) begin : g_pick
+    logic [7:0]       leaf_match;
+    logic [7:0][9:0]  leaf_rank;
+    logic [7:0][7:0]  leaf_beats;
+    logic [7:0]       leaf_winner;
+
+    always_comb begin
+      int entry;
       for (int leaf = 0; leaf < 8; leaf++) begin
         entry = group * GROUP_SIZE + leaf;
-        if (leaf < GROUP_SIZE && entry < ENTRIES) begin
-          node_valid[7+leaf] = e2_match[entry] && !flushed[entry];
-          node_rank[7+leaf]  = {!committed[entry], age[entry], owner[entry]} ^ {9{e2_store}};
-          node_entry[7+leaf] = 5'(entry);
+        if (leaf < GROUP_SIZE && entry < BANK_DEPTH) begin
+          leaf_match[leaf] = e2_match[entry];
+          leaf_rank[leaf]  = {!committed[entry], key[entry], owner[entry]};
         end else begin
-          node_valid[7+leaf] = 1'b0;
-          node_rank[7+leaf]  = 9'd0;
-          node_entry[7+leaf] = 5'd0;
+          leaf_match[leaf] = 1'b0;
+          leaf_rank[leaf]  = 10'd0;
         end
       end
-      for (int node = 6; node >= 0; node--) begin
-        if (node_valid[2*node+1] && (!node_valid[2*node+2] || node_rank[2*node+1] >= node_rank[2*node+2])) begin
-          node_valid[node] = 1'b1;
-          node_rank[node]  = node_rank[2*node+1];
-          node_entry[node] = node_entry[2*node+1];
-        end else begin
-          node_valid[node] = node_valid[2*node+2];
-          node_rank[node]  = node_rank[2*node+2];
-          node_entry[node] = node_entry[2*node+2];
+      for (int leaf = 0; leaf < 8; leaf++) begin
+        for (int other = 0; other < 8; other++) begin
+          if (other > leaf) begin
+            leaf_beats[leaf][other] = (leaf_rank[leaf] >= leaf_rank[other]) ^ e2_store;
+          end else begin
+            leaf_beats[leaf][other] = 1'b1;
+          end
         end
       end
-      group_found[group] = node_valid[0];
-      group_entry[group] = node_entry[0];
+      for (int leaf = 0; leaf < 8; leaf++) begin
+        for (int other = 0; other < leaf; other++) begin
+          leaf_beats[leaf][other] = !leaf_beats[other][leaf];
+        end
+      end
+      for (int leaf = 0; leaf < 8; leaf++) begin
+        leaf_winner[leaf] = leaf_match[leaf];
+        for (int other = 0; other < 8; other++) begin
+          if (other != leaf && leaf_match[other] && !leaf_beats[leaf][other]) begin
+            leaf_winner[leaf] = 1'b0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      int entry;
+      group_found[group]     = |leaf_match;
+      group_committed[group] = 1'b0;
+      group_wrap[group]      = 1'b0;
+      group_flushed[group]   = 1'b0;
+      group_cover[group]     = 1'b0;
+      group_bundle[group]    = 6'd0;
+      group_owner[group]     = 2'd0;
+      group_slot[group]      = 5'd0;
+      for (int leaf = 0; leaf < 8; leaf++) begin
+        entry = group * GROUP_SIZE + leaf;
+        if (leaf < GROUP_SIZE && entry < BANK_DEPTH) begin
+          group_committed[group] = group_committed[group] | (leaf_winner[leaf] && committed[entry]);
+          group_wrap[group]      = group_wrap[group]      | (leaf_winner[leaf] && key[entry][6]);
+          group_flushed[group]   = group_flushed[group]   | (leaf_winner[leaf] && flushed[entry]);
+          group_cover[group]     = group_cover[group]     | (leaf_winner[leaf] && ((e2_be & ~be[entry]) == 16'd0));
+          group_bundle[group]    = group_bundle[group]    | (bundle[entry] & {6{leaf_winner[leaf]}});
+          group_owner[group]     = group_owner[group]     | (owner[entry] & {2{leaf_winner[leaf]}});
+          group_slot[group]      = group_slot[group]      | (slot[entry] & {5{leaf_winner[leaf]}});
+        end
+      end
     end
   end
 
@@ -523,6 +624,7 @@ module mob_bank #(
   logic [4:0]       e3_slot;
   logic [3:0]       e3_found;
   logic [3:0]       e3_committed;
+  logic [3:0]       e3_wrap;
   logic [3:0][5:0]  e3_candidate_bundle;
   logic [3:0][1:0]  e3_candidate_owner;
   logic [3:0][4:0]  e3_candidate_slot;
@@ -534,66 +636,97 @@ module mob_bank #(
       e3_found <= 4'd0;
     end else begin
       e3_valid <= e2_live;
-      e3_found <= e2_live ? group_found : 4'd0;
+      e3_found <= e2_live ? (group_found & ~group_flushed) : 4'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (e2_live) begin
-      e3_store   <= e2_store;
-      e3_search  <= e2_search;
-      e3_bundle  <= e2_bundle;
-      e3_tag     <= e2_tag;
-      e3_cluster <= e2_cluster;
-      e3_slot    <= e2_slot;
-      for (int group = 0; group < 4; group++) begin
-        e3_committed[group]        <= committed[group_entry[group]];
-        e3_candidate_bundle[group] <= bundle[group_entry[group]];
-        e3_candidate_owner[group]  <= owner[group_entry[group]];
-        e3_candidate_slot[group]   <= slot[group_entry[group]];
-        e3_candidate_cover[group]  <= e2_cover[group_entry[group]];
-      end
+      e3_store            <= e2_store;
+      e3_search           <= e2_search;
+      e3_bundle           <= e2_bundle;
+      e3_tag              <= e2_tag;
+      e3_cluster          <= e2_cluster;
+      e3_slot             <= e2_slot;
+      e3_committed        <= group_committed;
+      e3_wrap             <= group_wrap;
+      e3_candidate_bundle <= group_bundle;
+      e3_candidate_owner  <= group_owner;
+      e3_candidate_slot   <= group_slot;
+      e3_candidate_cover  <= group_cover;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Pick 2 and status
   // ---------------------------------------------------------------------------
-  logic [5:0] e3_age;
+  // The four candidates carry the wrap bits of the edge that captured them,
+  // which rank them among themselves whatever the origin has done since. The
+  // flush test takes the present origin.
   logic       e3_live;
+  logic [3:0] candidate_winner;
+  logic [3:0] candidate_flushed;
   logic       pick_found;
-  logic [1:0] pick_group;
+  logic       pick_flushed;
+  logic       pick_committed;
+  logic       pick_cover;
+  logic [5:0] pick_bundle;
+  logic [1:0] pick_owner;
+  logic [4:0] pick_slot;
   logic [1:0] pick_status;
   logic [2:0] pick_cause;
 
-  assign e3_age  = e3_bundle - oldest;
-  assign e3_live = e3_valid && !(flush_apply && e3_age >= flush_age);
+  assign e3_live = e3_valid && !flushed_by(flush_valid, age_key(e3_bundle, origin), flush_key);
 
   always_comb begin
-    logic [6:0]      node_valid;
-    logic [6:0][8:0] node_rank;
-    logic [6:0][1:0] node_group;
-    logic [5:0]      candidate_age;
+    logic [3:0][9:0] rank;
+    logic [3:0][3:0] beats;
     for (int group = 0; group < 4; group++) begin
-      candidate_age        = e3_candidate_bundle[group] - oldest;
-      node_valid[3+group]  = e3_found[group]
-                          && !(flush_apply && !e3_committed[group] && candidate_age >= flush_age);
-      node_rank[3+group]   = {!e3_committed[group], candidate_age, e3_candidate_owner[group]} ^ {9{e3_store}};
-      node_group[3+group]  = 2'(group);
+      rank[group]              = {!e3_committed[group], e3_wrap[group], e3_candidate_bundle[group],
+                                  e3_candidate_owner[group]};
+      candidate_flushed[group] = !e3_committed[group]
+                              && flushed_by(flush_valid, age_key(e3_candidate_bundle[group], origin), flush_key);
     end
-    for (int node = 2; node >= 0; node--) begin
-      if (node_valid[2*node+1] && (!node_valid[2*node+2] || node_rank[2*node+1] >= node_rank[2*node+2])) begin
-        node_valid[node] = 1'b1;
-        node_rank[node]  = node_rank[2*node+1];
-        node_group[node] = node_group[2*node+1];
-      end else begin
-        node_valid[node] = node_valid[2*node+2];
-        node_rank[node]  = node_rank[2*node+2];
-        node_group[node] = node_group[2*node+2];
+    for (int group = 0; group < 4; group++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other > group) begin
+          beats[group][other] = (rank[group] >= rank[other]) ^ e3_store;
+        end else begin
+          beats[group][other] = 1'b1;
+        end
       end
     end
-    pick_found = node_valid[0];
-    pick_group = node_group[0];
+    for (int group = 0; group < 4; group++) begin
+      for (int other = 0; other < group; other++) begin
+        beats[group][other] = !beats[other][group];
+      end
+    end
+    for (int group = 0; group < 4; group++) begin
+      candidate_winner[group] = e3_found[group];
+      for (int other = 0; other < 4; other++) begin
+        if (other != group && e3_found[other] && !beats[group][other]) begin
+          candidate_winner[group] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_flushed   = 1'b0;
+    pick_committed = 1'b0;
+    pick_cover     = 1'b0;
+    pick_bundle    = 6'd0;
+    pick_owner     = 2'd0;
+    pick_slot      = 5'd0;
+    for (int group = 0; group < 4; group++) begin
+      pick_flushed   = pick_flushed   | (candidate_winner[group] && candidate_flushed[group]);
+      pick_committed = pick_committed | (candidate_winner[group] && e3_committed[group]);
+      pick_cover     = pick_cover     | (candidate_winner[group] && e3_candidate_cover[group]);
+      pick_bundle    = pick_bundle    | (e3_candidate_bundle[group] & {6{candidate_winner[group]}});
+      pick_owner     = pick_owner     | (e3_candidate_owner[group] & {2{candidate_winner[group]}});
+      pick_slot      = pick_slot      | (e3_candidate_slot[group] & {5{candidate_winner[group]}});
+    end
+    pick_found = (e3_found != 4'd0) && !pick_flushed;
   end
 
   always_comb begin
@@ -602,7 +735,7 @@ module mob_bank #(
     if (!e3_search) begin
       pick_status = STATUS_REPLAY;
       pick_cause  = CAUSE_NO_ENTRY;
-    end else if (pick_found && e3_candidate_cover[pick_group]) begin
+    end else if (pick_found && pick_cover) begin
       pick_status = STATUS_FORWARD;
     end else if (pick_found) begin
       pick_status = STATUS_REPLAY;
@@ -613,19 +746,23 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   // e4: pick 2
   // ---------------------------------------------------------------------------
+  // The crossbar arbitrates on result_valid, so the flush test of e4 is
+  // taken a cycle early from the flush port, against the origin that the
+  // next cycle will use.
   logic        e4_valid;
+  logic        e4_flushed;
   logic        e4_store;
   logic [5:0]  e4_bundle;
-  logic [5:0]  e4_age;
-  logic [5:0]  e4_violation_age;
   logic        e4_violation;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e4_valid     <= 1'b0;
+      e4_flushed   <= 1'b0;
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
+      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(sq_flush_bundle, oldest));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -639,66 +776,153 @@ module mob_bank #(
       result_address          <= {e3_tag, 2'(BANK_INDEX)};
       result_status           <= pick_status;
       result_cause            <= pick_cause;
-      result_owner            <= e3_candidate_owner[pick_group];
-      result_owner_slot       <= e3_candidate_slot[pick_group];
-      result_violation_bundle <= e3_candidate_bundle[pick_group];
+      result_owner            <= pick_owner;
+      result_owner_slot       <= pick_slot;
+      result_violation_bundle <= pick_bundle;
     end
   end
 
-  assign e4_age           = e4_bundle - oldest;
-  assign e4_violation_age = result_violation_bundle - oldest;
+  assign result_valid  = e4_valid && !e4_flushed;
+  assign result_store  = e4_store;
+  assign result_bundle = e4_bundle;
 
-  assign result_valid     = e4_valid && !(flush_apply && e4_age >= flush_age);
-  assign result_store     = e4_store;
-  assign result_bundle    = e4_bundle;
-  assign result_violation = result_valid && e4_violation && !(flush_apply && e4_violation_age >= flush_age);
+  // The replay unit clears a flushed bundle's flag in the cycle it would set
+  // it, so only the count leaves out a violation of a flushed load.
+  assign result_violation  = result_valid && e4_violation;
+  assign counted_violation = result_violation
+                          && !flushed_by(flush_valid, age_key(result_violation_bundle, origin), flush_key);
 
   // ---------------------------------------------------------------------------
   // Drain pick
   // ---------------------------------------------------------------------------
-  // Oldest committed store whose read is not issued, key {age, owner}. Stores
-  // committing in this cycle take part. The pick is registered, which is why
-  // a bank issues at most every second cycle.
-  logic       pick_drain_found;
-  logic [4:0] pick_drain_entry;
+  // Committed stores drain oldest first, a bundle at a time in owner order.
+  // The drain bundle is the oldest bundle that may still hold a committed
+  // store waiting for its read, so the pick only looks at that bundle and the
+  // next. It is counted in 7 bits against the local count of commits, so a
+  // drain bundle 64 behind is not taken for the next bundle to commit.
+  //
+  // The pick takes two cycles: the first names the bundle and owner of the
+  // oldest waiting store, the second finds its entry. A pick is held until
+  // the drain reports it issued, one cycle after the issue. Neither the held
+  // store nor a named store being taken counts as waiting, so the next pick
+  // is ready by the time the issue is reported. A discarded read sends the
+  // drain bundle back to the discarded store's bundle and drops the held pick
+  // and the named store.
+  logic [6:0]              drain_bundle;
+  logic [6:0]              drain_bundle_next;
+  logic [ENTRIES-1:0]      drain_waiting;
+  logic [ENTRIES-1:0]      named_match;
+  logic                    named_taking;
+  logic [ENTRIES-1:0]      drain_ready;
+  logic [7:0]              class_any;
+  logic [7:0]              class_first;
+  logic [1:0]              first_owner;
+  logic                    named_valid;
+  logic [5:0]              named_bundle;
+  logic [1:0]              named_owner;
+  logic [ENTRIES-1:0]      drain_select;
+  logic                    pick_drain_found;
+  logic [4:0]              pick_drain_entry;
+  logic [4:0]              pick_drain_slot;
+
+  assign drain_bundle_next = drain_bundle + 7'd1;
+
+  assign named_taking = named_valid && (!drain_valid || drain_issue);
 
   always_comb begin
-    logic [62:0]      node_valid;
-    logic [62:0][7:0] node_key;
-    logic [62:0][4:0] node_entry;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      node_valid[31+entry] = valid[entry] && store[entry] && (committed[entry] || commit_hit[entry])
-                          && (drain_state[entry] == DRAIN_WAITING);
-      node_key[31+entry]   = {age[entry], owner[entry]};
-      node_entry[31+entry] = 5'(entry);
+      drain_waiting[entry] = valid[entry] && store[entry] && (committed[entry] || commit_hit[entry])
+                          && (drain_state[entry] == DRAIN_WAITING)
+                          && !(drain_valid && drain_entry == 5'(entry));
+      named_match[entry]   = (bundle[entry] == named_bundle) && (owner[entry] == named_owner);
+      drain_ready[entry]   = drain_waiting[entry] && !(named_taking && named_match[entry]);
     end
-    for (int node = 30; node >= 0; node--) begin
-      if (node_valid[2*node+1] && (!node_valid[2*node+2] || node_key[2*node+1] <= node_key[2*node+2])) begin
-        node_valid[node] = 1'b1;
-        node_key[node]   = node_key[2*node+1];
-        node_entry[node] = node_entry[2*node+1];
-      end else begin
-        node_valid[node] = node_valid[2*node+2];
-        node_key[node]   = node_key[2*node+2];
-        node_entry[node] = node_entry[2*node+2];
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      class_any[class_index] = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (drain_ready[entry]
+            && (bundle[entry] == (class_index < 4 ? drain_bundle[5:0] : drain_bundle_next[5:0]))
+            && (owner[entry] == 2'(class_index % 4))) begin
+          class_any[class_index] = 1'b1;
+        end
       end
     end
-    pick_drain_found = node_valid[0];
-    pick_drain_entry = node_entry[0];
+    first_owner = 2'd0;
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      class_first[class_index] = class_any[class_index];
+      for (int earlier = 0; earlier < class_index; earlier++) begin
+        if (class_any[earlier]) begin
+          class_first[class_index] = 1'b0;
+        end
+      end
+      first_owner = first_owner | (2'(class_index % 4) & {2{class_first[class_index]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      named_valid <= 1'b0;
+    end else begin
+      named_valid <= (class_any != 8'd0) && !drain_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    named_bundle <= (class_any[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0];
+    named_owner  <= first_owner;
+  end
+
+  always_comb begin
+    pick_drain_entry = 5'd0;
+    pick_drain_slot  = 5'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      drain_select[entry] = named_valid && drain_waiting[entry] && named_match[entry];
+      pick_drain_entry    = pick_drain_entry | (5'(entry) & {5{drain_select[entry]}});
+      pick_drain_slot     = pick_drain_slot | (slot[entry] & {5{drain_select[entry]}});
+    end
+    pick_drain_found = drain_select != '0;
+  end
+
+  // A bundle is passed once it is committed and holds no waiting store
+  logic first_committed;
+  logic second_committed;
+  logic first_passed;
+  logic second_passed;
+
+  assign first_committed  = (drain_bundle != next_commit) || commit_apply;
+  assign second_committed = (drain_bundle != next_commit)
+                         && ((drain_bundle_next != next_commit) || commit_apply);
+  assign first_passed     = first_committed && (class_any[3:0] == 4'd0);
+  assign second_passed    = first_passed && second_committed && (class_any[7:4] == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_bundle <= 7'd0;
+    end else if (drain_discard) begin
+      drain_bundle <= drain_bundle - 7'((drain_bundle[5:0] - bundle[drain_discard_entry]) & 6'h3F);
+    end else if (second_passed) begin
+      drain_bundle <= drain_bundle + 7'd2;
+    end else if (first_passed) begin
+      drain_bundle <= drain_bundle_next;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
-    end else begin
+    end else if (drain_discard) begin
+      drain_valid <= 1'b0;
+    end else if (!drain_valid || drain_issue) begin
       drain_valid <= pick_drain_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_entry <= pick_drain_entry;
-    drain_owner <= owner[pick_drain_entry];
-    drain_slot  <= slot[pick_drain_entry];
+    if (!drain_valid || drain_issue) begin
+      drain_entry <= pick_drain_entry;
+      drain_owner <= named_owner;
+      drain_slot  <= pick_drain_slot;
+    end
   end
 
   assign drain_tag = tag[drain_read_entry];

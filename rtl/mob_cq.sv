@@ -31,9 +31,8 @@ module mob_cq #(
   // ordering state
   input  logic [5:0]       oldest,
   input  logic             commit_apply,
-  input  logic [5:0]       commit_bundle,
-  input  logic             flush_apply,
-  input  logic [5:0]       flush_age,
+  input  logic             sq_flush_valid,
+  input  logic [5:0]       sq_flush_bundle,
   output logic             head_valid,
   output logic [5:0]       head_bundle,
   output logic             ack,
@@ -42,6 +41,7 @@ module mob_cq #(
   output logic             op_valid,
   output logic             op_store,
   output logic             op_stale,
+  output logic             op_next,
   output logic             op_room,
   input  logic             op_hold_lost,
   output logic [1:0]       op_bank,
@@ -160,26 +160,6 @@ module mob_cq #(
     return upper_search[5] ? upper_search : whole_search;
   endfunction
 
-  function automatic logic [5:0] count_ones(input logic [31:0] vector);
-    logic [15:0][1:0] sum1;
-    logic [7:0][2:0]  sum2;
-    logic [3:0][3:0]  sum3;
-    logic [1:0][4:0]  sum4;
-    for (int node = 0; node < 16; node++) begin
-      sum1[node] = {1'b0, vector[2*node]} + {1'b0, vector[2*node+1]};
-    end
-    for (int node = 0; node < 8; node++) begin
-      sum2[node] = {1'b0, sum1[2*node]} + {1'b0, sum1[2*node+1]};
-    end
-    for (int node = 0; node < 4; node++) begin
-      sum3[node] = {1'b0, sum2[2*node]} + {1'b0, sum2[2*node+1]};
-    end
-    for (int node = 0; node < 2; node++) begin
-      sum4[node] = {1'b0, sum3[2*node]} + {1'b0, sum3[2*node+1]};
-    end
-    return {1'b0, sum4[0]} + {1'b0, sum4[1]};
-  endfunction
-
   function automatic logic [4:0] ring_next(input logic [4:0] position);
     return (position == 5'(BANK_DEPTH - 1)) ? 5'd0 : position + 5'd1;
   endfunction
@@ -188,15 +168,51 @@ module mob_cq #(
     return (position == 5'd0) ? 5'(BANK_DEPTH - 1) : position - 5'd1;
   endfunction
 
-  function automatic logic [5:0] ring_distance(input logic [4:0] to, input logic [4:0] from);
-    return (to >= from) ? 6'(to - from) : 6'(to) + 6'(BANK_DEPTH) - 6'(from);
+  // ---------------------------------------------------------------------------
+  // Ordering state
+  // ---------------------------------------------------------------------------
+  // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
+  // oldest held bundle, and the flush port is registered here. The flushed
+  // bundle is registered as the younger of it and the next bundle to commit,
+  // so that a committed store's slot is never flushed.
+  logic [5:0] origin;
+  logic [5:0] next_commit;
+  logic [5:0] next_commit_next;
+  logic       flush_valid;
+  logic [5:0] flush_bundle;
+  logic [6:0] flush_key;
+
+  assign next_commit_next = next_commit + 6'(commit_apply);
+  assign flush_key        = {flush_bundle < origin, flush_bundle};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      origin      <= 6'd0;
+      next_commit <= 6'd0;
+      flush_valid <= 1'b0;
+    end else begin
+      origin      <= oldest;
+      next_commit <= next_commit_next;
+      flush_valid <= sq_flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sq_flush_valid) begin
+      if (age_key(sq_flush_bundle, oldest) >= age_key(next_commit_next, oldest)) begin
+        flush_bundle <= sq_flush_bundle;
+      end else begin
+        flush_bundle <= next_commit_next;
+      end
+    end
+  end
+
+  function automatic logic [6:0] age_key(input logic [5:0] value, input logic [5:0] reference);
+    return {value < reference, value};
   endfunction
 
-  function automatic logic flushed_by(input logic apply, input logic [5:0] bundle_value,
-                                     input logic [5:0] reference, input logic [5:0] threshold);
-    logic [5:0] distance;
-    distance = bundle_value - reference;
-    return apply && (distance >= threshold);
+  function automatic logic flushed(input logic [5:0] value);
+    return flush_valid && (age_key(value, origin) >= flush_key);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -207,7 +223,7 @@ module mob_cq #(
   logic [BANK_DEPTH-1:0][5:0] slot_bundle;
   logic [4:0]                 head;
   logic [4:0]                 tail;
-  logic [5:0]                 count;
+  logic                       full;
 
   logic [SLOTS-1:0]           occupied;
   logic [SLOTS-1:0]           pending;
@@ -241,6 +257,7 @@ module mob_cq #(
   logic        in_valid;
   logic        in_store;
   logic        in_stale;
+  logic        in_next;
   logic [27:0] in_addr;
   logic [15:0] in_be;
   logic [5:0]  in_bundle;
@@ -248,14 +265,15 @@ module mob_cq #(
   logic        room;
   logic        accept;
 
-  assign room       = count < 6'(BANK_DEPTH);
-  assign in_flushed = in_valid && flushed_by(flush_apply, in_bundle, oldest, flush_age);
+  assign room       = !full;
+  assign in_flushed = in_valid && flushed(in_bundle);
   assign req_ready  = rst_n && (!in_valid || op_issue);
   assign accept     = req_valid && req_ready;
 
   assign op_valid  = in_valid;
   assign op_store  = in_store;
   assign op_stale  = in_stale;
+  assign op_next   = in_next;
   assign op_room   = room;
   assign op_bank   = in_addr[1:0];
   assign op_bundle = in_bundle;
@@ -292,6 +310,12 @@ module mob_cq #(
     end
   end
 
+  // The reserve test of the address crossbar reads this flag rather than
+  // comparing bundles in its own cycle.
+  always_ff @(posedge clk) begin
+    in_next <= (accept ? req_bundle : in_bundle) == next_commit_next;
+  end
+
   // Macro write data with parity
   logic [137:0] store_word;
   logic [45:0]  payload_word;
@@ -314,13 +338,14 @@ module mob_cq #(
   logic [SLOTS-1:0] slot_released;
   logic             load_done;
   logic [4:0]       load_done_slot;
-  logic [5:0]       ack_search;
+  logic [4:0]       ack_pointer;
+  logic             ack_pending;
   logic             ack_now;
 
   always_comb begin
     for (int position = 0; position < SLOTS; position++) begin
-      slot_flushed[position]   = occupied[position] && flushed_by(flush_apply, bundle[position], oldest, flush_age);
-      slot_committed[position] = commit_apply && occupied[position] && (bundle[position] == commit_bundle);
+      slot_flushed[position]   = occupied[position] && flushed(bundle[position]);
+      slot_committed[position] = commit_apply && occupied[position] && (bundle[position] == next_commit);
       slot_released[position] = 1'b0;
       for (int bank = 0; bank < 4; bank++) begin
         if (release_valid[bank] && release_owner[bank] == 2'(CLUSTER) && release_slot[bank] == 5'(position)) begin
@@ -330,11 +355,15 @@ module mob_cq #(
     end
   end
 
-  // Acknowledgement of the oldest operation not yet acknowledged. A load is
-  // acknowledged on the edge its response enters the output register.
-  assign ack_search = first_from(pending, head);
-  assign ack_now    = ack_search[5] && !slot_flushed[ack_search[4:0]]
-                   && (done_state[ack_search[4:0]] || (load_done && load_done_slot == ack_search[4:0]));
+  // Acknowledgement of the oldest operation not yet acknowledged. The
+  // pointer is the first pending slot, or the tail when none is pending,
+  // because every slot after it up to the tail is pending. A load is
+  // acknowledged on the edge its response enters the output register. No
+  // acknowledgement leaves in a flush cycle, which keeps the flush test off
+  // this path and delays a surviving operation's acknowledgement by a cycle.
+  assign ack_pending = pending[ack_pointer];
+  assign ack_now     = !flush_valid && ack_pending
+                    && (done_state[ack_pointer] || (load_done && load_done_slot == ack_pointer));
 
   logic acknowledged;
 
@@ -357,7 +386,7 @@ module mob_cq #(
       end else if (slot_flushed[position] || slot_released[position]
                 || (slot_committed[position] && !slot_store[position])) begin
         slot_state[position] <= SLOT_FREE;
-      end else if (ack_now && ack_search[4:0] == 5'(position)) begin
+      end else if (ack_now && ack_pointer == 5'(position)) begin
         slot_state[position] <= SLOT_ACKED;
       end else if (slot_state[position] == SLOT_BUSY
                 && ((store_done && store_done_slot == 5'(position))
@@ -386,46 +415,69 @@ module mob_cq #(
   logic [5:0]       head_search;
   logic [5:0]       flush_search;
   logic [4:0]       head_next;
+  logic [4:0]       tail_next;
 
   assign staying      = occupied & ~slot_released & ~(slot_committed & ~store_kind);
   assign head_search  = first_from(staying, head);
   assign flush_search = first_from(slot_flushed, head);
   assign head_next    = head_search[5] ? head_search[4:0] : tail;
+  assign tail_next    = accept ? ring_next(tail) : tail;
 
+  // A flush that takes the pointer's slot, or finds nothing pending, moves
+  // the pointer back to the new tail.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head  <= 5'd0;
-      tail  <= 5'd0;
-      count <= 6'd0;
+      ack_pointer <= 5'd0;
+    end else if (ack_now) begin
+      ack_pointer <= ring_next(ack_pointer);
+    end else if (flush_search[5] && (!ack_pending || slot_flushed[ack_pointer])) begin
+      ack_pointer <= flush_search[4:0];
+    end
+  end
+
+  // The ring is full when the tail meets a head that still holds a slot. A
+  // flush always frees a slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 5'd0;
+      tail <= 5'd0;
+      full <= 1'b0;
     end else begin
       head <= head_next;
       if (flush_search[5]) begin
-        tail  <= flush_search[4:0];
-        count <= ring_distance(flush_search[4:0], head_next);
+        tail <= flush_search[4:0];
+        full <= 1'b0;
       end else begin
-        if (accept) begin
-          tail <= ring_next(tail);
-        end
-        if (head_search[5]) begin
-          count <= count - ring_distance(head_search[4:0], head) + 6'(accept);
-        end else begin
-          count <= 6'(accept);
-        end
+        tail <= tail_next;
+        full <= head_search[5] && (head_next == tail_next);
       end
     end
   end
 
-  assign head_valid  = count != 6'd0;
-  assign head_bundle = bundle[head];
+  // Registered for the oldest-bundle search, which may lag because heads
+  // only move forward.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (head != tail) || full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bundle <= bundle[head];
+  end
 
   // ---------------------------------------------------------------------------
   // Undrained committed stores
   // ---------------------------------------------------------------------------
   logic [5:0] undrained;
-  logic [5:0] committed_stores;
+  logic       committed_store;
   logic [2:0] drained_here;
 
-  assign committed_stores = count_ones(slot_committed & store_kind);
+  // A cluster has at most one operation of a bundle, so one commit adds at
+  // most one store. The drained reports come registered from the drain.
+  assign committed_store = (slot_committed & store_kind) != '0;
 
   always_comb begin
     drained_here = 3'd0;
@@ -438,7 +490,7 @@ module mob_cq #(
     if (!rst_n) begin
       undrained <= 6'd0;
     end else begin
-      undrained <= undrained + committed_stores - 6'(drained_here);
+      undrained <= undrained + 6'(committed_store) - 6'(drained_here);
     end
   end
 
@@ -581,10 +633,12 @@ module mob_cq #(
     end
   end
 
-  assign e5_live = e5_valid && !flushed_by(flush_apply, e5_bundle, oldest, flush_age);
+  assign e5_live = e5_valid && !flushed(e5_bundle);
 
-  // Replay found by the search or the read-port arbitration
-  assign early_event_valid   = e5_live && (e5_status == STATUS_REPLAY);
+  // Replay found by the search or the read-port arbitration. The replay unit
+  // clears a flushed bundle's flag in the cycle it would set it, so the
+  // events need no flush test.
+  assign early_event_valid   = e5_valid && (e5_status == STATUS_REPLAY);
   assign early_event_bundle  = e5_bundle;
   assign early_event_cause   = e5_cause;
   assign early_event_address = e5_address;
@@ -616,8 +670,10 @@ module mob_cq #(
     end
   end
 
-  assign e6_live         = e6_valid && !flushed_by(flush_apply, e6_bundle, oldest, flush_age);
-  assign forward_capture = e6_live && (e6_status == STATUS_FORWARD);
+  // The forward data register loads for a flushed load too, which does no
+  // harm and keeps the flush test off its enable.
+  assign e6_live         = e6_valid && !flushed(e6_bundle);
+  assign forward_capture = e6_valid && (e6_status == STATUS_FORWARD);
   assign forward_owner   = e6_owner;
 
   // ---------------------------------------------------------------------------
@@ -647,7 +703,7 @@ module mob_cq #(
     end
   end
 
-  assign e7_live = e7_valid && !flushed_by(flush_apply, e7_bundle, oldest, flush_age);
+  assign e7_live = e7_valid && !flushed(e7_bundle);
 
   // Parity
   logic data_error;
@@ -679,7 +735,7 @@ module mob_cq #(
   logic        dropped;
   logic [1:0]  final_status;
 
-  assign withdraw     = out_valid && flushed_by(flush_apply, out_bundle, oldest, flush_age);
+  assign withdraw     = out_valid && flushed(out_bundle);
   assign shown        = out_valid && !withdraw;
   assign busy         = shown && !rsp_ready;
   assign take         = e7_live && !busy;
@@ -743,7 +799,7 @@ module mob_cq #(
     end
   end
 
-  assign late_event_valid   = late_valid && !flushed_by(flush_apply, late_bundle, oldest, flush_age);
+  assign late_event_valid   = late_valid;
   assign late_event_bundle  = late_bundle;
   assign late_event_cause   = late_cause;
   assign late_event_address = late_address;

@@ -26,7 +26,8 @@ module mob_drain (
   output logic [3:0][4:0]       discard_entry,
   output logic [3:0]            done,
   output logic [3:0][4:0]       done_entry,
-  output logic [3:0][1:0]       done_owner,
+  output logic [3:0]            drained_valid,
+  output logic [3:0][1:0]       drained_owner,
   output logic [3:0][4:0]       read_entry,
   input  logic [3:0][25:0]      entry_tag,
   input  logic [3:0][15:0]      entry_be,
@@ -52,7 +53,9 @@ module mob_drain (
   // The read is issued into the owner read register, the macro samples it
   // on the next edge and the data lands in the write register on the edge
   // after. A bank issues only while its write register is empty and not in
-  // the cycle right after an issue, when its registered pick is stale.
+  // the cycle right after an issue. The bank learns of the issue from the
+  // registered copy, in that cycle, which keeps the grant off its entries.
+  logic [3:0]      granted;
   logic [3:0]      issue_valid;
   logic [3:0][1:0] issue_owner;
   logic [3:0][4:0] issued_entry;
@@ -63,22 +66,20 @@ module mob_drain (
   logic [3:0][1:0] write_owner;
   logic [3:0][7:0] write_parity;
   logic [3:0]      handshake;
-  logic [3:0]      held;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       request[bank]       = pick_valid[bank] && !issue_valid[bank] && !write_valid[bank];
       request_owner[bank] = pick_owner[bank];
       request_slot[bank]  = pick_slot[bank];
-      issue[bank]         = request[bank] && grant[bank];
-      issue_entry[bank]   = pick_entry[bank];
+      granted[bank]       = request[bank] && grant[bank];
+      issue[bank]         = issue_valid[bank];
+      issue_entry[bank]   = issued_entry[bank];
       handshake[bank]     = write_valid[bank] && dc_ready[bank];
-      held[bank]          = write_valid[bank] && !dc_ready[bank];
-      discard[bank]       = read_valid[bank] && held[bank];
+      discard[bank]       = read_valid[bank] && write_valid[bank];
       discard_entry[bank] = read_entry[bank];
       done[bank]          = handshake[bank];
       done_entry[bank]    = write_entry[bank];
-      done_owner[bank]    = write_owner[bank];
     end
   end
 
@@ -87,14 +88,14 @@ module mob_drain (
       issue_valid <= 4'd0;
       read_valid  <= 4'd0;
     end else begin
-      issue_valid <= issue;
+      issue_valid <= granted;
       read_valid  <= issue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (issue[bank]) begin
+      if (granted[bank]) begin
         issue_owner[bank]  <= pick_owner[bank];
         issued_entry[bank] <= pick_entry[bank];
       end
@@ -108,13 +109,15 @@ module mob_drain (
   // ---------------------------------------------------------------------------
   // Write registers
   // ---------------------------------------------------------------------------
-  // A read that returns while the write register is still held is
-  // discarded, and its store goes back to waiting for a new pick.
+  // A read that returns while the write register is still full, even in its
+  // handshake cycle, is discarded, and its store goes back to waiting for a
+  // new pick. The register therefore keeps the drained line for the cycle
+  // after the handshake, when the retention search needs it.
   logic [3:0] capture;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      capture[bank] = read_valid[bank] && !held[bank];
+      capture[bank] = read_valid[bank] && !write_valid[bank];
     end
   end
 
@@ -168,14 +171,18 @@ module mob_drain (
     end
   end
 
+  // The queues count their undrained stores from this registered copy of the
+  // handshakes, which keeps the cache ready inputs off the counters.
+  always_ff @(posedge clk) begin
+    drained_owner <= write_owner;
+  end
+
+  assign drained_valid = settle_valid;
+
   // Loads still to search the drained store are found by its line
   for (genvar bank = 0; bank < 4; bank++) begin : g_settle
-    always_ff @(posedge clk) begin
-      if (handshake[bank]) begin
-        settle_tag[bank] <= dc_addr[bank][27:2];
-        settle_be[bank]  <= dc_be[bank];
-      end
-    end
+    assign settle_tag[bank] = dc_addr[bank][27:2];
+    assign settle_be[bank]  = dc_be[bank];
   end
 
 endmodule

@@ -11,9 +11,8 @@ module mob_replay (
   // ordering state
   input  logic [5:0]            oldest,
   input  logic                  commit_apply,
-  input  logic [5:0]            commit_bundle,
-  input  logic                  flush_apply,
-  input  logic [5:0]            flush_age,
+  input  logic                  sq_flush_valid,
+  input  logic [5:0]            sq_flush_bundle,
 
   // violations found by the banks
   input  logic [3:0]            violation_valid,
@@ -53,6 +52,41 @@ module mob_replay (
 
   localparam logic [2:0] CAUSE_VIOLATION = 3'd5;
 
+  // ---------------------------------------------------------------------------
+  // Ordering state
+  // ---------------------------------------------------------------------------
+  // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
+  // oldest held bundle, and the flush port is registered here.
+  logic [5:0] origin;
+  logic [5:0] next_commit;
+  logic       flush_valid;
+  logic [5:0] flush_bundle;
+  logic [6:0] flush_key;
+
+  assign flush_key = {flush_bundle < origin, flush_bundle};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      origin      <= 6'd0;
+      next_commit <= 6'd0;
+      flush_valid <= 1'b0;
+    end else begin
+      origin      <= oldest;
+      next_commit <= next_commit + 6'(commit_apply);
+      flush_valid <= sq_flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sq_flush_valid) begin
+      flush_bundle <= sq_flush_bundle;
+    end
+  end
+
+  function automatic logic [6:0] age_key(input logic [5:0] value, input logic [5:0] reference);
+    return {value < reference, value};
+  endfunction
+
   function automatic logic [5:0] lowest_set(input logic [31:0] vector);
     logic [15:0]      found1;
     logic [15:0][0:0] index1;
@@ -81,12 +115,21 @@ module mob_replay (
     return {found4[0] || found4[1], found4[0] ? {1'b0, index4[0]} : {1'b1, index4[1]}};
   endfunction
 
+  function automatic logic [6:0] lowest_set_wide(input logic [63:0] vector);
+    logic [5:0] lower;
+    logic [5:0] upper;
+    lower = lowest_set(vector[31:0]);
+    upper = lowest_set(vector[63:32]);
+    return {lower[5] || upper[5], lower[5] ? {1'b0, lower[4:0]} : {1'b1, upper[4:0]}};
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Events
   // ---------------------------------------------------------------------------
   // Twelve sources: a violation from each bank, and per cluster a replay
   // from the search and a parity error or dropped response from the
-  // output register. The sources have already removed flushed bundles.
+  // output register. An event of a bundle flushed in this cycle sets a flag
+  // that the flush clears at once.
   localparam int SOURCES = 12;
 
   logic [SOURCES-1:0]       event_valid;
@@ -130,7 +173,6 @@ module mob_replay (
   logic [63:0] flag_kept;
 
   always_comb begin
-    logic [5:0] distance;
     flag_set = 64'd0;
     for (int source = 0; source < SOURCES; source++) begin
       if (event_valid[source]) begin
@@ -138,9 +180,8 @@ module mob_replay (
       end
     end
     for (int number = 0; number < 64; number++) begin
-      distance           = 6'(number) - oldest;
-      flag_clear[number] = (flush_apply && distance >= flush_age)
-                        || (commit_apply && 6'(number) == commit_bundle);
+      flag_clear[number] = (flush_valid && age_key(6'(number), origin) >= flush_key)
+                        || (commit_apply && 6'(number) == next_commit);
     end
   end
 
@@ -157,29 +198,30 @@ module mob_replay (
   // ---------------------------------------------------------------------------
   // Oldest flagged bundle
   // ---------------------------------------------------------------------------
-  // The report leaves out the bundles cleared in the same cycle, so a
-  // flushed bundle is gone from the port by the sq_flush_done cycle.
-  logic [63:0]  rotated;
-  logic [5:0]   lower_search;
-  logic [5:0]   upper_search;
-  logic         report_found;
-  logic [5:0]   report_age;
+  // The first flag at or after the origin, else the first from bundle 0. The
+  // report leaves out the bundles cleared in the same cycle, so a flushed
+  // bundle is gone from the port by the sq_flush_done cycle.
+  logic [63:0] flag_upper;
+  logic [6:0]  upper_search;
+  logic [6:0]  whole_search;
+  logic        report_valid;
 
-  assign rotated      = (flag_kept >> oldest) | (flag_kept << (7'd64 - {1'b0, oldest}));
-  assign lower_search = lowest_set(rotated[31:0]);
-  assign upper_search = lowest_set(rotated[63:32]);
-  assign report_found = lower_search[5] || upper_search[5];
-  assign report_age   = lower_search[5] ? {1'b0, lower_search[4:0]} : {1'b1, upper_search[4:0]};
+  always_comb begin
+    for (int number = 0; number < 64; number++) begin
+      flag_upper[number] = flag_kept[number] && (6'(number) >= origin);
+    end
+  end
 
-  logic report_valid;
+  assign upper_search = lowest_set_wide(flag_upper);
+  assign whole_search = lowest_set_wide(flag_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_valid     <= 1'b0;
       sq_replay_bundle <= 6'd0;
     end else begin
-      report_valid     <= report_found;
-      sq_replay_bundle <= oldest + report_age;
+      report_valid     <= whole_search[6];
+      sq_replay_bundle <= upper_search[6] ? upper_search[5:0] : whole_search[5:0];
     end
   end
 
@@ -189,53 +231,92 @@ module mob_replay (
   // Record writes
   // ---------------------------------------------------------------------------
   // Each macro holds two clusters and takes one write per cycle, the event
-  // of the oldest bundle. The first write of a bundle since its flag was
-  // cleared writes the whole word, so the other cluster's field reads zero.
+  // of the oldest bundle. The pick is registered and written on the next
+  // edge, unless its bundle clears in that cycle. The first write of a bundle
+  // since its flag was cleared writes the whole word, so the other cluster's
+  // field reads zero.
   logic [1:0][63:0]  written;
+  logic [1:0]        record_pending;
+  logic [1:0][5:0]   record_bundle;
+  logic [1:0][31:0]  record_field;
+  logic [1:0]        record_upper;
   logic [1:0]        record_write;
   logic [1:0][5:0]   record_address;
   logic [1:0][63:0]  record_data;
   logic [1:0][63:0]  record_mask;
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_record
-    logic [3:0] winner;
-    logic       upper;
+    logic [7:0]       leaf_valid;
+    logic [7:0][3:0]  leaf_source;
+    logic [7:0][6:0]  leaf_key;
+    logic [7:0]       leaf_flushed;
+    logic [7:0]       leaf_winner;
+    logic             pick_found;
+    logic [5:0]       pick_bundle;
+    logic [31:0]      pick_field;
+    logic             pick_upper;
 
+    // Ties go to the lower leaf, so exactly one leaf wins. A flushed event is
+    // younger than every event that survives, so it only wins when every
+    // event is flushed, and then nothing is written.
     always_comb begin
-      logic [14:0]      node_valid;
-      logic [14:0][5:0] node_age;
-      logic [14:0][3:0] node_source;
-      logic [3:0]       source;
       for (int leaf = 0; leaf < 8; leaf++) begin
         if (leaf < 4) begin
-          source = 4'(leaf);
+          leaf_source[leaf] = 4'(leaf);
         end else begin
-          source = 4'(4 + 2 * macro + (leaf - 4) % 2 + 4 * ((leaf - 4) / 2));
+          leaf_source[leaf] = 4'(4 + 2 * macro + (leaf - 4) % 2 + 4 * ((leaf - 4) / 2));
         end
-        node_valid[7+leaf]  = event_valid[source] && (event_macro[source] == 1'(macro));
-        node_age[7+leaf]    = event_bundle[source] - oldest;
-        node_source[7+leaf] = source;
+        leaf_valid[leaf]   = event_valid[leaf_source[leaf]] && (event_macro[leaf_source[leaf]] == 1'(macro));
+        leaf_key[leaf]     = age_key(event_bundle[leaf_source[leaf]], origin);
+        leaf_flushed[leaf] = flush_valid && (leaf_key[leaf] >= flush_key);
       end
-      for (int node = 6; node >= 0; node--) begin
-        if (node_valid[2*node+1] && (!node_valid[2*node+2] || node_age[2*node+1] <= node_age[2*node+2])) begin
-          node_valid[node]  = 1'b1;
-          node_age[node]    = node_age[2*node+1];
-          node_source[node] = node_source[2*node+1];
-        end else begin
-          node_valid[node]  = node_valid[2*node+2];
-          node_age[node]    = node_age[2*node+2];
-          node_source[node] = node_source[2*node+2];
+      for (int leaf = 0; leaf < 8; leaf++) begin
+        leaf_winner[leaf] = leaf_valid[leaf];
+        for (int other = 0; other < 8; other++) begin
+          if (other < leaf && leaf_valid[other] && leaf_key[other] <= leaf_key[leaf]) begin
+            leaf_winner[leaf] = 1'b0;
+          end
+          if (other > leaf && leaf_valid[other] && leaf_key[other] < leaf_key[leaf]) begin
+            leaf_winner[leaf] = 1'b0;
+          end
         end
       end
-      record_write[macro] = node_valid[0];
-      winner              = node_source[0];
     end
 
-    assign upper                 = event_upper[winner];
-    assign record_address[macro] = event_bundle[winner];
-    assign record_data[macro]    = upper ? {event_field[winner], 32'd0} : {32'd0, event_field[winner]};
+    always_comb begin
+      pick_bundle = 6'd0;
+      pick_field  = 32'd0;
+      pick_upper  = 1'b0;
+      for (int leaf = 0; leaf < 8; leaf++) begin
+        pick_bundle = pick_bundle | (event_bundle[leaf_source[leaf]] & {6{leaf_winner[leaf]}});
+        pick_field  = pick_field | (event_field[leaf_source[leaf]] & {32{leaf_winner[leaf]}});
+        pick_upper  = pick_upper | (event_upper[leaf_source[leaf]] && leaf_winner[leaf]);
+      end
+      pick_found = (leaf_valid != 8'd0) && ((leaf_winner & leaf_flushed) == 8'd0);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_pending[macro] <= 1'b0;
+      end else begin
+        record_pending[macro] <= pick_found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pick_found) begin
+        record_bundle[macro] <= pick_bundle;
+        record_field[macro]  <= pick_field;
+        record_upper[macro]  <= pick_upper;
+      end
+    end
+
+    assign record_write[macro]   = record_pending[macro] && !flag_clear[record_bundle[macro]];
+    assign record_address[macro] = record_bundle[macro];
+    assign record_data[macro]    = record_upper[macro] ? {record_field[macro], 32'd0}
+                                                       : {32'd0, record_field[macro]};
     assign record_mask[macro]    = !written[macro][record_address[macro]] ? {64{1'b1}}
-                                 : upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+                                 : record_upper[macro] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -10,21 +10,16 @@ module mob_seq_if (
   input  logic            sq_commit_valid,
   input  logic [5:0]      sq_commit_bundle,
   input  logic            sq_flush_valid,
-  input  logic [5:0]      sq_flush_bundle,
   output logic [5:0]      sq_oldest_bundle,
   output logic            sq_flush_done,
 
-  // oldest occupied slot of each cluster queue
+  // oldest occupied slot of each cluster queue, one cycle old
   input  logic [3:0]      head_valid,
   input  logic [3:0][5:0] head_bundle,
 
   // broadcast to the block
   output logic [5:0]      oldest,
-  output logic [5:0]      next_commit,
   output logic            commit_apply,
-  output logic [5:0]      commit_bundle,
-  output logic            flush_apply,
-  output logic [5:0]      flush_age,
 
   // event counts for the configuration registers
   input  logic [3:0]      replay_counted,
@@ -39,78 +34,95 @@ module mob_seq_if (
   // ---------------------------------------------------------------------------
   // Commit
   // ---------------------------------------------------------------------------
+  // The commit is checked against the next bundle to commit as the port
+  // presents it, so the units get a registered commit_apply and keep their
+  // own count of the next bundle to commit.
   logic       commit_valid;
-  logic [5:0] commit_request;
+  logic [5:0] next_commit;
   logic [5:0] next_commit_next;
+
+  assign next_commit_next = commit_apply ? next_commit + 6'd1 : next_commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_valid <= 1'b0;
+      commit_apply <= 1'b0;
+      next_commit  <= 6'd0;
     end else begin
       commit_valid <= sq_commit_valid;
+      commit_apply <= sq_commit_valid && (sq_commit_bundle == next_commit_next);
+      next_commit  <= next_commit_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sq_commit_valid) begin
-      commit_request <= sq_commit_bundle;
-    end
-  end
-
-  // A commit that is not of the next bundle is dropped and reported
-  assign commit_apply       = commit_valid && (commit_request == next_commit);
-  assign commit_bundle      = next_commit;
   assign commit_error_event = commit_valid && !commit_apply;
-  assign next_commit_next   = commit_apply ? next_commit + 6'd1 : next_commit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_commit <= 6'd0;
-    end else begin
-      next_commit <= next_commit_next;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Oldest held bundle
   // ---------------------------------------------------------------------------
-  logic [5:0] oldest_next;
+  // The oldest of the next bundle to commit and the queue heads, by their
+  // distance from the present value. Every unit works from its own registered
+  // copy, and the port shows a copy of the same age, so the reported bundle is
+  // never younger than an origin in use.
+  logic [4:0]      candidate_valid;
+  logic [4:0][5:0] candidate_bundle;
+  logic [4:0][5:0] candidate_distance;
+  logic [4:0]      candidate_first;
+  logic [5:0]      oldest_next;
 
   always_comb begin
-    logic [5:0] nearest;
-    logic [5:0] distance;
-    nearest = next_commit - oldest;
+    candidate_valid[0]  = 1'b1;
+    candidate_bundle[0] = next_commit;
     for (int cluster = 0; cluster < 4; cluster++) begin
-      distance = head_bundle[cluster] - oldest;
-      if (head_valid[cluster] && distance < nearest) begin
-        nearest = distance;
+      candidate_valid[cluster+1]  = head_valid[cluster];
+      candidate_bundle[cluster+1] = head_bundle[cluster];
+    end
+    for (int index = 0; index < 5; index++) begin
+      candidate_distance[index] = candidate_bundle[index] - oldest;
+    end
+  end
+
+  // Ties go to the lower index, so exactly one candidate is first
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      candidate_first[index] = candidate_valid[index];
+      for (int other = 0; other < 5; other++) begin
+        if (other < index && candidate_valid[other]
+            && candidate_distance[other] <= candidate_distance[index]) begin
+          candidate_first[index] = 1'b0;
+        end
+        if (other > index && candidate_valid[other]
+            && candidate_distance[other] < candidate_distance[index]) begin
+          candidate_first[index] = 1'b0;
+        end
       end
     end
-    oldest_next = oldest + nearest;
+  end
+
+  always_comb begin
+    oldest_next = 6'd0;
+    for (int index = 0; index < 5; index++) begin
+      oldest_next = oldest_next | (candidate_bundle[index] & {6{candidate_first[index]}});
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oldest <= 6'd0;
+      oldest           <= 6'd0;
+      sq_oldest_bundle <= 6'd0;
     end else begin
-      oldest <= oldest_next;
+      oldest           <= oldest_next;
+      sq_oldest_bundle <= oldest;
     end
   end
-
-  assign sq_oldest_bundle = oldest;
 
   // ---------------------------------------------------------------------------
   // Flush
   // ---------------------------------------------------------------------------
-  // The age of the flushed bundle is taken here against the next values of
-  // the oldest bundle and the next bundle to commit, and a flush never
-  // reaches below the next bundle to commit, so committed work stays.
-  logic       flush_done;
-  logic [5:0] flush_distance;
-  logic [5:0] commit_distance;
-
-  assign flush_distance  = sq_flush_bundle - oldest_next;
-  assign commit_distance = next_commit_next - oldest_next;
+  // Every unit registers the flush port itself and applies it in the next
+  // cycle. Only the end of the flush is timed here.
+  logic flush_apply;
+  logic flush_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,12 +131,6 @@ module mob_seq_if (
     end else begin
       flush_apply <= sq_flush_valid;
       flush_done  <= flush_apply;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sq_flush_valid) begin
-      flush_age <= (flush_distance > commit_distance) ? flush_distance : commit_distance;
     end
   end
 

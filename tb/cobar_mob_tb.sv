@@ -297,19 +297,18 @@ module cobar_mob_tb;
   int          commit_limit;
   int          random_flush_permille;
   bit          force_commit;
-  bit [5:0]    force_commit_bundle;
+  bit [5:0]    force_commit_bundle = '0;
   bit          force_flush;
-  int          force_flush_bundle;
-  bit          drove_commit;
-  bit          drove_commit_legal;
-  bit          drove_flush;
-  int          drove_flush_bundle;
+  int          force_flush_bundle = 0;
+  bit          drove_commit = 1'b0;
+  bit          drove_commit_legal = 1'b0;
+  bit          drove_flush = 1'b0;
+  int          drove_flush_bundle = 0;
   int          next_commit;
   int          gen_next;
   int          last_flush_cycle;
   int          last_flush_bundle;
-  int          flushes;
-  int          commit_errors_driven;
+  int          flushes = 0;
   mob_op       bundle_ops [int][$];
   mob_op       templates  [int][$];
   int unsigned next_id;
@@ -344,20 +343,20 @@ module cobar_mob_tb;
   // reports seen on the sequencer port
   int          oldest_abs;
   bit          replay_seen;
-  int          replay_seen_abs;
-  int          replay_seen_cycle;
+  int          replay_seen_abs = 0;
+  int          replay_seen_cycle = 0;
   int          max_accepted_bundle;
 
   // reset tracking
-  bit          rst_was_low;
-  int          rst_release_cycle;
+  bit          rst_was_low = 1'b0;
+  int          rst_release_cycle = 0;
   int          rst_low_left;
   int          axi_rst_low_left;
-  bit          axi_phase_high;
+  bit          axi_phase_high = 1'b0;
 
   // statistics
-  int          accepted_ops;
-  int          committed_ops;
+  int          accepted_ops = 0;
+  int          committed_ops = 0;
   int          forwards_seen;
   int          replays_seen;
   int          drops_seen;
@@ -365,14 +364,19 @@ module cobar_mob_tb;
   int          violations_certain;
   int          violations_possible;
   int          poison_writes;
-  int          last_progress_cycle;
+  int          last_progress_cycle = 0;
   int          stall_limit;
 
   // =========================================================================
   // Reporting
   // =========================================================================
+  bit failed = 1'b0;
+
   function automatic void fail(string message);
-    $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
+    if (!failed) begin
+      $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
+    end
+    failed = 1'b1;
     $finish;
   endfunction
 
@@ -531,8 +535,10 @@ module cobar_mob_tb;
     int oldest;
     oldest = next_commit;
     for (int bank = 0; bank < 4; bank++) begin
-      if (model.drain_queue[bank].size() > 0 && model.drain_queue[bank][0].bundle < oldest) begin
-        oldest = model.drain_queue[bank][0].bundle;
+      if (model.drain_queue[bank].size() > 0) begin
+        if (model.drain_queue[bank][0].bundle < oldest) begin
+          oldest = model.drain_queue[bank][0].bundle;
+        end
       end
     end
     return oldest;
@@ -609,12 +615,18 @@ module cobar_mob_tb;
     endcase
   endfunction
 
+  int random_lines         = 4;
+  int random_store_percent = 40;
+  int random_full_percent  = 0;
+
   function automatic void generate_random(int bundle);
     for (int c = 0; c < 4; c++) begin
       if (chance(80)) begin
         bit [27:0] addr;
-        addr = line_addr(urange(0, 3), urange(0, 3));
-        void'(add_op(bundle, c, chance(40), addr, random_be(), rand128()));
+        bit [15:0] be;
+        addr = line_addr(urange(0, random_lines - 1), urange(0, 3));
+        be   = chance(random_full_percent) ? 16'hFFFF : random_be();
+        void'(add_op(bundle, c, chance(random_store_percent), addr, be, rand128()));
       end
     end
   endfunction
@@ -644,8 +656,8 @@ module cobar_mob_tb;
     if (op.bundle > oldest_abs + WINDOW - 1) begin
       return 1'b0;
     end
-    // no operation of a flushed bundle until the flush is done
-    if (cycle <= last_flush_cycle + 2 && op.bundle >= last_flush_bundle) begin
+    // no operation of a flushed bundle in the cycle after the flush
+    if (cycle <= last_flush_cycle + 1 && op.bundle >= last_flush_bundle) begin
       return 1'b0;
     end
     return 1'b1;
@@ -684,8 +696,10 @@ module cobar_mob_tb;
         continue;
       end
 
-      if (presented[c] != null && presented[c].flushed) begin
-        presented[c] = null;
+      if (presented[c] != null) begin
+        if (presented[c].flushed) begin
+          presented[c] = null;
+        end
       end
       if (presented[c] == null && pending[c].size() != 0 && !cluster_hold[c] && !mbist_mode) begin
         if (can_present(pending[c][0]) && !chance(idle_percent[c])) begin
@@ -773,21 +787,24 @@ module cobar_mob_tb;
       sq_commit_bundle   = next_commit[5:0];
     end
 
-    // flush
-    flush_allowed = cycle >= last_flush_cycle + 3;
+    // flush, never in the cycle after a flush; the report is trusted only
+    // from the cycle after sq_flush_done, when it has seen the flush
+    flush_allowed = cycle >= last_flush_cycle + 2;
     if (force_flush) begin
       drove_flush        = 1'b1;
       drove_flush_bundle = force_flush_bundle;
       force_flush        = 1'b0;
-    end else if (auto_flush && flush_allowed && replay_seen && replay_seen_cycle >= last_flush_cycle + 3) begin
+    end else if (auto_flush && replay_seen && replay_seen_cycle >= last_flush_cycle + 3) begin
       drove_flush        = 1'b1;
       drove_flush_bundle = replay_seen_abs;
     end else if (flush_allowed && random_flush_permille > 0 && (rand32() % 1000) < random_flush_permille) begin
       int lowest;
-      lowest = next_commit + (drove_commit ? 1 : 0);
-      if (lowest < gen_next) begin
+      int highest;
+      lowest  = next_commit + (drove_commit ? 1 : 0);
+      highest = gen_next - 1 < oldest_abs + WINDOW - 1 ? gen_next - 1 : oldest_abs + WINDOW - 1;
+      if (lowest <= highest) begin
         drove_flush        = 1'b1;
-        drove_flush_bundle = urange(lowest, gen_next - 1);
+        drove_flush_bundle = urange(lowest, highest);
       end
     end
     if (drove_flush && drove_commit && drove_commit_legal && drove_flush_bundle <= next_commit) begin
@@ -804,8 +821,8 @@ module cobar_mob_tb;
   // =========================================================================
   // AXI4-Lite master
   // =========================================================================
-  bit          wr_active;
-  bit          wr_done;
+  bit          wr_active = 1'b0;
+  bit          wr_done   = 1'b0;
   bit [11:0]   wr_addr;
   bit [31:0]   wr_data;
   bit [3:0]    wr_strb;
@@ -815,23 +832,27 @@ module cobar_mob_tb;
   bit          wr_aw_sent;
   bit          wr_w_sent;
   bit [1:0]    wr_resp;
-  bit          rd_active;
-  bit          rd_done;
+  bit          rd_active = 1'b0;
+  bit          rd_done   = 1'b0;
   bit [11:0]   rd_addr;
   int          rd_delay;
   int          rd_start;
   bit          rd_ar_sent;
   bit [31:0]   rd_data;
   bit [1:0]    rd_resp;
-  int          axi_cycle;
+  int          axi_cycle = 0;
   int          bready_percent;
   int          rready_percent;
-  bit          b_wait;
-  bit          r_wait;
+  bit          b_wait = 1'b0;
+  bit          r_wait = 1'b0;
   logic [1:0]  b_held_resp;
   logic [31:0] r_held_data;
   logic [1:0]  r_held_resp;
-  int          axi_release_cycle;
+  int          wr_edge = 0;
+  int          wr_b_edge = 0;
+  int          wr_complete = 0;
+  int          rd_edge = 0;
+  int          rd_cycle = 0;
 
   function automatic void drive_axi();
     bit aw_go;
@@ -869,7 +890,6 @@ module cobar_mob_tb;
       rd_active         = 1'b0;
       b_wait            = 1'b0;
       r_wait            = 1'b0;
-      axi_release_cycle = axi_cycle + 1;
       return;
     end
 
@@ -886,6 +906,7 @@ module cobar_mob_tb;
         fail("write response without a complete write address and data");
       end
       if (s_axi_bready) begin
+        wr_b_edge = cycle + 1;
         wr_resp   = s_axi_bresp;
         wr_active = 1'b0;
         wr_done   = 1'b1;
@@ -896,6 +917,7 @@ module cobar_mob_tb;
         fail("read data without a read address");
       end
       if (s_axi_rready) begin
+        rd_edge   = cycle + 1;
         rd_data   = s_axi_rdata;
         rd_resp   = s_axi_rresp;
         rd_active = 1'b0;
@@ -903,14 +925,24 @@ module cobar_mob_tb;
       end
     end
 
+    // edges count in clk cycles: the transfer takes place on the next edge
     if (s_axi_awvalid && s_axi_awready) begin
       wr_aw_sent = 1'b1;
+      if (wr_w_sent || (s_axi_wvalid && s_axi_wready)) begin
+        wr_edge     = cycle + 1;
+        wr_complete = axi_cycle;
+      end
     end
     if (s_axi_wvalid && s_axi_wready) begin
+      if (wr_aw_sent && !(s_axi_awvalid && s_axi_awready)) begin
+        wr_edge     = cycle + 1;
+        wr_complete = axi_cycle;
+      end
       wr_w_sent = 1'b1;
     end
     if (s_axi_arvalid && s_axi_arready) begin
       rd_ar_sent = 1'b1;
+      rd_cycle   = axi_cycle;
     end
 
     b_wait      = s_axi_bvalid && !s_axi_bready;
@@ -955,7 +987,6 @@ module cobar_mob_tb;
     flushed_at_output    = 0;
     violations_certain   = 0;
     violations_possible  = 0;
-    commit_errors_driven = 0;
     poison_writes        = 0;
   endfunction
 
@@ -992,8 +1023,10 @@ module cobar_mob_tb;
       accepted[c] = null;
 
       // a flushed operation leaves the input register by the second cycle
-      if (inreg[c] != null && inreg[c].flushed && cycle >= inreg[c].flush_cycle + 2) begin
-        inreg[c] = null;
+      if (inreg[c] != null) begin
+        if (inreg[c].flushed && cycle >= inreg[c].flush_cycle + 2) begin
+          inreg[c] = null;
+        end
       end
 
       if (req_valid[c] && req_ready[c]) begin
@@ -1005,8 +1038,10 @@ module cobar_mob_tb;
       end
 
       if (req_ready[c]) begin
-        if (inreg[c] != null && !inreg[c].flushed) begin
-          entering[c] = inreg[c];
+        if (inreg[c] != null) begin
+          if (!inreg[c].flushed) begin
+            entering[c] = inreg[c];
+          end
         end
         inreg[c] = null;
       end else if (inreg[c] == null && req_valid[c]) begin
@@ -1146,13 +1181,19 @@ module cobar_mob_tb;
     for (int c = 0; c < 4; c++) begin
       mob_op a;
       a = rsp_shown[c];
-      if (a == null || a.rsp_cycle != cycle || a.source_cluster < 0 || a.status != STATUS_FORWARD) begin
+      if (a == null) begin
+        continue;
+      end
+      if (a.rsp_cycle != cycle || a.source_cluster < 0 || a.status != STATUS_FORWARD) begin
         continue;
       end
       for (int d = c + 1; d < 4; d++) begin
         mob_op b;
         b = rsp_shown[d];
-        if (b != null && b.rsp_cycle == cycle && b.source_cluster == a.source_cluster &&
+        if (b == null) begin
+          continue;
+        end
+        if (b.rsp_cycle == cycle && b.source_cluster == a.source_cluster &&
             b.bank_cycle == a.bank_cycle && b.status == STATUS_FORWARD) begin
           fail($sformatf("%s and %s both forwarded from cluster %0d in one cycle", a.describe(),
                          b.describe(), a.source_cluster));
@@ -1172,7 +1213,6 @@ module cobar_mob_tb;
       return;
     end
     if (!drove_commit_legal) begin
-      commit_errors_driven++;
       return;
     end
     if (bundle_ops.exists(next_commit)) begin
@@ -1244,14 +1284,14 @@ module cobar_mob_tb;
       max_accepted_bundle = flush_bundle - 1;
     end
 
-    // reissue in bundle order, after sq_flush_done
+    // reissue in bundle order, from the sq_flush_done cycle on
     if (auto_reissue) begin
       for (int bundle = flush_bundle; bundle < top; bundle++) begin
         if (templates.exists(bundle)) begin
           foreach (templates[bundle][i]) begin
             mob_op op;
             op            = make_live(templates[bundle][i]);
-            op.not_before = cycle + 3;
+            op.not_before = cycle + 2;
             bundle_ops[bundle].push_back(op);
             pending[op.cluster].push_back(op);
           end
@@ -1392,10 +1432,6 @@ module cobar_mob_tb;
   function automatic void check_replay_report(int commit_before);
     int shown;
 
-    if (sq_flush_done != (cycle == last_flush_cycle + 2)) begin
-      fail($sformatf("sq_flush_done %b, flush seen at cycle %0d", sq_flush_done, last_flush_cycle));
-    end
-
     shown = resolve_bundle(sq_replay_bundle, commit_before);
     if (sq_replay_valid && cycle > last_flush_cycle + 2) begin
       if (shown > max_accepted_bundle) begin
@@ -1422,9 +1458,37 @@ module cobar_mob_tb;
   // -------------------------------------------------------------------------
   // One sample
   // -------------------------------------------------------------------------
+  // One line per cycle between +trace_from and +trace_to
+  int trace_from = -1;
+  int trace_to   = -1;
+
+  function automatic void trace_ports();
+    string line;
+    line = $sformatf("%0d rst %b%b", cycle, rst_n, axi_rst_n);
+    for (int c = 0; c < 4; c++) begin
+      line = {line, $sformatf(" | c%0d req %b%b %s b%0d %07h/%04h rsp %b%b %b %08h", c, req_valid[c], req_ready[c],
+                              req_store[c] ? "S" : "L", req_bundle[c], req_addr[c], req_be[c], rsp_valid[c],
+                              rsp_ready[c], rsp_status[c], rsp_payload[c][31:0])};
+    end
+    line = {line, $sformatf(" | ack %b commit %b/%0d flush %b/%0d done %b replay %b/%0d oldest %0d", sq_ack,
+                            sq_commit_valid, sq_commit_bundle, sq_flush_valid, sq_flush_bundle, sq_flush_done,
+                            sq_replay_valid, sq_replay_bundle, sq_oldest_bundle)};
+    for (int b = 0; b < 4; b++) begin
+      line = {line, $sformatf(" | dc%0d %b%b %07h", b, dc_valid[b], dc_ready[b], dc_addr[b])};
+    end
+    line = {line, $sformatf(" | axi %b aw %b%b %03h w %b%b %08h b %b%b %b ar %b%b %03h r %b%b %08h irq %b", axi_clk,
+                            s_axi_awvalid, s_axi_awready, s_axi_awaddr, s_axi_wvalid, s_axi_wready, s_axi_wdata,
+                            s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready, s_axi_araddr,
+                            s_axi_rvalid, s_axi_rready, s_axi_rdata, irq)};
+    $display("%s", line);
+  endfunction
+
   function automatic void sample();
     int commit_before;
 
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      trace_ports();
+    end
     if (!axi_phase_high) begin
       sample_axi();
     end
@@ -1441,6 +1505,10 @@ module cobar_mob_tb;
       if (sq_oldest_bundle != 6'd0) begin
         fail($sformatf("sq_oldest_bundle %0d after rst_n", sq_oldest_bundle));
       end
+    end
+
+    if (sq_flush_done != (cycle == last_flush_cycle + 2)) begin
+      fail($sformatf("sq_flush_done %b, flush seen at cycle %0d", sq_flush_done, last_flush_cycle));
     end
 
     commit_before = next_commit;
@@ -1464,235 +1532,1886 @@ module cobar_mob_tb;
   // =========================================================================
   // One clk cycle
   // =========================================================================
+  // The cycle engine runs as its own process, so drive and sample exist
+  // once; tests wait for the end of each sample.
+  event cycle_done;
+  bit   engine_ready = 1'b0;
+
+  initial begin : engine
+    wait (engine_ready);
+    forever begin
+      @(posedge clk);
+      cycle++;
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: cycle limit %0d reached", cycle_limit));
+      end
+      #(drive_ns);
+      axi_phase_high = axi_clk;
+      drive_resets();
+      drive_clusters();
+      drive_ready();
+      drive_sequencer();
+      if (axi_phase_high) begin
+        drive_axi();
+      end
+      #(sample_ns);
+      sample();
+      ->cycle_done;
+    end
+  end
+
   task automatic tick();
-    @(posedge clk);
-    cycle++;
-    if (cycle > cycle_limit) begin
-      fail($sformatf("watchdog: cycle limit %0d reached", cycle_limit));
-    end
-    #(drive_ns);
-    axi_phase_high = axi_clk;
-    drive_resets();
-    drive_clusters();
-    drive_ready();
-    drive_sequencer();
-    if (axi_phase_high) begin
-      drive_axi();
-    end
-    #(sample_ns);
-    sample();
+    @(cycle_done);
   endtask
 
-  task automatic run(int cycles);
-    repeat (cycles) tick();
-  endtask
+  // Tests and their helpers are methods of one class, so each becomes a
+  // function of its own in the simulator rather than one expanded process.
+  class mob_tests;
 
-  // =========================================================================
-  // AXI4-Lite accesses
-  // =========================================================================
-  task automatic axi_start_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, int aw_delay, int w_delay);
-    while (wr_active) tick();
-    while (!axi_phase_high) tick();
-    wr_addr     = addr;
-    wr_data     = data;
-    wr_strb     = strb;
-    wr_aw_delay = aw_delay;
-    wr_w_delay  = w_delay;
-    wr_start    = axi_cycle + 1;
-    wr_aw_sent  = 1'b0;
-    wr_w_sent   = 1'b0;
-    wr_done     = 1'b0;
-    wr_active   = 1'b1;
-  endtask
+    task automatic run(int cycles);
+      repeat (cycles) tick();
+    endtask
 
-  task automatic axi_start_read(bit [11:0] addr, int delay);
-    while (rd_active) tick();
-    while (!axi_phase_high) tick();
-    rd_addr    = addr;
-    rd_delay   = delay;
-    rd_start   = axi_cycle + 1;
-    rd_ar_sent = 1'b0;
-    rd_done    = 1'b0;
-    rd_active  = 1'b1;
-  endtask
+    // =========================================================================
+    // AXI4-Lite accesses
+    // =========================================================================
+    // The request goes out on the next axi_clk cycle that is still to be driven.
+    function automatic int next_axi_cycle();
+      return axi_cycle + (axi_phase_high ? 1 : 0);
+    endfunction
 
-  task automatic axi_wait();
-    while (wr_active || rd_active) tick();
-  endtask
+    function automatic void request_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, int aw_delay,
+                                          int w_delay);
+      wr_addr     = addr;
+      wr_data     = data;
+      wr_strb     = strb;
+      wr_aw_delay = aw_delay;
+      wr_w_delay  = w_delay;
+      wr_start    = next_axi_cycle();
+      wr_aw_sent  = 1'b0;
+      wr_w_sent   = 1'b0;
+      wr_done     = 1'b0;
+      wr_active   = 1'b1;
+    endfunction
 
-  task automatic axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp);
-    axi_start_write(addr, data, strb, 0, 0);
-    while (wr_active) tick();
-    if (!wr_done) begin
-      fail($sformatf("write of %03h abandoned", addr));
-    end
-    resp = wr_resp;
-  endtask
+    function automatic void request_read(bit [11:0] addr, int delay);
+      rd_addr    = addr;
+      rd_delay   = delay;
+      rd_start   = next_axi_cycle();
+      rd_ar_sent = 1'b0;
+      rd_done    = 1'b0;
+      rd_active  = 1'b1;
+    endfunction
 
-  task automatic axi_read(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
-    axi_start_read(addr, 0);
-    while (rd_active) tick();
-    if (!rd_done) begin
-      fail($sformatf("read of %03h abandoned", addr));
-    end
-    data = rd_data;
-    resp = rd_resp;
-  endtask
-
-  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
-    bit [1:0] resp;
-    axi_write(addr, data, 4'hF, resp);
-    if (resp != RESP_OKAY) begin
-      fail($sformatf("write of register %03h answered %b", addr, resp));
-    end
-  endtask
-
-  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
-    bit [1:0] resp;
-    axi_read(addr, data, resp);
-    if (resp != RESP_OKAY) begin
-      fail($sformatf("read of register %03h answered %b", addr, resp));
-    end
-  endtask
-
-  task automatic reg_expect(bit [11:0] addr, bit [31:0] value, string what);
-    bit [31:0] data;
-    reg_read(addr, data);
-    if (data != value) begin
-      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, value));
-    end
-  endtask
-
-  task automatic read_record(int bundle, int cluster, output bit [31:0] record);
-    reg_write(REG_REPLAY_SELECT, {22'h0, 2'(cluster), 2'b00, 6'(bundle)});
-    run(8);
-    reg_read(REG_REPLAY_RECORD, record);
-  endtask
-
-  // The record of a replayed or violating load: valid, cause, address
-  task automatic expect_record(mob_op load, int cause, int store_cluster, int store_bundle);
-    bit [31:0] record;
-    read_record(load.bundle, load.cluster, record);
-    if (!record[31] || record[30:28] != 3'(cause) || record[19:0] != load.addr[19:0]) begin
-      fail($sformatf("replay record of %s reads %08h, expected cause %0d address %05h", load.describe(), record,
-                     cause, load.addr[19:0]));
-    end
-    if (cause == CAUSE_VIOLATION && (record[27:26] != 2'(store_cluster) || record[25:20] != 6'(store_bundle))) begin
-      fail($sformatf("violation record of %s reads %08h, expected store cluster %0d bundle %0d", load.describe(),
-                     record, store_cluster, store_bundle & 63));
-    end
-  endtask
-
-  // =========================================================================
-  // Waits and settings
-  // =========================================================================
-  task automatic wait_accepted(mob_op op);
-    while (!op.accepted) tick();
-  endtask
-
-  task automatic wait_response(mob_op op);
-    while (!op.responded && !op.dropped && !op.flushed) tick();
-  endtask
-
-  task automatic wait_committed(int bundle);
-    while (next_commit <= bundle) tick();
-  endtask
-
-  task automatic wait_replay_shown(int bundle);
-    while (!(replay_seen && replay_seen_abs == bundle)) tick();
-  endtask
-
-  function automatic void traffic_defaults();
-    for (int i = 0; i < 4; i++) begin
-      idle_percent[i]      = 0;
-      rsp_ready_percent[i] = 100;
-      rsp_ready_forced[i]  = 1'b0;
-      dc_ready_percent[i]  = 100;
-      dc_hold[i]           = 1'b0;
-      dc_grant[i]          = 0;
-      dc_burst_left[i]     = 0;
-      cluster_hold[i]      = 1'b0;
-    end
-    dc_burst_permille     = 0;
-    gen_mode              = GEN_NONE;
-    gen_limit             = 0;
-    auto_commit           = 1'b1;
-    auto_flush            = 1'b1;
-    auto_reissue          = 1'b1;
-    commit_limit          = 1 << 30;
-    random_flush_permille = 0;
-    reset_garbage         = 1'b0;
-    stall_limit           = 3000;
-  endfunction
-
-  // Let every operation finish, then check the block has nothing left.
-  task automatic settle(string what);
-    int start;
-    start = cycle;
-    while (work_pending()) tick();
-    run(24);
-    if (work_pending()) begin
-      fail($sformatf("%s: new work after settling", what));
-    end
-    if (sq_oldest_bundle != next_commit[5:0]) begin
-      fail($sformatf("%s: sq_oldest_bundle %0d at rest, next bundle to commit %0d", what, sq_oldest_bundle,
-                     next_commit & 63));
-    end
-    if (sq_replay_valid) begin
-      fail($sformatf("%s: sq_replay_valid high at rest", what));
-    end
-    for (int i = 0; i < 4; i++) begin
-      if (dc_valid[i] || rsp_valid[i]) begin
-        fail($sformatf("%s: cluster or cache port %0d active at rest", what, i));
+    function automatic bit [1:0] write_result();
+      if (!wr_done) begin
+        fail($sformatf("write of %03h abandoned", wr_addr));
       end
-    end
-    foreach (model.memory[addr]) begin
-      bit [127:0] mask;
-      mask = ~mob_ref::byte_mask(cache_poison.exists(addr) ? cache_poison[addr] : 16'h0);
-      if ((cache_read(addr) & mask) != (model.memory[addr] & mask)) begin
-        fail($sformatf("%s: cache line %07h holds %032h, sequential order gives %032h", what, addr,
-                       cache_read(addr), model.memory[addr]));
+      return wr_resp;
+    endfunction
+
+    function automatic bit [1:0] read_result();
+      if (!rd_done) begin
+        fail($sformatf("read of %03h abandoned", rd_addr));
       end
-    end
-  endtask
+      return rd_resp;
+    endfunction
 
-  // Counters against what the ports showed, with a margin for responses
-  // that a flush met in the output register.
-  task automatic check_counters(string what);
-    bit [31:0] value;
-    reg_read(REG_FORWARD_COUNT, value);
-    if (value < forwards_seen || value > forwards_seen + drops_seen + flushed_at_output) begin
-      fail($sformatf("%s: FORWARD_COUNT %0d, %0d forwards seen", what, value, forwards_seen));
-    end
-    reg_read(REG_REPLAY_COUNT, value);
-    if (value < replays_seen + drops_seen || value > replays_seen + 2 * drops_seen + flushed_at_output) begin
-      fail($sformatf("%s: REPLAY_COUNT %0d, %0d replays and %0d drops seen", what, value, replays_seen, drops_seen));
-    end
-    reg_read(REG_VIOLATION_COUNT, value);
-    if (value < violations_certain || value > violations_possible) begin
-      fail($sformatf("%s: VIOLATION_COUNT %0d, between %0d and %0d expected", what, value, violations_certain,
-                     violations_possible));
-    end
-  endtask
+    function automatic void expect_okay(bit [1:0] resp, bit [11:0] addr);
+      if (resp != RESP_OKAY) begin
+        fail($sformatf("access to register %03h answered %b", addr, resp));
+      end
+    endfunction
 
-  task automatic pulse_reset(int cycles);
-    rst_low_left = cycles;
-    run(cycles + 1);
-  endtask
+    function automatic void expect_value(bit [11:0] addr, bit [31:0] data, bit [31:0] value, string what);
+      if (data != value) begin
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", what, addr, data, value));
+      end
+    endfunction
 
-  // =========================================================================
-  // Tests
-  // =========================================================================
-  `include "cobar_mob_tb_tests.svh"
+    task automatic axi_start_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, int aw_delay, int w_delay);
+      while (wr_active) tick();
+      request_write(addr, data, strb, aw_delay, w_delay);
+    endtask
+
+    task automatic axi_start_read(bit [11:0] addr, int delay);
+      while (rd_active) tick();
+      request_read(addr, delay);
+    endtask
+
+    task automatic axi_wait();
+      while (wr_active || rd_active) tick();
+    endtask
+
+    task automatic axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, output bit [1:0] resp);
+      while (wr_active) tick();
+      request_write(addr, data, strb, 0, 0);
+      while (wr_active) tick();
+      resp = write_result();
+    endtask
+
+    task automatic axi_read(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+      while (rd_active) tick();
+      request_read(addr, 0);
+      while (rd_active) tick();
+      resp = read_result();
+      data = rd_data;
+    endtask
+
+    task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+      while (wr_active) tick();
+      request_write(addr, data, 4'hF, 0, 0);
+      while (wr_active) tick();
+      expect_okay(write_result(), addr);
+    endtask
+
+    task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+      while (rd_active) tick();
+      request_read(addr, 0);
+      while (rd_active) tick();
+      expect_okay(read_result(), addr);
+      data = rd_data;
+    endtask
+
+    task automatic reg_expect(bit [11:0] addr, bit [31:0] value, string what);
+      while (rd_active) tick();
+      request_read(addr, 0);
+      while (rd_active) tick();
+      expect_okay(read_result(), addr);
+      expect_value(addr, rd_data, value, what);
+    endtask
+
+    // The record of a replayed or violating load: valid, cause, address
+    function automatic void check_record(mob_op load, bit [31:0] record, int cause, int store_cluster,
+                                         int store_bundle);
+      if (!record[31] || record[30:28] != 3'(cause) || record[19:0] != load.addr[19:0]) begin
+        fail($sformatf("replay record of %s reads %08h, expected cause %0d address %05h", load.describe(), record,
+                       cause, load.addr[19:0]));
+      end
+      if (cause == CAUSE_VIOLATION && (record[27:26] != 2'(store_cluster) || record[25:20] != 6'(store_bundle))) begin
+        fail($sformatf("violation record of %s reads %08h, expected store cluster %0d bundle %0d", load.describe(),
+                       record, store_cluster, store_bundle & 63));
+      end
+    endfunction
+
+    task automatic expect_record(mob_op load, int cause, int store_cluster, int store_bundle);
+      bit [31:0] record;
+      reg_write(REG_REPLAY_SELECT, {22'h0, 2'(load.cluster), 2'b00, 6'(load.bundle)});
+      run(8);
+      reg_read(REG_REPLAY_RECORD, record);
+      check_record(load, record, cause, store_cluster, store_bundle);
+    endtask
+
+    // =========================================================================
+    // Waits and settings
+    // =========================================================================
+    task automatic wait_accepted(mob_op op);
+      while (!op.accepted) tick();
+    endtask
+
+    task automatic wait_response(mob_op op);
+      while (!op.responded && !op.dropped && !op.flushed) tick();
+    endtask
+
+    task automatic wait_committed(int bundle);
+      while (next_commit <= bundle) tick();
+    endtask
+
+    task automatic wait_replay_shown(int bundle);
+      while (!(replay_seen && replay_seen_abs == bundle)) tick();
+    endtask
+
+    function automatic void traffic_defaults();
+      for (int i = 0; i < 4; i++) begin
+        idle_percent[i]      = 0;
+        rsp_ready_percent[i] = 100;
+        rsp_ready_forced[i]  = 1'b0;
+        dc_ready_percent[i]  = 100;
+        dc_hold[i]           = 1'b0;
+        dc_grant[i]          = 0;
+        dc_burst_left[i]     = 0;
+        cluster_hold[i]      = 1'b0;
+      end
+      dc_burst_permille     = 0;
+      gen_mode              = GEN_NONE;
+      gen_limit             = 0;
+      auto_commit           = 1'b1;
+      auto_flush            = 1'b1;
+      auto_reissue          = 1'b1;
+      commit_limit          = 1 << 30;
+      random_flush_permille = 0;
+      reset_garbage         = 1'b0;
+      stall_limit           = 3000;
+    endfunction
+
+    // Let every operation finish, then check the block has nothing left.
+    function automatic void check_at_rest(string what);
+      if (work_pending()) begin
+        fail($sformatf("%s: new work after settling", what));
+      end
+      if (sq_oldest_bundle != next_commit[5:0]) begin
+        fail($sformatf("%s: sq_oldest_bundle %0d at rest, next bundle to commit %0d", what, sq_oldest_bundle,
+                       next_commit & 63));
+      end
+      if (sq_replay_valid) begin
+        fail($sformatf("%s: sq_replay_valid high at rest", what));
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (dc_valid[i] || rsp_valid[i]) begin
+          fail($sformatf("%s: cluster or cache port %0d active at rest", what, i));
+        end
+      end
+      foreach (model.memory[addr]) begin
+        bit [127:0] mask;
+        mask = ~mob_ref::byte_mask(cache_poison.exists(addr) ? cache_poison[addr] : 16'h0);
+        if ((cache_read(addr) & mask) != (model.memory[addr] & mask)) begin
+          fail($sformatf("%s: cache line %07h holds %032h, sequential order gives %032h", what, addr,
+                         cache_read(addr), model.memory[addr]));
+        end
+      end
+    endfunction
+
+    // Let every operation finish, then check the block has nothing left.
+    task automatic settle(string what);
+      while (work_pending()) tick();
+      run(24);
+      check_at_rest(what);
+    endtask
+
+    // Counters against what the ports showed, with a margin for responses
+    // that a flush met in the output register.
+    function automatic void check_count(string what, string name, bit [31:0] value, int low, int high);
+      if (value < low || value > high) begin
+        fail($sformatf("%s: %s %0d, expected %0d to %0d", what, name, value, low, high));
+      end
+    endfunction
+
+    task automatic check_counters(string what);
+      bit [31:0] value;
+      reg_read(REG_FORWARD_COUNT, value);
+      check_count(what, "FORWARD_COUNT", value, forwards_seen, forwards_seen + drops_seen + flushed_at_output);
+      reg_read(REG_REPLAY_COUNT, value);
+      check_count(what, "REPLAY_COUNT", value, replays_seen + drops_seen,
+                  replays_seen + 2 * drops_seen + flushed_at_output);
+      reg_read(REG_VIOLATION_COUNT, value);
+      check_count(what, "VIOLATION_COUNT", value, violations_certain, violations_possible);
+    endtask
+
+    task automatic pulse_reset(int cycles);
+      rst_low_left = cycles;
+      run(cycles + 1);
+    endtask
+
+    // =========================================================================
+    // Tests
+    // =========================================================================
+    // =========================================================================
+    // Test helpers
+    // =========================================================================
+    function automatic bit stuck(int cluster);
+      if (inreg[cluster] == null) begin
+        return 1'b0;
+      end
+      return !inreg[cluster].in_bank && !req_ready[cluster];
+    endfunction
+
+    // Wait until a cluster cannot take its presented operation for a while.
+    task automatic wait_stuck(int cluster, int cycles);
+      int quiet;
+      quiet = 0;
+      while (quiet < cycles) begin
+        tick();
+        quiet = stuck(cluster) ? quiet + 1 : 0;
+      end
+    endtask
+
+    task automatic wait_dc_valid(int bank);
+      while (!dc_valid[bank]) tick();
+    endtask
+
+    // Bundle number that is congruent to residue, at or after the next free one
+    function automatic int bundle_at(int residue);
+      return gen_next + modulo64(residue - gen_next);
+    endfunction
+
+    task automatic wait_flush_done();
+      while (cycle <= last_flush_cycle + 2) tick();
+    endtask
+
+    task automatic flush_now(int bundle);
+      while (cycle < last_flush_cycle + 2) tick();
+      force_flush        = 1'b1;
+      force_flush_bundle = bundle;
+      tick();
+    endtask
+
+    task automatic expect_status_register(bit [31:0] value, string what);
+      reg_expect(REG_STATUS, value, what);
+    endtask
+
+    // irq follows STATUS and IRQ_ENABLE within a few axi_clk cycles
+    task automatic expect_irq(bit value, string what);
+      run(8);
+      if (irq != value) begin
+        fail($sformatf("%s: irq %b, expected %b", what, irq, value));
+      end
+    endtask
+
+    // =========================================================================
+    // Sustained workload and read-port conflicts
+    // =========================================================================
+    task automatic measure_rate(int from_bundle, int to_bundle, output real rate);
+      int start_cycle;
+      int start_ops;
+      wait_committed(from_bundle);
+      start_cycle = cycle;
+      start_ops   = committed_ops;
+      wait_committed(to_bundle);
+      rate = real'(committed_ops - start_ops) / real'(cycle - start_cycle);
+    endtask
+
+    task automatic test_workload();
+      real       rate;
+      bit [31:0] value;
+
+      gen_mode  = GEN_WORKLOAD;
+      gen_limit = 3300;
+      measure_rate(299, 3199, rate);
+      settle("workload");
+
+      // nothing overlaps and every port is ready, so nothing forwards,
+      // violates or replays, and the rate is the specification's four
+      reg_expect(REG_FORWARD_COUNT, 0, "workload");
+      reg_expect(REG_VIOLATION_COUNT, 0, "workload");
+      reg_expect(REG_REPLAY_COUNT, 0, "workload");
+      $display("FIGURE ops_per_cycle %0.3f", rate);
+      if (replays_seen != 0 || drops_seen != 0 || flushes != 0) begin
+        fail($sformatf("workload: %0d replays, %0d drops, %0d flushes", replays_seen, drops_seen, flushes));
+      end
+      if (rate < 3.999) begin
+        fail($sformatf("workload sustains %0.3f operations per cycle, 4 expected", rate));
+      end
+    endtask
+
+    task automatic test_conflict();
+      real rate;
+
+      gen_mode  = GEN_CONFLICT;
+      gen_limit = 1400;
+      measure_rate(199, 1199, rate);
+      settle("conflict");
+      check_counters("conflict");
+      if (forwards_seen == 0 || replays_seen == 0) begin
+        fail($sformatf("conflict traffic gave %0d forwards and %0d replays", forwards_seen, replays_seen));
+      end
+      note($sformatf("conflict: %0d forwards, %0d replays, %0d flushes", forwards_seen, replays_seen, flushes));
+      $display("FIGURE conflict_ops_per_cycle %0.3f", rate);
+    endtask
+
+    // =========================================================================
+    // Random traffic
+    // =========================================================================
+    // Seed 1 spreads traffic over four lines a bank. Seed 2 crowds one line a
+    // bank with stores that mostly cover it, so every pick has many
+    // candidates, and lets the drain take the read ports early. Seed 3
+    // flushes often and drops many responses.
+    task automatic test_random();
+      int bundles;
+
+      bundles = 2400;
+      gen_mode              = GEN_RANDOM;
+      gen_limit             = bundles;
+      random_flush_permille = 4;
+      dc_burst_permille     = 3;
+      for (int i = 0; i < 4; i++) begin
+        idle_percent[i]      = 25;
+        rsp_ready_percent[i] = 85;
+        dc_ready_percent[i]  = 75;
+      end
+      case (seed)
+        2: begin
+          random_lines         = 1;
+          random_store_percent = 55;
+          random_full_percent  = 50;
+          reg_write(REG_CONFIG, 32'd1);
+          for (int i = 0; i < 4; i++) begin
+            rsp_ready_percent[i] = 95;
+            dc_ready_percent[i]  = 60;
+          end
+        end
+        3: begin
+          random_lines          = 2;
+          random_flush_permille = 20;
+          for (int i = 0; i < 4; i++) begin
+            idle_percent[i]      = 40;
+            rsp_ready_percent[i] = 70;
+            dc_ready_percent[i]  = 90;
+          end
+        end
+        default: ;
+      endcase
+
+      // busy phase, then a full-speed phase
+      wait_committed(bundles / 2);
+      for (int i = 0; i < 4; i++) begin
+        idle_percent[i]      = 0;
+        rsp_ready_percent[i] = 100;
+        dc_ready_percent[i]  = 100;
+      end
+      dc_burst_permille = 0;
+      wait_committed(bundles - 1);
+      settle("random");
+      check_counters("random");
+      note($sformatf("random: %0d forwards, %0d replays, %0d drops, %0d violations, %0d flushes",
+                     forwards_seen, replays_seen, drops_seen, violations_certain, flushes));
+      if (forwards_seen == 0 || replays_seen == 0 || drops_seen == 0 || violations_certain == 0) begin
+        fail("random traffic missed forwards, replays, drops or violations");
+      end
+    endtask
+
+    // =========================================================================
+    // Directed cases: ordering
+    // =========================================================================
+    task automatic case_forward();
+      int        b;
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+
+      b = gen_next;
+      x = line_addr(100, 1);
+      cluster_hold[1] = 1'b1;
+      dc_hold[1]      = 1'b1;
+      s = add_store(b, 0, x, 16'hFFFF, rand128());
+      l = add_load(b + 1, 1, x, 16'h0FF0);
+      l.expect_status = STATUS_FORWARD;
+      wait_accepted(s);
+      run(2);
+      cluster_hold[1] = 1'b0;
+      wait_response(l);
+      dc_hold[1] = 1'b0;
+      settle("forward");
+    endtask
+
+    task automatic case_partial();
+      int        b;
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+
+      b = gen_next;
+      x = line_addr(101, 2);
+      cluster_hold[1] = 1'b1;
+      dc_hold[2]      = 1'b1;
+      auto_flush      = 1'b0;
+      s = add_store(b, 0, x, 16'h00F0, rand128());
+      l = add_load(b + 1, 1, x, 16'h0FF0);
+      l.expect_status = STATUS_REPLAY;
+      wait_accepted(s);
+      run(2);
+      cluster_hold[1] = 1'b0;
+      wait_response(l);
+      wait_replay_shown(b + 1);
+      expect_record(l, CAUSE_PARTIAL, 0, 0);
+      auto_flush = 1'b1;
+      run(40);
+      dc_hold[2] = 1'b0;
+      settle("partial overlap");
+    endtask
+
+    // A younger load reaches the bank before the older store of another cluster.
+    task automatic case_violation(int b);
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+
+      reg_read(REG_VIOLATION_COUNT, count_before);
+      x = line_addr(102 + b % 7, 3);
+      cluster_hold[0] = 1'b1;
+      s = add_store(b, 0, x, 16'hFFFF, rand128());
+      l = add_load(b + 1, 1, x, 16'h00FF);
+      l.expect_status = STATUS_NO_MATCH;
+      wait_response(l);
+      auto_flush      = 1'b0;
+      cluster_hold[0] = 1'b0;
+      wait_accepted(s);
+      wait_replay_shown(b + 1);
+      expect_record(l, CAUSE_VIOLATION, 0, b);
+      auto_flush = 1'b1;
+      settle("violation");
+      reg_read(REG_VIOLATION_COUNT, count_after);
+      if (count_after != count_before + 1) begin
+        fail($sformatf("VIOLATION_COUNT went from %0d to %0d for one violation", count_before, count_after));
+      end
+    endtask
+
+    // Operations of one bundle see memory as before the bundle.
+    task automatic case_same_bundle();
+      int        b;
+      int        flushes_before;
+      bit [27:0] x;
+      bit [27:0] y;
+      bit [27:0] z;
+      mob_op     s;
+      mob_op     l;
+      mob_op     stores [4];
+      mob_op     loads  [4];
+
+      b = gen_next;
+      x = line_addr(110, 0);
+      y = line_addr(111, 1);
+      z = line_addr(112, 2);
+      flushes_before = flushes;
+      dc_hold[0] = 1'b1;
+      dc_hold[1] = 1'b1;
+      dc_hold[2] = 1'b1;
+
+      // partial overlap, store first
+      cluster_hold[1] = 1'b1;
+      s = add_store(b, 0, x, 16'h000F, rand128());
+      l = add_load(b, 1, x, 16'h00FF);
+      l.expect_status = STATUS_NO_MATCH;
+      wait_accepted(s);
+      run(2);
+      cluster_hold[1] = 1'b0;
+      wait_response(l);
+
+      // full overlap, load first
+      cluster_hold[0] = 1'b1;
+      s = add_store(b + 1, 0, y, 16'hFFFF, rand128());
+      l = add_load(b + 1, 1, y, 16'hFFFF);
+      l.expect_status = STATUS_NO_MATCH;
+      wait_response(l);
+      cluster_hold[0] = 1'b0;
+      wait_accepted(s);
+
+      // four stores of one bundle to one line, then loads that pick among them
+      stores[0] = add_store(b + 2, 0, z, 16'hFFFF, rand128());
+      stores[1] = add_store(b + 2, 1, z, 16'h00FF, rand128());
+      stores[2] = add_store(b + 2, 2, z, 16'hFF00, rand128());
+      stores[3] = add_store(b + 2, 3, z, 16'h0FF0, rand128());
+      for (int c = 0; c < 4; c++) begin
+        wait_accepted(stores[c]);
+      end
+      run(3);
+      loads[0] = add_load(b + 3, 0, z, 16'h0FF0);
+      loads[1] = add_load(b + 3, 1, z, 16'h000F);
+      loads[2] = add_load(b + 3, 2, z, 16'hF000);
+      loads[3] = add_load(b + 3, 3, z, 16'h00F0);
+      // the youngest overlapping store is cluster 3's, 1's, 2's and 3's
+      for (int c = 0; c < 4; c++) begin
+        mob_op held [$];
+        mob_op source;
+        int    youngest [4] = '{3, 1, 2, 3};
+        held = '{stores[0], stores[1], stores[2], stores[3]};
+        loads[c].expect_status = mob_ref::predict(loads[c], held, source);
+        if (loads[c].expect_status != STATUS_FORWARD || source != stores[youngest[c]]) begin
+          fail($sformatf("reference model picks the wrong store for %s", loads[c].describe()));
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        wait_response(loads[c]);
+      end
+      dc_hold[0] = 1'b0;
+      dc_hold[1] = 1'b0;
+      dc_hold[2] = 1'b0;
+      settle("same bundle");
+      if (flushes != flushes_before) begin
+        fail("operations of one bundle caused a replay");
+      end
+    endtask
+
+    // Two forwards from cluster 0's macros in one cycle: one replays, and
+    // round-robin by bank gives the next conflict to the other bank.
+    task automatic case_port_conflict();
+      int        b;
+      int        winner;
+      int        flush_seen;
+      bit [27:0] x;
+      bit [27:0] y;
+      mob_op     l [4];
+
+      b = gen_next;
+      x = line_addr(120, 0);
+      y = line_addr(121, 1);
+      dc_hold[0] = 1'b1;
+      dc_hold[1] = 1'b1;
+      cluster_hold[2] = 1'b1;
+      cluster_hold[3] = 1'b1;
+      auto_flush = 1'b0;
+      void'(add_store(b, 0, x, 16'hFFFF, rand128()));
+      void'(add_store(b + 1, 0, y, 16'hFFFF, rand128()));
+      l[2] = add_load(b + 2, 2, x, 16'hFFFF);
+      l[3] = add_load(b + 2, 3, y, 16'hFFFF);
+      templates[b + 2][0].source_cluster = 0;
+      templates[b + 2][1].source_cluster = 0;
+      l[2].source_cluster = 0;
+      l[3].source_cluster = 0;
+      run(12);
+      cluster_hold[2] = 1'b0;
+      cluster_hold[3] = 1'b0;
+
+      winner = -1;
+      for (int round = 0; round < 2; round++) begin
+        int now_winner;
+        wait_response(l[2]);
+        wait_response(l[3]);
+        if (l[2].bank_cycle != l[3].bank_cycle) begin
+          fail("conflicting loads did not enter their banks together");
+        end
+        if (l[2].status == STATUS_FORWARD && l[3].status == STATUS_REPLAY) begin
+          now_winner = 2;
+        end else if (l[3].status == STATUS_FORWARD && l[2].status == STATUS_REPLAY) begin
+          now_winner = 3;
+        end else begin
+          fail($sformatf("read-port conflict answered %b and %b", l[2].status, l[3].status));
+        end
+        if (round == 0) begin
+          wait_replay_shown(b + 2);
+          expect_record(l[5 - now_winner], CAUSE_PORT, 0, 0);
+        end else if (now_winner == winner) begin
+          fail($sformatf("cluster %0d won the read port twice in a row", winner));
+        end
+        winner = now_winner;
+        if (round == 0) begin
+          flush_seen = flushes;
+          auto_flush = 1'b1;
+          while (flushes == flush_seen) tick();
+          auto_flush = 1'b0;
+          wait_flush_done();
+          l[2] = live_op(b + 2, 2);
+          l[3] = live_op(b + 2, 3);
+        end
+      end
+      auto_flush = 1'b1;
+      dc_hold[0] = 1'b0;
+      dc_hold[1] = 1'b0;
+      settle("read-port conflict");
+    endtask
+
+    // Fill one bank with committed stores held by its cache bank, until the
+    // next store of cluster 0 waits in its input register.
+    task automatic fill_bank(int bank, int tag, output mob_op waiting);
+      mob_op op;
+      int    count;
+      dc_hold[bank] = 1'b1;
+      count = 0;
+      do begin
+        op = add_store(gen_next, 0, line_addr(tag + count, bank), 16'hFFFF, rand128());
+        wait_accepted(op);
+        run(12);
+        count++;
+      end while (op.in_bank && count < 40);
+      if (op.in_bank) begin
+        fail($sformatf("bank %0d took 40 stores without filling", bank));
+      end
+      note($sformatf("bank %0d full after %0d stores", bank, count - 1));
+      waiting = op;
+    endtask
+
+    // A store waits at its queue head behind a full bank while a younger
+    // load of its address is answered; the load's bundle must wait for it.
+    task automatic case_held_store();
+      mob_op     waiting;
+      mob_op     s;
+      mob_op     l;
+      bit [27:0] x;
+
+      x = line_addr(130, 0);
+      fill_bank(2, 1300, waiting);
+      s = add_store(gen_next, 0, x, 16'hFFFF, rand128());
+      l = add_load(gen_next, 1, x, 16'hFFFF);
+      l.expect_status = STATUS_NO_MATCH;
+      wait_response(l);
+      run(30);
+      if (next_commit > waiting.bundle || s.accepted) begin
+        fail("bundles committed past a store still waiting at its queue head");
+      end
+      dc_hold[2] = 1'b0;
+      settle("held store");
+    endtask
+
+    // A drained store kept for a load, with a younger committed store of the
+    // same bytes still undrained: the load must take the younger one.
+    task automatic case_ages(int offset);
+      int        n;
+      int        bank;
+      bit [27:0] x;
+      mob_op     a;
+      mob_op     b;
+      mob_op     l;
+
+      n    = bundle_at(62);
+      bank = 3;
+      x    = line_addr(140 + offset + 4, bank);
+      gen_next = n;
+      dc_hold[bank]   = 1'b1;
+      cluster_hold[2] = 1'b1;
+      a = add_store(n, 0, x, 16'hFFFF, rand128());
+      b = add_store(n + 1, 1, x, 16'hFFFF, rand128());
+      l = add_load(n + 2, 2, x, 16'h0FF0);
+      l.expect_status = STATUS_FORWARD;
+      wait_committed(n + 1);
+      wait_dc_valid(bank);
+      if (offset < 0) begin
+        cluster_hold[2] = 1'b0;
+        run(-offset);
+        dc_grant[bank] = 1;
+      end else begin
+        dc_grant[bank] = 1;
+        run(offset);
+        cluster_hold[2] = 1'b0;
+      end
+      wait_response(l);
+      dc_hold[bank] = 1'b0;
+      settle("ages");
+    endtask
+
+    // Every bundle commits in the cycle after it is complete while younger
+    // loads forward. Cluster 1 forwards from cluster 0 and cluster 2 from
+    // cluster 3 in one bundle of four each, which leaves the owners' read
+    // ports free enough for their drains.
+    task automatic case_commit_every_cycle();
+      int b;
+      int start;
+      int flushes_before;
+
+      b = gen_next;
+      flushes_before = flushes;
+      cluster_hold[1] = 1'b1;
+      cluster_hold[2] = 1'b1;
+      for (int i = 0; i < 96; i++) begin
+        mob_op op;
+        if (i % 4 == 0) begin
+          void'(add_store(b + i, 0, line_addr(600 + (i / 4) % 6, 0), 16'hFFFF, rand128()));
+        end else begin
+          void'(add_load(b + i, 0, line_addr(3100 + i, i % 4), 16'hFFFF));
+        end
+        if (i % 4 == 2) begin
+          void'(add_store(b + i, 3, line_addr(700 + (i / 4) % 6, 3), 16'hFFFF, rand128()));
+        end else begin
+          void'(add_load(b + i, 3, line_addr(3200 + i, (i + 1) % 4), 16'hFFFF));
+        end
+        if (i % 4 == 1) begin
+          op = add_load(b + i, 1, line_addr(600 + (i / 4) % 6, 0), 16'hFFFF);
+          op.expect_status = STATUS_FORWARD;
+        end else begin
+          void'(add_load(b + i, 1, line_addr(3300 + i, (i + 3) % 4), 16'hFFFF));
+        end
+        if (i % 4 == 3) begin
+          op = add_load(b + i, 2, line_addr(700 + (i / 4) % 6, 3), 16'hFFFF);
+          op.expect_status = STATUS_FORWARD;
+        end else begin
+          void'(add_load(b + i, 2, line_addr(3400 + i, i % 4), 16'hFFFF));
+        end
+      end
+
+      // the loads trail the stores by one cycle, so the four clusters use
+      // four banks in every cycle
+      tick();
+      cluster_hold[1] = 1'b0;
+      cluster_hold[2] = 1'b0;
+      wait_committed(b);
+      start = cycle;
+      wait_committed(b + 95);
+      note($sformatf("96 bundles committed in %0d cycles", cycle - start));
+      settle("commit every cycle");
+      if (flushes != flushes_before) begin
+        fail("forwarding with a commit every cycle caused a replay");
+      end
+    endtask
+
+    task automatic test_directed_order();
+      note("case forward");
+      case_forward();
+      note("case partial");
+      case_partial();
+      note($sformatf("case violation %0d", gen_next));
+      case_violation(gen_next);
+      note($sformatf("case violation %0d", bundle_at(63)));
+      case_violation(bundle_at(63));
+      note("case same bundle");
+      case_same_bundle();
+      note("case port conflict");
+      case_port_conflict();
+      note("case held store");
+      case_held_store();
+      note($sformatf("case ages %0d", 0));
+      case_ages(0);
+      note($sformatf("case ages %0d", -1));
+      case_ages(-1);
+      note($sformatf("case ages %0d", 2));
+      case_ages(2);
+      note("case commit every cycle");
+      case_commit_every_cycle();
+      check_counters("directed order");
+    endtask
+
+    // =========================================================================
+    // Directed cases: drain
+    // =========================================================================
+    // Parity error on cluster 3's first store: forward read replays, drain
+    // write is poisoned. Needs +rf_fault on store data word 0 of cluster 3.
+    task automatic case_parity();
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+
+      if (!$test$plusargs("rf_fault=")) begin
+        fail("directed_drain needs +rf_fault on a store data macro of cluster 3, word 0");
+      end
+      pulse_reset(4);
+      x = line_addr(150, 1);
+      dc_hold[1]      = 1'b1;
+      cluster_hold[0] = 1'b1;
+      auto_flush      = 1'b0;
+      auto_reissue    = 1'b0;
+      s = add_store(0, 3, x, 16'hFFFF, rand128());
+      s.expect_poison = 1'b1;
+      l = add_load(1, 0, x, 16'hFFFF);
+      l.expect_status = STATUS_REPLAY;
+      wait_accepted(s);
+      run(2);
+      cluster_hold[0] = 1'b0;
+      wait_response(l);
+      wait_replay_shown(1);
+      expect_record(l, CAUSE_PARITY, 0, 0);
+      flush_now(1);
+      wait_committed(0);
+      dc_hold[1] = 1'b0;
+      while (!s.drained) tick();
+      run(8);
+      expect_status_register(32'h1, "after the poisoned write");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      expect_irq(1'b1, "DRAIN_POISON enabled");
+      reg_write(REG_STATUS, 32'h6);
+      expect_status_register(32'h1, "write of other STATUS bits");
+      reg_write(REG_STATUS, 32'h1);
+      expect_status_register(32'h0, "DRAIN_POISON cleared");
+      expect_irq(1'b0, "DRAIN_POISON cleared");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      auto_flush   = 1'b1;
+      auto_reissue = 1'b1;
+      settle("parity");
+      if (poison_writes != 1) begin
+        fail($sformatf("%0d poisoned writes, expected 1", poison_writes));
+      end
+    endtask
+
+    // A committed store held by its cache bank while younger loads, a flush
+    // and the bundle-number wrap arrive.
+    task automatic case_cache_held();
+      int        n;
+      int        bank;
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     t;
+
+      n    = bundle_at(58);
+      bank = 0;
+      x    = line_addr(160, bank);
+      gen_next = n;
+      dc_hold[bank] = 1'b1;
+      s = add_store(n, 0, x, 16'hFFFF, rand128());
+      wait_committed(n);
+      for (int i = 1; i < 40; i++) begin
+        mob_op op;
+        op = add_load(n + i, 1 + i % 3, x, 16'h1 << (i % 16));
+        if (i < 20) begin
+          op.expect_status = STATUS_FORWARD;
+        end
+        void'(add_store(n + i, 0, line_addr(161 + i, 1 + i % 3), 16'hFFFF, rand128()));
+        if (i == 20) begin
+          t = add_store(n + i, 2, x, 16'h00FF, rand128());
+        end
+      end
+      commit_limit = n + 20;
+      run(60);
+      if (sq_oldest_bundle != 6'(n)) begin
+        fail($sformatf("sq_oldest_bundle %0d while the store of bundle %0d waits for its cache bank",
+                       sq_oldest_bundle, n & 63));
+      end
+      flush_now(n + 25);
+      commit_limit = 1 << 30;
+      run(40);
+      if (s.drained) begin
+        fail("store drained while its cache bank held ready low");
+      end
+      dc_hold[bank] = 1'b0;
+      settle("cache bank held");
+    endtask
+
+    // A load held in its input register by bank arbitration while the store
+    // it needs drains.
+    task automatic case_drain_race(int offset);
+      int        n;
+      int        bank;
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+
+      bank = 2;
+      x    = line_addr(170 + offset + 4, bank);
+      n    = gen_next;
+      dc_hold[bank]   = 1'b1;
+      cluster_hold[1] = 1'b1;
+      s = add_store(n, 0, x, 16'hFFFF, rand128());
+      wait_committed(n);
+      wait_dc_valid(bank);
+      for (int i = 1; i <= 12; i++) begin
+        void'(add_load(n + i, 0, line_addr(180 + i, bank), 16'hFFFF));
+        void'(add_load(n + i, 2, line_addr(200 + i, bank), 16'hFFFF));
+        void'(add_load(n + i, 3, line_addr(220 + i, bank), 16'hFFFF));
+      end
+      l = add_load(n + 2, 1, x, 16'hFFFF);
+      run(3);
+      if (offset < 0) begin
+        dc_grant[bank] = 1;
+        run(-offset);
+        cluster_hold[1] = 1'b0;
+      end else begin
+        cluster_hold[1] = 1'b0;
+        run(offset);
+        dc_grant[bank] = 1;
+      end
+      wait_response(l);
+      note($sformatf("drain race %0d: load accepted %0d, entered %0d, store drained %0d, status %b", offset,
+                     l.accept_cycle, l.bank_cycle, s.drain_cycle, l.status));
+
+      // round-robin among four requesters lets the load in within four cycles
+      if (l.bank_cycle > l.accept_cycle + 5) begin
+        fail($sformatf("load waited %0d cycles for bank %0d against three requesters",
+                       l.bank_cycle - l.accept_cycle - 1, bank));
+      end
+      dc_hold[bank] = 1'b0;
+      settle("drain race");
+    endtask
+
+    // Queue full: a store drains as a load of its address is accepted, and
+    // the next store of the owner waits for the freed slot.
+    task automatic case_slot_reuse(int offset);
+      int        n;
+      int        bank;
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+
+      bank = 1;
+      n    = gen_next;
+      x    = line_addr(240 + offset + 4, bank);
+      dc_hold[bank]   = 1'b1;
+      cluster_hold[1] = 1'b1;
+      commit_limit    = n + 1;
+      s = add_store(n, 0, x, 16'hFFFF, rand128());
+      l = add_load(n + 1, 1, x, 16'hFFFF);
+      l.expect_status = STATUS_FORWARD;
+      for (int i = 1; i <= 40; i++) begin
+        void'(add_store(n + i, 0, line_addr(250 + i, (bank + 1 + i % 3) % 4), 16'hFFFF, rand128()));
+      end
+      wait_committed(n);
+      wait_stuck(0, 20);
+      wait_dc_valid(bank);
+      if (offset < 0) begin
+        cluster_hold[1] = 1'b0;
+        run(-offset);
+        dc_grant[bank] = 1;
+      end else begin
+        cluster_hold[1] = 1'b0;
+        dc_grant[bank]  = 1;
+      end
+      wait_response(l);
+      note($sformatf("slot reuse %0d: load accepted %0d, store drained %0d", offset, l.accept_cycle, s.drain_cycle));
+      commit_limit  = 1 << 30;
+      dc_hold[bank] = 1'b0;
+      settle("slot reuse");
+    endtask
+
+    // A full bank answers a load replay without an entry; its stores drain
+    // and the reissued load finishes.
+    task automatic case_full_bank();
+      mob_op waiting;
+      mob_op l;
+
+      fill_bank(3, 2600, waiting);
+      auto_flush = 1'b0;
+      l = add_load(gen_next, 1, line_addr(299, 3), 16'hFFFF);
+      l.expect_status = STATUS_REPLAY;
+      wait_response(l);
+      wait_replay_shown(l.bundle);
+      expect_record(l, CAUSE_NO_ENTRY, 0, 0);
+      auto_flush = 1'b1;
+      run(30);
+      dc_hold[3] = 1'b0;
+      settle("full bank");
+    endtask
+
+    // The oldest bundle still finds an entry in a bank that younger
+    // uncommitted stores have filled.
+    task automatic case_reserve();
+      int    n;
+      mob_op l;
+
+      n = gen_next;
+      cluster_hold[3] = 1'b1;
+      l = add_load(n, 3, line_addr(310, 0), 16'hFFFF);
+      l.expect_status = STATUS_NO_MATCH;
+      for (int i = 1; i <= 36; i++) begin
+        for (int c = 0; c < 3; c++) begin
+          void'(add_store(n + i, c, line_addr(320 + 3 * i + c, 0), 16'hFFFF, rand128()));
+        end
+      end
+      wait_stuck(0, 10);
+      wait_stuck(1, 10);
+      wait_stuck(2, 10);
+      cluster_hold[3] = 1'b0;
+      wait_response(l);
+      settle("reserved entries");
+    endtask
+
+    // DRAIN_HWM 0 lets the drain take cluster 0's read port from a forward,
+    // while a high mark leaves every forward its port.
+    task automatic hwm_phase(int hwm, output int replays);
+      int n;
+      int replays_before;
+
+      reg_write(REG_CONFIG, hwm);
+      replays_before = replays_seen;
+      n = gen_next;
+      for (int i = 0; i < 4; i++) begin
+        dc_ready_percent[i] = 50;
+      end
+      auto_flush      = 1'b1;
+      cluster_hold[1] = 1'b1;
+      for (int i = 0; i < 160; i++) begin
+        if (i % 2 == 0) begin
+          void'(add_store(n + i, 0, line_addr(400 + i, (i / 2) % 4), 16'hFFFF, rand128()));
+        end else begin
+          mob_op op;
+          op = add_load(n + i, 1, line_addr(400 + i - 1, ((i - 1) / 2) % 4), 16'hFFFF);
+          op.source_cluster = 0;
+          templates[n + i][0].source_cluster = 0;
+        end
+      end
+      run(2);
+      cluster_hold[1] = 1'b0;
+      settle("drain high-water mark");
+      for (int i = 0; i < 4; i++) begin
+        dc_ready_percent[i] = 100;
+      end
+      replays = replays_seen - replays_before;
+      note($sformatf("DRAIN_HWM %0d: %0d replays", hwm, replays));
+    endtask
+
+    task automatic case_drain_hwm();
+      int replays;
+      // the high mark must stay below the bank depth, at least 20
+      hwm_phase(19, replays);
+      if (replays != 0) begin
+        fail($sformatf("%0d forwards replayed under DRAIN_HWM 19", replays));
+      end
+      hwm_phase(0, replays);
+      if (replays == 0) begin
+        fail("no forward lost its read port to the drain under DRAIN_HWM 0");
+      end
+      reg_write(REG_CONFIG, CONFIG_RESET);
+    endtask
+
+    // Stores and loads take alternate entries, the loads leave at commit and
+    // younger stores refill the holes and then the whole bank, so the drain
+    // must pick oldest first among scattered entries.
+    task automatic case_drain_order(int bank);
+      int n;
+
+      n = gen_next;
+      dc_hold[bank] = 1'b1;
+      for (int i = 0; i < 24; i++) begin
+        void'(add_op(n + i, i % 2, i % 2 == 0, line_addr(3500 + 64 * bank + i, bank), 16'hFFFF, rand128()));
+      end
+      wait_committed(n + 23);
+      for (int i = 24; i < 60; i++) begin
+        void'(add_store(n + i, 2, line_addr(3500 + 64 * bank + i, bank), 16'hFFFF, rand128()));
+      end
+      wait_stuck(2, 10);
+      dc_hold[bank] = 1'b0;
+      settle("drain order");
+    endtask
+
+    // A stream of forwards from one owner holds its drains back, because a
+    // drain read loses the owner's read port to a forward read.
+    task automatic case_drain_against_forward(int owner);
+      int        n;
+      int        load_bank;
+      bit [27:0] x;
+      mob_op     first;
+
+      n         = gen_next;
+      load_bank = (owner + 1) % 4;
+      x         = line_addr(3800 + owner, load_bank);
+      dc_hold[load_bank] = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        cluster_hold[c] = c != owner;
+      end
+      first = add_store(n, owner, x, 16'hFFFF, rand128());
+      for (int i = 1; i <= 4; i++) begin
+        void'(add_store(n + i, owner, line_addr(3810 + 8 * owner + i, owner), 16'hFFFF, rand128()));
+      end
+      for (int i = 5; i < 41; i++) begin
+        mob_op op;
+        op = add_load(n + i, (owner + 1 + i % 3) % 4, x, 16'hFFFF);
+        op.expect_status  = STATUS_FORWARD;
+        op.source_cluster = owner;
+        templates[n + i][0].source_cluster = owner;
+      end
+      wait_accepted(first);
+      run(2);
+      for (int c = 0; c < 4; c++) begin
+        cluster_hold[c] = 1'b0;
+      end
+      wait_committed(n + 40);
+      dc_hold[load_bank] = 1'b0;
+      settle("drain against forward");
+    endtask
+
+    task automatic test_directed_drain();
+      note("case parity");
+      case_parity();
+      note("case cache held");
+      case_cache_held();
+      for (int offset = -2; offset <= 3; offset++) begin
+        note($sformatf("case drain race %0d", offset));
+        case_drain_race(offset);
+      end
+      for (int offset = -2; offset <= 0; offset++) begin
+        note($sformatf("case slot reuse %0d", offset));
+        case_slot_reuse(offset);
+      end
+      note("case full bank");
+      case_full_bank();
+      note("case reserve");
+      case_reserve();
+      note("case drain hwm");
+      case_drain_hwm();
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("case drain order %0d", bank));
+        case_drain_order(bank);
+        note($sformatf("case drain against forward %0d", bank));
+        case_drain_against_forward(bank);
+      end
+      check_counters("directed drain");
+    endtask
+    // =========================================================================
+    // Directed cases: flush
+    // =========================================================================
+    // A held response is withdrawn by a flush of its bundle and kept by a
+    // flush of a younger one.
+    task automatic case_flush_held();
+      int    b;
+      mob_op l;
+
+      b = gen_next;
+      commit_limit        = b + 1;
+      rsp_ready_forced[1] = 1'b1;
+      rsp_ready_value[1]  = 1'b0;
+      void'(add_store(b, 0, line_addr(500, 0), 16'hFFFF, rand128()));
+      void'(add_store(b + 1, 0, line_addr(501, 1), 16'hFFFF, rand128()));
+      l = add_load(b + 2, 1, line_addr(502, 2), 16'hFFFF);
+      void'(add_load(b + 3, 2, line_addr(503, 3), 16'hFFFF));
+      wait_response(l);
+      run(4);
+      flush_now(b + 3);
+      run(6);
+      if (!rsp_valid[1]) begin
+        fail("held response withdrawn by the flush of a younger bundle");
+      end
+      flush_now(b + 1);
+      run(6);
+      l = live_op(b + 2, 1);
+      wait_response(l);
+      run(5);
+      commit_limit        = 1 << 30;
+      rsp_ready_forced[1] = 1'b0;
+      settle("flush against a held response");
+    endtask
+
+    // A response that meets a held one is dropped, never acknowledged, and
+    // its bundle is recorded.
+    task automatic case_dropped();
+      int    b;
+      mob_op first;
+      mob_op second;
+
+      b = gen_next;
+      rsp_ready_forced[2] = 1'b1;
+      rsp_ready_value[2]  = 1'b0;
+      auto_flush          = 1'b0;
+      first  = add_load(b, 2, line_addr(510, 0), 16'hFFFF);
+      second = add_load(b + 1, 2, line_addr(511, 1), 16'hFFFF);
+      void'(add_store(b + 1, 3, line_addr(512, 2), 16'hFFFF, rand128()));
+      wait_response(first);
+      wait_response(second);
+      if (!second.dropped) begin
+        fail("second response not dropped behind a held one");
+      end
+      wait_replay_shown(b + 1);
+      expect_record(second, CAUSE_DROPPED, 0, 0);
+      run(20);
+      if (next_commit > b + 1) begin
+        fail("bundle of a dropped response committed");
+      end
+      rsp_ready_forced[2] = 1'b0;
+      auto_flush          = 1'b1;
+      settle("dropped response");
+    endtask
+
+    // Commit of the oldest bundle and a flush of a younger one in one cycle.
+    task automatic case_commit_and_flush(int distance);
+      int b;
+
+      b = gen_next;
+      auto_commit = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          void'(add_op(b + i, c, (i + c) % 3 == 0, line_addr(520 + 4 * i + c, c), 16'hFFFF, rand128()));
+        end
+      end
+      while (!bundle_complete(b) || bundle_flagged(b)) tick();
+      force_commit        = 1'b1;
+      force_commit_bundle = 6'(b);
+      force_flush         = 1'b1;
+      force_flush_bundle  = b + distance;
+      tick();
+      if (next_commit != b + 1 || last_flush_cycle != cycle) begin
+        fail("commit and flush in one cycle not both applied");
+      end
+      auto_commit = 1'b1;
+      settle("commit and flush in one cycle");
+    endtask
+
+    // Flushes that meet operations at every stage, with acknowledgements
+    // flowing around sq_flush_done.
+    task automatic case_flush_stages();
+      for (int offset = 0; offset <= 12; offset++) begin
+        int    b;
+        mob_op marker;
+        b = gen_next;
+        for (int i = 0; i < 5; i++) begin
+          for (int c = 0; c < 4; c++) begin
+            mob_op op;
+            op = add_op(b + i, c, (i + c) % 2 == 0, line_addr(560 + 4 * i + c, (c + i) % 4), 16'hFFFF, rand128());
+            if (i == 1 && c == 0) begin
+              marker = op;
+            end
+          end
+        end
+        commit_limit = b + 1;
+        wait_accepted(marker);
+        run(offset);
+        flush_now(b + 1 + offset % 3);
+        commit_limit = 1 << 30;
+        settle("flush in flight");
+      end
+    endtask
+
+    // A commit of a bundle other than the oldest is ignored and sets
+    // STATUS.COMMIT_ERROR.
+    task automatic case_commit_error();
+      int b;
+
+      reg_write(REG_IRQ_ENABLE, 32'h2);
+      expect_irq(1'b0, "no error yet");
+      b = gen_next;
+      auto_commit = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        void'(add_store(b + i, i, line_addr(590 + i, i), 16'hFFFF, rand128()));
+        void'(add_load(b + i, 3, line_addr(590 + i, i), 16'hFFFF));
+      end
+      run(30);
+      force_commit        = 1'b1;
+      force_commit_bundle = 6'(b + 1);
+      tick();
+      run(4);
+      auto_commit = 1'b1;
+      expect_status_register(32'h2, "commit of a younger bundle");
+      expect_irq(1'b1, "COMMIT_ERROR enabled");
+      reg_write(REG_STATUS, 32'h2);
+      expect_status_register(32'h0, "COMMIT_ERROR cleared");
+      expect_irq(1'b0, "COMMIT_ERROR cleared");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      settle("commit error");
+    endtask
+
+    // A flush of a bundle just accepted on every cluster, once at each queue
+    // slot, so that every slot is the first one a flush moves back to.
+    task automatic case_flush_slots();
+      for (int position = 0; position < 34; position++) begin
+        int    b;
+        mob_op ops [4];
+        b = gen_next;
+        for (int c = 0; c < 4; c++) begin
+          ops[c] = add_load(b, c, line_addr(3900 + 4 * position + c, c), 16'hFFFF);
+        end
+        commit_limit = b;
+        for (int c = 0; c < 4; c++) begin
+          wait_accepted(ops[c]);
+        end
+        run(1 + position % 5);
+        flush_now(b);
+        commit_limit = 1 << 30;
+        wait_committed(b);
+      end
+      settle("flush at every slot");
+    endtask
+
+    // Dropped-response records in bundles whose numbers set and clear each
+    // bit in turn, read while their bundle is flagged.
+    task automatic case_records();
+      int residues [12] = '{1, 2, 4, 8, 16, 32, 62, 61, 59, 55, 47, 31};
+      foreach (residues[k]) begin
+        int    b;
+        int    c;
+        mob_op first;
+        mob_op second;
+        c        = k % 4;
+        b        = bundle_at(residues[k] - 1);
+        gen_next = b;
+        rsp_ready_forced[c] = 1'b1;
+        rsp_ready_value[c]  = 1'b0;
+        auto_flush          = 1'b0;
+        first  = add_load(b, c, line_addr(4000 + 2 * k, c), 16'hFFFF);
+        second = add_load(b + 1, c, line_addr(4001 + 2 * k, (c + 1) % 4), 16'hFFFF);
+        wait_response(first);
+        wait_response(second);
+        wait_replay_shown(b + 1);
+        expect_record(second, CAUSE_DROPPED, 0, 0);
+        rsp_ready_forced[c] = 1'b0;
+        auto_flush          = 1'b1;
+        settle("records");
+      end
+    endtask
+
+    // Two drops reach one record macro in one cycle: the older bundle's is
+    // written. The older one is on the lower cluster of macro 0 and on the
+    // higher cluster of macro 1.
+    task automatic case_record_pair(int low, int high);
+      int    b;
+      mob_op dropped [4];
+
+      b = gen_next;
+      rsp_ready_forced[low]  = 1'b1;
+      rsp_ready_forced[high] = 1'b1;
+      rsp_ready_value[low]   = 1'b0;
+      rsp_ready_value[high]  = 1'b0;
+      auto_flush             = 1'b0;
+      void'(add_load(b, low, line_addr(4100 + 4 * low, 0), 16'hFFFF));
+      void'(add_load(b + 1, high, line_addr(4101 + 4 * low, 1), 16'hFFFF));
+      dropped[low]  = add_load(b + 2, low, line_addr(4102 + 4 * low, 2), 16'hFFFF);
+      dropped[high] = add_load(b + 3, high, line_addr(4103 + 4 * low, 3), 16'hFFFF);
+      wait_response(dropped[low]);
+      wait_response(dropped[high]);
+      if (!dropped[low].dropped || !dropped[high].dropped || dropped[low].due_cycle != dropped[high].due_cycle) begin
+        fail("record pair: the two responses were not dropped in one cycle");
+      end
+      wait_replay_shown(b + 2);
+      expect_record(dropped[low], CAUSE_DROPPED, 0, 0);
+      rsp_ready_forced[low]  = 1'b0;
+      rsp_ready_forced[high] = 1'b0;
+      auto_flush             = 1'b1;
+      settle("record pair");
+    endtask
+
+    task automatic test_directed_flush();
+      note("case flush held");
+      case_flush_held();
+      note("case dropped");
+      case_dropped();
+      note($sformatf("case commit and flush %0d", 1));
+      case_commit_and_flush(1);
+      note($sformatf("case commit and flush %0d", 3));
+      case_commit_and_flush(3);
+      note("case flush stages");
+      case_flush_stages();
+      note("case commit error");
+      case_commit_error();
+      note("case flush slots");
+      case_flush_slots();
+      note("case records");
+      case_records();
+      note("case record pair");
+      case_record_pair(0, 1);
+      case_record_pair(3, 2);
+
+      // bundle-number wrap with flushes from the sequencer
+      gen_mode              = GEN_RANDOM;
+      gen_limit             = gen_next + 300;
+      random_flush_permille = 30;
+      for (int i = 0; i < 4; i++) begin
+        idle_percent[i]      = 10;
+        rsp_ready_percent[i] = 95;
+      end
+      wait_committed(gen_limit - 1);
+      settle("flush with wrap");
+      check_counters("directed flush");
+    endtask
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+    // rst_n alone, mid-traffic, then an operation on every cluster in the
+    // first cycle after it ends.
+    task automatic reset_in_traffic(int length, int lead, bit busy);
+      mob_op ops [4];
+
+      gen_mode  = busy ? GEN_WORKLOAD : GEN_RANDOM;
+      gen_limit = 1 << 30;
+      for (int i = 0; i < 4; i++) begin
+        idle_percent[i]      = busy ? 0 : 15;
+        rsp_ready_percent[i] = busy ? 100 : 90;
+        dc_ready_percent[i]  = busy ? 100 : 80;
+      end
+      run(lead);
+      gen_mode      = GEN_NONE;
+      reset_garbage = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        idle_percent[i] = 0;
+      end
+      rst_low_left  = length;
+      run(length);
+      reset_garbage = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        ops[c] = add_op(0, c, c % 2 == 0, line_addr(800 + c, c), 16'hFFFF, rand128());
+      end
+      tick();
+      for (int c = 0; c < 4; c++) begin
+        if (!ops[c].accepted || ops[c].accept_cycle != rst_release_cycle) begin
+          fail($sformatf("cluster %0d request not taken in the first cycle after rst_n", c));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        rsp_ready_percent[i] = 100;
+        dc_ready_percent[i]  = 100;
+      end
+      settle("after rst_n");
+    endtask
+
+    task automatic expect_clk_registers_reset(string what);
+      reg_expect(REG_STATUS, 0, what);
+      reg_expect(REG_BIST_STATUS, 0, what);
+      reg_expect(REG_BIST_FAIL, 0, what);
+      reg_expect(REG_REPLAY_SELECT, 0, what);
+      reg_expect(REG_REPLAY_COUNT, 0, what);
+      reg_expect(REG_VIOLATION_COUNT, 0, what);
+      reg_expect(REG_FORWARD_COUNT, 0, what);
+    endtask
+
+    // Start axi_rst_n on the next axi_clk cycle and return after its last.
+    task automatic axi_reset(int axi_cycles);
+      while (!axi_phase_high) tick();
+      axi_rst_low_left = axi_cycles;
+      tick();
+      while (!(axi_rst_low_left == 0 && !axi_rst_n && !axi_phase_high)) tick();
+    endtask
+
+    task automatic test_resets();
+      bit [31:0] value;
+      bit [1:0]  resp;
+
+      // rst_n alone at its minimum length, in both axi_clk phases
+      for (int i = 0; i < 8; i++) begin
+        reg_write(REG_REPLAY_SELECT, 32'h215 + i);
+        reset_in_traffic(4, 60 + 23 * i + i % 2, i % 2 == 0);
+        expect_clk_registers_reset("rst_n in traffic");
+      end
+
+      // the AXI4-Lite slave keeps working through rst_n: clk-domain reads give
+      // reset values and writes to them are ignored
+      reg_write(REG_CONFIG, 32'h11);
+      reg_write(REG_REPLAY_SELECT, 32'h12A);
+      rst_low_left = 40;
+      run(2);
+      reg_expect(REG_CONFIG, 32'h11, "CONFIG during rst_n");
+      reg_expect(REG_REPLAY_SELECT, 0, "REPLAY_SELECT during rst_n");
+      reg_write(REG_REPLAY_SELECT, 32'h13B);
+      reg_expect(REG_REPLAY_SELECT, 0, "REPLAY_SELECT written during rst_n");
+      while (!rst_n) tick();
+      reg_expect(REG_REPLAY_SELECT, 0, "REPLAY_SELECT after rst_n");
+      reg_expect(REG_CONFIG, 32'h11, "CONFIG after rst_n");
+
+      // axi_rst_n alone at its minimum length in each cycle of a write and a
+      // read, with traffic running, and a read in the first cycle after it
+      gen_mode  = GEN_RANDOM;
+      gen_limit = 1 << 30;
+      reg_write(REG_REPLAY_SELECT, 32'h207);
+      for (int offset = 0; offset < 8; offset++) begin
+        reg_write(REG_IRQ_ENABLE, 32'h5);
+        axi_start_write(REG_CONFIG, 32'h0B, 4'hF, offset % 3, (offset / 3) % 3);
+        axi_start_read(REG_REPLAY_SELECT, offset % 2);
+        run(offset);
+        axi_reset(2);
+        axi_start_read(REG_CONFIG, 0);
+        axi_wait();
+        if (rd_data != CONFIG_RESET || rd_resp != RESP_OKAY) begin
+          fail($sformatf("CONFIG reads %08h after axi_rst_n", rd_data));
+        end
+        reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after axi_rst_n");
+        reg_expect(REG_REPLAY_SELECT, 32'h207, "REPLAY_SELECT across axi_rst_n");
+      end
+      gen_mode = GEN_NONE;
+      settle("axi_rst_n in traffic");
+
+      // rst_n in each cycle of a register write that crosses into clk. The
+      // write lands between its handshake and its response: inside the reset
+      // it is lost, after it it holds.
+      for (int offset = 0; offset < 10; offset++) begin
+        bit [31:0] written;
+        int        last_low;
+        written = 32'h100 + offset;
+        axi_start_write(REG_REPLAY_SELECT, written, 4'hF, offset % 2, 0);
+        run(offset);
+        last_low     = cycle + 4;
+        rst_low_left = 4;
+        while (wr_active) tick();
+        run(6);
+        reg_read(REG_REPLAY_SELECT, value);
+        if (wr_b_edge <= last_low + 1 && value != 0) begin
+          fail($sformatf("REPLAY_SELECT %08h after a write answered at cycle %0d, rst_n low until %0d", value,
+                         wr_b_edge, last_low));
+        end
+        if (wr_edge >= last_low + 2 && value != (written & 32'h33F)) begin
+          fail($sformatf("REPLAY_SELECT %08h after a write at cycle %0d past rst_n", value, wr_edge));
+        end
+        if (value != 0 && value != (written & 32'h33F)) begin
+          fail($sformatf("REPLAY_SELECT %08h, neither reset nor written", value));
+        end
+      end
+
+      // rst_n in each cycle of a REPLAY_RECORD read
+      for (int offset = 0; offset < 8; offset++) begin
+        reg_write(REG_REPLAY_SELECT, 32'h101);
+        axi_start_read(REG_REPLAY_RECORD, 0);
+        run(offset);
+        rst_low_left = 4;
+        axi_wait();
+        if (rd_resp != RESP_OKAY) begin
+          fail("REPLAY_RECORD read across rst_n failed");
+        end
+        run(6);
+      end
+
+      // both resets together at their minimum lengths, then accesses at once
+      reg_write(REG_CONFIG, 32'h3);
+      reg_write(REG_REPLAY_SELECT, 32'h3);
+      gen_mode  = GEN_RANDOM;
+      gen_limit = 1 << 30;
+      run(97);
+      gen_mode = GEN_NONE;
+      while (!axi_phase_high) tick();
+      reset_garbage = 1'b1;
+      rst_low_left  = 4;
+      axi_reset(2);
+      reset_garbage = 1'b0;
+      axi_start_read(REG_CONFIG, 0);
+      axi_wait();
+      if (rd_data != CONFIG_RESET) begin
+        fail($sformatf("CONFIG reads %08h after both resets", rd_data));
+      end
+      settle("both resets");
+      expect_clk_registers_reset("both resets");
+      reg_expect(REG_IRQ_ENABLE, 0, "both resets");
+
+      // traffic after every reset
+      reset_in_traffic(4, 60, 1'b0);
+      check_counters("resets");
+    endtask
+    // =========================================================================
+    // AXI4-Lite registers
+    // =========================================================================
+    task automatic expect_rw(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, bit [31:0] value, string what);
+      bit [1:0] resp;
+      axi_write(addr, data, strb, resp);
+      if (resp != RESP_OKAY) begin
+        fail($sformatf("%s: write answered %b", what, resp));
+      end
+      reg_expect(addr, value, what);
+    endtask
+
+    task automatic test_axi();
+      bit [31:0] value;
+      bit [1:0]  resp;
+      bit [11:0] unmapped [8] = '{12'h02C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC};
+      bit [11:0] read_only [8] = '{REG_ID, REG_BIST_STATUS, REG_BIST_FAIL, REG_REPLAY_COUNT,
+                                   REG_VIOLATION_COUNT, REG_FORWARD_COUNT, REG_REPLAY_RECORD, REG_BIST_CYCLES};
+
+      // reset values
+      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_expect(REG_CONFIG, CONFIG_RESET, "CONFIG reset");
+      reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE reset");
+      expect_clk_registers_reset("reset");
+      if (irq) begin
+        fail("irq high after reset");
+      end
+
+      // read-write fields and byte strobes
+      expect_rw(REG_CONFIG, 32'hFFFF_FFFF, 4'hF, 32'h1F, "CONFIG all ones");
+      expect_rw(REG_CONFIG, 32'h0000_0000, 4'hF, 32'h00, "CONFIG zero");
+      expect_rw(REG_CONFIG, 32'h0000_0015, 4'h0, 32'h00, "CONFIG no strobe");
+      expect_rw(REG_CONFIG, 32'hFFFF_FF0A, 4'hE, 32'h00, "CONFIG upper strobes");
+      expect_rw(REG_CONFIG, 32'h0000_0015, 4'h1, 32'h15, "CONFIG byte 0");
+      expect_rw(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, 32'h7, "IRQ_ENABLE all ones");
+      expect_rw(REG_IRQ_ENABLE, 32'hFFFF_FFFA, 4'hE, 32'h7, "IRQ_ENABLE upper strobes");
+      expect_rw(REG_IRQ_ENABLE, 32'h0000_0005, 4'hF, 32'h5, "IRQ_ENABLE");
+      expect_rw(REG_IRQ_ENABLE, 32'h0000_0000, 4'hF, 32'h0, "IRQ_ENABLE zero");
+      expect_rw(REG_REPLAY_SELECT, 32'hFFFF_FFFF, 4'hF, 32'h33F, "REPLAY_SELECT all ones");
+      expect_rw(REG_REPLAY_SELECT, 32'h0000_0015, 4'h1, 32'h315, "REPLAY_SELECT byte 0");
+      expect_rw(REG_REPLAY_SELECT, 32'h0000_0100, 4'h2, 32'h115, "REPLAY_SELECT byte 1");
+      expect_rw(REG_REPLAY_SELECT, 32'h0000_022A, 4'hC, 32'h115, "REPLAY_SELECT upper strobes");
+      expect_rw(REG_REPLAY_SELECT, 32'h0000_022A, 4'hF, 32'h22A, "REPLAY_SELECT");
+
+      // read-only registers ignore writes
+      foreach (read_only[i]) begin
+        bit [31:0] old_value;
+        bit [31:0] new_value;
+        reg_read(read_only[i], old_value);
+        reg_write(read_only[i], ~old_value);
+        reg_read(read_only[i], new_value);
+        if (new_value != old_value && read_only[i] != REG_REPLAY_RECORD) begin
+          fail($sformatf("read-only register %03h changed from %08h to %08h", read_only[i], old_value, new_value));
+        end
+      end
+      expect_rw(REG_ID, 32'h0, 4'hF, ID_VALUE, "ID write");
+
+      // unmapped addresses
+      foreach (unmapped[i]) begin
+        axi_read(unmapped[i], value, resp);
+        if (resp != RESP_SLVERR || value != 0) begin
+          fail($sformatf("read of unmapped %03h answered %b with %08h", unmapped[i], resp, value));
+        end
+        axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, resp);
+        if (resp != RESP_SLVERR) begin
+          fail($sformatf("write of unmapped %03h answered %b", unmapped[i], resp));
+        end
+      end
+      reg_expect(REG_CONFIG, 32'h15, "CONFIG after unmapped writes");
+      reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after unmapped writes");
+      reg_expect(REG_REPLAY_SELECT, 32'h22A, "REPLAY_SELECT after unmapped writes");
+      reg_expect(REG_STATUS, 0, "STATUS after unmapped writes");
+
+      // write address before data, data before address, both together
+      for (int aw_delay = 0; aw_delay <= 3; aw_delay++) begin
+        for (int w_delay = 0; w_delay <= 3; w_delay++) begin
+          bit [31:0] data;
+          data = 32'(aw_delay * 4 + w_delay + 1);
+          axi_start_write(REG_CONFIG, data, 4'hF, aw_delay, w_delay);
+          axi_wait();
+          if (wr_resp != RESP_OKAY) begin
+            fail("delayed write not OKAY");
+          end
+          reg_expect(REG_CONFIG, data & 32'h1F, $sformatf("CONFIG after address delay %0d data delay %0d",
+                                                          aw_delay, w_delay));
+        end
+      end
+
+      // a read and a write of one register in one cycle
+      for (int delay = 0; delay <= 2; delay++) begin
+        reg_write(REG_CONFIG, 32'h0A);
+        axi_start_write(REG_CONFIG, 32'h1C, 4'hF, delay, delay);
+        axi_start_read(REG_CONFIG, 0);
+        axi_wait();
+        if (rd_cycle <= wr_complete && rd_data != 32'h0A) begin
+          fail($sformatf("read beside a write returned %08h, not the old value", rd_data));
+        end
+        if (rd_cycle > wr_complete + 1 && rd_data != 32'h1C) begin
+          fail($sformatf("read after a write returned %08h, not the new value", rd_data));
+        end
+        if (rd_data != 32'h0A && rd_data != 32'h1C) begin
+          fail($sformatf("read beside a write returned %08h", rd_data));
+        end
+        reg_expect(REG_CONFIG, 32'h1C, "CONFIG after a write beside a read");
+      end
+
+      // response back-pressure
+      bready_percent = 40;
+      rready_percent = 40;
+      for (int i = 0; i < 24; i++) begin
+        bit [31:0] data;
+        data = rand32();
+        reg_write(REG_REPLAY_SELECT, data);
+        reg_expect(REG_REPLAY_SELECT, data & 32'h33F, "REPLAY_SELECT under back-pressure");
+        reg_expect(REG_ID, ID_VALUE, "ID under back-pressure");
+      end
+      bready_percent = 100;
+      rready_percent = 100;
+
+      // START is ignored with mbist_mode low
+      reg_write(REG_BIST_CONTROL, 32'h1);
+      run(40);
+      reg_expect(REG_BIST_STATUS, 0, "START with mbist_mode low");
+
+      // STATUS is write-one-to-clear, and irq follows its enables
+      force_commit        = 1'b1;
+      force_commit_bundle = next_commit[5:0] + 6'd5;
+      tick();
+      run(4);
+      reg_expect(REG_STATUS, 32'h2, "COMMIT_ERROR");
+      expect_irq(1'b0, "COMMIT_ERROR not enabled");
+      reg_write(REG_IRQ_ENABLE, 32'h5);
+      expect_irq(1'b0, "other enables");
+      reg_write(REG_IRQ_ENABLE, 32'h2);
+      expect_irq(1'b1, "COMMIT_ERROR enabled");
+      reg_write(REG_STATUS, 32'h0);
+      reg_expect(REG_STATUS, 32'h2, "STATUS written with zero");
+      reg_write(REG_STATUS, 32'hFFFF_FFFD);
+      reg_expect(REG_STATUS, 32'h2, "STATUS written with other ones");
+      reg_write(REG_STATUS, 32'h2);
+      reg_expect(REG_STATUS, 32'h0, "COMMIT_ERROR cleared");
+      expect_irq(1'b0, "COMMIT_ERROR cleared");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+
+      // counters count what the ports show
+      gen_mode  = GEN_RANDOM;
+      gen_limit = 300;
+      for (int i = 0; i < 4; i++) begin
+        rsp_ready_percent[i] = 90;
+      end
+      wait_committed(gen_limit - 1);
+      settle("traffic for the counters");
+      check_counters("axi");
+    endtask
+
+    // =========================================================================
+    // Memory BIST
+    // =========================================================================
+    // Enter or leave BIST: mbist_mode only changes under rst_n.
+    task automatic set_bist_mode(bit value);
+      rst_low_left = 6;
+      run(2);
+      mbist_mode = value;
+      run(6);
+    endtask
+
+    task automatic bist_pass(output int cycles, output int elapsed, output bit [31:0] fail_bits);
+      bit [31:0] status;
+      int        start;
+
+      reg_write(REG_BIST_CONTROL, 32'h1);
+      start = wr_edge;
+      reg_read(REG_BIST_STATUS, status);
+      if (status[1:0] != 2'b01) begin
+        fail($sformatf("BIST_STATUS %08h after START, BUSY expected", status));
+      end
+      do begin
+        reg_read(REG_BIST_STATUS, status);
+        if (status[31:3] != 0 || (status[0] && status[1])) begin
+          fail($sformatf("BIST_STATUS %08h", status));
+        end
+      end while (status[0]);
+      elapsed = rd_edge - start;
+      if (!status[1]) begin
+        fail($sformatf("BIST_STATUS %08h at the end of a pass", status));
+      end
+      reg_read(REG_BIST_FAIL, fail_bits);
+      reg_read(REG_BIST_CYCLES, status);
+      cycles = status;
+      if (status[31:16] != 0 || cycles < 6 * 64 || cycles >= 20000) begin
+        fail($sformatf("BIST_CYCLES %08h", status));
+      end
+      if (elapsed < cycles || elapsed > cycles + 24) begin
+        fail($sformatf("BIST pass seen over %0d cycles, BIST_CYCLES %0d", elapsed, cycles));
+      end
+      reg_expect(REG_BIST_STATUS, {29'h0, fail_bits != 0, 2'b10}, "BIST_STATUS after a pass");
+    endtask
+
+    task automatic test_bist();
+      int        cycles;
+      int        again;
+      int        elapsed;
+      int        start;
+      bit [31:0] fail_bits;
+      bit [31:0] status;
+
+      set_bist_mode(1'b1);
+      reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS before START");
+      reg_write(REG_IRQ_ENABLE, 32'h4);
+      bist_pass(cycles, elapsed, fail_bits);
+      if (fail_bits != 0) begin
+        fail($sformatf("BIST_FAIL %05h with no fault", fail_bits));
+      end
+      reg_expect(REG_STATUS, 32'h4, "BIST_DONE");
+      expect_irq(1'b1, "BIST_DONE enabled");
+      reg_write(REG_STATUS, 32'h4);
+      expect_irq(1'b0, "BIST_DONE cleared");
+      $display("FIGURE bist_cycles %0d", cycles);
+
+      // START while BUSY is ignored: the pass ends as an undisturbed one
+      reg_write(REG_BIST_CONTROL, 32'h1);
+      start = wr_edge;
+      run(100);
+      reg_write(REG_BIST_CONTROL, 32'h1);
+      do begin
+        reg_read(REG_BIST_STATUS, status);
+      end while (status[0]);
+      elapsed = rd_edge - start;
+      reg_read(REG_BIST_CYCLES, status);
+      again = status;
+      if (again != cycles || elapsed > cycles + 24) begin
+        fail($sformatf("START while BUSY changed the pass: %0d cycles, seen over %0d", again, elapsed));
+      end
+
+      // rst_n stops a pass and clears its status
+      reg_write(REG_BIST_CONTROL, 32'h1);
+      run(150);
+      pulse_reset(4);
+      reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS after rst_n in a pass");
+      reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL after rst_n in a pass");
+      reg_expect(REG_STATUS, 0, "STATUS after rst_n in a pass");
+      run(cycles);
+      reg_expect(REG_BIST_STATUS, 0, "BIST_STATUS stays idle after rst_n");
+      bist_pass(again, elapsed, fail_bits);
+      if (again != cycles || fail_bits != 0) begin
+        fail($sformatf("pass after rst_n: %0d cycles, BIST_FAIL %05h", again, fail_bits));
+      end
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+
+      // functional use after a reset
+      set_bist_mode(1'b0);
+      gen_mode  = GEN_RANDOM;
+      gen_limit = 200;
+      wait_committed(gen_limit - 1);
+      settle("after BIST");
+    endtask
+
+    task automatic test_bist_fault();
+      int        cycles;
+      int        elapsed;
+      int        expected_bit;
+      bit [31:0] fail_bits;
+
+      if (!$test$plusargs("rf_fault=") || !$value$plusargs("bist_fail_bit=%d", expected_bit)) begin
+        fail("bist_fault needs +rf_fault and +bist_fail_bit");
+      end
+      set_bist_mode(1'b1);
+      bist_pass(cycles, elapsed, fail_bits);
+      if (fail_bits != 32'(1) << expected_bit) begin
+        fail($sformatf("BIST_FAIL %05h, expected bit %0d alone", fail_bits, expected_bit));
+      end
+      note($sformatf("fault caught on BIST_FAIL bit %0d in %0d cycles", expected_bit, cycles));
+    endtask
+
+  endclass
 
   // =========================================================================
   // Main
   // =========================================================================
   initial begin : main
+    mob_tests tests;
+
     test_name = "workload";
     seed      = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(rand32());
 
@@ -1706,7 +3425,8 @@ module cobar_mob_tb;
     rst_low_left     = 8;
     axi_rst_low_left = 4;
     last_flush_cycle = -1000;
-    traffic_defaults();
+    tests = new();
+    tests.traffic_defaults();
     reset_model();
     for (int i = 0; i < 4; i++) begin
       req_valid[i] = 1'b0;
@@ -1720,26 +3440,37 @@ module cobar_mob_tb;
     s_axi_arvalid   = 1'b0;
     s_axi_bready    = 1'b0;
     s_axi_rready    = 1'b0;
+    engine_ready    = 1'b1;
 
-    run(12);
+    tests.run(12);
     note($sformatf("test %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
 
+    // watchdog, about three times what each run needs
     case (test_name)
-      "workload":       test_workload();
-      "conflict":       test_conflict();
-      "directed_order": test_directed_order();
-      "directed_drain": test_directed_drain();
-      "directed_flush": test_directed_flush();
-      "random":         test_random();
-      "resets":         test_resets();
-      "axi":            test_axi();
-      "bist":           test_bist();
-      "bist_fault":     test_bist_fault();
+      "workload", "bist_fault": cycle_limit = 12000;
+      "random":                 cycle_limit = 60000;
+      default:                  cycle_limit = 25000;
+    endcase
+
+    case (test_name)
+      "workload":       tests.test_workload();
+      "conflict":       tests.test_conflict();
+      "directed_order": tests.test_directed_order();
+      "directed_drain": tests.test_directed_drain();
+      "directed_flush": tests.test_directed_flush();
+      "random":         tests.test_random();
+      "resets":         tests.test_resets();
+      "axi":            tests.test_axi();
+      "bist":           tests.test_bist();
+      "bist_fault":     tests.test_bist_fault();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
-    note($sformatf("%0d operations accepted, %0d committed, %0d flushes", accepted_ops, committed_ops, flushes));
-    $display("BENCH PASS");
+    note($sformatf("%0d operations accepted, %0d committed, %0d flushes, %0d loads checked against bundle order",
+                   accepted_ops, committed_ops, flushes, model.loads_checked));
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

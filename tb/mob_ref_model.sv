@@ -54,11 +54,40 @@ package mob_ref_model;
     bit          ack_replay_valid;
     int          ack_replay_bundle;
 
+    // Every field is set, because gate-level runs start variables at random.
     function new();
-      not_before     = 0;
-      flush_cycle    = -1;
-      expect_status  = -1;
-      source_cluster = -1;
+      id                = 0;
+      cluster           = 0;
+      store             = 1'b0;
+      addr              = '0;
+      be                = '0;
+      bundle            = 0;
+      data              = '0;
+      payload           = '0;
+      status            = '0;
+      cache_data        = '0;
+      rsp_data          = '0;
+      not_before        = 0;
+      accept_cycle      = 0;
+      bank_cycle        = 0;
+      due_cycle         = 0;
+      rsp_cycle         = 0;
+      ack_cycle         = 0;
+      flush_cycle       = -1;
+      drain_cycle       = 0;
+      accepted          = 1'b0;
+      in_bank           = 1'b0;
+      responded         = 1'b0;
+      dropped           = 1'b0;
+      acked             = 1'b0;
+      flushed           = 1'b0;
+      committed         = 1'b0;
+      drained           = 1'b0;
+      expect_poison     = 1'b0;
+      expect_status     = -1;
+      source_cluster    = -1;
+      ack_replay_valid  = 1'b0;
+      ack_replay_bundle = 0;
     endfunction
 
     function int bank();
@@ -103,8 +132,8 @@ package mob_ref_model;
 
     bit [127:0] memory [bit [27:0]];
     mob_op      drain_queue [4][$];
-    int         loads_checked;
-    int         stores_applied;
+    int         loads_checked  = 0;
+    int         stores_applied = 0;
 
     // Cache contents before any write, shared with the bench's cache.
     static function bit [127:0] initial_line(bit [27:0] addr);
@@ -241,8 +270,10 @@ package mob_ref_model;
       source = null;
       foreach (held[i]) begin
         if (held[i].store && held[i].bundle < load.bundle && overlap(held[i], load)) begin
-          if (source == null || held[i].bundle > source.bundle ||
-              (held[i].bundle == source.bundle && held[i].cluster > source.cluster)) begin
+          if (source == null) begin
+            source = held[i];
+          end else if (held[i].bundle > source.bundle ||
+                       (held[i].bundle == source.bundle && held[i].cluster > source.cluster)) begin
             source = held[i];
           end
         end
