@@ -88,10 +88,11 @@ The stages are planned as follows.
 ===== ======================= =============== ===============================================
 Edge  Register                Place           Work in the cycle before the edge
 ===== ======================= =============== ===============================================
-e0    input register          requester edge  port to register
+e0    input register, slot    requester edge  port to register; queue slot taken, store data
+                                              or load payload with parity written to the
+                                              requester's macros
 e1    bank request, entry     centre          crossbar, round-robin arbitration, free-entry
-                                              pick and entry write, with the store data or
-                                              load payload written to the requester's macros
+                                              pick and entry write
 e2    compare                 bank            bundle ages, tag equality, byte overlap, byte
                                               cover, older and younger masks
 e3    pick 1                  bank            youngest older overlapping store (loads) or
@@ -131,8 +132,8 @@ tag          26    address bits [31:6]
 be           16    byte enables
 owner        2     cluster
 slot         5     queue slot in the owner cluster
-drain state  2     waiting, read issued, drained (retained)
-retention    5     a wait bit per cluster and a final cycle (section 3.6)
+drain state  2     waiting, read issued, settle, retained
+retention    4     a wait bit per cluster (section 3.6)
 ============ ===== ==========================================================
 
 3.3 Ages
@@ -186,23 +187,30 @@ in flight for the bank are discarded and picked again, so the stores of one
 bank reach the cache in pick order. A bank issues at most one drain read every
 two cycles.
 
-On the handshake edge ``T`` the entry becomes drained and its retention bits
-are set. There is one wait bit for each cluster whose input register holds a
-load for this bank, and the final bit. A wait bit clears when that cluster's
-input register issues. When all wait bits are clear, the final bit clears a
-cycle later and the entry is then freed. A load accepted no later than ``T``
-is either comparing at ``T`` or waiting in its input register, so it sees the
-store. Loads are never held for an entry (section 3.4), so retention always
-ends.
+On the handshake edge ``T`` the entry enters a settle cycle, in which the
+drain unit compares the drained line with every cluster's input register. The
+entry then holds one wait bit for each cluster whose input register holds a
+load to the same line with at least one common byte, and is freed when all of
+them are clear. A wait bit clears when that cluster's input register issues.
+A store that no waiting load overlaps is freed straight after the settle
+cycle. A load accepted no later than ``T`` is either comparing at ``T`` or
+waiting in its input register, so it sees the store. Loads are never held for
+an entry (section 3.4). A load that waits in its input register for a queue
+slot gives up its hold, and if it held a drained store it is answered replay
+with cause 6, because that store may hold the slot the load waits for. So
+retention always ends.
 
 3.7 Queue slots
 ---------------
 
 Each cluster queue is a ring of D slots in acceptance order. A slot is taken
-on e1 and owns word ``slot`` of its cluster's four macros. A load's slot is
-released at commit. A store's slot is released 5 cycles after its bank entry
-is freed, so a load that picked the store at e4 has read the macros at e6
-before another store can write that word. The oldest occupied slot moves
+on e0 and owns word ``slot`` of its cluster's four macros, which are written on
+that edge. Taking the slot at e0 saves a 172-bit data stage in front of the
+macros, so the input register issues only while its queue keeps a slot free
+for the request behind it. A load's slot is released at commit. A store's slot
+is released 4 cycles after its bank entry is freed, so a load that picked the
+store at e4 has read the macros at e6 before another store can write that
+word. The queue head also moves over slots released in the same cycle. The oldest occupied slot moves
 forward over released slots. A flush moves the newest slot back to the first
 flushed one.
 
@@ -220,7 +228,17 @@ measured from the same ``P``. Commit marks stores committed and frees loads.
 Flush removes the uncommitted entries whose age is at least the flushed
 bundle's age. Stages e0 to e8 annul flushed operations, and the output
 register withdraws a flushed held response. ``sq_flush_done`` follows one
-cycle later.
+cycle later. The flushed age is clamped to the next bundle to commit, so a
+flush never removes committed work, and no request enters a bank in the cycle
+in which a flush is applied. ``P`` is registered from the previous cycle's next
+bundle to commit and queue heads, so it lags by one cycle, which only makes it
+older.
+
+REPLAY_COUNT counts each load answered replay or dropped once, at the output
+register. FORWARD_COUNT counts forward responses that enter the output
+register, and VIOLATION_COUNT counts stores that found at least one violation.
+Every counter event reaches the configuration registers one cycle after it
+happens.
 
 4. Ordering and replay
 ======================
@@ -347,6 +365,10 @@ the read clock, and every input needs 50 ps of setup and 50 ps of hold. The
 kit's own simulation models do not have the LEF's ports, so the project writes
 its own models with the LEF's pins. The macro clocks are gated in each wrapper
 by the read and write enables.
+
+The 138-bit store word is ``{2'b00, parity[7:0], data[127:0]}``, with macro A
+holding bits [45:0], B bits [91:46] and C bits [137:92]. The payload word is
+``{parity of payload[43:22], parity of payload[21:0], payload[43:0]}``.
 
 6. Clocks, resets and modes
 ===========================
