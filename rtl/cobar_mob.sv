@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module cobar_mob #(
-  parameter int BANK_DEPTH = 32
+  parameter int BANK_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         axi_clk,

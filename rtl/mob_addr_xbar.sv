@@ -53,7 +53,7 @@ module mob_addr_xbar (
   // and while its queue has no slot for the request behind it.
   logic            flush_apply;
   logic [3:0][3:0] entry_allowed;
-  logic [3:0][3:0] wanted;
+  logic [3:0]      wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,19 +66,23 @@ module mob_addr_xbar (
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     for (genvar cluster = 0; cluster < 4; cluster++) begin : g_cluster
       assign entry_allowed[bank][cluster] = free_plenty[bank] || (free_any[bank] && op_next[cluster]);
-      assign wanted[bank][cluster]        = op_valid[cluster] && op_room[cluster] && !flush_apply
-                                         && (op_bank[cluster] == 2'(bank))
-                                         && (!op_store[cluster] || entry_allowed[bank][cluster]);
     end
+  end
+
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_wanted
+    assign wanted[cluster] = op_valid[cluster] && op_room[cluster]
+                          && (!op_store[cluster] || entry_allowed[op_bank[cluster]][cluster]);
   end
 
   // ---------------------------------------------------------------------------
   // Round-robin per bank
   // ---------------------------------------------------------------------------
   // The order of the clusters is decoded from each pointer ahead of the
-  // requests, so a grant is one test against every cluster ahead of it.
+  // requests, and each cluster checks the clusters ahead of it at its own
+  // bank. The flush is applied last, which keeps it off the request path.
   logic [3:0][1:0]      pointer;
   logic [3:0][3:0][3:0] ahead;
+  logic [3:0]           blocked;
   logic [3:0][3:0]      grant;
   logic [3:0]           granted;
   logic [3:0][1:0]      winner;
@@ -90,15 +94,22 @@ module mob_addr_xbar (
           ahead[bank][first][second] = 2'(2'(first) - pointer[bank]) < 2'(2'(second) - pointer[bank]);
         end
       end
-      for (int cluster = 0; cluster < 4; cluster++) begin
-        grant[bank][cluster] = wanted[bank][cluster];
-        for (int other = 0; other < 4; other++) begin
-          if (wanted[bank][other] && ahead[bank][other][cluster]) begin
-            grant[bank][cluster] = 1'b0;
-          end
+    end
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      blocked[cluster] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != cluster && wanted[other] && op_bank[other] == op_bank[cluster]
+            && ahead[op_bank[cluster]][other][cluster]) begin
+          blocked[cluster] = 1'b1;
         end
       end
-      granted[bank] = wanted[bank] != 4'd0;
+      op_issue[cluster] = wanted[cluster] && !blocked[cluster] && !flush_apply;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        grant[bank][cluster] = op_issue[cluster] && (op_bank[cluster] == 2'(bank));
+      end
+      granted[bank] = grant[bank] != 4'd0;
       winner[bank]  = {grant[bank][2] || grant[bank][3], grant[bank][1] || grant[bank][3]};
     end
   end
@@ -117,9 +128,7 @@ module mob_addr_xbar (
   // Routing
   // ---------------------------------------------------------------------------
   always_comb begin
-    op_issue = 4'd0;
     for (int bank = 0; bank < 4; bank++) begin
-      op_issue               = op_issue | grant[bank];
       request_valid[bank]    = granted[bank];
       request_store[bank]    = 1'b0;
       request_allocate[bank] = 1'b0;

@@ -526,13 +526,13 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   // The key is {not committed, age, owner}, so within one bundle the highest
   // cluster is youngest. A load takes the largest key and a store the
-  // smallest. Every pair of entries in a group is ranked from entry state
-  // alone, in parallel with nothing else, and the winner is the matching
-  // entry that beats every other match. Ties go to the lower entry, so there
+  // smallest. Every pair of entries in a group is ranked from the entries
+  // alone, so the ranking does not wait for the match, and the winner is the
+  // match that beats every other match. Ties go to the lower entry, so there
   // is exactly one winner. Entry fields are read here, one cycle after the
   // compare, because a freed entry is rewritten two edges after it frees at
   // the earliest. A winner flushed in this cycle leaves its group empty,
-  // because every match on its far side is flushed too.
+  // because every match beyond it is flushed too.
   logic                    e2_live;
   logic [3:0]              group_found;
   logic [3:0]              group_committed;

@@ -172,18 +172,18 @@ module mob_cq #(
   // Ordering state
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
-  // oldest held bundle, and the flush port is registered here. The flushed
-  // bundle is registered as the younger of it and the next bundle to commit,
-  // so that a committed store's slot is never flushed.
+  // oldest held bundle, and the flush port is registered here.
   logic [5:0] origin;
   logic [5:0] next_commit;
   logic [5:0] next_commit_next;
   logic       flush_valid;
   logic [5:0] flush_bundle;
   logic [6:0] flush_key;
+  logic [6:0] commit_key;
 
   assign next_commit_next = next_commit + 6'(commit_apply);
   assign flush_key        = {flush_bundle < origin, flush_bundle};
+  assign commit_key       = {next_commit < origin, next_commit};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,11 +199,7 @@ module mob_cq #(
 
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      if (age_key(sq_flush_bundle, oldest) >= age_key(next_commit_next, oldest)) begin
-        flush_bundle <= sq_flush_bundle;
-      end else begin
-        flush_bundle <= next_commit_next;
-      end
+      flush_bundle <= sq_flush_bundle;
     end
   end
 
@@ -213,6 +209,12 @@ module mob_cq #(
 
   function automatic logic flushed(input logic [5:0] value);
     return flush_valid && (age_key(value, origin) >= flush_key);
+  endfunction
+
+  // The same test a cycle early, from the flush port, for a bundle that
+  // enters a register on this edge
+  function automatic logic flush_coming(input logic [5:0] value);
+    return sq_flush_valid && (age_key(value, oldest) >= age_key(sq_flush_bundle, oldest));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -268,7 +270,11 @@ module mob_cq #(
   assign room       = !full;
   assign in_flushed = in_valid && flushed(in_bundle);
   assign req_ready  = rst_n && (!in_valid || op_issue);
-  assign accept     = req_valid && req_ready;
+
+  // accept leaves out rst_n, which keeps the reset port off the slot logic.
+  // Every control register it loads has its own reset, and a macro write
+  // during reset stores a don't-care word.
+  assign accept = req_valid && (!in_valid || op_issue);
 
   assign op_valid  = in_valid;
   assign op_store  = in_store;
@@ -342,9 +348,12 @@ module mob_cq #(
   logic             ack_pending;
   logic             ack_now;
 
+  // A flush never reaches the slot of a committed store, which is older than
+  // the next bundle to commit.
   always_comb begin
     for (int position = 0; position < SLOTS; position++) begin
-      slot_flushed[position]   = occupied[position] && flushed(bundle[position]);
+      slot_flushed[position]   = occupied[position] && flushed(bundle[position])
+                              && (age_key(bundle[position], origin) >= commit_key);
       slot_committed[position] = commit_apply && occupied[position] && (bundle[position] == next_commit);
       slot_released[position] = 1'b0;
       for (int bank = 0; bank < 4; bank++) begin
@@ -449,7 +458,7 @@ module mob_cq #(
         full <= 1'b0;
       end else begin
         tail <= tail_next;
-        full <= head_search[5] && (head_next == tail_next);
+        full <= head_search[5] && (accept ? (head_next == ring_next(tail)) : (head_next == tail));
       end
     end
   end
@@ -680,6 +689,7 @@ module mob_cq #(
   // e7: forward data and payload read
   // ---------------------------------------------------------------------------
   logic        e7_valid;
+  logic        e7_flushed;
   logic [1:0]  e7_status;
   logic [4:0]  e7_slot;
   logic [5:0]  e7_bundle;
@@ -688,9 +698,11 @@ module mob_cq #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e7_valid <= 1'b0;
+      e7_valid   <= 1'b0;
+      e7_flushed <= 1'b0;
     end else begin
-      e7_valid <= e6_live;
+      e7_valid   <= e6_live;
+      e7_flushed <= flush_coming(e6_bundle);
     end
   end
 
@@ -703,7 +715,7 @@ module mob_cq #(
     end
   end
 
-  assign e7_live = e7_valid && !flushed(e7_bundle);
+  assign e7_live = e7_valid && !e7_flushed;
 
   // Parity
   logic data_error;
@@ -726,7 +738,12 @@ module mob_cq #(
   // ---------------------------------------------------------------------------
   // e8: output register
   // ---------------------------------------------------------------------------
+  // The output register and e7 take their flush tests from the port a cycle
+  // early, which keeps the flush compare off rsp_valid and the take path. A
+  // held response of a committed load is never withdrawn.
   logic        out_valid;
+  logic        out_flushed;
+  logic        out_flushing;
   logic [5:0]  out_bundle;
   logic        withdraw;
   logic        shown;
@@ -735,7 +752,7 @@ module mob_cq #(
   logic        dropped;
   logic [1:0]  final_status;
 
-  assign withdraw     = out_valid && flushed(out_bundle);
+  assign withdraw     = out_valid && out_flushed;
   assign shown        = out_valid && !withdraw;
   assign busy         = shown && !rsp_ready;
   assign take         = e7_live && !busy;
@@ -744,6 +761,17 @@ module mob_cq #(
 
   assign load_done      = take && (final_status != STATUS_REPLAY);
   assign load_done_slot = e7_slot;
+
+  assign out_flushing = flush_coming(out_bundle)
+                     && (age_key(out_bundle, oldest) >= age_key(next_commit_next, oldest));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_flushed <= 1'b0;
+    end else begin
+      out_flushed <= take ? flush_coming(e7_bundle) : out_flushing;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -53,8 +53,8 @@ module mob_drain (
   // The read is issued into the owner read register, the macro samples it
   // on the next edge and the data lands in the write register on the edge
   // after. A bank issues only while its write register is empty and not in
-  // the cycle right after an issue. The bank learns of the issue from the
-  // registered copy, in that cycle, which keeps the grant off its entries.
+  // the cycle right after an issue. The bank is told of an issue a cycle
+  // late, from issue_valid, which keeps the grant off its entries.
   logic [3:0]      granted;
   logic [3:0]      issue_valid;
   logic [3:0][1:0] issue_owner;

@@ -34,9 +34,9 @@ module mob_seq_if (
   // ---------------------------------------------------------------------------
   // Commit
   // ---------------------------------------------------------------------------
-  // The commit is checked against the next bundle to commit as the port
-  // presents it, so the units get a registered commit_apply and keep their
-  // own count of the next bundle to commit.
+  // The commit is checked on its way in, against the value that the next
+  // bundle to commit will have, so commit_apply leaves a register. Each unit
+  // counts the next bundle to commit for itself from commit_apply.
   logic       commit_valid;
   logic [5:0] next_commit;
   logic [5:0] next_commit_next;
@@ -61,9 +61,9 @@ module mob_seq_if (
   // Oldest held bundle
   // ---------------------------------------------------------------------------
   // The oldest of the next bundle to commit and the queue heads, by their
-  // distance from the present value. Every unit works from its own registered
-  // copy, and the port shows a copy of the same age, so the reported bundle is
-  // never younger than an origin in use.
+  // distance from the present value. Every unit keeps a registered copy as
+  // its origin, and the port shows a copy of the same age, so the reported
+  // bundle is never younger than an origin in use.
   logic [4:0]      candidate_valid;
   logic [4:0][5:0] candidate_bundle;
   logic [4:0][5:0] candidate_distance;
@@ -119,8 +119,8 @@ module mob_seq_if (
   // ---------------------------------------------------------------------------
   // Flush
   // ---------------------------------------------------------------------------
-  // Every unit registers the flush port itself and applies it in the next
-  // cycle. Only the end of the flush is timed here.
+  // Every unit registers the flush port itself and applies the flush in the
+  // next cycle. Only sq_flush_done is made here.
   logic flush_apply;
   logic flush_done;
 

@@ -1912,9 +1912,9 @@ module cobar_mob_tb;
     // Random traffic
     // =========================================================================
     // Seed 1 spreads traffic over four lines a bank. Seed 2 crowds one line a
-    // bank with stores that mostly cover it, so every pick has many
-    // candidates, and lets the drain take the read ports early. Seed 3
-    // flushes often and drops many responses.
+    // bank with stores that mostly cover it and holds the cache banks often,
+    // so every pick has many candidates, and lets the drain take the read
+    // ports early. Seed 3 flushes often and drops many responses.
     task automatic test_random();
       int bundles;
 
@@ -1934,9 +1934,10 @@ module cobar_mob_tb;
           random_store_percent = 55;
           random_full_percent  = 50;
           reg_write(REG_CONFIG, 32'd1);
+          dc_burst_permille = 20;
           for (int i = 0; i < 4; i++) begin
             rsp_ready_percent[i] = 95;
-            dc_ready_percent[i]  = 60;
+            dc_ready_percent[i]  = 40;
           end
         end
         3: begin
@@ -2323,6 +2324,82 @@ module cobar_mob_tb;
       end
     endtask
 
+    // Issue one operation and wait until it has entered its bank.
+    task automatic issue_one(int bundle, int cluster, bit store, bit [27:0] addr, bit [127:0] data,
+                             int expected);
+      mob_op op;
+      op = add_op(bundle, cluster, store, addr, 16'hFFFF, data);
+      op.expect_status = expected;
+      while (!op.in_bank) tick();
+      tick();
+    endtask
+
+    // Nearly every entry of a bank in turn forwards to a load. Stores of one
+    // line are held by the cache bank, each followed by a load of the line
+    // that must pick the newest. Loads free their entries at commit, so
+    // later stores land below earlier ones. The first pass starts from an
+    // empty bank, the second behind eight held stores of other lines.
+    task automatic case_forward_sweep(int bank);
+      int        tag;
+      bit [27:0] x;
+
+      tag = 5000 + 200 * bank;
+      dc_hold[bank] = 1'b1;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 8 * pass; i++) begin
+          issue_one(gen_next, i % 4, 1'b1, line_addr(tag++, bank), rand128(), -1);
+        end
+        x = line_addr(tag++, bank);
+        // at most 24 entries in use, the smallest bank depth that keeps the rate
+        for (int i = 0; i < 16 - pass; i++) begin
+          issue_one(gen_next, i % 4, 1'b1, x, rand128(), -1);
+
+          // as the oldest bundle the load may take the last entries
+          wait_committed(gen_next - 1);
+          issue_one(gen_next, (i + 1) % 4, 1'b0, x, '0, STATUS_FORWARD);
+        end
+        dc_hold[bank] = 1'b0;
+        settle("forward sweep");
+        dc_hold[bank] = 1'b1;
+      end
+      dc_hold[bank] = 1'b0;
+    endtask
+
+    // With commits held, one entry in eight takes a load and the rest take
+    // stores of one line. Once the loads have left, a younger store refills
+    // each hole below or among older stores and a load must pick it. Eight
+    // passes put the hole at every place in each group of eight entries.
+    task automatic case_pick_layout(int bank);
+      int        tag;
+      bit [27:0] x;
+
+      tag = 5800 + 100 * bank;
+      dc_hold[bank] = 1'b1;
+      for (int hole = 0; hole < 8; hole++) begin
+        x            = line_addr(tag++, bank);
+        commit_limit = gen_next;
+        // 16 held operations leave the reserve free at a bank depth of 24
+        for (int i = 0; i < 16; i++) begin
+          if (i % 8 == hole) begin
+            issue_one(gen_next, i % 4, 1'b0, line_addr(tag++, bank), '0, STATUS_NO_MATCH);
+          end else begin
+            issue_one(gen_next, i % 4, 1'b1, x, rand128(), -1);
+          end
+        end
+        commit_limit = 1 << 30;
+        wait_committed(gen_next - 1);
+        for (int i = 0; i < 3; i++) begin
+          issue_one(gen_next, i % 4, 1'b1, x, rand128(), -1);
+          issue_one(gen_next, (i + 1) % 4, 1'b0, x, '0, STATUS_FORWARD);
+          wait_committed(gen_next - 1);
+        end
+        dc_hold[bank] = 1'b0;
+        settle("pick layout");
+        dc_hold[bank] = 1'b1;
+      end
+      dc_hold[bank] = 1'b0;
+    endtask
+
     task automatic test_directed_order();
       note("case forward");
       case_forward();
@@ -2346,6 +2423,12 @@ module cobar_mob_tb;
       case_ages(2);
       note("case commit every cycle");
       case_commit_every_cycle();
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("case forward sweep %0d", bank));
+        case_forward_sweep(bank);
+        note($sformatf("case pick layout %0d", bank));
+        case_pick_layout(bank);
+      end
       check_counters("directed order");
     endtask
 
@@ -2842,26 +2925,67 @@ module cobar_mob_tb;
       settle("commit error");
     endtask
 
-    // A flush of a bundle just accepted on every cluster, once at each queue
-    // slot, so that every slot is the first one a flush moves back to.
+    // Loads that never commit fill two cluster queues; the number taken
+    // before a load waits in its input register is the room left in each.
+    // Commits stop at bundle hold.
+    task automatic measure_depth(int low, int high, int hold, output int low_depth, output int high_depth);
+      int first;
+
+      first        = gen_next;
+      commit_limit = hold;
+      for (int i = 0; i < 40; i++) begin
+        void'(add_load(first + i, low, line_addr(6000 + i, i % 4), 16'hFFFF));
+        void'(add_load(first + i, high, line_addr(6100 + i, (i + 2) % 4), 16'hFFFF));
+      end
+      wait_stuck(low, 10);
+      wait_stuck(high, 10);
+      low_depth  = 0;
+      high_depth = 0;
+      for (int i = 0; i < 40; i++) begin
+        low_depth  += live_op(first + i, low).in_bank;
+        high_depth += live_op(first + i, high).in_bank;
+      end
+      commit_limit = 1 << 30;
+      settle("queue depth");
+    endtask
+
+    // Three bundles are flushed just after acceptance on every cluster while
+    // an older one stays uncommitted, so after the reissue each queue holds
+    // four slots. Two queues are then filled: each must take all but those
+    // four. Over the iterations the flushed slots visit every place in the
+    // ring, the ring's wrap included.
     task automatic case_flush_slots();
-      for (int position = 0; position < 34; position++) begin
+      int depth [4];
+      int low_depth;
+      int high_depth;
+
+      measure_depth(0, 1, gen_next, depth[0], depth[1]);
+      measure_depth(2, 3, gen_next, depth[2], depth[3]);
+      note($sformatf("queue depths %0d %0d %0d %0d", depth[0], depth[1], depth[2], depth[3]));
+      for (int position = 0; position < 66; position++) begin
         int    b;
+        int    low;
         mob_op ops [4];
         b = gen_next;
         for (int c = 0; c < 4; c++) begin
-          ops[c] = add_load(b, c, line_addr(3900 + 4 * position + c, c), 16'hFFFF);
+          void'(add_load(b, c, line_addr(3900 + c, c), 16'hFFFF));
+          for (int i = 1; i <= 3; i++) begin
+            ops[c] = add_load(b + i, c, line_addr(3900 + 4 * i + c, (c + i) % 4), 16'hFFFF);
+          end
         end
         commit_limit = b;
         for (int c = 0; c < 4; c++) begin
           wait_accepted(ops[c]);
         end
         run(1 + position % 5);
-        flush_now(b);
-        commit_limit = 1 << 30;
-        wait_committed(b);
+        flush_now(b + 1);
+        low = 2 * (position % 2);
+        measure_depth(low, low + 1, b, low_depth, high_depth);
+        if (low_depth != depth[low] - 4 || high_depth != depth[low + 1] - 4) begin
+          fail($sformatf("queues of clusters %0d and %0d take %0d and %0d behind four held slots, %0d and %0d when empty",
+                         low, low + 1, low_depth, high_depth, depth[low], depth[low + 1]));
+        end
       end
-      settle("flush at every slot");
     endtask
 
     // Dropped-response records in bundles whose numbers set and clear each
@@ -2921,6 +3045,45 @@ module cobar_mob_tb;
       settle("record pair");
     endtask
 
+    // A dropped response on cluster 0 and a partial-overlap replay on
+    // cluster 1 reach record macro 0 about the same cycle; the record of the
+    // older bundle must hold its own event.
+    task automatic case_record_mix(int order, int delay);
+      int        b;
+      bit [27:0] y;
+      mob_op     dropped;
+      mob_op     partial;
+
+      b = gen_next;
+      y = line_addr(4200 + 4 * delay + order, 2);
+      rsp_ready_forced[0] = 1'b1;
+      rsp_ready_value[0]  = 1'b0;
+      cluster_hold[1]     = 1'b1;
+      auto_flush          = 1'b0;
+      dc_hold[2]          = 1'b1;
+      void'(add_store(b, 2, y, 16'h000F, rand128()));
+      run(4);
+      void'(add_load(b + 1, 0, line_addr(4300 + 4 * delay + order, 0), 16'hFFFF));
+      dropped = add_load(b + 3 - order, 0, line_addr(4301 + 4 * delay + order, 1), 16'hFFFF);
+      partial = add_load(b + 2 + order, 1, y, 16'h00FF);
+      partial.expect_status = STATUS_REPLAY;
+      wait_accepted(dropped);
+      run(delay - 1);
+      cluster_hold[1] = 1'b0;
+      wait_response(dropped);
+      wait_response(partial);
+      wait_replay_shown(b + 2);
+      if (dropped.bundle == b + 2) begin
+        expect_record(dropped, CAUSE_DROPPED, 0, 0);
+      end else begin
+        expect_record(partial, CAUSE_PARTIAL, 0, 0);
+      end
+      rsp_ready_forced[0] = 1'b0;
+      auto_flush          = 1'b1;
+      dc_hold[2]          = 1'b0;
+      settle("record mix");
+    endtask
+
     task automatic test_directed_flush();
       note("case flush held");
       case_flush_held();
@@ -2941,6 +3104,11 @@ module cobar_mob_tb;
       note("case record pair");
       case_record_pair(0, 1);
       case_record_pair(3, 2);
+      for (int delay = 2; delay <= 6; delay++) begin
+        note($sformatf("case record mix %0d", delay));
+        case_record_mix(0, delay);
+        case_record_mix(1, delay);
+      end
 
       // bundle-number wrap with flushes from the sequencer
       gen_mode              = GEN_RANDOM;
@@ -3447,9 +3615,9 @@ module cobar_mob_tb;
 
     // watchdog, about three times what each run needs
     case (test_name)
-      "workload", "bist_fault": cycle_limit = 12000;
-      "random":                 cycle_limit = 60000;
-      default:                  cycle_limit = 25000;
+      "workload", "bist_fault":   cycle_limit = 12000;
+      "random", "directed_flush": cycle_limit = 60000;
+      default:                    cycle_limit = 25000;
     endcase
 
     case (test_name)
