@@ -17,7 +17,8 @@ follows. Every fault below was fixed in the specification before RTL. A later
 change to the architecture is reviewed the same way.
 
 The cover names the testbench run, model or flow check that must show the
-fault fixed. The state column reads "planned" until that cover has run.
+fault fixed. The state column says what has run, at which commit, and what
+is still open.
 
 2. Review of the plan
 =====================
@@ -46,8 +47,8 @@ The first review found the faults below.
        ranks every committed entry older, a flush removes only uncommitted
        entries, and ``P`` is reported so that the sequencer never runs 64
        bundles ahead.
-     - ``test=directed_drain``, ``model/mob_messages.m``
-     - planned
+     - ``test=directed_drain`` (cache bank held, younger loads, flush), ``model/mob_messages.m``
+     - bench passes (commit aa23ce8); model run messages_pairs
    * - DR-2
      - Age taken against a moving pointer
      - A load of bundle 12 measures 2 at e1 with ``P`` at 10. Bundles 10 and 11
@@ -56,9 +57,8 @@ The first review found the faults below.
      - high
      - The request and every entry are measured from one registered ``P`` in
        the same cycle.
-     - ``model/mob_bank.m``, ``test=directed_order`` with a commit every cycle
-       during forwarding
-     - planned
+     - ``test=directed_order`` (commit every cycle during forwarding), ``model/mob_bank.m``
+     - bench passes (commit aa23ce8); model run bank_pairs
    * - DR-3
      - Same-bundle partial overlap replays for ever
      - In bundle 20, cluster 0 stores bytes 0 to 3 and cluster 1 loads bytes 0
@@ -69,9 +69,8 @@ The first review found the faults below.
      - Operations of one bundle see memory as it was before the bundle, so
        only strictly older bundles count, and stores of one bundle drain in
        cluster order.
-     - ``model/mob_messages.m`` with a progress check,
-       ``test=directed_order``
-     - planned
+     - ``test=directed_order`` (same-bundle full and partial overlap), ``model/mob_messages.m`` with progress
+     - bench passes (commit aa23ce8); model run messages_pairs
    * - DR-4
      - A load can commit before an older store has searched
      - Cluster 1's head waits for a busy bank with store S of bundle 10 behind
@@ -81,9 +80,8 @@ The first review found the faults below.
      - Every operation is acknowledged in order per cluster once it has
        compared and any violation is reported, and a bundle commits only when
        all of its operations are acknowledged.
-     - ``test=conflict`` with a store held at its queue head,
-       ``model/mob_messages.m``
-     - planned
+     - ``test=directed_order`` (store held at its queue head), ``model/mob_messages.m``
+     - bench passes (commit aa23ce8)
    * - DR-5
      - A drained store leaves before earlier loads have searched
      - The cache write of store S is visible from cycle T, and S leaves its
@@ -94,9 +92,8 @@ The first review found the faults below.
      - The cluster reads the cache in the acceptance cycle, a write is visible
        from the cycle after its handshake, and a drained store is retained
        until every load accepted by then has compared.
-     - ``test=directed_drain`` with a load held at its queue head,
-       ``model/mob_bank.m``
-     - planned
+     - ``test=directed_drain`` (drain race with a held load), ``model/mob_bank.m``
+     - bench passes (commit aa23ce8); model finding F2 open (section 4)
    * - DR-6
      - A held response survives a flush
      - The response of a load of bundle 7 waits with ``rsp_ready`` low. A flush
@@ -105,8 +102,8 @@ The first review found the faults below.
      - high
      - A flush withdraws the held response of a flushed bundle, the one
        exception to the valid/ready rule.
-     - ``test=directed_flush``
-     - planned
+     - ``test=directed_flush`` (flush against a held response)
+     - bench passes (commit aa23ce8); model finding F3 open (section 4)
    * - DR-7
      - A drain-read parity error has no action
      - A committed store fails parity on its drain read. Replay cannot help a
@@ -115,9 +112,8 @@ The first review found the faults below.
      - A drain-side error is never replayed. The write carries the poison bit,
        and STATUS.DRAIN_POISON raises ``irq``. A forward-side error replays the
        load.
-     - ``test=directed_drain`` with a macro word corrupted through the
-       project's macro model
-     - planned
+     - ``test=directed_drain`` (parity on a store data macro: replay on forward, poison on drain)
+     - bench passes (commit aa23ce8)
    * - DR-8
      - Read-port conflicts cost the sustained rate
      - Two loads of one cycle forward from one cluster's macros, which have one
@@ -128,9 +124,8 @@ The first review found the faults below.
        DRAIN_HWM is passed. A lost forward still replays, because a delay path
        would need about 750 flops against a margin of about 300, and two
        forwards from one owner count as a bank conflict.
-     - ``test=conflict`` for the rate with same-owner forwards,
-       ``test=workload``
-     - planned
+     - ``test=conflict`` prints ``conflict_ops_per_cycle``
+     - 1.067 operations per cycle recorded (commit aa23ce8)
    * - DR-9
      - Clock insertion of 350 ps is likely missed
      - About 140 um of trunk and eight tree levels for 14,500 flops and 36
@@ -141,9 +136,8 @@ The first review found the faults below.
      - About 80 ps of trunk and 240 ps of tree, LVT or SLVT clock buffers
        chosen by script, clock wires on M5 and above, macro clock pins on large
        buffers one level above the leaves, and LVT or RVT as the first Vt.
-     - clock insertion and skew script at SS with the macro pins, SLVT share
-       script
-     - planned
+     - ``scripts/check_clock_tree.tcl``, ``scripts/check_slvt.tcl``
+     - open: no clock tree on the landed flow yet; SLVT 0% at placement
    * - DR-10
      - Macro power for IR drop is below what sign-off uses
      - The macros' Liberty gives about 5 mW a macro with free-running clocks,
@@ -152,8 +146,8 @@ The first review found the faults below.
      - medium
      - The wrappers gate the macro clocks with their enables, and the straps
        over each macro group are sized for at least 20 mW.
-     - sign-off IR check with the activity of ``test=workload``
-     - planned
+     - sign-off ``ir`` with the workload's activity
+     - open: not run, no routed database yet
    * - DR-11
      - The outline leaves out the scan flops
      - 50,000 cells at 0.15 um2 hold only for plain flops. The scan swap adds
@@ -161,8 +155,8 @@ The first review found the faults below.
      - medium
      - The core is sized from the netlist with scan flops, about
        181 x 113 um, and recomputed at the first synthesis.
-     - ``scripts/check_floorplan`` on the placed design
-     - planned
+     - ``scripts/check_floorplan.tcl`` in CI
+     - passes; 52% start, 53% placed (run 10)
    * - DR-12
      - The macro pin channel is all halo
      - With both columns of a group facing the same way, the inner column's
@@ -173,9 +167,8 @@ The first review found the faults below.
        least 6 um of rows beyond the halos, the 32x46 write masks are tied
        high, and the macro clocks run 30 to 50 ps ahead of their driving
        registers to pay most of the hold.
-     - ``scripts/check_floorplan`` for orientation and keep-outs, placement
-       run record with congestion and hold buffer counts
-     - planned
+     - placement runs with the channel and hold repair counts
+     - channel of 14 um placed (runs 02, 04); hold repair not run yet
    * - DR-13
      - Flop budget checked against the wrong capacity
      - The ``axi_clk`` flops need a chain of their own, so the ``clk`` flops
@@ -185,9 +178,8 @@ The first review found the faults below.
      - The ``clk`` flops are held to 14,700 and counted per clock at every
        synthesis, and the wide forward path has two register stages (e7 and
        e8) instead of three.
-     - flop count per clock at each synthesis, scan chain length and flush
-       script
-     - planned
+     - flop count per synthesis, scan chain script
+     - 12,158 ``clk`` flops at depth 24 (run 10); chains not stitched on the landed flow
 
 3. Second review
 ================
@@ -215,9 +207,8 @@ It found the faults below, each of which held for the plan as written.
      - high
      - A load is acknowledged only once a forward or no-match response is in
        its output register, never for a replay or a dropped response.
-     - ``model/mob_messages.m``, ``test=directed_flush`` with
-       ``rsp_ready`` low, ``test=directed_drain`` with a corrupted forward word
-     - planned
+     - ``test=directed_flush`` (dropped response not acknowledged)
+     - bench passes (commit aa23ce8)
    * - R2-2
      - A drained store's data word is overwritten before a load reads it
      - Store S drains as a load to the same bytes is accepted, and retention
@@ -227,8 +218,8 @@ It found the faults below, each of which held for the plan as written.
      - high
      - A store's queue slot is released 5 cycles after its bank entry is
        freed.
-     - ``model/mob_bank.m``, ``test=directed_drain``
-     - planned
+     - ``test=directed_drain`` (slot reuse after a drain)
+     - bench passes (commit aa23ce8)
    * - R2-3
      - The age origin omits drained stores and operations not yet received
      - Drained store 4 is retained while committed store 5 to the same bytes
@@ -238,9 +229,8 @@ It found the faults below, each of which held for the plan as written.
      - high
      - ``P`` is the oldest of the next bundle to commit and each queue's
        oldest occupied slot, which outlives its bank entry.
-     - ``model/mob_bank.m``, ``test=directed_drain``, ``test=random`` with
-       bundle wrap
-     - planned
+     - ``test=directed_order`` (ages with drained and late stores), ``model/mob_bank.m``
+     - bench passes (commit aa23ce8)
    * - R2-4
      - A full bank deadlocks on retention
      - A bank holds only drained stores, each retained for a load in a
@@ -249,9 +239,8 @@ It found the faults below, each of which held for the plan as written.
      - high
      - A load that finds no free entry enters without one and is answered
        replay, so no load waits for an entry and retention always ends.
-     - ``model/mob_bank.m`` with the deadlock check, ``test=directed_drain``
-       with cache ready held low
-     - planned
+     - ``test=directed_drain`` (full bank), ``model/mob_bank.m`` deadlock check
+     - bench passes (commit aa23ce8); model run bank_queue
    * - R2-5
      - Acknowledgements in flight across a flush are ambiguous
      - A flush from bundle 8 arrives while an acknowledgement of cluster 1's
@@ -264,5 +253,71 @@ It found the faults below, each of which held for the plan as written.
        count of survivors, and those from it on belong to surviving or
        reissued operations. The core sends no operation of a flushed bundle,
        and no second flush, until it.
-     - ``model/mob_messages.m``, ``test=directed_flush``
-     - planned
+     - ``test=directed_flush`` (acknowledgements around flush done), ``model/mob_messages.m``
+     - bench passes (commit aa23ce8); model finding F4 open (section 4)
+
+4. Later findings
+=================
+
+The derivation of the margins and the two ordering models found the faults
+below after the second review. The models' proposed text is in the ordering
+models document, section 8. None of these has its RTL change and directed test
+yet, so each is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 34 7 33
+
+   * - ID
+     - Fault
+     - Failing case
+     - Severity
+     - State
+   * - M-1
+     - Macros clocked after their driving registers lose hold
+     - The plan clocks the macros 30 to 50 ps after the registers that drive
+       them, which adds that skew to the 50 ps hold need instead of paying it.
+     - medium
+     - The specification now asks for the macros to be clocked 30 to 50 ps
+       before their drivers; the clock tree script is not on the landed flow.
+   * - F1
+     - A window of 64 bundles aliases
+     - With 64 bundles held, bundle n+64 reuses the number of an undrained
+       committed store of bundle n. Their drain keys tie, the younger store
+       drains first and the cache keeps the older value.
+     - high
+     - open: the window must be 63 bundles (interface, section 4.2)
+   * - F2
+     - Drained stores must leave in drain order
+     - Store S1 (bytes 0, 1) is retained for a waiting load of byte 1. The
+       younger store S2 (byte 0) leaves after its settle cycle, and a later
+       load of byte 0 forwards S1's older byte.
+     - high
+     - open: RTL check and directed case
+   * - F3
+     - A held response of a committed load is withdrawn
+     - A load commits while its response is held. Once ``P`` passes its
+       bundle the age wraps, and a later flush withdraws the response of the
+       committed load.
+     - high
+     - open: RTL check and directed case
+   * - F4
+     - Acknowledgement on the flush-applying edge
+     - An acknowledgement computed on the edge that applies a flush, for an
+       operation the flush removes, is seen in the ``sq_flush_done`` cycle.
+     - high
+     - open: RTL check and directed case
+   * - F5
+     - Drain read issued on the discard edge
+     - A drain read returns to a busy write register and is discarded on the
+       edge that issues the next younger store's read, which then reaches the
+       cache first.
+     - high
+     - open: RTL check and directed case
+   * - F6
+     - A load that gives up its hold in the settle cycle
+     - A load taken on the handshake edge of an overlapping store gives up its
+       hold in the settle cycle, before it has a wait bit, and later answers
+       no-match with the stale line.
+     - high
+     - open: RTL check and directed case

@@ -13,14 +13,19 @@ const
   QUEUE        : 3;
   ENTRIES      : 3;
   RESERVE      : 2;
+  OPERATIONS   : 3;
 
--- Rules that the broken and as-written variants turn off
+-- Rules that the findings and broken runs change
 
   RETENTION    : true;
   SAME_BUNDLE  : true;
-  FREE_IN_ORDER: true;
+  FREE_IN_ORDER : true;
   HELD_COMMIT  : true;
-  ACK_AT_SEARCH: false;
+
+-- Progress is checked where the state space allows it
+
+  PROGRESS     : true;
+  MISPREDICTS  : true;
 
 type
   cluster_t  : 0..CLUSTERS-1;
@@ -37,10 +42,10 @@ type
   data_t     : array [byte_t] of value_t;
   kind_t     : enum { LOAD, STORE };
   status_t   : enum { NOMATCH, FORWARD, REPLAY, DROPPED };
-  phase_t    : enum { INPUT, SEARCHED, ANSWERED };
-  drain_t    : enum { UNDRAINED, WRITING, DRAINED };
+  phase_t    : enum { INPUT, ANSWERED };
+  drain_t    : enum { UNDRAINED, DRAINED };
   issue_t    : enum { WAITING, ACCEPTED, DONE };
-  flush_t    : enum { IDLE, SENT, APPLIED };
+  flush_t    : enum { IDLE, SENT };
 
   program_t : record
     kind   : kind_t;
@@ -70,7 +75,6 @@ type
   response_t : record
     valid     : boolean;
     bundle    : bundle_t;
-    status    : status_t;
     committed : boolean;
   end;
 
@@ -88,11 +92,10 @@ var
   seq_issued    : span_t;
   seq_flush     : boolean;
   mispredicts   : boolean;
+  held          : 0..OPERATIONS;
   arch          : array [bank_t] of data_t;
 
   -- Sequencer to block
-  commit_sent   : boolean;
-  commit_bundle : bundle_t;
   flush_state   : flush_t;
   flush_bundle  : bundle_t;
 
@@ -264,6 +267,48 @@ begin
   return best;
 end;
 
+-- At most one store held or outstanding carries the value 1, which is enough
+-- to tell every store from the one before it and keeps the state space small
+function marked_store(): boolean;
+begin
+  return (exists b: bundle_t do exists c: cluster_t do
+            !isundefined(program[b][c].kind) & program[b][c].kind = STORE
+            & program[b][c].data = 1
+          endexists endexists)
+       | (exists c: cluster_t do exists i: slot_t do
+            i < fill[c] & queue[c][i].kind = STORE & queue[c][i].data = 1
+          endexists endexists);
+end;
+
+-- Rename to 0 a byte that holds 1 in both memories once no operation can
+-- see the 1. Loads compare against both memories alike, so the renaming is
+-- invisible, and old values no longer multiply the states.
+function live_one(): boolean;
+begin
+  return marked_store()
+       | (exists b: bundle_t do exists c: cluster_t do exists i: byte_t do
+            !isundefined(program[b][c].value[i]) & program[b][c].value[i] = 1
+          endexists endexists endexists)
+       | (exists c: cluster_t do exists j: slot_t do exists i: byte_t do
+            j < fill[c] & queue[c][j].kind = LOAD
+            & !isundefined(queue[c][j].value[i]) & queue[c][j].value[i] = 1
+          endexists endexists endexists);
+end;
+
+procedure normalize();
+begin
+  if !live_one() then
+    for b: bank_t do
+      for i: byte_t do
+        if arch[b][i] = 1 & cache[b][i] = 1 then
+          arch[b][i] := 0;
+          cache[b][i] := 0;
+        endif;
+      endfor;
+    endfor;
+  endif;
+end;
+
 -- Offset from seq_next of the next operation that cluster c presents
 function next_request(c: cluster_t): span_t;
 var bundle: bundle_t;
@@ -324,43 +369,185 @@ begin
   endfor;
 end;
 
+-- Acknowledgements leave in acceptance order as soon as each is ready
+procedure acknowledge(c: cluster_t);
+var k: span_t;
+var bundle: bundle_t;
+begin
+  for i: slot_t do
+    if i < fill[c] then
+      if !queue[c][i].acked
+         & (forall j: slot_t do (j < i) -> queue[c][j].acked endforall)
+         & queue[c][i].phase = ANSWERED
+         & (queue[c][i].kind = STORE
+            | queue[c][i].status = FORWARD | queue[c][i].status = NOMATCH) then
+        queue[c][i].acked := true;
+
+        -- sequencer side: the oldest accepted operation of the cluster, if any
+        k := WINDOW;
+        for j: 0..WINDOW-1 do
+          if k = WINDOW & j < seq_issued then
+            bundle := (seq_next + j) % BUNDLES;
+            if !isundefined(program[bundle][c].kind) then
+              if program[bundle][c].issue = ACCEPTED then
+                k := j;
+              endif;
+            endif;
+          endif;
+        endfor;
+        if k < WINDOW then
+          bundle := (seq_next + k) % BUNDLES;
+          if bundle != queue[c][i].bundle then
+            error "acknowledgement taken for the wrong operation";
+          endif;
+          program[bundle][c].issue := DONE;
+        elsif seq_flush & age(queue[c][i].bundle, seq_next) >= age(flush_bundle, seq_next) then
+          cover "acknowledgement of a flushed operation discarded" true;
+        else
+          error "acknowledgement with no operation outstanding";
+        endif;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- The block applies a commit in the same step as the sequencer sends it
+procedure apply_commit(commit_bundle: bundle_t);
+var gone: array [slot_t] of boolean;
+begin
+  if commit_bundle != block_next then
+    error "commit of a bundle other than the oldest uncommitted one";
+  endif;
+  for c: cluster_t do
+    for i: slot_t do
+      gone[i] := false;
+      if i < fill[c] then
+        if queue[c][i].bundle = commit_bundle & !queue[c][i].committed then
+          if !queue[c][i].acked then
+            error "commit of an operation that was not acknowledged";
+          endif;
+          if queue[c][i].kind = LOAD then
+            gone[i] := true;
+          else
+            queue[c][i].committed := true;
+            queue[c][i].drain := UNDRAINED;
+            for s: cluster_t do
+              queue[c][i].wait[s] := false;
+            endfor;
+          endif;
+        endif;
+      endif;
+    endfor;
+    remove_marked(c, gone);
+    if output[c].valid & !output[c].committed then
+      if output[c].bundle = commit_bundle then
+        output[c].committed := true;
+        if HELD_COMMIT then
+          undefine output[c].bundle;
+        endif;
+      endif;
+    endif;
+  endfor;
+  replay_flag[commit_bundle] := false;
+  block_next := (block_next + 1) % BUNDLES;
+end;
+
+-- Bundle numbers are kept relative to the next bundle to commit. Every
+-- comparison is made modulo BUNDLES, so renumbering after each commit hides
+-- no wrap case and divides the states by BUNDLES.
+procedure renumber();
+var old_program: array [bundle_t] of array [cluster_t] of program_t;
+var old_flag: array [bundle_t] of boolean;
+begin
+  old_program := program;
+  old_flag := replay_flag;
+  for b: bundle_t do
+    program[b] := old_program[(b + 1) % BUNDLES];
+    replay_flag[b] := old_flag[(b + 1) % BUNDLES];
+  endfor;
+  for c: cluster_t do
+    for i: slot_t do
+      if i < fill[c] then
+        queue[c][i].bundle := (queue[c][i].bundle + BUNDLES - 1) % BUNDLES;
+      endif;
+    endfor;
+    if output[c].valid & !isundefined(output[c].bundle) then
+      output[c].bundle := (output[c].bundle + BUNDLES - 1) % BUNDLES;
+    endif;
+  endfor;
+  if !isundefined(flush_bundle) then
+    flush_bundle := (flush_bundle + BUNDLES - 1) % BUNDLES;
+  endif;
+  seq_next := (seq_next + BUNDLES - 1) % BUNDLES;
+  block_next := (block_next + BUNDLES - 1) % BUNDLES;
+end;
+
 -- ===========================================================================
 -- Core: issue, request, commit, flush, response
 -- ===========================================================================
 
+-- Operations outstanding or held, committed stores included
+function operations(): 0..2*CLUSTERS*QUEUE;
+var count: 0..2*CLUSTERS*QUEUE;
+begin
+  count := 0;
+  for b: bundle_t do
+    for c: cluster_t do
+      if !isundefined(program[b][c].kind) then
+        count := count + 1;
+      endif;
+    endfor;
+  endfor;
+  for c: cluster_t do
+    for i: slot_t do
+      if i < fill[c] then
+        if queue[c][i].committed then
+          count := count + 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return count;
+end;
+
+procedure define(bundle: bundle_t; c: cluster_t; code: 1..6; bank: bank_t);
+begin
+  if code <= 2 then
+    program[bundle][c].kind := LOAD;
+  else
+    program[bundle][c].kind := STORE;
+    program[bundle][c].data := code >= 5 ? 1 : 0;
+  endif;
+  program[bundle][c].bank := bank;
+  program[bundle][c].be[0] := true;
+  program[bundle][c].be[1] := code % 2 = 0;
+  program[bundle][c].issue := WAITING;
+end;
+
 -- The sequencer keeps at most WINDOW bundles from sq_oldest_bundle on
-ruleset kind0: 0..2; bank0: bank_t; mask0: 1..3; data0: value_t;
-        kind1: 0..2; bank1: bank_t; mask1: 1..3; data1: value_t do
+-- Operation code: 0 none, 1 and 2 load, 3 and 4 store of value 0, 5 and 6
+-- store of value 1; odd codes enable byte 0 alone, even codes both bytes
+ruleset code0: 0..6; bank0: bank_t; code1: 0..6; bank1: bank_t do
 rule "issue bundle"
   !seq_flush & seq_issued < WINDOW
+  & (code0 > 0 | code1 > 0)
+  & !(code0 >= 5 & code1 >= 5)
+  & held + (code0 > 0 ? 1 : 0) + (code1 > 0 ? 1 : 0) <= OPERATIONS
+  & ((code0 >= 5 | code1 >= 5) -> !marked_store())
   & age((seq_next + seq_issued) % BUNDLES, oldest()) < WINDOW
-  & (kind0 > 0 | kind1 > 0)
-  & (kind0 = 0 -> (mask0 = 1 & data0 = 0)) & (kind0 = 1 -> data0 = 0)
-  & (kind1 = 0 -> (mask1 = 1 & data1 = 0)) & (kind1 = 1 -> data1 = 0)
 ==>
 var bundle: bundle_t;
 begin
   bundle := (seq_next + seq_issued) % BUNDLES;
   undefine program[bundle];
-  if kind0 > 0 then
-    if kind0 = 1 then program[bundle][0].kind := LOAD;
-    else program[bundle][0].kind := STORE;
-         program[bundle][0].data := data0; endif;
-    program[bundle][0].bank := bank0;
-    program[bundle][0].be[0] := mask0 != 2;
-    program[bundle][0].be[1] := mask0 != 1;
-    program[bundle][0].issue := WAITING;
+  if code0 > 0 then
+    define(bundle, 0, code0, bank0);
   endif;
-  if kind1 > 0 then
-    if kind1 = 1 then program[bundle][1].kind := LOAD;
-    else program[bundle][1].kind := STORE;
-         program[bundle][1].data := data1; endif;
-    program[bundle][1].bank := bank1;
-    program[bundle][1].be[0] := mask1 != 2;
-    program[bundle][1].be[1] := mask1 != 1;
-    program[bundle][1].issue := WAITING;
+  if code1 > 0 then
+    define(bundle, 1, code1, bank1);
   endif;
-  cover "bundle number wraps" bundle = 0 & seq_next != 0;
+  cover "bundle number wraps past the oldest held bundle" bundle < oldest();
+  held := held + (code0 > 0 ? 1 : 0) + (code1 > 0 ? 1 : 0);
   seq_issued := seq_issued + 1;
 end;
 endruleset;
@@ -406,7 +593,7 @@ endruleset;
 
 -- Commit needs every operation acknowledged and no replay at or before it
 rule "commit"
-  seq_issued > 0 & !commit_sent & bundle_done(seq_next)
+  seq_issued > 0 & bundle_done(seq_next)
   & !(report_valid() & report() = seq_next)
 ==>
 var bundle: bundle_t;
@@ -431,7 +618,9 @@ begin
   -- stores of one bundle apply in cluster order
   for c: cluster_t do
     if !isundefined(program[bundle][c].kind) then
-      if program[bundle][c].kind = STORE then
+      if program[bundle][c].kind = LOAD then
+        held := held - 1;
+      else
         for i: byte_t do
           if program[bundle][c].be[i] then
             arch[program[bundle][c].bank][i] := program[bundle][c].data;
@@ -443,10 +632,11 @@ begin
 
   cover "commit while a flush is in flight" seq_flush;
   undefine program[bundle];
-  commit_sent := true;
-  commit_bundle := bundle;
   seq_next := (seq_next + 1) % BUNDLES;
   seq_issued := seq_issued - 1;
+  apply_commit(bundle);
+  normalize();
+  renumber();
 end;
 
 -- Replay flush: the reported bundle and every younger one are reissued as they were
@@ -471,10 +661,10 @@ begin
       endfor;
     endif;
   endfor;
-  cover "flush and commit in one cycle" commit_sent;
   seq_flush := true;
   flush_state := SENT;
   flush_bundle := bundle;
+  normalize();
 end;
 
 -- Mispredict flush of any outstanding bundle, new operations follow
@@ -485,6 +675,11 @@ rule "mispredict flush"
 begin
   for j: 0..WINDOW-1 do
     if j >= k & j < seq_issued then
+      for c: cluster_t do
+        if !isundefined(program[(seq_next + j) % BUNDLES][c].kind) then
+          held := held - 1;
+        endif;
+      endfor;
       undefine program[(seq_next + j) % BUNDLES];
     endif;
   endfor;
@@ -492,6 +687,7 @@ begin
   seq_flush := true;
   flush_state := SENT;
   flush_bundle := (seq_next + k) % BUNDLES;
+  normalize();
 end;
 endruleset;
 
@@ -502,12 +698,12 @@ rule "take response"
 ==>
 var bundle: bundle_t;
 begin
-  bundle := output[c].bundle;
   if output[c].committed then
     cover "response of a committed load taken" true;
-  elsif seq_flush & age(bundle, seq_next) >= age(flush_bundle, seq_next) then
+  elsif seq_flush & age(output[c].bundle, seq_next) >= age(flush_bundle, seq_next) then
     cover "response of a flushed load taken before the flush applies" true;
   else
+    bundle := output[c].bundle;
     if age(bundle, seq_next) >= seq_issued then
       error "response for a load that is not outstanding";
     elsif isundefined(program[bundle][c].kind) then
@@ -568,7 +764,7 @@ begin
       cover "store finds a younger load" true;
       replay_flag[victim] := true;
     endif;
-    op.phase := SEARCHED;
+    op.phase := ANSWERED;
 
   else
     clear_wait(c, op.bank);
@@ -601,145 +797,33 @@ begin
         op.status := REPLAY;
       endif;
     endif;
-    op.phase := SEARCHED;
+    op.phase := ANSWERED;
+
+    -- response, dropped at a busy output register
+    if output[c].valid then
+      cover "response dropped at a busy output register" true;
+      op.status := DROPPED;
+      replay_flag[op.bundle] := true;
+    else
+      output[c].valid := true;
+      output[c].bundle := op.bundle;
+      output[c].committed := false;
+      if op.status = REPLAY then
+        replay_flag[op.bundle] := true;
+      elsif !(seq_flush & age(op.bundle, seq_next) >= age(flush_bundle, seq_next)) then
+        program[op.bundle][c].value := op.value;
+      endif;
+    endif;
   endif;
 
   endalias;
-end;
-endruleset;
-
--- Responses of one cluster leave in acceptance order
-ruleset c: cluster_t do
-rule "response"
-  exists i: slot_t do
-    i < fill[c] & queue[c][i].kind = LOAD & queue[c][i].phase = SEARCHED
-  endexists
-==>
-var i: slot_t;
-var bundle: bundle_t;
-begin
-  i := 0;
-  while !(queue[c][i].kind = LOAD & queue[c][i].phase = SEARCHED) do
-    i := i + 1;
-  endwhile;
-  bundle := queue[c][i].bundle;
-  if output[c].valid then
-    cover "response dropped at a busy output register" true;
-    queue[c][i].status := DROPPED;
-    replay_flag[bundle] := true;
-  else
-    output[c].valid := true;
-    output[c].bundle := bundle;
-    output[c].status := queue[c][i].status;
-    output[c].committed := false;
-    if queue[c][i].status = REPLAY then
-      replay_flag[bundle] := true;
-    elsif !(seq_flush & age(bundle, seq_next) >= age(flush_bundle, seq_next)) then
-      program[bundle][c].value := queue[c][i].value;
-    endif;
-  endif;
-  queue[c][i].phase := ANSWERED;
-end;
-endruleset;
-
--- One acknowledgement per cluster in acceptance order
-function ack_ready(e: operation_t): boolean;
-begin
-  if e.kind = STORE then
-    return e.phase != INPUT;
-  elsif e.phase = INPUT then
-    return false;
-  elsif e.status = REPLAY | e.status = DROPPED then
-    return false;
-  else
-    return e.phase = ANSWERED | ACK_AT_SEARCH;
-  endif;
-end;
-
-ruleset c: cluster_t do
-rule "acknowledge"
-  exists i: slot_t do
-    i < fill[c] & !queue[c][i].acked & ack_ready(queue[c][i])
-    & (forall j: slot_t do (j < i) -> queue[c][j].acked endforall)
-  endexists
-==>
-var i: slot_t;
-var k: span_t;
-var bundle: bundle_t;
-begin
-  i := 0;
-  while queue[c][i].acked do
-    i := i + 1;
-  endwhile;
-  queue[c][i].acked := true;
-
-  -- sequencer side: the oldest accepted operation of the cluster, if any
-  k := WINDOW;
-  for j: 0..WINDOW-1 do
-    if k = WINDOW & j < seq_issued then
-      bundle := (seq_next + j) % BUNDLES;
-      if !isundefined(program[bundle][c].kind) then
-        if program[bundle][c].issue = ACCEPTED then
-          k := j;
-        endif;
-      endif;
-    endif;
-  endfor;
-  if k < WINDOW then
-    bundle := (seq_next + k) % BUNDLES;
-    if bundle != queue[c][i].bundle then
-      error "acknowledgement taken for the wrong operation";
-    endif;
-    program[bundle][c].issue := DONE;
-  elsif seq_flush & age(queue[c][i].bundle, seq_next) >= age(flush_bundle, seq_next) then
-    cover "acknowledgement of a flushed operation discarded" true;
-  else
-    error "acknowledgement with no operation outstanding";
-  endif;
+  acknowledge(c);
 end;
 endruleset;
 
 -- ===========================================================================
 -- Block: commit and flush
 -- ===========================================================================
-
-rule "apply commit"
-  commit_sent
-==>
-var gone: array [slot_t] of boolean;
-begin
-  if commit_bundle != block_next then
-    error "commit of a bundle other than the oldest uncommitted one";
-  endif;
-  for c: cluster_t do
-    for i: slot_t do
-      gone[i] := false;
-      if i < fill[c] then
-        if queue[c][i].bundle = commit_bundle & !queue[c][i].committed then
-          if !queue[c][i].acked then
-            error "commit of an operation that was not acknowledged";
-          endif;
-          if queue[c][i].kind = LOAD then
-            gone[i] := true;
-          else
-            queue[c][i].committed := true;
-            queue[c][i].drain := UNDRAINED;
-            for s: cluster_t do
-              queue[c][i].wait[s] := false;
-            endfor;
-          endif;
-        endif;
-      endif;
-    endfor;
-    remove_marked(c, gone);
-    if output[c].valid & output[c].bundle = commit_bundle then
-      output[c].committed := true;
-    endif;
-  endfor;
-  replay_flag[commit_bundle] := false;
-  block_next := (block_next + 1) % BUNDLES;
-  commit_sent := false;
-end;
 
 rule "apply flush"
   flush_state = SENT
@@ -763,9 +847,8 @@ begin
     endfor;
     remove_marked(c, gone);
 
-    if output[c].valid then
-      if age(output[c].bundle, base) >= age(flush_bundle, base)
-         & !(HELD_COMMIT & output[c].committed) then
+    if output[c].valid & !(HELD_COMMIT & output[c].committed) then
+      if age(output[c].bundle, base) >= age(flush_bundle, base) then
         if output[c].committed then
           error "flush withdraws the response of a committed load";
         endif;
@@ -780,88 +863,57 @@ begin
       replay_flag[b] := false;
     endif;
   endfor;
-  flush_state := APPLIED;
-end;
+  normalize();
 
-rule "flush done"
-  flush_state = APPLIED
-==>
-begin
+  -- flush done
   if !seq_flush then
     error "flush done with no flush outstanding";
   endif;
   seq_flush := false;
   flush_state := IDLE;
+  undefine flush_bundle;
 end;
 
 -- ===========================================================================
 -- Block: drain and retention
 -- ===========================================================================
 
--- Oldest committed store of the bank first, cluster order within a bundle
+-- Cache write of the oldest committed store of the bank, cluster order within a bundle
 ruleset b: bank_t do
-rule "drain pick"
-  !(exists c: cluster_t do exists i: slot_t do
-      i < fill[c] & queue[c][i].kind = STORE & queue[c][i].bank = b
-      & queue[c][i].committed & queue[c][i].drain = WRITING
-    endexists endexists)
-  & (exists c: cluster_t do exists i: slot_t do
-      i < fill[c] & queue[c][i].kind = STORE & queue[c][i].bank = b
-      & queue[c][i].committed & queue[c][i].drain = UNDRAINED
-    endexists endexists)
+rule "drain write"
+  exists c: cluster_t do exists i: slot_t do
+    i < fill[c] & queue[c][i].kind = STORE & queue[c][i].bank = b
+    & queue[c][i].committed & queue[c][i].drain = UNDRAINED
+  endexists endexists
 ==>
 var base: bundle_t;
 var found: boolean;
-var best_cluster: cluster_t;
-var best_slot: slot_t;
+var c: cluster_t;
+var i: slot_t;
+var gone: array [slot_t] of boolean;
 begin
   base := oldest();
   found := false;
-  best_cluster := 0;
-  best_slot := 0;
-  for c: cluster_t do
-    for i: slot_t do
-      if i < fill[c] then
-        if queue[c][i].kind = STORE & queue[c][i].bank = b
-           & queue[c][i].committed & queue[c][i].drain = UNDRAINED then
-          if !found | key(queue[c][i], c, base) < key(queue[best_cluster][best_slot], best_cluster, base) then
+  c := 0;
+  i := 0;
+  for s: cluster_t do
+    for j: slot_t do
+      if j < fill[s] then
+        if queue[s][j].kind = STORE & queue[s][j].bank = b
+           & queue[s][j].committed & queue[s][j].drain = UNDRAINED then
+          if !found | key(queue[s][j], s, base) < key(queue[c][i], c, base) then
             found := true;
-            best_cluster := c;
-            best_slot := i;
+            c := s;
+            i := j;
           endif;
         endif;
       endif;
     endfor;
   endfor;
-  queue[best_cluster][best_slot].drain := WRITING;
-end;
-endruleset;
 
--- Cache write handshake, the cache checks the order
-ruleset c: cluster_t; i: slot_t do
-rule "drain write"
-  i < fill[c] & queue[c][i].kind = STORE & queue[c][i].committed
-  & queue[c][i].drain = WRITING
-==>
-var base: bundle_t;
-var gone: array [slot_t] of boolean;
-begin
-  base := oldest();
-  for s: cluster_t do
-    for j: slot_t do
-      if j < fill[s] then
-        if queue[s][j].kind = STORE & queue[s][j].committed
-           & queue[s][j].bank = queue[c][i].bank & queue[s][j].drain = UNDRAINED
-           & overlap(queue[s][j].be, queue[c][i].be)
-           & key(queue[s][j], s, base) < key(queue[c][i], c, base) then
-          error "drain write overtakes an older store to the same bytes";
-        endif;
-      endif;
-    endfor;
-  endfor;
-  for b: byte_t do
-    if queue[c][i].be[b] then
-      cache[queue[c][i].bank][b] := queue[c][i].data;
+  for k: byte_t do
+    if queue[c][i].be[k] then
+      cache[b][k] := queue[c][i].data;
     endif;
   endfor;
   cover "drain write while a flush is in flight" flush_state != IDLE;
@@ -870,14 +922,16 @@ begin
     queue[c][i].wait[s] := fill[s] > 0
       & queue[s][fill[s]-1].phase = INPUT
       & queue[s][fill[s]-1].kind = LOAD
-      & queue[s][fill[s]-1].bank = queue[c][i].bank;
+      & queue[s][fill[s]-1].bank = b;
   endfor;
   if !RETENTION then
     for j: slot_t do
       gone[j] := j = i;
     endfor;
     remove_marked(c, gone);
+    held := held - 1;
   endif;
+  normalize();
 end;
 endruleset;
 
@@ -900,6 +954,8 @@ begin
     gone[j] := j = i;
   endfor;
   remove_marked(c, gone);
+  held := held - 1;
+  normalize();
 end;
 endruleset;
 
@@ -914,15 +970,14 @@ begin
   seq_next := 0;
   seq_issued := 0;
   seq_flush := false;
-  mispredicts := m;
+  mispredicts := m & MISPREDICTS;
+  held := 0;
   for b: bank_t do
     for i: byte_t do
       arch[b][i] := 0;
       cache[b][i] := 0;
     endfor;
   endfor;
-  commit_sent := false;
-  undefine commit_bundle;
   flush_state := IDLE;
   undefine flush_bundle;
   undefine queue;
@@ -938,11 +993,13 @@ begin
 end;
 endruleset;
 
+invariant "operation count matches the program and the queues"
+  held = operations();
+
 invariant "bank holds no more entries than it has"
   forall b: bank_t do used(b) <= ENTRIES endforall;
 
 invariant "cache equals sequential memory once the stores have drained"
-  !commit_sent ->
     forall b: bank_t do
       (!exists c: cluster_t do exists i: slot_t do
          i < fill[c] & queue[c][i].kind = STORE & queue[c][i].bank = b
@@ -970,5 +1027,6 @@ cover "window full at the oldest held bundle"
   & age((seq_next + seq_issued) % BUNDLES, oldest()) >= WINDOW;
 
 liveness "block returns to idle"
-  seq_issued = 0 & !commit_sent & flush_state = IDLE
+  !PROGRESS
+  | seq_issued = 0 & flush_state = IDLE
   & forall c: cluster_t do fill[c] = 0 endforall;
