@@ -30,8 +30,8 @@ west    north half, then south    ``cl0_*``, then ``cl1_*``                445 p
         half
 east    north half, then south    ``cl2_*``, then ``cl3_*``                445 ps
         half
-north   west to east, a quarter   ``dc0_*``, ``dc1_*``, ``dc2_*``,         555 ps
-        each                      ``dc3_*``
+north   middle 60%, west to east, ``dc0_*``, ``dc1_*``, ``dc2_*``,         555 ps
+        15% each                  ``dc3_*``
 south   southwest corner          ``clk``, ``axi_clk``, ``rst_n``,
                                   ``axi_rst_n``
 south   west part                 ``s_axi_*``, ``irq``                     1.1 ns on
@@ -81,8 +81,9 @@ both clocks run at 10 ns (100 MHz).
 =========
 
 Both resets are active low and synchronous. Each must be driven from a
-register on its own clock, so that its release meets the block's setup and
-hold. Their minimum lengths and effects are as follows.
+register on its own clock beside the southwest corner, and must arrive within
+150 ps of the clock edge, because the resets hold the handshake outputs low in
+the same cycle. Their minimum lengths and effects are as follows.
 
 =========== ============================ ===========================================
 Reset       Minimum length               Clears

@@ -12,7 +12,33 @@ OpenROAD-flow-scripts.
 
 ## Status
 
-FIGURES_TABLE
+The figures below come from commit aa23ce8 (bench) and run 10 (placement of
+the same RTL at `BANK_DEPTH` 24, `runs/10_place_pipelined_d24.rst`). The design
+is **not signed off**: it is placed but not yet routed, and no full `signoff
+run` has been made. Figures that rest on the typical-only macro view are
+estimates.
+
+| Target (specification) | Measured | Source |
+|---|---|---|
+| `clk` 900 MHz at SS 0.63 V 100 C | placed WNS -179 ps, TNS -29.3 ns, before any repair (aim at placement -55 ps) | run 10 |
+| hold 8 ps uncertainty, also at FF | -11.0 ps with ideal clocks | run 10 |
+| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | in the SDC by `at_mean_arrival`; `signoff --early` passes sdc, constrained, exceptions | CI |
+| insertion at most 350 ps, skew 80 ps | not measured: no clock tree on the landed flow | open |
+| 1.6:1, 52% start | core 216.9 x 135.5 um, 52.0% start, 53% placed | run 10 |
+| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI |
+| signals M1-M7, M8/M9 power | flow settings held by the floorplan check; not routed yet | open |
+| SLVT at most 25% | 0% (LVT and RVT only) | run 10 |
+| static IR drop 3% | not run | open |
+| 16 scan chains, at most 1,000 flops | flops swapped to scan flops; chains not stitched on the landed flow | open |
+| 40 ps setup slack on macro paths | not met at placement | open |
+| BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
+| 4 operations per cycle, no bank conflicts | 4.000 | bench |
+| about 50,000 cells | 98,017 at `BANK_DEPTH` 24 (smallest depth that keeps 4.0) | run 10 |
+| `clk` flops at most 14,700 | 12,158 | run 10 |
+
+Open work: routing, the clock tree, scan stitching and a full sign-off run;
+the six findings of the ordering models (`doc/design_review.rst`, section 4);
+the mutant score; the cell count, which is about twice the plan.
 
 ## Tools
 
