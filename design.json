@@ -17,14 +17,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "axi_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "cobar_mob_tb",
-    "files": ["tb/mob_ref_model.sv", "tb/cobar_mob_tb.sv"],
+    "files": [
+      "tb/mob_ref_model.sv",
+      "tb/cobar_mob_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -33,9 +54,11 @@
       "+test=workload",
       "+test=conflict",
       "+test=directed_order",
-      "+test=directed_drain +rf_fault=u_cq3.u_rf_data0 +rf_fault_word=0 +rf_fault_bit=5",
+      "+test=directed_drain +rf_fault=u_cq3.u_rf_data0 +rf_fault_word=0 +rf_fault_bit=0",
       "+test=directed_flush",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=resets",
       "+test=axi",
       "+test=bist",
@@ -44,9 +67,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/mob_ref_model.sv",
-  "macros": ["fakeregfile_32x46", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cobar_mob_flow.sdc"]},
-  "goal": {"figure": "bench_ops_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cobar_mob_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -55,6 +55,8 @@ module mob_addr_xbar (
   logic [3:0][3:0] entry_allowed;
   logic [3:0]      wanted;
 
+  // Kept as the crossbar's own copy, beside the arbitration
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_apply <= 1'b0;

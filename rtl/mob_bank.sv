@@ -140,15 +140,16 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle}, which order like
   // (bundle - origin) mod 64 without a subtraction. The origin is a local copy
-  // of the oldest held bundle, one cycle old.
+  // of the oldest held bundle, one cycle old, and the flush key is taken from
+  // the port against the same origin.
+  // Synthesis keeps these registers, because each unit's copy has to stay
+  // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
   logic [6:0] next_commit;
   logic       flush_valid;
-  logic [5:0] flush_bundle;
   logic [6:0] flush_key;
 
-  assign flush_key    = {flush_bundle < origin, flush_bundle};
-
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       origin      <= 6'd0;
@@ -161,9 +162,10 @@ module mob_bank #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_bundle <= sq_flush_bundle;
+      flush_key <= {sq_flush_bundle < oldest, sq_flush_bundle};
     end
   end
 
@@ -293,26 +295,6 @@ module mob_bank #(
   assign allocate       = e1_valid && e1_entry && !e1_flushed;
   assign allocate_entry = free_search[4:0];
 
-  // Free count for the reserve, after this edge's allocation and the one of
-  // the request granted in this cycle. It is taken from the entries at the
-  // start of the cycle, so entries that free on this edge count a cycle
-  // late, which only errs towards the reserve.
-  logic [5:0] free_count;
-  logic [1:0] free_taken;
-
-  assign free_count = count_ones(~valid) - 6'(ENTRIES - BANK_DEPTH);
-  assign free_taken = 2'(allocate) + 2'(request_valid && request_allocate);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_plenty <= 1'b0;
-      free_any    <= 1'b0;
-    end else begin
-      free_plenty <= free_count >= 6'd5 + 6'(free_taken);
-      free_any    <= free_count >= 6'd1 + 6'(free_taken);
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Retention and free
   // ---------------------------------------------------------------------------
@@ -367,6 +349,51 @@ module mob_bank #(
       if (valid[entry] && drain_state[entry] == DRAIN_RETAINED) begin
         retaining = retaining | wait_bits[entry];
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Free count
+  // ---------------------------------------------------------------------------
+  // The free count for the reserve is kept in a register. Loads freed by a
+  // commit and the entry freed after retention count on their edge, but
+  // entries removed by a flush count a cycle late, which only errs towards
+  // the reserve in the cycle after a flush. free_plenty and free_any hold for
+  // the request granted in the next cycle, after this edge's allocation and
+  // that of the request granted in this cycle.
+  logic [5:0] free_count;
+  logic [5:0] flush_freed;
+  logic [3:0] commit_owner;
+  logic [2:0] commit_freed;
+  logic [5:0] free_base;
+  logic [5:0] free_next;
+  logic       granted_entry;
+
+  always_comb begin
+    commit_owner = 4'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (commit_hit[entry] && !store[entry] && !flushed[entry]) begin
+        commit_owner[owner[entry]] = 1'b1;
+      end
+    end
+  end
+
+  assign commit_freed  = 3'(commit_owner[0]) + 3'(commit_owner[1]) + 3'(commit_owner[2]) + 3'(commit_owner[3]);
+  assign free_base     = free_count + flush_freed + 6'(commit_freed) - 6'(allocate);
+  assign free_next     = free_base + 6'(free_now);
+  assign granted_entry = request_valid && request_allocate;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count  <= 6'(BANK_DEPTH);
+      flush_freed <= 6'd0;
+      free_plenty <= 1'b0;
+      free_any    <= 1'b0;
+    end else begin
+      free_count  <= free_next;
+      flush_freed <= count_ones(flushed);
+      free_plenty <= free_next >= 6'd5 + 6'(granted_entry);
+      free_any    <= free_next >= 6'd1 + 6'(granted_entry);
     end
   end
 
@@ -746,11 +773,7 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   // e4: pick 2
   // ---------------------------------------------------------------------------
-  // The crossbar arbitrates on result_valid, so the flush test of e4 is
-  // taken a cycle early from the flush port, against the origin that the
-  // next cycle will use.
   logic        e4_valid;
-  logic        e4_flushed;
   logic        e4_store;
   logic [5:0]  e4_bundle;
   logic        e4_violation;
@@ -758,11 +781,9 @@ module mob_bank #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e4_valid     <= 1'b0;
-      e4_flushed   <= 1'b0;
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
-      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(sq_flush_bundle, oldest));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -782,7 +803,7 @@ module mob_bank #(
     end
   end
 
-  assign result_valid  = e4_valid && !e4_flushed;
+  assign result_valid  = e4_valid && !flushed_by(flush_valid, age_key(e4_bundle, origin), flush_key);
   assign result_store  = e4_store;
   assign result_bundle = e4_bundle;
 

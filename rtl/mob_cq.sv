@@ -172,19 +172,21 @@ module mob_cq #(
   // Ordering state
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
-  // oldest held bundle, and the flush port is registered here.
+  // oldest held bundle, and the flush key is taken from the port against the
+  // same origin.
+  // Synthesis keeps these registers, because each unit's copy has to stay
+  // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
   logic [5:0] next_commit;
   logic [5:0] next_commit_next;
   logic       flush_valid;
-  logic [5:0] flush_bundle;
   logic [6:0] flush_key;
   logic [6:0] commit_key;
 
   assign next_commit_next = next_commit + 6'(commit_apply);
-  assign flush_key        = {flush_bundle < origin, flush_bundle};
   assign commit_key       = {next_commit < origin, next_commit};
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       origin      <= 6'd0;
@@ -197,9 +199,10 @@ module mob_cq #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_bundle <= sq_flush_bundle;
+      flush_key <= {sq_flush_bundle < oldest, sq_flush_bundle};
     end
   end
 
@@ -209,12 +212,6 @@ module mob_cq #(
 
   function automatic logic flushed(input logic [5:0] value);
     return flush_valid && (age_key(value, origin) >= flush_key);
-  endfunction
-
-  // The same test a cycle early, from the flush port, for a bundle that
-  // enters a register on this edge
-  function automatic logic flush_coming(input logic [5:0] value);
-    return sq_flush_valid && (age_key(value, oldest) >= age_key(sq_flush_bundle, oldest));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -689,7 +686,6 @@ module mob_cq #(
   // e7: forward data and payload read
   // ---------------------------------------------------------------------------
   logic        e7_valid;
-  logic        e7_flushed;
   logic [1:0]  e7_status;
   logic [4:0]  e7_slot;
   logic [5:0]  e7_bundle;
@@ -698,11 +694,9 @@ module mob_cq #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e7_valid   <= 1'b0;
-      e7_flushed <= 1'b0;
+      e7_valid <= 1'b0;
     end else begin
-      e7_valid   <= e6_live;
-      e7_flushed <= flush_coming(e6_bundle);
+      e7_valid <= e6_live;
     end
   end
 
@@ -715,7 +709,7 @@ module mob_cq #(
     end
   end
 
-  assign e7_live = e7_valid && !e7_flushed;
+  assign e7_live = e7_valid && !flushed(e7_bundle);
 
   // Parity
   logic data_error;
@@ -738,12 +732,8 @@ module mob_cq #(
   // ---------------------------------------------------------------------------
   // e8: output register
   // ---------------------------------------------------------------------------
-  // The output register and e7 take their flush tests from the port a cycle
-  // early, which keeps the flush compare off rsp_valid and the take path. A
-  // held response of a committed load is never withdrawn.
+  // A held response of a committed load is never withdrawn
   logic        out_valid;
-  logic        out_flushed;
-  logic        out_flushing;
   logic [5:0]  out_bundle;
   logic        withdraw;
   logic        shown;
@@ -752,7 +742,8 @@ module mob_cq #(
   logic        dropped;
   logic [1:0]  final_status;
 
-  assign withdraw     = out_valid && out_flushed;
+  assign withdraw     = out_valid && flushed(out_bundle)
+                     && (age_key(out_bundle, origin) >= commit_key);
   assign shown        = out_valid && !withdraw;
   assign busy         = shown && !rsp_ready;
   assign take         = e7_live && !busy;
@@ -761,17 +752,6 @@ module mob_cq #(
 
   assign load_done      = take && (final_status != STATUS_REPLAY);
   assign load_done_slot = e7_slot;
-
-  assign out_flushing = flush_coming(out_bundle)
-                     && (age_key(out_bundle, oldest) >= age_key(next_commit_next, oldest));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_flushed <= 1'b0;
-    end else begin
-      out_flushed <= take ? flush_coming(e7_bundle) : out_flushing;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -64,7 +64,7 @@ module mob_drain (
   logic [3:0]      write_valid;
   logic [3:0][4:0] write_entry;
   logic [3:0][1:0] write_owner;
-  logic [3:0][7:0] write_parity;
+  logic [3:0]      write_poison;
   logic [3:0]      handshake;
 
   always_comb begin
@@ -135,11 +135,17 @@ module mob_drain (
     end
   end
 
+  // The parity is checked on the returned data, so the poison port leaves a
+  // register.
   logic [3:0][135:0] returned;
   logic [3:0][7:0]   half_error;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_write
     assign returned[bank] = store_read_data[read_owner[bank]];
+
+    for (genvar half = 0; half < 8; half++) begin : g_half
+      assign half_error[bank][half] = ^{returned[bank][128+half], returned[bank][16*half +: 16]};
+    end
 
     always_ff @(posedge clk) begin
       if (capture[bank]) begin
@@ -148,17 +154,13 @@ module mob_drain (
         dc_addr[bank]      <= {entry_tag[bank], 2'(bank)};
         dc_be[bank]        <= entry_be[bank];
         dc_data[bank]      <= returned[bank][127:0];
-        write_parity[bank] <= returned[bank][135:128];
+        write_poison[bank] <= half_error[bank] != 8'd0;
       end
     end
 
-    // Ports and poison
-    for (genvar half = 0; half < 8; half++) begin : g_half
-      assign half_error[bank][half] = ^{write_parity[bank][half], dc_data[bank][16*half +: 16]};
-    end
-
+    // Ports
     assign dc_valid[bank]  = rst_n && write_valid[bank];
-    assign dc_poison[bank] = write_valid[bank] && (half_error[bank] != 8'd0);
+    assign dc_poison[bank] = write_valid[bank] && write_poison[bank];
   end
 
   always_ff @(posedge clk) begin

@@ -56,15 +56,16 @@ module mob_replay (
   // Ordering state
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
-  // oldest held bundle, and the flush port is registered here.
+  // oldest held bundle, and the flush key is taken from the port against the
+  // same origin.
+  // Synthesis keeps these registers, because each unit's copy has to stay
+  // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
   logic [5:0] next_commit;
   logic       flush_valid;
-  logic [5:0] flush_bundle;
   logic [6:0] flush_key;
 
-  assign flush_key = {flush_bundle < origin, flush_bundle};
-
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       origin      <= 6'd0;
@@ -77,9 +78,10 @@ module mob_replay (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_bundle <= sq_flush_bundle;
+      flush_key <= {sq_flush_bundle < oldest, sq_flush_bundle};
     end
   end
 

@@ -2209,6 +2209,7 @@ module cobar_mob_tb;
         fail($sformatf("bank %0d took 40 stores without filling", bank));
       end
       note($sformatf("bank %0d full after %0d stores", bank, count - 1));
+      bank_entries = count - 1;
       waiting = op;
     endtask
 
@@ -2324,6 +2325,10 @@ module cobar_mob_tb;
       end
     endtask
 
+    // Entries of a bank, measured by the first bank that is filled, because
+    // the bench does not read the depth parameter
+    int bank_entries = 0;
+
     // Issue one operation and wait until it has entered its bank.
     task automatic issue_one(int bundle, int cluster, bit store, bit [27:0] addr, bit [127:0] data,
                              int expected);
@@ -2343,6 +2348,9 @@ module cobar_mob_tb;
       int        tag;
       bit [27:0] x;
 
+      if (bank_entries == 0) begin
+        fail("forward sweep needs the bank depth from a filled bank");
+      end
       tag = 5000 + 200 * bank;
       dc_hold[bank] = 1'b1;
       for (int pass = 0; pass < 2; pass++) begin
@@ -2350,8 +2358,7 @@ module cobar_mob_tb;
           issue_one(gen_next, i % 4, 1'b1, line_addr(tag++, bank), rand128(), -1);
         end
         x = line_addr(tag++, bank);
-        // at most 24 entries in use, the smallest bank depth that keeps the rate
-        for (int i = 0; i < 16 - pass; i++) begin
+        for (int i = 0; i < bank_entries - 1 - 8 * pass; i++) begin
           issue_one(gen_next, i % 4, 1'b1, x, rand128(), -1);
 
           // as the oldest bundle the load may take the last entries
@@ -2365,12 +2372,16 @@ module cobar_mob_tb;
       dc_hold[bank] = 1'b0;
     endtask
 
-    // With commits held, one entry in eight takes a load and the rest take
-    // stores of one line. Once the loads have left, a younger store refills
-    // each hole below or among older stores and a load must pick it. Eight
-    // passes put the hole at every place in each group of eight entries.
+    // With commits held, one of every eight operations is a load and the
+    // rest are stores of one line, sixteen in all, so that the smallest bank
+    // takes them outside its reserve. Commits then run up to the last load, so the loads
+    // leave, the stores below them are committed and those above are not.
+    // A younger store refills each hole below or among older stores, and a
+    // load must pick it over committed and uncommitted ones alike. Eight
+    // passes put the hole at every place in a run of eight entries.
     task automatic case_pick_layout(int bank);
       int        tag;
+      int        last_hole;
       bit [27:0] x;
 
       tag = 5800 + 100 * bank;
@@ -2378,21 +2389,21 @@ module cobar_mob_tb;
       for (int hole = 0; hole < 8; hole++) begin
         x            = line_addr(tag++, bank);
         commit_limit = gen_next;
-        // 16 held operations leave the reserve free at a bank depth of 24
         for (int i = 0; i < 16; i++) begin
           if (i % 8 == hole) begin
+            last_hole = gen_next;
             issue_one(gen_next, i % 4, 1'b0, line_addr(tag++, bank), '0, STATUS_NO_MATCH);
           end else begin
             issue_one(gen_next, i % 4, 1'b1, x, rand128(), -1);
           end
         end
-        commit_limit = 1 << 30;
-        wait_committed(gen_next - 1);
-        for (int i = 0; i < 3; i++) begin
+        commit_limit = last_hole + 1;
+        wait_committed(last_hole);
+        for (int i = 0; i < 2; i++) begin
           issue_one(gen_next, i % 4, 1'b1, x, rand128(), -1);
           issue_one(gen_next, (i + 1) % 4, 1'b0, x, '0, STATUS_FORWARD);
-          wait_committed(gen_next - 1);
         end
+        commit_limit = 1 << 30;
         dc_hold[bank] = 1'b0;
         settle("pick layout");
         dc_hold[bank] = 1'b1;
