@@ -26,14 +26,19 @@ cluster order. They check ownership of queue slots, entries, responses and
 acknowledgements, the order of responses, acknowledgements and cache writes,
 deadlock, and progress where the state space allows it.
 
+The models as run carry the changes proposed in section 8, because the
+specification as written fails in the cases of section 7. Each finding run
+restores one rule of the specification and shows the failure again.
+
 ``make -C model`` runs every configuration of section 5 and fails on any
 error, on a configuration that gives no result within 300 s, and on a tool
-that is missing or fails. ``make -C model findings`` reruns the specification
-as first written and passes only if every finding of section 7 is found
-again. ``make -C model broken`` runs a model with retention removed, which
-must fail and print its counterexample. The checker is the Debian package
-``rumur``, its C output is compiled with ``cc -O2 -mcx16`` and it runs on four
-threads. Build output goes to ``build/model``.
+that is missing or fails. ``make -C model findings`` restores, one at a time,
+each failing rule of section 7 and passes only if every one is found again.
+``make -C model broken`` runs the message model with retention removed,
+which must fail and print its counterexample. The checker is the Debian
+package ``rumur``. Its C output is compiled with ``cc -O2 -mcx16`` and runs
+on four threads, or on one for the findings and broken runs. Build output
+goes to ``build/model``.
 
 2. Sizes
 ========
@@ -45,13 +50,13 @@ gives the design value and the model value of each size.
 Size                        Design        Message model Bank model
 =========================== ============= ============= =================
 Clusters                    4             2             2
-Match banks and cache banks 4             2 (1 in one   2 (1 in three
+Match banks and cache banks 4             2 (1 in one   2 (1 in four
                                           run)          runs)
 Bundle number               6 bits        2 bits        2 bits
 Outstanding bundles from P  63 (note 1)   3             3
-Entries per bank            20 to 32      3             3
-Slots per cluster queue     20 to 32      3             3
-Entries kept for the oldest 4             2             2 (1 in one run)
+Entries per bank            20 to 32      3             3 (4 in one run)
+Slots per cluster queue     20 to 32      3             3 (4 in one run)
+Entries kept for the oldest 4             2             2 (1 in two runs)
 uncommitted bundle
 Bytes per line              16            2             2
 Stored value                128 bits      1 bit         1 bit
@@ -106,8 +111,8 @@ commit          sequencer  block      the bundle is the oldest uncommitted one
 flush           sequencer  block      no flush is in flight
 flush done      block      sequencer  a flush is in flight
 replay report   block      sequencer  the reported bundle is outstanding
-drain write     block      cache      the store is the oldest committed,
-                                      undrained store of its bank
+drain write     block      cache      at any time, the order is checked
+                                      through the data checks
 =============== ========== ========== ========================================
 
 3.2 Block behaviour
@@ -224,23 +229,25 @@ time limit even at two operations. Progress is checked as deadlock only.
 The figures below are from the runs of ``make -C model`` on this revision,
 with Rumur 2025.02.02 on four threads of a shared machine. The time is the
 checker's own and leaves out generation and compilation. The message target
-took about 2.5 min and the bank target 3 min 31 s of wall time.
+took 2 min 28 s and the bank target 3 min 35 s of wall time.
 
 =============== ============== ===================================== ========== ====== ======
 Run             Model          Program shape                         States     Rules  Time
                                                                                 (M)    (s)
 =============== ============== ===================================== ========== ====== ======
-messages_pairs  mob_messages   2 operations, 2 banks, free flushes,  909,276    3.01   56
+messages_pairs  mob_messages   2 operations, 2 banks, free flushes,  909,276    3.01   58
                                progress
-messages_three  mob_messages   3 operations, 1 bank                  5,847,576  17.46  71
-bank_pairs      mob_bank       2 operations, 2 banks, cluster 0      903,320    2.01   44
+messages_three  mob_messages   3 operations, 1 bank                  5,847,576  17.46  73
+bank_pairs      mob_bank       2 operations, 2 banks, cluster 0      903,320    2.01   42
                                stores, cluster 1 loads
-bank_three      mob_bank       3 operations, 1 bank, cluster 0       1,188,632  2.92   61
+bank_three      mob_bank       3 operations, 1 bank, cluster 0       1,188,632  2.92   59
                                stores, cluster 1 loads
-bank_mixed      mob_bank       2 operations, 1 bank, loads and       458,760    1.47   29
+bank_mixed      mob_bank       2 operations, 1 bank, loads and       458,760    1.47   27
                                stores in both clusters
 bank_queue      mob_bank       3 operations, 1 bank, cluster 0       528,144    1.26   24
                                only, one reserved entry
+bank_drain      mob_bank       3 stores of cluster 0, 1 bank,        36,083     0.05   1
+                               4 entries and slots
 =============== ============== ===================================== ========== ====== ======
 
 Each run reports the covers of its model. A cover that the program shape of
@@ -251,7 +258,7 @@ other bank needs two stores of one owner in two banks and two loads, four
 operations in all.
 
 ``make -C model findings`` runs each finding of section 7 on one thread, so
-that its counterexample repeats exactly, and takes about 5 min.
+that its counterexample repeats exactly, and took 5 min 35 s.
 ``make -C model broken`` stops after 69,277 states with "committed load
 differs from sequential execution".
 
@@ -372,7 +379,9 @@ A drain read returns to a busy write register and is discarded on the same
 edge on which the bank issues its next read, for the next younger store,
 because the older store was still in flight when the pick was made
 (``DRAIN_CANCEL=false``). The younger store reaches the cache first and the
-cache keeps the older value. Decision: the bank issues no drain read in a
+cache keeps the older value. With three slots a cluster cannot hold three
+committed stores and take a fourth request, so the case runs in the
+``bank_drain`` shape with four. Decision: the bank issues no drain read in a
 cycle in which a returning read is discarded.
 
 7.6 F6, a load that gives up its hold in the settle cycle

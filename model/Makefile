@@ -12,6 +12,11 @@ NO_GIVE_UP    = load gives up its hold on a drained store|load that gave up its 
 NO_PORT_CASES = forward read loses the read port to another bank|drain read waits for a forward read|$(NO_GIVE_UP)
 NO_DRAIN_PORT = $(NO_PORT_CASES)|forward read loses the read port to the drain
 ONE_CLUSTER   = forward read loses the read port to another bank|drain read waits for a forward read|forward read loses the read port to the drain|acknowledgement of a flushed operation discarded|store meets a load of its own bundle|store finds a younger load|two requests for one bank in one cycle
+STORES_ONLY  := $(ONE_CLUSTER)|$(NO_GIVE_UP)|commit and flush in one cycle|flush withdraws a held response
+STORES_ONLY  := $(STORES_ONLY)|load finds no free entry|load picks a drained store|partial overlap replays
+STORES_ONLY  := $(STORES_ONLY)|load picks a store whose entry is freed at this edge|parity error on a forward read
+STORES_ONLY  := $(STORES_ONLY)|response dropped at a busy output register|drain handshake while a flush is applied
+STORES_ONLY  := $(STORES_ONLY)|store waits in its input register for an entry|drained store retained for a waiting load
 
 # Program shapes of the bank pipeline runs
 STORE_LOAD = LOADS0=false STORES1=false
@@ -19,6 +24,7 @@ PAIRS      = OPERATIONS=2 $(STORE_LOAD)
 THREE      = $(STORE_LOAD) BANKS_USED=1
 MIXED      = OPERATIONS=2 BANKS_USED=1
 QUEUE      = RESERVE=1 LOADS1=false STORES1=false BANKS_USED=1
+DRAIN      = DEPTH=4 RESERVE=1 LOADS0=false LOADS1=false STORES1=false BANKS_USED=1
 
 .PHONY: all messages bank broken findings clean
 
@@ -37,6 +43,7 @@ bank:
 	UNHIT="$(NO_PORT_CASES)" $(CHECK) mob_bank bank_three pass $(THREE)
 	UNHIT="$(NO_DRAIN_PORT)" $(CHECK) mob_bank bank_mixed pass $(MIXED)
 	UNHIT="$(ONE_CLUSTER)" $(CHECK) mob_bank bank_queue pass $(QUEUE)
+	UNHIT="$(STORES_ONLY)" $(CHECK) mob_bank bank_drain pass $(DRAIN)
 
 # ---------------------------------------------------------------------------
 # Deliberately broken: drained stores leave at once. Expected to fail and
@@ -59,7 +66,7 @@ findings:
 	$(CHECK) mob_messages f2_drain_order "fail:committed load differs" BANKS=1 PROGRESS=false MISPREDICTS=false FREE_IN_ORDER=false
 	$(CHECK) mob_messages f3_held_commit "fail:flush withdraws the response of a committed load" OPERATIONS=2 HELD_COMMIT=false
 	$(CHECK) mob_bank f4_ack_mask "fail:acknowledgement with no operation outstanding" $(PAIRS) ACK_MASK=false
-	$(CHECK) mob_bank f5_drain_cancel "fail:cache equals sequential memory" $(THREE) DRAIN_CANCEL=false
+	$(CHECK) mob_bank f5_drain_cancel "fail:cache equals sequential memory" $(DRAIN) DRAIN_CANCEL=false
 	$(CHECK) mob_bank f6_settle_give_up "fail:committed load differs" $(MIXED) SETTLE_GIVE_UP=false
 	$(CHECK) mob_bank c1_give_up "fail:deadlock" $(QUEUE) GIVE_UP=false
 	$(CHECK) mob_bank c2_ack_e4 "fail:load commits without a forward or no-match response" $(PAIRS) ACK_AT_E4=true

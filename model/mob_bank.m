@@ -1122,7 +1122,7 @@ begin
     endif;
   endfor;
 
-  -- e1: bank arbitration, entry, slot and macro write
+  -- e1: bank arbitration and entry
   for b: bank_t do
     found := false;
     best_c := 0;
@@ -1256,8 +1256,8 @@ begin
   endfor;
 
   -- retention: in the settle cycle after the handshake the drained store
-  -- takes a wait bit for each input register load to its line, and it is
-  -- freed once they have all issued
+  -- takes a wait bit for each input register load to its line with a common
+  -- byte, and it is freed once they have all issued
   for c: cluster_t do
     for i: word_t do
       if i < pre_fill[c] then
@@ -1295,7 +1295,7 @@ begin
     endfor;
   endfor;
 
-  -- slot release RELEASE cycles after the entry is freed
+  -- slot release
   for c: cluster_t do
     for i: word_t do
       if i < pre_fill[c] then
@@ -1488,7 +1488,7 @@ end;
 endruleset;
 
 -- ===========================================================================
--- Start, invariants and progress
+-- Start and invariants
 -- ===========================================================================
 
 startstate "reset"
