@@ -12,8 +12,8 @@ OpenROAD-flow-scripts.
 
 ## Status
 
-The figures below come from commit aa23ce8 (bench) and run 10 (placement of
-the same RTL at `BANK_DEPTH` 24, `runs/10_place_pipelined_d24.rst`). The design
+The figures below come from commit f57a7bf (bench, twelve runs) and run 10 (placement of
+the RTL of b6c5bd3 at `BANK_DEPTH` 24, `runs/10_place_pipelined_d24.rst`). The design
 is **not signed off**: it is placed but not yet routed, and no full `signoff
 run` has been made. Figures that rest on the typical-only macro view are
 estimates.
@@ -33,12 +33,18 @@ estimates.
 | 40 ps setup slack on macro paths | not met at placement | open |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts | 4.000 | bench |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 26 of 30, 18 of 20 | `signoff --only mutants` at f57a7bf |
 | about 50,000 cells | 98,017 at `BANK_DEPTH` 24 (smallest depth that keeps 4.0) | run 10 |
 | `clk` flops at most 14,700 | 12,158 | run 10 |
 
-Open work: routing, the clock tree, scan stitching and a full sign-off run;
-the six findings of the ordering models (`doc/design_review.rst`, section 4);
-the mutant score; the cell count, which is about twice the plan.
+Closed: the specification, interface and review documents, the two ordering
+models, the full RTL with its twelve-run testbench and mutants in CI, and the
+placement on the designed floorplan. Open: placed timing (-179 ps against the
+aim of -55 ps), the clock tree, scan stitching, routing, GDS and a full
+sign-off run; the six findings of the ordering models
+(`doc/design_review.rst`, section 4); the cell count, which is about twice
+the plan. CI runs the flow through global placement, which takes about 17
+minutes of its 27.
 
 ## Tools
 
