@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 04_cache_pins_d20,2026-12-25,42efb11+,detailed placement,-981.9,-3221261,-11.2,0,,15227,56.9,108061
 05_flow_ci_d32,2026-12-25,42efb11+,global placement,-1181.6,,,,,20620,57.6,145234
 10_place_pipelined_d24,2026-12-25,b6c5bd3+,detailed placement,-179.0,-29348,-11.0,,,15714,53,98017
+11_place_landed_d24,2026-12-25,bf98bf2,detailed placement,-129.0,-40569,-11.1,,,15746,54,95786

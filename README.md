@@ -12,34 +12,35 @@ OpenROAD-flow-scripts.
 
 ## Status
 
-The figures below come from commit f57a7bf (bench, twelve runs) and run 10 (placement of
-the RTL of b6c5bd3 at `BANK_DEPTH` 24, `runs/10_place_pipelined_d24.rst`). The design
+The figures below come from commit f57a7bf (bench, twelve runs; the RTL is
+unchanged since) and run 11 (placement of commit bf98bf2 at `BANK_DEPTH` 24,
+`runs/11_place_landed_d24.rst`). The design
 is **not signed off**: it is placed but not yet routed, and no full `signoff
 run` has been made. Figures that rest on the typical-only macro view are
 estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 900 MHz at SS 0.63 V 100 C | placed WNS -179 ps, TNS -29.3 ns, before any repair (aim at placement -55 ps) | run 10 |
-| hold 8 ps uncertainty, also at FF | -11.0 ps with ideal clocks | run 10 |
+| `clk` 900 MHz at SS 0.63 V 100 C | placed WNS -129 ps, TNS -40.6 ns, before any repair (aim at placement -55 ps) | run 11 |
+| hold 8 ps uncertainty, also at FF | -11.1 ps with ideal clocks | run 11 |
 | AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | in the SDC by `at_mean_arrival`; `signoff --early` passes sdc, constrained, exceptions | CI |
 | insertion at most 350 ps, skew 80 ps | not measured: no clock tree on the landed flow | open |
-| 1.6:1, 52% start | core 216.9 x 135.5 um, 52.0% start, 53% placed | run 10 |
+| 1.6:1, 52% start | core 216.9 x 135.5 um, 52.0% start, 54% placed | runs 10, 11 |
 | pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI |
 | signals M1-M7, M8/M9 power | flow settings held by the floorplan check; not routed yet | open |
-| SLVT at most 25% | 0% (LVT and RVT only) | run 10 |
+| SLVT at most 25% | 0% (LVT and RVT only) | runs 10, 11 |
 | static IR drop 3% | not run | open |
 | 16 scan chains, at most 1,000 flops | flops swapped to scan flops; chains not stitched on the landed flow | open |
 | 40 ps setup slack on macro paths | not met at placement | open |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts | 4.000 | bench |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | 26 of 30, 18 of 20 | `signoff --only mutants` at f57a7bf |
-| about 50,000 cells | 98,017 at `BANK_DEPTH` 24 (smallest depth that keeps 4.0) | run 10 |
-| `clk` flops at most 14,700 | 12,158 | run 10 |
+| about 50,000 cells | 95,786 at `BANK_DEPTH` 24 (smallest depth that keeps 4.0) | run 11 |
+| `clk` flops at most 14,700 | 12,276 | run 11 |
 
 Closed: the specification, interface and review documents, the two ordering
 models, the full RTL with its twelve-run testbench and mutants in CI, and the
-placement on the designed floorplan. Open: placed timing (-179 ps against the
+placement on the designed floorplan. Open: placed timing (-129 ps against the
 aim of -55 ps), the clock tree, scan stitching, routing, GDS and a full
 sign-off run; the six findings of the ordering models
 (`doc/design_review.rst`, section 4); the cell count, which is about twice
