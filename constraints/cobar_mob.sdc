@@ -128,10 +128,22 @@ port_budget $axi_clock $budget(axi) \
     [get_ports -filter "direction == input"  s_axi_*] \
     [concat [get_ports -filter "direction == output" s_axi_*] [get_ports irq]]
 
-# test ports on clk
+# test ports on clk, except the scan ports of the last chain, which holds the
+# axi_clk flops and is timed on axi_clk
+set axi_chain 15
+set scan_inputs  {}
+set scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain == $axi_chain} continue
+    lappend scan_inputs  "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
+}
 port_budget $core_clock $budget(test) \
-    [get_ports {scan_in[*] scan_enable mbist_mode}] \
-    [get_ports {scan_out[*]}]
+    [get_ports [concat $scan_inputs scan_enable mbist_mode]] \
+    [get_ports $scan_outputs]
+port_budget $axi_clock $budget(test) \
+    [get_ports "scan_in\[$axi_chain\]"] \
+    [get_ports "scan_out\[$axi_chain\]"]
 
 # synchronous resets
 port_budget $core_clock $budget(reset) [get_ports rst_n]     {}

@@ -76,9 +76,32 @@ export PDN_TCL                 = flow/pdn.tcl
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.62
-export POST_GLOBAL_PLACE_TCL   = flow/place.tcl
+export POST_GLOBAL_PLACE_TCL   = flow/scan_stitch.tcl
 export POST_RESIZE_TCL         = flow/place.tcl
 export POST_DETAIL_PLACE_TCL   = flow/place_report.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The trunk, the macro clock gates and the axi_clk delay are built by the
+# hooks. Leaf buffers take up to 40 flops within 80 um. Timing is repaired in
+# the post-tree hook, once the constraints are read again with the tree built.
+
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE        = 40
+export CTS_CLUSTER_DIAMETER    = 80
+export PRE_CTS_TCL             = flow/clock_prepare.tcl
+export POST_CTS_TCL            = flow/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Both corners are repaired, setup at the slow one and hold at both. The hold
+# margin (ps) covers the gap between the flow's parasitics and the extracted
+# ones.
+
+export HOLD_SLACK_MARGIN       = 20
 
 # -----------------------------------------------------------------------------
 # Routing layers
@@ -87,3 +110,14 @@ export POST_DETAIL_PLACE_TCL   = flow/place_report.tcl
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+export PRE_GLOBAL_ROUTE_TCL    = flow/global_route.tcl
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+# Rows are filled with filler cells only, because decaps placed after routing
+# can break spacing to the wires.
+
+export FILL_CELLS              = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL    = flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL   = flow/final_timing.tcl

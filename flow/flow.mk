@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : flow targets from synthesis through placement
+# flow.mk : flow targets from synthesis to GDS
 # =============================================================================
 # Included by the top Makefile. Results go to build/flow/results/asap7/
 # cobar_mob/$(FLOW_VARIANT), logs and reports beside them.
@@ -22,20 +22,42 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(FLOW_THREADS) $(if $(BANK_DEPTH),BANK_DEPTH=$(BANK_DEPTH)) \
            DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place flow-ci check-place check-floorplan check-floorplan-bad place-image
+.PHONY: synth floorplan place cts route finish flow-ci check-place check-floorplan check-floorplan-bad place-image \
+        route-image
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
+# Stages whose inputs are unchanged in content are kept (flow/stage_stamp.sh).
+
+STAMP = STAMP_SETTINGS='bank_depth=$(BANK_DEPTH) gating=$(COBAR_CLOCK_GATING) threads=$(FLOW_THREADS) dont_use=$(FLOW_DONT_USE)' \
+        $(if $(VERILOG_FILES),STAMP_VERILOG='$(VERILOG_FILES)') flow/stage_stamp.sh
+
+define flow_stage
+	$(STAMP) prepare $(FLOW_VARIANT)
+	$(ORFS) $(1)
+	$(STAMP) record $(FLOW_VARIANT)
+endef
+
 synth:
-	$(ORFS) synth
+	$(call flow_stage,synth)
 
 floorplan:
-	$(ORFS) floorplan
+	$(call flow_stage,floorplan)
 
 place:
-	$(ORFS) place
+	$(call flow_stage,place)
+
+cts:
+	$(call flow_stage,cts)
+
+route:
+	$(call flow_stage,route)
+
+# Fill, the final report with extracted parasitics, and the GDS
+finish:
+	$(call flow_stage,finish)
 
 # -----------------------------------------------------------------------------
 # Checks of a placed database
@@ -80,7 +102,7 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: the check found every planted fault"
 
 # -----------------------------------------------------------------------------
-# Placement picture
+# Layout pictures
 # -----------------------------------------------------------------------------
 
 place-image:
@@ -91,6 +113,12 @@ place-image:
 	    -rd boxes=$(FLOW_CHECKS)/boxes.txt -rd image=doc/images/placement.png
 	test -s doc/images/placement.png
 
+route-image:
+	@mkdir -p doc/images
+	$(FLOW_TIMEOUT) klayout -zz -r flow/route_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=doc/images/routing.png
+	test -s doc/images/routing.png
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -98,6 +126,12 @@ place-image:
 # checks on that database. The stock metrics reports are left out for time.
 
 flow-ci:
-	$(ORFS) 3_3_place_gp SKIP_REPORT_METRICS=1
+	$(call flow_stage,3_3_place_gp SKIP_REPORT_METRICS=1)
 	$(MAKE) --no-print-directory check-place PLACED=3_3_place_gp LEGAL=0
 	$(MAKE) --no-print-directory check-floorplan PLACED=3_3_place_gp LEGAL=0
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+-include flow/signoff.mk

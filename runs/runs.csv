@@ -15,3 +15,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 05_flow_ci_d32,2026-12-25,42efb11+,global placement,-1181.6,,,,,20620,57.6,145234
 10_place_pipelined_d24,2026-12-25,b6c5bd3+,detailed placement,-179.0,-29348,-11.0,,,15714,53,98017
 11_place_landed_d24,2026-12-25,bf98bf2,detailed placement,-129.0,-40569,-11.1,,,15746,54,95786
+06_scan_stitch_d20,2026-12-25,028b5ca+,detailed placement,-989.2,-3275210,-11.4,,,15229,56.9,108081
+07_clock_tree_d20,2026-12-25,028b5ca+,clock tree,,,,,,,,124215
+08_route_debug_d20,2026-12-25,028b5ca+,global route,-1222.5,-5697190,16.8,0,,16875,63.1,127593
+08_route_debug_d20_drt,2026-12-25,028b5ca+,detailed route (stopped in pass 2),,,,,45245,,,
+09_backend_landed_d24_place,2026-12-25,028b5ca+,detailed placement,-131.0,-43008,-11.5,,,13647,54.2,106318
+09_backend_landed_d24_grt,2026-12-25,028b5ca+,global route,-25.8,-231,12.4,0,,14882,58.5,119774

@@ -5,10 +5,15 @@
 include = "signoff/cobar_mob.limits.toml"
 design  = "design.json"
 
+# make signoff builds the flow variant "signoff"; another routed variant is
+# judged with -D variant=NAME.
+[vars]
+variant = "signoff"
+
 [files]
-synth = "build/flow/results/asap7/cobar_mob/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/cobar_mob/base/6_final.odb"
-gds   = "build/flow/results/asap7/cobar_mob/base/6_final.gds"
+synth = "build/flow/results/asap7/cobar_mob/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/cobar_mob/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/cobar_mob/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

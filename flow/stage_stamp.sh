@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# =============================================================================
+# stage_stamp.sh : keep flow stages whose inputs' content is unchanged
+# =============================================================================
+# The stock flow decides by file dates, so a fresh checkout redoes every stage
+# and a changed hook redoes none. Each finished stage gets a stamp, a hash of
+# its inputs chained to the stages before it. Before a run, stages whose stamp
+# matches are dated anew in their old order, and the first stage that differs
+# is removed with every stage after it.
+#
+#   stage_stamp.sh prepare VARIANT
+#   stage_stamp.sh record  VARIANT
+
+set -euo pipefail
+
+action=$1
+variant=$2
+work=build/flow
+results=$work/results/asap7/cobar_mob/$variant
+logs=$work/logs/asap7/cobar_mob/$variant
+reports=$work/reports/asap7/cobar_mob/$variant
+objects=$work/objects/asap7/cobar_mob/$variant
+
+stages=(synth floorplan place cts route finish)
+
+# -----------------------------------------------------------------------------
+# Inputs by stage
+# -----------------------------------------------------------------------------
+# Flow files that no stage names count for synthesis, so that a new hook
+# redoes everything until it is given its stage.
+
+declare -A prefix=([synth]=1 [floorplan]=2 [place]=3 [cts]=4 [route]=5 [finish]=6)
+declare -A product=([synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb
+                    [cts]=4_cts.odb [route]=5_route.odb [finish]=6_final.gds)
+declare -A hooks=(
+    [floorplan]="flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl"
+    [place]="flow/scan_stitch.tcl flow/place.tcl flow/place_report.tcl flow/path_summary.tcl"
+    [cts]="flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl"
+    [route]="flow/global_route.tcl"
+    [finish]="flow/final_prepare.tcl flow/final_timing.tcl"
+)
+
+staged=" ${hooks[*]} "
+unstaged=""
+for file in flow/*.tcl; do
+    case $staged in *" $file "*) ;; *) unstaged="$unstaged $file" ;; esac
+done
+
+rtl=${STAMP_VERILOG:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
+hooks[synth]="design.json $rtl flow/config.mk flow/flow.mk flow/stage_stamp.sh constraints/*.sdc $unstaged"
+
+tools=$(openroad -version 2>/dev/null | head -n 1; yosys -V 2>/dev/null | head -n 1)
+
+stage_key() {
+    local previous=$1 stage=$2
+    {
+        echo "$previous $stage"
+        [ "$stage" = synth ] && echo "$tools ${STAMP_SETTINGS:-}"
+        for file in ${hooks[$stage]}; do
+            [ -f "$file" ] || { echo "stage_stamp: $file is missing" >&2; exit 1; }
+            echo "$file $(sha256sum < "$file")"
+        done
+    } | sha256sum | cut -d ' ' -f 1
+}
+
+stage_files() {
+    find "$results" "$logs" "$reports" -maxdepth 1 -type f -name "${prefix[$1]}_*" 2>/dev/null || true
+    if [ "$1" = synth ]; then
+        find "$results" -maxdepth 1 -type f \( -name mem.json -o -name clock_period.txt \) 2>/dev/null || true
+    fi
+}
+
+# -----------------------------------------------------------------------------
+# Prepare: redate matching stages, remove the rest
+# -----------------------------------------------------------------------------
+
+if [ "$action" = prepare ]; then
+    [ -d "$objects" ] && find "$objects" -type f -print0 | xargs -0 -r touch
+    key=""
+    keep=1
+    for stage in "${stages[@]}"; do
+        key=$(stage_key "$key" "$stage")
+        stamp=$results/.stamp_$stage
+        if [ $keep -eq 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] \
+                && [ -f "$results/${product[$stage]}" ]; then
+            stage_files "$stage" | xargs -r ls -1tr | while read -r file; do touch "$file"; done
+            echo "stage_stamp: $variant $stage kept"
+        else
+            if [ $keep -eq 1 ] && [ -n "$(stage_files "$stage")" ]; then
+                echo "stage_stamp: $variant $stage and later stages are redone"
+            fi
+            keep=0
+            stage_files "$stage" | xargs -r rm -f
+            rm -f "$stamp"
+        fi
+    done
+    exit 0
+fi
+
+# -----------------------------------------------------------------------------
+# Record: stamp every finished stage
+# -----------------------------------------------------------------------------
+
+if [ "$action" = record ]; then
+    key=""
+    for stage in "${stages[@]}"; do
+        key=$(stage_key "$key" "$stage")
+        [ -f "$results/${product[$stage]}" ] || break
+        echo "$key" > "$results/.stamp_$stage"
+    done
+    exit 0
+fi
+
+echo "stage_stamp: unknown action $action" >&2
+exit 1
