@@ -47,7 +47,8 @@ for file in flow/*.tcl; do
 done
 
 rtl=${STAMP_VERILOG:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
-hooks[synth]="design.json $rtl flow/config.mk flow/flow.mk flow/stage_stamp.sh constraints/*.sdc $unstaged"
+hooks[synth]="$rtl flow/config.mk constraints/cobar_mob.sdc constraints/cobar_mob_flow.sdc
+              $unstaged"
 
 tools=$(openroad -version 2>/dev/null | head -n 1; yosys -V 2>/dev/null | head -n 1)
 
@@ -55,7 +56,7 @@ stage_key() {
     local previous=$1 stage=$2
     {
         echo "$previous $stage"
-        [ "$stage" = synth ] && echo "$tools ${STAMP_SETTINGS:-}"
+        [ "$stage" = synth ] && echo "$tools ${STAMP_SETTINGS:-} $rtl"
         for file in ${hooks[$stage]}; do
             [ -f "$file" ] || { echo "stage_stamp: $file is missing" >&2; exit 1; }
             echo "$file $(sha256sum < "$file")"
