@@ -2622,6 +2622,63 @@ module cobar_mob_tb;
       settle("slot reuse");
     endtask
 
+    // A load waits in its input register for a queue slot while a store of
+    // its line drains. Slots free at the given offset from the handshake.
+    // A load still waiting after the settle cycle has given up its hold and
+    // must be answered replay with cause 6. One that issued in time must
+    // forward, and the commit check catches a stale no-match either way.
+    task automatic case_hold_lost(int depth, int offset);
+      int        n;
+      int        bank;
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+
+      bank = 2;
+      n    = gen_next;
+      x    = line_addr(4100 + offset + 8, bank);
+      dc_hold[bank] = 1'b1;
+      auto_flush    = 1'b0;
+      commit_limit  = n + 1;
+      s = add_store(n, 0, x, 16'hFFFF, rand128());
+      for (int i = 1; i <= depth; i++) begin
+        void'(add_load(n + i, 1, line_addr(4120 + i, (bank + 1 + i % 3) % 4), 16'hFFFF));
+      end
+      l = add_load(n + depth + 1, 1, x, 16'h0FF0);
+      if (offset >= 2) begin
+        l.expect_status = STATUS_REPLAY;
+      end
+      wait_committed(n);
+      wait_stuck(1, 10);
+      if (inreg[1] != l) begin
+        fail($sformatf("cluster 1 waits with %s, expected %s behind %0d loads",
+                       inreg[1] == null ? "nothing" : inreg[1].describe(), l.describe(), depth));
+      end
+      wait_dc_valid(bank);
+      if (offset < 0) begin
+        commit_limit = 1 << 30;
+        run(-offset);
+        dc_grant[bank] = 1;
+      end else begin
+        dc_grant[bank] = 1;
+        run(offset);
+        commit_limit = 1 << 30;
+      end
+      wait_response(l);
+      note($sformatf("hold lost %0d: store drained %0d, load entered %0d, status %b", offset, s.drain_cycle,
+                     l.bank_cycle, l.status));
+      if (l.status == STATUS_REPLAY) begin
+        wait_replay_shown(l.bundle);
+        expect_record(l, CAUSE_NO_ENTRY, 0, 0);
+      end else if (l.status != STATUS_FORWARD) begin
+        fail($sformatf("%s answered %b after waiting for a slot, expected forward or replay", l.describe(),
+                       l.status));
+      end
+      auto_flush    = 1'b1;
+      dc_hold[bank] = 1'b0;
+      settle("hold lost");
+    endtask
+
     // A full bank answers a load replay without an entry; its stores drain
     // and the reissued load finishes.
     task automatic case_full_bank();
@@ -2769,6 +2826,9 @@ module cobar_mob_tb;
     endtask
 
     task automatic test_directed_drain();
+      int queue_depth;
+      int unused_depth;
+
       note("case parity");
       case_parity();
       note("case cache held");
@@ -2780,6 +2840,11 @@ module cobar_mob_tb;
       for (int offset = -2; offset <= 0; offset++) begin
         note($sformatf("case slot reuse %0d", offset));
         case_slot_reuse(offset);
+      end
+      measure_depth(0, 1, gen_next, unused_depth, queue_depth);
+      for (int offset = -3; offset <= 6; offset++) begin
+        note($sformatf("case hold lost %0d", offset));
+        case_hold_lost(queue_depth, offset);
       end
       note("case full bank");
       case_full_bank();
