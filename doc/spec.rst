@@ -789,3 +789,12 @@ The IR limit is 3% of the supply on each rail, 21 mV at the typical 0.70 V.
 The logic power comes from the workload run, and the drop is checked by
 sign-off on the routed grid. The Liberty figures rest on the typical-only macro
 model and are estimates.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit f57a7bf, whose RTL files are unchanged through
+the first full pass to GDS. A later RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and names it in its commit. The
+findings of the ordering models that are still open (design review, section 4)
+are such reasons and are not yet acted on.
