@@ -2411,6 +2411,49 @@ module cobar_mob_tb;
       dc_hold[bank] = 1'b0;
     endtask
 
+    // Under DRAIN_HWM 0 an owner with committed stores is urgent, but this
+    // one cannot issue another drain read while its first store holds its
+    // bank's write register. Its read port then serves a stream of
+    // forwards, while every other owner drains a store through every other
+    // bank. No forward may lose the port to another owner's drain read.
+    task automatic case_drain_beside_forwards(int owner, int bank);
+      int        n;
+      int        stores;
+      bit [27:0] y;
+
+      reg_write(REG_CONFIG, 32'd0);
+      n = gen_next;
+      y = line_addr(7000 + 64 * owner + 16 * bank, bank);
+      dc_hold[bank] = 1'b1;
+      void'(add_store(n, owner, line_addr(7001 + 64 * owner + 16 * bank, bank), 16'hFFFF, rand128()));
+      void'(add_store(n + 1, owner, y, 16'hFFFF, rand128()));
+      wait_committed(n + 1);
+      wait_dc_valid(bank);
+
+      stores = 0;
+      for (int i = 0; i < 30; i++) begin
+        for (int other = 1; other < 4; other++) begin
+          mob_op op;
+          int    c;
+          c = (owner + other) % 4;
+          if (i % 3 == 1 && i < 9) begin
+            void'(add_store(n + 2 + i, c, line_addr(7002 + 64 * owner + 16 * bank + stores,
+                                                    (bank + 1 + (i / 3 + other) % 3) % 4), 16'hFFFF, rand128()));
+            stores++;
+          end else begin
+            op = add_load(n + 2 + i, c, y, 16'hFFFF);
+            op.expect_status  = STATUS_FORWARD;
+            op.source_cluster = owner;
+            templates[n + 2 + i][templates[n + 2 + i].size() - 1].source_cluster = owner;
+          end
+        end
+      end
+      wait_committed(n + 31);
+      dc_hold[bank] = 1'b0;
+      settle("drain beside forwards");
+      reg_write(REG_CONFIG, CONFIG_RESET);
+    endtask
+
     task automatic test_directed_order();
       note("case forward");
       case_forward();
@@ -2439,6 +2482,12 @@ module cobar_mob_tb;
         case_forward_sweep(bank);
         note($sformatf("case pick layout %0d", bank));
         case_pick_layout(bank);
+      end
+      for (int owner = 0; owner < 4; owner++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          note($sformatf("case drain beside forwards %0d bank %0d", owner, (owner + 2 * pass) % 4));
+          case_drain_beside_forwards(owner, (owner + 2 * pass) % 4);
+        end
       end
       check_counters("directed order");
     endtask
@@ -3160,6 +3209,47 @@ module cobar_mob_tb;
       settle("record mix");
     endtask
 
+    // A violation is recorded after a dropped response of a younger bundle
+    // on the other cluster of the same record macro, with no event of that
+    // cluster in flight. Each record must hold its own event alone.
+    task automatic case_record_violation(int bank, int load_cluster);
+      int        b;
+      int        drop_cluster;
+      int        store_cluster;
+      bit [27:0] x;
+      mob_op     s;
+      mob_op     l;
+      mob_op     second;
+
+      b             = gen_next;
+      drop_cluster  = load_cluster ^ 1;
+      store_cluster = load_cluster ^ 2;
+      x             = line_addr(4400 + 4 * bank + load_cluster, bank);
+      rsp_ready_forced[drop_cluster] = 1'b1;
+      rsp_ready_value[drop_cluster]  = 1'b0;
+      cluster_hold[store_cluster]    = 1'b1;
+      auto_flush                     = 1'b0;
+      s = add_store(b, store_cluster, x, 16'hFFFF, rand128());
+      void'(add_load(b + 1, drop_cluster, line_addr(4500 + 4 * bank + load_cluster, (bank + 1) % 4), 16'hFFFF));
+      second = add_load(b + 2, drop_cluster, line_addr(4600 + 4 * bank + load_cluster, (bank + 2) % 4), 16'hFFFF);
+      l = add_load(b + 1, load_cluster, x, 16'h0FF0);
+      l.expect_status = STATUS_NO_MATCH;
+      wait_response(second);
+      wait_response(l);
+      if (!second.dropped) begin
+        fail("record violation: the response behind a held one was not dropped");
+      end
+
+      cluster_hold[store_cluster] = 1'b0;
+      wait_accepted(s);
+      wait_replay_shown(b + 1);
+      expect_record(l, CAUSE_VIOLATION, store_cluster, b);
+      expect_record(second, CAUSE_DROPPED, 0, 0);
+      rsp_ready_forced[drop_cluster] = 1'b0;
+      auto_flush                     = 1'b1;
+      settle("record violation");
+    endtask
+
     task automatic test_directed_flush();
       note("case flush held");
       case_flush_held();
@@ -3184,6 +3274,12 @@ module cobar_mob_tb;
         note($sformatf("case record mix %0d", delay));
         case_record_mix(0, delay);
         case_record_mix(1, delay);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int c = 0; c < 4; c++) begin
+          note($sformatf("case record violation bank %0d cluster %0d", bank, c));
+          case_record_violation(bank, c);
+        end
       end
 
       // bundle-number wrap with flushes from the sequencer
