@@ -309,7 +309,25 @@ if {!$misplaced} { pass "[llength [$block getBTerms]] ports on their edges and l
 # Routing layers
 # -----------------------------------------------------------------------------
 
+# Highest routing level that a routed wire reaches, vias included.
+proc wire_top_level {wire decoder} {
+    set top 0
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL"} { set top [expr {max($top, [$layer getRoutingLevel])}] }
+    }
+    return $top
+}
+
 set top_level [[[ord::get_db_tech] findLayer $target(top_signal)] getRoutingLevel]
+set decoder   [odb::dbWireDecoder]
 set layer_faults 0
 if {[setting MAX_ROUTING_LAYER] ne $target(top_signal)} {
     incr layer_faults
@@ -330,6 +348,22 @@ foreach net [$block getNets] {
                 incr layer_faults
                 fail "signal net [$net getName] has a special wire on [$layer getName]" signal_layer
             }
+        }
+    }
+    # Global routing leaves guides and detailed routing leaves wires, and
+    # either must stay at or below the top signal layer.
+    if {!$supply} {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+                incr layer_faults
+                fail "signal net [$net getName] has a route guide on [[$guide getLayer] getName]" signal_guide
+                break
+            }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [wire_top_level $wire $decoder] > $top_level} {
+            incr layer_faults
+            fail "signal net [$net getName] is routed above $target(top_signal)" signal_wire
         }
     }
     if {$supply} {
@@ -422,6 +456,22 @@ proc next_scan_pins {net} {
     return $found
 }
 
+# Ports that a net reaches through buffers and inverters, such as the
+# output buffer between the last flop of a chain and its scan_out port.
+proc scan_ports {net {depth 0}} {
+    set found [lmap bterm [$net getBTerms] { $bterm getName }]
+    if {$depth > 20} { return $found }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[scan_ports [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
 if {!$stitched && !$::env(COBAR_CHAINS)} {
     puts "NOTE  scan chains are not stitched in this database; chain lengths not checked"
 } elseif {$open_si} {
@@ -441,7 +491,7 @@ if {!$stitched && !$::env(COBAR_CHAINS)} {
             set net [[[lindex $next 0] findITerm QN] getNet]
             if {$net eq "NULL" || $length > 100000} break
         }
-        set ends [expr {$net ne "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$index\]"}]
+        set ends [expr {$net ne "NULL" && "scan_out\[$index\]" in [scan_ports $net]}]
         if {!$ends} { incr chain_faults; fail "chain $index does not end at scan_out\[$index\] after $length flops" }
         if {$length > $target(chain_length)} { incr chain_faults; fail "chain $index holds $length flops" }
     }

@@ -51,8 +51,27 @@ if [ -z "$netlist" ]; then
     rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
         || fail "design.json lists no RTL"
     read -r -a design <<< "$rtl"
-    sources=("${design[@]}" "${macro_models[@]}" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
-    echo "reset_xcheck: RTL, ${#design[@]} files from design.json"
+    top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])') || fail "design.json names no top"
+    command -v yosys > /dev/null || fail "yosys is not installed"
+
+    # Icarus cannot elaborate variable selects into packed arrays of two or
+    # more dimensions, which the crossbar and bank RTL use. The synthesis
+    # front end elaborates the RTL instead and writes it out as plain
+    # Verilog, with processes turned into registers and multiplexers and no
+    # optimization. The macros and the clock gate cell stay black boxes here
+    # and are simulated by their models.
+    libraries=$FLOW_HOME/platforms/asap7/lib/NLDM
+    timeout "$timeout_seconds" yosys -q -l "$work/elaborate.log" -p "
+        read_liberty -lib $libraries/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+        read_liberty -lib $libraries/fakeregfile_32x46.lib $libraries/fakeregfile_64x64.lib
+        read_slang ${design[*]} --top $top
+        hierarchy -check -top $top
+        proc
+        opt_clean
+        write_verilog -noattr $work/rtl.v" > /dev/null 2>&1 \
+        || fail "yosys could not elaborate the RTL, see $work/elaborate.log"
+    sources=("$work/rtl.v" "${macro_models[@]}" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+    echo "reset_xcheck: RTL, ${#design[@]} files from design.json, elaborated by yosys"
 else
     [ -f "$netlist" ] || fail "netlist $netlist is missing"
     work=$work/netlist

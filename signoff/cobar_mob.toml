@@ -5,6 +5,10 @@
 include = "signoff/cobar_mob.limits.toml"
 design  = "design.json"
 
+# axi_clk is clk divided by two from one source, so the two keep a fixed phase
+# and every path between them is timed (specification, section 6).
+related_clocks = [["axi_clk", "clk"]]
+
 # make signoff builds the flow variant "signoff"; another routed variant is
 # judged with -D variant=NAME.
 [vars]
@@ -122,3 +126,28 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["dc0_addr[0]", "dc0_addr[1]", "dc1_addr[0]", "dc1_addr[1]",
+          "dc2_addr[0]", "dc2_addr[1]", "dc3_addr[0]", "dc3_addr[1]"]
+reason = "address bits [5:4] of a cache bank's port always equal the bank's number (interface specification, section 2.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), as AXI4-Lite allows (interface specification, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]",
+          "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+          "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]",
+          "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies in these bits; writes to them are ignored (interface specification, section 6)"
