@@ -8,6 +8,8 @@
 SIGNOFF_VARIANT ?= signoff
 SIGNOFF_THREADS ?= 6
 SIGNOFF_OUT     ?= build/signoff/$(SIGNOFF_VARIANT)
+# The run writes its figures to runs/signoff.csv unless SIGNOFF_RECORD is empty.
+SIGNOFF_RECORD  ?= --record
 SIGNOFF_WORK     = build/checks/$(SIGNOFF_VARIANT)
 SIGNOFF_STAGES   = synth floorplan place cts route finish
 SIGNOFF_CHECKS   = check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x \
@@ -36,7 +38,7 @@ signoff:
 	        built=0; \
 	    fi; \
 	done
-	@if signoff run signoff/cobar_mob.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) \
+	@if signoff run signoff/cobar_mob.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
 	        > $(SIGNOFF_WORK)/signoff.log 2>&1; then \
 	    echo "PASS  signoff: $$(tail -n 1 $(SIGNOFF_WORK)/signoff.log)" >> $(SIGNOFF_WORK)/summary.txt; \
 	else \
