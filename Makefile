@@ -7,12 +7,13 @@ THREADS      ?= 4
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all test lint bench docs model signoff-quick clean help
+.PHONY: all test lint bench probe docs model signoff-quick clean help
 
 all: test
 
 help:
 	@echo "make test           lint and every testbench run (the project's test command)"
+	@echo "make probe          ordering-model cases F1 to F6, one run each (outside CI)"
 	@echo "make model          Murphi models of the ordering protocol (outside CI)"
 	@echo "make synth|floorplan|place   flow stages under build/flow"
 	@echo "make signoff-quick  signoff run --only lock,design,bench"
@@ -25,6 +26,14 @@ lint:
 
 bench:
 	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS)
+
+# Cases F2 and F3 fail on the current RTL (design review, section 4), so
+# these runs are kept out of design.json and make test.
+PROBE_CASES  := F1 F2 F3 F4 F5 F6
+
+probe:
+	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS) \
+	    $(foreach case,$(PROBE_CASES),-run "+test=probe_models +case=$(case)")
 
 test: lint bench
 

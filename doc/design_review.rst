@@ -261,8 +261,13 @@ It found the faults below, each of which held for the plan as written.
 
 The derivation of the margins and the two ordering models found the faults
 below after the second review. The models' proposed text is in the ordering
-models document, section 8. None of these has its RTL change and directed test
-yet, so each is open.
+models document, section 8. Each model counterexample was then driven at the
+block's ports as a directed case of the testbench (``make probe``, test
+``probe_models``, one run for each finding), outside the twelve runs of the
+bench. On the frozen RTL, F2 and F3 fail and are open RTL faults. F1, F4, F5
+and F6 pass, and each of those cases was seen to fail on a copy of the RTL
+with the fault planted. The specification text of section 8 is not yet
+adopted for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -279,45 +284,58 @@ yet, so each is open.
        them, which adds that skew to the 50 ps hold need instead of paying it.
      - medium
      - The specification now asks for the macros to be clocked 30 to 50 ps
-       before their drivers; the clock tree script is not on the landed flow.
+       before their drivers. The clock tree hook aims each macro clock gate
+       40 ps ahead of the mean arrival at its drivers, and in run 09 every
+       gate landed within 25 ps of that aim.
    * - F1
      - A window of 64 bundles aliases
      - With 64 bundles held, bundle n+64 reuses the number of an undrained
        committed store of bundle n. Their drain keys tie, the younger store
        drains first and the cache keeps the older value.
      - high
-     - open: the window must be 63 bundles (interface, section 4.2)
+     - RTL passes at a window of 63 (``make probe``, case F1); the
+       interface text still allows 64, and with 64 bundles held
+       ``sq_oldest_bundle`` is ambiguous modulo 64
    * - F2
      - Drained stores must leave in drain order
      - Store S1 (bytes 0, 1) is retained for a waiting load of byte 1. The
        younger store S2 (byte 0) leaves after its settle cycle, and a later
        load of byte 0 forwards S1's older byte.
      - high
-     - open: RTL check and directed case
+     - open RTL fault: case F2 fails at cycle 59, where a load of byte 0
+       forwards S1's older byte (8d) instead of S2's (b4); a wait bit for
+       every load to the same line, as proposed, passes on a copy of the RTL
    * - F3
      - A held response of a committed load is withdrawn
      - A load commits while its response is held. Once ``P`` passes its
        bundle the age wraps, and a later flush withdraws the response of the
        committed load.
      - high
-     - open: RTL check and directed case
+     - open RTL fault: case F3 fails at cycle 34, where ``cl1_rsp_valid``
+       falls while ``rsp_ready`` is low for a committed load; the
+       withdrawal compares a wrapped age key. This also breaks the interface
+       specification as written (sections 1 and 4.3)
    * - F4
      - Acknowledgement on the flush-applying edge
      - An acknowledgement computed on the edge that applies a flush, for an
        operation the flush removes, is seen in the ``sq_flush_done`` cycle.
      - high
-     - open: RTL check and directed case
+     - RTL passes (case F4): no acknowledgement from the ``sq_flush_done``
+       cycle on, for flushes 1 to 12 cycles after acceptance
    * - F5
      - Drain read issued on the discard edge
      - A drain read returns to a busy write register and is discarded on the
        edge that issues the next younger store's read, which then reaches the
        cache first.
      - high
-     - open: RTL check and directed case
+     - RTL passes (case F5): the drain issues only into an empty write
+       register; write order, data and the final cache are checked at the
+       ports over 1,280 ready patterns
    * - F6
      - A load that gives up its hold in the settle cycle
      - A load taken on the handshake edge of an overlapping store gives up its
        hold in the settle cycle, before it has a wait bit, and later answers
        no-match with the stale line.
      - high
-     - open: RTL check and directed case
+     - RTL passes (case F6): a load taken on the handshake edge is
+       answered replay with cause 6

@@ -4,12 +4,14 @@
 # ===========================================================================
 #
 # Usage: tclsh scripts/run_bench.tcl ?-threads N? ?-only NAME? ?-extra FILE ...?
+#                                    ?-run PLUSARGS ...?
 
 package require json
 
 set threads 4
 set only    ""
 set extra   {}
+set runs    {}
 set index   0
 while {$index < [llength $argv]} {
     set option [lindex $argv $index]
@@ -18,6 +20,7 @@ while {$index < [llength $argv]} {
         -threads { set threads $value }
         -only    { set only $value }
         -extra   { lappend extra $value }
+        -run     { lappend runs $value }
         default  { puts stderr "run_bench: unknown option $option"; exit 2 }
     }
     incr index 2
@@ -54,16 +57,20 @@ if {[catch {exec {*}$command >& $folder/build.log} message]} {
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
+# -run replaces the listed runs, for cases kept outside them
+if {[llength $runs] == 0} {
+    set runs [dict get $bench plusargs]
+}
 set passed 0
 set failed 0
-foreach plusargs [dict get $bench plusargs] {
+foreach plusargs $runs {
     set name [string map {"+" "" " " ","} $plusargs]
     if {$only ne "" && ![string match *$only* $name]} {
         continue
     }
     set log   $folder/[string map {= _ , _} $name].log
     set start [clock milliseconds]
-    set status [catch {exec timeout 120 $folder/obj/bench {*}$plusargs +period_ns=$period >& $log}]
+    set status [catch {exec timeout 120 $folder/obj/bench {*}$plusargs +period_ns=$period >& $log} result options]
     set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
     set handle [open $log r]
     set lines [split [string trimright [read $handle] "\n"] "\n"]
@@ -75,17 +82,31 @@ foreach plusargs [dict get $bench plusargs] {
     if {$status == 0 && $last eq "BENCH PASS" && $bad < 0} {
         incr passed
         set verdict PASS
+        set message ""
     } else {
         incr failed
         set verdict FAIL
+        if {$status && [lindex [dict get $options -errorcode] 2] == 124} {
+            set message "timed out after 120 s"
+        } elseif {$bad >= 0} {
+            set message [string trim [lindex $lines $bad]]
+        } elseif {$last ne ""} {
+            set message "ends with: $last"
+        } else {
+            set message "no output"
+        }
     }
     foreach line [lsearch -all -inline -regexp $lines {^FIGURE }] {
         puts "  $name: $line"
     }
-    puts [format "%-4s %-60s %6s s" $verdict $name $seconds]
-    if {$verdict eq "FAIL"} {
-        puts [join [lrange $lines end-8 end] "\n"]
-    }
+    puts [string trimright [format "%-4s %-60s %6s s  %s" $verdict $name $seconds $message]]
+}
+if {$passed + $failed == 0} {
+    puts "run_bench: no run matches"
+    incr failed
 }
 puts "$passed passed, $failed failed"
+if {$failed > 0} {
+    puts "run_bench: logs in $folder"
+}
 exit [expr {$failed > 0}]

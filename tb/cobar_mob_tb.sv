@@ -43,8 +43,9 @@ module cobar_mob_tb;
   localparam int GEN_RANDOM   = 3;
 
   // Bundles the bench keeps outstanding from the oldest held bundle. One
-  // short of the 64 allowed, so the 6-bit report never aliases.
-  localparam int WINDOW = 63;
+  // short of the 64 allowed, so the 6-bit report never aliases. Case F1
+  // takes +window=64 to show the alias.
+  int WINDOW = 63;
 
   // =========================================================================
   // Clocks and resets
@@ -287,6 +288,8 @@ module cobar_mob_tb;
   int          dc_grant           [4];
   int          dc_burst_left      [4];
   int          dc_burst_permille;
+  bit [63:0]   dc_pattern         [4];
+  int          dc_pattern_left    [4];
   bit          cluster_hold       [4];
   bit          reset_garbage;
 
@@ -742,7 +745,11 @@ module cobar_mob_tb;
       end else if (dc_burst_permille > 0 && (rand32() % 1000) < dc_burst_permille) begin
         dc_burst_left[b] = urange(10, 60);
       end
-      if (dc_hold[b]) begin
+      if (dc_pattern_left[b] > 0) begin
+        dc_ready[b]   = dc_pattern[b][0];
+        dc_pattern[b] = dc_pattern[b] >> 1;
+        dc_pattern_left[b]--;
+      end else if (dc_hold[b]) begin
         dc_ready[b] = dc_grant[b] > 0;
         if (dc_grant[b] > 0) begin
           dc_grant[b]--;
@@ -1730,6 +1737,8 @@ module cobar_mob_tb;
         dc_hold[i]           = 1'b0;
         dc_grant[i]          = 0;
         dc_burst_left[i]     = 0;
+        dc_pattern[i]        = '0;
+        dc_pattern_left[i]   = 0;
         cluster_hold[i]      = 1'b0;
       end
       dc_burst_permille     = 0;
@@ -3738,6 +3747,419 @@ module cobar_mob_tb;
       note($sformatf("fault caught on BIST_FAIL bit %0d in %0d cycles", expected_bit, cycles));
     endtask
 
+    // =========================================================================
+    // Ordering-model cases F1 to F6
+    // =========================================================================
+    // Run by +test=probe_models +case=F1 to F6 and kept out of the listed
+    // runs, because F2 and F3 fail on the current RTL (design review,
+    // section 4).
+
+    // F1: the store of bundle n is held by its cache bank while the rest of
+    // the window commits, and the last bundle of the window stores to the
+    // same byte. sq_oldest_bundle must stay at n and the cache must end with
+    // the younger byte.
+    task automatic probe_f1();
+      int        n;
+      int        bank;
+      int        last;
+      int        forwarded;
+      string     remark;
+      bit [27:0] a;
+      mob_op     first;
+      mob_op     final_store;
+      mob_op     loads [$];
+
+      bank = 2;
+      n    = bundle_at(40);
+      last = n + WINDOW - 1;
+      a    = line_addr(8000, bank);
+      gen_next = n;
+      wait_committed(n - 1);
+      run(4);
+
+      dc_hold[bank] = 1'b1;
+      first = add_store(n, 1, a, 16'h0001, rand128());
+      for (int i = 1; i < WINDOW - 1; i++) begin
+        loads.push_back(add_load(n + i, 2 + i % 2, a, 16'h0001));
+        void'(add_store(n + i, 0, line_addr(8001 + i, (bank + 1 + i % 3) % 4), 16'hFFFF, rand128()));
+      end
+      final_store = add_store(last, 1, a, 16'h0001, rand128());
+      loads.push_back(add_load(last, 2, a, 16'h0001));
+      void'(add_load(last + 1, 3, a, 16'h0001));
+
+      wait_committed(n);
+      while (next_commit <= last) begin
+        tick();
+        if (sq_oldest_bundle != 6'(n)) begin
+          fail($sformatf("F1: sq_oldest_bundle %0d while the store of bundle %0d is held, next commit %0d",
+                         sq_oldest_bundle, n & 63, next_commit & 63));
+        end
+      end
+      run(20);
+
+      forwarded = 0;
+      foreach (loads[i]) begin
+        forwarded += loads[i].committed && loads[i].status == STATUS_FORWARD;
+      end
+      note($sformatf("F1: %0d of %0d loads of the held byte forwarded on their first issue", forwarded, loads.size()));
+      if (sq_oldest_bundle != 6'(n) || first.drained) begin
+        fail($sformatf("F1: sq_oldest_bundle %0d with every bundle to %0d committed and bundle %0d held",
+                       sq_oldest_bundle, last & 63, n & 63));
+      end
+      remark = next_commit[5:0] == 6'(n) ? ", the port cannot tell a full window from an empty one" : "";
+      note($sformatf("F1: window %0d, bundles %0d to %0d committed, store of %0d held, sq_oldest_bundle %0d, next commit %0d%s",
+                     WINDOW, n & 63, last & 63, n & 63, sq_oldest_bundle, next_commit & 63, remark));
+
+      dc_hold[bank] = 1'b0;
+      settle("F1");
+      if (cache_read(a)[7:0] != final_store.data[7:0]) begin
+        fail($sformatf("F1: byte 0 of line %07h holds %02h, the store of bundle %0d wrote %02h", a,
+                       cache_read(a)[7:0], last & 63, final_store.data[7:0]));
+      end
+    endtask
+
+    // F2: S1 (bytes 0 and 1) drains while load L of byte 1 waits in its input
+    // register, so S1 is retained. S2 (byte 0) drains two cycles later and
+    // leaves. L3 of byte 0 is accepted after the cache write of S2 and
+    // compares while S1 is still held, so it must see the byte of S2.
+    //
+    // The cache bank is ready from cycle r, S1 completes its write in r+4
+    // (c1) and S2 in r+6. A flush of an empty bundle in c1 stops every issue
+    // in c1+1. The bank pointer, left at the cluster of L, then lets clusters
+    // 3, 0 and 1 in ahead of L in c1+2 to c1+4. The flushed bundle still
+    // waits at cluster 3 and is reissued. +shift moves the release of L.
+    task automatic probe_f2(int shift);
+      int        n;
+      int        bank;
+      int        ready_cycle;
+      bit [27:0] a;
+      mob_op     s1;
+      mob_op     s2;
+      mob_op     l;
+      mob_op     l3;
+
+      bank = 1;
+      n    = gen_next;
+      a    = line_addr(8204 + shift, bank);
+      dc_hold[bank] = 1'b1;
+      void'(add_store(n, 3, line_addr(8214 + shift, bank), 16'hFFFF, rand128()));
+      s1 = add_store(n + 1, 0, a, 16'h0003, rand128());
+      s2 = add_store(n + 2, 1, a, 16'h0001, rand128());
+      wait_committed(n + 2);
+      wait_dc_valid(bank);
+      run(12);
+
+      for (int c = 0; c < 4; c++) begin
+        cluster_hold[c] = 1'b1;
+      end
+      void'(add_load(n + 3, 2, line_addr(8224 + shift, bank), 16'hFFFF));
+      l  = add_load(n + 4, 2, a, 16'h0002);
+      void'(add_load(n + 5, 3, line_addr(8234 + shift, bank), 16'hFFFF));
+      void'(add_load(n + 5, 0, line_addr(8244 + shift, bank), 16'hFFFF));
+      l3 = add_load(n + 5, 1, a, 16'h0001);
+      void'(add_load(n + 6, 3, line_addr(8254 + shift, 0), 16'hFFFF));
+      if (shift <= 0) begin
+        l.expect_status = STATUS_FORWARD;
+      end
+      commit_limit = n + 5;
+
+      dc_hold[bank] = 1'b0;
+      tick();
+      ready_cycle = cycle;
+      run(2 + shift);
+      cluster_hold[2] = 1'b0;
+      tick();
+      cluster_hold[0]    = 1'b0;
+      cluster_hold[3]    = 1'b0;
+      force_flush        = 1'b1;
+      force_flush_bundle = n + 6;
+      tick();
+      run(2);
+      cluster_hold[1] = 1'b0;
+      wait_response(l3);
+      wait_response(l);
+
+      note($sformatf("F2 shift %0d: ready from %0d, S1 written %0d, S2 written %0d, flush %0d, L accepted %0d entered %0d, L3 accepted %0d entered %0d status %b",
+                     shift, ready_cycle, s1.drain_cycle, s2.drain_cycle, last_flush_cycle, l.accept_cycle,
+                     l.bank_cycle, l3.accept_cycle, l3.bank_cycle, l3.status));
+      note($sformatf("F2: S1 byte 0 %02h, S2 byte 0 %02h, L3 cache byte 0 %02h, L3 forwarded byte 0 %02h",
+                     s1.data[7:0], s2.data[7:0], l3.cache_data[7:0], l3.rsp_data[7:0]));
+      if (l3.status == STATUS_FORWARD && s2.drained && l3.accept_cycle > s2.drain_cycle &&
+          l3.rsp_data[7:0] != s2.data[7:0]) begin
+        fail($sformatf("F2: %s accepted at %0d after S2 (bundle %0d) was written at %0d forwarded byte 0 %02h of the older S1 (bundle %0d), S2 wrote %02h",
+                       l3.describe(), l3.accept_cycle, s2.bundle & 63, s2.drain_cycle, l3.rsp_data[7:0],
+                       s1.bundle & 63, s2.data[7:0]));
+      end
+      commit_limit = 1 << 30;
+      settle("F2");
+    endtask
+
+    // F3: a load commits while its response is held, sq_oldest_bundle moves
+    // past its bundle, and a younger bundle is flushed. The committed
+    // response must stay until it is taken.
+    task automatic probe_f3(int distance);
+      int    b;
+      mob_op l;
+
+      b = gen_next;
+      rsp_ready_forced[1] = 1'b1;
+      rsp_ready_value[1]  = 1'b0;
+      l = add_load(b, 1, line_addr(8300, 2), 16'hFFFF);
+      for (int i = 1; i <= 3; i++) begin
+        void'(add_store(b + i, 0, line_addr(8300 + i, i % 4), 16'hFFFF, rand128()));
+      end
+      for (int i = 4; i <= 6; i++) begin
+        void'(add_load(b + i, 3, line_addr(8300 + i, i % 4), 16'hFFFF));
+      end
+      commit_limit = b + 4;
+      wait_response(l);
+      wait_committed(b + 3);
+      while (oldest_abs <= b) tick();
+      run(4);
+
+      note($sformatf("F3: load of bundle %0d committed, response held since %0d, sq_oldest_bundle %0d, flushing %0d",
+                     b & 63, l.rsp_cycle, sq_oldest_bundle, (b + 3 + distance) & 63));
+      if (!rsp_valid[1] || rsp_payload[1] != l.payload) begin
+        fail("F3: held response lost before the flush");
+      end
+      flush_now(b + 3 + distance);
+      for (int i = 0; i < 8; i++) begin
+        if (!rsp_valid[1] || rsp_payload[1] != l.payload) begin
+          fail($sformatf("F3: held response of committed %s withdrawn in cycle %0d, flush of bundle %0d in cycle %0d",
+                         l.describe(), cycle, (b + 3 + distance) & 63, last_flush_cycle));
+        end
+        tick();
+      end
+
+      rsp_ready_forced[1] = 1'b0;
+      tick();
+      if (rsp_payload[1] != l.payload) begin
+        fail("F3: committed response taken with the wrong payload");
+      end
+      commit_limit = 1 << 30;
+      settle("F3");
+    endtask
+
+    // F4: an operation of cluster 2 is flushed so that its acknowledgement
+    // would be made on the edge that applies the flush. Cluster 2 has nothing
+    // else outstanding and nothing is reissued, so no acknowledgement may
+    // appear from the sq_flush_done cycle on. A delay below zero measures the
+    // acknowledgement of an unflushed operation instead.
+    task automatic probe_f4_one(bit store, int delay, output int ack_offset);
+      int    b;
+      int    accepted;
+      mob_op op;
+
+      b  = gen_next;
+      op = add_op(b, 2, store, line_addr(8400 + delay + 40 * store, (delay + 1) % 4), 16'hFFFF, rand128());
+      ack_offset = -1;
+      if (delay < 0) begin
+        wait_accepted(op);
+        accepted = cycle;
+        while (!sq_ack[2]) tick();
+        ack_offset = cycle - accepted;
+        settle("F4 reference");
+        return;
+      end
+
+      auto_reissue = 1'b0;
+      commit_limit = b;
+      wait_accepted(op);
+      accepted = cycle;
+      run(delay);
+      flush_now(b);
+      for (int i = 0; i < 12; i++) begin
+        tick();
+        if (sq_ack[2]) begin
+          if (cycle >= last_flush_cycle + 2) begin
+            fail($sformatf("F4: sq_ack[2] in cycle %0d for flushed %s, flush in %0d, sq_flush_done in %0d",
+                           cycle, op.describe(), last_flush_cycle, last_flush_cycle + 2));
+          end
+          ack_offset = cycle - accepted;
+        end
+      end
+      note($sformatf("F4 %s delay %0d: accepted %0d, flush %0d, flush done %0d, acknowledgement %s",
+                     store ? "store" : "load", delay, accepted, last_flush_cycle, last_flush_cycle + 2,
+                     ack_offset < 0 ? "none" : $sformatf("%0d", accepted + ack_offset)));
+      auto_reissue = 1'b1;
+      commit_limit = 1 << 30;
+      settle("F4");
+    endtask
+
+    task automatic probe_f4();
+      int reference;
+      int unused;
+
+      for (int store = 0; store < 2; store++) begin
+        probe_f4_one(store, -1, reference);
+        note($sformatf("F4: unflushed %s acknowledged %0d cycles after acceptance", store ? "store" : "load",
+                       reference));
+        // The flush is sampled delay + 1 cycles after acceptance, so delay
+        // reference - 3 puts the acknowledgement in the sq_flush_done cycle.
+        for (int delay = 0; delay <= reference + 1; delay++) begin
+          probe_f4_one(store, delay, unused);
+        end
+      end
+    endtask
+
+    // F5: three committed stores of one bank, the last two to the same bytes,
+    // with the cache ready driven from a bit pattern so that drain reads
+    // return to a busy write register in every phase.
+    //
+    // The discarded drain read stays inside the block, so the case judges
+    // only what the ports show. Every write is checked against the bank's
+    // drain order and data as it is made, and the cache contents at rest.
+    task automatic probe_f5_one(int pattern, int width, bit steady, bit same_owner);
+      int        n;
+      int        bank;
+      bit [27:0] a;
+
+      bank = 3;
+      n    = gen_next;
+      a    = line_addr(8500 + pattern % 16, bank);
+      if (steady) begin
+        dc_hold[bank] = 1'b1;
+      end else begin
+        dc_pattern[bank]      = 64'(pattern);
+        dc_pattern_left[bank] = width;
+      end
+      void'(add_store(n, 0, line_addr(8520 + pattern % 16, bank), 16'hFFFF, rand128()));
+      void'(add_store(n + 1, 1, a, 16'h00FF, rand128()));
+      void'(add_store(n + 2, same_owner ? 1 : 2, a, 16'h00FF, rand128()));
+      void'(add_store(n + 3, 3, a, 16'h000F, rand128()));
+      if (steady) begin
+        wait_committed(n + 3);
+        run(8);
+        dc_pattern[bank]      = 64'(pattern);
+        dc_pattern_left[bank] = width;
+        dc_hold[bank]         = 1'b0;
+      end
+      settle("F5");
+    endtask
+
+    task automatic probe_f5();
+      for (int pattern = 0; pattern < 1024; pattern++) begin
+        probe_f5_one(pattern, 10, 1'b1, pattern[0]);
+      end
+      for (int round = 0; round < 256; round++) begin
+        probe_f5_one(int'(rand32() & 32'h00FF_FFFF), 24, 1'b0, round[0]);
+      end
+    endtask
+
+    // F6: the queue of cluster 1 fills as its next load, to the bytes of a
+    // draining store, is taken into the input register. The cache bank
+    // completes the write of the store offset cycles after that load is
+    // accepted, so offset 0 is the handshake edge itself. A load accepted no
+    // later than the write must be answered replay.
+    task automatic probe_f6(int depth, int offset);
+      int        n;
+      int        bank;
+      int        start;
+      bit [27:0] a;
+      mob_op     s;
+      mob_op     l;
+      mob_op     fill;
+
+      bank = 2;
+      n    = gen_next;
+      a    = line_addr(8608 + offset, bank);
+      dc_hold[bank] = 1'b1;
+      auto_flush    = 1'b0;
+      commit_limit  = n + 1;
+      s = add_store(n, 0, a, 16'hFFFF, rand128());
+      wait_committed(n);
+      wait_dc_valid(bank);
+      for (int i = 1; i < depth; i++) begin
+        fill = add_load(n + i, 1, line_addr(8620 + i, (bank + 1 + i % 3) % 4), 16'hFFFF);
+      end
+      while (!fill.in_bank) tick();
+      run(4);
+
+      cluster_hold[1] = 1'b1;
+      fill = add_load(n + depth, 1, line_addr(8668 + offset, (bank + 1) % 4), 16'hFFFF);
+      l    = add_load(n + depth + 1, 1, a, 16'h0FF0);
+      if (offset >= 0) begin
+        l.expect_status = STATUS_REPLAY;
+      end
+      tick();
+      start = cycle;
+      cluster_hold[1] = 1'b0;
+      if (offset < 0) begin
+        dc_grant[bank] = 1;
+      end
+      while (cycle < start + 1 + offset) tick();
+      if (offset >= 0) begin
+        dc_grant[bank] = 1;
+      end
+      wait_accepted(l);
+      while (!s.drained) tick();
+      run(12);
+      if (!stuck(1) || inreg[1] != l) begin
+        fail($sformatf("F6 offset %0d: %s is not waiting for a slot", offset, l.describe()));
+      end
+
+      commit_limit = 1 << 30;
+      wait_response(l);
+      note($sformatf("F6 offset %0d: load accepted %0d, store written %0d, load entered %0d, status %b", offset,
+                     l.accept_cycle, s.drain_cycle, l.bank_cycle, l.status));
+      if (offset == 0 && l.accept_cycle != s.drain_cycle) begin
+        fail("F6: load not taken on the handshake edge of the store");
+      end
+      if (l.status == STATUS_REPLAY) begin
+        wait_replay_shown(l.bundle);
+        expect_record(l, CAUSE_NO_ENTRY, 0, 0);
+      end
+      auto_flush    = 1'b1;
+      dc_hold[bank] = 1'b0;
+      settle("F6");
+    endtask
+
+    task automatic test_probe_models();
+      string which;
+      int    shift;
+      int    queue_depth;
+      int    unused_depth;
+
+      which = "all";
+      shift = 0;
+      void'($value$plusargs("case=%s", which));
+      void'($value$plusargs("shift=%d", shift));
+      if (!(which inside {"F1", "F2", "F3", "F4", "F5", "F6", "all"})) begin
+        fail($sformatf("unknown case %s", which));
+      end
+
+      if (which == "F1" || which == "all") begin
+        note("case F1");
+        probe_f1();
+      end
+      if (which == "F2" || which == "all") begin
+        note("case F2");
+        probe_f2(shift);
+      end
+      if (which == "F3" || which == "all") begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          note($sformatf("case F3 %0d", distance));
+          probe_f3(distance);
+        end
+      end
+      if (which == "F4" || which == "all") begin
+        note("case F4");
+        probe_f4();
+      end
+      if (which == "F5" || which == "all") begin
+        note("case F5");
+        probe_f5();
+      end
+      if (which == "F6" || which == "all") begin
+        measure_depth(0, 1, gen_next, unused_depth, queue_depth);
+        for (int offset = -1; offset <= 2; offset++) begin
+          note($sformatf("case F6 %0d", offset));
+          probe_f6(queue_depth, offset);
+        end
+      end
+      check_counters("probe models");
+    endtask
+
   endclass
 
   // =========================================================================
@@ -3752,6 +4174,7 @@ module cobar_mob_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("window=%d", WINDOW));
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(rand32());
 
@@ -3789,6 +4212,7 @@ module cobar_mob_tb;
     case (test_name)
       "workload", "bist_fault":   cycle_limit = 12000;
       "random", "directed_flush": cycle_limit = 60000;
+      "probe_models":             cycle_limit = 240000;
       default:                    cycle_limit = 25000;
     endcase
 
@@ -3803,6 +4227,7 @@ module cobar_mob_tb;
       "axi":            tests.test_axi();
       "bist":           tests.test_bist();
       "bist_fault":     tests.test_bist_fault();
+      "probe_models":   tests.test_probe_models();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

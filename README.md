@@ -60,6 +60,7 @@ Debian package `rumur` and a C compiler.
 | Command | What it does |
 |---|---|
 | `make test` | the project's test command: lint and every testbench run |
+| `make probe` | the directed cases of the ordering-model findings, outside the bench; F2 and F3 fail on the frozen RTL |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages under `build/flow` |
 | `make flow-ci` | the flow through global placement with its checks, as CI runs it |
