@@ -9,6 +9,9 @@ design  = "design.json"
 # and every path between them is timed (specification, section 6).
 related_clocks = [["axi_clk", "clk"]]
 
+# About 120,000 instances after routing: every tool gets twice its time-out.
+patience = 2
+
 # make signoff builds the flow variant "signoff"; another routed variant is
 # judged with -D variant=NAME.
 [vars]
