@@ -93,3 +93,29 @@ Setup TNS, slow (ps)            -43,008      -231
 Hold WNS (ps)                   -11.5        12.4
 Antenna violations                           0
 =============================== ============ ============
+
+4. Project checks on the global-routed database
+===============================================
+
+The project's own sign-off checks were run on a copy of ``5_1_grt.odb``
+standing in for the final database, with a netlist written from it and
+parasitics estimated from global routing (``estimate_parasitics
+-global_routing``), not extracted. The table gives each verdict.
+
+==================== ======= ===========================================================
+Check                Verdict Figures
+==================== ======= ===========================================================
+check-clock-tree     fail    ``clk`` insertion 491.6 ps, skew 113.1 ps, ``axi_clk`` 481.1 ps
+check-macro-slack    fail    ``func`` worst -4.0 ps, 99 macro pins under 40 ps; ``bist`` 6.4 ps
+check-slvt           pass    0.00% SLVT (RVT 91,085, LVT 23,420)
+check-clock-slew     pass    no limit in the constraints; worst 183.6 ps at SS, 176.2 at FF
+check-reset-x        pass    33 control outputs known in all 64 cycles, RTL and netlist
+check-floorplan      pass    16 chains, none over 1,000 flops
+check-scan-shift     pass    every chain shifts, 12,339 flops, lengths as the chain report
+==================== ======= ===========================================================
+
+The flow's own drop analysis on the same parasitics gave a worst static drop
+of 16.1 mV (2.55%). Sign-off's ``size``, ``structure``, ``crossings``,
+``equiv``, ``rtl`` and ``gatesim`` passed on the same database, with the
+structure exceptions and the related clocks now in the sign-off
+configuration. None of these figures is a routed or extracted one.

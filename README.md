@@ -12,40 +12,58 @@ OpenROAD-flow-scripts.
 
 ## Status
 
-The figures below come from commit f57a7bf (bench, twelve runs; the RTL is
-unchanged since) and run 11 (placement of commit bf98bf2 at `BANK_DEPTH` 24,
-`runs/11_place_landed_d24.rst`). The design
-is **not signed off**: it is placed but not yet routed, and no full `signoff
-run` has been made. Figures that rest on the typical-only macro view are
-estimates.
+The RTL is frozen at commit f57a7bf (specification, section 12). The layout
+figures below come from run 09 (`runs/09_backend_landed_d24.rst`), which took
+the frozen RTL through scan stitching, the clock tree and global routing with
+the committed flow. A `make signoff` from a clean checkout of commit 68e0794
+repeated that run bit for bit through the clock tree and to the same figures
+at global routing, and was still in detailed routing (6,388 violations after
+three passes) when these figures were written, so no routed database, GDS or
+full sign-off report exists yet. Bench figures come from the twelve bench runs
+at commit 7991912. The design is **not signed off**. Figures that rest on the
+typical-only macro view are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 900 MHz at SS 0.63 V 100 C | placed WNS -129 ps, TNS -40.6 ns, before any repair (aim at placement -55 ps) | run 11 |
-| hold 8 ps uncertainty, also at FF | -11.1 ps with ideal clocks | run 11 |
+| `clk` 900 MHz at SS 0.63 V 100 C | WNS -25.8 ps, TNS -0.23 ns after global-route repair (placement -131.0 ps) | run 09 |
+| hold 8 ps uncertainty, also at FF | +12.4 ps after global-route repair, 7,553 hold buffers | run 09 |
 | AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | in the SDC by `at_mean_arrival`; `signoff --early` passes sdc, constrained, exceptions | CI |
-| insertion at most 350 ps, skew 80 ps | not measured: no clock tree on the landed flow | open |
-| 1.6:1, 52% start | core 216.9 x 135.5 um, 52.0% start, 54% placed | runs 10, 11 |
+| insertion at most 350 ps, skew 80 ps | 545.7 ps and 116.4 ps with placement parasitics, 491.6 ps and 113.1 ps with global-route parasitics | run 09 |
+| clock-pin slew (sign-off: 60 ps at TT) | up to 183.6 ps at SS on gated leaf nets, global-route parasitics | run 09, section 4; run 13 |
+| 1.6:1, 52% start | core 216.9 x 135.5 um, 52.0% start, 54% placed, 58.5% at global route | runs 09, 11 |
 | pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI |
-| signals M1-M7, M8/M9 power | flow settings held by the floorplan check; not routed yet | open |
-| SLVT at most 25% | 0% (LVT and RVT only) | runs 10, 11 |
-| static IR drop 3% | not run | open |
-| 16 scan chains, at most 1,000 flops | flops swapped to scan flops; chains not stitched on the landed flow | open |
-| 40 ps setup slack on macro paths | not met at placement | open |
+| signals M2-M7, M8/M9 power | global routing on M2 to M7, no overflow; detailed routing not finished | run 09 |
+| SLVT at most 25% | 0% (LVT and RVT only) | run 09 |
+| static IR drop 3% | 2.55% from the flow's own analysis on global-route parasitics, not the sign-off figure | run 09, section 4 |
+| 16 scan chains, at most 1,000 flops | 15 chains of 818 or 819 `clk` flops and one of 63 `axi_clk` flops; the shift simulation passes every chain | run 09, section 4 |
+| 40 ps setup slack on macro paths | worst -4.0 ps in `func`, 99 macro pins under 40 ps (global-route parasitics) | run 09, section 4 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts | 4.000 | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 26 of 30, 18 of 20 | `signoff --only mutants` at f57a7bf |
-| about 50,000 cells | 95,786 at `BANK_DEPTH` 24 (smallest depth that keeps 4.0) | run 11 |
-| `clk` flops at most 14,700 | 12,276 | run 11 |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 11dc23e |
+| line and branch coverage 90% | 100% and 100% | `signoff --only coverage`, commit 11dc23e |
+| about 50,000 cells | 95,786 at `BANK_DEPTH` 24 (smallest depth that keeps 4.0) | run 09 |
+| `clk` flops at most 14,700 | 12,276 | run 09 |
 
 Closed: the specification, interface and review documents, the two ordering
-models, the full RTL with its twelve-run testbench and mutants in CI, and the
-placement on the designed floorplan. Open: placed timing (-129 ps against the
-aim of -55 ps), the clock tree, scan stitching, routing, GDS and a full
-sign-off run; the six findings of the ordering models
-(`doc/design_review.rst`, section 4); the cell count, which is about twice
-the plan. CI runs the flow through global placement, which takes about 17
-minutes of its 27.
+models, the full RTL with its twelve-run testbench (every line and branch,
+28 of 30 mutants, coverage and mutants in CI), scan stitching, the clock tree
+and global routing. The logic checks of sign-off (size, structure, crossings,
+equivalence and RTL match) and gate-level simulation pass on the global-routed
+database of run 09. Open:
+
+- detailed routing, GDS and the full sign-off run, whose detailed routing
+  converges slowly (42,487, 7,717 and 6,388 violations after the first three
+  passes, about an hour a pass on six threads);
+- the clock tree: insertion, skew and clock-pin slew (run 13 tried a
+  split-gate tree, which did not serve);
+- placed timing against the aim of -55 ps (-129.0 ps on the frozen RTL;
+  run 14 shows -75.5 ps for a later pipelining that is not adopted);
+- ordering-model findings F2 and F3, which fail on the frozen RTL (`make
+  probe`, design review section 4);
+- the cell count, which is about twice the plan.
+
+CI runs the function checks beside the flow through global placement; a
+clean-clone run took 18 minutes.
 
 ## Tools
 
