@@ -76,15 +76,15 @@ stage_files() {
 # -----------------------------------------------------------------------------
 
 if [ "$action" = prepare ]; then
-    [ -d "$objects" ] && find "$objects" -type f -print0 | xargs -0 -r touch
     key=""
     keep=1
+    kept=()
     for stage in "${stages[@]}"; do
         key=$(stage_key "$key" "$stage")
         stamp=$results/.stamp_$stage
         if [ $keep -eq 1 ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ] \
-                && [ -f "$results/${product[$stage]}" ]; then
-            stage_files "$stage" | xargs -r ls -1tr | while read -r file; do touch "$file"; done
+                && [ -f "$stamp.times" ] && [ -f "$results/${product[$stage]}" ]; then
+            kept+=("$stamp.times")
             echo "stage_stamp: $variant $stage kept"
         else
             if [ $keep -eq 1 ] && [ -n "$(stage_files "$stage")" ]; then
@@ -92,9 +92,28 @@ if [ "$action" = prepare ]; then
             fi
             keep=0
             stage_files "$stage" | xargs -r rm -f
-            rm -f "$stamp"
+            rm -f "$stamp" "$stamp.times"
         fi
     done
+
+    # Kept files get their recorded dates shifted to just before now, which
+    # keeps their order and ties exactly; the kit's copies go before them.
+    # Dates written by touch alone fall on a coarse clock and reorder them.
+    [ ${#kept[@]} -gt 0 ] && cat "${kept[@]}" | python3 -c '
+import os, sys, time
+rows = [line.split(" ", 1) for line in sys.stdin.read().splitlines()]
+shift = time.time_ns() - 1_000_000_000 - max(int(stamp) for stamp, _ in rows)
+for stamp, path in rows:
+    if not os.path.exists(path):
+        sys.exit("stage_stamp: kept file %s is missing" % path)
+    when = int(stamp) + shift
+    os.utime(path, ns=(when, when))
+earliest = min(int(stamp) for stamp, _ in rows) + shift - 1_000_000_000
+for folder in sys.argv[1:]:
+    for root, _, names in os.walk(folder):
+        for name in names:
+            os.utime(os.path.join(root, name), ns=(earliest, earliest))
+' "$objects"
     exit 0
 fi
 
@@ -108,6 +127,7 @@ if [ "$action" = record ]; then
         key=$(stage_key "$key" "$stage")
         [ -f "$results/${product[$stage]}" ] || break
         echo "$key" > "$results/.stamp_$stage"
+        stage_files "$stage" | xargs -r stat -c '%.9Y %n' | sed 's/\.//' > "$results/.stamp_$stage.times"
     done
     exit 0
 fi
