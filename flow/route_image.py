@@ -7,8 +7,9 @@ import re
 
 import pya
 
-# Only the top cell is drawn in full, so the picture shows the signal routing
-# on M2 to M7 over the cell outlines. The supply mesh on M8 and M9 would hide it.
+# Only signal layers M2 to M7 are drawn, because the supply mesh on M8 and M9
+# would hide them. The routing lies one level below the top cell of the merged
+# GDS, so one level of hierarchy is drawn and the cells below it are not.
 SHOWN = re.compile(r"\bM[2-7] drawing$")
 
 view = pya.LayoutView()
@@ -17,7 +18,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds, False)
 view.load_layer_props(layers)
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.min_hier_levels = 0
 
 node = view.begin_layers()
