@@ -137,9 +137,9 @@ The first review found the faults below.
        chosen by script, clock wires on M5 and above, macro clock pins on large
        buffers one level above the leaves, and LVT or RVT as the first Vt.
      - ``scripts/check_clock_tree.tcl``, ``scripts/check_slvt.tcl``
-     - open: the tree of run 09 gives 545.7 ps of insertion and 116.4 ps of
-       skew with placement parasitics; SLVT 0%; a split-gate tree (run 13)
-       did not serve
+     - open: the routed tree of run 12 gives 483.1 ps of insertion, 111.6 ps of
+       skew and 149.4 ps of clock-pin slew at TT; SLVT 0%; a split-gate tree
+       (run 13) did not serve
    * - DR-10
      - Macro power for IR drop is below what sign-off uses
      - The macros' Liberty gives about 5 mW a macro with free-running clocks,
@@ -149,8 +149,8 @@ The first review found the faults below.
      - The wrappers gate the macro clocks with their enables, and the straps
        over each macro group are sized for at least 20 mW.
      - sign-off ``ir`` with the workload's activity
-     - open: sign-off ``ir`` not run, no routed database yet; the flow's own
-       analysis on global-route parasitics gives 2.55% (run 09)
+     - sign-off ``ir`` passes at 2.67% (18.7 mV) with the workload's activity
+       and 65.3 mW of macro power (run 12, estimate)
    * - DR-11
      - The outline leaves out the scan flops
      - 50,000 cells at 0.15 um2 hold only for plain flops. The scan swap adds
@@ -172,7 +172,8 @@ The first review found the faults below.
        registers to pay most of the hold.
      - placement runs with the channel and hold repair counts
      - channel of 14 um placed (runs 02, 04); hold repaired with 6,989
-       buffers after the tree and 564 after global routing, +12.4 ps (run 09)
+       buffers after the tree and 564 after global routing; worst hold at
+       sign-off +4.9 ps at FF (run 12)
    * - DR-13
      - Flop budget checked against the wrong capacity
      - The ``axi_clk`` flops need a chain of their own, so the ``clk`` flops
@@ -185,7 +186,7 @@ The first review found the faults below.
      - flop count per synthesis, scan chain script
      - 12,276 ``clk`` flops at depth 24; 15 chains of 818 or 819 ``clk`` flops
        and one of 63 ``axi_clk`` flops, each flushed by the shift simulation
-       (run 09)
+       on the final netlist (run 12)
 
 3. Second review
 ================

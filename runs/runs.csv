@@ -23,3 +23,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 09_backend_landed_d24_grt,2026-12-25,028b5ca+,global route,-25.8,-231,12.4,0,,14882,58.5,119774
 13_clock_tree_d24,2026-12-25,cb27e3d+,clock tree,-12.8,-400,-37.1,,,,,
 14_place_pipelining_patch,2026-12-25,e5856d9+patch,detailed placement,-75.5,-17118,-11.0,,,13635,53.3,105345
+12_signoff_pass_grt,2026-12-25,68e0794,global route,-25.8,-231,12.4,0,,14882,58.5,119774
+12_signoff_pass_final,2026-12-25,68e0794,GDS and sign-off (SS extracted),-25.8,-678,4.9,0,0,14729,58.5,114505

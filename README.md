@@ -8,62 +8,62 @@ ASAP7 block with 18 register-file macros, a 900 MHz core clock, a 450 MHz
 AXI4-Lite configuration port, at-speed memory BIST and scan, built with
 OpenROAD-flow-scripts.
 
-![Placed design](doc/images/placement.png)
+![Routed design, signal layers M2 to M7](doc/images/routing.png)
 
 ## Status
 
 The RTL is frozen at commit f57a7bf (specification, section 12). The layout
-figures below come from run 09 (`runs/09_backend_landed_d24.rst`), which took
-the frozen RTL through scan stitching, the clock tree and global routing with
-the committed flow. A `make signoff` from a clean checkout of commit 68e0794
-repeated that run bit for bit through the clock tree and to the same figures
-at global routing, and was still in detailed routing (6,388 violations after
-three passes) when these figures were written, so no routed database, GDS or
-full sign-off report exists yet. Bench figures come from the twelve bench runs
-at commit 7991912. The design is **not signed off**. Figures that rest on the
-typical-only macro view are estimates.
+figures below come from run 12 (`runs/12_signoff_pass.rst`), one `make
+signoff` from a clean checkout of commit 68e0794 through GDS and a full
+`signoff run` in the modes `func`, `bist` and `shift` at SS, TT and FF; the
+flow's inputs are unchanged through the current commit, and `runs/signoff.csv`
+holds the run's figures. The design is **not signed off**: the run ended
+SIGNOFF FAIL on setup slack, clock-pin slew and data slew, and these misses
+and those of the project's own checks stand in `signoff/pending` with their
+figures. Figures that rest on the typical-only macro view are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 900 MHz at SS 0.63 V 100 C | WNS -25.8 ps, TNS -0.23 ns after global-route repair (placement -131.0 ps) | run 09 |
-| hold 8 ps uncertainty, also at FF | +12.4 ps after global-route repair, 7,553 hold buffers | run 09 |
-| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | in the SDC by `at_mean_arrival`; `signoff --early` passes sdc, constrained, exceptions | CI |
-| insertion at most 350 ps, skew 80 ps | 545.7 ps and 116.4 ps with placement parasitics, 491.6 ps and 113.1 ps with global-route parasitics | run 09 |
-| clock-pin slew (sign-off: 60 ps at TT) | up to 183.6 ps at SS on gated leaf nets, global-route parasitics | run 09, section 4; run 13 |
-| 1.6:1, 52% start | core 216.9 x 135.5 um, 52.0% start, 54% placed, 58.5% at global route | runs 09, 11 |
-| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI |
-| signals M2-M7, M8/M9 power | global routing on M2 to M7, no overflow; detailed routing not finished | run 09 |
-| SLVT at most 25% | 0% (LVT and RVT only) | run 09 |
-| static IR drop 3% | 2.55% from the flow's own analysis on global-route parasitics, not the sign-off figure | run 09, section 4 |
-| 16 scan chains, at most 1,000 flops | 15 chains of 818 or 819 `clk` flops and one of 63 `axi_clk` flops; the shift simulation passes every chain | run 09, section 4 |
-| 40 ps setup slack on macro paths | worst -4.0 ps in `func`, 99 macro pins under 40 ps (global-route parasitics) | run 09, section 4 |
-| BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
-| 4 operations per cycle, no bank conflicts | 4.000 | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 28 of 30, 19 of 20 | `signoff --only mutants`, commit 11dc23e |
-| line and branch coverage 90% | 100% and 100% | `signoff --only coverage`, commit 11dc23e |
-| about 50,000 cells | 95,786 at `BANK_DEPTH` 24 (smallest depth that keeps 4.0) | run 09 |
-| `clk` flops at most 14,700 | 12,276 | run 09 |
+| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -25.8 ps, 100 of 26,049 endpoints, -677 ps in all | run 12 |
+| hold 8 ps uncertainty, at every corner | worst +4.9 ps at FF | run 12 |
+| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | port budgets by `at_mean_arrival`; port skew 45.3 ps; output `rst_n` to `dc1_valid` -4.7 ps | run 12 |
+| insertion at most 350 ps, skew 80 ps (with macro pins) | 483.1 ps and 111.6 ps (`check-clock-tree`) | run 12 |
+| clock-pin slew at most 60 ps at TT | 149.4 ps, 102 of 12,339 pins over | run 12 |
+| data slew within Liberty's 320 ps | 42 pins over, worst 349.6 ps at SS | run 12 |
+| 1.6:1, 52% start | core 215.6 x 134.7 um, 52.0% start, 58.5% routed | run 12 |
+| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 12 |
+| signals M2-M7, M8/M9 power | passes sign-off routing; 972,322 um of wire, no router violation | run 12 |
+| DRC and LVS clean | 0 DRC violations beyond stock markers (62 of 308 windows), LVS passes | run 12 |
+| SLVT at most 25% | 0% (LVT and RVT only) | run 12 |
+| static IR drop 3% | 2.67% (18.7 mV) at 94.5 mW, of which 65.3 mW macros (estimate) | run 12 |
+| 16 scan chains, at most 1,000 flops | 15 chains of 818 or 819 `clk` flops and one of 63 `axi_clk` flops, each flushed by the shift simulation | run 12 |
+| 40 ps setup slack on macro paths | 136 macro pins under 40 ps in `func`, worst -25.8 ps | run 12 |
+| BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | run 12 |
+| 4 operations per cycle, no bank conflicts | 4.000 | run 12 |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 28 of 30, 19 of 20 | run 12 |
+| line and branch coverage 90% | 100% and 100% | run 12 |
+| about 50,000 cells | 95,786 after synthesis at `BANK_DEPTH` 24 (smallest depth that keeps 4.0), 114,505 placed | run 12 |
+| `clk` flops at most 14,700 | 12,276 | run 12 |
 
 Closed: the specification, interface and review documents, the two ordering
-models, the full RTL with its twelve-run testbench (every line and branch,
-28 of 30 mutants, coverage and mutants in CI), scan stitching, the clock tree
-and global routing. The logic checks of sign-off (size, structure, crossings,
-equivalence and RTL match) and gate-level simulation pass on the global-routed
-database of run 09. Open:
+models, the full RTL with its twelve-run testbench, scan stitching, the
+clock tree, routing, GDS and a full sign-off run in every mode. Equivalence,
+RTL match, gate-level simulation, crossings, structure, DRC, LVS, IR drop,
+power, the SDC checks and the goals pass. Open:
 
-- detailed routing, GDS and the full sign-off run, whose detailed routing
-  converges slowly (42,487, 7,717 and 6,388 violations after the first three
-  passes, about an hour a pass on six threads);
+- setup (-25.8 ps) and data slew (42 pins), for a scripted ECO on the routed
+  database, which is not written yet;
 - the clock tree: insertion, skew and clock-pin slew (run 13 tried a
-  split-gate tree, which did not serve);
-- placed timing against the aim of -55 ps (-129.0 ps on the frozen RTL;
-  run 14 shows -75.5 ps for a later pipelining that is not adopted);
+  split-gate tree, which did not serve), and the 40 ps macro margin;
+- placed timing against the aim of -55 ps (-129.0 ps on the frozen RTL; run
+  14 shows -75.5 ps for a later pipelining that is not adopted);
 - ordering-model findings F2 and F3, which fail on the frozen RTL (`make
   probe`, design review section 4);
-- the cell count, which is about twice the plan.
+- the cell count, which is about twice the plan;
+- detailed routing takes 3.6 hours on six threads.
 
 CI runs the function checks beside the flow through global placement; a
-clean-clone run took 18 minutes.
+clean-clone run of commit a64360a took 17 minutes.
 
 ## Tools
 
