@@ -109,8 +109,20 @@ The misses stand in ``signoff/pending`` with these figures.
 4. Project checks
 =================
 
-The project's checks ran on the final database, netlist and SPEF. The table
-gives each verdict.
+The project's checks ran on the final database, netlist and SPEF. The run
+closed with this summary, before ``signoff/pending`` existed::
+
+    PASS  flow synth ... PASS  flow finish
+    FAIL  signoff: SIGNOFF FAIL cobar_mob (not signed off): 25 passed; failed: slack, clocks, electrical
+    FAIL  check-clock-tree
+    FAIL  check-macro-slack
+    PASS  check-slvt
+    PASS  check-clock-slew
+    PASS  check-reset-x
+    PASS  check-floorplan
+    PASS  check-scan-shift
+
+The table gives each check's figures.
 
 ==================== ======= ================================================================
 Check                Verdict Figures
