@@ -104,7 +104,9 @@ DRC, router violations          0, 0
 Coverage, mutants               100% lines and branches, 28 of 30 and 19 of 20
 =============================== ==================
 
-The misses stand in ``signoff/pending`` with these figures.
+The misses stand in ``signoff/pending`` with these figures. With that file in
+place, a rerun of ``--only slack,clocks,electrical`` on the same database gave
+OPEN for all three checks.
 
 4. Project checks
 =================
