@@ -13,7 +13,7 @@ all: test
 
 help:
 	@echo "make test           lint and every testbench run (the project's test command)"
-	@echo "make probe          ordering-model cases F1 to F6, one run each (outside CI)"
+	@echo "make probe          ordering-finding cases F1 to F7, one run each (outside CI)"
 	@echo "make model          Murphi models of the ordering protocol (outside CI)"
 	@echo "make synth|floorplan|place   flow stages under build/flow"
 	@echo "make signoff-quick  signoff run --only lock,design,bench"
@@ -27,9 +27,9 @@ lint:
 bench:
 	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS)
 
-# Cases F2 and F3 fail on the current RTL (design review, section 4), so
-# these runs are kept out of design.json and make test.
-PROBE_CASES  := F1 F2 F3 F4 F5 F6
+# Directed cases of the ordering findings (design review, section 4), kept
+# out of design.json and make test
+PROBE_CASES  := F1 F2 F3 F4 F5 F6 F7
 
 probe:
 	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS) \

@@ -271,10 +271,12 @@ below after the second review. The models' proposed text is in the ordering
 models document, section 8. Each model counterexample was then driven at the
 block's ports as a directed case of the testbench (``make probe``, test
 ``probe_models``, one run for each finding), outside the twelve runs of the
-bench. On the frozen RTL, F2 and F3 fail and are open RTL faults. F1, F4, F5
-and F6 pass, and each of those cases was seen to fail on a copy of the RTL
-with the fault planted. The specification text of section 8 is not yet
-adopted for any of them.
+bench. On the first frozen RTL (commit f57a7bf), F2 and F3 failed. F1, F4,
+F5 and F6 passed, and each of those cases was seen to fail on a copy of the
+RTL with the fault planted. The RTL revision of specification section 12
+fixes F2 and F3, and F7, which was found by working through the F2 fix, and
+all seven cases pass on it. The specification states each rule that the
+fixes adopt (sections 3.6 and 3.8).
 
 .. list-table::
    :header-rows: 1
@@ -309,19 +311,20 @@ adopted for any of them.
        younger store S2 (byte 0) leaves after its settle cycle, and a later
        load of byte 0 forwards S1's older byte.
      - high
-     - open RTL fault: case F2 fails at cycle 59, where a load of byte 0
-       forwards S1's older byte (8d) instead of S2's (b4); a wait bit for
-       every load to the same line, as proposed, passes on a copy of the RTL
+     - fixed in the revised RTL: every load to the same line sets a wait bit,
+       whatever its bytes (specification, section 3.6). Case F2 failed at
+       cycle 59 on the first frozen RTL, where a load of byte 0 forwarded S1's
+       older byte, and passes now
    * - F3
      - A held response of a committed load is withdrawn
      - A load commits while its response is held. Once ``P`` passes its
        bundle the age wraps, and a later flush withdraws the response of the
        committed load.
      - high
-     - open RTL fault: case F3 fails at cycle 34, where ``cl1_rsp_valid``
-       falls while ``rsp_ready`` is low for a committed load; the
-       withdrawal compares a wrapped age key. This also breaks the interface
-       specification as written (sections 1 and 4.3)
+     - fixed in the revised RTL: a held response whose load has committed is
+       flagged and never withdrawn (specification, section 3.8). Case F3
+       failed at cycle 34 on the first frozen RTL, where ``cl1_rsp_valid``
+       fell for a committed load, and passes now
    * - F4
      - Acknowledgement on the flush-applying edge
      - An acknowledgement computed on the edge that applies a flush, for an
@@ -346,3 +349,14 @@ adopted for any of them.
      - high
      - RTL passes (case F6): a load taken on the handshake edge is
        answered replay with cause 6
+   * - F7
+     - Retained stores freed out of drain order
+     - With the F2 fix, an older store S1 and a younger store S2 of one line
+       are both retained for one load and freed when it issues, lowest entry
+       first. With S2 in the lower entry, a load taken right behind the
+       waiting load compares against S1 alone and forwards its older byte.
+     - high
+     - fixed in the revised RTL: a retained store whose wait bits are clear
+       leaves the compare, and a wait bit clears one edge after its load
+       issues (specification, section 3.6). Case F7 failed at cycle 6400
+       before the fix (12 of its 160 configurations) and passes now

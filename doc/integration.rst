@@ -97,7 +97,10 @@ axi_rst_n   2 ``axi_clk`` cycles         the AXI4-Lite slave, CONFIG and IRQ_ENA
 At power-up both resets are asserted together and released in either order.
 Either reset may also be asserted alone at any time. While a reset is low, the
 ports behind it accept nothing, and an access may be made in the first cycle
-after it ends. With only ``rst_n`` low, the AXI4-Lite slave keeps working,
+after it ends. The cache ports are driven from registers, so ``dc*_valid``
+falls one cycle after ``rst_n``, and a cache bank may take one write of a
+committed store in the first cycle of the reset. A cache that is reset with
+the block can ignore it. With only ``rst_n`` low, the AXI4-Lite slave keeps working,
 reads of ``clk``-domain registers return their reset values and writes to them
 are ignored. With only ``axi_rst_n`` low, the ``clk`` domain keeps working with
 the reset value of CONFIG.

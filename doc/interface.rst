@@ -174,23 +174,34 @@ axi_rst_n   2 axi_clk      Returns the AXI4-Lite slave to idle, abandons any
                            IRQ_ENABLE to their reset values; ``irq`` is low.
 =========== ============== ===================================================
 
-The minimum lengths cover one ``axi_clk`` edge inside every ``rst_n`` pulse
-and two inside every ``axi_rst_n`` pulse, so registers that one domain reads
-from the other have settled before the reset ends.
+The ``clk`` domain resets its control state from a registered copy of
+``rst_n``, so that state holds its reset values from the end of the second
+cycle of ``rst_n``. The minimum lengths leave one ``axi_clk`` edge after that
+point inside every ``rst_n`` pulse, and two ``axi_clk`` edges inside every
+``axi_rst_n`` pulse, so registers that one domain reads from the other have
+settled before the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``rst_n`` is low, from the first cycle, ``cl*_req_ready``, ``cl*_rsp_valid``,
-``dc*_valid``, ``sq_ack``, ``sq_replay_valid`` and ``sq_flush_done`` are low
-and every ``clk`` input is ignored. While ``axi_rst_n`` is low, from the first
-cycle, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low. An access may be made
-in the first cycle after either reset ends.
+``sq_ack``, ``sq_replay_valid`` and ``sq_flush_done`` are low. ``dc*_valid``
+is driven from a register and falls at the first edge of ``rst_n``, so it is
+low from the second cycle. A write offered in the first cycle of the reset is
+that of a committed store, and the cache may take it. ``dc*_ready`` is the
+only ``clk`` input read in that cycle, and every ``clk`` input is ignored from
+the second cycle on. While ``axi_rst_n`` is low, from the first cycle,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+``s_axi_rvalid`` and ``irq`` are low. An access may be made in the first cycle
+after either reset ends.
 
 ``rst_n`` alone leaves the AXI4-Lite slave working. Reads then return the reset
 values of the ``clk`` domain registers, and writes to those registers are
-ignored. ``axi_rst_n`` alone leaves the ``clk`` domain working with the reset
-value of CONFIG. After a BIST pass the ``clk`` domain must be reset before
-functional use.
+ignored. A write to a ``clk`` domain register is applied at the end of the
+first ``clk`` cycle in which its ``s_axi_bvalid`` is high. It is ignored if
+``rst_n`` is low in that cycle or in the cycle before it, and takes effect
+otherwise. A write made in the first cycle after ``rst_n`` ends therefore
+takes effect. ``axi_rst_n`` alone leaves the ``clk`` domain working with the
+reset value of CONFIG. After a BIST pass the ``clk`` domain must be reset
+before functional use.
 
 4. Operation
 ============

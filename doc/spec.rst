@@ -91,10 +91,10 @@ Edge  Register                Place           Work in the cycle before the edge
 e0    input register, slot    requester edge  port to register; queue slot taken, store data
                                               or load payload with parity written to the
                                               requester's macros
-e1    bank request, entry     centre          crossbar, round-robin arbitration, free-entry
+e1    bank request            centre          crossbar, round-robin arbitration
+e2    compare, entry          bank            bundle ages, tag equality, byte overlap, byte
+                                              cover, older and younger masks, free-entry
                                               pick and entry write
-e2    compare                 bank            bundle ages, tag equality, byte overlap, byte
-                                              cover, older and younger masks
 e3    pick 1                  bank            youngest older overlapping store (loads) or
                                               oldest younger overlapping load (stores),
                                               D to 4
@@ -114,10 +114,12 @@ payload and status.
 3.2 Bank entry
 --------------
 
-An operation takes a bank entry on the edge on which it enters the bank (e1),
-so a request compares against every entry written on an earlier edge. A load
-searches stores and a store searches loads, so a request never matches its own
-entry.
+An operation takes its bank entry at the end of its compare (e2), written
+from the e1 register, so the crossbar's grant ends at that register. The
+entry of each request is therefore in place when the next request compares,
+and a request compares against the entries of every request that entered the
+bank before it. A load searches stores and a store searches loads, so a
+request never matches its own entry.
 
 An entry holds the fields below.
 
@@ -150,7 +152,10 @@ greater). One tree serves both, with the key inverted for stores.
 ``P`` is the oldest of the next bundle to commit and the bundle of each
 cluster queue's oldest occupied slot. A queue slot outlives its bank entry
 (section 3.7), so ``P`` covers every store still in a bank, drained or not.
-``P`` only moves forward and is reported on ``sq_oldest_bundle``.
+``P`` only moves forward. Each unit measures ages from its own registered
+copy of ``P``, one cycle old, and ``sq_oldest_bundle`` is registered beside
+those copies. The port therefore shows ``P`` one cycle after the commit and
+flush unit forms it, and never a bundle younger than a copy in use.
 
 3.4 Entry allocation and the reserve
 ------------------------------------
@@ -190,15 +195,27 @@ two cycles.
 On the handshake edge ``T`` the entry enters a settle cycle, in which the
 drain unit compares the drained line with every cluster's input register. The
 entry then holds one wait bit for each cluster whose input register holds a
-load to the same line with at least one common byte, and is freed when all of
-them are clear. A wait bit clears when that cluster's input register issues.
-A store that no waiting load overlaps is freed straight after the settle
-cycle. A load accepted no later than ``T`` is either comparing at ``T`` or
+load to the same line, a load that issues in the settle cycle included. A wait
+bit clears on the edge after that cluster's input register issues, so the load
+still finds the entry when it compares. A store with no load of its line in an
+input register is freed straight after the settle cycle. The byte enables are
+not compared, so a store drained while an older store of its line is retained
+stays at least as long as that store. Otherwise a later load could forward a
+byte of the older store that the younger one has already replaced in the
+cache. A load accepted no later than ``T`` is either comparing at ``T`` or
 waiting in its input register, so it sees the store. Loads are never held for
 an entry (section 3.4). A load that waits in its input register for a queue
 slot gives up its hold, and if it held a drained store it is answered replay
 with cause 6, because that store may hold the slot the load waits for. So
 retention always ends.
+
+A retained entry whose wait bits are all clear takes no further part in the
+compare. Every load that compares from then on was accepted after the cache
+write of the store, so it reads the store's bytes from the cache. Retained
+entries are freed one per cycle, lowest entry first, which need not be their
+drain order. An entry that stayed in the compare until it is freed could
+outlive a younger store of its line, and a later load would then forward the
+older store's byte.
 
 3.7 Queue slots
 ---------------
@@ -222,17 +239,25 @@ pointer, the pointer moves back with the ring.
 3.8 Commit and flush
 --------------------
 
-``sq_commit_valid`` and ``sq_flush_valid`` are registered and applied one
-cycle later to every queue, bank, pipeline stage and the replay unit, all
-measured from the same ``P``. Commit marks stores committed and frees loads.
-Flush removes the uncommitted entries whose age is at least the flushed
-bundle's age. Stages e0 to e8 annul flushed operations, and the output
-register withdraws a flushed held response. ``sq_flush_done`` follows one
-cycle later. The flushed age is clamped to the next bundle to commit, so a
-flush never removes committed work, and no request enters a bank in the cycle
-in which a flush is applied. ``P`` is registered from the previous cycle's next
-bundle to commit and queue heads, so it lags by one cycle, which only makes it
-older.
+Every queue, bank, the replay unit and the commit and flush unit register
+``sq_commit_valid`` and ``sq_flush_valid`` themselves and apply them one cycle
+later, all measured from the same ``P``. Each of them checks the commit
+against its own count of the next bundle to commit, so a commit of the wrong
+bundle is ignored everywhere, and only the commit and flush unit reports it.
+Commit marks stores committed and frees loads. Flush removes the uncommitted
+entries whose age is at least the flushed bundle's age. Stages e0 to e8 annul
+flushed operations, and the output register withdraws a flushed held response.
+``sq_flush_done`` follows one cycle later. The flushed age is clamped to the
+next bundle to commit, so a flush never removes committed work, and no request
+enters a bank in the cycle in which a flush is applied. ``P`` is registered
+from the previous cycle's next bundle to commit and queue heads, so it lags by
+one cycle, which only makes it older.
+
+A held response whose load has committed is never withdrawn. Once ``P`` passes
+a committed bundle, the age of that bundle wraps and would pass the flush test
+of a younger flush. The output register therefore keeps a flag that is set
+when the held load's bundle commits and cleared when the next response is
+loaded, and a flagged response is never withdrawn.
 
 REPLAY_COUNT counts each load answered replay or dropped once, at the output
 register. FORWARD_COUNT counts forward responses that enter the output
@@ -338,8 +363,9 @@ Bits    Content
 
 Each macro takes one write per cycle. When several events reach one macro in a
 cycle, the event of the oldest bundle is written and the others keep only
-their flags. The CSR reads a record through the read port, which nothing else
-uses outside BIST.
+their flags. The chosen event is registered and written one cycle after its
+flag is set, unless a flush or commit clears its bundle in that cycle. The CSR
+reads a record through the read port, which nothing else uses outside BIST.
 
 5. Memories
 ===========
@@ -394,6 +420,49 @@ synchronizer. Flops are reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Only control state is reset. The minimum reset lengths and
 the effect of each reset alone are given in the interface specification,
 section 3.
+
+Each unit registers ``rst_n`` in a flop of its own and resets its control
+state from that copy, one cycle after ``rst_n``. The reset port then drives 77
+flops, the gating of the handshake outputs and the read of the ``clk`` domain
+registers, instead of every ``clk`` register, and each copy drives only its
+own unit. The registers below stay on ``rst_n``. All but the last take port
+inputs in the first cycle after ``rst_n``, while the copies are still
+asserted, so that nothing accepted in that cycle is lost.
+
+========================== ================== ==========================================
+Registers                  Unit               Reason
+========================== ================== ==========================================
+input register valid       cluster queue      takes the request accepted in that cycle
+slot 0 state, tail         cluster queue      the first request after reset takes slot 0
+commit and flush           every unit that    take ``sq_commit_valid`` and
+                           applies them       ``sq_flush_valid``
+write register valid       drain              drives ``dc*_valid`` with no gate
+========================== ================== ==========================================
+
+The handshake outputs named in the interface specification, section 3, are
+gated with ``rst_n`` itself, and reads of the ``clk`` domain registers return
+their reset values while ``rst_n`` is low. Nothing but a cache write therefore
+leaves at a port in the first cycle of the reset, before the copies take
+effect. ``dc*_valid`` leaves the write register valid, which keeps the reset
+port off the path to the north edge, and falls at the first edge of
+``rst_n``. In the first cycle the drain unit is not yet in reset, so a write
+it offers there is that of a committed store, and a handshake in that cycle
+completes as in any other. The state it updates is reset one cycle later. The
+control state holds its reset values from the end of the second cycle of
+``rst_n``. The reserve flags of each bank reset to the values of an empty
+bank, because a request accepted in the first cycle after reset is granted in
+the next cycle, before the bank has computed them once.
+
+The configuration registers of the ``clk`` domain, REPLAY_SELECT and START
+included, reset from the copy. A register write reaches the ``clk`` domain in
+the cycle in which its ``s_axi_bvalid`` rises, at least one ``axi_clk`` cycle
+after the transfer, and is applied at the end of that cycle. A write
+transferred in the first ``axi_clk`` cycle after ``rst_n`` ends therefore
+arrives no earlier than the fourth ``clk`` cycle after the reset, and the copy
+is released from the second. A write that arrives while ``rst_n`` is low is
+dropped by a gate on ``rst_n``, and one that arrives in the first cycle after
+the reset is cleared by the copy. Either way it is ignored, as the interface
+specification, section 3, states.
 
 Three modes are timed. The test ports select them and hold static values in
 each mode.
@@ -793,8 +862,13 @@ model and are estimates.
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit f57a7bf, whose RTL files are unchanged through
-the first full pass to GDS. A later RTL change needs a reason from a sign-off
-report, a review finding or a failing test, and names it in its commit. The
-findings of the ordering models that are still open (design review, section 4)
-are such reasons and are not yet acted on.
+The RTL was first frozen at commit f57a7bf. It was revised once after that,
+for three reasons: the ordering findings F2 and F3 failed their directed cases
+(design review, section 4), a further finding F7 failed its case after the F2
+fix, and placement missed the aim of 5% of the period on the reset's fanout
+and on the cache-port valid outputs. The revision pipelines the bank entry and
+the commit check, gives each unit a registered copy of ``rst_n``, drives
+``dc*_valid`` from registers and fixes F2, F3 and F7. The RTL is frozen again
+at the commit that lands this revision. A later RTL change needs a reason from
+a sign-off report, a review finding or a failing test, and names it in its
+commit.

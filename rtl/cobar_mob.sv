@@ -231,7 +231,6 @@ module cobar_mob #(
   // ===========================================================================
   // ordering state
   logic [5:0]         oldest;
-  logic               commit_apply;
   logic [3:0]         head_valid;
   logic [3:0][5:0]    head_bundle;
 
@@ -264,9 +263,9 @@ module cobar_mob #(
   logic [3:0]         hold_lost;
   logic [3:0]         settle_valid;
   logic [3:0][25:0]   settle_tag;
-  logic [3:0][15:0]   settle_be;
 
   // search results
+  logic [3:0]         bank_present;
   logic [3:0]         bank_valid;
   logic [3:0]         bank_store;
   logic [3:0][1:0]    bank_cluster;
@@ -379,7 +378,6 @@ module cobar_mob #(
     .head_valid         (head_valid),
     .head_bundle        (head_bundle),
     .oldest             (oldest),
-    .commit_apply       (commit_apply),
     .replay_counted     (replay_counted),
     .forward_counted    (forward_counted),
     .violation_found    (bank_violation_counted),
@@ -414,7 +412,8 @@ module cobar_mob #(
     .rsp_data            (rsp_data[0]),
     .rsp_payload         (rsp_payload[0]),
     .oldest              (oldest),
-    .commit_apply        (commit_apply),
+    .sq_commit_valid     (sq_commit_valid),
+    .sq_commit_bundle    (sq_commit_bundle),
     .sq_flush_valid      (sq_flush_valid),
     .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[0]),
@@ -494,7 +493,8 @@ module cobar_mob #(
     .rsp_data            (rsp_data[1]),
     .rsp_payload         (rsp_payload[1]),
     .oldest              (oldest),
-    .commit_apply        (commit_apply),
+    .sq_commit_valid     (sq_commit_valid),
+    .sq_commit_bundle    (sq_commit_bundle),
     .sq_flush_valid      (sq_flush_valid),
     .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[1]),
@@ -574,7 +574,8 @@ module cobar_mob #(
     .rsp_data            (rsp_data[2]),
     .rsp_payload         (rsp_payload[2]),
     .oldest              (oldest),
-    .commit_apply        (commit_apply),
+    .sq_commit_valid     (sq_commit_valid),
+    .sq_commit_bundle    (sq_commit_bundle),
     .sq_flush_valid      (sq_flush_valid),
     .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[2]),
@@ -654,7 +655,8 @@ module cobar_mob #(
     .rsp_data            (rsp_data[3]),
     .rsp_payload         (rsp_payload[3]),
     .oldest              (oldest),
-    .commit_apply        (commit_apply),
+    .sq_commit_valid     (sq_commit_valid),
+    .sq_commit_bundle    (sq_commit_bundle),
     .sq_flush_valid      (sq_flush_valid),
     .sq_flush_bundle     (sq_flush_bundle),
     .head_valid          (head_valid[3]),
@@ -743,7 +745,6 @@ module cobar_mob #(
     .hold_load        (hold_load),
     .settle_valid     (settle_valid),
     .settle_tag       (settle_tag),
-    .settle_be        (settle_be),
     .retaining        (retaining),
     .settle_hold      (settle_hold),
     .settle_overlap   (settle_overlap),
@@ -757,7 +758,8 @@ module cobar_mob #(
     .clk                     (clk),
     .rst_n                   (rst_n),
     .oldest                  (oldest),
-    .commit_apply            (commit_apply),
+    .sq_commit_valid         (sq_commit_valid),
+    .sq_commit_bundle        (sq_commit_bundle),
     .sq_flush_valid          (sq_flush_valid),
     .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[0]),
@@ -774,6 +776,7 @@ module cobar_mob #(
     .settle_hold             (settle_hold[0]),
     .settle_overlap          (settle_overlap[0]),
     .retaining               (retaining[0]),
+    .result_present          (bank_present[0]),
     .result_valid            (bank_valid[0]),
     .result_store            (bank_store[0]),
     .result_cluster          (bank_cluster[0]),
@@ -812,7 +815,8 @@ module cobar_mob #(
     .clk                     (clk),
     .rst_n                   (rst_n),
     .oldest                  (oldest),
-    .commit_apply            (commit_apply),
+    .sq_commit_valid         (sq_commit_valid),
+    .sq_commit_bundle        (sq_commit_bundle),
     .sq_flush_valid          (sq_flush_valid),
     .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[1]),
@@ -829,6 +833,7 @@ module cobar_mob #(
     .settle_hold             (settle_hold[1]),
     .settle_overlap          (settle_overlap[1]),
     .retaining               (retaining[1]),
+    .result_present          (bank_present[1]),
     .result_valid            (bank_valid[1]),
     .result_store            (bank_store[1]),
     .result_cluster          (bank_cluster[1]),
@@ -867,7 +872,8 @@ module cobar_mob #(
     .clk                     (clk),
     .rst_n                   (rst_n),
     .oldest                  (oldest),
-    .commit_apply            (commit_apply),
+    .sq_commit_valid         (sq_commit_valid),
+    .sq_commit_bundle        (sq_commit_bundle),
     .sq_flush_valid          (sq_flush_valid),
     .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[2]),
@@ -884,6 +890,7 @@ module cobar_mob #(
     .settle_hold             (settle_hold[2]),
     .settle_overlap          (settle_overlap[2]),
     .retaining               (retaining[2]),
+    .result_present          (bank_present[2]),
     .result_valid            (bank_valid[2]),
     .result_store            (bank_store[2]),
     .result_cluster          (bank_cluster[2]),
@@ -922,7 +929,8 @@ module cobar_mob #(
     .clk                     (clk),
     .rst_n                   (rst_n),
     .oldest                  (oldest),
-    .commit_apply            (commit_apply),
+    .sq_commit_valid         (sq_commit_valid),
+    .sq_commit_bundle        (sq_commit_bundle),
     .sq_flush_valid          (sq_flush_valid),
     .sq_flush_bundle         (sq_flush_bundle),
     .request_valid           (request_valid[3]),
@@ -939,6 +947,7 @@ module cobar_mob #(
     .settle_hold             (settle_hold[3]),
     .settle_overlap          (settle_overlap[3]),
     .retaining               (retaining[3]),
+    .result_present          (bank_present[3]),
     .result_valid            (bank_valid[3]),
     .result_store            (bank_store[3]),
     .result_cluster          (bank_cluster[3]),
@@ -976,6 +985,7 @@ module cobar_mob #(
   mob_data_xbar u_data_xbar (
     .clk             (clk),
     .rst_n           (rst_n),
+    .bank_present    (bank_present),
     .bank_valid      (bank_valid),
     .bank_store      (bank_store),
     .bank_cluster    (bank_cluster),
@@ -1039,8 +1049,7 @@ module cobar_mob #(
     .dc_poison       (dc_poison),
     .poison_event    (drain_poison_event),
     .settle_valid    (settle_valid),
-    .settle_tag      (settle_tag),
-    .settle_be       (settle_be)
+    .settle_tag      (settle_tag)
   );
 
   // ===========================================================================
@@ -1052,7 +1061,8 @@ module cobar_mob #(
     .scan_enable             (scan_enable),
     .mbist_mode              (mbist_mode),
     .oldest                  (oldest),
-    .commit_apply            (commit_apply),
+    .sq_commit_valid         (sq_commit_valid),
+    .sq_commit_bundle        (sq_commit_bundle),
     .sq_flush_valid          (sq_flush_valid),
     .sq_flush_bundle         (sq_flush_bundle),
     .violation_valid         (bank_violation),

@@ -37,12 +37,24 @@ module mob_addr_xbar (
   // retention of drained stores
   input  logic [3:0]            settle_valid,
   input  logic [3:0][25:0]      settle_tag,
-  input  logic [3:0][15:0]      settle_be,
   input  logic [3:0][3:0]       retaining,
   output logic [3:0][3:0]       settle_hold,
   output logic [3:0]            settle_overlap,
   output logic [3:0]            hold_lost
 );
+
+  // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // The round-robin pointers reset from the unit's own registered copy of
+  // rst_n, a cycle late. The flush register takes the sequencer port and
+  // stays on rst_n.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Eligibility
@@ -118,7 +130,7 @@ module mob_addr_xbar (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         pointer[bank] <= 2'd0;
       end else if (granted[bank]) begin
         pointer[bank] <= winner[bank] + 2'd1;
@@ -156,8 +168,12 @@ module mob_addr_xbar (
   // ---------------------------------------------------------------------------
   // Retention
   // ---------------------------------------------------------------------------
-  // A drained store is kept for each load waiting in an input register that
-  // overlaps it, until that load issues. A load that waits for a queue slot
+  // A drained store is kept for each load to its line in an input register
+  // in its settle cycle, including a load issuing in that cycle, until that
+  // load has compared. The bytes are not compared, so every store of a line
+  // drained while a load waits stays as long as the older ones, and a later
+  // load never forwards an older store's byte that a younger drained store
+  // has already overwritten in the cache. A load that waits for a queue slot
   // gives up its hold, because the slot may be held by that very store, and
   // if it held one it is answered replay.
   logic [3:0][3:0] settle_match;
@@ -165,11 +181,10 @@ module mob_addr_xbar (
   for (genvar bank = 0; bank < 4; bank++) begin : g_retention
     for (genvar cluster = 0; cluster < 4; cluster++) begin : g_cluster
       assign settle_match[bank][cluster] = settle_valid[bank] && op_valid[cluster] && !op_store[cluster]
-                                        && (op_bank[cluster] == 2'(bank)) && (op_tag[cluster] == settle_tag[bank])
-                                        && ((op_be[cluster] & settle_be[bank]) != 16'd0);
+                                        && (op_bank[cluster] == 2'(bank)) && (op_tag[cluster] == settle_tag[bank]);
       assign hold_load[bank][cluster]    = op_valid[cluster] && !op_store[cluster] && op_room[cluster]
                                         && (op_bank[cluster] == 2'(bank)) && !op_issue[cluster];
-      assign settle_hold[bank][cluster]  = settle_match[bank][cluster] && hold_load[bank][cluster];
+      assign settle_hold[bank][cluster]  = settle_match[bank][cluster] && op_room[cluster];
     end
     assign settle_overlap[bank] = settle_match[bank] != 4'd0;
   end

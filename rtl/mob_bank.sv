@@ -11,7 +11,8 @@ module mob_bank #(
 
   // ordering state
   input  logic [5:0]  oldest,
-  input  logic        commit_apply,
+  input  logic        sq_commit_valid,
+  input  logic [5:0]  sq_commit_bundle,
   input  logic        sq_flush_valid,
   input  logic [5:0]  sq_flush_bundle,
 
@@ -32,6 +33,7 @@ module mob_bank #(
   output logic [3:0]  retaining,
 
   // search result (e4)
+  output logic        result_present,
   output logic        result_valid,
   output logic        result_store,
   output logic [1:0]  result_cluster,
@@ -136,29 +138,57 @@ module mob_bank #(
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // Control state resets from the unit's own registered copy of rst_n, a
+  // cycle late. Only the registers that take the sequencer port stay on
+  // rst_n, so that a commit or flush in the first cycle after reset holds.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Ordering state
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle}, which order like
   // (bundle - origin) mod 64 without a subtraction. The origin is a local copy
   // of the oldest held bundle, one cycle old, and the flush key is taken from
-  // the port against the same origin.
+  // the port against the same origin. The commit is checked here too, against
+  // the local count of the next bundle to commit.
   // Synthesis keeps these registers, because each unit's copy has to stay
   // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
+  logic       commit_apply;
   logic [6:0] next_commit;
+  logic [6:0] next_commit_next;
   logic       flush_valid;
   logic [6:0] flush_key;
 
+  assign next_commit_next = next_commit + 7'(commit_apply);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      origin      <= 6'd0;
+      next_commit <= 7'd0;
+    end else begin
+      origin      <= oldest;
+      next_commit <= next_commit_next;
+    end
+  end
+
+  // Sequencer port
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      origin      <= 6'd0;
-      next_commit <= 7'd0;
-      flush_valid <= 1'b0;
+      commit_apply <= 1'b0;
+      flush_valid  <= 1'b0;
     end else begin
-      origin      <= oldest;
-      next_commit <= next_commit + 7'(commit_apply);
-      flush_valid <= sq_flush_valid;
+      commit_apply <= sq_commit_valid && (sq_commit_bundle == next_commit_next[5:0]);
+      flush_valid  <= sq_flush_valid;
     end
   end
 
@@ -251,6 +281,7 @@ module mob_bank #(
   logic        e1_valid;
   logic        e1_store;
   logic        e1_search;
+  logic        e1_wrap;
   logic [5:0]  e1_bundle;
   logic [25:0] e1_tag;
   logic [15:0] e1_be;
@@ -258,7 +289,7 @@ module mob_bank #(
   logic [4:0]  e1_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       e1_valid <= 1'b0;
     end else begin
       e1_valid <= request_valid;
@@ -269,6 +300,7 @@ module mob_bank #(
     if (request_valid) begin
       e1_store   <= request_store;
       e1_search  <= request_allocate;
+      e1_wrap    <= request_bundle < oldest;
       e1_bundle  <= request_bundle;
       e1_tag     <= request_tag;
       e1_be      <= request_be;
@@ -289,7 +321,7 @@ module mob_bank #(
   logic       allocate;
   logic [4:0] allocate_entry;
 
-  assign e1_flushed     = flushed_by(flush_valid, age_key(e1_bundle, origin), flush_key);
+  assign e1_flushed     = flushed_by(flush_valid, {e1_wrap, e1_bundle}, flush_key);
   assign free_search    = lowest_set(~valid);
   assign e1_entry       = e1_search && free_search[5];
   assign allocate       = e1_valid && e1_entry && !e1_flushed;
@@ -304,6 +336,12 @@ module mob_bank #(
   // slot release to the owner queue is a single message. A retained entry
   // goes first, which leaves the late overlap test to choose only between
   // the settling entry and nothing. At most one entry settles per cycle.
+  //
+  // Retained entries of one line may be freed in any order, because an
+  // entry leaves the compare as soon as its wait bits are clear. A wait bit
+  // therefore clears on the edge after its load issues, from the registered
+  // hold, so the load still finds the entry when it compares.
+  logic [3:0]         hold_last;
   logic [ENTRIES-1:0] free_ready;
   logic [ENTRIES-1:0] settling;
   logic [5:0]         free_search_retained;
@@ -343,6 +381,14 @@ module mob_bank #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      hold_last <= 4'd0;
+    end else begin
+      hold_last <= hold_load;
+    end
+  end
+
   always_comb begin
     retaining = 4'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -350,50 +396,80 @@ module mob_bank #(
         retaining = retaining | wait_bits[entry];
       end
     end
+    retaining = retaining & hold_last;
   end
 
   // ---------------------------------------------------------------------------
   // Free count
   // ---------------------------------------------------------------------------
   // The free count for the reserve is kept in a register. Loads freed by a
-  // commit and the entry freed after retention count on their edge, but
-  // entries removed by a flush count a cycle late, which only errs towards
-  // the reserve in the cycle after a flush. free_plenty and free_any hold for
-  // the request granted in the next cycle, after this edge's allocation and
-  // that of the request granted in this cycle.
-  logic [5:0] free_count;
-  logic [5:0] flush_freed;
-  logic [3:0] commit_owner;
-  logic [2:0] commit_freed;
-  logic [5:0] free_base;
-  logic [5:0] free_next;
-  logic       granted_entry;
+  // commit and the entry freed after retention count on their edge. Entries
+  // removed by a flush are left out, and the count is taken again from the
+  // entries in the cycle after the flush, so for that one cycle the reserve
+  // is larger than needed. free_plenty and free_any hold for the request
+  // granted in the next cycle, after this edge's allocation and that of the
+  // request granted in this cycle. They reset high, the value for an empty
+  // bank, because a request accepted in the first cycle after rst_n is
+  // granted in the cycle after, and the unit reset still holds them then.
+  logic [5:0]      free_count;
+  logic            free_recount;
+  logic [5:0]      free_known;
+  logic [3:0]      commit_owner;
+  logic [2:0]      commit_loads;
+  logic [2:0]      commit_freed;
+  logic [5:0]      free_base;
+  logic [5:0]      free_next;
+  logic            granted_entry;
+  logic [1:0]      free_taken;
+  logic [2:0]      free_shift;
+  logic [7:0]      free_above;
 
+  // The loads that a commit will free are counted a cycle ahead, from the
+  // bundle that the next cycle's commit can only be.
   always_comb begin
     commit_owner = 4'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (commit_hit[entry] && !store[entry] && !flushed[entry]) begin
+      if (valid[entry] && !store[entry] && !flushed[entry] && (bundle[entry] == next_commit_next[5:0])) begin
         commit_owner[owner[entry]] = 1'b1;
       end
     end
   end
 
-  assign commit_freed  = 3'(commit_owner[0]) + 3'(commit_owner[1]) + 3'(commit_owner[2]) + 3'(commit_owner[3]);
-  assign free_base     = free_count + flush_freed + 6'(commit_freed) - 6'(allocate);
-  assign free_next     = free_base + 6'(free_now);
+  always_ff @(posedge clk) begin
+    commit_loads <= 3'(commit_owner[0]) + 3'(commit_owner[1]) + 3'(commit_owner[2]) + 3'(commit_owner[3]);
+  end
+
+  // This edge's allocation, the free after retention and the granted request
+  // arrive late, so they only choose among thresholds taken in advance.
+  assign commit_freed  = commit_apply ? commit_loads : 3'd0;
+  assign free_known    = free_recount ? count_ones(~valid) - 6'(ENTRIES - BANK_DEPTH) : free_count;
+  assign free_base     = free_known + 6'(commit_freed);
   assign granted_entry = request_valid && request_allocate;
+  assign free_taken    = 2'(allocate) + 2'(granted_entry);
+  assign free_shift    = 3'(free_taken) + 3'(!free_now);
+
+  always_comb begin
+    for (int threshold = 0; threshold < 8; threshold++) begin
+      free_above[threshold] = free_base >= 6'(threshold);
+    end
+    case ({free_now, allocate})
+      2'b10:   free_next = free_base + 6'd1;
+      2'b01:   free_next = free_base - 6'd1;
+      default: free_next = free_base;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_count  <= 6'(BANK_DEPTH);
-      flush_freed <= 6'd0;
-      free_plenty <= 1'b0;
-      free_any    <= 1'b0;
+    if (!unit_rst_n) begin
+      free_count   <= 6'(BANK_DEPTH);
+      free_recount <= 1'b0;
+      free_plenty  <= 1'b1;
+      free_any     <= 1'b1;
     end else begin
-      free_count  <= free_next;
-      flush_freed <= count_ones(flushed);
-      free_plenty <= free_next >= 6'd5 + 6'(granted_entry);
-      free_any    <= free_next >= 6'd1 + 6'(granted_entry);
+      free_count   <= free_next;
+      free_recount <= flush_valid;
+      free_plenty  <= free_above[3'd4 + free_shift];
+      free_any     <= free_above[free_shift];
     end
   end
 
@@ -402,7 +478,7 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < BANK_DEPTH; entry++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         entry_valid[entry]     <= 1'b0;
         entry_committed[entry] <= 1'b0;
         entry_drain[entry]     <= DRAIN_WAITING;
@@ -433,15 +509,15 @@ module mob_bank #(
               entry_drain[entry] <= DRAIN_WAITING;
             end
           end
-          // The cache write is visible from this cycle, so every overlapping
-          // load still held in an input register was accepted before it and
-          // must search.
+          // The cache write is visible from this cycle, so every load of the
+          // line still in an input register, issuing or not, was accepted
+          // before it and must search.
           DRAIN_SETTLE: begin
             entry_drain[entry] <= DRAIN_RETAINED;
             entry_wait[entry]  <= settle_hold;
           end
           default: begin
-            entry_wait[entry] <= entry_wait[entry] & hold_load;
+            entry_wait[entry] <= entry_wait[entry] & hold_last;
           end
         endcase
       end
@@ -467,7 +543,7 @@ module mob_bank #(
   logic [RELEASE_DELAY-1:0][4:0] release_pipe_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       release_pipe_valid <= '0;
     end else begin
       release_pipe_valid <= {release_pipe_valid[RELEASE_DELAY-2:0], free_now};
@@ -488,12 +564,14 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   // A load searches older stores and a store searches younger loads, so a
   // request never meets its own entry. A load without an entry searches
-  // nothing and is answered replay.
+  // nothing and is answered replay. A retained store whose wait bits are
+  // clear is left out, because every load that compares from then on was
+  // accepted after its cache write.
   logic [6:0]         e1_key;
   logic               e1_live;
   logic [ENTRIES-1:0] compare_match;
 
-  assign e1_key  = age_key(e1_bundle, origin);
+  assign e1_key  = {e1_wrap, e1_bundle};
   assign e1_live = e1_valid && !e1_flushed;
 
   always_comb begin
@@ -508,7 +586,7 @@ module mob_bank #(
       end else begin
         ordered = committed[entry] || (key[entry] < e1_key);
       end
-      compare_match[entry] = e1_live && e1_entry && valid[entry] && !flushed[entry]
+      compare_match[entry] = e1_live && e1_entry && valid[entry] && !flushed[entry] && !free_ready[entry]
                           && (store[entry] != e1_store) && same_line && overlap && ordered;
     end
   end
@@ -527,7 +605,7 @@ module mob_bank #(
   logic [ENTRIES-1:0] e2_match;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       e2_valid <= 1'b0;
       e2_match <= '0;
     end else begin
@@ -658,7 +736,7 @@ module mob_bank #(
   logic [3:0]       e3_candidate_cover;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       e3_valid <= 1'b0;
       e3_found <= 4'd0;
     end else begin
@@ -773,17 +851,23 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   // e4: pick 2
   // ---------------------------------------------------------------------------
+  // The crossbar arbitrates on result_valid, so the flush test of e4 is
+  // taken a cycle early from the flush port, against the origin that the
+  // next cycle will use.
   logic        e4_valid;
+  logic        e4_flushed;
   logic        e4_store;
   logic [5:0]  e4_bundle;
   logic        e4_violation;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       e4_valid     <= 1'b0;
+      e4_flushed   <= 1'b0;
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
+      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(sq_flush_bundle, oldest));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -803,13 +887,17 @@ module mob_bank #(
     end
   end
 
-  assign result_valid  = e4_valid && !flushed_by(flush_valid, age_key(e4_bundle, origin), flush_key);
-  assign result_store  = e4_store;
-  assign result_bundle = e4_bundle;
+  // The crossbar selects a requester's result by result_present and takes
+  // the flush test only where it decides, in result_valid. A flushed store's
+  // slot frees in this cycle whatever its done report, and the replay unit
+  // clears a flushed bundle's flag in the cycle it would set it, so only the
+  // count leaves out a violation of a flushed store or load.
+  assign result_present = e4_valid;
+  assign result_valid   = e4_valid && !e4_flushed;
+  assign result_store   = e4_store;
+  assign result_bundle  = e4_bundle;
 
-  // The replay unit clears a flushed bundle's flag in the cycle it would set
-  // it, so only the count leaves out a violation of a flushed load.
-  assign result_violation  = result_valid && e4_violation;
+  assign result_violation  = e4_valid && e4_violation;
   assign counted_violation = result_violation
                           && !flushed_by(flush_valid, age_key(result_violation_bundle, origin), flush_key);
 
@@ -881,7 +969,7 @@ module mob_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       named_valid <= 1'b0;
     end else begin
       named_valid <= (class_any != 8'd0) && !drain_discard;
@@ -904,7 +992,8 @@ module mob_bank #(
     pick_drain_found = drain_select != '0;
   end
 
-  // A bundle is passed once it is committed and holds no waiting store
+  // A bundle is passed once it is committed and holds no waiting store.
+  // Stores committing in this cycle take part.
   logic first_committed;
   logic second_committed;
   logic first_passed;
@@ -917,7 +1006,7 @@ module mob_bank #(
   assign second_passed    = first_passed && second_committed && (class_any[7:4] == 4'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       drain_bundle <= 7'd0;
     end else if (drain_discard) begin
       drain_bundle <= drain_bundle - 7'((drain_bundle[5:0] - bundle[drain_discard_entry]) & 6'h3F);
@@ -929,7 +1018,7 @@ module mob_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       drain_valid <= 1'b0;
     end else if (drain_discard) begin
       drain_valid <= 1'b0;

@@ -30,7 +30,8 @@ module mob_cq #(
 
   // ordering state
   input  logic [5:0]       oldest,
-  input  logic             commit_apply,
+  input  logic             sq_commit_valid,
+  input  logic [5:0]       sq_commit_bundle,
   input  logic             sq_flush_valid,
   input  logic [5:0]       sq_flush_bundle,
   output logic             head_valid,
@@ -169,14 +170,30 @@ module mob_cq #(
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // Control state resets from the unit's own registered copy of rst_n, a
+  // cycle late. The registers that take port inputs, and slot 0 with the
+  // tail, stay on rst_n, because the first request after reset is accepted
+  // into slot 0 while the copy still holds the unit in reset.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Ordering state
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
   // oldest held bundle, and the flush key is taken from the port against the
-  // same origin.
+  // same origin. The commit is checked here too, against the local count of
+  // the next bundle to commit.
   // Synthesis keeps these registers, because each unit's copy has to stay
   // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
+  logic       commit_apply;
   logic [5:0] next_commit;
   logic [5:0] next_commit_next;
   logic       flush_valid;
@@ -188,14 +205,24 @@ module mob_cq #(
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       origin      <= 6'd0;
       next_commit <= 6'd0;
-      flush_valid <= 1'b0;
     end else begin
       origin      <= oldest;
       next_commit <= next_commit_next;
-      flush_valid <= sq_flush_valid;
+    end
+  end
+
+  // Sequencer port
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_apply <= 1'b0;
+      flush_valid  <= 1'b0;
+    end else begin
+      commit_apply <= sq_commit_valid && (sq_commit_bundle == next_commit_next);
+      flush_valid  <= sq_flush_valid;
     end
   end
 
@@ -269,8 +296,8 @@ module mob_cq #(
   assign req_ready  = rst_n && (!in_valid || op_issue);
 
   // accept leaves out rst_n, which keeps the reset port off the slot logic.
-  // Every control register it loads has its own reset, and a macro write
-  // during reset stores a don't-care word.
+  // Every control register it loads is reset until the first cycle after
+  // rst_n, and a macro write during reset stores a don't-care word.
   assign accept = req_valid && (!in_valid || op_issue);
 
   assign op_valid  = in_valid;
@@ -374,7 +401,7 @@ module mob_cq #(
   logic acknowledged;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       acknowledged <= 1'b0;
     end else begin
       acknowledged <= ack_now;
@@ -383,9 +410,13 @@ module mob_cq #(
 
   assign ack = rst_n && acknowledged;
 
+  logic [BANK_DEPTH-1:0] slot_rst_n;
+
+  assign slot_rst_n = {{(BANK_DEPTH - 1){unit_rst_n}}, rst_n};
+
   always_ff @(posedge clk) begin
     for (int position = 0; position < BANK_DEPTH; position++) begin
-      if (!rst_n) begin
+      if (!slot_rst_n[position]) begin
         slot_state[position] <= SLOT_FREE;
       end else if (accept && tail == 5'(position)) begin
         slot_state[position] <= SLOT_BUSY;
@@ -432,7 +463,7 @@ module mob_cq #(
   // A flush that takes the pointer's slot, or finds nothing pending, moves
   // the pointer back to the new tail.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ack_pointer <= 5'd0;
     end else if (ack_now) begin
       ack_pointer <= ring_next(ack_pointer);
@@ -444,26 +475,33 @@ module mob_cq #(
   // The ring is full when the tail meets a head that still holds a slot. A
   // flush always frees a slot.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       head <= 5'd0;
-      tail <= 5'd0;
       full <= 1'b0;
     end else begin
       head <= head_next;
       if (flush_search[5]) begin
-        tail <= flush_search[4:0];
         full <= 1'b0;
       end else begin
-        tail <= tail_next;
         full <= head_search[5] && (accept ? (head_next == ring_next(tail)) : (head_next == tail));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 5'd0;
+    end else if (flush_search[5]) begin
+      tail <= flush_search[4:0];
+    end else begin
+      tail <= tail_next;
     end
   end
 
   // Registered for the oldest-bundle search, which may lag because heads
   // only move forward.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       head_valid <= 1'b0;
     end else begin
       head_valid <= (head != tail) || full;
@@ -493,7 +531,7 @@ module mob_cq #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       undrained <= 6'd0;
     end else begin
       undrained <= undrained + 6'(committed_store) - 6'(drained_here);
@@ -509,7 +547,7 @@ module mob_cq #(
   logic [4:0] read_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_valid <= 1'b0;
     end else begin
       read_valid <= owner_read;
@@ -621,7 +659,7 @@ module mob_cq #(
   logic        e5_live;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       e5_valid <= 1'b0;
     end else begin
       e5_valid <= result_valid;
@@ -659,7 +697,7 @@ module mob_cq #(
   logic        e6_live;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       e6_valid <= 1'b0;
     end else begin
       e6_valid <= e5_live;
@@ -693,7 +731,7 @@ module mob_cq #(
   logic        e7_live;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       e7_valid <= 1'b0;
     end else begin
       e7_valid <= e6_live;
@@ -732,8 +770,12 @@ module mob_cq #(
   // ---------------------------------------------------------------------------
   // e8: output register
   // ---------------------------------------------------------------------------
-  // A held response of a committed load is never withdrawn
+  // A held response of a committed load is never withdrawn. The age test
+  // alone cannot show it, because the key of a committed bundle wraps once
+  // the origin passes it, so the commit of the held load's bundle is kept in
+  // out_committed until the next response is taken.
   logic        out_valid;
+  logic        out_committed;
   logic [5:0]  out_bundle;
   logic        withdraw;
   logic        shown;
@@ -742,7 +784,7 @@ module mob_cq #(
   logic        dropped;
   logic [1:0]  final_status;
 
-  assign withdraw     = out_valid && flushed(out_bundle)
+  assign withdraw     = out_valid && !out_committed && flushed(out_bundle)
                      && (age_key(out_bundle, origin) >= commit_key);
   assign shown        = out_valid && !withdraw;
   assign busy         = shown && !rsp_ready;
@@ -754,7 +796,7 @@ module mob_cq #(
   assign load_done_slot = e7_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       out_valid  <= 1'b0;
       rsp_status <= STATUS_NO_MATCH;
     end else if (take) begin
@@ -762,6 +804,14 @@ module mob_cq #(
       rsp_status <= final_status;
     end else if (withdraw || (shown && rsp_ready)) begin
       out_valid  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n || take) begin
+      out_committed <= 1'b0;
+    end else if (commit_apply && out_valid && (out_bundle == next_commit)) begin
+      out_committed <= 1'b1;
     end
   end
 
@@ -788,7 +838,7 @@ module mob_cq #(
   assign late_now = e7_live && (e7_status != STATUS_REPLAY) && (parity_error || dropped);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       late_valid      <= 1'b0;
       replay_counted  <= 1'b0;
       forward_counted <= 1'b0;

@@ -201,7 +201,7 @@ module mob_csr (
   assign read_index = s_axi_araddr[5:2];
 
   // clk-domain registers read as their reset value of 0 from the first cycle
-  // of rst_n, before their own synchronous reset has taken effect.
+  // of rst_n, before the registered copy of the reset has cleared them.
   always_comb begin
     read_value = 32'd0;
     if (register_mapped(s_axi_araddr)) begin
@@ -257,6 +257,20 @@ module mob_csr (
   // ===========================================================================
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // The clk-domain registers reset from the unit's own registered copy of
+  // rst_n, a cycle late. A register write reaches this domain two cycles
+  // after its transfer at the earliest, so a write made after rst_n is never
+  // lost to the late copy.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Register writes
   // ---------------------------------------------------------------------------
   // A write toggles write_toggle on an axi_clk edge and the clk domain acts
@@ -294,7 +308,7 @@ module mob_csr (
   assign status_clear  = status_clear_write ? write_data[2:0] : 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       status <= 3'd0;
     end else begin
       status <= (status & ~status_clear) | status_set;
@@ -307,21 +321,25 @@ module mob_csr (
   // bist_pass is set by the start pulse itself, because the controllers
   // still show the done of the previous pass in that cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       bist_start <= 1'b0;
-      bist_pass  <= 1'b0;
     end else begin
       bist_start <= bist_start_write && mbist_mode && !(|bist_busy);
-      if (bist_start) begin
-        bist_pass <= 1'b1;
-      end else if (bist_all_done) begin
-        bist_pass <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
+      bist_pass <= 1'b0;
+    end else if (bist_start) begin
+      bist_pass <= 1'b1;
+    end else if (bist_all_done) begin
+      bist_pass <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
       bist_cycles <= 16'd0;
     end else if (bist_start) begin
       bist_cycles <= 16'd1;
@@ -334,7 +352,7 @@ module mob_csr (
   // Event counters
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       replay_count    <= 32'd0;
       violation_count <= 32'd0;
       forward_count   <= 32'd0;
@@ -349,7 +367,7 @@ module mob_csr (
   // REPLAY_SELECT
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       replay_select       <= 8'd0;
       replay_select_write <= 1'b0;
     end else begin

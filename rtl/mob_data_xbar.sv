@@ -7,6 +7,7 @@ module mob_data_xbar (
   input  logic                  rst_n,
 
   // bank results (e4)
+  input  logic [3:0]            bank_present,
   input  logic [3:0]            bank_valid,
   input  logic [3:0]            bank_store,
   input  logic [3:0][1:0]       bank_cluster,
@@ -65,6 +66,18 @@ module mob_data_xbar (
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // Control state resets from the unit's own registered copy of rst_n, a
+  // cycle late, which keeps the reset port to a few flops.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Read-port arbitration per owner
   // ---------------------------------------------------------------------------
   // Forward reads go first, round-robin by bank. A drain read takes the
@@ -113,7 +126,7 @@ module mob_data_xbar (
 
   always_ff @(posedge clk) begin
     for (int owner = 0; owner < 4; owner++) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         forward_pointer[owner] <= 2'd0;
         drain_pointer[owner]   <= 2'd0;
       end else begin
@@ -144,12 +157,12 @@ module mob_data_xbar (
       store_done[requester]      = 1'b0;
       store_done_slot[requester] = bank_slot[0];
       for (int bank = 0; bank < 4; bank++) begin
-        if (bank_valid[bank] && bank_cluster[bank] == 2'(requester)) begin
+        if (bank_present[bank] && bank_cluster[bank] == 2'(requester)) begin
           if (bank_store[bank]) begin
             store_done[requester]      = 1'b1;
             store_done_slot[requester] = bank_slot[bank];
           end else begin
-            result_valid[requester]   = 1'b1;
+            result_valid[requester]   = bank_valid[bank];
             result_status[requester]  = forward_lost[bank] ? STATUS_REPLAY : bank_status[bank];
             result_cause[requester]   = forward_lost[bank] ? CAUSE_CONFLICT : bank_cause[bank];
             result_owner[requester]   = bank_owner[bank];

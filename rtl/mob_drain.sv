@@ -43,9 +43,20 @@ module mob_drain (
 
   // line of the store that drained on the last edge
   output logic [3:0]            settle_valid,
-  output logic [3:0][25:0]      settle_tag,
-  output logic [3:0][15:0]      settle_be
+  output logic [3:0][25:0]      settle_tag
 );
+
+  // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // Control state resets from the unit's own registered copy of rst_n, a
+  // cycle late, which keeps the reset port to a few flops.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Read pipeline per bank
@@ -84,7 +95,7 @@ module mob_drain (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       issue_valid <= 4'd0;
       read_valid  <= 4'd0;
     end else begin
@@ -121,6 +132,10 @@ module mob_drain (
     end
   end
 
+  // The write register valid drives dc*_valid and resets on rst_n itself,
+  // which keeps the reset port off the path to the cache ports. In the first
+  // cycle of rst_n the unit still runs, so a write offered then is a
+  // committed store, and a cache that takes it completes a normal handshake.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 4'd0;
@@ -159,12 +174,12 @@ module mob_drain (
     end
 
     // Ports
-    assign dc_valid[bank]  = rst_n && write_valid[bank];
+    assign dc_valid[bank]  = write_valid[bank];
     assign dc_poison[bank] = write_valid[bank] && write_poison[bank];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       poison_event <= 1'b0;
       settle_valid <= 4'd0;
     end else begin
@@ -184,7 +199,6 @@ module mob_drain (
   // Loads still to search the drained store are found by its line
   for (genvar bank = 0; bank < 4; bank++) begin : g_settle
     assign settle_tag[bank] = dc_addr[bank][27:2];
-    assign settle_be[bank]  = dc_be[bank];
   end
 
 endmodule

@@ -25,6 +25,18 @@ module mob_mbist #(
   localparam logic [ADDRESS_BITS-1:0] LAST_ADDRESS  = '1;
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // Control state resets from the unit's own registered copy of rst_n, a
+  // cycle late, which keeps the reset port to a few flops.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // March C- elements
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
@@ -62,7 +74,7 @@ module mob_mbist #(
   // The write of a step trails its read by one cycle, so a gap cycle after
   // each element lets its last write land before the next element reads.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       running <= 1'b0;
       gap     <= 1'b0;
     end else if (start && !busy) begin
@@ -99,7 +111,7 @@ module mob_mbist #(
 
   // Read request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       bist_read_enable <= 1'b0;
       write_pending    <= 1'b0;
       read_last        <= 1'b0;
@@ -118,7 +130,7 @@ module mob_mbist #(
 
   // Write request, one cycle behind the read of the same word
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       bist_write_enable <= 1'b0;
     end else begin
       bist_write_enable <= write_pending;
@@ -141,7 +153,7 @@ module mob_mbist #(
   logic compare_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       compare_valid <= 1'b0;
       compare_last  <= 1'b0;
     end else begin
@@ -156,7 +168,7 @@ module mob_mbist #(
 
   // Status
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
       fail <= '0;

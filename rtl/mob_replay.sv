@@ -10,7 +10,8 @@ module mob_replay (
 
   // ordering state
   input  logic [5:0]            oldest,
-  input  logic                  commit_apply,
+  input  logic                  sq_commit_valid,
+  input  logic [5:0]            sq_commit_bundle,
   input  logic                  sq_flush_valid,
   input  logic [5:0]            sq_flush_bundle,
 
@@ -53,28 +54,56 @@ module mob_replay (
   localparam logic [2:0] CAUSE_VIOLATION = 3'd5;
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // Control state resets from the unit's own registered copy of rst_n, a
+  // cycle late. Only the registers that take the sequencer port stay on
+  // rst_n, so that a commit or flush in the first cycle after reset holds.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Ordering state
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
   // oldest held bundle, and the flush key is taken from the port against the
-  // same origin.
+  // same origin. The commit is checked here too, against the local count of
+  // the next bundle to commit.
   // Synthesis keeps these registers, because each unit's copy has to stay
   // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
+  logic       commit_apply;
   logic [5:0] next_commit;
+  logic [5:0] next_commit_next;
   logic       flush_valid;
   logic [6:0] flush_key;
 
+  assign next_commit_next = next_commit + 6'(commit_apply);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      origin      <= 6'd0;
+      next_commit <= 6'd0;
+    end else begin
+      origin      <= oldest;
+      next_commit <= next_commit_next;
+    end
+  end
+
+  // Sequencer port
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      origin      <= 6'd0;
-      next_commit <= 6'd0;
-      flush_valid <= 1'b0;
+      commit_apply <= 1'b0;
+      flush_valid  <= 1'b0;
     end else begin
-      origin      <= oldest;
-      next_commit <= next_commit + 6'(commit_apply);
-      flush_valid <= sq_flush_valid;
+      commit_apply <= sq_commit_valid && (sq_commit_bundle == next_commit_next);
+      flush_valid  <= sq_flush_valid;
     end
   end
 
@@ -190,7 +219,7 @@ module mob_replay (
   assign flag_kept = flag & ~flag_clear;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       flag <= 64'd0;
     end else begin
       flag <= (flag | flag_set) & ~flag_clear;
@@ -218,7 +247,7 @@ module mob_replay (
   assign whole_search = lowest_set_wide(flag_kept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       report_valid     <= 1'b0;
       sq_replay_bundle <= 6'd0;
     end else begin
@@ -298,7 +327,7 @@ module mob_replay (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         record_pending[macro] <= 1'b0;
       end else begin
         record_pending[macro] <= pick_found;
@@ -321,7 +350,7 @@ module mob_replay (
                                  : record_upper[macro] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!unit_rst_n) begin
         written[macro] <= 64'd0;
       end else begin
         for (int number = 0; number < 64; number++) begin
@@ -356,7 +385,7 @@ module mob_replay (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       read_pending <= 1'b0;
     end else begin
       read_pending <= replay_select_write;
@@ -372,7 +401,7 @@ module mob_replay (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       replay_record <= 32'd0;
     end else if (read_pending) begin
       if (!read_written) begin

@@ -19,7 +19,6 @@ module mob_seq_if (
 
   // broadcast to the block
   output logic [5:0]      oldest,
-  output logic            commit_apply,
 
   // event counts for the configuration registers
   input  logic [3:0]      replay_counted,
@@ -32,12 +31,27 @@ module mob_seq_if (
 );
 
   // ---------------------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------------------
+  // Control state resets from the unit's own registered copy of rst_n, a
+  // cycle late. The registers that take the sequencer port stay on rst_n, so
+  // that a commit or flush in the first cycle after reset holds.
+  logic unit_rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Commit
   // ---------------------------------------------------------------------------
   // The commit is checked on its way in, against the value that the next
-  // bundle to commit will have, so commit_apply leaves a register. Each unit
-  // counts the next bundle to commit for itself from commit_apply.
+  // bundle to commit will have. Every unit makes the same check on its own
+  // copy of the next bundle to commit, and this one serves the error report
+  // and the oldest bundle.
   logic       commit_valid;
+  logic       commit_apply;
   logic [5:0] next_commit;
   logic [5:0] next_commit_next;
 
@@ -47,11 +61,17 @@ module mob_seq_if (
     if (!rst_n) begin
       commit_valid <= 1'b0;
       commit_apply <= 1'b0;
-      next_commit  <= 6'd0;
     end else begin
       commit_valid <= sq_commit_valid;
       commit_apply <= sq_commit_valid && (sq_commit_bundle == next_commit_next);
-      next_commit  <= next_commit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      next_commit <= 6'd0;
+    end else begin
+      next_commit <= next_commit_next;
     end
   end
 
@@ -107,7 +127,7 @@ module mob_seq_if (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       oldest           <= 6'd0;
       sq_oldest_bundle <= 6'd0;
     end else begin
@@ -127,10 +147,16 @@ module mob_seq_if (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_apply <= 1'b0;
-      flush_done  <= 1'b0;
     end else begin
       flush_apply <= sq_flush_valid;
-      flush_done  <= flush_apply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= flush_apply;
     end
   end
 
@@ -146,7 +172,7 @@ module mob_seq_if (
   logic [3:0] violation_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       violation_seen <= 4'd0;
     end else begin
       violation_seen <= violation_found;

@@ -352,10 +352,19 @@ module cobar_mob_tb;
 
   // reset tracking
   bit          rst_was_low = 1'b0;
+  bit          rst_n_before = 1'b0;
   int          rst_release_cycle = 0;
   int          rst_low_left;
   int          axi_rst_low_left;
   bit          axi_phase_high = 1'b0;
+
+  // cache writes in the first cycle of rst_n
+  bit          reset_ready_forced = 1'b0;
+  bit [3:0]    reset_ready_value  = '0;
+  bit [3:0]    reset_offered      = '0;
+  bit [3:0]    reset_taken        = '0;
+  int          reset_writes_taken   = 0;
+  int          reset_writes_dropped = 0;
 
   // statistics
   int          accepted_ops = 0;
@@ -757,6 +766,9 @@ module cobar_mob_tb;
       end else begin
         dc_ready[b] = dc_burst_left[b] == 0 && chance(dc_ready_percent[b]);
       end
+      if (reset_ready_forced && !rst_n && !rst_was_low) begin
+        dc_ready[b] = reset_ready_value[b];
+      end
     end
   endfunction
 
@@ -857,6 +869,9 @@ module cobar_mob_tb;
   logic [1:0]  r_held_resp;
   int          wr_edge = 0;
   int          wr_b_edge = 0;
+  bit          wr_b_seen = 1'b0;
+  int          wr_b_cycle = 0;
+  bit          wr_b_applies = 1'b0;
   int          wr_complete = 0;
   int          rd_edge = 0;
   int          rd_cycle = 0;
@@ -997,7 +1012,9 @@ module cobar_mob_tb;
     poison_writes        = 0;
   endfunction
 
-  function automatic void check_reset_outputs();
+  // dc*_valid comes from a register and may still be high in the first
+  // cycle of rst_n. Every other handshake output is gated from that cycle.
+  function automatic void check_reset_outputs(bit first);
     bit quiet;
     // gate-level runs start from a random state, so the first cycles are not judged
     if (cycle <= 2) begin
@@ -1005,14 +1022,54 @@ module cobar_mob_tb;
     end
     quiet = !sq_replay_valid && !sq_flush_done && sq_ack == 4'b0;
     for (int i = 0; i < 4; i++) begin
-      quiet &= !req_ready[i] && !rsp_valid[i] && !dc_valid[i];
+      quiet &= !req_ready[i] && !rsp_valid[i] && (first || !dc_valid[i]);
     end
     if (!quiet) begin
-      fail($sformatf("outputs not low during rst_n: req_ready %b%b%b%b rsp_valid %b%b%b%b dc_valid %b%b%b%b ack %b replay %b flush_done %b",
-                     req_ready[3], req_ready[2], req_ready[1], req_ready[0],
+      fail($sformatf("outputs not low %s of rst_n: req_ready %b%b%b%b rsp_valid %b%b%b%b dc_valid %b%b%b%b ack %b replay %b flush_done %b",
+                     first ? "in the first cycle" : "after the first cycle", req_ready[3], req_ready[2], req_ready[1], req_ready[0],
                      rsp_valid[3], rsp_valid[2], rsp_valid[1], rsp_valid[0],
                      dc_valid[3], dc_valid[2], dc_valid[1], dc_valid[0],
                      sq_ack, sq_replay_valid, sq_flush_done));
+    end
+  endfunction
+
+  // A write offered in the first cycle of rst_n is that of a committed store.
+  // Taken, it drains the oldest undrained store of its bank like any other
+  // write. Not taken, it is lost with the rest of the undrained stores.
+  function automatic void sample_reset_cache();
+    reset_offered = '0;
+    reset_taken   = '0;
+    if (cycle <= 2) begin
+      return;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (dc_busy[b] && (!dc_valid[b] || dc_addr[b] != dc_held_addr[b] || dc_be[b] != dc_held_be[b] ||
+                         dc_data[b] != dc_held_data[b] || dc_poison[b] != dc_held_poison[b])) begin
+        fail($sformatf("cache bank %0d write changed or withdrawn in the first cycle of rst_n", b));
+      end
+      if (!dc_valid[b]) begin
+        continue;
+      end
+      reset_offered[b] = 1'b1;
+      if (model.drain_queue[b].size() == 0) begin
+        fail($sformatf("cache bank %0d write of addr %07h in the first cycle of rst_n with no committed store", b,
+                       dc_addr[b]));
+      end
+      if (dc_ready[b]) begin
+        mob_op op;
+        string error;
+        error = model.drain(b, dc_addr[b], dc_be[b], dc_data[b], dc_poison[b], op);
+        if (error != "") begin
+          fail({"first cycle of rst_n: ", error});
+        end
+        op.drained     = 1'b1;
+        op.drain_cycle = cycle;
+        cache_write(dc_addr[b], dc_be[b], dc_data[b], dc_poison[b]);
+        reset_taken[b] = 1'b1;
+        reset_writes_taken++;
+      end else begin
+        reset_writes_dropped++;
+      end
     end
   endfunction
 
@@ -1496,12 +1553,23 @@ module cobar_mob_tb;
     if (cycle >= trace_from && cycle <= trace_to) begin
       trace_ports();
     end
+    // first cycle of the write response, and rst_n in it and the cycle before
+    if (cycle > 2 && s_axi_bvalid && wr_active && wr_aw_sent && wr_w_sent && !wr_b_seen) begin
+      wr_b_seen    = 1'b1;
+      wr_b_cycle   = cycle;
+      wr_b_applies = rst_n && rst_n_before;
+    end
+    rst_n_before = rst_n;
+
     if (!axi_phase_high) begin
       sample_axi();
     end
 
     if (!rst_n) begin
-      check_reset_outputs();
+      check_reset_outputs(!rst_was_low);
+      if (!rst_was_low) begin
+        sample_reset_cache();
+      end
       reset_model();
       rst_was_low = 1'b1;
       return;
@@ -1597,6 +1665,7 @@ module cobar_mob_tb;
       wr_start    = next_axi_cycle();
       wr_aw_sent  = 1'b0;
       wr_w_sent   = 1'b0;
+      wr_b_seen   = 1'b0;
       wr_done     = 1'b0;
       wr_active   = 1'b1;
     endfunction
@@ -1622,6 +1691,16 @@ module cobar_mob_tb;
         fail($sformatf("read of %03h abandoned", rd_addr));
       end
       return rd_resp;
+    endfunction
+
+    // A write to a clk-domain register takes effect at the end of the first
+    // cycle of its write response, unless rst_n is low in that cycle or the
+    // one before.
+    function automatic bit write_takes_effect();
+      if (!wr_b_seen) begin
+        fail($sformatf("write of %03h: no write response seen", wr_addr));
+      end
+      return wr_b_applies;
     endfunction
 
     function automatic void expect_okay(bit [1:0] resp, bit [11:0] addr);
@@ -3362,9 +3441,202 @@ module cobar_mob_tb;
       while (!(axi_rst_low_left == 0 && !axi_rst_n && !axi_phase_high)) tick();
     endtask
 
+    // rst_n at its minimum length in traffic, then a commit, a flush or both
+    // in the first cycle after it, beside an operation of the given bundle on
+    // each cluster (-1 for none)
+    task automatic first_cycle_sequencer(string what, int commit_bundle, int flush_bundle, int op_bundle [4]);
+      mob_op ops [4];
+
+      gen_mode  = GEN_RANDOM;
+      gen_limit = 1 << 30;
+      run(40);
+      gen_mode      = GEN_NONE;
+      reset_garbage = 1'b1;
+      rst_low_left  = 4;
+      run(4);
+      reset_garbage = 1'b0;
+
+      for (int c = 0; c < 4; c++) begin
+        ops[c] = null;
+        if (op_bundle[c] >= 0) begin
+          ops[c] = add_op(op_bundle[c], c, c % 2 == 0, line_addr(840 + c, (c + 1) % 4), 16'hFFFF, rand128());
+        end
+      end
+      if (commit_bundle >= 0) begin
+        force_commit        = 1'b1;
+        force_commit_bundle = 6'(commit_bundle);
+      end
+      if (flush_bundle >= 0) begin
+        force_flush        = 1'b1;
+        force_flush_bundle = flush_bundle;
+      end
+      tick();
+
+      if (cycle != rst_release_cycle || rst_n != 1'b1) begin
+        fail($sformatf("%s: cycle %0d is not the first after rst_n (%0d)", what, cycle, rst_release_cycle));
+      end
+      if (sq_commit_valid != (commit_bundle >= 0) || sq_flush_valid != (flush_bundle >= 0)) begin
+        fail($sformatf("%s: sequencer port not driven in the first cycle after rst_n", what));
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (ops[c] != null && (!ops[c].accepted || ops[c].accept_cycle != rst_release_cycle)) begin
+          fail($sformatf("%s: cluster %0d request not taken in the first cycle after rst_n", what, c));
+        end
+      end
+
+      note($sformatf("%s in cycle %0d, the first after rst_n", what, cycle));
+
+      // A commit of bundle 0 makes bundle 1 the oldest held one long before
+      // the operations of bundle 1 can commit.
+      if (commit_bundle == 0) begin
+        while (cycle < rst_release_cycle + 6) tick();
+        if (next_commit != 1 || sq_oldest_bundle != 6'd1) begin
+          fail($sformatf("%s: sq_oldest_bundle %0d in cycle %0d after a commit of bundle 0 in the first cycle",
+                         what, sq_oldest_bundle, cycle - rst_release_cycle));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        rsp_ready_percent[i] = 100;
+        dc_ready_percent[i]  = 100;
+        idle_percent[i]      = 0;
+      end
+      settle($sformatf("%s in the first cycle after rst_n", what));
+    endtask
+
+    // rst_n of length cycles, with a register write whose address and data
+    // transfer on the first axi_clk edge after rst_n ends. An even length
+    // puts that edge at the end of the first cycle after rst_n, an odd one a
+    // cycle later. bist selects mbist_mode inside the reset.
+    task automatic first_cycle_write(bit [11:0] addr, bit [31:0] data, int length, bit bist);
+      int handshake;
+
+      axi_wait();
+      while (!axi_phase_high) tick();
+      rst_low_left = length;
+      run(2);
+      mbist_mode = bist;
+      run(length - 3);
+      request_write(addr, data, 4'hF, 0, 0);
+      while (wr_active) tick();
+      expect_okay(write_result(), addr);
+
+      handshake = rst_release_cycle + 1 + length % 2;
+      note($sformatf("write of %03h after rst_n of %0d cycles: first cycle %0d, transfer on edge %0d", addr, length,
+                     rst_release_cycle, wr_edge));
+      if (wr_edge != handshake) begin
+        fail($sformatf("write of %03h transferred on edge %0d, the first axi_clk edge after rst_n is %0d", addr,
+                       wr_edge, handshake));
+      end
+      if (!write_takes_effect()) begin
+        fail($sformatf("write of %03h made in the first axi_clk cycle after rst_n has its response from cycle %0d, first cycle after rst_n %0d",
+                       addr, wr_b_cycle, rst_release_cycle));
+      end
+    endtask
+
+    // write responses against the last cycle of rst_n, bit 8 for that cycle
+    int        last_reset_cycle;
+    bit [15:0] response_at;
+
+    // A register write with rst_n asserted for 4 cycles from offset cycles
+    // after the write starts. kept tells whether the write takes effect
+    // after the reset, which alone leaves it visible.
+    task automatic write_across_reset(bit [11:0] addr, bit [31:0] data, int offset, output bit kept);
+      int position;
+
+      axi_start_write(addr, data, 4'hF, offset % 2, 0);
+      run(offset);
+      last_reset_cycle = cycle + 4;
+      rst_low_left     = 4;
+      while (wr_active) tick();
+      expect_okay(write_result(), addr);
+      while (cycle < last_reset_cycle + 2) tick();
+      kept = write_takes_effect() && wr_b_cycle > last_reset_cycle;
+
+      position = wr_b_cycle - last_reset_cycle + 8;
+      if (position >= 0 && position < 16) begin
+        response_at[position] = 1'b1;
+      end
+    endtask
+
+    // The loop must place a write response in the last cycle of rst_n and
+    // in each of the two cycles after it.
+    function automatic void expect_response_positions(string what, bit [15:0] seen);
+      string cycles;
+      cycles = "";
+      for (int i = 0; i < 16; i++) begin
+        if (seen[i]) begin
+          cycles = {cycles, $sformatf(" %0d", i - 8)};
+        end
+      end
+      note($sformatf("%s: write responses start in cycles%s from the last cycle of rst_n", what, cycles));
+      if (seen[8] != 1'b1 || seen[9] != 1'b1 || seen[10] != 1'b1) begin
+        fail($sformatf("%s: write responses relative to the last cycle of rst_n %b, cycles 0, 1 and 2 are needed",
+                       what, seen));
+      end
+    endfunction
+
+    // rst_n with a committed store waiting at every cache bank and a second
+    // one behind it. The cache takes the write in the first cycle of the
+    // reset on the banks set in take.
+    task automatic reset_with_writes(bit [3:0] take);
+      mob_op first  [4];
+      mob_op behind [4];
+      int    n;
+
+      n = gen_next;
+      for (int b = 0; b < 4; b++) begin
+        dc_hold[b]  = 1'b1;
+        dc_grant[b] = 0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        first[b]  = add_store(n, b, line_addr(870 + b, b), random_be(), rand128());
+        behind[b] = add_store(n + 1, (b + 1) % 4, line_addr(880 + b, b), 16'hFFFF, rand128());
+      end
+      wait_committed(n + 1);
+      for (int b = 0; b < 4; b++) begin
+        wait_dc_valid(b);
+      end
+      run(3);
+
+      reset_garbage      = 1'b1;
+      reset_ready_forced = 1'b1;
+      reset_ready_value  = take;
+      rst_low_left       = 4;
+      tick();
+      note($sformatf("first cycle of rst_n: cache writes offered %b, taken %b", reset_offered, reset_taken));
+      if (reset_offered != 4'hF || reset_taken != take) begin
+        fail($sformatf("first cycle of rst_n: cache writes offered %b taken %b, expected offered 1111 taken %b",
+                       reset_offered, reset_taken, take));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (first[b].drained != take[b] || behind[b].drained) begin
+          fail($sformatf("first cycle of rst_n: bank %0d wrote the wrong store", b));
+        end
+      end
+      while (!rst_n) tick();
+      reset_garbage      = 1'b0;
+      reset_ready_forced = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        dc_hold[b] = 1'b0;
+      end
+      settle($sformatf("cache writes taken on %b in the first cycle of rst_n", take));
+    endtask
+
+    task automatic first_cycle_start(int length);
+      int        cycles;
+      int        elapsed;
+      bit [31:0] fail_bits;
+
+      first_cycle_write(REG_BIST_CONTROL, 32'h1, length, 1'b1);
+      bist_finish(wr_edge, cycles, elapsed, fail_bits);
+      if (fail_bits != 0) begin
+        fail($sformatf("BIST_FAIL %05h after START in the first cycle after rst_n", fail_bits));
+      end
+      expect_status_register(32'h4, "BIST_DONE after START in the first cycle");
+    endtask
+
     task automatic test_resets();
-      bit [31:0] value;
-      bit [1:0]  resp;
+      bit kept;
 
       // rst_n alone at its minimum length, in both axi_clk phases
       for (int i = 0; i < 8; i++) begin
@@ -3382,6 +3654,9 @@ module cobar_mob_tb;
       reg_expect(REG_CONFIG, 32'h11, "CONFIG during rst_n");
       reg_expect(REG_REPLAY_SELECT, 0, "REPLAY_SELECT during rst_n");
       reg_write(REG_REPLAY_SELECT, 32'h13B);
+      if (write_takes_effect()) begin
+        fail($sformatf("write of REPLAY_SELECT during rst_n has its response from cycle %0d, after rst_n", wr_b_cycle));
+      end
       reg_expect(REG_REPLAY_SELECT, 0, "REPLAY_SELECT written during rst_n");
       while (!rst_n) tick();
       reg_expect(REG_REPLAY_SELECT, 0, "REPLAY_SELECT after rst_n");
@@ -3409,31 +3684,18 @@ module cobar_mob_tb;
       gen_mode = GEN_NONE;
       settle("axi_rst_n in traffic");
 
-      // rst_n in each cycle of a register write that crosses into clk. The
-      // write lands between its handshake and its response: inside the reset
-      // it is lost, after it it holds.
-      for (int offset = 0; offset < 10; offset++) begin
+      // rst_n in each cycle of a register write that crosses into clk
+      response_at = '0;
+      for (int offset = 0; offset < 14; offset++) begin
         bit [31:0] written;
-        int        last_low;
+        bit [31:0] expected;
         written = 32'h100 + offset;
-        axi_start_write(REG_REPLAY_SELECT, written, 4'hF, offset % 2, 0);
-        run(offset);
-        last_low     = cycle + 4;
-        rst_low_left = 4;
-        while (wr_active) tick();
-        run(6);
-        reg_read(REG_REPLAY_SELECT, value);
-        if (wr_b_edge <= last_low + 1 && value != 0) begin
-          fail($sformatf("REPLAY_SELECT %08h after a write answered at cycle %0d, rst_n low until %0d", value,
-                         wr_b_edge, last_low));
-        end
-        if (wr_edge >= last_low + 2 && value != (written & 32'h33F)) begin
-          fail($sformatf("REPLAY_SELECT %08h after a write at cycle %0d past rst_n", value, wr_edge));
-        end
-        if (value != 0 && value != (written & 32'h33F)) begin
-          fail($sformatf("REPLAY_SELECT %08h, neither reset nor written", value));
-        end
+        write_across_reset(REG_REPLAY_SELECT, written, offset, kept);
+        expected = kept ? written & 32'h33F : 0;
+        reg_expect(REG_REPLAY_SELECT, expected, $sformatf("REPLAY_SELECT with its write response from cycle %0d, rst_n low in %0d to %0d",
+                                                          wr_b_cycle, last_reset_cycle - 3, last_reset_cycle));
       end
+      expect_response_positions("REPLAY_SELECT", response_at);
 
       // rst_n in each cycle of a REPLAY_RECORD read
       for (int offset = 0; offset < 8; offset++) begin
@@ -3469,9 +3731,53 @@ module cobar_mob_tb;
       expect_clk_registers_reset("both resets");
       reg_expect(REG_IRQ_ENABLE, 0, "both resets");
 
+      // cache writes in the first cycle of rst_n, taken, dropped and mixed
+      reset_with_writes(4'b1111);
+      reset_with_writes(4'b0000);
+      reset_with_writes(4'b0101);
+
+      // the sequencer port and register writes in the first cycle after rst_n
+      first_cycle_sequencer("commit", 0, -1, '{1, 1, 1, 1});
+      expect_status_register(0, "commit in the first cycle");
+      first_cycle_sequencer("commit error", 5, -1, '{0, 0, 0, 0});
+      expect_status_register(32'h2, "commit of the wrong bundle in the first cycle");
+      reg_write(REG_STATUS, 32'h2);
+      expect_status_register(0, "COMMIT_ERROR cleared");
+      first_cycle_sequencer("flush", -1, 0, '{0, 0, 0, 0});
+      first_cycle_sequencer("commit and flush", 0, 2, '{1, 1, 2, 2});
+      expect_status_register(0, "commit and flush in the first cycle");
+      for (int length = 4; length <= 5; length++) begin
+        first_cycle_write(REG_REPLAY_SELECT, 32'hFFFF_F2A5, length, 1'b0);
+        reg_expect(REG_REPLAY_SELECT, 32'h225, $sformatf("REPLAY_SELECT written with rst_n of %0d cycles", length));
+      end
+      for (int length = 4; length <= 5; length++) begin
+        first_cycle_start(length);
+      end
+
+      // rst_n in each cycle of a START write. A pass that starts before the
+      // reset is stopped by it, and one that starts after it is stopped by
+      // another reset.
+      response_at = '0;
+      for (int offset = 0; offset < 14; offset++) begin
+        write_across_reset(REG_BIST_CONTROL, 32'h1, offset, kept);
+        reg_expect(REG_BIST_STATUS, kept ? 32'h1 : 32'h0, $sformatf("BIST_STATUS after START with its write response from cycle %0d, rst_n low in %0d to %0d",
+                                                                  wr_b_cycle, last_reset_cycle - 3, last_reset_cycle));
+        if (kept) begin
+          pulse_reset(4);
+        end
+      end
+      expect_response_positions("START", response_at);
+      set_bist_mode(1'b0);
+
       // traffic after every reset
       reset_in_traffic(4, 60, 1'b0);
       check_counters("resets");
+
+      note($sformatf("cache writes in the first cycle of rst_n: %0d taken, %0d dropped", reset_writes_taken,
+                     reset_writes_dropped));
+      if (reset_writes_taken == 0 || reset_writes_dropped == 0) begin
+        fail("a cache write in the first cycle of rst_n was not both taken and dropped");
+      end
     endtask
     // =========================================================================
     // AXI4-Lite registers
@@ -3640,11 +3946,14 @@ module cobar_mob_tb;
     endtask
 
     task automatic bist_pass(output int cycles, output int elapsed, output bit [31:0] fail_bits);
-      bit [31:0] status;
-      int        start;
-
       reg_write(REG_BIST_CONTROL, 32'h1);
-      start = wr_edge;
+      bist_finish(wr_edge, cycles, elapsed, fail_bits);
+    endtask
+
+    // Follow a pass from the write of START that took place on edge start
+    task automatic bist_finish(int start, output int cycles, output int elapsed, output bit [31:0] fail_bits);
+      bit [31:0] status;
+
       reg_read(REG_BIST_STATUS, status);
       if (status[1:0] != 2'b01) begin
         fail($sformatf("BIST_STATUS %08h after START, BUSY expected", status));
@@ -3748,11 +4057,11 @@ module cobar_mob_tb;
     endtask
 
     // =========================================================================
-    // Ordering-model cases F1 to F6
+    // Ordering-model cases F1 to F7
     // =========================================================================
-    // Run by +test=probe_models +case=F1 to F6 and kept out of the listed
-    // runs, because F2 and F3 fail on the current RTL (design review,
-    // section 4).
+    // Run by +test=probe_models +case=F1 to F7 and kept out of the listed
+    // runs, because these cases probe open ordering faults and one of them
+    // may fail on a given RTL.
 
     // F1: the store of bundle n is held by its cache bank while the rest of
     // the window commits, and the last bundle of the window stores to the
@@ -3819,8 +4128,8 @@ module cobar_mob_tb;
     endtask
 
     // F2: S1 (bytes 0 and 1) drains while load L of byte 1 waits in its input
-    // register, so S1 is retained. S2 (byte 0) drains two cycles later and
-    // leaves. L3 of byte 0 is accepted after the cache write of S2 and
+    // register, so S1 is retained. S2 (byte 0) completes its cache write
+    // two cycles after S1 and leaves. L3 of byte 0 is accepted after it and
     // compares while S1 is still held, so it must see the byte of S2.
     //
     // The cache bank is ready from cycle r, S1 completes its write in r+4
@@ -4114,6 +4423,105 @@ module cobar_mob_tb;
       settle("F6");
     endtask
 
+    // F7: S1 (bytes 0 and 1) and the younger S2 (byte 0) of one line drain
+    // while load L of byte 8 of that line waits in its input register, so
+    // both are retained and both become free when L issues. L waits behind
+    // one load of each other cluster, and a flush of an unused bundle in its
+    // first and third cycle stops every issue in the cycle after each. The
+    // cache bank is ready from ready_at cycles after L is presented. L3 of
+    // byte 0 follows L on cluster 2, held back for offset cycles. With
+    // order 1, S2 enters the bank before S1 and so takes the lower entry.
+    // L3 is accepted after the cache write of S2, so it must answer no-match
+    // or forward the byte of S2.
+    task automatic probe_f7(int order, int ready_at, int offset);
+      int        n;
+      int        bank;
+      int        start;
+      bit [27:0] a;
+      mob_op     s1;
+      mob_op     s2;
+      mob_op     l;
+      mob_op     l3;
+
+      bank = 0;
+      n    = gen_next;
+      a    = line_addr(8702 + 16 * order + ready_at, bank);
+      dc_hold[bank] = 1'b1;
+      if (order == 1) begin
+        cluster_hold[0] = 1'b1;
+      end
+      s1 = add_store(n, 0, a, 16'h0003, rand128());
+      s2 = add_store(n + 1, 1, a, 16'h0001, rand128());
+      if (s2.data[7:0] == s1.data[7:0]) begin
+        s2.data[7:0] = ~s1.data[7:0];
+        templates[n + 1][0].data[7:0] = s2.data[7:0];
+      end
+      if (order == 1) begin
+        while (!s2.in_bank) tick();
+        run(2);
+        cluster_hold[0] = 1'b0;
+      end
+      wait_committed(n + 1);
+      wait_dc_valid(bank);
+      run(12);
+
+      // L waits behind clusters 3, 0 and 1
+      for (int c = 0; c < 4; c++) begin
+        cluster_hold[c] = 1'b1;
+      end
+      void'(add_load(n + 2, 2, line_addr(8740 + offset, bank), 16'hFFFF));
+      l = add_load(n + 3, 2, a, 16'h0100);
+      void'(add_load(n + 3, 3, line_addr(8750 + offset, bank), 16'hFFFF));
+      void'(add_load(n + 3, 0, line_addr(8760 + offset, bank), 16'hFFFF));
+      void'(add_load(n + 3, 1, line_addr(8770 + offset, bank), 16'hFFFF));
+      l3 = add_load(n + 4, 2, a, 16'h0001);
+      commit_limit = n + 4;
+
+      // cluster 2 sends its first load at step -2, and L beside the others
+      // at step -1
+      cluster_hold[2] = 1'b0;
+      start = cycle;
+      for (int step = -2; step < 12; step++) begin
+        if (step == -1) begin
+          cluster_hold[0] = 1'b0;
+          cluster_hold[1] = 1'b0;
+          cluster_hold[3] = 1'b0;
+        end
+        if (step == 0) begin
+          cluster_hold[2] = 1'b1;
+          start = cycle;
+        end
+        if (step == ready_at) begin
+          dc_hold[bank] = 1'b0;
+        end
+        if (step == offset) begin
+          cluster_hold[2] = 1'b0;
+        end
+        if (step == 0 || step == 2) begin
+          force_flush        = 1'b1;
+          force_flush_bundle = n + 5;
+        end
+        tick();
+      end
+      dc_hold[bank]   = 1'b0;
+      cluster_hold[2] = 1'b0;
+      wait_response(l);
+      wait_response(l3);
+
+      note($sformatf("F7 order %0d ready %0d offset %0d: L accepted %0d entered %0d, S1 written %0d, S2 written %0d, L3 accepted %0d entered %0d status %b byte 0 %02h",
+                     order, ready_at, offset, l.accept_cycle - start, l.bank_cycle - start,
+                     s1.drain_cycle - start, s2.drain_cycle - start, l3.accept_cycle - start,
+                     l3.bank_cycle - start, l3.status, l3.rsp_data[7:0]));
+      if (l3.status == STATUS_FORWARD && s2.drained && l3.accept_cycle > s2.drain_cycle &&
+          l3.rsp_data[7:0] != s2.data[7:0]) begin
+        fail($sformatf("F7: load of byte 0 (cluster 2, bundle %0d) accepted at %0d after S2 (bundle %0d) was written at %0d forwarded byte 0 %02h of the older S1 (bundle %0d), S2 wrote %02h (order %0d, ready %0d, offset %0d)",
+                       l3.bundle & 63, l3.accept_cycle, s2.bundle & 63, s2.drain_cycle, l3.rsp_data[7:0],
+                       s1.bundle & 63, s2.data[7:0], order, ready_at, offset));
+      end
+      commit_limit = 1 << 30;
+      settle("F7");
+    endtask
+
     task automatic test_probe_models();
       string which;
       int    shift;
@@ -4124,7 +4532,7 @@ module cobar_mob_tb;
       shift = 0;
       void'($value$plusargs("case=%s", which));
       void'($value$plusargs("shift=%d", shift));
-      if (!(which inside {"F1", "F2", "F3", "F4", "F5", "F6", "all"})) begin
+      if (!(which inside {"F1", "F2", "F3", "F4", "F5", "F6", "F7", "all"})) begin
         fail($sformatf("unknown case %s", which));
       end
 
@@ -4155,6 +4563,16 @@ module cobar_mob_tb;
         for (int offset = -1; offset <= 2; offset++) begin
           note($sformatf("case F6 %0d", offset));
           probe_f6(queue_depth, offset);
+        end
+      end
+      if (which == "F7" || which == "all") begin
+        for (int order = 0; order < 2; order++) begin
+          for (int ready_at = -2; ready_at < 6; ready_at++) begin
+            for (int offset = 0; offset < 10; offset++) begin
+              note($sformatf("case F7 %0d %0d %0d", order, ready_at, offset));
+              probe_f7(order, ready_at, offset);
+            end
+          end
         end
       end
       check_counters("probe models");
