@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(FLOW_THREADS) $(if $(BANK_DEPTH),BANK_DEPTH=$(BANK_DEPTH)) \
            DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route finish flow-ci check-place check-floorplan check-floorplan-bad place-image \
+.PHONY: synth floorplan place cts route eco finish flow-ci check-place check-floorplan check-floorplan-bad place-image \
         route-image
 
 # -----------------------------------------------------------------------------
@@ -54,6 +54,20 @@ cts:
 
 route:
 	$(call flow_stage,route)
+
+# Extraction (flow/eco_extract.tcl), repair on the routed database
+# (flow/eco.tcl), then detailed routing of the changes (flow/eco_route.tcl),
+# into 5_4_eco.odb. It is not a stage of make signoff yet, because the
+# router's first pass failed on the repaired database (run 15). The stock run
+# target is judged by its last product.
+eco:
+	rm -f $(FLOW_RESULTS)/5_4_eco_start.spef $(FLOW_RESULTS)/5_4_eco_grt.odb $(FLOW_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -f $(FLOW_RESULTS)/5_4_eco_start.spef
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_4_eco_grt.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
 
 # Fill, the final report with extracted parasitics, and the GDS
 finish:

@@ -40,7 +40,10 @@ declare -A hooks=(
     [finish]="flow/final_prepare.tcl flow/final_timing.tcl"
 )
 
-staged=" ${hooks[*]} "
+# The ECO scripts run on a finished route outside the stages (make eco).
+outside="flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl"
+
+staged=" ${hooks[*]} $outside "
 unstaged=""
 for file in flow/*.tcl; do
     case $staged in *" $file "*) ;; *) unstaged="$unstaged $file" ;; esac
@@ -64,8 +67,9 @@ stage_key() {
     } | sha256sum | cut -d ' ' -f 1
 }
 
+# The ECO's files (5_4_*) share the routing prefix but are no stage's own.
 stage_files() {
-    find "$results" "$logs" "$reports" -maxdepth 1 -type f -name "${prefix[$1]}_*" 2>/dev/null || true
+    find "$results" "$logs" "$reports" -maxdepth 1 -type f -name "${prefix[$1]}_*" ! -name "5_4_*" 2>/dev/null || true
     if [ "$1" = synth ]; then
         find "$results" -maxdepth 1 -type f \( -name mem.json -o -name clock_period.txt \) 2>/dev/null || true
     fi
@@ -97,7 +101,9 @@ if [ "$action" = prepare ]; then
     done
 
     # Kept files get their recorded dates shifted to just before now, which
-    # keeps their order and ties exactly; the kit's copies go before them.
+    # keeps their order and ties exactly. The kit's copies and the stages'
+    # own inputs, whose content the stamps hold, go before them, so that a
+    # checkout made after the run's start does not look newer.
     # Dates written by touch alone fall on a coarse clock and reorder them.
     [ ${#kept[@]} -gt 0 ] && cat "${kept[@]}" | python3 -c '
 import os, sys, time
@@ -109,11 +115,13 @@ for stamp, path in rows:
     when = int(stamp) + shift
     os.utime(path, ns=(when, when))
 earliest = min(int(stamp) for stamp, _ in rows) + shift - 1_000_000_000
-for folder in sys.argv[1:]:
-    for root, _, names in os.walk(folder):
-        for name in names:
-            os.utime(os.path.join(root, name), ns=(earliest, earliest))
-' "$objects"
+for path in sys.argv[2:]:
+    if os.path.isfile(path):
+        os.utime(path, ns=(earliest, earliest))
+for root, _, names in os.walk(sys.argv[1]):
+    for name in names:
+        os.utime(os.path.join(root, name), ns=(earliest, earliest))
+' "$objects" ${hooks[*]} design.json
     exit 0
 fi
 

@@ -1,0 +1,241 @@
+# =============================================================================
+# eco.tcl : timing and slew repair on the routed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+
+# The buffer that splits a clock leaf, and the leaf size that keeps the
+# clock-pin slew under the specification's 60 ps at the typical corner.
+# Slews are read at the slow corner, where clock pins of the routed design
+# ran 1.04 to 1.39 times their typical slew, so 62 ps there catches every
+# pin over 52 ps at the typical corner.
+set clock_buffer     BUFx12_ASAP7_75t_L
+set clock_slew_limit 62.0
+set leaf_sinks       12
+set leaf_span        30.0
+
+# Margins over the extracted timing, in ps
+set setup_margin 5
+set hold_margin  8
+
+proc figures {title} {
+    global report
+    set setup [sta::format_time [sta::worst_slack_scene slow max] 1]
+    set tns   [sta::format_time [sta::total_negative_slack_scene_cmd slow max] 1]
+    set hold  [sta::format_time [sta::worst_slack_scene fast min] 1]
+    set slews [sta::max_slew_violation_count]
+    set caps  [sta::max_capacitance_violation_count]
+    puts $report [format "%-34s %9s %10s %9s %6s %6s" $title $setup $tns $hold $slews $caps]
+    flush $report
+}
+
+# -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+# Each corner reads the SPEF of flow/eco_extract.tcl by name, as in the final
+# report, so that the fast corner's reduction uses its own drivers. Nets that
+# the repairs change are estimated from placement, with the layer values of
+# the platform.
+
+estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/5_4_eco_start.spef
+if {![file exists $spef]} { utl::error FLW 993 "no extracted parasitics in $spef" }
+foreach corner [sta::scenes] { read_spef -corner $corner $spef }
+
+puts $report "ECO on the routed database, parasitics extracted from it"
+puts $report [format "%-34s %9s %10s %9s %6s %6s" step "setup ps" "TNS ps" "hold ps" slews caps]
+figures "routed, extracted"
+
+# -----------------------------------------------------------------------------
+# Starting point of every cell and net
+# -----------------------------------------------------------------------------
+# Nets whose pins are new, moved or resized after the repairs lose their
+# wires and are routed again. Everything else keeps its routing.
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc inst_signature {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc routed_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+remove_fillers
+array set net_before {}
+array set inst_before {}
+foreach net [routed_nets $block] { set net_before([$net getName]) [net_signature $net] }
+foreach inst [$block getInsts] { set inst_before([$inst getName]) [inst_signature $inst] }
+
+# -----------------------------------------------------------------------------
+# Clock leaves
+# -----------------------------------------------------------------------------
+# A leaf whose clock pins are too slow is split by halving its sinks along the
+# longer side until each group is small and compact, and each group gets a
+# buffer at its centre. The repairs below then settle the changed arrivals.
+
+proc sink_groups {sinks} {
+    global leaf_sinks leaf_span
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $leaf_sinks && $width + $height <= $leaf_span} { return [list $sinks] }
+    if {[llength $sinks] == 1} { return [list $sinks] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+set slow_leaves {}
+foreach net [routed_nets $block] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {![get_property $pin is_clock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend sinks [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {$worst > $clock_slew_limit} { lappend slow_leaves [list $net $worst $sinks] }
+}
+
+puts $report ""
+puts $report "Clock leaves over $clock_slew_limit ps at the slow corner: [llength $slow_leaves]"
+set split 0
+foreach leaf $slow_leaves {
+    lassign $leaf net worst sinks
+    set groups [sink_groups $sinks]
+    puts $report [format "  %-44s %6.1f ps %3d sinks %2d groups" [$net getName] $worst [llength $sinks] [llength $groups]]
+    foreach group $groups {
+        set xs [lmap sink $group { lindex $sink 1 }]
+        set ys [lmap sink $group { lindex $sink 2 }]
+        set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+        incr split
+        insert_buffer -buffer_cell $clock_buffer -load_pins [lmap sink $group { lindex $sink 0 }] \
+            -location [list $x $y] -buffer_name eco_clock_buffer_$split -net_name eco_clock_net_$split
+    }
+}
+foreach net [$block getNets] {
+    if {[string match eco_clock_net_* [$net getName]]} { $net setSigType CLOCK }
+}
+puts $report "Clock buffers added: $split"
+figures "clock leaves split"
+
+# -----------------------------------------------------------------------------
+# Slew, capacitance and timing
+# -----------------------------------------------------------------------------
+
+repair_design -verbose
+figures "slew and capacitance repaired"
+
+# Every path into or out of a macro keeps 40 ps of setup slack. For the
+# repair only, those paths get a path delay of the period less the margin,
+# which counts the clock latencies as the clock check does. The constraints
+# are not written back.
+set macro_margin 40
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
+set macro_budget [expr {[get_property [get_clocks clk] period] - $macro_margin}]
+set_max_delay $macro_budget -from $macros
+set_max_delay $macro_budget -to $macros
+figures "macro paths short by $macro_margin ps"
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+figures "setup repaired, macro margin in"
+
+unset_path_exceptions -from $macros
+unset_path_exceptions -to $macros
+figures "setup repaired"
+
+repair_timing -hold -hold_margin $hold_margin -verbose
+figures "hold repaired"
+
+# -----------------------------------------------------------------------------
+# Legalize the changes only
+# -----------------------------------------------------------------------------
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move.
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists inst_before($name)] && $inst_before($name) eq [inst_signature $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reroute what changed
+# -----------------------------------------------------------------------------
+
+set changed_insts 0
+array set reroute {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists inst_before($name)] && $inst_before($name) eq [inst_signature $inst]} continue
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { set reroute([$net getName]) $net }
+    }
+}
+foreach net [routed_nets $block] {
+    set name [$net getName]
+    if {![info exists net_before($name)] || $net_before($name) ne [net_signature $net]} {
+        set reroute($name) $net
+    }
+}
+set destroyed 0
+foreach name [array names reroute] {
+    set wire [$reroute($name) getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts $report ""
+puts $report "Cells new, moved or resized: $changed_insts"
+puts $report "Nets rerouted: [array size reroute] ($destroyed had wires)"
+
+# Global routing, with the flow's layers and capacities, plans the nets that
+# lost their wires and leaves routed nets alone. Incremental global routing
+# through the repairs stopped with GRT-0703 on a resized cell.
+source flow/global_route.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Detailed routing runs in a session of its own (flow/eco_route.tcl): with
+# the extracted parasitics still loaded, the router outgrew the machine's
+# memory.
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
