@@ -25,3 +25,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 14_place_pipelining_patch,2026-12-25,e5856d9+patch,detailed placement,-75.5,-17118,-11.0,,,13635,53.3,105345
 12_signoff_pass_grt,2026-12-25,68e0794,global route,-25.8,-231,12.4,0,,14882,58.5,119774
 12_signoff_pass_final,2026-12-25,68e0794,GDS and sign-off (SS extracted),-25.8,-678,4.9,0,0,14729,58.5,114505
+16_place_rtl_revision_first,2026-12-25,5b9d975+rtl,detailed placement,-69.7,-2421,,,,,,
+16_place_rtl_revision,2026-12-25,378e826,detailed placement,-45.6,-8000,-10.9,,,13743,53.3,106056
+15_eco_routed_d24,2026-12-25,5b9d975+eco,ECO repair (estimates; detailed route failed),-2.8,-3,8.0,0,,,,
