@@ -10,6 +10,7 @@ FLOW_VARIANT ?= base
 
 FLOW_WORK    := build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/cobar_mob/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/cobar_mob/$(FLOW_VARIANT)
 FLOW_CHECKS   = $(FLOW_WORK)/checks/$(FLOW_VARIANT)
 FLOW_TIMEOUT := timeout 3600
 
@@ -58,15 +59,23 @@ route:
 # Extraction (flow/eco_extract.tcl), repair on the routed database
 # (flow/eco.tcl), then detailed routing of the changes (flow/eco_route.tcl),
 # into 5_4_eco.odb. It is not a stage of make signoff yet, because the
-# router's first pass failed on the repaired database (run 15). The stock run
-# target is judged by its last product.
+# router's first pass failed on the repaired database (run 15). Routing is
+# tried again while the router stops on a pin without access point. The
+# stock run target is judged by its last product.
 eco:
 	rm -f $(FLOW_RESULTS)/5_4_eco_start.spef $(FLOW_RESULTS)/5_4_eco_grt.odb $(FLOW_RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	test -f $(FLOW_RESULTS)/5_4_eco_start.spef
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(FLOW_RESULTS)/5_4_eco_grt.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	rm -f $(FLOW_RESULTS)/5_4_eco_stuck_pins.txt
+	for attempt in 1 2 3 4; do \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt && break; \
+	    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	        $(FLOW_LOGS)/5_4_eco_route_$$attempt.log > $(FLOW_RESULTS)/5_4_eco_new_pins.txt; \
+	    [ -s $(FLOW_RESULTS)/5_4_eco_new_pins.txt ] || break; \
+	    cat $(FLOW_RESULTS)/5_4_eco_new_pins.txt >> $(FLOW_RESULTS)/5_4_eco_stuck_pins.txt; \
+	done
 	test -f $(FLOW_RESULTS)/5_4_eco.odb
 
 # Fill, the final report with extracted parasitics, and the GDS

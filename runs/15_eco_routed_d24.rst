@@ -89,8 +89,39 @@ cleared and no extraction, and its first pass reached 30% with 370
 violations. Every ECO attempt had extracted the parasitics in the session
 that wrote the database for the router, and extraction rewrites each net's
 wire in its own order. Extraction now runs in a session of its own
-(``flow/eco_extract.tcl``) that writes only the SPEF. The scripts keep the
-guide clearing and the supply connection, which are needed in any case.
+(``flow/eco_extract.tcl``) that writes only the SPEF, and the next attempts
+read back the wiring cleanly.
+
+=== ============================================== ===========================
+No. Change                                         First pass
+=== ============================================== ===========================
+6   extraction in a session of its own             2,879 violations at 30%;
+                                                   stopped at 50% by DRT-1231
+                                                   on two pins of untouched
+                                                   nets
+7   the nets of those two pins routed again        2,894 at 30%, 7,162 at 80%;
+                                                   stopped at 90% by DRT-1231
+                                                   on a third pin
+=== ============================================== ===========================
+
+The pins without access point were scan-enable and scan-input pins of
+untouched flops in ``u_bank1`` and ``u_bank3``::
+
+    [ERROR DRT-1231] Pin u_bank3.entry_tag\[82\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_bank1.be\[301\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_bank1.be\[299\]$_DFF_P_/SI does not have access point
+
+None of the three flops lies within 1 um of a cell that the ECO added, moved
+or resized (8,718 cells do). Their nets kept their wires, so the router's pin
+access, which runs afresh in the routing session, apparently gave their pins
+no access point, and the router stopped once a repair in the first pass
+ripped such a net up. ``make eco`` now lists each such pin from the log and
+routes its net again, from its first guides, on the next attempt, up to four
+attempts. Each attempt takes 5 minutes of pin access and about 40 minutes for
+the first pass on six threads.
+
+The scripts keep the guide clearing and the supply connection, which are
+needed in any case.
 
 3. Not run
 ==========
