@@ -102,6 +102,12 @@ No. Change                                         First pass
 7   the nets of those two pins routed again        2,894 at 30%, 7,162 at 80%;
                                                    stopped at 90% by DRT-1231
                                                    on a third pin
+8   the nets of all three pins routed again        completed with 9,321
+                                                   violations (run 12's full
+                                                   route: 42,487); the second
+                                                   pass was at 7,205 at 40%
+                                                   when this record was
+                                                   written
 === ============================================== ===========================
 
 The pins without access point were scan-enable and scan-input pins of
@@ -126,6 +132,7 @@ needed in any case.
 3. Not run
 ==========
 
+Attempt 8 had not finished its repair passes when this record was written.
 The finishing stage, extraction and ``signoff run`` on the ECO were not
 reached, so the figures above are the ECO's own estimates and nothing of it
 is signed off. ``make eco`` writes its result to ``5_4_eco.odb`` and leaves

@@ -68,8 +68,9 @@ IR drop, power, the SDC checks and the goals passed there. Open:
   run 15 repairs them before detailed routing, and the router's first pass
   then reported nearly two million violations on the existing wiring, which
   extraction in the same session had rewritten; with extraction apart, the
-  router stops on pins of untouched nets that get no access point
-  (DRT-1231), and the ECO is not yet routed to the end;
+  router stopped on pins of untouched nets that got no access point
+  (DRT-1231); with those nets rerouted the first pass completed, and the ECO
+  is not yet routed to the end;
 - clock insertion and skew (run 13 tried a split-gate tree, which did not
   serve);
 - the cell count, which is about twice the plan;
