@@ -105,7 +105,8 @@ No. Change                                         First pass
 8   the nets of all three pins routed again        completed with 9,321
                                                    violations (run 12's full
                                                    route: 42,487); the second
-                                                   pass was at 7,205 at 40%
+                                                   pass left 1,487, and the
+                                                   third was at 1,359 at 70%
                                                    when this record was
                                                    written
 === ============================================== ===========================
