@@ -154,6 +154,9 @@ irq              out   1     error interrupt, on ``axi_clk``
 
 ``scan_enable`` and ``mbist_mode`` are static in each mode: ``func`` has both
 low, ``bist`` has ``mbist_mode`` high, ``shift`` has ``scan_enable`` high.
+Either pin may change only while ``rst_n`` is low. The implementation
+constraints time no path from them on that basis, and the testbench asserts
+the rule.
 
 3. Resets
 =========
@@ -357,23 +360,89 @@ flagged and for the event that wrote it. DRAIN_HWM must be set below
 6. Memory BIST
 ==============
 
-With ``mbist_mode`` high the five controllers drive the macros, and a write of
-START runs March C- on all 18 macros together. The block must be idle when
-BIST starts: every bundle sent has committed and drained, so
-``sq_oldest_bundle`` equals the next bundle to commit. One pass takes fewer than
-20,000 ``clk`` cycles. BIST_FAIL bit ``4*c + m`` reports macro ``m`` of
-cluster ``c`` (0, 1, 2 store data A, B, C, 3 load payload), and bits 16 and 17
-report replay state macros 0 and 1.
+With ``mbist_mode`` high the wrappers give the ports of every macro to its
+BIST controller, and a write of START runs March C- on all 18 macros
+together. The block must be idle when BIST starts: every bundle sent has
+committed and drained, so ``sq_oldest_bundle`` equals the next bundle to
+commit. No request is presented while ``mbist_mode`` is high, and ``rst_n``
+is asserted before functional use, because a pass leaves every macro word at
+0.
 
-========== =========================================================
-Controller Macros
-========== =========================================================
-mbist0     store data A, B, C and load payload of cluster 0
-mbist1     store data A, B, C and load payload of cluster 1
-mbist2     store data A, B, C and load payload of cluster 2
-mbist3     store data A, B, C and load payload of cluster 3
-mbist4     replay state 0 and 1
-========== =========================================================
+6.1 Controllers
+---------------
+
+The five controllers and their macros are listed below. BIST_FAIL bit
+``4*c + m`` reports macro ``m`` of cluster ``c``, where ``m`` is 0, 1, 2 for
+store data A, B, C (``u_rf_data0`` to ``u_rf_data2``) and 3 for the load
+payload (``u_rf_payload``). Every macro instance path ends in ``.u_macro``.
+
+============ ================================ ================= ===== ==========
+Controller   Macros                           Cell              Words BIST_FAIL
+============ ================================ ================= ===== ==========
+``u_mbist0`` ``u_cq0.u_rf_data0`` to          fakeregfile_32x46 32    0 to 3
+             ``u_rf_data2``, ``u_rf_payload``
+``u_mbist1`` the same in ``u_cq1``            fakeregfile_32x46 32    4 to 7
+``u_mbist2`` the same in ``u_cq2``            fakeregfile_32x46 32    8 to 11
+``u_mbist3`` the same in ``u_cq3``            fakeregfile_32x46 32    12 to 15
+``u_mbist4`` ``u_replay.u_rf_record0``,       fakeregfile_64x64 64    16, 17
+             ``u_replay.u_rf_record1``
+============ ================================ ================= ===== ==========
+
+Each controller runs March C- on its macros in parallel, with solid data
+backgrounds over every bit of the word and every write mask bit set:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). An element
+takes one cycle a word. The write of a word follows its read by one cycle, on
+the write port, and one idle cycle between elements lets the last write land
+before the next element reads. A controller with ``N`` words therefore runs
+``6N + 5`` cycles, reads and writes every word five times, and is BUSY for
+``6N + 7`` cycles, as follows.
+
+============ ======= ============== ===============
+Controller   Words   Cycles BUSY    Reads, writes
+============ ======= ============== ===============
+mbist0 to 3  32      199            160, 160
+mbist4       64      391            320, 320
+============ ======= ============== ===============
+
+6.2 Registers in a pass
+-----------------------
+
+A pass follows the START write as below. Cycles are ``clk`` cycles, counted
+from the edge on which ``s_axi_bvalid`` of the START write rises.
+
+======== =====================================================================
+Edge     Event
+======== =====================================================================
+0        ``s_axi_bvalid`` rises. The write is applied on edge 1 (section 3),
+         unless BUSY is set or ``mbist_mode`` is low, in which case nothing
+         follows.
+2        BUSY set, DONE, FAIL and BIST_FAIL cleared, BIST_CYCLES set to 1.
+         A read whose address transfer follows the write response sees BUSY.
+201      ``mbist0`` to ``mbist3`` done.
+393      ``mbist4`` done. BUSY clears and DONE is set, and BIST_CYCLES holds
+         392, the number of cycles from edge 1 to edge 393.
+394      STATUS.BIST_DONE is set. A read whose address is transferred on this
+         edge or later sees DONE.
+======== =====================================================================
+
+``irq`` rises one ``axi_clk`` cycle after STATUS.BIST_DONE when IRQ_ENABLE
+bit 2 is set. A pass therefore takes 392 cycles, well inside the
+specification's 20,000. DONE, BIST_FAIL and BIST_CYCLES hold their values
+until the next START or ``rst_n``. A write of START while BUSY is set leaves
+the pass undisturbed, and ``rst_n`` stops a pass and clears its status.
+
+6.3 Failing macros
+------------------
+
+A macro fails when any bit of any read differs from the expected background.
+Its controller then sets the macro's BIST_FAIL bit, which stays set for the
+rest of the pass, and BIST_STATUS.FAIL reads as the OR of BIST_FAIL. The pass
+always runs to its end, so every macro is tested and reported on its own bit,
+and BIST_CYCLES does not depend on the result. The failing word and bit are
+not reported. After a pass with one failing macro, BIST_STATUS reads 0x6 and
+BIST_FAIL has that macro's bit alone. The testbench checks this with one
+fault at a time: a fault in bit 13 of word 7 of ``u_cq2.u_rf_data1`` gives
+BIST_FAIL 0x00200 (bit 9).
 
 7. Outcomes where requests meet
 ===============================

@@ -13,7 +13,7 @@ Cobar-MOB is the memory-order buffer of one media core. It takes one load or
 store per cycle from each of four clusters, orders them by bundle, forwards
 store data to younger loads, detects loads that ran ahead of an older store to
 the same bytes, and drains committed stores to four data-cache banks. It is one
-flat ASAP7 block of about 50,000 cells with 18 register-file macros, a 900 MHz
+flat ASAP7 block of about 99,000 cells with 18 register-file macros, a 900 MHz
 core clock, at-speed memory BIST and full scan. The ports, registers and the
 outcomes seen at the ports are given in the interface specification.
 
@@ -28,16 +28,16 @@ Sustained rate           4 operations per cycle without bank conflicts
 Load to response         8 cycles without contention
 Window                   4 x ``BANK_DEPTH`` operations, 64 bundles
 Macros                   16 ``fakeregfile_32x46``, 2 ``fakeregfile_64x64``
-Cells                    about 50,000 at synthesis
+Cells                    about 99,000 at synthesis (section 11.2)
 Scan                     16 chains of at most 1,000 flops
 Memory BIST              March C- on all 18 macros in one pass
 ======================== ==================================================
 
 The sizing parameter is ``BANK_DEPTH`` (D, 20 to 32). It sets the entries of
 each match bank and the slots of each cluster queue, so the window holds
-``4*D`` operations. D is set once, after the first synthesis, to the value
-whose cell count comes nearest 50,000 within the flop budget of section 11.1.
-The plan starts from 32.
+``4*D`` operations. D is 24, the smallest depth that sustains four
+operations per cycle (section 11.5). The plan started from 32 and an early
+estimate of 50,000 cells, which section 11.2 corrects.
 
 2. Units
 ========
@@ -517,46 +517,128 @@ domain follows BIST before functional use.
 8. Floorplan
 ============
 
-The floorplan follows the data flow. Each cluster's port registers lie along
-its own edge, its four macros next to them, and its queue logic between the
-macros and the centre. Clusters 0 and 2 take the north half of their edge,
-clusters 1 and 3 the south half. The address crossbar and the four banks fill
-the centre, each bank under its cache bank's pins on the north edge, bank 0
-westmost. The drain registers lie along the north edge. The replay unit and
-its two macros lie in the south centre near the sequencer pins, and the
-configuration registers and BIST status near the AXI4-Lite pins in the south
-west.
+The floorplan follows the data flow. Each cluster's pins, port registers and
+four macros share one corner of the block, and its queue logic lies between
+them and the centre. Clusters 0 and 2 take the north half of their edge,
+clusters 1 and 3 the south half. The match banks and the crossbars fill the
+centre between the macro groups, below the cache pins of the north edge, and
+the drain registers lie along that edge. The replay unit and its two macros
+stand in the south centre above the sequencer pins. The configuration
+registers sit beside the AXI4-Lite pins near the southwest corner, where the
+clocks enter.
 
-The regions below are planned on the estimated core of section 11.2
-(181.44 x 113.40 um, origin at the southwest corner of the core).
+8.1 Outline
+-----------
 
-================== ========================= ==========================================
-Region             Place (x, y in um)        Contents
-================== ========================= ==========================================
-cluster 0          0 to 46, 57 to 113        port registers, macro group, queue logic
-cluster 1          0 to 46, 0 to 57          the same
-cluster 2          135 to 181, 57 to 113     the same, mirrored
-cluster 3          135 to 181, 0 to 57       the same, mirrored
-banks 0 to 3       46 to 135, 45 to 113      one column each, about 22 um wide
-crossbars          46 to 135, 32 to 45       address crossbar, data crossbar
-drain              along the north edge      cache write registers
-configuration      46 to 75, 0 to 32         AXI4-Lite slave, status registers
-replay unit        75 to 106, 0 to 32        replay flags, two 64x64 macros
-commit and flush   106 to 135, 0 to 32       sequencer port registers
-================== ========================= ==========================================
+The outline is derived in section 11.2 and fixed in the flow settings.
+Positions in this section are die coordinates in um, with the origin at the
+southwest corner of the die.
 
-Each cluster's four macros form two columns of two. The pins of both columns
-face one shared channel, so one column is mirrored (MY) and the other
-unrotated (R0). The channel holds at least 6 um of placeable rows beyond the
-halos, for the BIST multiplexers, the owner read register and hold buffers at
-the pin faces. The two replay macros stand the same way. Macros are never
-rotated by 90 degrees, because their pins are on M4 and would leave the track
-grid. Halos keep standard cells 2 um clear of each macro. Signals that cross a
-macro column use M5 to M7 above it.
+======== ================================== ====================================
+Item     Corners (um)                       Size
+======== ================================== ====================================
+die      (0, 0) and (222.48, 139.05)        222.48 x 139.05 um, 30,936 um2
+core     (2.16, 1.35) and (220.32, 137.70)  218.16 x 136.35 um, 505 rows of
+                                            0.27 um
+======== ================================== ====================================
 
-Port pins use M4 and M6 on the west and east edges and M5 and M7 on the north
-and south edges, alternating between the two layers. Signals stop at M7, and
-M8 and M9 carry only power.
+8.2 Macro columns
+-----------------
+
+Each cluster's four macros stand in two columns of two. Every signal pin of
+the kit's register files lies on the west face of the unrotated cell, so the
+west column of each pair is mirrored (MY) and the east column unrotated (R0),
+and the pins of both columns face one shared channel. The flow places the
+columns by rule from the core outline. The outer column stands 8 um from the
+core edge, which leaves rows for the port registers, and the two columns are
+14 um apart. The joint between the two macros of a column lies at a quarter
+of the core height for clusters 1 and 3 and at three quarters for clusters 0
+and 2. Store data A and B (``u_rf_data0``, ``u_rf_data1``) form the outer
+column and store data C and the load payload (``u_rf_data2``,
+``u_rf_payload``) the inner one, A and C at the south end. The two replay
+macros form the same kind of pair, 8 um above the south core edge, with
+their channel centred on the middle of the core.
+
+The columns are placed as follows. The figures are those of the run 16
+floorplan, which applies the rule to the outline of section 8.1.
+
+========= ====== =================== =================== ====== ===== =================
+Group     Column x (um)              y (um)              Orient Pins  Macros, south
+                                                                      to north
+========= ====== =================== =================== ====== ===== =================
+cluster 0 outer  10.160 to 16.240    86.832 to 120.432   MY     east  data0, data1
+cluster 0 inner  30.240 to 36.320    86.832 to 120.432   R0     west  data2, payload
+cluster 1 outer  10.160 to 16.240    18.672 to 52.272    MY     east  data0, data1
+cluster 1 inner  30.240 to 36.320    18.672 to 52.272    R0     west  data2, payload
+cluster 2 inner  186.160 to 192.240  86.832 to 120.432   MY     east  data2, payload
+cluster 2 outer  206.240 to 212.320  86.832 to 120.432   R0     west  data0, data1
+cluster 3 inner  186.160 to 192.240  18.672 to 52.272    MY     east  data2, payload
+cluster 3 outer  206.240 to 212.320  18.672 to 52.272    R0     west  data0, data1
+replay    west   95.880 to 104.240   9.360 to 37.360     MY     east  record0
+replay    east   118.240 to 126.600  9.360 to 37.360     R0     west  record1
+========= ====== =================== =================== ====== ===== =================
+
+The channels therefore run from x 16.24 to 30.24 in clusters 0 and 1, from
+192.24 to 206.24 in clusters 2 and 3, and from 104.24 to 118.24 between the
+replay macros, which puts the replay channel right above the sequencer pins
+(x 100.5 to 122.0). Macros are never rotated by 90 degrees, because their
+pins are on M4 and would leave the track grid.
+
+8.3 Keep-outs and layers
+------------------------
+
+Standard cells keep 2 um clear of every macro. Tapcell cuts the rows there,
+so the channel keeps 9.94 um of rows between its halos and the strip between
+the core edge and an outer column keeps 5.99 um. There is no other placement
+blockage. The channel rows hold the BIST multiplexers, the owner read
+register and the hold buffers at the pin faces (section 11.4).
+
+The macros obstruct M1 to M4, so signals cross them on M5 to M7. Signals are
+routed on M2 to M7, and M8 and M9 carry only the supply mesh. Port pins use
+M4 and M6 on the west and east edges and M5 and M7 on the north and south
+edges, alternating between the two layers. The position of every pin group
+is given in the integration notes, section 3.
+
+8.4 Regions
+-----------
+
+Apart from the macros and pins, the units are placed by the global placer
+without region constraints, so their regions are where it put them.
+Combinational cells keep no unit name after synthesis, so each unit is
+represented by the cells that do, which are its registers and clock gates.
+The table gives the box that holds the middle 80% of those cells (10th to
+90th percentile in x and in y) in the run 16 placement.
+
+=================== ======= ============== ============== ================================
+Unit                Cells   x (um)         y (um)         Note
+=================== ======= ============== ============== ================================
+cluster queue 0     842     7 to 99        24 to 118      from the west edge to the centre
+cluster queue 1     842     7 to 98        7 to 59
+cluster queue 2     842     121 to 217     25 to 122      from the east edge to the centre
+cluster queue 3     842     124 to 217     8 to 61
+match bank 0        1,923   13 to 86       44 to 81       west of the centre, mid height
+match bank 1        1,923   40 to 94       81 to 133      under ``dc0`` and ``dc1``
+match bank 2        1,923   120 to 174     81 to 132      under ``dc2`` and ``dc3``
+match bank 3        1,923   129 to 205     44 to 80       east of the centre, mid height
+address crossbar    10      96 to 103      65 to 72       centre
+data crossbar       561     6 to 216       62 to 121      forward registers on the
+                                                          requester sides
+drain               794     80 to 143      74 to 136      along the north edge
+replay unit         341     82 to 140      2 to 41        around the replay macros
+commit and flush    26      51 to 105      2 to 30        south centre
+configuration       191     24 to 40       3 to 14        beside the AXI4-Lite pins
+BIST 0              37      19 to 26       40 to 76       between the two west groups
+BIST 1              37      20 to 26       29 to 33       in the channel of cluster 1
+BIST 2              37      189 to 201     33 to 84       between the two east groups
+BIST 3              37      196 to 201     26 to 32       in the channel of cluster 3
+BIST 4              38      85 to 92       14 to 19       west of replay macro 0
+=================== ======= ============== ============== ================================
+
+The banks keep the west-to-east order of their cache pins, but only banks 1
+and 2 lie under them. Banks 0 and 3 were drawn down to mid height, nearer the
+cluster groups. The drain registers take the north edge under the cache
+pins, as planned. The BIST controllers of clusters 0 and 2 lie south of
+their macro groups rather than in their channels.
 
 9. Clock tree
 =============
@@ -599,9 +681,11 @@ critical paths and is never made the first Vt.
 11. Sizes and margins
 =====================
 
-The figures below are estimates from the plan. The first synthesis replaces
-the cell, flop and area figures, and the first routed run the timing figures.
-Figures that rest on the typical-only macro model stay estimates.
+The plan's estimates are kept below beside the figures that replaced them.
+Cell, flop and area figures come from synthesis and placement of the revised
+RTL at D = 24 (run 16), and timing and power figures from the routed run
+named with them. Figures that rest on the typical-only macro model stay
+estimates.
 
 11.1 Flop budget and scan chains
 --------------------------------
@@ -648,36 +732,76 @@ D     ``clk``      Margin
 32    15,900       -1,200
 ===== ============ ============
 
-D = 32 is therefore not expected to fit, and the first synthesis count sets D.
-The ``axi_clk`` chain holds about 400 flops, well inside 1,000.
+D = 32 was therefore not expected to fit. Synthesis counted fewer flops than
+the estimate: 14,347 ``clk`` flops at D = 32 and 11,947 at D = 24 on the first
+complete RTL (run 01), and 12,334 at D = 24 on the revised RTL (run 16), which
+is 2,366 under the budget. The flop budget therefore binds at no depth in the
+range, and D is set by the rate (section 11.5). The 63 ``axi_clk`` flops form
+chain 15.
 
-11.2 Area and outline
----------------------
+11.2 Cell count and outline
+---------------------------
 
-The core is sized from the netlist with scan flops, because the scan swap adds
-about 0.073 um2 a flop (``SDFHx1`` against ``DFFHQNx1``), or about 1,060 um2 for
-14,500 flops. The plan's figures give the outline below.
+The plan estimated about 50,000 cells at D = 32 from figures per unit that
+were made before the RTL existed. The first complete RTL gave about twice as
+many at every depth (run 01). A hierarchical synthesis at D = 32 shows where
+they are, against the plan's figure for each unit.
+
+================== ====== =============== ===========
+Unit               Copies Cells each      Plan each
+================== ====== =============== ===========
+match bank         4      18,424          6,500
+cluster queue      4      5,762 to 5,912  3,000
+data crossbar      1      5,933           1,500
+drain              1      5,690           1,500
+replay unit        1      5,639           1,500
+configuration      1      1,036           1,500
+address crossbar   1      823             1,500
+================== ====== =============== ===========
+
+The match banks hold about 74,000 of the 120,600 cells of that synthesis,
+nearly three times the plan's figure for them. In that run the stock speed
+script of ABC added about 20,000 cells, mostly buffers and inverters, to what
+plain mapping gives. With clock gating,
+the count grows by about 2,800 cells for each entry of D, from 89,289 at
+D = 20 to 122,734 at D = 32 (run 01). The depth is therefore the smallest
+that sustains the rate, which is D = 24 (section 11.5).
+
+At D = 24 the revised RTL has 98,897 cells after synthesis and 106,056
+instances after placement, with tap cells and repair buffers (run 16). The
+block's size is therefore about 99,000 cells, and the limits allow at most
+200,000.
+
+The core is sized from the netlist with scan flops, because the scan swap
+enlarges every flop. The synthesized netlist of run 16 gives the outline
+below.
 
 =============================== =============== ======================================
 Item                            Area (um2)      Basis
 =============================== =============== ======================================
-standard cells                  7,500           50,000 cells at 0.15 um2
-scan swap                       1,060           14,500 flops at 0.073 um2
+standard cells                  12,137          98,897 cells after synthesis
+scan swap                       1,229           12,397 flops as ``SDFH`` scan flops
 macros, 32x46                   1,634           16 at 6.08 x 16.8 um
 macros, 64x64                   468             2 at 8.36 x 28.0 um
-total                           10,662
-core at 52%                     20,505
-core, whole rows                20,575          420 rows, 181.44 x 113.40 um
+total                           15,469
+core at 52%                     29,748
+core, whole rows                29,746          505 rows, 218.16 x 136.35 um
+die                             30,936          222.48 x 139.05 um
+limit                           31,000
 =============================== =============== ======================================
 
 The height is a whole number of 0.27 um rows, and because 1.6 rows is exactly
 eight 0.054 um sites, the width falls on the site grid. Margins of five rows
-and forty sites keep the die at 1.6:1, which gives a die of
-185.76 x 116.10 um. Hold buffers, the clock tree and repair come on top of the
-synthesis count.
+and forty sites (1.35 and 2.16 um) keep the die at 1.6:1. The die is 64 um2
+under the limit. The outline is fixed in the flow settings from this netlist
+on, so a later netlist changes the utilization and not the outline.
 
-The macro groups with their halos block about 3,940 um2 of the core (section
-11.4), so the standard cells fill about 51% of the placeable area at synthesis.
+The macro columns with their 2 um halos block 3,823 um2 of the core (379 um2
+for each cluster column and 396 um2 for each replay macro), so the cells with
+scan flops fill 51.6% of the placeable rows at synthesis. After placement the
+cells and macros take 53.3% of the core (run 16). The clock tree, hold
+buffers and repair come on top, and brought the first frozen RTL to 58.5%
+after routing (run 12).
 
 11.3 Pins per edge
 ------------------
@@ -688,20 +812,23 @@ counts are taken along the core edges on the two pin layers of each edge.
 ======= ================================= ====== ======== ==========
 Edge    Ports                             Pins   Tracks   Used
 ======= ================================= ====== ======== ==========
-west    ``cl0_``, ``cl1_`` (225 in,       802    4,133    19%
+west    ``cl0_``, ``cl1_`` (225 in,       802    4,970    16%
         176 out each)
-east    ``cl2_``, ``cl3_``                802    4,133    19%
-north   ``dc0_`` to ``dc3_`` (1 in,       700    6,615    11%
+east    ``cl2_``, ``cl3_``                802    4,970    16%
+north   ``dc0_`` to ``dc3_`` (1 in,       700    7,953    9%
         174 out each)
-south   ``sq_`` 32, ``s_axi_`` 106, test  177    6,615    3%
+south   ``sq_`` 32, ``s_axi_`` 106, test  177    7,953    2%
         34, ``irq``, clocks and resets 4
 ======= ================================= ====== ======== ==========
 
-The west and east edges (113.40 um) carry 2,362 M4 tracks at 0.048 um and
-1,771 M6 tracks at 0.064 um. The north and south edges (181.44 um) carry 3,780 M5
-tracks and 2,835 M7 tracks. Each cluster puts 401 pins on half an edge, about one
-pin per 0.13 um, or one pin in five tracks. The supply straps that cross the
-edges take a few percent of the tracks, so every edge keeps ample room.
+The west and east core edges (136.35 um) carry 2,840 M4 tracks at 0.048 um
+and 2,130 M6 tracks at 0.064 um. The north and south core edges (218.16 um)
+carry 4,545 M5 tracks and 3,408 M7 tracks. Each cluster puts its 401 pins on
+63.4 um of its half edge, one pin every 0.158 um. Because the pins alternate
+between the two layers, each layer takes one pin in about 6.6 M4 tracks or
+5.0 M6 tracks. A cache group is as dense, with 175 pins on 27.2 um. The
+supply straps that cross the edges take a few percent of the tracks, so every
+edge keeps ample room.
 
 11.4 Macro channel
 ------------------
@@ -713,20 +840,24 @@ whose pins face a shared channel. The group measures as follows.
 Part                            Size (um)      Note
 =============================== ============== =================================
 column of two macros            6.08 x 33.6    pins on the channel face
-channel between macro bodies    10.0           2 um halo, 6 um rows, 2 um halo
-group with outer halos          26.16 x 37.6   983.6 um2
-placeable channel               6.0 x 33.6     201.6 um2
+channel between macro bodies    14.0           2 um halo, 10 um rows, 2 um halo
+rows in the channel             9.94 x 33.6    334 um2 beside the pin faces
+group with outer halos          30.16 x 37.6   1,134 um2
 =============================== ============== =================================
+
+The plan had 10 um between the macro bodies. The flow places them 14 um
+apart, and the rows in the channel come to 9.94 um once they are cut to the
+site grid (run 16).
 
 A group's macros have about 230 inputs (46 write data, 5 and 5 address bits
 and 2 enables each, with the write masks tied high) and 184 outputs. The
 channel must hold one BIST multiplexer per input (about 30 um2), the owner
 read register (about 5 um2), buffers on the read data (about 20 um2) and hold
 buffers. One hold buffer per input takes about 16 um2, so the channel is about
-35% full. Without the early macro clock of section 9, up to five hold buffers
+21% full. Without the early macro clock of section 9, up to five hold buffers
 per input would be needed. They would take about 80 um2 and bring the channel
-near 70%, too full to route. The four groups block about 3,130 um2 of the core
-and the replay pair a further 815 um2.
+to about 40%. The eight cluster columns with their halos block 3,032 um2 of
+the core and the replay pair a further 791 um2.
 
 11.5 Bank depth and window
 --------------------------
@@ -761,10 +892,16 @@ D     Window (ops)      Entry margin Slot margin   Margin
 32    128               13           12            12
 ===== ================= ============ ============= ============
 
-D = 20 is the least depth that sustains the rate, with no margin, which sets
-the bottom of the range. At one bundle a cycle, ``sq_oldest_bundle`` trails
-the newest bundle by about 20 bundles, so the 64-bundle limit does not bind at
-full rate.
+By this estimate D = 20 is the least depth that sustains the rate, with no
+margin. At one bundle a cycle, ``sq_oldest_bundle`` trails the newest bundle
+by about 20 bundles, so the 64-bundle limit does not bind at full rate.
+
+The workload run of the testbench measures the rate itself, and the estimate
+proved optimistic. With the RTL pipelined as frozen, the run gives 4.000
+operations per cycle at D = 24 and 3.611 at D = 23. Before that pipelining,
+D = 22 gave 3.744 and D = 20 gave 3.395. These figures are recorded with
+commit aa23ce8. D = 24 is therefore the smallest depth that sustains the
+rate, and the RTL is built at that depth, with a window of 96 operations.
 
 11.6 Forwarding loop timing
 ---------------------------
@@ -803,6 +940,12 @@ The margins must also absorb the clock skew (up to 80 ps) and the 5% on-chip
 variation. The compare stage (e2) and the payload path into e8 have the least
 margin. The e6, e7 and e8 figures rest on the typical-only macro model.
 
+The estimates were made on the planned core of 181.44 x 113.40 um. The
+frozen core of section 11.2 is 20% longer on each side, so the wire terms
+grow by that share. The routed slack is given in the run records. Run 12, on
+the first frozen RTL, ended at -25.8 ps at SS on a macro read path into the
+drain.
+
 11.7 Clock insertion
 --------------------
 
@@ -831,6 +974,11 @@ buffers add about 1,000 cells, about 2% of the cells, well inside the 25% SLVT
 limit. Making SLVT the first Vt would make every flop SLVT, about 29% of the
 cells.
 
+The routed tree of run 12, on the first frozen RTL and a core of
+215.6 x 134.7 um, gave 483.1 ps of insertion and 111.6 ps of skew at SS
+against this budget. The measured tree is described in the integration notes,
+section 4.
+
 11.8 Macro power and IR drop
 ----------------------------
 
@@ -858,6 +1006,12 @@ The IR limit is 3% of the supply on each rail, 21 mV at the typical 0.70 V.
 The logic power comes from the workload run, and the drop is checked by
 sign-off on the routed grid. The Liberty figures rest on the typical-only macro
 model and are estimates.
+
+Run 12 gave 65.3 mW for the 18 macros at the workload's activity, the
+specification's allowance included, and a static drop of 18.7 mV (2.67%) on
+VSS and 18.1 mV (2.58%) on VDD. Both figures rest on the typical-only macro
+model and are estimates. The grid and the figures by mode are given in the
+integration notes, section 7.
 
 12. RTL freeze
 ==============

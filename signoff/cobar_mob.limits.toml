@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling
-cells = 100000
+# planned size corrected to about 99,000 cells at BANK_DEPTH 24, the
+# smallest depth that sustains four operations per cycle; a ceiling at twice that
+cells = 200000
 
 [limits]
 ir_drop_pct = 3
@@ -82,3 +83,9 @@ min    = 4.0
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 20000
+
+# outline of the frozen netlist at 52% starting utilization and 1.6:1
+# (505 rows, die about 222.5 x 139.1 um), rounded up
+[[goal]]
+figure = "die_area_um2"
+max    = 31000
