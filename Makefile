@@ -7,13 +7,14 @@ THREADS      ?= 4
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all test lint bench probe docs model signoff-quick clean help
+.PHONY: all test lint bench probe mode-pins-bad docs model signoff-quick clean help
 
 all: test
 
 help:
 	@echo "make test           lint and every testbench run (the project's test command)"
 	@echo "make probe          ordering-finding cases F1 to F7, one run each (outside CI)"
+	@echo "make mode-pins-bad  the mode-pin assertion fails on a pin changed outside reset"
 	@echo "make model          Murphi models of the ordering protocol (outside CI)"
 	@echo "make synth|floorplan|place   flow stages under build/flow"
 	@echo "make signoff-quick  signoff run --only lock,design,bench"
@@ -34,6 +35,18 @@ PROBE_CASES  := F1 F2 F3 F4 F5 F6 F7
 probe:
 	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS) \
 	    $(foreach case,$(PROBE_CASES),-run "+test=probe_models +case=$(case)")
+
+# The mode-pin assertion must fire when mbist_mode or scan_enable changes
+# while rst_n is high. The case is kept out of design.json.
+mode-pins-bad:
+	@mkdir -p build/bench
+	@for pin in mbist_mode scan_enable; do \
+	    ! tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS) -run "+test=mode_pins +pin=$$pin" \
+	        > build/bench/mode_pins_$$pin.log 2>&1 || { echo "mode-pins-bad: $$pin change was not caught"; exit 1; }; \
+	    grep -q "mode pin changed while rst_n was high" build/bench/mode_pins_$$pin.log \
+	        || { echo "mode-pins-bad: $$pin run failed without the assertion"; exit 1; }; \
+	done
+	@echo "mode-pins-bad: the assertion caught both pins"
 
 test: lint bench
 

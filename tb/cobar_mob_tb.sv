@@ -266,6 +266,15 @@ module cobar_mob_tb;
   );
 
   // =========================================================================
+  // Mode pins
+  // =========================================================================
+  // The constraints time no path from mbist_mode or scan_enable, so either
+  // pin may change only while rst_n is low, which clears what it disturbed.
+  mode_pins_static: assert property (@(posedge clk) !rst_n || ($stable(mbist_mode) && $stable(scan_enable)))
+    else $error("mode pin changed while rst_n was high: mbist_mode %b to %b, scan_enable %b to %b",
+                $past(mbist_mode), mbist_mode, $past(scan_enable), scan_enable);
+
+  // =========================================================================
   // Bench state
   // =========================================================================
   string       test_name;
@@ -2962,9 +2971,79 @@ module cobar_mob_tb;
       settle("drain against forward");
     endtask
 
+    // Cycles from the commit of a store's bundle to its cache write
+    task automatic drain_latency(mob_op store, output int latency);
+      int commit_cycle;
+      wait_committed(store.bundle);
+      commit_cycle = cycle;
+      while (!store.drained) tick();
+      latency = store.drain_cycle - commit_cycle;
+    endtask
+
+    // A load leaves its bank at commit and is never a drain candidate, so a
+    // load of cluster 0 committed with a store of cluster 1 in one bundle
+    // must not move the store's cache write. Younger loads of clusters 2
+    // and 3 fill the entries below the pair, so that the load takes each
+    // entry in turn up to the first of the reserve. The first store drains
+    // alone and sets the latency for the case.
+    task automatic case_drain_beside_load(int bank, inout int reference);
+      int        tag;
+      int        n;
+      int        latency;
+      mob_op     l;
+      mob_op     s;
+      mob_op     fillers [$];
+
+      if (bank_entries == 0) begin
+        fail("drain beside load needs the bank depth from a filled bank");
+      end
+      tag = 9000 + 100 * bank;
+      s   = add_store(gen_next, 1, line_addr(tag++, bank), 16'hFFFF, rand128());
+      drain_latency(s, latency);
+      if (reference < 0) begin
+        reference = latency;
+        note($sformatf("drain beside load: a lone store drains %0d cycles after its commit", reference));
+      end
+      if (latency != reference) begin
+        fail($sformatf("bank %0d: a lone store drained %0d cycles after its commit, bank 0 took %0d", bank,
+                       latency, reference));
+      end
+      while (work_pending()) tick();
+      run(4);
+
+      for (int depth = 0; depth <= bank_entries - 3; depth++) begin
+        n = gen_next;
+        cluster_hold[0] = 1'b1;
+        cluster_hold[1] = 1'b1;
+        l = add_load(n, 0, line_addr(tag++, bank), 16'hFFFF);
+        l.expect_status = STATUS_NO_MATCH;
+        s = add_store(n, 1, line_addr(tag++, bank), 16'hFFFF, rand128());
+        fillers.delete();
+        for (int i = 0; i < depth; i++) begin
+          fillers.push_back(add_load(n + 1 + i / 2, 2 + i % 2, line_addr(tag++, bank), 16'hFFFF));
+        end
+        foreach (fillers[i]) begin
+          while (!fillers[i].in_bank) tick();
+        end
+
+        cluster_hold[0] = 1'b0;
+        while (!l.in_bank) tick();
+        cluster_hold[1] = 1'b0;
+        drain_latency(s, latency);
+        if (latency != reference) begin
+          fail($sformatf("bank %0d, %0d entries below: store of bundle %0d drained %0d cycles after commit beside a load, %0d alone",
+                         bank, depth, n, latency, reference));
+        end
+        while (work_pending()) tick();
+        run(4);
+      end
+      settle("drain beside load");
+    endtask
+
     task automatic test_directed_drain();
       int queue_depth;
       int unused_depth;
+      int drain_reference;
 
       note("case parity");
       case_parity();
@@ -2994,6 +3073,11 @@ module cobar_mob_tb;
         case_drain_order(bank);
         note($sformatf("case drain against forward %0d", bank));
         case_drain_against_forward(bank);
+      end
+      drain_reference = -1;
+      for (int bank = 0; bank < 4; bank++) begin
+        note($sformatf("case drain beside load %0d", bank));
+        case_drain_beside_load(bank, drain_reference);
       end
       check_counters("directed drain");
     endtask
@@ -4057,6 +4141,30 @@ module cobar_mob_tb;
     endtask
 
     // =========================================================================
+    // Mode pin outside reset
+    // =========================================================================
+    // Run by +test=mode_pins and kept out of the listed runs, because it
+    // must fail: a mode pin (+pin=mbist_mode or scan_enable) rises with
+    // rst_n high in mid-traffic, and the mode-pin assertion has to end the run.
+    task automatic test_mode_pins();
+      string pin;
+
+      pin = "mbist_mode";
+      void'($value$plusargs("pin=%s", pin));
+      gen_mode  = GEN_RANDOM;
+      gen_limit = 40;
+      run(20);
+      note($sformatf("%s rises with rst_n high", pin));
+      case (pin)
+        "mbist_mode":  mbist_mode  = 1'b1;
+        "scan_enable": scan_enable = 1'b1;
+        default:       fail($sformatf("unknown mode pin %s", pin));
+      endcase
+      run(4);
+      fail($sformatf("%s rose with rst_n high and the mode-pin assertion did not fire", pin));
+    endtask
+
+    // =========================================================================
     // Ordering-model cases F1 to F7
     // =========================================================================
     // Run by +test=probe_models +case=F1 to F7 and kept out of the listed
@@ -4646,6 +4754,7 @@ module cobar_mob_tb;
       "bist":           tests.test_bist();
       "bist_fault":     tests.test_bist_fault();
       "probe_models":   tests.test_probe_models();
+      "mode_pins":      tests.test_mode_pins();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
