@@ -27,8 +27,13 @@ create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 # axi_clk is clk divided by two outside the block with rising edges aligned,
 # so the two clocks stay in one group and every path between them is timed.
 
-set_clock_uncertainty -setup 33 [all_clocks]
+set setup_uncertainty 33
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
+
+# Every pin of the clock network, clock pins of registers, gates and macros
+# included, stays within 60 ps of transition.
+set_max_transition -clock_path 60 [all_clocks]
 
 # -----------------------------------------------------------------------------
 # On-chip variation
@@ -148,3 +153,32 @@ port_budget $axi_clock $budget(test) \
 # synchronous resets
 port_budget $core_clock $budget(reset) [get_ports rst_n]     {}
 port_budget $axi_clock  $budget(reset) [get_ports axi_rst_n] {}
+
+# -----------------------------------------------------------------------------
+# Implementation only
+# -----------------------------------------------------------------------------
+
+if {$cobar_mode eq "flow"} {
+    # scan_enable and mbist_mode are static in every mode (interface
+    # specification, section 2.6), the sign-off modes hold them by case
+    # analysis, and the testbench asserts that they change only while rst_n is
+    # low. No path from them is timed here, so repair spends nothing on paths
+    # that sign-off never sees. Their values stay free, so that the scan and
+    # BIST paths are still repaired beside the functional ones.
+    set_false_path -from [get_ports {scan_enable mbist_mode}]
+
+    # Every path into or out of a register file must keep 40 ps of setup slack
+    # (specification, section 6), so every repair before routing works to it.
+    # Paths out of a macro get a path delay of the period less the margin,
+    # which OpenSTA checks with both clock latencies and the uncertainty.
+    # Paths into a macro get the margin as setup uncertainty on its clock
+    # pins, because a path delay to a macro input is checked without the
+    # capture clock's latency.
+    set macro_margin 40
+    set_max_delay [expr {$clk_period - $macro_margin}] -from $register_files
+    set macro_clock_pins {}
+    foreach pin [get_pins -of_objects $register_files -filter "direction == input"] {
+        if {[string match *clk [get_property $pin lib_pin_name]]} { lappend macro_clock_pins $pin }
+    }
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $macro_margin}] $macro_clock_pins
+}

@@ -1,15 +1,11 @@
 # =============================================================================
-# clock_finish.tcl : macro clocks, axi_clk balance and repair after the tree
+# clock_finish.tcl : macro lead, axi_clk balance and repair after the tree
 # =============================================================================
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# The macros are clocked this much ahead of the registers that drive them.
-set macro_lead 40.0
-set macro_tolerance 8.0
-set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 set_propagated_clock [all_clocks]
@@ -61,40 +57,11 @@ proc centre {inst} {
 }
 
 # -----------------------------------------------------------------------------
-# Tree nets
+# Macro lead
 # -----------------------------------------------------------------------------
-# Every net driven by a buffer of the free-running clk tree is a place to hang
-# a macro gate, with the arrival at its driver's output. The search stops at
-# clock gates, because a macro must not take another unit's enable.
-
-set tree_nets {}
-set queue [list [[$block findBTerm clk] getNet]]
-array set seen {}
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[info exists seen([$net getName])]} continue
-    set seen([$net getName]) 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {![string match BUF* [$master getName]]} continue
-        set output [$inst findITerm Y]
-        if {[$output getNet] eq "NULL"} continue
-        lappend queue [$output getNet]
-        lappend tree_nets [list [$output getNet] [centre $inst] [clock_arrival [get_pins [$inst getName]/Y]]]
-    }
-}
-if {![llength $tree_nets]} { utl::error FLW 972 "no clock buffer found on the clk tree" }
-
-# -----------------------------------------------------------------------------
-# Macro clock gates
-# -----------------------------------------------------------------------------
-# Each gate is sized for the 25 fF macro pin and joined to the tree net whose
-# arrival, plus the gate's own delay and its wire, comes closest to the mean
-# arrival at the registers that drive the macro's pins on that clock, less the
-# lead. The estimate is corrected by each gate's measured arrival, and the
-# best of a few rounds is kept.
+# The macro gates hang on their own taps (clock_prepare.tcl). Each is reported
+# with the mean arrival at the registers that drive its macro's pins on that
+# clock, and the lead that the macro gets over them.
 
 proc data_pins {macro clock_pin} {
     set pins {}
@@ -107,106 +74,25 @@ proc data_pins {macro clock_pin} {
     return $pins
 }
 
-proc hang {inst net} {
-    set clock_iterm [$inst findITerm CLK]
-    if {[$clock_iterm getNet] ne "NULL"} { $clock_iterm disconnect }
-    $clock_iterm connect $net
-}
-
-set wire_delay 0.5
-set gates {}
+puts $report "Macro clock pins (ps at the slow corner): lead over the mean arrival of their drivers"
+puts $report [format "%-50s %8s %8s %8s %8s" "macro pin" drivers driven arrival lead]
+set leads {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    set macro_pin ""
-    foreach iterm [$gated getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
-    }
-    if {$macro_pin eq ""} { utl::error FLW 976 "clock gate [$inst getName] has no clock and drives no macro" }
-    set name [$inst getName]
-    $inst swapMaster $gate_master
-    set macro [[$macro_pin getInst] getName]
-    set clock_pin [[$macro_pin getMTerm] getName]
-    set drivers [register_clock_pins [get_fanin -to [data_pins $macro $clock_pin] -startpoints_only -flat]]
-    set driven [mean_arrival $drivers]
-    if {$driven eq ""} { utl::error FLW 979 "no clocked register drives $macro on $clock_pin" }
-    set target [expr {$driven - $macro_lead}]
-    dict set gates $name [dict create inst $inst pin [get_pins $macro/$clock_pin] target $target drivers [llength $drivers] \
-        correction 50.0 net "" estimate 0.0 best_net "" best_error ""]
-}
-
-for {set round 0} {$round < 4} {incr round} {
-    set moved 0
-    dict for {name gate} $gates {
-        if {[dict get $gate best_error] ne "" && abs([dict get $gate best_error]) <= $macro_tolerance} continue
-        set inst [dict get $gate inst]
-        lassign [centre $inst] x y
-
-        # nets within 80 um, or else the five nearest
-        set near {}
-        foreach candidate $tree_nets {
-            lassign $candidate net location arrival
-            if {$arrival eq ""} continue
-            set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
-            set estimate [expr {$arrival + [dict get $gate correction] + $wire_delay * $distance}]
-            lappend near [list $net $distance $estimate]
-        }
-        set near [lsort -real -index 1 $near]
-        set within {}
-        foreach item $near { if {[lindex $item 1] <= 80.0} { lappend within $item } }
-        if {[llength $within] < 5} { set within [lrange $near 0 4] }
-        set best ""
-        foreach item $within {
-            set error [expr {abs([lindex $item 2] - [dict get $gate target])}]
-            if {$best eq "" || $error < [lindex $best 1]} { set best [list [lindex $item 0] $error [lindex $item 2]] }
-        }
-        lassign $best net error estimate
-        if {$net eq [dict get $gate net]} continue
-        hang $inst $net
-        dict set gates $name net $net
-        dict set gates $name estimate $estimate
-        incr moved
-    }
-    if {!$moved} break
-
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    dict for {name gate} $gates {
-        set arrival [clock_arrival [dict get $gate pin]]
-        set error [expr {$arrival - [dict get $gate target]}]
-        dict set gates $name arrival $arrival
-        dict set gates $name correction [expr {[dict get $gate correction] + $arrival - [dict get $gate estimate]}]
-        if {[dict get $gate best_error] eq "" || abs($error) < abs([dict get $gate best_error])} {
-            dict set gates $name best_error $error
-            dict set gates $name best_net [dict get $gate net]
-        }
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set clock_pin [[$iterm getMTerm] getName]
+        if {![string match *clk $clock_pin]} continue
+        set drivers [register_clock_pins [get_fanin -to [data_pins [$inst getName] $clock_pin] -startpoints_only -flat]]
+        set driven [mean_arrival $drivers]
+        set arrival [clock_arrival [get_pins [$inst getName]/$clock_pin]]
+        if {$driven eq "" || $arrival eq ""} { utl::error FLW 976 "no clock arrival at [$inst getName]/$clock_pin or its drivers" }
+        lappend leads [expr {$driven - $arrival}]
+        puts $report [format "%-50s %8d %8.1f %8.1f %8.1f" [$inst getName]/$clock_pin [llength $drivers] $driven $arrival \
+            [expr {$driven - $arrival}]]
     }
 }
-
-# back to the best choice of each gate
-set restored 0
-dict for {name gate} $gates {
-    if {[dict get $gate best_net] ne [dict get $gate net]} {
-        hang [dict get $gate inst] [dict get $gate best_net]
-        incr restored
-    }
-}
-if {$restored} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-}
-
-puts $report "Macro clock gates (ps at the slow corner): target is the drivers' mean arrival less $macro_lead"
-puts $report [format "%-50s %8s %8s %8s %8s  %s" gate drivers target arrival error "tree net"]
-set misses 0
-dict for {name gate} $gates {
-    set arrival [clock_arrival [dict get $gate pin]]
-    set error [expr {$arrival - [dict get $gate target]}]
-    if {abs($error) > $macro_tolerance} { incr misses }
-    puts $report [format "%-50s %8d %8.1f %8.1f %8.1f  %s" $name [dict get $gate drivers] [dict get $gate target] \
-        $arrival $error [[dict get $gate best_net] getName]]
-}
-utl::info FLW 973 "[dict size $gates] macro clock gates hung on the tree, $misses more than $macro_tolerance ps off their target"
+utl::info FLW 973 [format "%d macro clock pins lead their drivers by %.1f to %.1f ps" [llength $leads] \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # -----------------------------------------------------------------------------
 # axi_clk against clk

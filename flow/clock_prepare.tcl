@@ -1,101 +1,335 @@
 # =============================================================================
-# clock_prepare.tcl : wire estimate, trunk and clock gates before the tree
+# clock_prepare.tcl : clk tree by script, before the tree builder
 # =============================================================================
 
-# -----------------------------------------------------------------------------
-# Clock wire estimate
-# -----------------------------------------------------------------------------
-# The platform's clock wire resistance is about that of M2. The tree is routed
-# on M5 to M7, so it is estimated with M5 (19 ohm/um against 51).
+# The flow sources this hook inside a procedure, so what build_node shares
+# with it is declared global.
+global region_sinks region_width region_height core node_master tap_master tap_size node_fanout
 
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# The tree is routed on M5 to M7, so it is estimated with M5.
 set_wire_rc -clock -layer M5
+
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set node_master  [$db findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master   [$db findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_master  [$db findMaster BUFx4f_ASAP7_75t_SL]
+set gate_master  [$db findMaster ICGx3_ASAP7_75t_SL]
+set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+foreach master [list $trunk_master $node_master $tap_master $leaf_master $gate_master $macro_gate_master] {
+    if {$master eq "NULL"} { utl::error FLW 962 "an SLVT clock cell is missing: ASAP7_USE_VT must name SLVT" }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    place_at $inst $x $y
+    return $inst
+}
+
+# Sinks split in halves across their longer side until each group has at
+# most size sinks within diameter. A sink is {iterm x y}.
+proc sink_groups {sinks size diameter} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $size && max($width, $height) <= $diameter)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $diameter] \
+                   [sink_groups [lrange $sorted $half end] $size $diameter]]
+}
+
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# -----------------------------------------------------------------------------
+# Loads of the clk port
+# -----------------------------------------------------------------------------
+# Synthesis leaves one flat clk net. Clock gates that drive a macro are taken
+# off it and get a branch of their own below (macro taps).
+
+set clock_net [[$block findBTerm clk] getNet]
+set register_gates {}
+set free_sinks {}
+set macro_gates {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} {
+        if {[regexp {^(BUF|INV|HB)} $master]} { utl::error FLW 960 "clk already drives a buffer ([$inst getName])" }
+        lassign [centre $inst] x y
+        lappend free_sinks [list $iterm $x $y]
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    set drives_macro 0
+    foreach load [$gated getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[[$load getInst] getMaster] isBlock]} { set drives_macro 1 }
+        lassign [centre [$load getInst]] x y
+        lappend sinks [list $load $x $y]
+    }
+    if {$drives_macro} {
+        $iterm disconnect
+        lassign [centre $inst] x y
+        lappend macro_gates [list [$inst findITerm CLK] $x $y]
+        continue
+    }
+    if {[llength $sinks]} { lappend register_gates [list $inst $gated $sinks] }
+}
+if {![llength $macro_gates]} { utl::error FLW 970 "no clock gate drives a macro clock pin" }
+
+# -----------------------------------------------------------------------------
+# Register clock gates
+# -----------------------------------------------------------------------------
+# Each gate is cloned until every copy drives at most 12 flops within 25 um,
+# and each copy is placed in the middle of its flops. The copies take the
+# place of leaf buffers, so nothing is built behind them.
+
+set split_size     12
+set split_diameter [expr {round(25.0 * $dbu)}]
+set top_sinks {}
+set copies 0
+foreach item $register_gates {
+    lassign $item inst gated sinks
+    $inst swapMaster $gate_master
+    $gated setSigType CLOCK
+    set groups [sink_groups $sinks $split_size $split_diameter]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        lassign [group_centre $group] x y
+        if {$index == 0} {
+            place_at $inst $x $y
+            lappend top_sinks [list [$inst findITerm CLK] $x $y]
+            continue
+        }
+        set copy [odb::dbInst_create $block $gate_master "[$inst getName]_split$index"]
+        foreach pin {CLK ENA SE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        place_at $copy $x $y
+        lappend top_sinks [list [$copy findITerm CLK] $x $y]
+        incr copies
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Free-running flops
+# -----------------------------------------------------------------------------
+# Groups of the same size get a leaf buffer each, which stands in the place
+# of a gate so that every flop is the same number of stages from the pin.
+
+set leaves 0
+foreach group [sink_groups $free_sinks $split_size $split_diameter] {
+    lassign [group_centre $group] x y
+    set leaf [new_buffer $leaf_master clk_leaf_$leaves $x $y $clock_net]
+    set net [[$leaf findITerm Y] getNet]
+    foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+    }
+    lappend top_sinks [list [$leaf findITerm A] $x $y]
+    incr leaves
+}
+utl::info FLW 969 [format "%d register clock gates split into %d, %d leaf buffers for %d free flops, %d macro gates off the tree" \
+    [llength $register_gates] [expr {[llength $register_gates] + $copies}] $leaves [llength $free_sinks] [llength $macro_gates]]
+
+# -----------------------------------------------------------------------------
+# H-tree
+# -----------------------------------------------------------------------------
+# The core is cut into 8 x 8 tap regions of about 27 x 17 um. From the
+# middle of the core the root drives the middles of the west and east halves,
+# these the middles of their quarters, and each node below drives the
+# middles of the four quarters of its region, so every tap lies at the same
+# wire distance from the root. Each tap drives the gates and leaf buffers of
+# its region, split over more taps at the same point where they are many,
+# and the last node is doubled where it would drive more than twelve taps.
+# Regions without a sink get no tap, and branches without a tap no node.
+
+set tap_size    16
+set node_fanout 12
+set columns     8
+set core [$block getCoreArea]
+set region_width  [expr {double([$core dx]) / $columns}]
+set region_height [expr {double([$core dy]) / $columns}]
+
+array set region_sinks {}
+foreach sink $top_sinks {
+    lassign $sink iterm x y
+    set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $region_width)))}]
+    set row    [expr {min($columns - 1, max(0, int(($y - [$core yMin]) / $region_height)))}]
+    lappend region_sinks($column,$row) $sink
+    $iterm disconnect
+}
+
+# Node of the region of width by height taps from (column, row), fed by
+# input_net. The cuts list the splits still to come, from x, y and xy. It
+# returns the number of taps below.
+proc build_node {column row width height cuts input_net} {
+    global region_sinks region_width region_height core node_master tap_master tap_size node_fanout
+    set x [expr {[$core xMin] + ($column + $width / 2.0) * $region_width}]
+    set y [expr {[$core yMin] + ($row + $height / 2.0) * $region_height}]
+
+    set found 0
+    for {set dx 0} {$dx < $width} {incr dx} {
+        for {set dy 0} {$dy < $height} {incr dy} {
+            if {[info exists region_sinks([expr {$column + $dx}],[expr {$row + $dy}])]} { set found 1 }
+        }
+    }
+    if {!$found} { return 0 }
+
+    set cuts [lassign $cuts cut]
+    set half_width  [expr {$cut eq "y" ? $width : $width / 2}]
+    set half_height [expr {$cut eq "x" ? $height : $height / 2}]
+    if {[llength $cuts]} {
+        set node [new_buffer $node_master clk_node_[llength $cuts]_${column}_$row $x $y $input_net]
+        set net [[$node findITerm Y] getNet]
+        set taps 0
+        for {set dx 0} {$dx < $width} {incr dx $half_width} {
+            for {set dy 0} {$dy < $height} {incr dy $half_height} {
+                incr taps [build_node [expr {$column + $dx}] [expr {$row + $dy}] $half_width $half_height $cuts $net]
+            }
+        }
+        return $taps
+    }
+
+    # Last node level: the taps of its quarters, at most tap_size sinks each,
+    # shared out over as many nodes as keep each to node_fanout taps.
+    set taps {}
+    for {set dx 0} {$dx < $width} {incr dx $half_width} {
+        for {set dy 0} {$dy < $height} {incr dy $half_height} {
+            set tap_column [expr {$column + $dx}]
+            set tap_row    [expr {$row + $dy}]
+            if {![info exists region_sinks($tap_column,$tap_row)]} continue
+            set sinks $region_sinks($tap_column,$tap_row)
+            set count [expr {int(ceil([llength $sinks] / double($tap_size)))}]
+            set index 0
+            foreach group [sink_groups $sinks [expr {int(ceil([llength $sinks] / double($count)))}] [expr {1 << 30}]] {
+                lappend taps [list $tap_column $tap_row $index $group]
+                incr index
+            }
+        }
+    }
+    set nodes [expr {int(ceil([llength $taps] / double($node_fanout)))}]
+    set share [expr {int(ceil([llength $taps] / double($nodes)))}]
+    for {set node_index 0} {$node_index < $nodes} {incr node_index} {
+        set node [new_buffer $node_master clk_node_0_${column}_${row}_$node_index $x $y $input_net]
+        set net [[$node findITerm Y] getNet]
+        foreach tap [lrange $taps [expr {$node_index * $share}] [expr {($node_index + 1) * $share - 1}]] {
+            lassign $tap tap_column tap_row index group
+            set tap_x [expr {[$core xMin] + ($tap_column + 0.5) * $region_width}]
+            set tap_y [expr {[$core yMin] + ($tap_row + 0.5) * $region_height}]
+            set buffer [new_buffer $tap_master clk_tap_${tap_column}_${tap_row}_$index $tap_x $tap_y $net]
+            set tap_net [[$buffer findITerm Y] getNet]
+            foreach sink $group { [lindex $sink 0] connect $tap_net }
+        }
+    }
+    return [llength $taps]
+}
 
 # -----------------------------------------------------------------------------
 # Trunk
 # -----------------------------------------------------------------------------
-# The clk pin sits at the southwest corner, about 170 um from the middle of
-# its registers. A chain of large buffers, one every 100 um at most, carries
-# the clock from the pin to that middle, and the tree is built from the last
-# of them. The first one takes the pin's wire off the port's weak driver.
+# The clk pin sits at the southwest corner. Buffers at most 60 um apart carry
+# the clock to the middle of the core, where the root of the H-tree stands.
 
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_step   100.0
-
-set clock_net [[$block findBTerm clk] getNet]
-set sum_x 0.0
-set sum_y 0.0
-set loads 0
-foreach iterm [$clock_net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr loads
-}
-if {!$loads} { utl::error FLW 977 "the clk port drives nothing" }
-set middle_x [expr {$sum_x / $loads / $dbu}]
-set middle_y [expr {$sum_y / $loads / $dbu}]
-
+set trunk_step 60.0
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set core [$block getCoreArea]
-set pin_x [expr {max($pin_x, double([$core xMin]) / $dbu)}]
-set pin_y [expr {max($pin_y, double([$core yMin]) / $dbu)}]
-
-set length [expr {abs($middle_x - $pin_x) + abs($middle_y - $pin_y)}]
-set stages [expr {max(2, int(ceil($length / $trunk_step)) + 1)}]
-set net_name [$clock_net getName]
+set pin_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2.0, double([$core xMin])) / $dbu}]
+set pin_y [expr {max(([$pin_box yMin] + [$pin_box yMax]) / 2.0, double([$core yMin])) / $dbu}]
+set root_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+set net $clock_net
 for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {double($stage) / ($stages - 1)}]
-    set x [expr {$pin_x + $share * ($middle_x - $pin_x)}]
-    set y [expr {$pin_y + $share * ($middle_y - $pin_y)}]
-    insert_buffer -net $net_name -buffer_cell $trunk_buffer -location [list $x $y] \
-        -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage
-
-    # The new buffer is now the only load of the net, and drives the next.
-    set buffer [[lindex [[$block findNet $net_name] getITerms] 0] getInst]
-    set net_name [[[$buffer findITerm Y] getNet] getName]
+    set share [expr {double($stage) / $stages}]
+    set x [expr {($pin_x + $share * ($root_x - $pin_x)) * $dbu}]
+    set y [expr {($pin_y + $share * ($root_y - $pin_y)) * $dbu}]
+    set net [[[new_buffer $trunk_master clk_trunk_$stage $x $y $net] findITerm Y] getNet]
 }
-utl::info FLW 978 [format "clk trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f), %.0f um" \
-    $stages $trunk_buffer $pin_x $pin_y $middle_x $middle_y $length]
+set taps [build_node 0 0 $columns $columns {x y xy xy} $net]
+
+set placed 0
+foreach name [array names region_sinks] { incr placed [llength $region_sinks($name)] }
+if {$placed != [llength $top_sinks]} { utl::error FLW 961 "H-tree reached $placed of [llength $top_sinks] sinks" }
+utl::info FLW 978 [format "clk trunk of %d %s over %.0f um, H-tree with %d taps for %d sinks" \
+    $stages [$trunk_master getName] $length $taps [llength $top_sinks]]
 
 # -----------------------------------------------------------------------------
-# Clock gates of the registers
+# Macro taps
 # -----------------------------------------------------------------------------
-# Synthesis maps every clock gate to the smallest RVT one, which drives the
-# root of its gated tree slowly. Each is made an LVT gate of three times the
-# drive.
+# The macros are clocked about 40 ps ahead of the registers (specification,
+# section 9). Their gates hang on taps of their own, driven from the node of
+# their quadrant, two levels above the register taps, so that no macro load
+# slows the register tree. Gates within 40 um share a tap.
 
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
-set resized 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[$inst getMaster] ne $gate_master} { $inst swapMaster $gate_master; incr resized }
-}
-
-# -----------------------------------------------------------------------------
-# Macro clock gates
-# -----------------------------------------------------------------------------
-# The gates in the register-file wrappers drive the macro clock pins. Their
-# clock inputs are taken off the tree here, so that the tree builder balances
-# the registers alone, and clock_finish.tcl hangs them back where the macros
-# are clocked ahead of the registers that drive them. It finds them again by
-# their open clock input.
-
-set gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} continue
-    set drives_macro 0
-    foreach iterm [$gated getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set drives_macro 1 }
+set macro_taps 0
+foreach quadrant {{0 0} {0 4} {4 0} {4 4}} {
+    lassign $quadrant column row
+    set node [$block findInst clk_node_1_${column}_$row]
+    set sinks {}
+    foreach gate $macro_gates {
+        lassign $gate iterm x y
+        set gate_column [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 0 : 4}]
+        set gate_row    [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? 0 : 4}]
+        if {$gate_column == $column && $gate_row == $row} { lappend sinks $gate }
     }
-    if {!$drives_macro} continue
-    [$inst findITerm CLK] disconnect
-    incr gates
+    if {![llength $sinks]} continue
+    if {$node eq "NULL"} { utl::error FLW 963 "no H-tree node clk_node_1_${column}_$row for [llength $sinks] macro gates" }
+    foreach group [sink_groups $sinks 8 [expr {round(40.0 * $dbu)}]] {
+        lassign [group_centre $group] x y
+        set tap [new_buffer $tap_master clk_macro_tap_$macro_taps $x $y [[$node findITerm Y] getNet]]
+        foreach sink $group {
+            set gate [[lindex $sink 0] getInst]
+            $gate swapMaster $macro_gate_master
+            [$gate findITerm CLK] connect [[$tap findITerm Y] getNet]
+        }
+        incr macro_taps
+    }
 }
-if {!$gates} { utl::error FLW 970 "no clock gate drives a macro clock pin" }
-utl::info FLW 971 "$resized clock gates made [$gate_master getName], $gates macro clock gates taken off the tree"
+utl::info FLW 979 "[llength $macro_gates] macro clock gates on $macro_taps macro taps"

@@ -34,13 +34,15 @@ export GDS_ALLOW_EMPTY         = fake.*
 # Corners and threshold voltages
 # -----------------------------------------------------------------------------
 # Synthesis maps at the slow corner. The register files have one typical
-# view, which serves both corners. No SLVT cell is used.
+# view, which serves both corners. SLVT is read for the clock tree alone:
+# flow.mk bars it from synthesis and repair, and the tree script places its
+# buffers and gates by name.
 
 export CORNER                  = WC
 export CORNERS                 = slow fast
 export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ASAP7_USE_VT            = LVT RVT
+export ASAP7_USE_VT            = LVT RVT SLVT
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -56,12 +58,16 @@ export POST_SYNTH_TCL          = flow/synth_count.tcl
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
+# The outline is frozen: 52% of the frozen netlist at 1.6:1 gave 505 rows
+# and a die of 222.48 x 139.05 um, with margins of five rows and forty sites.
 # The pins go in through the footprint hook, before the macros are placed
 # against them. Tapcell cuts the rows 2 um around each macro, which is the
 # macro keep-out.
 
 export COBAR_UTILIZATION       = 52
 export COBAR_ASPECT_RATIO      = 1.6
+export COBAR_DIE_AREA          = 0 0 222.48 139.05
+export COBAR_CORE_AREA         = 2.16 1.35 220.32 137.70
 export PRE_FLOORPLAN_TCL       = flow/floorplan.tcl
 export FOOTPRINT_TCL           = flow/pins.tcl
 export POST_FLOORPLAN_TCL      = flow/scan_swap.tcl
@@ -83,13 +89,15 @@ export POST_DETAIL_PLACE_TCL   = flow/place_report.tcl
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# The trunk, the macro clock gates and the axi_clk delay are built by the
-# hooks. Leaf buffers take up to 40 flops within 80 um. Timing is repaired in
-# the post-tree hook, once the constraints are read again with the tree built.
+# The clk tree is built by the pre-tree hook: trunk, H-tree, split register
+# clock gates and leaf buffers (specification, section 9). The tree builder
+# is given the axi_clk net alone, and the post-tree hook hangs the macro
+# clock gates, delays axi_clk to clk and repairs timing, once the
+# constraints are read again with the tree built.
 
-export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE        = 40
-export CTS_CLUSTER_DIAMETER    = 80
+export CTS_ARGS                = -clk_nets axi_clk -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 20 \
+                                 -sink_clustering_max_diameter 40
 export PRE_CTS_TCL             = flow/clock_prepare.tcl
 export POST_CTS_TCL            = flow/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
@@ -97,11 +105,15 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Both corners are repaired, setup at the slow one and hold at both. The hold
-# margin (ps) covers the gap between the flow's parasitics and the extracted
-# ones.
+# Both corners are repaired, setup at the slow one and hold at both. The
+# margins cover the gap between the placement estimate and extraction on the
+# routed database of run 12: near-critical hold endpoints (under 20 ps) were
+# up to 12.4 ps better in the estimate at the 99th percentile, and pins over
+# 200 ps of slew up to 1.44 times worse once extracted, which a 30% slew
+# margin covers.
 
-export HOLD_SLACK_MARGIN       = 20
+export HOLD_SLACK_MARGIN       = 12
+export SLEW_MARGIN             = 30
 
 # -----------------------------------------------------------------------------
 # Routing layers
@@ -111,6 +123,7 @@ export HOLD_SLACK_MARGIN       = 20
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export PRE_GLOBAL_ROUTE_TCL    = flow/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL    = flow/detail_route.tcl
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -12,12 +12,9 @@ set dbu   [$block getDefUnits]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 
 # The buffer that splits a clock leaf, and the leaf size that keeps the
-# clock-pin slew under the specification's 60 ps at the typical corner.
-# Slews are read at the slow corner, where clock pins of the routed design
-# ran 1.04 to 1.39 times their typical slew, so 62 ps there catches every
-# pin over 52 ps at the typical corner.
+# clock-pin slew within the constraints' 60 ps at the slow corner.
 set clock_buffer     BUFx12_ASAP7_75t_L
-set clock_slew_limit 62.0
+set clock_slew_limit 60.0
 set leaf_sinks       12
 set leaf_span        30.0
 
@@ -154,22 +151,8 @@ figures "clock leaves split"
 repair_design -verbose
 figures "slew and capacitance repaired"
 
-# Every path into or out of a macro keeps 40 ps of setup slack. For the
-# repair only, those paths get a path delay of the period less the margin,
-# which counts the clock latencies as the clock check does. The constraints
-# are not written back.
-set macro_margin 40
-set macros [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
-set macro_budget [expr {[get_property [get_clocks clk] period] - $macro_margin}]
-set_max_delay $macro_budget -from $macros
-set_max_delay $macro_budget -to $macros
-figures "macro paths short by $macro_margin ps"
-
+# The flow constraints already give every macro path its 40 ps margin.
 repair_timing -setup -setup_margin $setup_margin -verbose
-figures "setup repaired, macro margin in"
-
-unset_path_exceptions -from $macros
-unset_path_exceptions -to $macros
 figures "setup repaired"
 
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -226,6 +209,13 @@ foreach name [array names reroute] {
 puts $report ""
 puts $report "Cells new, moved or resized: $changed_insts"
 puts $report "Nets rerouted: [array size reroute] ($destroyed had wires)"
+
+# With nothing changed the routed database stands as it is.
+if {!$changed_insts && ![array size reroute]} {
+    puts $report "The ECO changed nothing"
+    close $report
+    exit
+}
 
 # Global routing, with the flow's layers and capacities, plans the nets that
 # lost their wires and leaves routed nets alone. Incremental global routing

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : core outline sized from the netlist with scan flops
+# floorplan.tcl : frozen outline and its utilization
 # =============================================================================
 # Runs before initialize_floorplan. The flops are swapped to scan flops only
 # after the floorplan, so their scan twins are counted here.
@@ -29,31 +29,18 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# The height is a whole number of rows. Because 1.6 rows is exactly eight
-# sites, the width then falls on the site grid with no rounding.
+# The outline was fixed at RTL freeze (COBAR_DIE_AREA and COBAR_CORE_AREA), so
+# hold buffers and ECO cells never move it. The utilization that it gives the
+# netlist is reported against the 52% it was sized for.
 
-set site        [lindex [[lindex [$db getLibs] 0] getSites] 0]
-set row_height  [expr {double([$site getHeight]) / $dbu}]
-set utilization [expr {$::env(COBAR_UTILIZATION) / 100.0}]
-set aspect      $::env(COBAR_ASPECT_RATIO)
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set rows        [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {$aspect * $core_height}]
-
-# Margins of five rows and forty sites keep the die at the same ratio.
-set margin_y    [expr {5 * $row_height}]
-set margin_x    [expr {$aspect * $margin_y}]
-
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-                          [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(DIE_AREA)  $::env(COBAR_DIE_AREA)
+set ::env(CORE_AREA) $::env(COBAR_CORE_AREA)
 unset -nocomplain ::env(CORE_UTILIZATION)
 
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 utl::info FLW 901 [format "cells with scan flops %.1f um2, macros %.1f um2" $cell_area $macro_area]
-utl::info FLW 902 [format "core %.3f x %.3f um (%d rows) at %.1f%%, die %s" \
-                       $core_width $core_height $rows $::env(COBAR_UTILIZATION) $::env(DIE_AREA)]
+utl::info FLW 902 [format "core %.3f x %.3f um at %.1f%% (sized for %s%%), die %s" \
+                       [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+                       [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+                       $::env(COBAR_UTILIZATION) $::env(DIE_AREA)]

@@ -15,15 +15,16 @@ FLOW_CHECKS   = $(FLOW_WORK)/checks/$(FLOW_VARIANT)
 FLOW_TIMEOUT := timeout 3600
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
-# DFFHQx4, the flop that yosys prefers and that has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4, the flop that yosys prefers and that has no scan twin, and the
+# SLVT cells, which only the clock tree script places.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
            NUM_CORES=$(FLOW_THREADS) $(if $(BANK_DEPTH),BANK_DEPTH=$(BANK_DEPTH)) \
            DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco finish flow-ci check-place check-floorplan check-floorplan-bad place-image \
+.PHONY: synth floorplan place cts route eco eco-run eco-route finish flow-ci check-place check-floorplan check-floorplan-bad place-image \
         route-image
 
 # -----------------------------------------------------------------------------
@@ -58,15 +59,30 @@ route:
 
 # Extraction (flow/eco_extract.tcl), repair on the routed database
 # (flow/eco.tcl), then detailed routing of the changes (flow/eco_route.tcl),
-# into 5_4_eco.odb. It is not a stage of make signoff yet, because the
-# router's first pass failed on the repaired database (run 15). Routing is
-# tried again while the router stops on a pin without access point. The
-# stock run target is judged by its last product.
+# into 5_4_eco.odb, which then stands in for 5_route.odb. Where the repairs
+# change nothing, the routed database is taken as it is. Routing is tried
+# again while the router stops on a pin without access point. A kept stage
+# still has its 5_4_eco.odb once the stamps are checked.
+ECO_REPORT = build/flow/reports/asap7/cobar_mob/$(FLOW_VARIANT)/5_4_eco.rpt
+
 eco:
+	$(STAMP) prepare $(FLOW_VARIANT)
+	@if [ -f $(FLOW_RESULTS)/5_4_eco.odb ]; then echo "eco: kept"; else $(MAKE) --no-print-directory eco-run; fi
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(STAMP) record $(FLOW_VARIANT)
+
+eco-run:
 	rm -f $(FLOW_RESULTS)/5_4_eco_start.spef $(FLOW_RESULTS)/5_4_eco_grt.odb $(FLOW_RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	test -f $(FLOW_RESULTS)/5_4_eco_start.spef
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@if grep -q "The ECO changed nothing" $(ECO_REPORT); then \
+	    echo "eco: nothing changed, the routed database stands"; \
+	    cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_4_eco.odb; \
+	fi
+	@[ -f $(FLOW_RESULTS)/5_4_eco.odb ] || $(MAKE) --no-print-directory eco-route
+
+eco-route:
 	test -f $(FLOW_RESULTS)/5_4_eco_grt.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco_stuck_pins.txt
 	for attempt in 1 2 3 4; do \
@@ -158,3 +174,4 @@ flow-ci:
 # -----------------------------------------------------------------------------
 
 -include flow/signoff.mk
+-include flow/views.mk

@@ -6,10 +6,12 @@
 # tree was estimated on M5 and is routed on M5 to M7 to match.
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# M2 carries the pin access of every cell. At a flat 0.25 it was the fullest
-# layer after global routing (62%) and held 70% of the detailed router's
-# first-pass violations, while M7 stayed under 2%. More of M2 is kept back,
-# and a little more of M3.
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.25
+# Run 12's global route filled M2 to 65%, M3 to 55% and M4 to 53%, and left
+# M7 at 3%. The detailed router's first pass then found 42,487 violations,
+# nine in ten of them on M2 and M3, and took 3.6 hours. More of M2 to M4 is
+# kept back and less of M5 to M7, so that long nets climb.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M6 0.20
+set_global_routing_layer_adjustment M7 0.10

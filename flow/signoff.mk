@@ -6,12 +6,12 @@
 # fails.
 
 SIGNOFF_VARIANT ?= signoff
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 10
 SIGNOFF_OUT     ?= build/signoff/$(SIGNOFF_VARIANT)
 # The run writes its figures to runs/signoff.csv unless SIGNOFF_RECORD is empty.
 SIGNOFF_RECORD  ?= --record
 SIGNOFF_WORK     = build/checks/$(SIGNOFF_VARIANT)
-SIGNOFF_STAGES   = synth floorplan place cts route finish
+SIGNOFF_STAGES   = synth floorplan place cts route eco finish
 SIGNOFF_CHECKS   = check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x \
                    check-floorplan check-scan-shift
 
@@ -38,6 +38,15 @@ signoff:
 	        built=0; \
 	    fi; \
 	done
+	@if grep -q "^PASS  flow finish" $(SIGNOFF_WORK)/summary.txt; then \
+	    if $(MAKE) --no-print-directory views VIEWS_VARIANT=$(SIGNOFF_VARIANT) > $(SIGNOFF_WORK)/views.log 2>&1; then \
+	        echo "PASS  views" >> $(SIGNOFF_WORK)/summary.txt; \
+	    else \
+	        echo "FAIL  views (see $(SIGNOFF_WORK)/views.log)" >> $(SIGNOFF_WORK)/summary.txt; \
+	    fi; \
+	else \
+	    echo "FAIL  views not built without a finished flow" >> $(SIGNOFF_WORK)/summary.txt; \
+	fi
 	@if signoff run signoff/cobar_mob.toml -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
 	        > $(SIGNOFF_WORK)/signoff.log 2>&1; then \
 	    echo "PASS  signoff: $$(tail -n 1 $(SIGNOFF_WORK)/signoff.log)" >> $(SIGNOFF_WORK)/summary.txt; \

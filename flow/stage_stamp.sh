@@ -21,7 +21,7 @@ logs=$work/logs/asap7/cobar_mob/$variant
 reports=$work/reports/asap7/cobar_mob/$variant
 objects=$work/objects/asap7/cobar_mob/$variant
 
-stages=(synth floorplan place cts route finish)
+stages=(synth floorplan place cts route eco finish)
 
 # -----------------------------------------------------------------------------
 # Inputs by stage
@@ -29,23 +29,23 @@ stages=(synth floorplan place cts route finish)
 # Flow files that no stage names count for synthesis, so that a new hook
 # redoes everything until it is given its stage.
 
-declare -A prefix=([synth]=1 [floorplan]=2 [place]=3 [cts]=4 [route]=5 [finish]=6)
+declare -A prefix=([synth]=1 [floorplan]=2 [place]=3 [cts]=4 [route]=5 [eco]=5_4 [finish]=6)
 declare -A product=([synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb
-                    [cts]=4_cts.odb [route]=5_route.odb [finish]=6_final.gds)
+                    [cts]=4_cts.odb [route]=5_route.odb [eco]=5_4_eco.odb [finish]=6_final.gds)
 declare -A hooks=(
     [floorplan]="flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl"
     [place]="flow/scan_stitch.tcl flow/place.tcl flow/place_report.tcl flow/path_summary.tcl"
     [cts]="flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_reorder.tcl"
-    [route]="flow/global_route.tcl"
+    [route]="flow/global_route.tcl flow/detail_route.tcl"
+    [eco]="flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl"
     [finish]="flow/final_prepare.tcl flow/final_timing.tcl"
 )
 
-# The ECO scripts run on a finished route outside the stages (make eco).
-outside="flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl"
-
-staged=" ${hooks[*]} $outside "
+# The hand-off view scripts read a finished run and belong to no stage.
+staged=" ${hooks[*]} "
 unstaged=""
 for file in flow/*.tcl; do
+    case $file in flow/views_*.tcl|flow/pin_order.tcl) continue ;; esac
     case $staged in *" $file "*) ;; *) unstaged="$unstaged $file" ;; esac
 done
 
@@ -67,7 +67,7 @@ stage_key() {
     } | sha256sum | cut -d ' ' -f 1
 }
 
-# The ECO's files (5_4_*) share the routing prefix but are no stage's own.
+# The ECO's files (5_4_*) share the routing prefix but are the eco stage's.
 stage_files() {
     find "$results" "$logs" "$reports" -maxdepth 1 -type f -name "${prefix[$1]}_*" ! -name "5_4_*" 2>/dev/null || true
     if [ "$1" = synth ]; then

@@ -47,7 +47,7 @@ CHECK_OPENROAD = FLOW_HOME=$(FLOW_HOME) COBAR_ODB=$(CHECK_ODB) COBAR_SPEF=$(CHEC
                  COBAR_CLOCKS=$(CHECK_CLOCKS) \
                  $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: checks check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x selftest-checks
+.PHONY: checks clock-stages check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x selftest-checks
 
 checks: check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x
 
@@ -60,6 +60,14 @@ check-clock-tree:
 	COBAR_LIBS="$(CHECK_LIBS_SS)" COBAR_SDC=$(CHECK_CONSTRAINTS)/cobar_mob_func.sdc \
 	COBAR_REPORT=$(CHECK_WORK)/clock_tree_sinks.txt \
 	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECK_WORK)/clock_tree.log; \
+	exit $${PIPESTATUS[0]}
+
+# A report, not a check: the clk tree's stages with their delay and slew
+clock-stages:
+	@mkdir -p $(CHECK_WORK)
+	COBAR_LIBS="$(CHECK_LIBS_SS)" COBAR_SDC=$(CHECK_CONSTRAINTS)/cobar_mob_func.sdc \
+	COBAR_REPORT=$(CHECK_WORK)/clock_stages.txt \
+	    $(CHECK_OPENROAD) scripts/clock_stages.tcl 2>&1 | tee $(CHECK_WORK)/clock_stages.log; \
 	exit $${PIPESTATUS[0]}
 
 check-macro-slack:

@@ -1,0 +1,18 @@
+# =============================================================================
+# detail_route.tcl : detailed router settings
+# =============================================================================
+
+# The stock arguments, with a violation report after every pass, which shows
+# where the router spends its passes. Setting DETAILED_ROUTE_ARGS replaces the
+# stock list, so it is built here again.
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1 -drc_report_iter_step 1"
+set ::env(DETAILED_ROUTE_ARGS) $route_args
