@@ -154,3 +154,21 @@ names  = ["s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[10]", "s_axi_wdata[11
           "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
           "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "no writable register field lies in these bits; writes to them are ignored (interface specification, section 6)"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# make views writes them for the variant, and views/ keeps the copies that
+# integration takes.
+
+[[rebuilt]]
+committed = "views/cobar_mob.lef"
+built     = "build/views/$variant/cobar_mob.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/$variant/*.lib"
+
+[[rebuilt]]
+committed = "views/cobar_mob_pins.csv"
+built     = "build/views/$variant/cobar_mob_pins.csv"
