@@ -40,6 +40,14 @@ if {[catch {
             dict set open_scan_inputs [string map {\\ {}} [$inst getName]]/SI 1
         }
     }
+    # The flow constraints time no path from the static mode pins, so the
+    # endpoints that only they reach (scan enables) are counted, not failed.
+    set static_loads {}
+    foreach pin [get_fanout -from [get_ports {scan_enable mbist_mode}] -endpoints_only -flat] {
+        dict set static_loads [string map {\\ {}} [get_full_name $pin]] 1
+    }
+    set static_only 0
+
     utl::redirectStringBegin
     check_setup -verbose
     set report [utl::redirectStringEnd]
@@ -53,12 +61,17 @@ if {[catch {
                 incr unstitched
                 continue
             }
+            if {$kind eq "unconstrained endpoints" && [dict exists $static_loads [string map {\\ {}} $name]]} {
+                incr static_only
+                continue
+            }
             fail "$kind: $name"
             continue
         }
         fail "check_setup: unread line '$line'"
     }
     puts "note: $unstitched scan inputs are not stitched yet"
+    puts "note: $static_only endpoints are reached only from scan_enable or mbist_mode, which are not timed"
 
     # -------------------------------------------------------------------------
     # Macros

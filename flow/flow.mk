@@ -152,11 +152,19 @@ place-image:
 	    -rd boxes=$(FLOW_CHECKS)/boxes.txt -rd image=doc/images/placement.png
 	test -s doc/images/placement.png
 
+# ROUTED names the database. The picture is copied into doc/images only
+# when both steps succeed.
+ROUTED ?= 6_final
+
 route-image:
-	@mkdir -p doc/images
-	$(FLOW_TIMEOUT) klayout -zz -r flow/route_image.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=doc/images/routing.png
-	test -s doc/images/routing.png
+	@mkdir -p $(FLOW_CHECKS) doc/images
+	rm -f $(FLOW_CHECKS)/layout_geometry.txt $(FLOW_CHECKS)/layout.png
+	COBAR_ODB=$(FLOW_RESULTS)/$(ROUTED).odb COBAR_GEOMETRY=$(FLOW_CHECKS)/layout_geometry.txt \
+	    $(FLOW_TIMEOUT) openroad -exit -no_splash flow/layout_image.tcl > $(FLOW_CHECKS)/layout_image.log 2>&1
+	$(FLOW_TIMEOUT) klayout -zz -r flow/layout_image.py -rd geometry=$(FLOW_CHECKS)/layout_geometry.txt \
+	    -rd source="$(FLOW_VARIANT) $(ROUTED)" -rd image=$(FLOW_CHECKS)/layout.png
+	test -s $(FLOW_CHECKS)/layout.png
+	cp $(FLOW_CHECKS)/layout.png doc/images/layout.png
 
 # -----------------------------------------------------------------------------
 # Continuous integration

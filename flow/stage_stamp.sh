@@ -41,11 +41,12 @@ declare -A hooks=(
     [finish]="flow/final_prepare.tcl flow/final_timing.tcl"
 )
 
-# The hand-off view scripts read a finished run and belong to no stage.
+# Checks, pictures and the hand-off view scripts read a finished run and
+# belong to no stage.
 staged=" ${hooks[*]} "
 unstaged=""
 for file in flow/*.tcl; do
-    case $file in flow/views_*.tcl|flow/pin_order.tcl) continue ;; esac
+    case $file in flow/views_*.tcl|flow/pin_order.tcl|flow/check_place.tcl|flow/place_image.tcl|flow/layout_image.tcl) continue ;; esac
     case $staged in *" $file "*) ;; *) unstaged="$unstaged $file" ;; esac
 done
 
