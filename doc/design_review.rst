@@ -360,3 +360,175 @@ fixes adopt (sections 3.6 and 3.8).
        leaves the compare, and a wait bit clears one edge after its load
        issues (specification, section 3.6). Case F7 failed at cycle 6400
        before the fix (12 of its 160 configurations) and passes now
+
+5. Review of the scripted clock tree
+====================================
+
+The clock structure changed after the RTL revision (specification, section
+9). The changed plan, sections 9 and 11.7, was reviewed against the
+requirements alone, without the RTL or the run records. The findings are
+listed below. The state column gives what the flow does now and what is
+open. Figures of the routed tree are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 30 6 30 18 12
+
+   * - ID
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - CT-1
+     - The plan's own estimate breaks the 350 ps insertion limit
+     - The estimate rows add up to 385 ps, 35 ps over the limit and 55 ps
+       over the 330 ps budget, on placement-estimated wires that routing
+       only lengthens. The farthest flop lies 354 um (Manhattan) from the
+       southwest pin, and pin to centre to corner is 356 um, so no other
+       layout of the tree shortens the wire.
+     - high
+     - Put the trunk and the upper H-tree levels on M6 and M7 at the lowest
+       resistance the rules allow, and work out stages and spacing again
+       from that wire. State whether the limit is read with the derate.
+     - ``make clock-stages`` at SS, then ``check-clock-tree`` on the routed
+       tree, both under 350 ps
+     - Open: wide wires not built; the pin position is fixed by the
+       floorplan (run 17)
+   * - CT-2
+     - Clocking the macros early costs setup on every path into a macro
+     - Every address, data, enable and BIST path into a macro is captured
+       20 to 40 ps earlier. A register-to-macro path with exactly 40 ps of
+       slack on balanced clocks ends with 20 to 0 ps, and with the
+       estimate's overrun below the quadrant node the lead can reach about
+       53 ps, leaving -13 ps.
+     - high
+     - Set the lead from the slack of the worst macro input and output paths
+       in every mode, with a target and a tolerance. Add the macro branch to
+       the stage budget.
+     - Sign-off setup at SS in ``func`` and ``bist`` with the 40 ps macro
+       margin on every macro path (``check-macro-slack``), and the lead at
+       each macro pin (``4_clock_finish.rpt``)
+     - Open: the flow repairs every macro path to the 40 ps margin before
+       routing and reports each pin's lead (run 17: 18.4 to 38.5 ps)
+   * - CT-3
+     - The lead is said to pay the macro hold, but only at SS
+     - At SS a 20 to 40 ps lead leaves 18 to 38 ps of the 50 ps macro hold
+       plus 8 ps uncertainty to repair on each macro input. At FF the lead
+       shrinks with the cell delays, and up to 58 ps may need repair on about
+       1,050 macro input pins. The read side loses hold margin by the lead.
+     - medium
+     - Work out the lead at SS and FF from the tree's mix of stages. Plan
+       hold repair on the macro inputs at FF with delay cells near the macros,
+       sized so that SS setup keeps its 40 ps.
+     - Sign-off hold at FF in every mode on every macro pin, then setup at
+       SS on the same paths
+     - Open
+   * - CT-4
+     - The 80 ps skew split between macro lead and register spread does not
+       add up
+     - Section 9 gives a lead of 20 to 40 ps, section 11.7 uses 30 ps and
+       leaves 50 ps for the registers. A 40 ps lead and a 50 ps register
+       spread give 90 ps, 10 ps over the limit.
+     - medium
+     - Measure the lead from a named reference, the earliest register
+       arrival, and show that lead, register spread and macro pin spread
+       together stay under 80 ps at SS and FF.
+     - ``check-clock-tree`` over all flops and macro pins on the routed
+       tree
+     - Open: 86.1 ps after the tree stage of run 17
+   * - CT-5
+     - The H-tree matches wire lengths but not loads
+     - A region node drives 4 to 16 tap inputs, a tap 1 to 16 sinks and a
+       cloned gate 1 to 12 flops. Gated leaves pass an ICGx3 and free leaves
+       a BUFx4f under one budget, so the two groups are offset. Each
+       quadrant node also drives macro taps of different load.
+     - medium
+     - Size each tap and node for its load, or add dummy loads. Match the
+       gate and leaf stages at SS and FF. Read each branch's delay after
+       placement and correct it.
+     - Arrivals by tree level at SS and FF (``make clock-stages``)
+     - Open
+   * - CT-6
+     - OCV on branches that paths do not share is in no budget
+     - A path between the west and east halves shares only the port and the
+       trunk (128 ps), so 5% OCV costs it about 26 ps beyond the 33 ps
+       uncertainty. Port paths share none of the clock path with the
+       outside and lose about 19 ps on each side.
+     - medium
+     - Add the OCV term for each path class to the loop and port budgets, and
+       keep the unshared delay short, as in CT-1.
+     - Sign-off setup at SS and hold at FF with 5% OCV and pessimism removal
+     - Open
+   * - CT-7
+     - ``axi_clk`` shares no clock path with ``clk`` and is matched to an
+       average at one corner
+     - 5% OCV on about 385 ps on each side takes about 38 ps from every
+       crossing path. The delay chain is matched to the mean arrival of
+       ``clk`` registers that spread by up to 50 ps, and it is all cell
+       delay, while the ``clk`` tree is mostly wire, so the two move
+       differently at FF.
+     - medium
+     - Build the ``axi_clk`` tree with the same cells and layers as the
+       ``clk`` branch it meets, and place the crossing registers close
+       together.
+     - Sign-off setup at SS and hold at FF on crossings in both directions,
+       and the crossing offsets of ``check-clock-tree``
+     - Open: offsets -61.4 to 69.2 ps after the tree stage of run 17
+   * - CT-8
+     - The 60 ps clock transition limit is not planned for every pin, corner
+       and mode
+     - The plan names clock pins, buffer and gate inputs only. Its hardest
+       stages are a 60 um trunk segment, a region node driving 16 BUFx12f
+       inputs and an ICGx8DC driving 25 fF macro pins.
+     - medium
+     - Set the clock-path transition limit in the constraints of each mode,
+       size the tree for it at SS, and measure every tree pin at SS and FF
+       in every mode.
+     - ``check-clock-slew`` on the routed database, shown failing on a 1 ps
+       limit (``selftest-checks``)
+     - Fixed in the constraints (60 ps in every mode); the routed figures
+       are in run 17
+   * - CT-9
+     - Scan for the cloned clock gates and the free leaves
+     - Every clone's test enable must follow scan enable, or its flops will
+       not shift. Shift paths run across gated and free leaves, with direct
+       Q to SI wires checked against 8 ps of hold uncertainty at FF.
+     - medium
+     - Copy the test enable when cloning, order the chains by tap after the
+       tree, and repair hold where a chain crosses branches.
+     - The scan shift simulation through all 16 chains
+       (``check-scan-shift``), sign-off hold in ``shift``
+     - Clones take the original's enable and test enable, and the chains
+       are reordered by leaf after the tree (run 17); the routed result is
+       in run 17
+   * - CT-10
+     - The clock-gate enables have less time than the plan assumes
+     - A register gate's clock arrives one gate stage (34 ps) before its
+       flops, and cloning spreads one enable net over ten or more gates. A
+       macro wrapper gate arrives an ICGx8DC stage before an early macro pin.
+     - medium
+     - Buffer each enable net to follow its clones, drive each macro gate
+       from a registered enable, and include the gating checks in the path
+       budgets.
+     - Sign-off clock-gating setup and hold at SS and FF on every gate
+     - Open: the flow repairs the gating checks with the rest
+   * - CT-11
+     - The SLVT share is counted on a different cell count
+     - Against about 50,000 cells the tree's 2,000 SLVT cells would be 4%.
+       The 25% limit must also cover any SLVT on data paths.
+     - low
+     - Give one SLVT budget for the block on the synthesized cell count.
+     - ``check-slvt`` on the routed netlist
+     - The size is about 99,000 cells (section 11.2), and the flow bars SLVT
+       from data paths
+   * - CT-12
+     - Figures and references in the text disagree
+     - The H-tree reach was given as about 95 um, but its rows add up to
+       158 um. Section 9 pointed to section 11.7 for the stock-builder
+       trees, which gave no such runs.
+     - low
+     - Correct the length and cite the run records.
+     - This table
+     - Fixed in the specification

@@ -643,23 +643,47 @@ their macro groups rather than in their channels.
 9. Clock tree
 =============
 
-The clock tree is built from the southwest pin with a trunk on M6 and M7 to the
-centre and a balanced tree from there. Insertion must stay within 350 ps from
-the pin at SS, and skew within 80 ps with the macro clock pins included, both
-measured by a project script. A default RVT tree cannot meet that (section
-11.7), so the clock buffers are LVT or SLVT, chosen by script, and the clock
-wires are estimated and routed on M5 and above.
+The ``clk`` tree is built by script, not by the stock tree builder, because
+two trees of the builder missed the insertion target by over 100 ps (run
+records 12 and 13). Insertion must stay within 350 ps from the pin at SS, and skew
+within 80 ps with the macro clock pins included, both measured by a project
+script. Every clock pin, buffer and gate input stays within 60 ps of
+transition.
 
-Macro clock pins are taken off the tree before clock tree synthesis and hung
-after it, one level above the leaves, on buffers large enough for their 25 fF.
-Each macro pin, behind its wrapper's clock gate, is thereby clocked 30 to 50 ps
-before the registers that drive it. That early clock pays most of the macros'
-50 ps hold with useful skew. It costs the same time on the short paths into
-the macros (the e1 write and the e6 read address) and gives it back to the
-wide read stage into e7.
+The tree has the following parts, from the pin to the registers.
 
-``axi_clk`` gets its own tree, balanced to ``clk`` at the registers that cross
-between them.
+=============== ===================================== =======================
+Part            Build                                 Cell
+=============== ===================================== =======================
+trunk           three buffers at most 60 um apart,    BUFx16f, SLVT
+                southwest pin to the core centre
+H-tree          root at the centre, then the west and BUFx16f, SLVT
+                east halves, their quarters, and the
+                16 regions of 54.5 x 34 um
+taps            one or more per region of 27 x 17 um  BUFx12f, SLVT
+                (8 x 8 over the core), at most 16
+                sinks each
+register gates  each synthesized clock gate cloned to ICGx3, SLVT
+                at most 12 flops within 25 um, placed
+                among its flops
+leaf buffers    free-running flops in groups of at    BUFx4f, SLVT
+                most 12 within 25 um
+macro taps      the macro clock gates of each         BUFx12f, SLVT
+                quadrant within 40 um, driven from
+                the quadrant's H-tree node
+macro gates     the wrapper clock gates               ICGx8DC, SLVT
+=============== ===================================== =======================
+
+Every register is thereby the same number of stages from the pin: trunk, four
+H-tree levels, a tap, then a gate or a leaf buffer. The H-tree gives each tap
+the same wire length from the root. The macro gates hang two levels above the
+register taps, so each macro pin is clocked about 20 to 40 ps before the
+registers that drive it, which pays most of the macros' 50 ps hold and helps
+the wide read stage into e7. No macro load sits on a register tap.
+
+``axi_clk`` gets a small tree from the stock builder, delayed at its root by a
+chain of buffers to the mean arrival of the ``clk`` registers that exchange
+data with it.
 
 10. Power
 =========
@@ -949,35 +973,45 @@ drain.
 11.7 Clock insertion
 --------------------
 
-The trunk runs about 150 um from the southwest pin to the centre of the core,
-and the tree reaches up to about 145 um further to the east corners. It clocks
-about 14,500 flops and 36 macro clock pins of 25 fF.
+The trunk runs about 176 um from the southwest pin to the centre of the core,
+and the H-tree wire reaches about 158 um further to the farthest tap. The tree
+clocks 12,334 ``clk`` flops and 36 macro clock pins of 25 fF.
 
-The insertion is budgeted as follows, at SS.
+The stage budget below sums to 330 ps, 20 ps inside the limit for the spread
+of the routed wires. Beside it stands the estimate of the tree of section 9 on
+run 16's placement at SS, with placement-estimated wires on M5
+(``make clock-stages``). Delays count from the clock edge at the port, with
+the port's driving cell.
 
-============== ================================== =========== ==============
-Part           Route                              Length (um) Budget (ps)
-============== ================================== =========== ==============
-trunk          southwest pin to centre, M6 and M7 150         80
-tree           centre to leaves, about 8 levels   145         240
-total                                                         320
-limit                                                         350
-============== ================================== =========== ==============
+============================ ========= ============ ==========
+Stage                        Wire (um) Budget (ps)  Estimate
+============================ ========= ============ ==========
+port to first trunk buffer   2         10           10
+trunk, three stages          174       100          118
+root to the halves           55        35           43
+halves to the quarters       34        30           35
+quarters to the 16 regions   46        35           43
+regions to the taps          23        40           51
+tap to gate or leaf buffer   12        45           50
+gate or leaf to the flop     10        35           34
+total to the farthest flop             330          385
+limit                                  350
+============================ ========= ============ ==========
 
-The same tree in RVT comes to about 410 to 470 ps and in LVT to about 320 to
-370 ps, so LVT is the base and SLVT is used where the script finds it needed.
-A 25 fF macro clock pin on a small leaf buffer would break the 60 ps clock slew
-target, so those pins hang on large buffers one level up. Because the macro
-pins arrive 30 to 50 ps before the registers and the 80 ps skew includes them,
-the registers themselves must stay within about 30 ps of each other. Clock
-buffers add about 1,000 cells, about 2% of the cells, well inside the 25% SLVT
-limit. Making SLVT the first Vt would make every flop SLVT, about 29% of the
-cells.
+The trunk alone takes a third of the limit, because the pin sits at the
+southwest corner and the sinks are centred. The estimate misses the budget by
+55 ps, 18 ps of it in the trunk and the rest spread over the lower H-tree
+levels, where a region's taps load their node with up to 16 buffer inputs.
+The wire of the trunk and the H-tree (about 19 ohm/um in the estimate) is the
+largest single term, which wider wires on M6 and M7 or a pin nearer the centre
+would reduce. Because the macro pins arrive
+about 30 ps before the registers and the 80 ps skew includes them, the
+registers themselves must stay within about 50 ps of each other. The tree adds
+about 2,000 SLVT cells (buffers and split gates), about 2% of the cells, well
+inside the 25% SLVT limit.
 
-The routed tree of run 12, on the first frozen RTL and a core of
-215.6 x 134.7 um, gave 483.1 ps of insertion and 111.6 ps of skew at SS
-against this budget. The measured tree is described in the integration notes,
-section 4.
+The figures measured on the routed trees are given in the integration notes,
+section 4, and in the run records.
 
 11.8 Macro power and IR drop
 ----------------------------
