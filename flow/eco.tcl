@@ -11,12 +11,9 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 
-# The buffer that splits a clock leaf, and the leaf size that keeps the
-# clock-pin slew within the constraints' 60 ps at the slow corner.
-set clock_buffer     BUFx12_ASAP7_75t_L
-set clock_slew_limit 60.0
-set leaf_sinks       12
-set leaf_span        30.0
+# The clock tree is left as routed: a buffer added under a tap would move its
+# branch a stage later and spread the skew that the tree script balanced.
+# Clock slew is fixed in the tree script.
 
 # Margins over the extracted timing, in ps
 set setup_margin 5
@@ -81,68 +78,6 @@ array set net_before {}
 array set inst_before {}
 foreach net [routed_nets $block] { set net_before([$net getName]) [net_signature $net] }
 foreach inst [$block getInsts] { set inst_before([$inst getName]) [inst_signature $inst] }
-
-# -----------------------------------------------------------------------------
-# Clock leaves
-# -----------------------------------------------------------------------------
-# A leaf whose clock pins are too slow is split by halving its sinks along the
-# longer side until each group is small and compact, and each group gets a
-# buffer at its centre. The repairs below then settle the changed arrivals.
-
-proc sink_groups {sinks} {
-    global leaf_sinks leaf_span
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $leaf_sinks && $width + $height <= $leaf_span} { return [list $sinks] }
-    if {[llength $sinks] == 1} { return [list $sinks] }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
-}
-
-set slow_leaves {}
-foreach net [routed_nets $block] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set worst 0.0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {![get_property $pin is_clock]} continue
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} { set worst $slew }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-        lappend sinks [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-    if {$worst > $clock_slew_limit} { lappend slow_leaves [list $net $worst $sinks] }
-}
-
-puts $report ""
-puts $report "Clock leaves over $clock_slew_limit ps at the slow corner: [llength $slow_leaves]"
-set split 0
-foreach leaf $slow_leaves {
-    lassign $leaf net worst sinks
-    set groups [sink_groups $sinks]
-    puts $report [format "  %-44s %6.1f ps %3d sinks %2d groups" [$net getName] $worst [llength $sinks] [llength $groups]]
-    foreach group $groups {
-        set xs [lmap sink $group { lindex $sink 1 }]
-        set ys [lmap sink $group { lindex $sink 2 }]
-        set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-        set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-        incr split
-        insert_buffer -buffer_cell $clock_buffer -load_pins [lmap sink $group { lindex $sink 0 }] \
-            -location [list $x $y] -buffer_name eco_clock_buffer_$split -net_name eco_clock_net_$split
-    }
-}
-foreach net [$block getNets] {
-    if {[string match eco_clock_net_* [$net getName]]} { $net setSigType CLOCK }
-}
-puts $report "Clock buffers added: $split"
-figures "clock leaves split"
 
 # -----------------------------------------------------------------------------
 # Slew, capacitance and timing
