@@ -12,39 +12,19 @@ if {![grt::have_routes]} { utl::error FLW 992 "5_4_eco_grt.odb holds no global r
 global_connect
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
 
-# The router can stop on a pin of an untouched net that has no access point
-# (DRT-1231). make eco lists such pins from the log, and their nets are routed
-# again, from their first guides, on the next attempt.
+# Every net is routed again from its guides: the unchanged nets keep those of
+# the first global route, and the changed ones got new guides in eco.tcl.
+# Routed incrementally around the kept wiring, the router stalled at 75
+# violations on M1 to M3 (run 17, and run 15 before it), while the routing
+# stage's full route of the same netlist finished clean in 45 minutes.
 set block [ord::get_db_block]
-set stuck_file $::env(RESULTS_DIR)/5_4_eco_stuck_pins.txt
-set stuck {}
-if {[file exists $stuck_file]} {
-    set file [open $stuck_file]
-    set stuck [split [string trim [read $file]] \n]
-    close $file
-}
-foreach pin $stuck {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} { utl::error FLW 994 "no instance for the stuck pin $pin" }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts $report "Untouched nets routed again for a pin without access: [llength $stuck]"
-
-# Every net still carries its guides from the first global route, and the
-# router routes each net that has guides again, over its old wires. Only the
-# nets whose wires the ECO removed keep their guides.
-set unrouted 0
+set rerouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-        $net clearGuides
-    } else {
-        incr unrouted
-    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
 }
-puts $report "Nets to route: $unrouted"
+puts $report "Nets routed again from their guides: $rerouted"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -droute_end_iter 64 -verbose 1]

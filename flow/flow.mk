@@ -60,9 +60,8 @@ route:
 # Extraction (flow/eco_extract.tcl), repair on the routed database
 # (flow/eco.tcl), then detailed routing of the changes (flow/eco_route.tcl),
 # into 5_4_eco.odb, which then stands in for 5_route.odb. Where the repairs
-# change nothing, the routed database is taken as it is. Routing is tried
-# again while the router stops on a pin without access point. A kept stage
-# still has its 5_4_eco.odb once the stamps are checked.
+# change nothing, the routed database is taken as it is. A kept stage still
+# has its 5_4_eco.odb once the stamps are checked.
 ECO_REPORT = build/flow/reports/asap7/cobar_mob/$(FLOW_VARIANT)/5_4_eco.rpt
 
 eco:
@@ -84,14 +83,7 @@ eco-run:
 
 eco-route:
 	test -f $(FLOW_RESULTS)/5_4_eco_grt.odb
-	rm -f $(FLOW_RESULTS)/5_4_eco_stuck_pins.txt
-	for attempt in 1 2 3 4; do \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt && break; \
-	    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	        $(FLOW_LOGS)/5_4_eco_route_$$attempt.log > $(FLOW_RESULTS)/5_4_eco_new_pins.txt; \
-	    [ -s $(FLOW_RESULTS)/5_4_eco_new_pins.txt ] || break; \
-	    cat $(FLOW_RESULTS)/5_4_eco_new_pins.txt >> $(FLOW_RESULTS)/5_4_eco_stuck_pins.txt; \
-	done
+	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -f $(FLOW_RESULTS)/5_4_eco.odb
 
 # Fill, the final report with extracted parasitics, and the GDS
