@@ -37,7 +37,7 @@ proc place_at {inst x y} {
 proc new_buffer {master name x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net

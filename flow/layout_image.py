@@ -175,7 +175,7 @@ def place_text(shapes, halo_shapes, string, size, x, y, anchor="centre"):
 
 CLOCK_STYLE = {
     "builder": (0x22c8e0, 1.2 * scale, "clock tree below the trunk"),
-    "htree":   (0xff3df0, 2.0 * scale, "clock H-tree and taps"),
+    "htree":   (0xff3df0, 2.0 * scale, "clock H-tree"),
     "trunk":   (0xff3b3b, 3.0 * scale, "clock trunk"),
 }
 clock_kinds = [kind for kind in CLOCK_STYLE if clock[kind] or flight[kind]]

@@ -58,12 +58,12 @@ foreach inst [$block getInsts] {
 # Clock tree
 # -----------------------------------------------------------------------------
 # Trunk and scripted H-tree by name, and the levels that the tree builder
-# grew below them (clknet_*_clk_trunk_* and the like). Leaf nets and the
-# trees behind clock gates are left out because they would cover the core.
+# grew below them (clknet_*_clk_trunk_* and the like). The nets of the taps,
+# leaves and clock gates are left out because they would cover the core.
 
 proc clock_kind {name} {
     if {$name eq "clk" || [string match clk_trunk_* $name]} { return trunk }
-    if {[regexp {^clk_(node|tap|macro_tap)_} $name]} { return htree }
+    if {[string match clk_node_* $name]} { return htree }
     if {[regexp {^clknet_.*clk_(trunk|node|tap|macro_tap)_} $name] && ![string match *leaf* $name]} { return builder }
     return ""
 }
