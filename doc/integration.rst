@@ -383,8 +383,9 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
 ``axi_clk`` flops are in chain 15 and the ``clk`` flops fill the other 15, so
 no chain crosses clocks. The ``clk`` flops are shared evenly among chains 0
 to 14 in strips from west to east, so the lengths follow the flop count and
-the order within a chain follows the placement. The run 16 placement gave
-the chains below.
+the order within a chain follows the placement, reordered by clock leaf once
+the tree is built. Run 17 gave the chains below (run 16's placement gave the
+same lengths).
 
 ======================== =========== ======= =========================
 Chains                   Clock       Flops   Shifted pattern

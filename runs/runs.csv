@@ -28,3 +28,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 16_place_rtl_revision_first,2026-12-25,5b9d975+rtl,detailed placement,-69.7,-2421,,,,,,
 16_place_rtl_revision,2026-12-25,378e826,detailed placement,-45.6,-8000,-10.9,,,13743,53.3,106056
 15_eco_routed_d24,2026-12-25,5b9d975+eco,ECO repair (estimates; detailed route failed),-2.8,-3,8.0,0,,,,
+17_place,2026-12-26,d7d199d,detailed placement,-60.4,-1675,-11.0,,,15843,53,98897
+17_cts,2026-12-26,d7d199d,clock tree and repair (estimate),0.1,0,12.0,,,16300,55,
+17_grt,2026-12-26,d7d199d,global route and repair,-13.3,-23,-18.8,0,,16781,56,
+17_route,2026-12-26,d7d199d,detailed route,,,,0,0,,,

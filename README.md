@@ -8,77 +8,74 @@ ASAP7 block with 18 register-file macros, a 900 MHz core clock, a 450 MHz
 AXI4-Lite configuration port, at-speed memory BIST and scan, built with
 OpenROAD-flow-scripts.
 
-![Routed design, signal layers M2 to M7](doc/images/routing.png)
+![Run 17: register files, unit regions, clock trunk and H-tree, M8/M9 grid](doc/images/layout.png)
+
+The picture is made by `make route-image` from the final database of run 17.
 
 ## Status
 
-The RTL was revised after its first freeze and is frozen again at commit
-378e826 (specification, section 12): findings F2, F3 and F7 are fixed, each
-unit takes a registered copy of the reset, and `dc*_valid` comes from
-registers. The revised RTL passes the bench and the ordering cases and was
-placed within the aim (run 16, `runs/16_place_rtl_revision.rst`), but has
-not yet been taken through the clock tree and routing.
-
-The layout figures below therefore still come from run 12
-(`runs/12_signoff_pass.rst`), one `make signoff` from a clean checkout of
-commit 68e0794, on the first frozen RTL (commit f57a7bf), through GDS and a
-full `signoff run` in the modes `func`, `bist` and `shift` at SS, TT and FF;
-`runs/signoff.csv` holds its figures. The design is **not signed off**: that
-run ended SIGNOFF FAIL on setup slack, clock-pin slew and data slew, and these
-misses and those of the project's own checks stand in `signoff/pending` with
-their figures. A scripted ECO on its routed database (run 15,
-`runs/15_eco_routed_d24.rst`) repaired them in its own estimates, but the
-router's first pass failed on the repaired database, so it is not part of
-`make signoff`. Figures that rest on the typical-only macro view are
-estimates.
+The block is **not signed off**. The RTL frozen at commit 378e826
+(specification, section 12) was taken through the whole flow by one
+`make signoff` in run 17 (`runs/17_scripted_tree.rst`), with the stage
+inputs of commit 8c97e67 and the final-stage net renaming of commit 625659d:
+a scripted clock tree, the flow constraints with static mode pins and the 40
+ps macro margin, global and detailed routing (44.6 minutes on ten threads,
+no violation), the ECO stage with a full reroute, the finishing stage, the
+hand-off views and `signoff run` in `func`, `bist` and `shift`.
+`signoff run` ended **SIGNOFF FAIL**: setup at SS (-25.6 ps), hold at FF
+(-14.6 ps), 14 data slews over 320 ps, static IR drop (3.87%) and the
+comparison of the committed timing models, which the run read before they
+were rebuilt; the project's clock-tree check fails on insertion and skew.
+Every miss stands in `signoff/pending` with its figure and cause. The ECO
+repaired setup and hold on an extraction that lacked the clock-tree nets,
+which shared their buffers' names; that fault is fixed (commit 625659d) and
+the ECO and finishing stages are the next to run. Figures that rest on the
+typical-only macro view are estimates.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -25.8 ps, 100 of 26,049 endpoints, -677 ps in all | run 12 |
-| placement within about 5% of the period (-55 ps) | WNS -45.6 ps on the revised RTL (-129.0 ps on the first frozen RTL) | run 16 |
-| hold 8 ps uncertainty, at every corner | worst +4.9 ps at FF | run 12 |
-| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | port budgets by `at_mean_arrival`; port skew 45.3 ps; output `rst_n` to `dc1_valid` -4.7 ps (a path the revised RTL no longer has) | run 12 |
-| insertion at most 350 ps, skew 80 ps (with macro pins) | 483.1 ps and 111.6 ps (`check-clock-tree`) | run 12 |
-| clock-pin slew at most 60 ps at TT | 149.4 ps, 102 of 12,339 pins over | run 12 |
-| data slew within Liberty's 320 ps | 42 pins over, worst 349.6 ps at SS | run 12 |
-| 1.6:1, 52% start | core 215.6 x 134.7 um, 52.0% start, 58.5% routed | run 12 |
-| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 12 |
-| signals M2-M7, M8/M9 power | passes sign-off routing; 972,322 um of wire, no router violation | run 12 |
-| DRC and LVS clean | 0 DRC violations beyond stock markers (62 of 308 windows), LVS passes | run 12 |
-| SLVT at most 25% | 0% (LVT and RVT only) | run 12 |
-| static IR drop 3% | 2.67% (18.7 mV) at 94.5 mW, of which 65.3 mW macros (estimate) | run 12 |
-| 16 scan chains, at most 1,000 flops | 15 chains of 818 or 819 `clk` flops and one of 63 `axi_clk` flops, each flushed by the shift simulation | run 12 |
-| 40 ps setup slack on macro paths | 136 macro pins under 40 ps in `func`, worst -25.8 ps | run 12 |
-| BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench, revised RTL |
-| 4 operations per cycle, no bank conflicts | 4.000 | bench, revised RTL |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 28 of 30, 19 of 20 | revised RTL |
-| line and branch coverage 90% | 100% and 100% | revised RTL |
-| about 50,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 (smallest depth that keeps 4.0), 106,056 placed | run 16 |
-| `clk` flops at most 14,700 | 12,334 | run 16 |
+| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -25.6 ps, 59 of 27,281 endpoints, -334 ps in all | run 17 |
+| hold 8 ps uncertainty, at every corner | -14.6 ps at FF on 6 to 7 scan inputs | run 17 |
+| placement within about 5% of the period (-55 ps) | WNS -60.4 ps with the 40 ps macro margin in the constraints | run 17 |
+| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | budgets by `at_mean_arrival`; one output 6.2 ps short (`cl2_req_ready`) | run 17 |
+| insertion at most 350 ps, skew 80 ps (with macro pins) | 430.4 ps and 118.1 ps (`check-clock-tree`); 483.1 and 111.6 ps in run 12 | run 17 |
+| data slew within Liberty's 320 ps | 14 pins over, worst 366.7 ps at SS | run 17 |
+| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2), 52.0% start, 56% routed | run 17 |
+| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 17 |
+| signals M2-M7, M8/M9 power | detailed route clean in 44.6 minutes on ten threads (217 in run 12); sign-off routing passes | run 17 |
+| DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 17 |
+| SLVT at most 25% | SLVT only in the clock tree (about 2,000 cells) | run 17 |
+| static IR drop 3% | 3.87% on VDD, 3.18% on VSS (estimate; 2.67% in run 12) | run 17 |
+| 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops | run 17 |
+| BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
+| 4 operations per cycle, no bank conflicts | 4.000 | bench |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | run 17 |
+| line and branch coverage 90% | 100% and 100% | run 17 |
+| at most 200,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 | run 17 |
+| `clk` flops at most 14,700 | 12,334 | run 17 |
 
-Closed: the specification, interface and review documents, the two ordering
-models and their seven directed cases, the full RTL with its twelve-run
-testbench, placement within the aim, scan stitching, the clock tree,
-routing, GDS and a full sign-off run in every mode on the first frozen RTL.
-Equivalence, RTL match, gate-level simulation, crossings, structure, DRC, LVS,
-IR drop, power, the SDC checks and the goals passed there. Open:
+Closed: the specification, interface, integration and review documents, the
+two ordering models and their seven directed cases, the RTL with its
+twelve-run testbench (mutants 29 of 30 and 19 of 20; survivors 25 and 98 are
+argued equivalent at the ports under legal inputs),
+scan stitching and reordering, a scripted clock tree, routing that fits a
+session, the ECO as a stage of `make signoff`, the hand-off views with their
+read-back, and the pin order, BIST map and integration notes. Open:
 
-- the revised RTL through the clock tree, routing and sign-off;
-- setup, data slew, clock-pin slew and the 40 ps macro margin: the ECO of
-  run 15 repairs them before detailed routing, and the router's first pass
-  then reported nearly two million violations on the existing wiring, which
-  extraction in the same session had rewritten; with extraction apart, the
-  router stopped on pins of untouched nets that got no access point
-  (DRT-1231); with those nets rerouted the first pass completed, and the ECO
-  is not yet routed to the end;
-- clock insertion and skew (run 13 tried a split-gate tree, which did not
-  serve);
-- the cell count, which is about twice the plan;
-- detailed routing takes 3.6 hours on six threads;
-- no target builds the hand-off views (LEF, Liberty) yet.
+- setup and hold after the ECO: its repairs must be run again with the
+  clock-tree nets in the extraction, and with margin for the full reroute
+  (24 ps moved in run 17);
+- clock insertion and skew: the two long H-tree nets need repeaters or a wide
+  rule (run 17, section 7 of its record); clock-pin slew at TT is judged by
+  the next sign-off run on this tree;
+- static IR drop over 3%, not yet analysed;
+- 14 data slews, and the port outputs with 11 and 12 logic levels, whose fix
+  at the cause is a registered output;
+- release 1.0: a clean-checkout `make signoff` of the release commit and
+  `signoff run --release` are not yet run.
 
 CI runs the function checks beside the flow through global placement; a
-clean-clone run of commit 378e826 took 16 minutes.
+clean-clone run of commit 8c97e67 took about 17 minutes.
 
 ## Tools
 
@@ -97,8 +94,12 @@ Debian package `rumur` and a C compiler.
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages under `build/flow` |
 | `make flow-ci` | the flow through global placement with its checks, as CI runs it |
-| `make signoff` | the whole flow to GDS, `signoff run` in every mode and the project's own checks |
-| `make eco` | the ECO on a routed variant, into `5_4_eco.odb` (not yet part of `make signoff`, run 15) |
+| `make signoff` | the whole flow to GDS through the ECO stage, the hand-off views, `signoff run` in every mode and the project's own checks |
+| `make eco` | the ECO stage alone on a routed variant (part of `make signoff`) |
+| `make views` | the hand-off views of a routed variant, each read back (`make views-bad` shows seven damaged views failing) |
+| `make clock-stages` | the clk tree level by level: delay, slew and arrival |
+| `make route-image` | the layout picture from a routed database |
+| `make mode-pins-bad` | the mode-pin assertion, seen to fire on both pins |
 | `bash .ci/run` | the landing checks |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
