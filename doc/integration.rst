@@ -120,46 +120,47 @@ clk         1.111 ns (900 MHz)  core clock spine
 axi_clk     2.222 ns (450 MHz)  ``clk`` divided by two outside the block
 =========== =================== ==========================================
 
-A trunk of three large buffers carries ``clk`` from the pin to the middle of
-its registers, 164 um in run 12, and the tree is built from there. The macro
-clock gates are hung on the tree so that each macro is clocked about 40 ps
-ahead of the registers that drive it, and this lead counts in the skew. The
-``axi_clk`` tree is delayed inside the block, by about 350 ps in run 12, to
-meet ``clk`` at the registers that cross between them.
+The ``clk`` tree is built by script (specification, section 9): a trunk of
+three SLVT buffers from the pin to the centre of the core, an H-tree to 145
+taps, register clock gates split to at most 12 flops, leaf buffers for the
+free-running flops, and macro taps two levels above the register taps, so
+that each macro is clocked ahead of the registers that drive it. This lead
+counts in the skew. The ``axi_clk`` tree is delayed inside the block, by
+202.6 ps with 11 buffers in run 17, to meet ``clk`` at the registers that
+cross between them.
 
 The table gives the measured arrivals of the rising edge from the clock pins,
-in ps. The project's clock tree check measured every sink at SS. Sign-off
-measured the mean arrival at the port registers and the port skew at every
-corner. A dash marks a figure that was not measured.
+in ps, on the routed database of run 17 with its SPEF at SS
+(``check-clock-tree``). Port means and port skew at every corner are the
+sign-off figures of run 12, whose stock tree differs. A dash marks a figure
+that was not measured.
 
 ===================================== ======================= ======= ======= ======
 Figure (ps)                           SS                      TT      FF      Run
 ===================================== ======================= ======= ======= ======
-``clk`` at flops, min, mean, max      374.2, 424.1, 483.1     \-      \-      12
-``clk`` at macro clock pins           371.5, 391.6, 412.0     \-      \-      12
-``clk`` at register clock gates       244.3, 322.3, 379.8     \-      \-      12
-``clk`` skew, macro pins included     111.6                   \-      \-      12
+``clk`` at flops, min, mean, max      325.8, 364.1, 430.4     \-      \-      17
+``clk`` at macro clock pins           312.3, 327.0, 343.1     \-      \-      17
+``clk`` at register clock gates       281.8, 341.0, 387.5     \-      \-      17
+``clk`` skew, macro pins included     118.1                   \-      \-      17
+``axi_clk`` at flops, min, max        293.2, 295.4            \-      \-      17
 ``clk`` mean at port registers        396.2                   299.4   244.2   12
 ``clk`` port skew                     45.3                    35.2    29.8    12
-``axi_clk`` at flops, min, max        452.6, 454.4            \-      \-      12
-``axi_clk`` mean at port registers    424.3                   305.9   235.9   12
 ===================================== ======================= ======= ======= ======
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS.
-Run 12 misses both on ``clk``, by 133 ps and 32 ps, and the ``axi_clk`` tree,
-delayed to match, reaches 454.4 ps. The core's top level balances the
-clusters, the cache banks and the sequencer against the block's mean arrival
-at its port registers, because every port budget counts from it (section 5).
-Once the block meets the specification, that arrival is at most 350 ps at
-SS.
+Run 17 misses both on ``clk``, by 80.4 ps and 38.1 ps. The two long H-tree
+nets (109 and 108 um) lost about 30 ps each once routed. The core's top level
+balances the clusters, the cache banks and the sequencer against the block's
+mean arrival at its port registers, because every port budget counts from it
+(section 5).
 
 The core's divider must keep every rising edge of ``axi_clk`` aligned with a
 rising edge of ``clk`` at the block's pins. The block times every path
 between the two clocks as synchronous and has no synchronizer between them,
 so any phase error between the two pins is lost from the setup slack of the
 paths in one direction and from the hold slack of those in the other. In run
-12 the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of 21.5 to
-48.0 ps, and the 97 pairs the other way -57.9 to -5.9 ps. In the core's own
+17 the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of -70.8 to
+-34.8 ps, and the 97 pairs the other way 36.5 to 110.8 ps. In the core's own
 constraints, ``axi_clk`` is a clock generated from ``clk`` by division by
 two, and the ``s_axi_`` ports and ``irq`` are timed against it. In the shift
 mode both clocks run at 10 ns (100 MHz).

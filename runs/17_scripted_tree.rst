@@ -274,3 +274,33 @@ report read:
     corner  setup WNS  setup TNS   hold WNS   hold TNS
     slow        -23.6     -283.2       24.1        0.0
     fast        215.9        0.0      -14.6      -29.3
+
+8. Sign-off
+===========
+
+``signoff run`` of ``make signoff`` (``--record``, ten jobs) ended::
+
+    SIGNOFF FAIL cobar_mob (not signed off): 24 passed; failed: ir, slack, rebuilt; open: clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+The failures and open items, in every mode they touch:
+
+================ ====================================================================
+Check            Finding
+================ ====================================================================
+slack            setup -25.6 ps at SS (func and bist), ``dc0_ready`` to
+                 ``u_bank0.drain_state[6]``, 59 endpoints, -334 ps in all; hold
+                 -14.6 ps at FF (func, bist, shift), a scan input of
+                 ``u_bank2.entry_owner[20]``; output ``cl2_req_ready`` -6.2 ps
+ir               3.87% on VDD (27.1 mV at ``u_cq2.u_rf_payload``), 3.18% on VSS
+electrical       14 pins over 320 ps at SS, worst 366.7 ps at ``_125177_/A1``
+clocks           clock-pin slew 63.5 ps at TT on 11 of 12,397 pins (149.4 ps on
+                 102 pins in run 12)
+rebuilt          the committed timing models were those of the first finishing
+                 stage; with the models of this one committed,
+                 ``signoff run --only rebuilt`` passed 5 of 5
+================ ====================================================================
+
+Gate-level simulation, parasitics, equivalence, crossings, LVS, DRC (65 of
+322 windows), power, the SDC checks and the goals passed. The first
+``signoff run``, on the database with the net-name clash, had stopped in
+gate-level simulation and found 696 nets without parasitics.

@@ -23,9 +23,11 @@ ps macro margin, global and detailed routing (44.6 minutes on ten threads,
 no violation), the ECO stage with a full reroute, the finishing stage, the
 hand-off views and `signoff run` in `func`, `bist` and `shift`.
 `signoff run` ended **SIGNOFF FAIL**: setup at SS (-25.6 ps), hold at FF
-(-14.6 ps), 14 data slews over 320 ps, static IR drop (3.87%) and the
-comparison of the committed timing models, which the run read before they
-were rebuilt; the project's clock-tree check fails on insertion and skew.
+(-14.6 ps), static IR drop (3.87%) and the comparison of the committed timing
+models, which the run read before they were rebuilt (with this run's models
+committed, the comparison passes). Clock-pin slew at TT (63.5 ps on 11 pins)
+and 14 data slews over 320 ps are open. The project's clock-tree check fails
+on insertion and skew.
 Every miss stands in `signoff/pending` with its figure and cause. The ECO
 repaired setup and hold on an extraction that lacked the clock-tree nets,
 which shared their buffers' names; that fault is fixed (commit 625659d) and
@@ -39,6 +41,7 @@ typical-only macro view are estimates.
 | placement within about 5% of the period (-55 ps) | WNS -60.4 ps with the 40 ps macro margin in the constraints | run 17 |
 | AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | budgets by `at_mean_arrival`; one output 6.2 ps short (`cl2_req_ready`) | run 17 |
 | insertion at most 350 ps, skew 80 ps (with macro pins) | 430.4 ps and 118.1 ps (`check-clock-tree`); 483.1 and 111.6 ps in run 12 | run 17 |
+| clock-pin slew at most 60 ps at TT | 63.5 ps, 11 of 12,397 pins over (149.4 ps on 102 pins in run 12) | run 17 |
 | data slew within Liberty's 320 ps | 14 pins over, worst 366.7 ps at SS | run 17 |
 | die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2), 52.0% start, 56% routed | run 17 |
 | pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 17 |
@@ -66,8 +69,8 @@ read-back, and the pin order, BIST map and integration notes. Open:
   clock-tree nets in the extraction, and with margin for the full reroute
   (24 ps moved in run 17);
 - clock insertion and skew: the two long H-tree nets need repeaters or a wide
-  rule (run 17, section 7 of its record); clock-pin slew at TT is judged by
-  the next sign-off run on this tree;
+  rule (run 17, section 7 of its record); 11 clock pins over 60 ps at TT,
+  on gate nets of up to 12 flops over 48 um;
 - static IR drop over 3%, not yet analysed;
 - 14 data slews, and the port outputs with 11 and 12 logic levels, whose fix
   at the cause is a registered output;
