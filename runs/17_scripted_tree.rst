@@ -304,3 +304,30 @@ Gate-level simulation, parasitics, equivalence, crossings, LVS, DRC (65 of
 322 windows), power, the SDC checks and the goals passed. The first
 ``signoff run``, on the database with the net-name clash, had stopped in
 gate-level simulation and found 696 nets without parasitics.
+
+The project's own checks after it: the macro slack check passed (worst 42.7
+ps in ``func`` and 43.7 ps in ``bist`` against 40), the SLVT check passed
+(1.84%, 1,980 of 107,489 cells), the four-state reset check passed on the RTL
+and on the final netlist, and the clock-tree check failed (section 7). The
+clock-slew check failed on 201 pins at SS and 57 at FF in each mode, worst
+148.4 ps at the inputs of the nodes fed by the two long H-tree nets, then the
+macro taps (up to 99.8 ps).
+
+9. Not done
+===========
+
+- The clock tree misses insertion, skew and clock slew. The fix found here
+  (repeaters or a wide rule on the two long H-tree nets) was not built.
+- The ECO repaired setup and hold on an extraction without the tree nets, and
+  its 5 ps setup margin did not cover the full reroute. Neither was run again.
+- The IR drop rose from 2.67% (run 12) to 3.87%, and its cause was not read.
+- The output paths of ``cl*_req_ready`` and ``cl*_rsp_valid`` (11 and 12
+  levels) were not changed, since their fix at the cause is an RTL change
+  after freeze.
+- TT and FF insertion, and the port means of run 17 at TT and FF, were not
+  read for the integration notes.
+- Run 17 is not a clean-checkout run: synthesis to the tree stage were run by
+  ``make place`` and ``make cts`` in the clone and kept by their stamps, and
+  ``make signoff`` was started three times (stopped at the stalled ECO route,
+  then after the net-name fault in the finishing stage). The release run
+  (``--release``) was not made.

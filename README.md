@@ -26,8 +26,11 @@ hand-off views and `signoff run` in `func`, `bist` and `shift`.
 (-14.6 ps), static IR drop (3.87%) and the comparison of the committed timing
 models, which the run read before they were rebuilt (with this run's models
 committed, the comparison passes). Clock-pin slew at TT (63.5 ps on 11 pins)
-and 14 data slews over 320 ps are open. The project's clock-tree check fails
-on insertion and skew.
+and 14 data slews over 320 ps are open. Of the project's checks, the macro
+slack (worst 42.7 ps against 40), SLVT (1.84%) and the four-state reset check
+on the netlist pass; the clock-tree check fails on insertion and skew, and the
+clock-slew check on 201 tree pins at SS, at the nodes fed by the two long
+H-tree nets.
 Every miss stands in `signoff/pending` with its figure and cause. The ECO
 repaired setup and hold on an extraction that lacked the clock-tree nets,
 which shared their buffers' names; that fault is fixed (commit 625659d) and
@@ -47,7 +50,8 @@ typical-only macro view are estimates.
 | pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 17 |
 | signals M2-M7, M8/M9 power | detailed route clean in 44.6 minutes on ten threads (217 in run 12); sign-off routing passes | run 17 |
 | DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 17 |
-| SLVT at most 25% | SLVT only in the clock tree (about 2,000 cells) | run 17 |
+| SLVT at most 25% | 1.84% (1,980 of 107,489 cells), the clock tree only | run 17 |
+| 40 ps setup slack on macro paths | worst 42.7 ps in `func`, 43.7 ps in `bist` (`check-macro-slack`) | run 17 |
 | static IR drop 3% | 3.87% on VDD, 3.18% on VSS (estimate; 2.67% in run 12) | run 17 |
 | 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops | run 17 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
