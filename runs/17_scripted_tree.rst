@@ -308,7 +308,9 @@ gate-level simulation and found 696 nets without parasitics.
 The project's own checks after it: the macro slack check passed (worst 42.7
 ps in ``func`` and 43.7 ps in ``bist`` against 40), the SLVT check passed
 (1.84%, 1,980 of 107,489 cells), the four-state reset check passed on the RTL
-and on the final netlist, and the clock-tree check failed (section 7). The
+and on the final netlist, the floorplan check and the scan shift simulation
+through all 16 chains of the final netlist passed, and the clock-tree check
+failed (section 7). The
 clock-slew check failed on 201 pins at SS and 57 at FF in each mode, worst
 148.4 ps at the inputs of the nodes fed by the two long H-tree nets, then the
 macro taps (up to 99.8 ps).

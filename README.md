@@ -27,8 +27,9 @@ hand-off views and `signoff run` in `func`, `bist` and `shift`.
 models, which the run read before they were rebuilt (with this run's models
 committed, the comparison passes). Clock-pin slew at TT (63.5 ps on 11 pins)
 and 14 data slews over 320 ps are open. Of the project's checks, the macro
-slack (worst 42.7 ps against 40), SLVT (1.84%) and the four-state reset check
-on the netlist pass; the clock-tree check fails on insertion and skew, and the
+slack (worst 42.7 ps against 40), SLVT (1.84%), the floorplan check, the
+scan shift simulation of all 16 chains and the four-state reset check on the
+netlist pass; the clock-tree check fails on insertion and skew, and the
 clock-slew check on 201 tree pins at SS, at the nodes fed by the two long
 H-tree nets.
 Every miss stands in `signoff/pending` with its figure and cause. The ECO
@@ -82,7 +83,7 @@ read-back, and the pin order, BIST map and integration notes. Open:
   `signoff run --release` are not yet run.
 
 CI runs the function checks beside the flow through global placement; a
-clean-clone run of commit 8c97e67 took about 17 minutes.
+clean-clone run of commit 6ee4174 took about 17 minutes.
 
 ## Tools
 
