@@ -90,9 +90,9 @@ export POST_DETAIL_PLACE_TCL   = flow/place_report.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 # The clk tree is built by the pre-tree hook: trunk, H-tree, split register
-# clock gates and leaf buffers (specification, section 9). The tree builder
-# is given the axi_clk net alone, and the post-tree hook hangs the macro
-# clock gates, delays axi_clk to clk and repairs timing, once the
+# clock gates, leaf buffers and macro taps (specification, section 9). The
+# tree builder is given the axi_clk net alone, and the post-tree hook reports
+# the macro lead, delays axi_clk to clk and repairs timing, once the
 # constraints are read again with the tree built.
 
 export CTS_ARGS                = -clk_nets axi_clk -sink_clustering_enable -repair_clock_nets \
