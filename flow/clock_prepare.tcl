@@ -4,7 +4,7 @@
 
 # The flow sources this hook inside a procedure, so what build_node shares
 # with it is declared global.
-global region_sinks region_width region_height core node_master tap_master tap_size node_fanout
+global region_sinks region_width region_height core node_master tap_master tap_size node_fanout branch_limit
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -17,9 +17,12 @@ set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set node_master  [$db findMaster BUFx16f_ASAP7_75t_SL]
 set tap_master   [$db findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_master  [$db findMaster BUFx4f_ASAP7_75t_SL]
-set gate_master  [$db findMaster ICGx3_ASAP7_75t_SL]
+set macro_tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+# ICGx5 has the clock-pin capacitance of ICGx3 (2.2 fF) and more drive: in
+# run 17 ICGx3 took up to 48.7 ps and gave 84 ps of slew on nets of 12 flops.
+set gate_master  [$db findMaster ICGx5_ASAP7_75t_SL]
 set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
-foreach master [list $trunk_master $node_master $tap_master $leaf_master $gate_master $macro_gate_master] {
+foreach master [list $trunk_master $node_master $tap_master $leaf_master $macro_tap_master $gate_master $macro_gate_master] {
     if {$master eq "NULL"} { utl::error FLW 962 "an SLVT clock cell is missing: ASAP7_USE_VT must name SLVT" }
 }
 
@@ -184,14 +187,23 @@ utl::info FLW 969 [format "%d register clock gates split into %d, %d leaf buffer
 # The core is cut into 8 x 8 tap regions of about 27 x 17 um. From the
 # middle of the core the root drives the middles of the west and east halves,
 # these the middles of their quarters, and each node below drives the
-# middles of the four quarters of its region, so every tap lies at the same
-# wire distance from the root. Each tap drives the gates and leaf buffers of
-# its region, split over more taps at the same point where they are many,
-# and the last node is doubled where it would drive more than twelve taps.
-# Regions without a sink get no tap, and branches without a tap no node.
+# middles of the four quarters of its region, so every tap region lies at
+# the same wire distance from the root. Each tap drives the gates and leaf
+# buffers of its region, split over more taps where they are many, and
+# stands in the middle of its group; the last node is doubled where it would
+# drive more than twelve taps. Regions without a sink get no tap, and
+# branches without a tap no node.
+#
+# A branch longer than branch_limit gets a repeater half way. In run 17 the
+# root's two 55 um branches and the quarter nodes' 45 um branches shared one
+# net each of 109 and 108 um; routed around congestion to 269 and up to
+# 240 um, they reached 140 to 148 ps of slew and cost about 46 ps each. The
+# repeaters come at the same levels on every path, so the tree stays
+# balanced.
 
-set tap_size    16
-set node_fanout 12
+set tap_size     16
+set node_fanout  12
+set branch_limit [expr {40.0 * $dbu}]
 set columns     8
 set core [$block getCoreArea]
 set region_width  [expr {double([$core dx]) / $columns}]
@@ -206,21 +218,25 @@ foreach sink $top_sinks {
     $iterm disconnect
 }
 
+# Whether a tap region of the width by height from (column, row) has a sink.
+proc region_has_sinks {column row width height} {
+    global region_sinks
+    for {set dx 0} {$dx < $width} {incr dx} {
+        for {set dy 0} {$dy < $height} {incr dy} {
+            if {[info exists region_sinks([expr {$column + $dx}],[expr {$row + $dy}])]} { return 1 }
+        }
+    }
+    return 0
+}
+
 # Node of the region of width by height taps from (column, row), fed by
 # input_net. The cuts list the splits still to come, from x, y and xy. It
 # returns the number of taps below.
 proc build_node {column row width height cuts input_net} {
-    global region_sinks region_width region_height core node_master tap_master tap_size node_fanout
+    global region_sinks region_width region_height core node_master tap_master tap_size node_fanout branch_limit
+    if {![region_has_sinks $column $row $width $height]} { return 0 }
     set x [expr {[$core xMin] + ($column + $width / 2.0) * $region_width}]
     set y [expr {[$core yMin] + ($row + $height / 2.0) * $region_height}]
-
-    set found 0
-    for {set dx 0} {$dx < $width} {incr dx} {
-        for {set dy 0} {$dy < $height} {incr dy} {
-            if {[info exists region_sinks([expr {$column + $dx}],[expr {$row + $dy}])]} { set found 1 }
-        }
-    }
-    if {!$found} { return 0 }
 
     set cuts [lassign $cuts cut]
     set half_width  [expr {$cut eq "y" ? $width : $width / 2}]
@@ -231,7 +247,18 @@ proc build_node {column row width height cuts input_net} {
         set taps 0
         for {set dx 0} {$dx < $width} {incr dx $half_width} {
             for {set dy 0} {$dy < $height} {incr dy $half_height} {
-                incr taps [build_node [expr {$column + $dx}] [expr {$row + $dy}] $half_width $half_height $cuts $net]
+                set child_column [expr {$column + $dx}]
+                set child_row    [expr {$row + $dy}]
+                if {![region_has_sinks $child_column $child_row $half_width $half_height]} continue
+                set child_x [expr {[$core xMin] + ($child_column + $half_width / 2.0) * $region_width}]
+                set child_y [expr {[$core yMin] + ($child_row + $half_height / 2.0) * $region_height}]
+                set child_net $net
+                if {abs($child_x - $x) + abs($child_y - $y) > $branch_limit} {
+                    set repeater [new_buffer $node_master clk_rep_[llength $cuts]_${child_column}_$child_row \
+                        [expr {($x + $child_x) / 2.0}] [expr {($y + $child_y) / 2.0}] $net]
+                    set child_net [[$repeater findITerm Y] getNet]
+                }
+                incr taps [build_node $child_column $child_row $half_width $half_height $cuts $child_net]
             }
         }
         return $taps
@@ -261,8 +288,7 @@ proc build_node {column row width height cuts input_net} {
         set net [[$node findITerm Y] getNet]
         foreach tap [lrange $taps [expr {$node_index * $share}] [expr {($node_index + 1) * $share - 1}]] {
             lassign $tap tap_column tap_row index group
-            set tap_x [expr {[$core xMin] + ($tap_column + 0.5) * $region_width}]
-            set tap_y [expr {[$core yMin] + ($tap_row + 0.5) * $region_height}]
+            lassign [group_centre $group] tap_x tap_y
             set buffer [new_buffer $tap_master clk_tap_${tap_column}_${tap_row}_$index $tap_x $tap_y $net]
             set tap_net [[$buffer findITerm Y] getNet]
             foreach sink $group { [lindex $sink 0] connect $tap_net }
@@ -297,21 +323,41 @@ set taps [build_node 0 0 $columns $columns {x y xy xy} $net]
 set placed 0
 foreach name [array names region_sinks] { incr placed [llength $region_sinks($name)] }
 if {$placed != [llength $top_sinks]} { utl::error FLW 961 "H-tree reached $placed of [llength $top_sinks] sinks" }
-utl::info FLW 978 [format "clk trunk of %d %s over %.0f um, H-tree with %d taps for %d sinks" \
-    $stages [$trunk_master getName] $length $taps [llength $top_sinks]]
+set repeaters 0
+foreach inst [$block getInsts] { if {[string match clk_rep_* [$inst getName]]} { incr repeaters } }
+utl::info FLW 978 [format "clk trunk of %d %s over %.0f um, H-tree with %d repeaters and %d taps for %d sinks" \
+    $stages [$trunk_master getName] $length $repeaters $taps [llength $top_sinks]]
 
 # -----------------------------------------------------------------------------
 # Macro taps
 # -----------------------------------------------------------------------------
 # The macros are clocked about 40 ps ahead of the registers (specification,
-# section 9). Their gates hang on taps of their own, driven from the node of
-# their quadrant, two levels above the register taps, so that no macro load
-# slows the register tree. Gates within 40 um share a tap.
+# section 9). Their gates hang on taps of their own, driven from the repeater
+# of their quadrant nearest to them, two levels above the register taps, so
+# that no macro load slows the register tree. At most four gates within
+# 25 um share a tap: in run 17 taps of up to eight gates over 40 um gave the
+# gates up to 99.8 ps of clock slew.
+
+# The repeaters below a quadrant node, by the tap region they feed.
+proc quadrant_drivers {block column row} {
+    set drivers {}
+    foreach dx {0 2} {
+        foreach dy {0 2} {
+            set repeater [$block findInst clk_rep_1_[expr {$column + $dx}]_[expr {$row + $dy}]]
+            if {$repeater ne "NULL"} { lappend drivers $repeater }
+        }
+    }
+    if {![llength $drivers]} {
+        set node [$block findInst clk_node_1_${column}_$row]
+        if {$node ne "NULL"} { lappend drivers $node }
+    }
+    return $drivers
+}
 
 set macro_taps 0
 foreach quadrant {{0 0} {0 4} {4 0} {4 4}} {
     lassign $quadrant column row
-    set node [$block findInst clk_node_1_${column}_$row]
+    set drivers [quadrant_drivers $block $column $row]
     set sinks {}
     foreach gate $macro_gates {
         lassign $gate iterm x y
@@ -320,10 +366,20 @@ foreach quadrant {{0 0} {0 4} {4 0} {4 4}} {
         if {$gate_column == $column && $gate_row == $row} { lappend sinks $gate }
     }
     if {![llength $sinks]} continue
-    if {$node eq "NULL"} { utl::error FLW 963 "no H-tree node clk_node_1_${column}_$row for [llength $sinks] macro gates" }
-    foreach group [sink_groups $sinks 8 [expr {round(40.0 * $dbu)}]] {
+    if {![llength $drivers]} { utl::error FLW 963 "no H-tree node in quadrant ($column, $row) for [llength $sinks] macro gates" }
+    foreach group [sink_groups $sinks 4 [expr {round(25.0 * $dbu)}]] {
         lassign [group_centre $group] x y
-        set tap [new_buffer $tap_master clk_macro_tap_$macro_taps $x $y [[$node findITerm Y] getNet]]
+        set driver ""
+        set nearest ""
+        foreach candidate $drivers {
+            lassign [centre $candidate] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set driver $candidate
+            }
+        }
+        set tap [new_buffer $macro_tap_master clk_macro_tap_$macro_taps $x $y [[$driver findITerm Y] getNet]]
         foreach sink $group {
             set gate [[lindex $sink 0] getInst]
             $gate swapMaster $macro_gate_master

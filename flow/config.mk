@@ -123,6 +123,7 @@ export SLEW_MARGIN             = 30
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export PRE_GLOBAL_ROUTE_TCL    = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = flow/global_route_report.tcl
 export PRE_DETAIL_ROUTE_TCL    = flow/detail_route.tcl
 
 # -----------------------------------------------------------------------------

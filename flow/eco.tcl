@@ -15,9 +15,14 @@ set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 # branch a stage later and spread the skew that the tree script balanced.
 # Clock slew is fixed in the tree script.
 
-# Margins over the extracted timing, in ps
-set setup_margin 5
-set hold_margin  8
+# Margins over the extracted timing, in ps, and over the slew limits, in
+# percent. The ECO routes the whole block again from its guides, and in run
+# 17 that moved the worst setup path by 24 ps and hold by up to 22 ps (its
+# extraction then also lacked the clock-tree nets), and left 14 data pins
+# over the slew limit where the repair had met it without margin.
+set setup_margin 15
+set hold_margin  15
+set slew_margin  20
 
 proc figures {title} {
     global report
@@ -83,7 +88,7 @@ foreach inst [$block getInsts] { set inst_before([$inst getName]) [inst_signatur
 # Slew, capacitance and timing
 # -----------------------------------------------------------------------------
 
-repair_design -verbose
+repair_design -verbose -slew_margin $slew_margin
 figures "slew and capacitance repaired"
 
 # The flow constraints already give every macro path its 40 ps margin.

@@ -3,8 +3,11 @@
 # =============================================================================
 
 # Signals stop at M7, because M8 and M9 carry only the supply mesh. The clock
-# tree was estimated on M5 and is routed on M5 to M7 to match.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# tree is estimated on M5 and routed on M4 to M7: with M5 to M7 only M6 ran
+# east-west, and in run 17 the root's branches along the middle of the core
+# found it full and were routed 2.5 times their length (269 um for 109).
+# M4 has about the resistance of M5 per um.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Run 12's global route filled M2 to 65%, M3 to 55% and M4 to 53%, and left
 # M7 at 3%. The detailed router's first pass then found 42,487 violations,

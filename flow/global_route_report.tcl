@@ -1,0 +1,95 @@
+# =============================================================================
+# global_route_report.tcl : the clk tree as globally routed
+# =============================================================================
+# Sourced after global routing (POST_GLOBAL_ROUTE_TCL), once the guides are
+# written. It reports the tree nets whose guides run far beyond their pins'
+# spread, and the clk insertion at the slow corner from the global routes,
+# so that the tree is judged before detailed routing.
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set report [open $::env(REPORTS_DIR)/5_1_clock_routes.rpt w]
+
+# Guide length by tree net: the longer side of each guide box less one
+# routing cell, summed over the layers.
+set guides $::env(RESULTS_DIR)/route.guide
+if {![file exists $guides]} { utl::error FLW 990 "no route guides in $guides" }
+array set routed {}
+set stream [open $guides r]
+set name ""
+while {[gets $stream line] >= 0} {
+    if {$line eq "("} continue
+    if {$line eq ")"} { set name ""; continue }
+    if {$name eq ""} {
+        set name [expr {[string match clk_* $line] ? $line : "-"}]
+        continue
+    }
+    if {$name eq "-"} continue
+    lassign $line x0 y0 x1 y1
+    set side [expr {max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0)}]
+    set routed($name) [expr {[info exists routed($name)] ? $routed($name) + $side : $side}]
+}
+close $stream
+
+set rows {}
+foreach net_name [array names routed] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set length [expr {double($routed($net_name)) / $dbu}]
+    lappend rows [list $net_name [llength $xs] $spread $length [expr {$length / max($spread, 5.0)}]]
+}
+set rows [lsort -real -decreasing -index 4 $rows]
+puts $report "clk tree nets by global-route length over the half perimeter of their pins (worst 25 of [llength $rows])"
+puts $report [format "%-40s %6s %10s %10s %7s" net pins "hpwl um" "guide um" ratio]
+foreach row [lrange $rows 0 24] {
+    puts $report [format "%-40s %6d %10.1f %10.1f %7.2f" {*}$row]
+}
+set long 0
+foreach row $rows { if {[lindex $row 4] > 1.5 && [lindex $row 2] > 20.0} { incr long } }
+utl::info FLW 991 "$long clk tree nets over 20 um run more than 1.5 times their half perimeter in the guides"
+
+# Insertion at the slow corner from the global routes, by sink kind
+source [file join [file dirname [info script]] clock_arrival.tcl]
+sta::worst_slack_cmd max
+puts $report ""
+puts $report "clk insertion at the slow corner, parasitics from the global routes (ps)"
+puts $report [format "%-12s %7s %8s %8s %8s" sinks count min mean max]
+set earliest ""
+set latest ""
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]]} { lappend macro_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+    }
+}
+foreach kind {flops macros} {
+    set times {}
+    foreach pin [expr {$kind eq "flops" ? [all_registers -clock clk -clock_pins] : $macro_pins}] {
+        if {$kind eq "flops" && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set time [clock_arrival $pin]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} continue
+    set sum 0.0
+    foreach time $times { set sum [expr {$sum + $time}] }
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $report [format "%-12s %7d %8.1f %8.1f %8.1f" $kind [llength $times] $low [expr {$sum / [llength $times]}] $high]
+    if {$earliest eq "" || $low < $earliest} { set earliest $low }
+    if {$latest eq "" || $high > $latest} { set latest $high }
+}
+puts $report [format "insertion %.1f ps, skew %.1f ps" $latest [expr {$latest - $earliest}]]
+utl::info FLW 992 [format "clk insertion %.1f ps and skew %.1f ps at the slow corner from the global routes" \
+    $latest [expr {$latest - $earliest}]]
+close $report
