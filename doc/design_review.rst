@@ -532,3 +532,139 @@ open. Figures of the routed tree are in the run records.
      - Correct the length and cite the run records.
      - This table
      - Fixed in the specification
+
+6. Review of the tree repeaters
+===============================
+
+The tree of section 5 was changed for run 18 (specification, section 9): a
+repeater half way along every H-tree branch over 40 um, ICGx5 register gates,
+taps in the middle of their sinks, macro taps of at most four gates on the
+nearest quarter repeater, and M4 beside M5 to M7 for the clock. The changed
+sections 6, 9 and 11.7 were reviewed against the requirements alone. The
+findings are listed below, with what the flow does now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 30 6 30 18 12
+
+   * - ID
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - CR-1
+     - The insertion budget has no repeater rows
+     - Every path gains two BUFx16f stages. Splitting a 45 to 55 um branch
+       saves only a few ps of wire unless the route detours, so insertion
+       can rise.
+     - high
+     - Add the repeaters to the stage budget and estimate the tree again.
+     - ``make clock-stages``, then the insertion from the global routes
+       (``5_1_clock_routes.rpt``) and ``check-clock-tree``
+     - Open: see the run 18 record
+   * - CR-2
+     - The macro lead is one stage, not two levels
+     - Below a quarter repeater a register path has three cells (region
+       node, tap, gate or leaf) and a macro path two (macro tap, macro
+       gate). The lead is one stage, 25 to 45 ps, and leaves the registers
+       about 35 ps of the 80 ps skew.
+     - high
+     - Set the lead from the macro paths and state the register skew that
+       remains.
+     - Each pin's lead in ``4_clock_finish.rpt``, ``check-macro-slack``
+     - Open: the lead after the tree is 23.5 to 36.7 ps (run 18)
+   * - CR-3
+     - Macro taps load some repeaters and not others
+     - About nine macro taps sit on some of the 16 quarter repeaters, so the
+       regions behind them arrive later. The wire from repeater to macro tap
+       has no bound, and the rule could pick a root repeater.
+     - high
+     - Take quarter repeaters only, bound the wire, and report the region
+       nodes behind loaded and unloaded repeaters.
+     - Region node arrivals from the global routes
+     - The script takes quarter repeaters only. The bound and the report
+       are open
+   * - CR-4
+     - The lead costs setup on macro inputs and shrinks at FF
+     - Every path into a macro loses the lead from its setup time, against
+       the 40 ps macro margin, and the cell-made lead shrinks at FF.
+     - high
+     - Check setup at SS in ``func`` and ``bist`` and hold at FF on every
+       macro input pin.
+     - Sign-off setup and hold, ``check-macro-slack``
+     - Open: the flow repairs every macro path to the margin
+   * - CR-5
+     - Equal stage counts do not give equal delay
+     - Leaf BUFx4f and ICGx5 differ in load and delay, a region node drives 1
+       to 16 taps, and a tap a few to 16 sinks. A gate behind another gate
+       would add a stage.
+     - high
+     - Report arrivals by region and by last-stage cell. An ICGx5 with its
+       enable tied high as the leaf would remove the cell mismatch.
+     - ``make clock-stages``, ``check-clock-tree``
+     - Open
+   * - CR-6
+     - Taps in the middle of their sinks give up equal wire
+     - A tap at its group's centre can stand up to about 44 um from its
+       region node, against 23 um in the budget.
+     - low
+     - State that equal wire ends at the region node, and measure the spread
+       below it.
+     - Region-to-tap arrivals from the global routes
+     - Open
+   * - CR-7
+     - Not every tree net stays within 55 um
+     - A half node's net is about 68 um without a repeater, and region and
+       tap nets of up to 16 loads are longer. The detours of run 17 can come
+       back on them. No rule covers a half-way point on a macro.
+     - low
+     - Compare routed with Steiner length and slew for every tree net.
+     - ``5_1_clock_routes.rpt``, ``check-clock-slew``
+     - Open: the report lists the tree nets by guide length over pin spread
+   * - CR-8
+     - Routing the clock on M4 breaks RC balance
+     - M4 is busier and more resistive per track than M6 and M7, and equal
+       branches on different layers get unequal RC.
+     - high
+     - Assign layers by level, with the trunk and the upper H-tree on M6 and
+       M7, and give a width rule.
+     - Wire length per layer per level after global routing
+     - Open
+   * - CR-9
+     - ICGx5 load and enable timing unchecked
+     - If ICGx5's clock pin loads more than ICGx3's, taps of 16 gates slow
+       down. Cloning raises the enable fanout, and a gate's clock comes one
+       stage before its flops.
+     - low
+     - Read the pin capacitance from the Liberty and report clock-gating
+       setup at SS.
+     - The Liberty, sign-off clock-gating checks
+     - Read: 2.20 fF for ICGx5 and ICGx3 at SS (SLVT). The gating checks are
+       timed by sign-off
+   * - CR-10
+     - The ``axi_clk`` balance is loosely defined
+     - The root chain is sized to the mean ``clk`` arrival, and a chain of
+       cells does not track the wire-heavy ``clk`` tree from SS to FF. The
+       gap is cross-domain skew at FF.
+     - high
+     - Report the offset of the crossing register pairs at SS and FF.
+     - ``check-clock-tree`` (SS), sign-off hold at FF
+     - Open: the check reads SS only
+   * - CR-11
+     - Several checks are not defined in the plan
+     - Corner, mode, common-path credit and sink set of the insertion and
+       skew check, and the threshold of "far beyond their pins", are not
+       stated.
+     - low
+     - State them once in the specification.
+     - This table
+     - Open
+   * - CR-12
+     - The SLVT share is counted for the tree only
+     - The 25% limit covers every cell, and repair has no SLVT budget.
+     - low
+     - Count SLVT cells on the placed and routed design.
+     - ``check-slvt``
+     - The flow bars SLVT from repair, and ``check-slvt`` counts every cell

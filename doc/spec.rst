@@ -660,26 +660,36 @@ trunk           three buffers at most 60 um apart,    BUFx16f, SLVT
 H-tree          root at the centre, then the west and BUFx16f, SLVT
                 east halves, their quarters, and the
                 16 regions of 54.5 x 34 um
+repeaters       half way along every H-tree branch    BUFx16f, SLVT
+                over 40 um: the root's two and the
+                quarters' sixteen
 taps            one or more per region of 27 x 17 um  BUFx12f, SLVT
                 (8 x 8 over the core), at most 16
-                sinks each
-register gates  each synthesized clock gate cloned to ICGx3, SLVT
+                sinks each, in the middle of them
+register gates  each synthesized clock gate cloned to ICGx5, SLVT
                 at most 12 flops within 25 um, placed
                 among its flops
 leaf buffers    free-running flops in groups of at    BUFx4f, SLVT
                 most 12 within 25 um
-macro taps      the macro clock gates of each         BUFx12f, SLVT
-                quadrant within 40 um, driven from
-                the quadrant's H-tree node
+macro taps      at most four macro clock gates within BUFx16f, SLVT
+                25 um, driven from the nearest
+                repeater of their quadrant
 macro gates     the wrapper clock gates               ICGx8DC, SLVT
 =============== ===================================== =======================
 
 Every register is thereby the same number of stages from the pin: trunk, four
-H-tree levels, a tap, then a gate or a leaf buffer. The H-tree gives each tap
-the same wire length from the root. The macro gates hang two levels above the
-register taps, so each macro pin is clocked about 20 to 40 ps before the
-registers that drive it, which pays most of the macros' 50 ps hold and helps
-the wide read stage into e7. No macro load sits on a register tap.
+H-tree levels with two repeaters, a tap, then a gate or a leaf buffer. The
+H-tree gives each tap region the same wire length from the root. The
+repeaters keep every tree net within about 55 um: in run 17, without them,
+the root's net (109 um) and the quarter nodes' nets (108 um) were routed
+around congestion to up to 269 um and reached 148 ps of slew. ICGx5 loads its
+tap as ICGx3 does (2.2 fF) and drives its 12 flops faster. The macro gates
+hang two levels above the register taps, so each macro pin is clocked about
+20 to 40 ps before the registers that drive it, which pays most of the
+macros' 50 ps hold and helps the wide read stage into e7. No macro load sits
+on a register tap. The global-route stage reports the tree nets whose guides
+run far beyond their pins and the insertion from the global routes, so that
+the tree is judged before detailed routing.
 
 ``axi_clk`` gets a small tree from the stock builder, delayed at its root by a
 chain of buffers to the mean arrival of the ``clk`` registers that exchange
@@ -688,9 +698,9 @@ data with it.
 10. Power
 =========
 
-The power grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9
-that carries the block's supply pins. The M5 straps cross each macro's M4
-supply pins. Static IR drop must stay within 3% per rail at the power that the
+The power grid has M1 and M2 rails, M5 and M6 straps, M7 straps every 5.4 um,
+and a mesh on M8 and M9 that carries the block's supply pins. M5 straps of
+0.216 um every 2.7 um cross each macro's M4 supply pins. Static IR drop must stay within 3% per rail at the power that the
 workload gives. Sign-off adds the specification's 1.5 mW for each 32x46 macro
 and 2.5 mW for each 64x64 macro to the power that the macros' Liberty gives.
 That is conservative, and the Liberty part alone is about 5 mW a macro with

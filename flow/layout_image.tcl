@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 
 proc clock_kind {name} {
     if {$name eq "clk" || [string match clk_trunk_* $name]} { return trunk }
-    if {[string match clk_node_* $name]} { return htree }
+    if {[string match clk_node_* $name] || [string match clk_rep_* $name]} { return htree }
     if {[regexp {^clknet_.*clk_(trunk|node|tap|macro_tap)_} $name] && ![string match *leaf* $name]} { return builder }
     return ""
 }
