@@ -48,6 +48,15 @@ set spef $::env(RESULTS_DIR)/5_4_eco_start.spef
 if {![file exists $spef]} { utl::error FLW 993 "no extracted parasitics in $spef" }
 foreach corner [sta::scenes] { read_spef -corner $corner $spef }
 
+# The port budgets count from the register nearest the mean clock arrival.
+# The database carries the choice of global routing, which the routed tree
+# moves, so the constraints are read again. On run 18's final database a
+# cluster input into a register file read 15.0 ps of hold with the old
+# choice, 4.4 ps with the constraints read again, and -2.9 ps at sign-off.
+set ::clock_tree_built 1
+source $::env(COBAR_SDC)
+set_propagated_clock [all_clocks]
+
 puts $report "ECO on the routed database, parasitics extracted from it"
 puts $report [format "%-34s %9s %10s %9s %6s %6s" step "setup ps" "TNS ps" "hold ps" slews caps]
 figures "routed, extracted"
