@@ -32,3 +32,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 17_cts,2026-12-26,d7d199d,clock tree and repair (estimate),0.1,0,12.0,,,16300,55,
 17_grt,2026-12-26,d7d199d,global route and repair,-13.3,-23,-18.8,0,,16781,56,
 17_route,2026-12-26,d7d199d,detailed route,,,,0,0,,,
+18_place,2026-12-26,02070bb,detailed placement,-54.5,-555,-3.0,,,15838,53,98897
+18_cts,2026-12-26,02070bb,clock tree and repair (estimate),0.3,0,12.0,,,16340,55,
+18_grt,2026-12-26,02070bb,global route and repair,-33.4,-219,11.3,0,,16744,56,
+18_route,2026-12-26,02070bb,detailed route,,,,0,0,,,
+18_eco,2026-12-26,02070bb,ECO on the extracted routed database (before: -42.9 / -818 / 3.7),15.0,0,15.0,,0,,,
+18_final,2026-12-26,02070bb,finishing stage (extracted),0.6,0,12.7,,0,16803,56,
+18_signoff,2026-12-26,02070bb,signoff run (SS setup / FF hold),0.6,0,-2.9,,0,,,98897
+18_trial_tree_ns,2026-12-26,02070bb+trial,tree variant on run 17's placement (not adopted),,,,,,,,
+18_trial_balance,2026-12-26,02070bb+trial,tap balance on the global routes (not adopted),,,,,,,,
