@@ -651,7 +651,9 @@ findings are listed below, with what the flow does now.
      - high
      - Report the offset of the crossing register pairs at SS and FF.
      - ``check-clock-tree`` (SS), sign-off hold at FF
-     - Open: the check reads SS only
+     - Open: run 18 read offsets of -62.3 to 70.9 ps at SS, and -93.0 to
+       98.7 ps with the FF Liberty, as the review expected. The five worst
+       hold misses of sign-off at FF are port paths, not crossings
    * - CR-11
      - Several checks are not defined in the plan
      - Corner, mode, common-path credit and sink set of the insertion and

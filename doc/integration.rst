@@ -15,11 +15,11 @@ AXI4-Lite. Every link is valid/ready. The ports and registers are defined in
 the interface specification, and these notes give what the core's top level
 must provide around them.
 
-Layout figures come from two runs. Run 12 took the first frozen RTL (commit
-f57a7bf) to GDS and through sign-off, on an outline of 219.89 x 137.43 um.
-Run 16 placed the revised RTL (commit 378e826) on the frozen outline below,
-with no clock tree or routing. Each figure names its run. The block is not
-signed off (section 14).
+Layout figures come from run 18, which took the frozen RTL (commit 378e826)
+from a clean checkout of release 1.0 (commit 02070bb) to GDS and through
+sign-off, on the frozen outline below. Pin and macro positions were first
+given from the floorplan of run 16, which the pin and macro scripts repeat
+exactly. Each figure names its run. The block is not signed off (section 14).
 
 2. Outline and keep-outs
 ========================
@@ -122,34 +122,36 @@ axi_clk     2.222 ns (450 MHz)  ``clk`` divided by two outside the block
 
 The ``clk`` tree is built by script (specification, section 9): a trunk of
 three SLVT buffers from the pin to the centre of the core, an H-tree to 145
-taps, register clock gates split to at most 12 flops, leaf buffers for the
-free-running flops, and macro taps two levels above the register taps, so
-that each macro is clocked ahead of the registers that drive it. This lead
-counts in the skew. The ``axi_clk`` tree is delayed inside the block, by
-202.6 ps with 11 buffers in run 17, to meet ``clk`` at the registers that
-cross between them.
+taps with a repeater on every branch over 40 um, register clock gates split
+to at most 12 flops, leaf buffers for the free-running flops, and macro taps
+on the quarter repeaters, so that each macro is clocked ahead of the
+registers that drive it (23.5 to 36.7 ps before routing). This lead counts in
+the skew. The ``axi_clk`` tree is delayed inside the block, by 221.4 ps with
+12 buffers in run 18, to meet ``clk`` at the registers that cross between
+them.
 
 The table gives the measured arrivals of the rising edge from the clock pins,
-in ps, on the routed database of run 17 with its SPEF at SS
-(``check-clock-tree``). Port means and port skew at every corner are the
-sign-off figures of run 12, whose stock tree differs. A dash marks a figure
-that was not measured.
+in ps, on the routed database of run 18 with its SPEF. The SS figures are
+``check-clock-tree``; the TT and FF figures are the same script run with the
+TT and FF Liberty in place of SS. Port means and port skew are the sign-off
+figures of run 18.
 
-===================================== ======================= ======= ======= ======
-Figure (ps)                           SS                      TT      FF      Run
-===================================== ======================= ======= ======= ======
-``clk`` at flops, min, mean, max      325.8, 364.1, 430.4     \-      \-      17
-``clk`` at macro clock pins           312.3, 327.0, 343.1     \-      \-      17
-``clk`` at register clock gates       281.8, 341.0, 387.5     \-      \-      17
-``clk`` skew, macro pins included     118.1                   \-      \-      17
-``axi_clk`` at flops, min, max        293.2, 295.4            \-      \-      17
-``clk`` mean at port registers        396.2                   299.4   244.2   12
-``clk`` port skew                     45.3                    35.2    29.8    12
-===================================== ======================= ======= ======= ======
+===================================== ======================= ======================= =======================
+Figure (ps)                           SS                      TT                      FF
+===================================== ======================= ======================= =======================
+``clk`` at flops, min, mean, max      311.5, 354.3, 402.8     247.2, 283.4, 328.2     213.6, 246.9, 290.6
+``clk`` at macro clock pins           294.4, 313.1, 331.2     233.9, 250.1, 267.0     202.3, 217.0, 233.1
+``clk`` at register clock gates       265.8, 329.9, 366.2     213.2, 266.0, 300.8     185.6, 233.5, 268.1
+``clk`` skew, macro pins included     108.4                   94.3                    88.2
+``axi_clk`` at flops, min, max        313.1, 315.1            225.4, 227.5            173.6, 175.7
+``clk`` mean at port registers        328.9                   263.5                   229.8
+``clk`` port skew                     37.2                    31.7                    29.8
+===================================== ======================= ======================= =======================
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS.
-Run 17 misses both on ``clk``, by 80.4 ps and 38.1 ps. The two long H-tree
-nets (109 and 108 um) lost about 30 ps each once routed. The core's top level
+Run 18 misses both on ``clk``, by 52.8 ps and 28.4 ps. Global routing
+detoured some of the tree's east-west nets through the crowded band between
+the macro groups, up to 3.45 times their pins' spread. The core's top level
 balances the clusters, the cache banks and the sequencer against the block's
 mean arrival at its port registers, because every port budget counts from it
 (section 5).
@@ -159,8 +161,8 @@ rising edge of ``clk`` at the block's pins. The block times every path
 between the two clocks as synchronous and has no synchronizer between them,
 so any phase error between the two pins is lost from the setup slack of the
 paths in one direction and from the hold slack of those in the other. In run
-17 the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of -70.8 to
--34.8 ps, and the 97 pairs the other way 36.5 to 110.8 ps. In the core's own
+18 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
+-62.3 to 2.0 ps, and the 97 pairs the other way -2.3 to 70.9 ps. In the core's own
 constraints, ``axi_clk`` is a clock generated from ``clk`` by division by
 two, and the ``s_axi_`` ports and ``irq`` are timed against it. In the shift
 mode both clocks run at 10 ns (100 MHz).
@@ -197,7 +199,7 @@ the core's paths to and from the block have no delay. The inputs are timed
 with a ``BUFx2`` driver and the outputs with a 5 fF load.
 
 Every register on a port path clocks within 5% of the period (55.6 ps) of the
-mean arrival. Run 12 measured 45.3 ps at SS, 35.2 ps at TT and 29.8 ps at FF
+mean arrival. Run 18 measured 37.2 ps at SS, 31.7 ps at TT and 29.8 ps at FF
 on ``clk``, and under 1 ps on ``axi_clk``.
 
 6. Resets
@@ -260,24 +262,24 @@ Layer    Use                            Width (um)  Pitch (um)
 ======== ============================== =========== ===========
 M1, M2   rails on the rows              0.018       0.54
 M5       straps                         0.12        5.4
-M5       straps over the macros         0.12        2.7
+M5       straps over the macros         0.216       2.7
 M6       straps                         0.288       5.4
-M7       links from M6 to M8            0.288       10.8
+M7       links from M6 to M8            0.288       5.4
 M8       mesh                           1.6         10.8
 M9       mesh and supply pins           1.6         10.8
 ======== ============================== =========== ===========
 
 The M5 straps over the macros cross the macros' M4 supply bars every 2.7 um.
-The M7 links are narrow and leave over 90% of the M7 tracks to signals.
+The M7 links are narrow and leave about 90% of the M7 tracks to signals.
 
-The power of each mode is given below, at TT from the routed run 12.
+The power of each mode is given below, at TT from the routed run 18.
 
 ====== ============ ========================================================
 Mode   Power (mW)   Basis
 ====== ============ ========================================================
-func   94.5         the testbench's workload run at 4 operations a cycle:
-                    macros 65.3 (estimate), combinational 13.5, sequential
-                    9.6, clock 6.2, of which 2.4 is leakage
+func   97.8         the testbench's workload run at 4 operations a cycle,
+                    macros included (estimate); run 12 gave 94.5, of which
+                    the macros 65.3
 bist   not measured every macro is clocked on about five cycles in six while
                     its controller runs, against about half the cycles in
                     the workload, so the macros draw more than in ``func``
@@ -288,20 +290,21 @@ The macro figure is the power that the macros' typical-only Liberty gives at
 the workload's activity, plus the specification's 1.5 mW for each 32x46 macro
 and 2.5 mW for each 64x64 macro. It is therefore an estimate.
 
-Static IR drop was checked on the routed grid of run 12 with the ``func``
+Static IR drop was checked on the routed grid of run 18 with the ``func``
 power, from ideal supplies at the M9 pins, as follows.
 
 ====== ============== ======== ===================================
 Rail   Drop           Limit    Worst point
 ====== ============== ======== ===================================
-VDD    18.1 mV, 2.58% 3%       ``u_cq2.u_rf_payload.u_macro``
-VSS    18.7 mV, 2.67% 3%       ``u_cq3.u_rf_data0.u_macro``
+VDD    15.2 mV, 2.16% 3%       ``u_cq0.u_rf_payload.u_macro``
+VSS    11.8 mV, 1.69% 3%       ``u_cq2.u_rf_payload.u_macro``
 ====== ============== ======== ===================================
 
-The 3% limit of the specification (21 mV at 0.70 V) is the block's share,
-counted from its pins. The drop in the core's grid up to those pins adds to
-it, so the core must budget its own part on top of the 18.7 mV that the
-block takes. The drop rests on the estimated macro power and was not checked
+Run 17, with M7 links every 10.8 um and 0.12 um straps over the macros,
+dropped 27.1 mV (3.87%). The 3% limit of the specification (21 mV at
+0.70 V) is the block's share, counted from its pins. The drop in the core's
+grid up to those pins adds to it, so the core must budget its own part on
+top of the 15.2 mV that the block takes. The drop rests on the estimated macro power and was not checked
 in ``bist``.
 
 8. Sequencer
@@ -385,7 +388,7 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
 no chain crosses clocks. The ``clk`` flops are shared evenly among chains 0
 to 14 in strips from west to east, so the lengths follow the flop count and
 the order within a chain follows the placement, reordered by clock leaf once
-the tree is built. Run 17 gave the chains below (run 16's placement gave the
+the tree is built. Run 18 gave the chains below (runs 16 and 17 gave the
 same lengths).
 
 ======================== =========== ======= =========================
@@ -567,17 +570,16 @@ Liberty model that passes through a macro is an estimate.
 14. Not run and estimates
 =========================
 
-The block is not signed off. Run 12 ended SIGNOFF FAIL on setup slack
-(-25.8 ps at SS), clock-pin slew and data slew, and the project's checks
-failed on clock insertion and skew and on the 40 ps margin of the macro
-paths. The revised RTL has been placed (run 16) but not yet taken through the
-clock tree and routing. The following rest on that state:
+The block is not signed off. Run 18, the clean-checkout run of release 1.0,
+ended SIGNOFF FAIL on hold at FF (-2.9 ps on 19 cluster-2 inputs into a
+register file), and the project's checks failed on clock insertion
+(402.8 ps), skew (108.4 ps) and clock slew at the tap inputs (81.4 ps at
+SS). Setup, the port budgets, slew at sign-off and IR drop were met. The
+following rest on that state:
 
-* Every clock figure of section 4, the port skew of section 5 and the power
-  and IR drop of section 7 come from run 12, on the first frozen RTL and an
-  outline 2.6 um narrower and 1.6 um lower than the frozen one.
-* The insertion to registers and macros at TT and FF was not measured,
-  because the project's clock tree check runs at SS only.
+* The TT and FF clock figures of section 4 come from the project's clock
+  tree script with the TT and FF Liberty and the one extracted SPEF of run
+  18, not from a check.
 * Power was measured in ``func`` only, and IR drop with that power only. The
   ``bist`` and ``shift`` modes were not measured.
 * Every figure through a macro rests on the kit's typical-only macro view,

@@ -834,8 +834,8 @@ The macro columns with their 2 um halos block 3,823 um2 of the core (379 um2
 for each cluster column and 396 um2 for each replay macro), so the cells with
 scan flops fill 51.6% of the placeable rows at synthesis. After placement the
 cells and macros take 53.3% of the core (run 16). The clock tree, hold
-buffers and repair come on top, and brought the first frozen RTL to 58.5%
-after routing (run 12).
+buffers and repair come on top, and brought the frozen RTL to 56.5% after
+routing and the ECO (run 18).
 
 11.3 Pins per edge
 ------------------
@@ -976,9 +976,9 @@ margin. The e6, e7 and e8 figures rest on the typical-only macro model.
 
 The estimates were made on the planned core of 181.44 x 113.40 um. The
 frozen core of section 11.2 is 20% longer on each side, so the wire terms
-grow by that share. The routed slack is given in the run records. Run 12, on
-the first frozen RTL, ended at -25.8 ps at SS on a macro read path into the
-drain.
+grow by that share. The routed slack is given in the run records. Run 18
+met setup at SS with 0.6 ps to spare, after an ECO that took the routed
+database from -42.9 ps.
 
 11.7 Clock insertion
 --------------------
@@ -1020,6 +1020,14 @@ registers themselves must stay within about 50 ps of each other. The tree adds
 about 2,000 SLVT cells (buffers and split gates), about 2% of the cells, well
 inside the 25% SLVT limit.
 
+The repeaters of section 9 add two BUFx16f stages to every path, about 20 ps
+each on the placement estimate, which the table does not carry. They pay only
+where routing detours a branch. On the routed tree of run 18 the latest
+register arrived at 402.8 ps with 108.4 ps of skew (430.4 and 118.1 ps in run
+17). The placement estimate of the same tree on run 17's placement gave
+349.3 ps and a register spread of 46 ps (run 18 record, section 4). The difference comes from global routing, which ran
+tree nets through the crowded middle band up to 3.45 times their length.
+
 The figures measured on the routed trees are given in the integration notes,
 section 4, and in the run records.
 
@@ -1052,9 +1060,12 @@ sign-off on the routed grid. The Liberty figures rest on the typical-only macro
 model and are estimates.
 
 Run 12 gave 65.3 mW for the 18 macros at the workload's activity, the
-specification's allowance included, and a static drop of 18.7 mV (2.67%) on
-VSS and 18.1 mV (2.58%) on VDD. Both figures rest on the typical-only macro
-model and are estimates. The grid and the figures by mode are given in the
+specification's allowance included. On the frozen outline with M7 links every
+10.8 um, run 17 dropped 27.1 mV (3.87%) on VDD at a payload register file.
+With the links every 5.4 um and 0.216 um straps over the macros (section
+10), run 18 dropped 15.2 mV (2.16%) on VDD and 11.8 mV (1.69%) on VSS at
+97.8 mW. These figures rest on the typical-only macro model and are
+estimates. The grid and the figures by mode are given in the
 integration notes, section 7.
 
 12. RTL freeze
