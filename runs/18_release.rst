@@ -207,7 +207,18 @@ corners loaded as in the ECO, reading the constraints again chose
 ``u_bank0.entry_owner[27]`` and moved this path from 15.0 to 4.4 ps of hold
 at FF. Sign-off, with FF alone, chose another register and read -2.9 ps, so
 the ECO's 15 ps hold margin covers the rest. The ECO reads the constraints
-again since commit 5352e19; no ECO has run with it yet.
+again since commit 5352e19. Its repair step, run once more with that change
+on run 18's routed database and extraction, read -1.9 ps of hold at the
+start (3.7 ps in run 18's ECO) and repaired to 15.0 ps:
+
+.. code-block:: text
+
+    step                                setup ps     TNS ps   hold ps  slews   caps
+    routed, extracted                      -42.9     -823.9      -1.9     79      0
+    hold repaired                           15.0        0.0      15.0      0      0
+
+It was stopped before its routing, so no routed database or sign-off has
+followed from it.
 
 6. Sign-off
 ===========
@@ -276,8 +287,8 @@ tree.
 ===========
 
 - Hold at FF (2.9 ps, 19 endpoints) is open. Its cause is read (section 5)
-  and the ECO reads the constraints again since commit 5352e19, but no ECO
-  has run with that change.
+  and the ECO reads the constraints again since commit 5352e19. Only its
+  repair step has run with that change, not its routing or sign-off.
 - Clock insertion (402.8 ps) and skew (108.4 ps) miss their limits after a
   fourth attempt. Detours of the tree nets in global routing are the cause
   read here; a tap balance on the global routes was tried and not finished.

@@ -25,7 +25,9 @@ slack, clocks, electrical, rebuilt). The rows that remain open are in
 
 - hold at FF, -2.9 ps on 19 endpoints from the cluster-2 data inputs into a
   register file, because the ECO timed the input ports against the port
-  reference chosen before routing (fixed in commit 5352e19, not yet run);
+  reference chosen before routing (fixed in commit 5352e19, whose ECO repair
+  step then saw the miss and repaired it; its routing and sign-off have not
+  run);
 - the project's clock-tree check, insertion 402.8 ps (limit 350) and skew
   108.4 ps (limit 80), after four attempts;
 - the project's clock-slew check, 49 tree pins over 60 ps at SS, worst
@@ -73,7 +75,7 @@ with their read-back, and the pin order, BIST map and integration notes.
 Open:
 
 - hold at FF: the ECO reads the constraints again on the routed tree since
-  commit 5352e19, which no run has used yet;
+  commit 5352e19, which no full run has used yet;
 - clock insertion and skew: the global router detours the tree's east-west
   branches through the crowded band between the macro groups; a balance of
   the taps on the global routes was tried (run 18, section 4) and is the
