@@ -84,7 +84,7 @@ Open:
 - the pre-route flow leaves about 40 ps to the ECO, which changed 871 cells.
 
 CI runs the function checks beside the flow through global placement; a
-clean-clone run of commit 6ee4174 took about 17 minutes.
+clean-clone run of commit f4c8ffe took about 15 minutes.
 
 ## Tools
 
