@@ -15,9 +15,10 @@ AXI4-Lite. Every link is valid/ready. The ports and registers are defined in
 the interface specification, and these notes give what the core's top level
 must provide around them.
 
-Layout figures come from run 18, which took the frozen RTL (commit 378e826)
-from a clean checkout of release 1.0 (commit 02070bb) to GDS and through
-sign-off, on the frozen outline below. Pin and macro positions were first
+Layout figures come from run 19, which took the frozen RTL (commit 378e826)
+from a clean checkout of commit 5625628 to GDS and through sign-off, on the
+frozen outline below. Run 19 repeats release 1.0 (commit 02070bb, run 18)
+exactly up to detailed routing and differs from it in the ECO. Pin and macro positions were first
 given from the floorplan of run 16, which the pin and macro scripts repeat
 exactly. Each figure names its run. The block is not signed off (section 14).
 
@@ -127,29 +128,29 @@ to at most 12 flops, leaf buffers for the free-running flops, and macro taps
 on the quarter repeaters, so that each macro is clocked ahead of the
 registers that drive it (23.5 to 36.7 ps before routing). This lead counts in
 the skew. The ``axi_clk`` tree is delayed inside the block, by 221.4 ps with
-12 buffers in run 18, to meet ``clk`` at the registers that cross between
+12 buffers in run 19, to meet ``clk`` at the registers that cross between
 them.
 
 The table gives the measured arrivals of the rising edge from the clock pins,
-in ps, on the routed database of run 18 with its SPEF. The SS figures are
+in ps, on the routed database of run 19 with its SPEF. The SS figures are
 ``check-clock-tree``; the TT and FF figures are the same script run with the
 TT and FF Liberty in place of SS. Port means and port skew are the sign-off
-figures of run 18.
+figures of run 19.
 
 ===================================== ======================= ======================= =======================
 Figure (ps)                           SS                      TT                      FF
 ===================================== ======================= ======================= =======================
-``clk`` at flops, min, mean, max      311.5, 354.3, 402.8     247.2, 283.4, 328.2     213.6, 246.9, 290.6
-``clk`` at macro clock pins           294.4, 313.1, 331.2     233.9, 250.1, 267.0     202.3, 217.0, 233.1
-``clk`` at register clock gates       265.8, 329.9, 366.2     213.2, 266.0, 300.8     185.6, 233.5, 268.1
-``clk`` skew, macro pins included     108.4                   94.3                    88.2
-``axi_clk`` at flops, min, max        313.1, 315.1            225.4, 227.5            173.6, 175.7
-``clk`` mean at port registers        328.9                   263.5                   229.8
-``clk`` port skew                     37.2                    31.7                    29.8
+``clk`` at flops, min, mean, max      310.9, 353.6, 401.7     246.8, 282.8, 327.3     213.3, 246.3, 289.6
+``clk`` at macro clock pins           293.9, 312.6, 331.1     233.5, 249.7, 267.1     202.0, 216.7, 233.3
+``clk`` at register clock gates       265.3, 329.1, 365.2     212.8, 265.3, 299.9     185.5, 232.8, 267.3
+``clk`` skew, macro pins included     107.9                   93.8                    87.7
+``axi_clk`` at flops, min, max        313.1, 315.1            225.4, 227.4            173.5, 175.6
+``clk`` mean at port registers        328.2                   262.9                   229.3
+``clk`` port skew                     36.9                    31.5                    29.9
 ===================================== ======================= ======================= =======================
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS.
-Run 18 misses both on ``clk``, by 52.8 ps and 28.4 ps. Global routing
+Run 19 misses both on ``clk``, by 51.7 ps and 27.9 ps. Global routing
 detoured some of the tree's east-west nets through the crowded band between
 the macro groups, up to 3.45 times their pins' spread. The core's top level
 balances the clusters, the cache banks and the sequencer against the block's
@@ -161,8 +162,8 @@ rising edge of ``clk`` at the block's pins. The block times every path
 between the two clocks as synchronous and has no synchronizer between them,
 so any phase error between the two pins is lost from the setup slack of the
 paths in one direction and from the hold slack of those in the other. In run
-18 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
--62.3 to 2.0 ps, and the 97 pairs the other way -2.3 to 70.9 ps. In the core's own
+19 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
+-61.5 to 3.0 ps, and the 97 pairs the other way -2.8 to 70.7 ps. In the core's own
 constraints, ``axi_clk`` is a clock generated from ``clk`` by division by
 two, and the ``s_axi_`` ports and ``irq`` are timed against it. In the shift
 mode both clocks run at 10 ns (100 MHz).
@@ -272,12 +273,12 @@ M9       mesh and supply pins           1.6         10.8
 The M5 straps over the macros cross the macros' M4 supply bars every 2.7 um.
 The M7 links are narrow and leave about 90% of the M7 tracks to signals.
 
-The power of each mode is given below, at TT from the routed run 18.
+The power of each mode is given below, at TT from the routed run 19.
 
 ====== ============ ========================================================
 Mode   Power (mW)   Basis
 ====== ============ ========================================================
-func   97.8         the testbench's workload run at 4 operations a cycle,
+func   97.9         the testbench's workload run at 4 operations a cycle,
                     macros included (estimate); run 12 gave 94.5, of which
                     the macros 65.3
 bist   not measured every macro is clocked on about five cycles in six while
@@ -290,7 +291,7 @@ The macro figure is the power that the macros' typical-only Liberty gives at
 the workload's activity, plus the specification's 1.5 mW for each 32x46 macro
 and 2.5 mW for each 64x64 macro. It is therefore an estimate.
 
-Static IR drop was checked on the routed grid of run 18 with the ``func``
+Static IR drop was checked on the routed grid of run 19 with the ``func``
 power, from ideal supplies at the M9 pins, as follows.
 
 ====== ============== ======== ===================================
@@ -570,16 +571,17 @@ Liberty model that passes through a macro is an estimate.
 14. Not run and estimates
 =========================
 
-The block is not signed off. Run 18, the clean-checkout run of release 1.0,
-ended SIGNOFF FAIL on hold at FF (-2.9 ps on 19 cluster-2 inputs into a
-register file), and the project's checks failed on clock insertion
-(402.8 ps), skew (108.4 ps) and clock slew at the tap inputs (81.4 ps at
-SS). Setup, the port budgets, slew at sign-off and IR drop were met. The
-following rest on that state:
+The block is not signed off. Run 19, the clean-checkout run of commit
+5625628, ended SIGNOFF FAIL on setup at SS (-4.8 ps on 2 register-to-register
+endpoints inside ``u_cq1``), four M4 end-of-line markers on one tap net, and
+one flop clock pin at 60.9 ps at TT, all left by the ECO's reroute; the
+project's checks failed on clock insertion (401.7 ps), skew (107.9 ps) and
+clock slew at the tap inputs (81.8 ps at SS). Hold at every corner, the port
+budgets, data slew and IR drop were met. The following rest on that state:
 
 * The TT and FF clock figures of section 4 come from the project's clock
   tree script with the TT and FF Liberty and the one extracted SPEF of run
-  18, not from a check.
+  19, not from a check.
 * Power was measured in ``func`` only, and IR drop with that power only. The
   ``bist`` and ``shift`` modes were not measured.
 * Every figure through a macro rests on the kit's typical-only macro view,

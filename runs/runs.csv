@@ -41,6 +41,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 18_signoff,2026-12-26,02070bb,signoff run (SS setup / FF hold),0.6,0,-2.9,,0,,,98897
 18_trial_tree_ns,2026-12-26,02070bb+trial,tree variant on run 17's placement (not adopted),,,,,,,,
 18_trial_balance,2026-12-26,02070bb+trial,tap balance on the global routes (not adopted),,,,,,,,
+19_grt,2026-12-26,5625628,global route and repair (equal to run 18 up to here),-33.4,-219,,0,,,,
+19_eco,2026-12-26,5625628,ECO on the extracted routed database (before: -42.9 / -824 / -1.9),15.0,0,15.0,,0,,,
+19_final,2026-12-26,5625628,finishing stage (extracted),-11.2,-29,13.6,,0,,,
+19_signoff,2026-12-26,5625628,signoff run (SS setup / FF hold),-4.8,-9,4.9,,4,,,98897
 20_trial_a,2026-12-26,5625628+trial,tree variant A (wide upper tree) at global route (not adopted),-32.8,-68,,0,,,,
 20_trial_b,2026-12-26,5625628+trial,tree variant B (wide upper tree and region nodes of six taps) at global route (not adopted),-16.8,-58,,0,,,,
 20_trial_c,2026-12-26,5625628+trial,tree variant C (B without repeaters) at global route (not adopted),-52.2,-737,,0,,,,
