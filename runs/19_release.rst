@@ -173,12 +173,28 @@ and the layout picture of this run were committed after it. ``signoff/pending``
 drops the hold row and gains rows for the setup miss, the two M4 rules and
 the clock-pin slew at TT, each with its figure and cause.
 
+``signoff run`` from a clone of commit 8383114 (the views and rows of this
+run committed), on this run's results, in its own output folder with six
+jobs, took 42 minutes and ended::
+
+    SIGNOFF OPEN cobar_mob (not signed off): 27 passed; open: routing, slack, clocks; not applicable: frozen, antenna, levels, faults
+
+The committed views equal the ones built (``rebuilt``, 5 of 5), the figures
+equal ``runs/signoff.csv`` (``record``, 17 of 17), and every failing item
+stands under a pending row. Since the flow repeats exactly at ten threads up
+to the ECO (section 2), a clean-checkout ``make signoff`` of that commit is
+expected to build these views again; that has not been run.
+
 8. Not done
 ===========
 
 - The ECO's reroute is not yet followed by a second extraction and repair,
   nor replaced by a reroute of the changed nets alone; either is the next
-  fix for the setup, routing and clock-pin slew misses of this run.
+  fix for the setup, routing and clock-pin slew misses of this run. A
+  second round of the ECO's own scripts, started in a clone on this run's
+  ECO output (``5_4_eco.odb``), extracted it and then stopped in its first
+  repair (``repair_design``) on EST-0104, inconsistent parasitics state; the
+  cause was not read, and no repair or routing followed.
 - Clock insertion and skew, and the clock-slew check, are unchanged from
   run 18. Run 20 tried tree variants at global route; none is in the flow.
 - DRC ran on 65 of 322 windows, as sign-off draws them.

@@ -23,7 +23,10 @@ detailed routing are byte for byte those of run 18. The block is **not
 signed off**: `signoff run` ended **SIGNOFF FAIL**, on setup at SS, four
 routing markers, one clock pin's slew at TT and the views of run 18 that
 the commit still carried. Run 19's views, figures and pending rows were
-committed after it. The rows that remain open are in `signoff/pending`:
+committed after it (commit 8383114), and `signoff run` of that commit on run
+19's results then ended **SIGNOFF OPEN**: every failing item stands under a
+row of `signoff/pending`, and the committed views and figures equal the
+run's. The rows that remain open are:
 
 - setup at SS, -4.8 ps on 2 endpoints in `func` and `bist`
   (`u_cq1.next_commit[3]` to `u_cq1.undrained[4]` and `[5]`);
