@@ -95,7 +95,7 @@ read-back, and the pin order, BIST map and integration notes. Open:
   cells.
 
 CI runs the function checks beside the flow through global placement; a
-clean-clone run of commit f4c8ffe took about 15 minutes.
+clean-clone run of commit ae24b7f took 16 minutes.
 
 ## Tools
 
