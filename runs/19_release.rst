@@ -193,8 +193,11 @@ expected to build these views again; that has not been run.
   fix for the setup, routing and clock-pin slew misses of this run. A
   second round of the ECO's own scripts, started in a clone on this run's
   ECO output (``5_4_eco.odb``), extracted it and then stopped in its first
-  repair (``repair_design``) on EST-0104, inconsistent parasitics state; the
-  cause was not read, and no repair or routing followed.
+  repair (``repair_design``) on EST-0104, inconsistent parasitics state. The
+  same steps on the ECO's input (``5_3_fillcell.odb``) passed, and clearing
+  the route guides of the ECO output first did not help, so the state lies
+  in the database that the ECO writes; it was not read further, and no
+  repair or routing followed.
 - Clock insertion and skew, and the clock-slew check, are unchanged from
   run 18. Run 20 tried tree variants at global route; none is in the flow.
 - DRC ran on 65 of 322 windows, as sign-off draws them.
