@@ -191,7 +191,7 @@ utl::info FLW 969 [format "%d register clock gates split into %d, %d leaf buffer
 # the same wire distance from the root. Each tap drives the gates and leaf
 # buffers of its region, split over more taps where they are many, and
 # stands in the middle of its group; the last node is doubled where it would
-# drive more than twelve taps. Regions without a sink get no tap, and
+# drive more than six taps. Regions without a sink get no tap, and
 # branches without a tap no node.
 #
 # A branch longer than branch_limit gets a repeater half way. In run 17 the
@@ -202,7 +202,11 @@ utl::info FLW 969 [format "%d register clock gates split into %d, %d leaf buffer
 # balanced.
 
 set tap_size     16
-set node_fanout  12
+# Run 19's last nodes drove up to twelve taps over 54 x 34 um, and their tap
+# inputs were the worst clock pins (up to 81.8 ps of slew). With six taps a
+# node and the wide wires below, run 20's trial left 9 tree pins over 60 ps
+# at global route instead of 58, and took skew from 104.0 to 88.4 ps.
+set node_fanout  6
 set branch_limit [expr {40.0 * $dbu}]
 set columns     8
 set core [$block getCoreArea]
@@ -389,3 +393,19 @@ foreach quadrant {{0 0} {0 4} {4 0} {4 4}} {
     }
 }
 utl::info FLW 979 "[llength $macro_gates] macro clock gates on $macro_taps macro taps"
+
+# -----------------------------------------------------------------------------
+# Wide wires on the upper tree
+# -----------------------------------------------------------------------------
+# The trunk, the H-tree nodes and their repeaters drive long wires. At double
+# width and spacing on M4 to M7 their resistance and coupling halve; the tree
+# builder's own root rule gives double spacing only. Run 20 judged this with
+# the node fanout above at global route (runs/20_tree_trials.rst).
+create_ndr -name clk_wide -width {M4:2X M5:2X M6:2X M7:2X} -spacing {M4:2X M5:2X M6:2X M7:2X}
+set wide_nets [list [$clock_net getName]]
+foreach inst [$block getInsts] {
+    if {![regexp {^clk_(trunk|node|rep)_} [$inst getName]]} continue
+    lappend wide_nets [[[$inst findITerm Y] getNet] getName]
+}
+foreach name [lsort -unique $wide_nets] { assign_ndr -ndr clk_wide -net $name }
+utl::info FLW 977 "[llength [lsort -unique $wide_nets]] upper tree nets on clk_wide, node fanout $node_fanout"

@@ -19,8 +19,14 @@ set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 # percent. The ECO routes the whole block again from its guides, and in run
 # 17 that moved the worst setup path by 24 ps and hold by up to 22 ps (its
 # extraction then also lacked the clock-tree nets), and left 14 data pins
-# over the slew limit where the repair had met it without margin.
-set setup_margin 15
+# over the slew limit where the repair had met it without margin. In run 19
+# the reroute moved the worst setup paths by up to 26 ps (+15.0 ps repaired,
+# -4.8 ps at sign-off) and hold at FF by about 10 ps (+15.0 to +4.9 ps), so
+# setup is repaired to 30 ps. Routing only the changed nets and their
+# neighbours kept the rest fixed but did not converge: on run 19's database
+# the router's first pass found 46,265 violations, more than the full
+# reroute's 35,855, and a pass took 12 minutes (run 21).
+set setup_margin 30
 set hold_margin  15
 set slew_margin  20
 

@@ -93,3 +93,22 @@ puts $report [format "insertion %.1f ps, skew %.1f ps" $latest [expr {$latest - 
 utl::info FLW 992 [format "clk insertion %.1f ps and skew %.1f ps at the slow corner from the global routes" \
     $latest [expr {$latest - $earliest}]]
 close $report
+
+# Slew at the tree buffers' inputs and the clock gates' clock pins, from the
+# global routes, against the constraints' clock-path limit of 60 ps.
+set slew_out [open $::env(REPORTS_DIR)/5_1_clock_slews.rpt w]
+set over 0
+set rows {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clk_} $name]} { set pin A } elseif {[string match ICG* $master]} { set pin CLK } else { continue }
+    set slew [get_property [get_pins $name/$pin] slew_max]
+    lappend rows [list $name/$pin $slew]
+    if {$slew > 60.0} { incr over }
+}
+set rows [lsort -real -decreasing -index 1 $rows]
+puts $slew_out "tree pins over 60 ps: $over of [llength $rows]"
+foreach row [lrange $rows 0 29] { puts $slew_out [format "%-36s %6.1f" {*}$row] }
+close $slew_out
+utl::info FLW 994 "$over clock tree pins over 60 ps of slew from the global routes"
