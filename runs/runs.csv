@@ -49,3 +49,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 20_trial_b,2026-12-26,5625628+trial,tree variant B (wide upper tree and region nodes of six taps) at global route (not adopted),-16.8,-58,,0,,,,
 20_trial_c,2026-12-26,5625628+trial,tree variant C (B without repeaters) at global route (not adopted),-52.2,-737,,0,,,,
 20_trial_e,2026-12-26,5625628+trial,tree variant E (B with gates of eight flops) at global route (not adopted),-71.3,-1650,,0,,,,
+21_eco_incremental,2026-12-26,d98b756+trial,ECO routing only changed nets and their neighbours on run 19's database (stopped in pass 1 at 12723 violations; not adopted),15.0,0,15.0,,46265,,,
+21_tree_b,2026-12-26,442778a,tree of the committed scripts at global route on run 18's placement (equals run 20 B),-16.8,-58,,0,,,,
