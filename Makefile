@@ -7,7 +7,7 @@ THREADS      ?= 4
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all test lint bench probe mode-pins-bad docs model signoff-quick clean help
+.PHONY: all test lint bench probe mode-pins-bad formal-replay formal-replay-bad docs model signoff-quick clean help
 
 all: test
 
@@ -15,6 +15,8 @@ help:
 	@echo "make test           lint and every testbench run (the project's test command)"
 	@echo "make probe          ordering-finding cases F1 to F7, one run each (outside CI)"
 	@echo "make mode-pins-bad  the mode-pin assertion fails on a pin changed outside reset"
+	@echo "make formal-replay  proof that a record-address mutant of mob_replay changes no output"
+	@echo "make formal-replay-bad  the same proof fails on an observable change"
 	@echo "make model          Murphi models of the ordering protocol (outside CI)"
 	@echo "make synth|floorplan|place   flow stages under build/flow"
 	@echo "make signoff-quick  signoff run --only lock,design,bench"
@@ -47,6 +49,21 @@ mode-pins-bad:
 	        || { echo "mode-pins-bad: $$pin run failed without the assertion"; exit 1; }; \
 	done
 	@echo "mode-pins-bad: the assertion caught both pins"
+
+# The sign-off mutant that clears bit 3 of record_bundle in cycles without a
+# pick only moves the record macro's write address while it does not write.
+# The proof shows that the replay unit's outputs and the macro's pins in
+# write cycles stay the same, with the macros cut out.
+formal-replay:
+	tests/formal/replay_record_equiv.sh hold
+
+formal-replay-bad:
+	@mkdir -p build/formal
+	@! tests/formal/replay_record_equiv.sh load > build/formal/replay_record_load.log 2>&1 \
+	    || { echo "formal-replay-bad: the observable change was proved equal"; exit 1; }
+	@grep -q "Assert failed in replay_record_equiv" build/formal/replay_record_load.log \
+	    || { echo "formal-replay-bad: the proof failed without a counterexample"; exit 1; }
+	@echo "formal-replay-bad: the proof failed on the changed write address"
 
 test: lint bench
 

@@ -74,8 +74,9 @@ another source is named.
 
 Closed: the specification, interface, integration and review documents, the
 two ordering models and their seven directed cases, the RTL with its
-twelve-run testbench (mutants 29 of 30 and 19 of 20; survivors 25 and 98 are
-argued equivalent at the ports under legal inputs), scan stitching and
+twelve-run testbench (mutants 29 of 30 and 19 of 20; survivor 25 is proved
+inert by `make formal-replay`, and survivor 98 is argued unreachable under
+legal inputs with a simulation probe but not proved, `runs/23_mutant_survivors.rst`), scan stitching and
 reordering, a scripted clock tree with repeaters, routing that fits a
 session, the ECO as a stage of `make signoff`, hold at every corner, the
 port budgets, IR drop, data slew at sign-off, the hand-off views with their
@@ -102,7 +103,7 @@ clean-clone run of commit ae24b7f took 16 minutes.
 The project needs, on the PATH: `signoff` (the project's sign-off command,
 required), Verilator 5, Yosys with `read_slang`, OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME` (platform asap7), KLayout, Icarus Verilog,
-tclsh with tcllib and Python 3 with docutils. The Murphi models need the
+tclsh with tcllib, SymbiYosys with ABC and Python 3 with docutils. The Murphi models need the
 Debian package `rumur` and a C compiler.
 
 ## Use
@@ -120,6 +121,7 @@ Debian package `rumur` and a C compiler.
 | `make clock-stages` | the clk tree level by level: delay, slew and arrival |
 | `make route-image` | the layout picture from a routed database |
 | `make mode-pins-bad` | the mode-pin assertion, seen to fire on both pins |
+| `make formal-replay` | proof that surviving mutant 25 changes no output of the replay unit (`make formal-replay-bad` shows it failing on an observable change) |
 | `bash .ci/run` | the landing checks |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
