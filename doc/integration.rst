@@ -15,10 +15,10 @@ AXI4-Lite. Every link is valid/ready. The ports and registers are defined in
 the interface specification, and these notes give what the core's top level
 must provide around them.
 
-Layout figures come from run 19, which took the frozen RTL (commit 378e826)
-from a clean checkout of commit 5625628 to GDS and through sign-off, on the
-frozen outline below. Run 19 repeats release 1.0 (commit 02070bb, run 18)
-exactly up to detailed routing and differs from it in the ECO. Pin and macro positions were first
+Layout figures come from run 22, which took the frozen RTL (commit 378e826)
+from a clean checkout of commit 442778a to GDS and through sign-off, on the
+frozen outline below. Run 22 places the block exactly as release 1.0
+(commit 02070bb, run 18) and differs from it in the clock tree and the ECO. Pin and macro positions were first
 given from the floorplan of run 16, which the pin and macro scripts repeat
 exactly. Each figure names its run. The block is not signed off (section 14).
 
@@ -123,36 +123,38 @@ axi_clk     2.222 ns (450 MHz)  ``clk`` divided by two outside the block
 
 The ``clk`` tree is built by script (specification, section 9): a trunk of
 three SLVT buffers from the pin to the centre of the core, an H-tree to 145
-taps with a repeater on every branch over 40 um, register clock gates split
+taps with a repeater on every branch over 40 um and at most six taps on each
+region node, wires of double width and spacing on M4 to M7 above the taps,
+register clock gates split
 to at most 12 flops, leaf buffers for the free-running flops, and macro taps
 on the quarter repeaters, so that each macro is clocked ahead of the
 registers that drive it (23.5 to 36.7 ps before routing). This lead counts in
 the skew. The ``axi_clk`` tree is delayed inside the block, by 221.4 ps with
-12 buffers in run 19, to meet ``clk`` at the registers that cross between
+12 buffers in run 22, to meet ``clk`` at the registers that cross between
 them.
 
 The table gives the measured arrivals of the rising edge from the clock pins,
-in ps, on the routed database of run 19 with its SPEF. The SS figures are
+in ps, on the routed database of run 22 with its SPEF. The SS figures are
 ``check-clock-tree``; the TT and FF figures are the same script run with the
 TT and FF Liberty in place of SS. Port means and port skew are the sign-off
-figures of run 19.
+figures of run 22.
 
 ===================================== ======================= ======================= =======================
 Figure (ps)                           SS                      TT                      FF
 ===================================== ======================= ======================= =======================
-``clk`` at flops, min, mean, max      310.9, 353.6, 401.7     246.8, 282.8, 327.3     213.3, 246.3, 289.6
-``clk`` at macro clock pins           293.9, 312.6, 331.1     233.5, 249.7, 267.1     202.0, 216.7, 233.3
-``clk`` at register clock gates       265.3, 329.1, 365.2     212.8, 265.3, 299.9     185.5, 232.8, 267.3
-``clk`` skew, macro pins included     107.9                   93.8                    87.7
-``axi_clk`` at flops, min, max        313.1, 315.1            225.4, 227.4            173.5, 175.6
-``clk`` mean at port registers        328.2                   262.9                   229.3
-``clk`` port skew                     36.9                    31.5                    29.9
+``clk`` at flops, min, mean, max      320.0, 350.6, 392.8     255.4, 280.9, 319.3     221.5, 244.9, 281.5
+``clk`` at macro clock pins           302.2, 319.4, 341.6     240.4, 256.1, 277.0     208.3, 223.0, 243.0
+``clk`` at register clock gates       272.8, 324.1, 357.9     219.1, 261.6, 293.3     191.5, 229.6, 260.5
+``clk`` skew, macro pins included     90.6                    78.9                    73.2
+``axi_clk`` at flops, min, max        315.8, 317.8            227.0, 229.0            174.7, 176.8
+``clk`` mean at port registers        325.4                   261.2                   228.0
+``clk`` port skew                     30.5                    27.5                    26.0
 ===================================== ======================= ======================= =======================
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS.
-Run 19 misses both on ``clk``, by 51.7 ps and 27.9 ps. Global routing
+Run 22 misses both on ``clk``, by 42.8 ps and 10.6 ps. Global routing
 detoured some of the tree's east-west nets through the crowded band between
-the macro groups, up to 3.45 times their pins' spread. The core's top level
+the macro groups, up to 3.61 times their pins' spread. The core's top level
 balances the clusters, the cache banks and the sequencer against the block's
 mean arrival at its port registers, because every port budget counts from it
 (section 5).
@@ -162,8 +164,8 @@ rising edge of ``clk`` at the block's pins. The block times every path
 between the two clocks as synchronous and has no synchronizer between them,
 so any phase error between the two pins is lost from the setup slack of the
 paths in one direction and from the hold slack of those in the other. In run
-19 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
--61.5 to 3.0 ps, and the 97 pairs the other way -2.8 to 70.7 ps. In the core's own
+22 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
+-48.7 to -4.0 ps, and the 97 pairs the other way 4.2 to 52.7 ps. In the core's own
 constraints, ``axi_clk`` is a clock generated from ``clk`` by division by
 two, and the ``s_axi_`` ports and ``irq`` are timed against it. In the shift
 mode both clocks run at 10 ns (100 MHz).
@@ -273,7 +275,7 @@ M9       mesh and supply pins           1.6         10.8
 The M5 straps over the macros cross the macros' M4 supply bars every 2.7 um.
 The M7 links are narrow and leave about 90% of the M7 tracks to signals.
 
-The power of each mode is given below, at TT from the routed run 19.
+The power of each mode is given below, at TT from the routed run 22.
 
 ====== ============ ========================================================
 Mode   Power (mW)   Basis
@@ -291,13 +293,13 @@ The macro figure is the power that the macros' typical-only Liberty gives at
 the workload's activity, plus the specification's 1.5 mW for each 32x46 macro
 and 2.5 mW for each 64x64 macro. It is therefore an estimate.
 
-Static IR drop was checked on the routed grid of run 19 with the ``func``
+Static IR drop was checked on the routed grid of run 22 with the ``func``
 power, from ideal supplies at the M9 pins, as follows.
 
 ====== ============== ======== ===================================
 Rail   Drop           Limit    Worst point
 ====== ============== ======== ===================================
-VDD    15.2 mV, 2.16% 3%       ``u_cq0.u_rf_payload.u_macro``
+VDD    15.2 mV, 2.17% 3%       ``u_cq0.u_rf_payload.u_macro``
 VSS    11.8 mV, 1.69% 3%       ``u_cq2.u_rf_payload.u_macro``
 ====== ============== ======== ===================================
 
@@ -571,17 +573,19 @@ Liberty model that passes through a macro is an estimate.
 14. Not run and estimates
 =========================
 
-The block is not signed off. Run 19, the clean-checkout run of commit
-5625628, ended SIGNOFF FAIL on setup at SS (-4.8 ps on 2 register-to-register
-endpoints inside ``u_cq1``), four M4 end-of-line markers on one tap net, and
-one flop clock pin at 60.9 ps at TT, all left by the ECO's reroute; the
-project's checks failed on clock insertion (401.7 ps), skew (107.9 ps) and
-clock slew at the tap inputs (81.8 ps at SS). Hold at every corner, the port
-budgets, data slew and IR drop were met. The following rest on that state:
+The block is not signed off. Run 22, the clean-checkout run of commit
+442778a, ended SIGNOFF FAIL on setup at SS (-5.2 ps on one endpoint inside
+``u_bank3``) and one flop clock pin at 62.2 ps at TT, both after the ECO's
+reroute, and on two stale pending rows and run 19's views, which the
+commit still carried. The project's checks failed on clock insertion
+(392.8 ps), skew (90.6 ps), clock slew at leaf and tap inputs (77.3 ps at
+SS) and one register-file input at 38.9 ps against the 40 ps macro margin.
+Hold at every corner, routing, the port budgets, data slew and IR drop were
+met. The following rest on that state:
 
 * The TT and FF clock figures of section 4 come from the project's clock
   tree script with the TT and FF Liberty and the one extracted SPEF of run
-  19, not from a check.
+  22, not from a check.
 * Power was measured in ``func`` only, and IR drop with that power only. The
   ``bist`` and ``shift`` modes were not measured.
 * Every figure through a macro rests on the kit's typical-only macro view,

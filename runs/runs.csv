@@ -51,3 +51,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 20_trial_e,2026-12-26,5625628+trial,tree variant E (B with gates of eight flops) at global route (not adopted),-71.3,-1650,,0,,,,
 21_eco_incremental,2026-12-26,d98b756+trial,ECO routing only changed nets and their neighbours on run 19's database (stopped in pass 1 at 12723 violations; not adopted),15.0,0,15.0,,46265,,,
 21_tree_b,2026-12-26,442778a,tree of the committed scripts at global route on run 18's placement (equals run 20 B),-16.8,-58,,0,,,,
+22_grt,2026-12-26,442778a,global route and repair (tree of run 20's variant B),-16.8,-58,10.3,0,,,,
+22_eco,2026-12-26,442778a,ECO on the extracted routed database with a 30 ps setup margin (before: -24.8 / -461 / -2.0),23.9,0,15.0,,0,,,
+22_final,2026-12-26,442778a,finishing stage (extracted),-5.2,-5,11.1,,0,,,
+22_signoff,2026-12-26,442778a,signoff run (SS setup / FF hold),-5.2,-5,4.7,,0,,,98897

@@ -8,69 +8,67 @@ ASAP7 block with 18 register-file macros, a 900 MHz core clock, a 450 MHz
 AXI4-Lite configuration port, at-speed memory BIST and scan, built with
 OpenROAD-flow-scripts.
 
-![Run 19: register files, unit regions, clock trunk and H-tree, M8/M9 grid](doc/images/layout.png)
+![Run 22: register files, unit regions, clock trunk and H-tree, M8/M9 grid](doc/images/layout.png)
 
-The picture is made by `make route-image` from the final database of run 19.
+The picture is made by `make route-image` from the final database of run 22.
 
 ## State
 
 Release 1.0 is commit 02070bb (run 18, `runs/18_release.rst`). The latest
-full run is run 19 (`runs/19_release.rst`): one `make signoff` from a clean
-checkout of commit 5625628, with an empty build folder, rebuilt the block to
+full run is run 22 (`runs/22_release.rst`): one `make signoff` from a clean
+checkout of commit 442778a, with an empty build folder, rebuilt the block to
 GDS through the ECO stage and ran the views, sign-off and the project's
-checks in about 3 hours 45 minutes on ten threads. Its results up to
-detailed routing are byte for byte those of run 18. The block is **not
-signed off**: `signoff run` ended **SIGNOFF FAIL**, on setup at SS, four
-routing markers, one clock pin's slew at TT and the views of run 18 that
-the commit still carried. Run 19's views, figures and pending rows were
-committed after it (commit 8383114), and `signoff run` of that commit on run
-19's results then ended **SIGNOFF OPEN**: every failing item stands under a
-row of `signoff/pending`, and the committed views and figures equal the
-run's. The rows that remain open are:
+checks in 3 hours 54 minutes on ten threads. The block is **not signed
+off**. `signoff run` ended **SIGNOFF FAIL**: setup at SS and one clock
+pin's slew at TT stood under pending rows, while the two pending M4 rows of
+run 19 had nothing left under them and the commit still carried run 19's
+views. Run 22's views, figures and pending rows were committed after it
+(commit 7dd6844). The rows that remain open are:
 
-- setup at SS, -4.8 ps on 2 endpoints in `func` and `bist`
-  (`u_cq1.next_commit[3]` to `u_cq1.undrained[4]` and `[5]`);
-- four M4 end-of-line markers between one signal net and the tap net
-  `clk_tap_5_5_0_net`;
-- clock-pin slew at TT, 60.9 ps on one flop of 12,397;
-- the project's clock-tree check, insertion 401.7 ps (limit 350) and skew
-  107.9 ps (limit 80), after four attempts;
-- the project's clock-slew check, 50 tree pins over 60 ps at SS, worst
-  81.8 ps at a tap input, after three attempts.
+- setup at SS, -5.2 ps on 1 endpoint in `func` and `bist`
+  (`u_bank3.entry_valid[1]` to `u_bank3.release_pipe_slot[2]`), after
+  three attempts (runs 19, 21 and 22);
+- clock-pin slew at TT, 62.2 ps on one flop of 12,397 (missed in runs 17,
+  19 and 22, met in run 18);
+- the project's clock-tree check, insertion 392.8 ps (limit 350) and skew
+  90.6 ps (limit 80), after five attempts;
+- the project's clock-slew check, 17 tree pins over 60 ps at SS, worst
+  77.3 ps at a leaf-buffer input, after four attempts;
+- the project's macro-slack check, one register-file input at 38.9 ps
+  against 40 ps, a first miss.
 
-Hold at FF, run 18's only miss, is met (+4.9 ps): the ECO now reads the
-constraints again on the routed tree. The first three rows are new in run
-19 and have one cause: the ECO repairs on its extraction of the routed
-database and then reroutes every net from its guides, which moved the worst
-setup paths by up to 26 ps past its 15 ps margin and left the two other
-misses on wires that no repair touched (run 18's reroute had stayed within
-the margin). Figures below come from run 19 of commit 5625628 unless
-another source is named.
+The new tree (region nodes of six taps, wide upper-tree wires) took skew
+from 107.9 to 90.6 ps and the clock-slew check from 50 pins to 17, and left
+routing clean. The ECO still repairs on its extraction and then reroutes
+every net: its +23.9 ps of setup came out at -5.2 ps, so a 30 ps margin did
+not cover the move. Routing only the ECO's changes did not converge (run
+21). Figures below come from run 22 of commit 442778a unless another source
+is named.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -4.8 ps in `func` and `bist`, 2 endpoints (+0.6 ps in run 18) | run 19 |
-| hold 8 ps uncertainty, at every corner | +4.9 ps at FF, worst `cl3_req_addr[26]` into `u_cq3.in_addr[26]` | run 19 |
-| placement within about 5% of the period (-55 ps) | WNS -54.5 ps with the 40 ps macro margin in the constraints | run 19 |
-| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met; worst output 16.8 ps (`cl0_req_ready`), port skew 36.9 ps at SS | run 19 |
-| insertion at most 350 ps, skew 80 ps (with macro pins) | 401.7 ps and 107.9 ps (`check-clock-tree`) | run 19 |
-| clock slew at most 60 ps | 60.9 ps at TT on one of 12,397 clock pins (sign-off); 50 tree pins over 60 ps at SS, worst 81.8 ps (`check-clock-slew`) | run 19 |
-| data slew within Liberty's 320 ps | no pin over, worst 310.5 ps at SS | run 19 |
-| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2), 52.0% start | run 19 |
-| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 19 |
-| signals M2-M7, M8/M9 power | detailed route clean; after the ECO's reroute sign-off finds 4 M4 end-of-line markers on one tap net | run 19 |
-| DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 19 |
-| SLVT at most 25% | 1.87% (2,003 of 107,305 cells), the clock tree only | run 19 |
-| 40 ps setup slack on macro paths | worst 58.2 ps (`check-macro-slack`) | run 19 |
-| static IR drop 3% | 2.16% on VDD, 1.69% on VSS (estimate) | run 19 |
-| power at the workload | 97.87 mW at TT in `func` (estimate) | run 19 |
-| 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist | run 19 |
+| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -5.2 ps in `func` and `bist`, 1 endpoint (-4.8 ps in run 19) | run 22 |
+| hold 8 ps uncertainty, at every corner | +4.7 ps at FF, worst `cl0_req_valid` into `u_cq0.u_rf_data2` | run 22 |
+| placement within about 5% of the period (-55 ps) | WNS -54.5 ps with the 40 ps macro margin in the constraints | run 22 |
+| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met, port skew 30.5 ps at SS | run 22 |
+| insertion at most 350 ps, skew 80 ps (with macro pins) | 392.8 ps and 90.6 ps (`check-clock-tree`) | run 22 |
+| clock slew at most 60 ps | 62.2 ps at TT on one of 12,397 clock pins (sign-off); 17 tree pins over 60 ps at SS, worst 77.3 ps (`check-clock-slew`) | run 22 |
+| data slew within Liberty's 320 ps | no pin over, worst 316.3 ps at SS | run 22 |
+| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2), 52.0% start | run 22 |
+| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 22 |
+| signals M2-M7, M8/M9 power | detailed route and the ECO's reroute clean; sign-off finds no violation | run 22 |
+| DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 22 |
+| SLVT at most 25% | 1.87% (2,014 of 107,479 cells), the clock tree only | run 22 |
+| 40 ps setup slack on macro paths | worst 38.9 ps (`check-macro-slack`, 58.2 ps in run 19) | run 22 |
+| static IR drop 3% | 2.17% on VDD, 1.69% on VSS (estimate) | run 22 |
+| power at the workload | 97.88 mW at TT in `func` (estimate) | run 22 |
+| 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist | run 22 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts | 4.000 | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | run 19 |
-| line and branch coverage 90% | 100% and 100% | run 19 |
-| at most 200,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 | run 19 |
-| `clk` flops at most 14,700 | 12,334 | run 19 |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivor 25 proved inert (`make formal-replay`) | run 22 |
+| line and branch coverage 90% | 100% and 100% | run 22 |
+| at most 200,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 | run 22 |
+| `clk` flops at most 14,700 | 12,334 | run 22 |
 
 Closed: the specification, interface, integration and review documents, the
 two ordering models and their seven directed cases, the RTL with its
@@ -82,17 +80,15 @@ session, the ECO as a stage of `make signoff`, hold at every corner, the
 port budgets, IR drop, data slew at sign-off, the hand-off views with their
 read-back, and the pin order, BIST map and integration notes. Open:
 
-- the ECO's reroute of every net: setup at SS, the M4 markers and one clock
-  pin's slew at TT come from it; a second extraction and repair after it,
-  or a reroute of the changed nets alone, is the next step;
-- clock insertion and skew: the global router detours the tree's east-west
-  branches through the crowded band between the macro groups. Run 20
-  (`runs/20_tree_trials.rst`) tried four tree variants at global route;
-  wide upper-tree wires with region nodes of six taps read 395.4 ps and
-  88.4 ps there, against 404.0 ps and 104.0 ps, and are the next attempt;
-- clock slew at the tap inputs (project check): the same variant left 9
-  tree pins over 60 ps at global route, against 58;
-- the pre-route flow leaves about 40 ps to the ECO, which changed 1,111
+- the ECO's reroute of every net moves setup by more than its 30 ps margin
+  (+23.9 to -5.2 ps) and left one register-file input under its macro
+  margin; a second extraction and repair after the reroute is the next step;
+- clock insertion and skew: the trunk from the southwest pin takes about
+  110 ps to the centre, and global routing detours the tree's east-west
+  branches through the crowded band between the macro groups;
+- clock slew at leaf-buffer and tap inputs (project check) and on two flops
+  of one register gate at TT, where the routed wire is the long one;
+- the pre-route flow leaves about 25 ps to the ECO, which changed 1,402
   cells.
 
 CI runs the function checks beside the flow through global placement; a
