@@ -157,6 +157,17 @@ output folder; its verdict is in the README.
 ===========
 
 - No second extraction and repair follows the ECO's reroute.
-- The failing setup path, the macro input at 38.9 ps and the long clock
-  wires at TT were not read.
+- The failing setup path runs from ``u_bank3.entry_valid[1]`` through 20
+  cells. Its largest step is the 155.5 ps from a BUFx16f of fanout 30
+  (``wire23868``) through ``_127026_`` (OA211x2, 0.6 fF load), which points
+  at a long wire on that net; the net's route was not read.
+- An STA run of the final database with the ``func`` constraints, after the
+  checks, read 57.0 ps at ``u_cq2.u_rf_payload.u_macro/wdata_in[44]``, on
+  the path from ``cl2_req_payload[4]`` through three hold buffers (91 ps).
+  ``check-macro-slack`` reads 38.9 ps there on the same cells: it counts
+  the input's external delay from a port register's clock at 367.7 ps
+  (``u_bank2.entry_owner[41]``), the STA run from one at 349.5 ps. The
+  constraints choose that register in each session, and why the two
+  sessions chose differently was not read, so the check's figure stands.
+- The long clock wires at TT were not read.
 - The clock tree still misses insertion by 42.8 ps and skew by 10.6 ps.
