@@ -150,8 +150,15 @@ moves was not read.
 Run 22's views, ``runs/signoff.csv`` (as ``--record`` wrote it), the layout
 picture and the pending rows were committed after it (7dd6844). The rows for
 the two M4 rules are removed, and a row for the macro-slack check is added.
-``signoff run`` of that commit on run 22's results was started in its own
-output folder; its verdict is in the README.
+``signoff run`` from a clone of that commit, on run 22's results, in its
+own output folder with six jobs, took 41 minutes and ended::
+
+    SIGNOFF OPEN cobar_mob (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, levels, faults
+
+The committed views equal the ones built (``rebuilt``, 5 of 5), the figures
+equal ``runs/signoff.csv`` (``record``, 17 of 17), routing passes, and the
+setup and TT clock-pin rows hold the two failing items. The project's checks
+are outside ``signoff run`` and fail as in section 4.
 
 7. Not done
 ===========

@@ -23,7 +23,11 @@ off**. `signoff run` ended **SIGNOFF FAIL**: setup at SS and one clock
 pin's slew at TT stood under pending rows, while the two pending M4 rows of
 run 19 had nothing left under them and the commit still carried run 19's
 views. Run 22's views, figures and pending rows were committed after it
-(commit 7dd6844). The rows that remain open are:
+(commit 7dd6844), and `signoff run` of that commit on run 22's results then
+ended **SIGNOFF OPEN**: rebuilt 5 of 5 and record 17 of 17 pass, routing
+passes, and every failing item stands under a row of `signoff/pending`. The
+project's clock-tree, clock-slew and macro-slack checks fail. The rows that
+remain open are:
 
 - setup at SS, -5.2 ps on 1 endpoint in `func` and `bist`
   (`u_bank3.entry_valid[1]` to `u_bank3.release_pipe_slot[2]`), after
@@ -91,8 +95,8 @@ read-back, and the pin order, BIST map and integration notes. Open:
 - the pre-route flow leaves about 25 ps to the ECO, which changed 1,402
   cells.
 
-CI runs the function checks beside the flow through global placement; a
-clean-clone run of commit ae24b7f took 16 minutes.
+CI runs the function checks and the mutant proof beside the flow through
+global placement; a clean-clone run of commit 18af703 took 16 minutes.
 
 ## Tools
 
