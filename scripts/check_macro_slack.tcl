@@ -45,11 +45,11 @@ if {[catch {
         read_liberty $library
     }
 
-    if {$input(clocks) ni {ideal propagated}} { error "COBAR_CLOCKS is '$input(clocks)', not ideal or propagated" }
-    if {$input(clocks) eq "propagated"} { set ::clock_tree_built 1 }
-    read_sdc $input(sdc)
-    if {$input(clocks) eq "propagated"} { set_propagated_clock [all_clocks] }
-
+    # The parasitics come before the constraints, as in sign-off: the port
+    # budgets count from the register whose clock arrival lies nearest the
+    # mean (at_mean_arrival), and that register is chosen when the
+    # constraints are read. Chosen without the wires, it was another register,
+    # clocked 18.2 ps later than sign-off's at SS (run 22).
     if {$input(spef) ne ""} {
         if {![file exists $input(spef)]} { error "SPEF $input(spef) is missing" }
         read_spef $input(spef)
@@ -60,7 +60,18 @@ if {[catch {
         set parasitics "estimated from placement"
     }
 
+    if {$input(clocks) ni {ideal propagated}} { error "COBAR_CLOCKS is '$input(clocks)', not ideal or propagated" }
+    if {$input(clocks) eq "propagated"} { set ::clock_tree_built 1 }
+    read_sdc $input(sdc)
+    if {$input(clocks) eq "propagated"} { set_propagated_clock [all_clocks] }
+
     puts "Mode $input(mode), clocks $input(clocks), parasitics $parasitics, constraints $input(sdc)"
+    if {[array exists ::clock_arrival::chosen]} {
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            regexp {^([^,]*),(.*)$} $key -> clock register
+            puts "Port budgets of $clock count from $register"
+        }
+    }
 
     # -------------------------------------------------------------------------
     # Slack at each macro pin
