@@ -55,3 +55,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 22_eco,2026-12-26,442778a,ECO on the extracted routed database with a 30 ps setup margin (before: -24.8 / -461 / -2.0),23.9,0,15.0,,0,,,
 22_final,2026-12-26,442778a,finishing stage (extracted),-5.2,-5,11.1,,0,,,
 22_signoff,2026-12-26,442778a,signoff run (SS setup / FF hold),-5.2,-5,4.7,,0,,,98897
+25_split_22,2026-12-26,6274202,tree stage and global route as committed on run 22's placement (gate copies within 25 um),-16.8,-58,10.3,0,,,,
+25_split_a,2026-12-26,6274202+,tree stage and global route with gate copies within 15 um (insertion 378.1 ps skew 59.5 ps),-24.9,-353,11.7,0,,,,
+25_split_b,2026-12-26,6274202+,tree stage and global route with gate copies within 15 um and 8 sinks a tap (insertion 403.5 ps skew 91.1 ps),-4.3,-23,5.1,0,,,,
