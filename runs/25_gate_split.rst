@@ -77,7 +77,13 @@ report (395.4 and 88.4 ps, 9 tree and gate pins over 60 ps).
 - A costs setup at global route: -24.9 ps and -353.1 ps of TNS, against
   -16.8 and -58.2 ps. The 15 worst endpoints are all registers of
   ``u_bank1`` (``e3_candidate_bundle``, ``e3_candidate_owner``,
-  ``e3_found``); their clock arrivals against variant 22 were not read. The
+  ``e3_found``). At the worst, ``e3_candidate_bundle[18]`` (-24.9 ps in A,
+  +27.8 ps in variant 22), the launch clock of ``u_bank1.origin[0]`` comes
+  15.4 ps later and the capture clock 6.2 ps later, so the tree costs 9.2
+  ps; the data path is 44.5 ps longer and runs another way, through three
+  long-wire buffers (``wire23948`` to ``wire23950``, 129.5 ps) that the
+  same endpoint's worst path in variant 22 does not have. The loss is
+  mostly in the repair's placement of data buffers, not in the tree. The
   global-route repair of A also placed 514 hold buffers at its end, against
   2, the last on a scan input (``u_bank0.be[100]``/SI).
 - B doubles the register taps, and the region nodes then drive up to six
