@@ -10,7 +10,8 @@ While run 24 rebuilt commit 6274202, two variants of the register-gate split
 in ``flow/clock_prepare.tcl`` were built through the tree stage and global
 routing of the flow, in clones of that commit, on run 22's placed database
 (byte for byte the placement of runs 18, 19, 22 and 24), on three threads
-each, from 22:01 to 22:46 UTC on 2026-12-26. Neither is in the flow. The
+each: A and B from 22:01 to 22:46 UTC on 2026-12-26, C, which followed from
+A's figures, from 23:06 to 00:01. None is in the flow. The
 hooks are in ``runs/25_gate_split.patch``.
 
 1. Cause
@@ -36,6 +37,7 @@ Variant   Change
 22        the flow as committed (run 22's tree stage and global route)
 A         each gate copy's flops within 15 um across, in place of 25
 B         A, and at most 8 sinks on each register tap, in place of 16
+C         A, and at most 4 taps on each last region node, in place of 6
 ========= ===================================================================
 
 3. Figures
@@ -46,23 +48,23 @@ All at SS from the global routes. Insertion and skew are from the flow's
 ``scripts/grt_clock_slews.tcl`` (committed with this record) on each
 variant's ``5_1_grt.odb``. No variant overflowed.
 
-=================================== ============ ============ ============
-Figure                              22           A            B
-=================================== ============ ============ ============
-register gates after the split      1,250        1,603        1,603
-leaf buffers                        512          548          548
-register taps                       145          192          355
-hold buffers at the tree stage      2,170        2,193        2,540
-hold buffers at global route        2            514          3
-``clk`` insertion                   395.4 ps     378.1 ps     403.5 ps
-``clk`` skew (macros included)      88.4 ps      59.5 ps      91.1 ps
-tree buffer inputs over 60 ps       6 (71.1)     3 (64.8)     27 (98.8)
-gate clock pins over 60 ps          3 (61.9)     0 (56.4)     0 (30.3)
-flop clock pins over 60 ps          7 (85.5)     0 (56.2)     0 (56.2)
-worst setup slack                   -16.8 ps     -24.9 ps     -4.3 ps
-setup TNS                           -58.2 ps     -353.1 ps    -23.3 ps
-worst hold slack                    +10.3 ps     +11.7 ps     +5.1 ps
-=================================== ============ ============ ============
+=================================== ============ ============ ============ ============
+Figure                              22           A            B            C
+=================================== ============ ============ ============ ============
+register gates after the split      1,250        1,603        1,603        1,603
+leaf buffers                        512          548          548          548
+register taps                       145          192          355          192
+hold buffers at the tree stage      2,170        2,193        2,540        2,351
+hold buffers at global route        2            514          3            276
+``clk`` insertion                   395.4 ps     378.1 ps     403.5 ps     395.1 ps
+``clk`` skew (macros included)      88.4 ps      59.5 ps      91.1 ps      87.1 ps
+tree buffer inputs over 60 ps       6 (71.1)     3 (64.8)     27 (98.8)    13 (121.6)
+gate clock pins over 60 ps          3 (61.9)     0 (56.4)     0 (30.3)     0 (59.6)
+flop clock pins over 60 ps          7 (85.5)     0 (56.2)     0 (56.2)     0 (56.2)
+worst setup slack                   -16.8 ps     -24.9 ps     -4.3 ps      -18.6 ps
+setup TNS                           -58.2 ps     -353.1 ps    -23.3 ps     -44.6 ps
+worst hold slack                    +10.3 ps     +11.7 ps     +5.1 ps      +11.8 ps
+=================================== ============ ============ ============ ============
 
 Worst pins are given in brackets. Variant 22's figures equal run 22's stage
 report (395.4 and 88.4 ps, 9 tree and gate pins over 60 ps).
