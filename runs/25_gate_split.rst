@@ -11,7 +11,8 @@ in ``flow/clock_prepare.tcl`` were built through the tree stage and global
 routing of the flow, in clones of that commit, on run 22's placed database
 (byte for byte the placement of runs 18, 19, 22 and 24), on three threads
 each: A and B from 22:01 to 22:46 UTC on 2026-12-26, C, which followed from
-A's figures, from 23:06 to 00:01. None is in the flow. The
+A's figures, from 23:06 to 00:01, and D, which followed from C's, from 00:10
+to 01:05 on 2026-12-27. None is in the flow. The
 hooks are in ``runs/25_gate_split.patch``.
 
 1. Cause
@@ -38,6 +39,8 @@ Variant   Change
 A         each gate copy's flops within 15 um across, in place of 25
 B         A, and at most 8 sinks on each register tap, in place of 16
 C         A, and at most 4 taps on each last region node, in place of 6
+D         A, and each last region node in the middle of its own taps, in
+          place of the middle of its 2 x 2 block of tap regions
 ========= ===================================================================
 
 3. Figures
@@ -48,23 +51,23 @@ All at SS from the global routes. Insertion and skew are from the flow's
 ``scripts/grt_clock_slews.tcl`` (committed with this record) on each
 variant's ``5_1_grt.odb``. No variant overflowed.
 
-=================================== ============ ============ ============ ============
-Figure                              22           A            B            C
-=================================== ============ ============ ============ ============
-register gates after the split      1,250        1,603        1,603        1,603
-leaf buffers                        512          548          548          548
-register taps                       145          192          355          192
-hold buffers at the tree stage      2,170        2,193        2,540        2,351
-hold buffers at global route        2            514          3            276
-``clk`` insertion                   395.4 ps     378.1 ps     403.5 ps     395.1 ps
-``clk`` skew (macros included)      88.4 ps      59.5 ps      91.1 ps      87.1 ps
-tree buffer inputs over 60 ps       6 (71.1)     3 (64.8)     27 (98.8)    13 (121.6)
-gate clock pins over 60 ps          3 (61.9)     0 (56.4)     0 (30.3)     0 (59.6)
-flop clock pins over 60 ps          7 (85.5)     0 (56.2)     0 (56.2)     0 (56.2)
-worst setup slack                   -16.8 ps     -24.9 ps     -4.3 ps      -18.6 ps
-setup TNS                           -58.2 ps     -353.1 ps    -23.3 ps     -44.6 ps
-worst hold slack                    +10.3 ps     +11.7 ps     +5.1 ps      +11.8 ps
-=================================== ============ ============ ============ ============
+=================================== ============ ============ ============ ============ ============
+Figure                              22           A            B            C            D
+=================================== ============ ============ ============ ============ ============
+register gates after the split      1,250        1,603        1,603        1,603        1,603
+leaf buffers                        512          548          548          548          548
+register taps                       145          192          355          192          192
+hold buffers at the tree stage      2,170        2,193        2,540        2,351        2,408
+hold buffers at global route        2            514          3            276          2
+``clk`` insertion                   395.4 ps     378.1 ps     403.5 ps     395.1 ps     388.6 ps
+``clk`` skew (macros included)      88.4 ps      59.5 ps      91.1 ps      87.1 ps      84.0 ps
+tree buffer inputs over 60 ps       6 (71.1)     3 (64.8)     27 (98.8)    13 (121.6)   5 (79.8)
+gate clock pins over 60 ps          3 (61.9)     0 (56.4)     0 (30.3)     0 (59.6)     6 (62.9)
+flop clock pins over 60 ps          7 (85.5)     0 (56.2)     0 (56.2)     0 (56.2)     0 (56.2)
+worst setup slack                   -16.8 ps     -24.9 ps     -4.3 ps      -18.6 ps     -19.6 ps
+setup TNS                           -58.2 ps     -353.1 ps    -23.3 ps     -44.6 ps     -149.0 ps
+worst hold slack                    +10.3 ps     +11.7 ps     +5.1 ps      +11.8 ps     +4.1 ps
+=================================== ============ ============ ============ ============ ============
 
 Worst pins are given in brackets. Variant 22's figures equal run 22's stage
 report (395.4 and 88.4 ps, 9 tree and gate pins over 60 ps).
@@ -99,5 +102,6 @@ report (395.4 and 88.4 ps, 9 tree and gate pins over 60 ps).
 Neither variant is adopted in this session: a full run takes about four
 hours, and run 24 was already rebuilding the committed flow. A is the next
 attempt for the clock-tree, clock-slew and TT clock-pin items, judged at
-global route first with the setup loss in ``u_bank1`` read, and B's tap
-inputs show that more taps need more region nodes.
+global route first with the setup loss in ``u_bank1`` read and its figures
+built a second time; B's, C's and D's tap and node inputs show that the
+last node level is where the tree's slew is lost.

@@ -59,3 +59,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 25_split_a,2026-12-26,6274202+,tree stage and global route with gate copies within 15 um (insertion 378.1 ps skew 59.5 ps),-24.9,-353,11.7,0,,,,
 25_split_b,2026-12-26,6274202+,tree stage and global route with gate copies within 15 um and 8 sinks a tap (insertion 403.5 ps skew 91.1 ps),-4.3,-23,5.1,0,,,,
 25_split_c,2026-12-26,6274202+,tree stage and global route with gate copies within 15 um and 4 taps a last node (insertion 395.1 ps skew 87.1 ps),-18.6,-45,11.8,0,,,,
+25_split_d,2026-12-27,6274202+,tree stage and global route with gate copies within 15 um and each last node amid its taps (insertion 388.6 ps skew 84.0 ps),-19.6,-149,4.1,0,,,,
