@@ -60,3 +60,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 25_split_b,2026-12-26,6274202+,tree stage and global route with gate copies within 15 um and 8 sinks a tap (insertion 403.5 ps skew 91.1 ps),-4.3,-23,5.1,0,,,,
 25_split_c,2026-12-26,6274202+,tree stage and global route with gate copies within 15 um and 4 taps a last node (insertion 395.1 ps skew 87.1 ps),-18.6,-45,11.8,0,,,,
 25_split_d,2026-12-27,6274202+,tree stage and global route with gate copies within 15 um and each last node amid its taps (insertion 388.6 ps skew 84.0 ps),-19.6,-149,4.1,0,,,,
+24_grt,2026-12-26,6274202,global route and repair (repeats run 22),-16.8,-58,10.3,0,,,,
+24_eco,2026-12-27,6274202,ECO (report equal to run 22's),23.9,0,15.0,,0,,,
+24_signoff,2026-12-27,6274202,signoff run (SS setup / FF hold; figures equal to run 22's),-5.2,-5,4.7,,0,,,98897

@@ -10,69 +10,75 @@ OpenROAD-flow-scripts.
 
 ![Run 22: register files, unit regions, clock trunk and H-tree, M8/M9 grid](doc/images/layout.png)
 
-The picture is made by `make route-image` from the final database of run 22.
+The picture is made by `make route-image` from the final database of run 22,
+which run 24 rebuilt byte for byte.
 
 ## State
 
 Release 1.0 is commit 02070bb (run 18, `runs/18_release.rst`). The latest
-full run is run 22 (`runs/22_release.rst`): one `make signoff` from a clean
-checkout of commit 442778a, with an empty build folder, rebuilt the block to
+full run is run 24 (`runs/24_release.rst`): one `make signoff` from a clean
+checkout of commit 6274202, with an empty build folder, rebuilt the block to
 GDS through the ECO stage and ran the views, sign-off and the project's
-checks in 3 hours 54 minutes on ten threads. The block is **not signed
-off**. `signoff run` ended **SIGNOFF FAIL**: setup at SS and one clock
-pin's slew at TT stood under pending rows, while the two pending M4 rows of
-run 19 had nothing left under them and the commit still carried run 19's
-views. Run 22's views, figures and pending rows were committed after it
-(commit 7dd6844), and `signoff run` of that commit on run 22's results then
-ended **SIGNOFF OPEN**: rebuilt 5 of 5 and record 17 of 17 pass, routing
-passes, and every failing item stands under a row of `signoff/pending`. The
-project's clock-tree, clock-slew and macro-slack checks fail. The rows that
-remain open are:
+checks in 4 hours 27 minutes on ten threads (run 22: 3 hours 54 minutes;
+run 25's trials shared the machine). The commit changes no flow input against
+run 22 (commit 442778a), and run 24 repeated run 22 exactly: the placed,
+tree, routed and ECO databases and the final netlist are byte for byte run
+22's, the GDS differs only in its header dates, and the views equal the
+committed ones. The block is **not signed off**. `signoff run` ended
+**SIGNOFF OPEN**: 27 checks pass, among them rebuilt (5 of 5) and
+routing, and hold is met at every corner; `--record` left `runs/signoff.csv` unchanged; setup and the TT
+clock-pin slew are open. Every failing item stands under a row of
+`signoff/pending`. The project's clock-tree and clock-slew checks fail; the
+macro-slack check now passes, at 57.0 ps: it read 38.9 ps in run 22 because
+it read the constraints before the parasitics and so counted the port
+budgets from another register than sign-off does (commit 6274202). The rows
+that remain open, each after at least three attempts, are:
 
 - setup at SS, -5.2 ps on 1 endpoint in `func` and `bist`
   (`u_bank3.entry_valid[1]` to `u_bank3.release_pipe_slot[2]`), after
-  three attempts (runs 19, 21 and 22);
+  three attempts (runs 19, 21 and 22); the path's largest step is a
+  BUFx16f about 30 um from its 30 sinks, whose wire the ECO's reroute made
+  slower (sink slew 89.3 to 153.8 ps);
 - clock-pin slew at TT, 62.2 ps on one flop of 12,397 (missed in runs 17,
-  19 and 22, met in run 18);
+  19 and 22, met in run 18); the flop lies 26.5 um from its clock gate;
 - the project's clock-tree check, insertion 392.8 ps (limit 350) and skew
   90.6 ps (limit 80), after five attempts;
-- the project's clock-slew check, 17 tree pins over 60 ps at SS, worst
-  77.3 ps at a leaf-buffer input, after four attempts;
-- the project's macro-slack check, one register-file input at 38.9 ps
-  against 40 ps, a first miss.
+- the project's clock-slew check, 17 clock-network pins over 60 ps at SS, worst
+  77.3 ps at a leaf-buffer input, after four attempts.
 
-The new tree (region nodes of six taps, wide upper-tree wires) took skew
-from 107.9 to 90.6 ps and the clock-slew check from 50 pins to 17, and left
-routing clean. The ECO still repairs on its extraction and then reroutes
-every net: its +23.9 ps of setup came out at -5.2 ps, so a 30 ps margin did
-not cover the move. Routing only the ECO's changes did not converge (run
-21). Figures below come from run 22 of commit 442778a unless another source
-is named.
+Run 25 (`runs/25_gate_split.rst`) tried the register-gate split at global
+route: gate copies within 15 um across, in place of 25, left no flop clock
+pin over 60 ps at SS in four variants, and one of them (A) took skew to
+59.5 ps and insertion to 378.1 ps, at -8.1 ps of setup at global route; the
+other last-node variants show that the tree's global routes move skew by up
+to 28 ps, so A is the next full-run attempt, built twice at global route
+first. Figures below come from run 24 of commit 6274202 unless another
+source is named; they equal run 22's.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -5.2 ps in `func` and `bist`, 1 endpoint (-4.8 ps in run 19) | run 22 |
-| hold 8 ps uncertainty, at every corner | +4.7 ps at FF, worst `cl0_req_valid` into `u_cq0.u_rf_data2` | run 22 |
-| placement within about 5% of the period (-55 ps) | WNS -54.5 ps with the 40 ps macro margin in the constraints | run 22 |
-| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met, port skew 30.5 ps at SS | run 22 |
-| insertion at most 350 ps, skew 80 ps (with macro pins) | 392.8 ps and 90.6 ps (`check-clock-tree`) | run 22 |
-| clock slew at most 60 ps | 62.2 ps at TT on one of 12,397 clock pins (sign-off); 17 tree pins over 60 ps at SS, worst 77.3 ps (`check-clock-slew`) | run 22 |
-| data slew within Liberty's 320 ps | no pin over, worst 316.3 ps at SS | run 22 |
-| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2), 52.0% start | run 22 |
-| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 22 |
-| signals M2-M7, M8/M9 power | detailed route and the ECO's reroute clean; sign-off finds no violation | run 22 |
-| DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 22 |
-| SLVT at most 25% | 1.87% (2,014 of 107,479 cells), the clock tree only | run 22 |
-| 40 ps setup slack on macro paths | worst 38.9 ps (`check-macro-slack`, 58.2 ps in run 19) | run 22 |
-| static IR drop 3% | 2.17% on VDD, 1.69% on VSS (estimate) | run 22 |
-| power at the workload | 97.88 mW at TT in `func` (estimate) | run 22 |
-| 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist | run 22 |
+| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -5.2 ps in `func` and `bist`, 1 endpoint (-4.8 ps in run 19) | run 24 |
+| hold 8 ps uncertainty, at every corner | +4.7 ps at FF, worst `cl0_req_valid` into `u_cq0.u_rf_data2` | run 24 |
+| placement within about 5% of the period (-55 ps) | WNS -54.5 ps with the 40 ps macro margin in the constraints | run 24 |
+| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met, port skew 30.5 ps at SS | run 24 |
+| insertion at most 350 ps, skew 80 ps (with macro pins) | 392.8 ps and 90.6 ps (`check-clock-tree`) | run 24 |
+| clock slew at most 60 ps | 62.2 ps at TT on one of 12,397 clock pins (sign-off); 17 clock-network pins over 60 ps at SS, worst 77.3 ps (`check-clock-slew`) | run 24 |
+| data slew within Liberty's 320 ps | no pin over, worst 316.3 ps at SS | run 24 |
+| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2), 52.0% start | run 24 |
+| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 24 |
+| signals M2-M7, M8/M9 power | detailed route and the ECO's reroute clean; sign-off finds no violation | run 24 |
+| DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 24 |
+| SLVT at most 25% | 1.87% (2,014 of 107,479 cells), the clock tree only | run 24 |
+| 40 ps setup slack on macro paths | worst 57.0 ps in `func`, 62.4 ps in `bist` (`check-macro-slack`) | run 24 |
+| static IR drop 3% | 2.17% on VDD, 1.69% on VSS (estimate) | run 24 |
+| power at the workload | 97.88 mW at TT in `func` (estimate) | run 24 |
+| 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist | run 24 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts | 4.000 | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivor 25 proved inert (`make formal-replay`) | run 22 |
-| line and branch coverage 90% | 100% and 100% | run 22 |
-| at most 200,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 | run 22 |
-| `clk` flops at most 14,700 | 12,334 | run 22 |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivor 25 proved inert (`make formal-replay`) | run 24 |
+| line and branch coverage 90% | 100% and 100% | run 24 |
+| at most 200,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 | run 24 |
+| `clk` flops at most 14,700 | 12,334 | run 24 |
 
 Closed: the specification, interface, integration and review documents, the
 two ordering models and their seven directed cases, the RTL with its
@@ -85,13 +91,15 @@ port budgets, IR drop, data slew at sign-off, the hand-off views with their
 read-back, and the pin order, BIST map and integration notes. Open:
 
 - the ECO's reroute of every net moves setup by more than its 30 ps margin
-  (+23.9 to -5.2 ps) and left one register-file input under its macro
-  margin; a second extraction and repair after the reroute is the next step;
+  (+23.9 to -5.2 ps); a second extraction and repair after the reroute needs
+  a routing of its few changes that converges, which runs 15, 17 and 21 did
+  not reach;
 - clock insertion and skew: the trunk from the southwest pin takes about
   110 ps to the centre, and global routing detours the tree's east-west
   branches through the crowded band between the macro groups;
 - clock slew at leaf-buffer and tap inputs (project check) and on two flops
-  of one register gate at TT, where the routed wire is the long one;
+  of one register gate at TT, 26.5 and 14.6 um from their gate (run 25's
+  15 um split is the next attempt);
 - the pre-route flow leaves about 25 ps to the ECO, which changed 1,402
   cells.
 
