@@ -92,8 +92,8 @@ read-back, and the pin order, BIST map and integration notes. Open:
 
 - the ECO's reroute of every net moves setup by more than its 30 ps margin
   (+23.9 to -5.2 ps); a second extraction and repair after the reroute needs
-  a routing of its few changes that converges, which runs 15, 17 and 21 did
-  not reach;
+  a routing of only its changes that converges, and routing only the ECO's
+  changes did not converge in runs 15, 17 and 21;
 - clock insertion and skew: the trunk from the southwest pin takes about
   110 ps to the centre, and global routing detours the tree's east-west
   branches through the crowded band between the macro groups;
@@ -101,10 +101,12 @@ read-back, and the pin order, BIST map and integration notes. Open:
   of one register gate at TT, 26.5 and 14.6 um from their gate (run 25's
   15 um split is the next attempt);
 - the pre-route flow leaves about 25 ps to the ECO, which changed 1,402
-  cells.
+  cells;
+- mutant 98 survives the testbench; it is argued unreachable under legal
+  inputs, with a simulation probe, and not proved.
 
 CI runs the function checks and the mutant proof beside the flow through
-global placement; a clean-clone run of commit 18af703 took 16 minutes.
+global placement; a clean-clone run of commit e67f613 took 19 minutes.
 
 ## Tools
 
