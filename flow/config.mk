@@ -82,6 +82,9 @@ export PDN_TCL                 = flow/pdn.tcl
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.62
+export PRE_GLOBAL_PLACE_TCL    = flow/set_rc.tcl
+export PRE_RESIZE_TCL          = flow/set_rc.tcl
+export PRE_DETAIL_PLACE_TCL    = flow/set_rc.tcl
 export POST_GLOBAL_PLACE_TCL   = flow/scan_stitch.tcl
 export POST_RESIZE_TCL         = flow/place.tcl
 export POST_DETAIL_PLACE_TCL   = flow/place_report.tcl
@@ -123,7 +126,7 @@ export SLEW_MARGIN             = 30
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export PRE_GLOBAL_ROUTE_TCL    = flow/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL   = flow/global_route_report.tcl
+export POST_GLOBAL_ROUTE_TCL   = flow/global_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL    = flow/detail_route.tcl
 
 # -----------------------------------------------------------------------------

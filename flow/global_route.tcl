@@ -2,6 +2,14 @@
 # global_route.tcl : routing layers and capacity before global routing
 # =============================================================================
 
+source [file join [file dirname [info script]] set_rc.tcl]
+
+# Setup is repaired with a margin over the global routes' estimate. On run
+# 24's database, endpoints within 60 ps read 13.8 ps better once routed and
+# extracted than the estimate with the fitted RC said, but one in a hundred
+# read 12.6 ps worse (runs/27_route_correlation.rst).
+set ::env(SETUP_SLACK_MARGIN) 10
+
 # Signals stop at M7, because M8 and M9 carry only the supply mesh. The clock
 # tree is estimated on M5 and routed on M4 to M7: with M5 to M7 only M6 ran
 # east-west, and in run 17 the root's branches along the middle of the core

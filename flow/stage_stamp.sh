@@ -34,9 +34,9 @@ declare -A product=([synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_pl
                     [cts]=4_cts.odb [route]=5_route.odb [eco]=5_4_eco.odb [finish]=6_final.gds)
 declare -A hooks=(
     [floorplan]="flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl"
-    [place]="flow/scan_stitch.tcl flow/place.tcl flow/place_report.tcl flow/path_summary.tcl"
+    [place]="flow/set_rc.tcl flow/scan_stitch.tcl flow/place.tcl flow/place_report.tcl flow/path_summary.tcl"
     [cts]="flow/clock_prepare.tcl flow/clock_finish.tcl flow/clock_arrival.tcl flow/scan_reorder.tcl"
-    [route]="flow/global_route.tcl flow/global_route_report.tcl flow/detail_route.tcl"
+    [route]="flow/global_route.tcl flow/global_route_repair.tcl flow/global_route_report.tcl flow/detail_route.tcl"
     [eco]="flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl"
     [finish]="flow/final_prepare.tcl flow/final_timing.tcl"
 )
