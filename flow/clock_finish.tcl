@@ -82,6 +82,35 @@ utl::info FLW 973 [format "%d macro clock pins lead their drivers by %.1f to %.1
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # -----------------------------------------------------------------------------
+# clk insertion on the placement estimate
+# -----------------------------------------------------------------------------
+# Macro pins included, before the axi_clk delay and the repair.
+
+set flop_times {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set time [clock_arrival $pin]
+    if {$time ne ""} { lappend flop_times $time }
+}
+set macro_times {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]]} {
+            lappend macro_times [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        }
+    }
+}
+set latest   [tcl::mathfunc::max {*}$flop_times {*}$macro_times]
+set earliest [tcl::mathfunc::min {*}$flop_times {*}$macro_times]
+puts $report ""
+puts $report [format "clk at the slow corner on the placement estimate: flops %.1f to %.1f ps, macros %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$flop_times] [tcl::mathfunc::max {*}$flop_times] \
+    [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
+utl::info FLW 972 [format "clk insertion %.1f ps and skew %.1f ps at the slow corner on the placement estimate" \
+    $latest [expr {$latest - $earliest}]]
+
+# -----------------------------------------------------------------------------
 # axi_clk against clk
 # -----------------------------------------------------------------------------
 # The AXI4-Lite registers form a small tree of their own, which arrives far
@@ -102,15 +131,20 @@ foreach pin [concat [get_fanout -from $axi_outputs -endpoints_only -flat] [get_f
 set partner_pins [dict keys $partners]
 if {![llength $partner_pins]} { utl::error FLW 974 "no clk register exchanges data with axi_clk" }
 
+# On the global routes the wide upper tree of clk arrives about 30 ps before
+# its placement estimate and the narrow axi_clk tree about 25 ps after it
+# (run 26), so axi_clk is balanced 55 ps early on the estimate.
+set routed_shift 55.0
 set clk_mean [mean_arrival $partner_pins]
+set axi_target [expr {$clk_mean - $routed_shift}]
 set axi_mean [mean_arrival $axi_clock_pins]
 set axi_before $axi_mean
 set root_net [[$block findBTerm axi_clk] getNet]
 lassign [centre [[lindex [$root_net getITerms] 0] getInst]] root_x root_y
 set added 0
 set step ""
-while {$clk_mean - $axi_mean > 10.0 && $added < 40} {
-    set count [expr {$step eq "" ? 1 : max(1, int(($clk_mean - $axi_mean) / $step))}]
+while {$axi_target - $axi_mean > 10.0 && $added < 40} {
+    set count [expr {$step eq "" ? 1 : max(1, int(($axi_target - $axi_mean) / $step))}]
     set before $axi_mean
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -net [$root_net getName] -buffer_cell [$delay_master getName] \
@@ -124,8 +158,8 @@ while {$clk_mean - $axi_mean > 10.0 && $added < 40} {
     set step [expr {max(5.0, ($axi_mean - $before) / $count)}]
 }
 puts $report ""
-puts $report [format "axi_clk: %d registers, %d clk partners; mean arrival clk %.1f, axi_clk %.1f before and %.1f after %d delay buffers" \
-    [llength $axi_clock_pins] [llength $partner_pins] $clk_mean $axi_before $axi_mean $added]
+puts $report [format "axi_clk: %d registers, %d clk partners; mean arrival clk %.1f, target %.1f, axi_clk %.1f before and %.1f after %d delay buffers" \
+    [llength $axi_clock_pins] [llength $partner_pins] $clk_mean $axi_target $axi_before $axi_mean $added]
 utl::info FLW 975 [format "axi_clk delayed by %.1f ps with %d buffers to %.1f ps against clk %.1f ps" \
     [expr {$axi_mean - $axi_before}] $added $axi_mean $clk_mean]
 close $report

@@ -4,25 +4,30 @@
 
 # The flow sources this hook inside a procedure, so what build_node shares
 # with it is declared global.
-global region_sinks region_width region_height core node_master tap_master tap_size node_fanout branch_limit
+global region_sinks region_width region_height core node_master quarter_master tap_master tap_size node_fanout branch_limit
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# The tree is routed on M5 to M7, so it is estimated with M5.
+source [file join [file dirname [info script]] set_rc.tcl]
+
+# Clock wires are estimated with M5. The placement estimate does not see the
+# wide rules of the upper tree (end of this file), so it comes out about 30 ps
+# later than the global routes (run 26).
 set_wire_rc -clock -layer M5
 
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set node_master  [$db findMaster BUFx16f_ASAP7_75t_SL]
-set tap_master   [$db findMaster BUFx12f_ASAP7_75t_SL]
+set quarter_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set tap_master   [$db findMaster BUFx16f_ASAP7_75t_SL]
 set leaf_master  [$db findMaster BUFx4f_ASAP7_75t_SL]
 set macro_tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 # ICGx5 has the clock-pin capacitance of ICGx3 (2.2 fF) and more drive: in
 # run 17 ICGx3 took up to 48.7 ps and gave 84 ps of slew on nets of 12 flops.
 set gate_master  [$db findMaster ICGx5_ASAP7_75t_SL]
 set macro_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
-foreach master [list $trunk_master $node_master $tap_master $leaf_master $macro_tap_master $gate_master $macro_gate_master] {
+foreach master [list $trunk_master $node_master $quarter_master $tap_master $leaf_master $macro_tap_master $gate_master $macro_gate_master] {
     if {$master eq "NULL"} { utl::error FLW 962 "an SLVT clock cell is missing: ASAP7_USE_VT must name SLVT" }
 }
 
@@ -121,12 +126,13 @@ if {![llength $macro_gates]} { utl::error FLW 970 "no clock gate drives a macro 
 # -----------------------------------------------------------------------------
 # Register clock gates
 # -----------------------------------------------------------------------------
-# Each gate is cloned until every copy drives at most 12 flops within 25 um,
+# Each gate is cloned until every copy drives at most 12 flops within 15 um,
 # and each copy is placed in the middle of its flops. The copies take the
-# place of leaf buffers, so nothing is built behind them.
+# place of leaf buffers, so nothing is built behind them. Within 25 um, run
+# 22 left a flop 26.5 um from its copy at 62.2 ps of clock slew at TT.
 
 set split_size     12
-set split_diameter [expr {round(25.0 * $dbu)}]
+set split_diameter [expr {round(15.0 * $dbu)}]
 set top_sinks {}
 set copies 0
 foreach item $register_gates {
@@ -199,7 +205,10 @@ utl::info FLW 969 [format "%d register clock gates split into %d, %d leaf buffer
 # net each of 109 and 108 um; routed around congestion to 269 and up to
 # 240 um, they reached 140 to 148 ps of slew and cost about 46 ps each. The
 # repeaters come at the same levels on every path, so the tree stays
-# balanced.
+# balanced. On the wide wires of clk_wide the quarter nodes drive their 44 um
+# branches without repeaters, as BUFx24, which holds its slew under the
+# last nodes and macro taps of a quarter (up to about 50 fF). The root's
+# branches keep theirs, because they cross the crowded middle band.
 
 set tap_size     16
 # Run 19's last nodes drove up to twelve taps over 54 x 34 um, and their tap
@@ -207,7 +216,7 @@ set tap_size     16
 # node and the wide wires below, run 20's trial left 9 tree pins over 60 ps
 # at global route instead of 58, and took skew from 104.0 to 88.4 ps.
 set node_fanout  6
-set branch_limit [expr {40.0 * $dbu}]
+set branch_limit [expr {50.0 * $dbu}]
 set columns     8
 set core [$block getCoreArea]
 set region_width  [expr {double([$core dx]) / $columns}]
@@ -237,7 +246,7 @@ proc region_has_sinks {column row width height} {
 # input_net. The cuts list the splits still to come, from x, y and xy. It
 # returns the number of taps below.
 proc build_node {column row width height cuts input_net} {
-    global region_sinks region_width region_height core node_master tap_master tap_size node_fanout branch_limit
+    global region_sinks region_width region_height core node_master quarter_master tap_master tap_size node_fanout branch_limit
     if {![region_has_sinks $column $row $width $height]} { return 0 }
     set x [expr {[$core xMin] + ($column + $width / 2.0) * $region_width}]
     set y [expr {[$core yMin] + ($row + $height / 2.0) * $region_height}]
@@ -246,7 +255,8 @@ proc build_node {column row width height cuts input_net} {
     set half_width  [expr {$cut eq "y" ? $width : $width / 2}]
     set half_height [expr {$cut eq "x" ? $height : $height / 2}]
     if {[llength $cuts]} {
-        set node [new_buffer $node_master clk_node_[llength $cuts]_${column}_$row $x $y $input_net]
+        set master [expr {[llength $cuts] == 1 ? $quarter_master : $node_master}]
+        set node [new_buffer $master clk_node_[llength $cuts]_${column}_$row $x $y $input_net]
         set net [[$node findITerm Y] getNet]
         set taps 0
         for {set dx 0} {$dx < $width} {incr dx $half_width} {
@@ -304,10 +314,11 @@ proc build_node {column row width height cuts input_net} {
 # -----------------------------------------------------------------------------
 # Trunk
 # -----------------------------------------------------------------------------
-# The clk pin sits at the southwest corner. Buffers at most 60 um apart carry
+# The clk pin sits at the southwest corner. Buffers at most 90 um apart carry
 # the clock to the middle of the core, where the root of the H-tree stands.
+# On the wide trunk rule below two stages are faster than three.
 
-set trunk_step 60.0
+set trunk_step 90.0
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2.0, double([$core xMin])) / $dbu}]
 set pin_y [expr {max(([$pin_box yMin] + [$pin_box yMax]) / 2.0, double([$core yMin])) / $dbu}]
@@ -337,10 +348,10 @@ utl::info FLW 978 [format "clk trunk of %d %s over %.0f um, H-tree with %d repea
 # -----------------------------------------------------------------------------
 # The macros are clocked about 40 ps ahead of the registers (specification,
 # section 9). Their gates hang on taps of their own, driven from the repeater
-# of their quadrant nearest to them, two levels above the register taps, so
-# that no macro load slows the register tree. At most four gates within
-# 25 um share a tap: in run 17 taps of up to eight gates over 40 um gave the
-# gates up to 99.8 ps of clock slew.
+# of their quadrant nearest to them or, without repeaters, from the quarter
+# node, two levels above the register taps, so that no macro load slows the
+# register tree. At most four gates within 25 um share a tap: in run 17 taps
+# of up to eight gates over 40 um gave the gates up to 99.8 ps of clock slew.
 
 # The repeaters below a quadrant node, by the tap region they feed.
 proc quadrant_drivers {block column row} {
@@ -397,15 +408,27 @@ utl::info FLW 979 "[llength $macro_gates] macro clock gates on $macro_taps macro
 # -----------------------------------------------------------------------------
 # Wide wires on the upper tree
 # -----------------------------------------------------------------------------
-# The trunk, the H-tree nodes and their repeaters drive long wires. At double
-# width and spacing on M4 to M7 their resistance and coupling halve; the tree
-# builder's own root rule gives double spacing only. Run 20 judged this with
-# the node fanout above at global route (runs/20_tree_trials.rst).
-create_ndr -name clk_wide -width {M4:2X M5:2X M6:2X M7:2X} -spacing {M4:2X M5:2X M6:2X M7:2X}
-set wide_nets [list [$clock_net getName]]
+# create_ndr takes a layer or a first:last range followed by a value in um
+# or a *N multiple. The rule of runs 20 to 25 was written as M4:2X, which
+# create_ndr does not parse (ODB-1009), so those trees kept minimum-width
+# wires. The width tables of M4 to M7 allow 0.024 or 0.12 um and up on M4
+# and M5 and 0.032 or 0.16 um and up on M6 and M7, with 0.072 um spacing
+# beside a wide wire, so no 2X width exists. The trunk gets 0.288 um on M7,
+# the widest wire whose tracks still fit a routing cell of the global router
+# with room to spare, and the nodes and repeaters the narrowest wide wire.
+# The port net rides with the trunk.
+create_ndr -name clk_trunk -width {M4:M5 0.12 M6 0.16 M7 0.288} -spacing {M4:M7 0.072}
+create_ndr -name clk_wide  -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+
+set trunk_nets [list [$clock_net getName]]
+set wide_nets {}
 foreach inst [$block getInsts] {
-    if {![regexp {^clk_(trunk|node|rep)_} [$inst getName]]} continue
-    lappend wide_nets [[[$inst findITerm Y] getNet] getName]
+    if {[string match clk_trunk_* [$inst getName]]} {
+        lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+    } elseif {[regexp {^clk_(node|rep)_} [$inst getName]]} {
+        lappend wide_nets [[[$inst findITerm Y] getNet] getName]
+    }
 }
-foreach name [lsort -unique $wide_nets] { assign_ndr -ndr clk_wide -net $name }
-utl::info FLW 977 "[llength [lsort -unique $wide_nets]] upper tree nets on clk_wide, node fanout $node_fanout"
+foreach name $trunk_nets { assign_ndr -ndr clk_trunk -net $name }
+foreach name $wide_nets  { assign_ndr -ndr clk_wide -net $name }
+utl::info FLW 977 "[llength $trunk_nets] trunk nets on clk_trunk, [llength $wide_nets] node and repeater nets on clk_wide, node fanout $node_fanout"

@@ -21,7 +21,7 @@ while {[gets $stream line] >= 0} {
     if {$line eq "("} continue
     if {$line eq ")"} { set name ""; continue }
     if {$name eq ""} {
-        set name [expr {[string match clk_* $line] ? $line : "-"}]
+        set name [expr {[regexp {^clk(_|$)} $line] ? $line : "-"}]
         continue
     }
     if {$name eq "-"} continue
@@ -31,32 +31,91 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# Rectilinear spanning tree over a net's pins, in dbu: the planned length of
+# a net of more than two pins, where the half perimeter says little.
+proc spanning_length {points} {
+    set tree [list [lindex $points 0]]
+    set rest [lrange $points 1 end]
+    set total 0
+    while {[llength $rest]} {
+        set best ""
+        set best_index 0
+        for {set index 0} {$index < [llength $rest]} {incr index} {
+            lassign [lindex $rest $index] x y
+            foreach point $tree {
+                set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set best_index $index
+                }
+            }
+        }
+        incr total $best
+        lappend tree [lindex $rest $best_index]
+        set rest [lreplace $rest $best_index $best_index]
+    }
+    return $total
+}
+
 set rows {}
 foreach net_name [array names routed] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} continue
-    set xs {}
-    set ys {}
+    set points {}
     foreach iterm [$net getITerms] {
         set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {[llength $xs] < 2} continue
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points] < 2} continue
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
     set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set span [expr {double([spanning_length $points]) / $dbu}]
     set length [expr {double($routed($net_name)) / $dbu}]
-    lappend rows [list $net_name [llength $xs] $spread $length [expr {$length / max($spread, 5.0)}]]
+    lappend rows [list $net_name [llength $points] $spread $span $length [expr {$length / max($spread, 5.0)}] \
+        [expr {$length / max($span, 5.0)}]]
 }
-set rows [lsort -real -decreasing -index 4 $rows]
-puts $report "clk tree nets by global-route length over the half perimeter of their pins (worst 25 of [llength $rows])"
-puts $report [format "%-40s %6s %10s %10s %7s" net pins "hpwl um" "guide um" ratio]
-foreach row [lrange $rows 0 24] {
-    puts $report [format "%-40s %6d %10.1f %10.1f %7.2f" {*}$row]
+
+# Nets of the upper tree (trunk, nodes, repeaters) first, then the rest by
+# their ratio to the spanning tree.
+set upper {}
+set lower {}
+foreach row [lsort -real -decreasing -index 6 $rows] {
+    if {[regexp {^clk(_(trunk|node|rep)_.*)?_net$|^clk$} [lindex $row 0]]} { lappend upper $row } else { lappend lower $row }
 }
+puts $report "clk tree nets by global-route length over the half perimeter and the spanning tree of their pins"
+puts $report [format "%-40s %6s %10s %10s %10s %7s %7s" net pins "hpwl um" "tree um" "guide um" hpwl tree]
+puts $report "upper tree, all [llength $upper] nets"
+foreach row $upper { puts $report [format "%-40s %6d %10.1f %10.1f %10.1f %7.2f %7.2f" {*}$row] }
+set over_hpwl 0
+set over_tree 0
+set listed {}
+foreach row $lower {
+    if {[lindex $row 5] > 1.2} { incr over_hpwl }
+    if {[lindex $row 6] > 1.2} { incr over_tree; lappend listed $row }
+}
+puts $report "taps, gates and leaves over 1.2 times their spanning tree ([llength $listed] of [llength $lower])"
+foreach row $listed { puts $report [format "%-40s %6d %10.1f %10.1f %10.1f %7.2f %7.2f" {*}$row] }
 set long 0
-foreach row $rows { if {[lindex $row 4] > 1.5 && [lindex $row 2] > 20.0} { incr long } }
+set upper_hpwl 0
+set upper_tree 0
+foreach row $rows { if {[lindex $row 5] > 1.5 && [lindex $row 2] > 20.0} { incr long } }
+foreach row $upper {
+    if {[lindex $row 5] > 1.2} { incr upper_hpwl }
+    if {[lindex $row 6] > 1.2} { incr upper_tree }
+}
 utl::info FLW 991 "$long clk tree nets over 20 um run more than 1.5 times their half perimeter in the guides"
+utl::info FLW 997 [format "clk tree nets over 1.2 times their half perimeter: %d of %d upper, %d of %d lower; over 1.2 times their spanning tree: %d upper, %d lower" \
+    $upper_hpwl [llength $upper] $over_hpwl [llength $lower] $upper_tree $over_tree]
 
 # Insertion at the slow corner from the global routes, by sink kind
 source [file join [file dirname [info script]] clock_arrival.tcl]
