@@ -1,33 +1,32 @@
 # =============================================================================
 # eco.tcl : timing and slew repair on the routed database
 # =============================================================================
+# One round of the ECO (flow.mk, eco-run): COBAR_ECO_ODB is the routed
+# database of the round and COBAR_ECO_SPEF its extraction. With
+# COBAR_ECO_REPAIR=0 the round only times the database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(COBAR_ECO_ODB).odb 5_route.sdc
+source flow/set_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set round $::env(COBAR_ECO_ROUND)
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt [expr {$round == 1 ? "w" : "a"}]]
 
 # The clock tree is left as routed: a buffer added under a tap would move its
 # branch a stage later and spread the skew that the tree script balanced.
 # Clock slew is fixed in the tree script.
 
 # Margins over the extracted timing, in ps, and over the slew limits, in
-# percent. The ECO routes the whole block again from its guides, and in run
-# 17 that moved the worst setup path by 24 ps and hold by up to 22 ps (its
-# extraction then also lacked the clock-tree nets), and left 14 data pins
-# over the slew limit where the repair had met it without margin. In run 19
-# the reroute moved the worst setup paths by up to 26 ps (+15.0 ps repaired,
-# -4.8 ps at sign-off) and hold at FF by about 10 ps (+15.0 to +4.9 ps), so
-# setup is repaired to 30 ps. Routing only the changed nets and their
-# neighbours kept the rest fixed but did not converge: on run 19's database
-# the router's first pass found 46,265 violations, more than the full
-# reroute's 35,855, and a pass took 12 minutes (run 21).
-set setup_margin 30
-set hold_margin  15
+# percent. Nets that the repairs change are estimated from placement until
+# they are routed and extracted in the next round, so the margins cover that
+# estimate alone. Up to run 24 the ECO routed every net again and needed 30 ps
+# of setup and 15 ps of hold margin for the reroute (runs/22_release.rst).
+set setup_margin 5
+set hold_margin  3
 set slew_margin  20
 
 proc figures {title} {
@@ -50,7 +49,7 @@ proc figures {title} {
 # the platform.
 
 estimate_parasitics -placement
-set spef $::env(RESULTS_DIR)/5_4_eco_start.spef
+set spef $::env(RESULTS_DIR)/$::env(COBAR_ECO_SPEF)
 if {![file exists $spef]} { utl::error FLW 993 "no extracted parasitics in $spef" }
 foreach corner [sta::scenes] { read_spef -corner $corner $spef }
 
@@ -63,9 +62,21 @@ set ::clock_tree_built 1
 source $::env(COBAR_SDC)
 set_propagated_clock [all_clocks]
 
-puts $report "ECO on the routed database, parasitics extracted from it"
-puts $report [format "%-34s %9s %10s %9s %6s %6s" step "setup ps" "TNS ps" "hold ps" slews caps]
+if {$round == 1} {
+    puts $report "ECO on the routed database, parasitics extracted from it"
+    puts $report [format "%-34s %9s %10s %9s %6s %6s" step "setup ps" "TNS ps" "hold ps" slews caps]
+}
+puts $report "Round $round, $::env(COBAR_ECO_ODB).odb"
 figures "routed, extracted"
+
+# A database that meets every target with its own extraction stands as it is.
+set met [expr {[sta::worst_slack_scene slow max] >= 0 && [sta::worst_slack_scene fast min] >= 0
+               && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$met || !$::env(COBAR_ECO_REPAIR)} {
+    puts $report [expr {$met ? "The ECO changed nothing" : "Timed only"}]
+    close $report
+    exit
+}
 
 # -----------------------------------------------------------------------------
 # Starting point of every cell and net
@@ -137,14 +148,45 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 set changed_insts 0
+set changed {}
 array set reroute {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists inst_before($name)] && $inst_before($name) eq [inst_signature $inst]} continue
     incr changed_insts
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { set reroute([$net getName]) $net }
+    }
+}
+
+# The signal nets of the cells within 2 um of a changed cell, in its row and
+# the rows above and below, are routed again with it. In run 27 the router,
+# routing the changed nets alone, stopped twice at pins of such neighbours
+# whose kept wires left them no access point (DRT-1231).
+set halo [expr {round(2.0 * $dbu)}]
+array set by_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    lappend by_row([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+}
+array set beside {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach row [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [expr {[$box yMin] + [$box getDY]}]] {
+        if {![info exists by_row($row)]} continue
+        foreach cell $by_row($row) {
+            lassign $cell x0 x1 other
+            if {$x1 < [$box xMin] - $halo || $x0 > [$box xMax] + $halo || $other eq $inst} continue
+            set beside([$other getName]) 1
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                set reroute([$net getName]) $net
+            }
+        }
     }
 }
 foreach net [routed_nets $block] {
@@ -162,7 +204,7 @@ foreach name [array names reroute] {
     }
 }
 puts $report ""
-puts $report "Cells new, moved or resized: $changed_insts"
+puts $report "Cells new, moved or resized: $changed_insts, with [array size beside] cells beside them"
 puts $report "Nets rerouted: [array size reroute] ($destroyed had wires)"
 
 # With nothing changed the routed database stands as it is.
@@ -173,14 +215,14 @@ if {!$changed_insts && ![array size reroute]} {
 }
 
 # Global routing, with the flow's layers and capacities, plans the nets that
-# lost their wires and leaves routed nets alone. Incremental global routing
-# through the repairs stopped with GRT-0703 on a resized cell.
+# lost their wires. Incremental global routing through the repairs stopped
+# with GRT-0703 on a resized cell (run 27).
 source flow/global_route.tcl
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_r$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Detailed routing runs in a session of its own (flow/eco_route.tcl): with
 # the extracted parasitics still loaded, the router outgrew the machine's
 # memory.
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt_r$round.odb

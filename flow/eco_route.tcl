@@ -1,50 +1,189 @@
 # =============================================================================
-# eco_route.tcl : detailed routing and fill after the ECO
+# eco_route.tcl : detailed routing and fill after an ECO round
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_grt.odb 5_route.sdc
-if {![grt::have_routes]} { utl::error FLW 992 "5_4_eco_grt.odb holds no global routes" }
+set round $::env(COBAR_ECO_ROUND)
+load_design 5_4_eco_grt_r$round.odb 5_route.sdc
+if {![grt::have_routes]} { utl::error FLW 992 "5_4_eco_grt_r$round.odb holds no global routes" }
 
 # Cells that the repairs added have no supply connections yet. Their supply
 # pins then short to the rails, and the router's first pass reported nearly
 # two million violations and outgrew the machine's memory.
 global_connect
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt a]
-
-# Every net is routed again from its guides: the unchanged nets keep those of
-# the first global route, and the changed ones got new guides in eco.tcl.
-# Routed incrementally around the kept wiring, the router stalled at 75
-# violations on M1 to M3 (run 17, and run 15 before it), while the routing
-# stage's full route of the same netlist finished clean in 45 minutes.
 set block [ord::get_db_block]
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-}
-puts $report "Nets routed again from their guides: $rerouted"
+set drc_file $::env(REPORTS_DIR)/5_4_eco_drc_r$round.rpt
+set route_args [list -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+proc violation_count {file} {
+    if {![file exists $file]} { return 0 }
+    set stream [open $file]
+    set count [llength [lsearch -all [split [read $stream] \n] "violation type:*"]]
+    close $stream
+    return $count
+}
+
+# Nets named at the router's violations, and the nets of cells named there
+proc violation_nets {block file} {
+    set nets {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+            } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+                }
+            }
+        }
+    }
+    close $stream
+    return [lsort -unique $nets]
+}
+
+proc reroute_all {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    return $count
+}
+
+# -----------------------------------------------------------------------------
+# Changed nets alone
+# -----------------------------------------------------------------------------
+# Every other net keeps its wires, and with them the timing that the round
+# measured. A pin of a kept net can lose its access points beside a new or
+# moved cell, and the router then stops (DRT-1231, seen on a scan-enable pin
+# in run 27). Routing that pin's net again did not help there, since the kept
+# wires of its neighbours block the pin, so the nets of the cell and of its
+# neighbours lose their wires, within a halo that grows by 2 um each time,
+# and the route starts again, up to six times. Where violations remain, the
+# nets named at them are routed again, up to three times. Only then is every
+# net routed again.
+
+# Signal nets of a cell and of the cells within halo um of it in its row and
+# the rows above and below lose their wires.
+proc take_up_around {block inst halo} {
+    set dbu [$block getDefUnits]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo * $dbu}]
+    set x1 [expr {[$box xMax] + $halo * $dbu}]
+    set y0 [expr {[$box yMin] - [$box getDY]}]
+    set y1 [expr {[$box yMax] + [$box getDY]}]
+    set taken 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+    }
+    return $taken
+}
+
+proc route_changes {block report route_args} {
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args -droute_end_iter 8} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} { return 1 }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} {
+            puts $report "Routing the changed nets stopped: $message"
+            return 0
+        }
+        foreach {match pin} $pins {
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                puts $report "Routing stopped at $pin, whose cell was not found"
+                return 0
+            }
+            set taken [take_up_around $block $inst [expr {$attempt * 2.0}]]
+            puts $report "No access point at $pin: $taken nets of the cell and its neighbours within [expr {$attempt * 2}] um routed again"
+            flush $report
+        }
+    }
+    puts $report "Routing the changed nets stopped six times without access points"
+    return 0
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts $report "Nets to route: $unrouted"
+flush $report
+
+set full [expr {![route_changes $block $report $route_args]}]
+if {!$full} {
+    set violations [violation_count $drc_file]
+    puts $report "Router violations after routing the changed nets: $violations"
+    set attempt 0
+    while {$violations && $attempt < 3} {
+        incr attempt
+        set taken 0
+        foreach net [violation_nets $block $drc_file] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr taken
+            }
+        }
+        puts $report "Attempt $attempt: $taken nets at the violations routed again"
+        flush $report
+        if {!$taken} break
+        if {![route_changes $block $report $route_args]} {
+            set full 1
+            break
+        }
+        set violations [violation_count $drc_file]
+        puts $report "Router violations after attempt $attempt: $violations"
+    }
+    if {$violations} { set full 1 }
+}
+
+# -----------------------------------------------------------------------------
+# Every net, as the last resort
+# -----------------------------------------------------------------------------
+# The next round then extracts and repairs the rerouted database.
+
+if {$full} {
+    puts $report "Every net routed again from its guides: [reroute_all $block]"
+    flush $report
+    detailed_route {*}$route_args -droute_end_iter 64
+}
+puts $report "Routing of round $round: [expr {$full ? "every net" : "changed nets only"}]"
 
 # New wires can break the antenna rule again
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
-    detailed_route {*}$route_args
+    detailed_route {*}$route_args -droute_end_iter 64
     incr rounds
 }
 puts $report "Antenna repair rounds: $rounds"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 if {![design_is_routed]} { utl::error FLW 990 "nets are left unrouted after the ECO" }
-set file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set violations [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
-close $file
-puts $report "Router violations after the ECO: $violations"
+set violations [violation_count $drc_file]
+puts $report "Router violations after round $round: $violations"
 if {$violations} { utl::error FLW 991 "$violations router violations after the ECO" }
 
 # -----------------------------------------------------------------------------
@@ -56,4 +195,4 @@ global_connect
 check_placement -verbose
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_r$round.odb

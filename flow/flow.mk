@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(FLOW_THREADS) $(if $(BANK_DEPTH),BANK_DEPTH=$(BANK_DEPTH)) \
            DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route eco eco-run eco-route finish flow-ci check-place check-floorplan check-floorplan-bad place-image \
+.PHONY: synth floorplan place cts route eco eco-run finish flow-ci check-place check-floorplan check-floorplan-bad place-image \
         route-image
 
 # -----------------------------------------------------------------------------
@@ -57,12 +57,14 @@ cts:
 route:
 	$(call flow_stage,route)
 
-# Extraction (flow/eco_extract.tcl), repair on the routed database
+# Extraction (flow/eco_extract.tcl), repair on the extracted routed database
 # (flow/eco.tcl), then detailed routing of the changes (flow/eco_route.tcl),
-# into 5_4_eco.odb, which then stands in for 5_route.odb. Where the repairs
-# change nothing, the routed database is taken as it is. A kept stage still
-# has its 5_4_eco.odb once the stamps are checked.
-ECO_REPORT = build/flow/reports/asap7/cobar_mob/$(FLOW_VARIANT)/5_4_eco.rpt
+# in up to two rounds, each on the database that the one before routed. The
+# database that the last round routed is extracted and timed once more. Its
+# result, 5_4_eco.odb, then stands in for 5_route.odb. A round that finds
+# every target met ends the ECO with the database that it read. A kept stage
+# still has its 5_4_eco.odb once the stamps are checked.
+ECO_ROUNDS = 2
 
 eco:
 	$(STAMP) prepare $(FLOW_VARIANT)
@@ -71,20 +73,23 @@ eco:
 	$(STAMP) record $(FLOW_VARIANT)
 
 eco-run:
-	rm -f $(FLOW_RESULTS)/5_4_eco_start.spef $(FLOW_RESULTS)/5_4_eco_grt.odb $(FLOW_RESULTS)/5_4_eco.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	test -f $(FLOW_RESULTS)/5_4_eco_start.spef
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@if grep -q "The ECO changed nothing" $(ECO_REPORT); then \
-	    echo "eco: nothing changed, the routed database stands"; \
-	    cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_4_eco.odb; \
-	fi
-	@[ -f $(FLOW_RESULTS)/5_4_eco.odb ] || $(MAKE) --no-print-directory eco-route
-
-eco-route:
-	test -f $(FLOW_RESULTS)/5_4_eco_grt.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco*
+	@set -e; start=5_3_fillcell; \
+	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	    repair=$$([ $$round -le $(ECO_ROUNDS) ] && echo 1 || echo 0); \
+	    COBAR_ECO_ODB=$$start COBAR_ECO_SPEF=5_4_eco_r$$round.spef \
+	        $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_r$$round; \
+	    test -f $(FLOW_RESULTS)/5_4_eco_r$$round.spef; \
+	    COBAR_ECO_ODB=$$start COBAR_ECO_SPEF=5_4_eco_r$$round.spef COBAR_ECO_ROUND=$$round COBAR_ECO_REPAIR=$$repair \
+	        $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_r$$round; \
+	    if [ ! -f $(FLOW_RESULTS)/5_4_eco_grt_r$$round.odb ]; then \
+	        echo "eco: round $$round leaves $$start.odb as it is"; break; \
+	    fi; \
+	    COBAR_ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_r$$round; \
+	    test -f $(FLOW_RESULTS)/5_4_eco_r$$round.odb; \
+	    start=5_4_eco_r$$round; \
+	done; \
+	cp $(FLOW_RESULTS)/$$start.odb $(FLOW_RESULTS)/5_4_eco.odb
 
 # Fill, the final report with extracted parasitics, and the GDS
 finish:
