@@ -7,7 +7,7 @@ THREADS      ?= 4
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all test lint bench probe mode-pins-bad formal-replay formal-replay-bad docs model signoff-quick clean help
+.PHONY: all test lint bench probe mode-pins-bad formal-replay formal-replay-bad formal-flush formal-flush-bad docs model signoff-quick clean help
 
 all: test
 
@@ -17,6 +17,8 @@ help:
 	@echo "make mode-pins-bad  the mode-pin assertion fails on a pin changed outside reset"
 	@echo "make formal-replay  proof that a record-address mutant of mob_replay changes no output"
 	@echo "make formal-replay-bad  the same proof fails on an observable change"
+	@echo "make formal-flush   proof that a flush-search mutant of mob_cq changes no output"
+	@echo "make formal-flush-bad   the same proof fails on an observable change and without an assumption"
 	@echo "make model          Murphi models of the ordering protocol (outside CI)"
 	@echo "make synth|floorplan|place   flow stages under build/flow"
 	@echo "make signoff-quick  signoff run --only lock,design,bench"
@@ -64,6 +66,28 @@ formal-replay-bad:
 	@grep -q "Assert failed in replay_record_equiv" build/formal/replay_record_load.log \
 	    || { echo "formal-replay-bad: the proof failed without a counterexample"; exit 1; }
 	@echo "formal-replay-bad: the proof failed on the changed write address"
+
+# The sign-off mutant that makes the flush search from the head ignore slots
+# 0 and 1 is proved to change no output of mob_cq under the legal inputs of
+# its environment. The node variant ignores slots 0 to 3, which a legal flush
+# reaches, and the release variant drops the rule that only committed stores
+# are released. Both must fail with a trace from reset.
+formal-flush:
+	tests/formal/cq_flush_equiv.sh drawn
+
+formal-flush-bad:
+	@mkdir -p build/formal
+	@for variant in node release; do \
+	    ! tests/formal/cq_flush_equiv.sh $$variant > build/formal/cq_flush_$$variant.log 2>&1 \
+	        || { echo "formal-flush-bad: variant $$variant was proved equal"; exit 1; }; \
+	    grep -q "^trace: FAIL" build/formal/cq_flush_$$variant.log \
+	        || { echo "formal-flush-bad: variant $$variant failed without a trace"; exit 1; }; \
+	done
+	@grep -q "^search: FAIL" build/formal/cq_flush_node.log \
+	    || { echo "formal-flush-bad: the search check passed the node variant"; exit 1; }
+	@grep -q "^step: FAIL" build/formal/cq_flush_release.log \
+	    || { echo "formal-flush-bad: the invariants held without the release rule"; exit 1; }
+	@echo "formal-flush-bad: both variants failed, each with a trace from reset"
 
 test: lint bench
 
