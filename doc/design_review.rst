@@ -367,12 +367,14 @@ fixes adopt (sections 3.6 and 3.8).
 The clock structure changed after the RTL revision (specification, section
 9). The changed plan, sections 9 and 11.7, was reviewed against the
 requirements alone, without the RTL or the run records. The findings are
-listed below. The state column gives what the flow does now and what is
-open. Figures of the routed tree are in the run records.
+listed below. The state column gives each finding at run 24, the latest
+complete run, a clean-checkout ``make signoff`` that rebuilt the databases and
+netlist of run 22 byte for byte. A figure read on run 22's routed tree
+therefore holds for run 24 and names the run that read it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 14 30 6 30 18 12
+   :widths: 5 13 26 6 25 16 22
 
    * - ID
      - Fault
@@ -394,8 +396,13 @@ open. Figures of the routed tree are in the run records.
        from that wire. State whether the limit is read with the derate.
      - ``make clock-stages`` at SS, then ``check-clock-tree`` on the routed
        tree, both under 350 ps
-     - Open: wide wires not built; the pin position is fixed by the
-       floorplan (run 17)
+     - Open: insertion is 392.8 ps at SS against 350 ps
+       (``check-clock-tree``, run 24), and the trunk from the southwest pin,
+       which the floorplan fixes, takes about 110 ps of it. The wide wires
+       are built since run 22 as the ``clk_wide`` rule, double width and
+       spacing on M4 to M7 for every net above the taps rather than M6 and
+       M7 alone, and the specification does not yet say whether the limit
+       is read with the derate.
    * - CT-2
      - Clocking the macros early costs setup on every path into a macro
      - Every address, data, enable and BIST path into a macro is captured
@@ -410,8 +417,11 @@ open. Figures of the routed tree are in the run records.
      - Sign-off setup at SS in ``func`` and ``bist`` with the 40 ps macro
        margin on every macro path (``check-macro-slack``), and the lead at
        each macro pin (``4_clock_finish.rpt``)
-     - Open: the flow repairs every macro path to the 40 ps margin before
-       routing and reports each pin's lead (run 17: 18.4 to 38.5 ps)
+     - Met: worst macro-path setup slack 57.0 ps in ``func`` and 62.4 ps
+       in ``bist`` at SS (``check-macro-slack``, run 24). On the routed tree
+       the macro pins arrive at 302.2 to 341.6 ps and the flops at 320.0 to
+       392.8 ps at SS (run 22), and the stage budget still has no macro
+       branch.
    * - CT-3
      - The lead is said to pay the macro hold, but only at SS
      - At SS a 20 to 40 ps lead leaves 18 to 38 ps of the 50 ps macro hold
@@ -424,7 +434,11 @@ open. Figures of the routed tree are in the run records.
        sized so that SS setup keeps its 40 ps.
      - Sign-off hold at FF in every mode on every macro pin, then setup at
        SS on the same paths
-     - Open
+     - Met: sign-off hold is met at every corner, worst +4.7 ps at FF on
+       ``cl0_req_valid`` into ``u_cq0.u_rf_data2``, and the macro paths
+       keep 57.0 ps of setup at SS (run 24). With the FF Liberty the routed
+       macro pins arrive at 208.3 to 243.0 ps and the flops at 221.5 to
+       281.5 ps (run 22).
    * - CT-4
      - The 80 ps skew split between macro lead and register spread does not
        add up
@@ -437,7 +451,12 @@ open. Figures of the routed tree are in the run records.
        together stay under 80 ps at SS and FF.
      - ``check-clock-tree`` over all flops and macro pins on the routed
        tree
-     - Open: 86.1 ps after the tree stage of run 17
+     - Open: 90.6 ps at SS with the macro pins included
+       (``check-clock-tree``, run 24), from the earliest macro pin at
+       302.2 ps to the latest flop at 392.8 ps. The same script reads
+       73.2 ps with the FF Liberty (run 22), and the cause read is global
+       routing, which detours the tree's east-west nets through the band
+       between the macro groups.
    * - CT-5
      - The H-tree matches wire lengths but not loads
      - A region node drives 4 to 16 tap inputs, a tap 1 to 16 sinks and a
@@ -449,7 +468,11 @@ open. Figures of the routed tree are in the run records.
        gate and leaf stages at SS and FF. Read each branch's delay after
        placement and correct it.
      - Arrivals by tree level at SS and FF (``make clock-stages``)
-     - Open
+     - Open: on the global routes of run 20's variant B, the tree that run
+       22 built, a register gate takes 54.7 ps to its flops and a leaf
+       buffer 22 ps at SS. Region nodes drive at most six taps since run
+       22, and no run has given arrivals by level at FF, which ``make
+       clock-stages`` with the FF Liberty would.
    * - CT-6
      - OCV on branches that paths do not share is in no budget
      - A path between the west and east halves shares only the port and the
@@ -460,7 +483,10 @@ open. Figures of the routed tree are in the run records.
      - Add the OCV term for each path class to the loop and port budgets, and
        keep the unshared delay short, as in CT-1.
      - Sign-off setup at SS and hold at FF with 5% OCV and pessimism removal
-     - Open
+     - Open: sign-off misses setup by 5.2 ps at SS on one endpoint inside
+       ``u_bank3``, which the ECO's reroute of every net moved 29 ps below
+       its repair, and meets hold by 4.7 ps at FF (run 24). The loop and
+       port budgets carry no OCV term by path class.
    * - CT-7
      - ``axi_clk`` shares no clock path with ``clk`` and is matched to an
        average at one corner
@@ -475,7 +501,12 @@ open. Figures of the routed tree are in the run records.
        together.
      - Sign-off setup at SS and hold at FF on crossings in both directions,
        and the crossing offsets of ``check-clock-tree``
-     - Open: offsets -61.4 to 69.2 ps after the tree stage of run 17
+     - Met: sign-off meets setup at SS on every crossing, its one miss
+       lying inside ``u_bank3``, and hold at every corner (run 24), and
+       ``check-clock-tree`` reads crossing offsets of -48.7 to 52.7 ps at
+       SS against its 80 ps (run 22). The fix was not built, and
+       ``axi_clk`` still has a stock tree delayed by 12 buffers (221.4 ps,
+       run 22).
    * - CT-8
      - The 60 ps clock transition limit is not planned for every pin, corner
        and mode
@@ -488,8 +519,11 @@ open. Figures of the routed tree are in the run records.
        in every mode.
      - ``check-clock-slew`` on the routed database, shown failing on a 1 ps
        limit (``selftest-checks``)
-     - Fixed in the constraints (60 ps in every mode); the routed figures
-       are in run 17
+     - Open: ``check-clock-slew`` finds 17 clock-network pins at SS and 5
+       at FF over 60 ps in each mode, worst 77.3 ps at ``clk_leaf_288/A``,
+       and sign-off reads 62.2 ps at TT on ``u_bank0.entry_store[14]``,
+       26.5 um from its register gate (run 24). The 60 ps limit is in the
+       constraints of every mode.
    * - CT-9
      - Scan for the cloned clock gates and the free leaves
      - Every clone's test enable must follow scan enable, or its flops will
@@ -500,9 +534,11 @@ open. Figures of the routed tree are in the run records.
        tree, and repair hold where a chain crosses branches.
      - The scan shift simulation through all 16 chains
        (``check-scan-shift``), sign-off hold in ``shift``
-     - Clones take the original's enable and test enable, and the chains
-       are reordered by leaf after the tree (run 17); the routed result is
-       in run 17
+     - Met: ``check-scan-shift`` shifts all 16 chains (12,397 flops)
+       through the final netlist, and sign-off hold, ``shift`` included, is
+       met at every corner (run 24). Clones take the original's enable and
+       test enable, and the chains are reordered by leaf after the tree,
+       since run 17.
    * - CT-10
      - The clock-gate enables have less time than the plan assumes
      - A register gate's clock arrives one gate stage (34 ps) before its
@@ -513,7 +549,9 @@ open. Figures of the routed tree are in the run records.
        from a registered enable, and include the gating checks in the path
        budgets.
      - Sign-off clock-gating setup and hold at SS and FF on every gate
-     - Open: the flow repairs the gating checks with the rest
+     - Met: sign-off times the gating checks with every other endpoint,
+       meets hold at every corner and misses setup only at one register in
+       ``u_bank3`` (run 24). No run reports the gating slacks apart.
    * - CT-11
      - The SLVT share is counted on a different cell count
      - Against about 50,000 cells the tree's 2,000 SLVT cells would be 4%.
@@ -521,8 +559,9 @@ open. Figures of the routed tree are in the run records.
      - low
      - Give one SLVT budget for the block on the synthesized cell count.
      - ``check-slvt`` on the routed netlist
-     - The size is about 99,000 cells (section 11.2), and the flow bars SLVT
-       from data paths
+     - Met: ``check-slvt`` counts 2,014 SLVT cells of 107,479 (1.87%), all
+       in the clock tree, against the block's 25% (run 24). The flow bars
+       SLVT from data paths.
    * - CT-12
      - Figures and references in the text disagree
      - The H-tree reach was given as about 95 um, but its rows add up to
@@ -531,7 +570,9 @@ open. Figures of the routed tree are in the run records.
      - low
      - Correct the length and cite the run records.
      - This table
-     - Fixed in the specification
+     - Met: the specification gives about 158 um of H-tree wire (section
+       11.7) and cites run records 12 and 13 for the stock-builder trees
+       (section 9).
 
 6. Review of the tree repeaters
 ===============================
@@ -541,11 +582,11 @@ repeater half way along every H-tree branch over 40 um, ICGx5 register gates,
 taps in the middle of their sinks, macro taps of at most four gates on the
 nearest quarter repeater, and M4 beside M5 to M7 for the clock. The changed
 sections 6, 9 and 11.7 were reviewed against the requirements alone. The
-findings are listed below, with what the flow does now.
+findings are listed below, with their state at run 24 as in section 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 14 30 6 30 18 12
+   :widths: 5 13 26 6 25 16 22
 
    * - ID
      - Fault
@@ -563,7 +604,10 @@ findings are listed below, with what the flow does now.
      - Add the repeaters to the stage budget and estimate the tree again.
      - ``make clock-stages``, then the insertion from the global routes
        (``5_1_clock_routes.rpt``) and ``check-clock-tree``
-     - Open: see the run 18 record
+     - Open: insertion is 395.4 ps on the global routes (run 22) and
+       392.8 ps on the routed tree (``check-clock-tree``, run 24), both at
+       SS. The stage budget of the specification, section 11.7, still
+       carries no repeater rows.
    * - CR-2
      - The macro lead is one stage, not two levels
      - Below a quarter repeater a register path has three cells (region
@@ -574,7 +618,10 @@ findings are listed below, with what the flow does now.
      - Set the lead from the macro paths and state the register skew that
        remains.
      - Each pin's lead in ``4_clock_finish.rpt``, ``check-macro-slack``
-     - Open: the lead after the tree is 23.5 to 36.7 ps (run 18)
+     - Open: the specification, section 9, still gives two levels and a
+       lead of 20 to 40 ps, and no register skew. On the routed tree the
+       macro pins arrive at 302.2 to 341.6 ps and the flops at 320.0 to
+       392.8 ps at SS (run 22), and macro-path setup keeps 57.0 ps (run 24).
    * - CR-3
      - Macro taps load some repeaters and not others
      - About nine macro taps sit on some of the 16 quarter repeaters, so the
@@ -584,8 +631,10 @@ findings are listed below, with what the flow does now.
      - Take quarter repeaters only, bound the wire, and report the region
        nodes behind loaded and unloaded repeaters.
      - Region node arrivals from the global routes
-     - The script takes quarter repeaters only. The bound and the report
-       are open
+     - Not measured: no run reports the region nodes behind loaded and
+       unloaded repeaters, which a reading of the global routes by node
+       would give. The script takes quarter repeaters only, and the wire
+       from repeater to macro tap has no bound.
    * - CR-4
      - The lead costs setup on macro inputs and shrinks at FF
      - Every path into a macro loses the lead from its setup time, against
@@ -594,7 +643,10 @@ findings are listed below, with what the flow does now.
      - Check setup at SS in ``func`` and ``bist`` and hold at FF on every
        macro input pin.
      - Sign-off setup and hold, ``check-macro-slack``
-     - Open: the flow repairs every macro path to the margin
+     - Met: worst macro-path setup slack 57.0 ps in ``func`` and 62.4 ps
+       in ``bist`` at SS (``check-macro-slack``, run 24), and sign-off hold
+       is met at FF, worst +4.7 ps on ``cl0_req_valid`` into
+       ``u_cq0.u_rf_data2`` (run 24).
    * - CR-5
      - Equal stage counts do not give equal delay
      - Leaf BUFx4f and ICGx5 differ in load and delay, a region node drives 1
@@ -604,7 +656,10 @@ findings are listed below, with what the flow does now.
      - Report arrivals by region and by last-stage cell. An ICGx5 with its
        enable tied high as the leaf would remove the cell mismatch.
      - ``make clock-stages``, ``check-clock-tree``
-     - Open
+     - Open: on the global routes of run 20's variant B, the tree that run
+       22 built, a register gate takes 54.7 ps to its flops and a leaf
+       buffer 22 ps at SS. Leaves are still BUFx4f, and no run has reported
+       arrivals by region or by last-stage cell.
    * - CR-6
      - Taps in the middle of their sinks give up equal wire
      - A tap at its group's centre can stand up to about 44 um from its
@@ -613,7 +668,10 @@ findings are listed below, with what the flow does now.
      - State that equal wire ends at the region node, and measure the spread
        below it.
      - Region-to-tap arrivals from the global routes
-     - Open
+     - Not measured: no run reports region-to-tap arrivals on the tree of
+       run 22, which a reading of its global routes would give. On run 17's
+       placement the taps behind one node of the earlier tree arrived up to
+       51 ps apart (run 18).
    * - CR-7
      - Not every tree net stays within 55 um
      - A half node's net is about 68 um without a repeater, and region and
@@ -622,7 +680,12 @@ findings are listed below, with what the flow does now.
      - low
      - Compare routed with Steiner length and slew for every tree net.
      - ``5_1_clock_routes.rpt``, ``check-clock-slew``
-     - Open: the report lists the tree nets by guide length over pin spread
+     - Open: ``check-clock-slew`` finds 17 clock-network pins over 60 ps
+       at SS, worst 77.3 ps at ``clk_leaf_288/A`` (run 24), and global
+       routing runs some east-west tree nets up to 3.61 times their pins'
+       spread (run 22). The global-route report lists the tree nets by
+       guide length over pin spread, and no run compares routed with
+       Steiner length.
    * - CR-8
      - Routing the clock on M4 breaks RC balance
      - M4 is busier and more resistive per track than M6 and M7, and equal
@@ -631,7 +694,10 @@ findings are listed below, with what the flow does now.
      - Assign layers by level, with the trunk and the upper H-tree on M6 and
        M7, and give a width rule.
      - Wire length per layer per level after global routing
-     - Open
+     - Not measured: no run reports wire length by layer and level. Since
+       run 22 every net above the taps carries the ``clk_wide`` rule of
+       double width and spacing, but the whole clock still routes on M4 to
+       M7 with no layer set by level.
    * - CR-9
      - ICGx5 load and enable timing unchecked
      - If ICGx5's clock pin loads more than ICGx3's, taps of 16 gates slow
@@ -641,8 +707,10 @@ findings are listed below, with what the flow does now.
      - Read the pin capacitance from the Liberty and report clock-gating
        setup at SS.
      - The Liberty, sign-off clock-gating checks
-     - Read: 2.20 fF for ICGx5 and ICGx3 at SS (SLVT). The gating checks are
-       timed by sign-off
+     - Met: the Liberty gives 2.20 fF for ICGx5 and ICGx3 at SS (SLVT).
+       Sign-off times the gating checks with every other endpoint, meets
+       hold at every corner and misses setup only at one register in
+       ``u_bank3`` (run 24).
    * - CR-10
      - The ``axi_clk`` balance is loosely defined
      - The root chain is sized to the mean ``clk`` arrival, and a chain of
@@ -651,9 +719,11 @@ findings are listed below, with what the flow does now.
      - high
      - Report the offset of the crossing register pairs at SS and FF.
      - ``check-clock-tree`` (SS), sign-off hold at FF
-     - Open: run 18 read offsets of -62.3 to 70.9 ps at SS, and -93.0 to
-       98.7 ps with the FF Liberty, as the review expected. The five worst
-       hold misses of sign-off at FF are port paths, not crossings
+     - Met: sign-off hold at FF is met on every path, crossings included,
+       worst +4.7 ps on a port path (run 24), and ``check-clock-tree`` reads
+       crossing offsets of -48.7 to 52.7 ps at SS (run 22). The offsets at
+       FF on this tree were not read, and the same script with the FF
+       Liberty would give them.
    * - CR-11
      - Several checks are not defined in the plan
      - Corner, mode, common-path credit and sink set of the insertion and
@@ -662,11 +732,176 @@ findings are listed below, with what the flow does now.
      - low
      - State them once in the specification.
      - This table
-     - Open
+     - Open: the specification, section 9, gives the corner (SS) and the
+       sink set (macro clock pins included), but not the mode, the
+       common-path credit or the detour threshold. The global-route report
+       takes that threshold as 1.5 times the pins' half perimeter on nets
+       over 20 um (run 18).
    * - CR-12
      - The SLVT share is counted for the tree only
      - The 25% limit covers every cell, and repair has no SLVT budget.
      - low
      - Count SLVT cells on the placed and routed design.
      - ``check-slvt``
-     - The flow bars SLVT from repair, and ``check-slvt`` counts every cell
+     - Met: ``check-slvt`` counts every cell of the routed netlist and
+       finds 2,014 SLVT cells of 107,479 (1.87%), against 25% (run 24). The
+       flow bars SLVT from repair.
+
+7. Review of the wide-rule tree
+===============================
+
+The tree of run 26 (specification, section 9) puts the trunk and the upper
+H-tree on non-default rules, drops the quarter repeaters, makes the quarter
+nodes BUFx24 and the taps BUFx16f, splits the register gates within 15 um
+and leads ``axi_clk`` by 55 ps on the placement estimate. Sections 9 and
+11.7 of the changed plan were reviewed against the requirements alone,
+without the RTL, the scripts or the run records. The state column gives what
+runs 26 and 27 measured at global route. None of these trees has yet been
+routed in detail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 28 6 22 14 18
+
+   * - ID
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - CW-1
+     - No figure places the new tree inside the 350 ps insertion limit
+     - Section 11.7 gives 385 ps for the older three-stage tree. One trunk
+       stage fewer saves one BUFx16f stage at most, and routed trees have
+       arrived up to 53.5 ps after their placement estimate, twice the
+       20 ps that the budget keeps.
+     - high
+     - Write a stage budget and estimate for the new tree, with each wide
+       wire at its own layer and width, and set the routed-spread margin
+       from measured gaps.
+     - ``check-clock-tree`` on the extracted routed tree at SS
+     - Open: 316.7 ps and 48.3 ps of skew from the global routes (run 26,
+       variant F), against 330.1 ps on the placement estimate. Section 11.7
+       is not yet rewritten.
+   * - CW-2
+     - The plan's figures do not add up to 80 ps of skew with macro pins
+     - A macro lead of up to 40 ps and a register spread of 46 ps give
+       86 ps before routing. The last stage mixes ICGx5 and BUFx4f.
+     - high
+     - Fix the lead with a tolerance, derive the register window from it,
+       and trim taps and nodes by load after placement.
+     - ``check-clock-tree`` at SS and FF with lead and spread apart
+     - Open: 48.3 ps from the global routes (run 26, variant F), not yet
+       routed in detail
+   * - CW-3
+     - The quarter nets get no repeater and depend on the wide rule for
+       their slew
+     - Each quarter net is an H of about 122 um with the macro taps on it.
+       In run 17 nets of 108 um were routed to 269 um and reached 148 ps.
+     - high
+     - Place repeaters by the global-routed length of the whole net, and
+       estimate each node's slew from the global routes.
+     - ``check-clock-slew`` and sign-off clock slew at every corner
+     - Open: one tree pin over 60 ps from the global routes (the root
+       input, 78.8 ps, run 26 variant F), where a trunk net ran onto M2
+       and M3
+   * - CW-4
+     - The trunk rule widens one direction only, and nothing keeps tree
+       nets on M4 to M7
+     - M7 runs north-south, so 0.288 um covers about 68 um of the 176 um
+       trunk, and the east-west run uses M6 at 0.16 um. A tree wire on M2
+       or M3 has no rule width.
+     - medium
+     - Keep clock nets on M4 to M7 and state the layer that each rule's
+       gain assumes.
+     - Routed length by layer and width of every tree net
+     - Open: variant F's second trunk net had 16 guide segments on M2 and
+       M3 (run 26)
+   * - CW-5
+     - Wide rules take tracks in the crowded band, and their vias and pin
+       wires are not sized for current
+     - A 0.12 um wire with 0.072 um spacing blocks about five M4 tracks. At
+       a node the wire drops to default width and single cuts for about
+       1 mA peak at FF.
+     - medium
+     - Route the wide nets first on fixed guides, check congestion after
+       signal routing, and check the node nets against current limits.
+     - Global-route overflow, detailed-route DRC, a current-density check
+     - Open: no overflow at global route (runs 26 and 27). The kit's
+       technology file gives no current limits, and no current check is
+       run
+   * - CW-6
+     - The macro lead is sized at SS for hold, which is checked at FF
+     - A 20 to 40 ps lead at SS shrinks to about 10 to 20 ps at FF. Hold
+       delay on the macro inputs then costs setup at SS on paths that must
+       keep 40 ps.
+     - high
+     - Derive the lead from input and output slacks at both corners.
+     - Sign-off setup at SS and hold at FF on every macro pin, and
+       ``check-macro-slack``
+     - Open for the new tree. The lead on the placement estimate is 14.9
+       to 33.7 ps (run 27 with the tree of run 26)
+   * - CW-7
+     - OCV on the unshared tree is not in the budget
+     - West-east paths share about 130 to 150 ps of the tree, so 5% on the
+       rest costs about 25 ps of setup at SS and 13 ps of hold at FF.
+     - medium
+     - Carry OCV on the unshared depth in the budget, and keep delay in
+       the shared trunk.
+     - Sign-off setup at SS and hold at FF with 5% OCV and pessimism
+       removal
+     - Open: sign-off of the new tree not yet run
+   * - CW-8
+     - The ``axi_clk`` lead rests on the offsets of one run and one corner
+     - The 55 ps lead assumes the routed ``clk`` tree 30 ps early and
+       ``axi_clk`` 25 ps late. A routed tree 53.5 ps late, as in run 18,
+       would leave ``axi_clk`` about 84 ps ahead.
+     - medium
+     - Size the chain from the extracted routed arrivals and check it at
+       SS and FF.
+     - Sign-off setup at SS and hold at FF on every crossing, and the
+       crossing offsets of ``check-clock-tree``
+     - Open: offsets -45.1 to 48.2 ps from the global routes (run 26,
+       variant F)
+   * - CW-9
+     - Scan shift paths across branches are not covered
+     - A chain of about 771 flops that links flops in both halves needs 45
+       to 60 ps of hold delay at FF at every such link.
+     - medium
+     - Reorder the chains by tap after the tree and keep each clone's test
+       enable.
+     - Sign-off hold at FF in ``shift``, ``check-scan-shift``
+     - Chains are reordered by leaf after the tree (since run 17). Open for
+       the new tree
+   * - CW-10
+     - The gating checks of the cloned and macro gates are not budgeted
+     - A register gate's clock pin leads its enable's launch by about
+       34 ps, and a macro gate's by about 55 to 75 ps.
+     - medium
+     - Budget both enable paths and buffer the enable fan-out to its
+       clones.
+     - Sign-off gating checks at SS and FF
+     - Open for the new tree. The gating checks are repaired with the rest
+       of the flow
+   * - CW-11
+     - Sections 9 and 11.7 describe different trees
+     - Section 11.7 lists three trunk stages and two repeater stages on
+       every path, section 9 two and one. The rule table of section 9 had
+       five headings over four columns.
+     - medium
+     - Rewrite section 11.7 for the tree of section 9 and repair the
+       table.
+     - This table, ``make clock-stages``
+     - The rule table is repaired. Section 11.7 is rewritten with the
+       figures of the next full run
+   * - CW-12
+     - The SLVT share is stated on the wrong cell count
+     - 2,000 cells of about 50,000 would be 4%, and timing repair draws on
+       the same 25% limit.
+     - low
+     - Count the share on the whole netlist after repair.
+     - ``check-slvt`` on the routed netlist
+     - Met for the tree of run 24: 1.87%, 2,014 of 107,479 cells, with
+       SLVT barred from repair (run 24). The block has about 99,000 cells
+       (specification, section 11.2)

@@ -655,45 +655,64 @@ The tree has the following parts, from the pin to the registers.
 =============== ===================================== =======================
 Part            Build                                 Cell
 =============== ===================================== =======================
-trunk           three buffers at most 60 um apart,    BUFx16f, SLVT
-                southwest pin to the core centre
-H-tree          root at the centre, then the west and BUFx16f, SLVT
-                east halves, their quarters, and the
-                16 regions of 54.5 x 34 um
+trunk           two buffers at most 90 um apart,      BUFx16f, SLVT
+                southwest pin to the core centre,
+                on the trunk rule
+H-tree          root at the centre, then the west and BUFx16f, SLVT; the
+                east halves, their quarters, and the  quarter nodes BUFx24,
+                16 regions of 54.5 x 34 um, on the    SLVT
+                wide rule
 repeaters       half way along every H-tree branch    BUFx16f, SLVT
-                over 40 um: the root's two and the
-                quarters' sixteen
-taps            one or more per region of 27 x 17 um  BUFx12f, SLVT
+                over 50 um, which are the root's two
+taps            one or more per region of 27 x 17 um  BUFx16f, SLVT
                 (8 x 8 over the core), at most 16
                 sinks each, in the middle of them
 register gates  each synthesized clock gate cloned to ICGx5, SLVT
-                at most 12 flops within 25 um, placed
+                at most 12 flops within 15 um, placed
                 among its flops
 leaf buffers    free-running flops in groups of at    BUFx4f, SLVT
-                most 12 within 25 um
+                most 12 within 15 um
 macro taps      at most four macro clock gates within BUFx16f, SLVT
-                25 um, driven from the nearest
-                repeater of their quadrant
+                25 um, driven from the quarter node
+                of their quadrant
 macro gates     the wrapper clock gates               ICGx8DC, SLVT
 =============== ===================================== =======================
 
-Every register is thereby the same number of stages from the pin: trunk, four
-H-tree levels with two repeaters, a tap, then a gate or a leaf buffer. The
-H-tree gives each tap region the same wire length from the root. The
-repeaters keep every tree net within about 55 um: in run 17, without them,
-the root's net (109 um) and the quarter nodes' nets (108 um) were routed
-around congestion to up to 269 um and reached 148 ps of slew. ICGx5 loads its
-tap as ICGx3 does (2.2 fF) and drives its 12 flops faster. The macro gates
-hang two levels above the register taps, so each macro pin is clocked about
-20 to 40 ps before the registers that drive it, which pays most of the
-macros' 50 ps hold and helps the wide read stage into e7. No macro load sits
-on a register tap. The global-route stage reports the tree nets whose guides
-run far beyond their pins and the insertion from the global routes, so that
-the tree is judged before detailed routing.
+The upper tree is routed on non-default rules, because its long nets cross
+the crowded band between the macro groups. The wide rule takes the narrowest
+wide wire of each layer's width table, and the trunk rule 0.288 um on M7,
+both with 0.072 um of spacing.
+
+========== ========== ========== ========== ===========================
+Rule       M4, M5     M6         M7         Nets
+           (um)       (um)       (um)
+========== ========== ========== ========== ===========================
+trunk      0.12       0.16       0.288      ``clk`` port and trunk
+wide       0.12       0.16       0.16       H-tree nodes and repeaters
+========== ========== ========== ========== ===========================
+
+Every register is thereby the same number of stages from the pin: the trunk,
+four H-tree levels with the root's repeaters, a tap, then a gate or a leaf
+buffer. The H-tree gives each tap region the same wire length from the root.
+The root's repeaters keep its nets within about 55 um: in run 17, without
+them, the root's net (109 um) and the quarter nodes' nets (108 um) were
+routed around congestion to up to 269 um and reached 148 ps of slew. On the
+wide rule a BUFx24 quarter node drives its 44 um branches without
+repeaters. ICGx5 loads its tap as ICGx3 does (2.2 fF) and drives its 12 flops
+faster, and the 15 um split keeps each flop's wire to its gate short. The
+macro gates hang two levels above the register taps, so each macro pin is
+clocked about 20 to 40 ps before the registers that drive it, which pays most
+of the macros' 50 ps hold and helps the wide read stage into e7. No macro load
+sits on a register tap. The global-route stage reports the tree nets whose
+guides run far beyond their pins and the insertion from the global routes, so
+that the tree is judged before detailed routing.
 
 ``axi_clk`` gets a small tree from the stock builder, delayed at its root by a
-chain of buffers to the mean arrival of the ``clk`` registers that exchange
-data with it.
+chain of buffers. The placement estimate does not see the wide rules, so on
+the global routes the ``clk`` tree arrives about 30 ps before its estimate and
+the ``axi_clk`` tree about 25 ps after it (run 26). The chain therefore
+balances ``axi_clk`` 55 ps ahead of the mean estimated arrival of the ``clk``
+registers that exchange data with it.
 
 10. Power
 =========
@@ -1067,6 +1086,38 @@ With the links every 5.4 um and 0.216 um straps over the macros (section
 97.8 mW. These figures rest on the typical-only macro model and are
 estimates. The grid and the figures by mode are given in the
 integration notes, section 7.
+
+11.9 Repair margins
+-------------------
+
+Every repair before routing works on estimated wires, and the ECO on the
+extraction of the routed block. Each stage repairs with a margin that covers
+the gap between its own view and the next stage's, measured on run 24's
+databases (run 27 record, section 1). The estimates use wire RC fitted per
+layer to that extraction (``flow/set_rc.tcl``).
+
+==================== ============ ============ ===========================
+Stage                Setup (ps)   Hold (ps)    Covers
+==================== ============ ============ ===========================
+placement            0            --           timing-driven placement
+                                               only
+tree stage           0            12           the tree's routed wires
+global route         10           12           global routes against
+                                               extraction, down to the
+                                               99th percentile
+ECO, each round      5            3            changed nets, estimated
+                                               until the next round
+==================== ============ ============ ===========================
+
+Data slew is repaired with 30% margin before routing and 20% in the ECO,
+because pins over 200 ps of slew read up to 1.44 times worse once extracted
+(run 12). The ECO works in up to two rounds. Each extracts the routed
+database, repairs it, and routes only the nets that the repairs changed and
+the nets of the cells within 2 um of a change, while every other net keeps
+its wires. Where that routing leaves violations
+every net is routed again, and the next round extracts and repairs the
+result. The database that the last round routed is extracted and timed once
+more before it is finished.
 
 12. RTL freeze
 ==============

@@ -63,3 +63,14 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 24_grt,2026-12-26,6274202,global route and repair (repeats run 22),-16.8,-58,10.3,0,,,,
 24_eco,2026-12-27,6274202,ECO (report equal to run 22's),23.9,0,15.0,,0,,,
 24_signoff,2026-12-27,6274202,signoff run (SS setup / FF hold; figures equal to run 22's),-5.2,-5,4.7,,0,,,98897
+26_tree_a,2026-12-27,816c955+,tree stage and global route with gate copies within 15 um (insertion 378.1 ps skew 59.5 ps; repeats run 25 A),-24.9,-353,11.7,0,,,,
+26_tree_b,2026-12-27,816c955+,tree stage and global route with A and the wide rules built and a two-stage trunk (insertion 299.5 ps skew 51.1 ps),-4.2,-16,12.1,0,,,,
+26_tree_c,2026-12-27,816c955+,tree stage and global route with B and no repeaters below the quarter nodes (insertion 295.4 ps skew 49.5 ps),-1.2,-1,12.0,0,,,,
+26_tree_d,2026-12-27,816c955+,tree stage and global route with B but gate copies within 25 um (insertion 306.1 ps skew 58.6 ps),-55.5,-376,12.0,0,,,,
+26_tree_e,2026-12-27,816c955+,tree stage and global route with C and no root repeaters (insertion 278.1 ps skew 49.4 ps),-9.9,-25,11.9,0,,,,
+26_tree_f,2026-12-27,816c955+,tree stage and global route with C and axi_clk balanced 55 ps early (insertion 316.7 ps skew 48.3 ps; committed),-2.3,-4,12.0,0,,,,
+27_place,2026-12-27,816c955+,placement with wire RC fitted to run 24's extraction,-52.6,-597,-3.0,,,,,
+27_grt,2026-12-27,816c955+,global route with a 10 ps setup margin and a second repair (insertion 391.4 ps skew 80.5 ps),10.0,0,11.4,0,,,,
+27_route,2026-12-27,816c955+,detailed route extracted at the ECO's first round (8 failing endpoints),-23.8,-62,0.3,,0,,,
+27_eco_r1,2026-12-27,816c955+,ECO first-round repairs (49 cells; routing of the changed nets stopped at DRT-1231),5.1,0,3.1,,,,,
+27_tree_f_grt,2026-12-27,816c955+,tree of run 26 F with the changes above on run 27's placement (insertion 314.9 ps skew 70.4 ps),10.1,0,11.9,0,,,,

@@ -46,14 +46,41 @@ that remain open, each after at least three attempts, are:
 - the project's clock-slew check, 17 clock-network pins over 60 ps at SS, worst
   77.3 ps at a leaf-buffer input, after four attempts.
 
-Run 25 (`runs/25_gate_split.rst`) tried the register-gate split at global
-route: gate copies within 15 um across, in place of 25, left no flop clock
-pin over 60 ps at SS in four variants, and one of them (A) took skew to
-59.5 ps and insertion to 378.1 ps, at -8.1 ps of setup at global route; the
-other last-node variants show that the tree's global routes move skew by up
-to 28 ps, so A is the next full-run attempt, built twice at global route
-first. Figures below come from run 24 of commit 6274202 unless another
-source is named; they equal run 22's.
+Main now carries three changes made after run 24 that no `make signoff`
+has yet run together, so the figures below still come from run 24 of commit
+6274202 unless another source is named:
+
+- Wire RC and margins (`runs/27_route_correlation.rst`). On run 24's
+  databases the global-route estimate spread from the extraction by 11.4 ps
+  from endpoint to endpoint. The estimates now use wire RC fitted per layer
+  to the extraction (`flow/set_rc.tcl`), global route repairs setup with a
+  10 ps margin and repairs again after its own reroute, and the ECO works in
+  up to two rounds with 5 ps of setup and 3 ps of hold margin, routing only
+  the nets that it changed. On run 24's floorplan the routed database
+  reached the ECO at -23.8 ps of setup on 8 endpoints (TNS -61.9 ps) and
+  +0.3 ps of hold, against -24.8 ps on 100 endpoints (TNS -460.7 ps) and
+  -2.0 ps in run 24, and the ECO changed 49 cells in place of 1,402.
+  Routing only those nets stopped twice at pins of untouched nets beside
+  the changes (DRT-1231), so the ECO now also routes again the nets of the
+  cells within 2 um of each change. That version was still running when
+  these notes were written, and no trial of these changes has reached
+  sign-off.
+- The clock tree (`runs/26_tree_grt.rst`). The upper tree's wide rule of
+  runs 20 to 25 never parsed (ODB-1009), so those trees ran at minimum
+  width. The tree now has real rules (0.288 um on M7 for the trunk), a
+  two-stage trunk, BUFx24 quarter nodes without repeaters, BUFx16f taps,
+  gate copies within 15 um and an `axi_clk` lead of 55 ps on the estimate.
+  At global route on run 24's placement it gave 316.7 ps of insertion and
+  48.3 ps of skew (395.4 and 88.4 ps in run 24), with one tree pin over
+  60 ps. With the changes above, on run 27's placement, it gave 314.9 ps,
+  70.4 ps and three leaf-buffer inputs over 60 ps (up to 100.9 ps) at the
+  south edge. A fresh review of the changed plan found twelve faults
+  (design review, section 7), which the next full run must answer.
+- Mutant 98 is proved inert by `make formal-flush` under eight stated
+  assumptions on the cluster queue's inputs (`runs/23_mutant_survivors.rst`).
+  One of them, that a cluster restarts at the flushed bundle or younger
+  after a flush, is read from the interface specification, sections 4.1 and
+  4.3, and is not stated there in words.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -75,7 +102,7 @@ source is named; they equal run 22's.
 | 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist | run 24 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts | 4.000 | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivor 25 proved inert (`make formal-replay`) | run 24 |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 25 and 98 proved inert (`make formal-replay`, `make formal-flush`) | run 24, run 23 |
 | line and branch coverage 90% | 100% and 100% | run 24 |
 | at most 200,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 | run 24 |
 | `clk` flops at most 14,700 | 12,334 | run 24 |
@@ -83,29 +110,27 @@ source is named; they equal run 22's.
 Closed: the specification, interface, integration and review documents, the
 two ordering models and their seven directed cases, the RTL with its
 twelve-run testbench (mutants 29 of 30 and 19 of 20; survivor 25 is proved
-inert by `make formal-replay`, and survivor 98 is argued unreachable under
-legal inputs with a simulation probe but not proved, `runs/23_mutant_survivors.rst`), scan stitching and
+inert by `make formal-replay`, and survivor 98 by `make formal-flush` under
+the legal inputs of its queue, `runs/23_mutant_survivors.rst`), scan stitching and
 reordering, a scripted clock tree with repeaters, routing that fits a
 session, the ECO as a stage of `make signoff`, hold at every corner, the
 port budgets, IR drop, data slew at sign-off, the hand-off views with their
 read-back, and the pin order, BIST map and integration notes. Open:
 
-- the ECO's reroute of every net moves setup by more than its 30 ps margin
-  (+23.9 to -5.2 ps); a second extraction and repair after the reroute needs
-  a routing of only its changes that converges, and routing only the ECO's
-  changes did not converge in runs 15, 17 and 21;
-- clock insertion and skew: the trunk from the southwest pin takes about
-  110 ps to the centre, and global routing detours the tree's east-west
-  branches through the crowded band between the macro groups;
-- clock slew at leaf-buffer and tap inputs (project check) and on two flops
-  of one register gate at TT, 26.5 and 14.6 um from their gate (run 25's
-  15 um split is the next attempt);
-- the pre-route flow leaves about 25 ps to the ECO, which changed 1,402
-  cells;
-- mutant 98 survives the testbench; it is argued unreachable under legal
-  inputs, with a simulation probe, and not proved.
+- setup at SS: run 24 missed by 5.2 ps after the ECO's reroute of every
+  net. The changed flow reaches the ECO with 8 failing endpoints and 49
+  changes (run 27), but its routing of the changed nets alone has not yet
+  completed, and the worst routed endpoint (`dc3_poison`, a port output)
+  lost at least 34 ps from global route to extraction;
+- clock insertion and skew: the changed tree meets both at global route
+  (runs 26 and 27) and has not been routed in detail. Twelve review
+  findings on it are open (design review, section 7);
+- clock slew: 17 tree pins over 60 ps at SS and one flop at TT in run 24.
+  The changed tree leaves one to three tree pins over 60 ps at global
+  route, at the root input in run 26 and at three leaf-buffer inputs on the
+  south edge in run 27.
 
-CI runs the function checks and the mutant proof beside the flow through
+CI runs the function checks and the two mutant proofs beside the flow through
 global placement; a clean-clone run of commit e67f613 took 19 minutes.
 
 ## Tools
@@ -113,7 +138,7 @@ global placement; a clean-clone run of commit e67f613 took 19 minutes.
 The project needs, on the PATH: `signoff` (the project's sign-off command,
 required), Verilator 5, Yosys with `read_slang`, OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME` (platform asap7), KLayout, Icarus Verilog,
-tclsh with tcllib, SymbiYosys with ABC and Python 3 with docutils. The Murphi models need the
+tclsh with tcllib, SymbiYosys with ABC and Yices, and Python 3 with docutils. The Murphi models need the
 Debian package `rumur` and a C compiler.
 
 ## Use
@@ -132,6 +157,7 @@ Debian package `rumur` and a C compiler.
 | `make route-image` | the layout picture from a routed database |
 | `make mode-pins-bad` | the mode-pin assertion, seen to fire on both pins |
 | `make formal-replay` | proof that surviving mutant 25 changes no output of the replay unit (`make formal-replay-bad` shows it failing on an observable change) |
+| `make formal-flush` | proof that surviving mutant 98 changes no output of a cluster queue under its legal inputs (`make formal-flush-bad` shows it failing on a reachable mutation and without the release rule) |
 | `bash .ci/run` | the landing checks |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
