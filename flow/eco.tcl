@@ -162,9 +162,10 @@ foreach inst [$block getInsts] {
 }
 
 # The signal nets of the cells within 2 um of a changed cell, in its row and
-# the rows above and below, are routed again with it. In run 27 the router,
-# routing the changed nets alone, stopped twice at pins of such neighbours
-# whose kept wires left them no access point (DRT-1231).
+# the rows above and below, are routed again with it, so that no kept wire
+# crowds a new pin. In run 27 the router, routing the changed nets alone,
+# still stopped with DRT-1231 at a pin of an untouched net away from every
+# change.
 set halo [expr {round(2.0 * $dbu)}]
 array set by_row {}
 foreach inst [$block getInsts] {

@@ -67,7 +67,7 @@ proc reroute_all {block} {
 # in run 27). Routing that pin's net again did not help there, since the kept
 # wires of its neighbours block the pin, so the nets of the cell and of its
 # neighbours lose their wires, within a halo that grows by 2 um each time,
-# and the route starts again, up to six times. Where violations remain, the
+# and the route starts again, up to twice. Where violations remain, the
 # nets named at them are routed again, up to three times. Only then is every
 # net routed again.
 
@@ -97,7 +97,7 @@ proc take_up_around {block inst halo} {
 }
 
 proc route_changes {block report route_args} {
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$route_args -droute_end_iter 8} message]
         set log [utl::teeStringEnd]
@@ -119,7 +119,7 @@ proc route_changes {block report route_args} {
             flush $report
         }
     }
-    puts $report "Routing the changed nets stopped six times without access points"
+    puts $report "Routing the changed nets stopped twice without access points"
     return 0
 }
 

@@ -231,11 +231,19 @@ of it (51 nets) let the first pass go past it, and it then stopped at
 ``u_bank0.be[186]/D``, another untouched pin. Each attempt costs about
 7 minutes of pin access before the first pass.
 
-The ECO therefore now takes up, with the changed nets, the signal nets of
-every cell within 2 um of a changed cell in its row and the rows above and
-below, and it still takes up the nets around any pin that stops the router.
-That version started again from the first round at 08:00. Its result, the
-finishing stage and sign-off of the trial are not part of this record.
+The ECO therefore took up, with the changed nets, the signal nets of every
+cell within 2 um of a changed cell in its row and the rows above and below,
+and started again from the first round at 08:00. The repairs were the same
+(49 cells), and 825 cells beside them gave 2,019 nets to route. The first
+pass stopped again at ``u_bank2.entry_owner[37]/SE``, at 40% of the die
+with 3,837 violations, so the flop lies away from every change. Each stop
+falls in the first pass where the router rips up kept wires around
+violations that the full route had not left. One reading, not checked, is
+that the ECO's full global route gives every net new guides, off which the
+kept wires then lie. The neighbour rule stays, and the route around a
+stopping pin is now tried twice before every net is routed again, to bound
+the stage's time. The trial's ECO, finishing stage and sign-off are not part
+of this record.
 
 7. Not done
 ===========
@@ -246,4 +254,5 @@ finishing stage and sign-off of the trial are not part of this record.
 - The hold margin was not raised for port inputs, whose gap reached
   -14.9 ps at the 99th percentile.
 - Incremental global routing around the ECO's repairs was not tried again
-  after GRT-0703.
+  after GRT-0703, and the ECO's guides for unchanged nets were not kept
+  from the routing stage.

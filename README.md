@@ -60,11 +60,10 @@ has yet run together, so the figures below still come from run 24 of commit
   reached the ECO at -23.8 ps of setup on 8 endpoints (TNS -61.9 ps) and
   +0.3 ps of hold, against -24.8 ps on 100 endpoints (TNS -460.7 ps) and
   -2.0 ps in run 24, and the ECO changed 49 cells in place of 1,402.
-  Routing only those nets stopped twice at pins of untouched nets beside
-  the changes (DRT-1231), so the ECO now also routes again the nets of the
-  cells within 2 um of each change. That version was still running when
-  these notes were written, and no trial of these changes has reached
-  sign-off.
+  Routing only those nets stopped at pins of untouched nets (DRT-1231),
+  also with the nets of the cells within 2 um of each change taken up, so
+  the ECO can still fall back to routing every net. No trial of these
+  changes has reached sign-off.
 - The clock tree (`runs/26_tree_grt.rst`). The upper tree's wide rule of
   runs 20 to 25 never parsed (ODB-1009), so those trees ran at minimum
   width. The tree now has real rules (0.288 um on M7 for the trunk), a
@@ -119,8 +118,8 @@ read-back, and the pin order, BIST map and integration notes. Open:
 
 - setup at SS: run 24 missed by 5.2 ps after the ECO's reroute of every
   net. The changed flow reaches the ECO with 8 failing endpoints and 49
-  changes (run 27), but its routing of the changed nets alone has not yet
-  completed, and the worst routed endpoint (`dc3_poison`, a port output)
+  changes (run 27), but its routing of the changed nets alone stops with
+  DRT-1231 at untouched pins, and the worst routed endpoint (`dc3_poison`, a port output)
   lost at least 34 ps from global route to extraction;
 - clock insertion and skew: the changed tree meets both at global route
   (runs 26 and 27) and has not been routed in detail. Twelve review
@@ -131,7 +130,8 @@ read-back, and the pin order, BIST map and integration notes. Open:
   south edge in run 27.
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement; a clean-clone run of commit e67f613 took 19 minutes.
+global placement; a clean-clone run of commit f8f5da5 took 23 minutes on a
+machine shared with a routing trial.
 
 ## Tools
 
