@@ -237,10 +237,11 @@ and started again from the first round at 08:00. The repairs were the same
 (49 cells), and 825 cells beside them gave 2,019 nets to route. The first
 pass stopped again at ``u_bank2.entry_owner[37]/SE``, at 40% of the die
 with 3,837 violations, so the flop lies away from every change. Each stop
-falls in the first pass where the router rips up kept wires around
-violations that the full route had not left. One reading, not checked, is
-that the ECO's full global route gives every net new guides, off which the
-kept wires then lie. The neighbour rule stays, and the route around a
+falls in the first pass, where the router rips up kept wires around the
+violations that it reads at the changes. The ECO's full global route is not
+the cause: the guides of the stopping pin's net (``net21054``, 149 guides)
+and of ``net14743`` are the same before and after it. Why a kept pin there
+has no access point was not found. The neighbour rule stays, and the route around a
 stopping pin is now tried twice before every net is routed again, to bound
 the stage's time. The trial's ECO, finishing stage and sign-off are not part
 of this record.
@@ -254,5 +255,5 @@ of this record.
 - The hold margin was not raised for port inputs, whose gap reached
   -14.9 ps at the 99th percentile.
 - Incremental global routing around the ECO's repairs was not tried again
-  after GRT-0703, and the ECO's guides for unchanged nets were not kept
-  from the routing stage.
+  after GRT-0703.
+- The cause of DRT-1231 at kept pins was not found.
