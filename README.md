@@ -56,7 +56,7 @@ has yet run together, so the figures below still come from run 24 of commit
   to the extraction (`flow/set_rc.tcl`), global route repairs setup with a
   10 ps margin and repairs again after its own reroute, and the ECO works in
   up to two rounds with 5 ps of setup and 3 ps of hold margin, routing only
-  the nets that it changed. On run 24's floorplan the routed database
+  the nets that it changed. In run 27, from run 24's floorplan, the routed database
   reached the ECO at -23.8 ps of setup on 8 endpoints (TNS -61.9 ps) and
   +0.3 ps of hold, against -24.8 ps on 100 endpoints (TNS -460.7 ps) and
   -2.0 ps in run 24, and the ECO changed 49 cells in place of 1,402.
