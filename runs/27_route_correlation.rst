@@ -240,8 +240,10 @@ with 3,837 violations, so the flop lies away from every change. Each stop
 falls in the first pass, where the router rips up kept wires around the
 violations that it reads at the changes. The ECO's full global route is not
 the cause: the guides of the stopping pin's net (``net21054``, 149 guides)
-and of ``net14743`` are the same before and after it. Why a kept pin there
-has no access point was not found. The neighbour rule stays, and the route around a
+and of ``net14743`` are the same before and after it. The router's pin access in the ECO found the same 4,053 pins and 511
+instance patterns as in the routing stage, and both stopping pins keep
+their one preferred access point on M1 through the ECO. Why the router then
+finds no access point for them was not found. The neighbour rule stays, and the route around a
 stopping pin is now tried twice before every net is routed again, to bound
 the stage's time. The trial's ECO, finishing stage and sign-off are not part
 of this record.
