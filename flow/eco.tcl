@@ -196,6 +196,56 @@ foreach net [routed_nets $block] {
         set reroute($name) $net
     }
 }
+
+# The router reads a wire that it had ended at a pin with a patch shorter
+# than 36 nm, with an extension of its own, as a pin without access point
+# (DRT-1231), and stops. Run 27's routed database held 50 such nets,
+# among them both nets at which the ECO's router stopped
+# (u_bank2.entry_owner[37]/SE and u_bank0.be[186]/D, runs/28_eco_patches.rst),
+# and none of the 36,903 pins reached on M2 without such a patch stopped it.
+# Those nets are routed again with the changes.
+proc patch_nets {block} {
+    set nets {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set previous {}
+        set found 0
+        while {!$found} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op == $odb::dbWireDecoder_POINT} {
+                set point [$decoder getPoint]
+                set extended 0
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint_ext] 0 1]
+                set extended 1
+            } else {
+                set previous {}
+                continue
+            }
+            if {[llength $previous]} {
+                lassign $previous x0 y0 extended0
+                lassign $point x1 y1
+                set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                if {$length > 0 && $length < 36 && ($extended || $extended0)} { set found 1 }
+            }
+            set previous [list {*}$point $extended]
+        }
+        if {$found} { lappend nets $net }
+    }
+    return $nets
+}
+set patched 0
+foreach net [patch_nets $block] {
+    if {![info exists reroute([$net getName])]} {
+        set reroute([$net getName]) $net
+        incr patched
+    }
+}
 set destroyed 0
 foreach name [array names reroute] {
     set wire [$reroute($name) getWire]
@@ -206,10 +256,10 @@ foreach name [array names reroute] {
 }
 puts $report ""
 puts $report "Cells new, moved or resized: $changed_insts, with [array size beside] cells beside them"
-puts $report "Nets rerouted: [array size reroute] ($destroyed had wires)"
+puts $report "Nets rerouted: [array size reroute] ($destroyed had wires), $patched of them for their short patches at a pin"
 
 # With nothing changed the routed database stands as it is.
-if {!$changed_insts && ![array size reroute]} {
+if {!$changed_insts && [array size reroute] == $patched} {
     puts $report "The ECO changed nothing"
     close $report
     exit

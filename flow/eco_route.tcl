@@ -62,10 +62,12 @@ proc reroute_all {block} {
 # Changed nets alone
 # -----------------------------------------------------------------------------
 # Every other net keeps its wires, and with them the timing that the round
-# measured. A pin of a kept net can lose its access points beside a new or
-# moved cell, and the router then stops (DRT-1231, seen on a scan-enable pin
-# in run 27). Routing that pin's net again did not help there, since the kept
-# wires of its neighbours block the pin, so the nets of the cell and of its
+# measured. The access points are those that flow/eco.tcl found after its
+# legalization and stored in the database, so the router does not search
+# them again (7 minutes a call in run 27). The router stops with DRT-1231
+# at a kept wire that ends at its pin with a short patch of its own
+# (runs/28_eco_patches.rst); flow/eco.tcl routes those nets again with the
+# changes. Should it still stop so, the nets of the named cell and of its
 # neighbours lose their wires, within a halo that grows by 2 um each time,
 # and the route starts again, up to twice. Where violations remain, the
 # nets named at them are routed again, up to three times. Only then is every
@@ -99,7 +101,7 @@ proc take_up_around {block inst halo} {
 proc route_changes {block report route_args} {
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args -droute_end_iter 8} message]
+        set failed [catch {detailed_route {*}$route_args -no_pin_access -droute_end_iter 8} message]
         set log [utl::teeStringEnd]
         if {!$failed} { return 1 }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]

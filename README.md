@@ -60,10 +60,12 @@ has yet run together, so the figures below still come from run 24 of commit
   reached the ECO at -23.8 ps of setup on 8 endpoints (TNS -61.9 ps) and
   +0.3 ps of hold, against -24.8 ps on 100 endpoints (TNS -460.7 ps) and
   -2.0 ps in run 24, and the ECO changed 49 cells in place of 1,402.
-  Routing only those nets stopped at pins of untouched nets (DRT-1231),
-  also with the nets of the cells within 2 um of each change taken up, so
-  the ECO can still fall back to routing every net. No trial of these
-  changes has reached sign-off.
+  Routing only those nets stopped at pins of untouched nets (DRT-1231).
+  Both such nets end at their pin with a wire patch under 36 nm
+  (`runs/28_eco_patches.rst`); the ECO now routes the 50 nets with such a
+  patch again with its changes, and the router then passed the point where
+  it had stopped. The ECO can still fall back to routing every net. No
+  trial of these changes has reached sign-off.
 - The clock tree (`runs/26_tree_grt.rst`). The upper tree's wide rule of
   runs 20 to 25 never parsed (ODB-1009), so those trees ran at minimum
   width. The tree now has real rules (0.288 um on M7 for the trunk), a
