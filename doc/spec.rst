@@ -1111,13 +1111,16 @@ ECO, each round      5            3            changed nets, estimated
 
 Data slew is repaired with 30% margin before routing and 20% in the ECO,
 because pins over 200 ps of slew read up to 1.44 times worse once extracted
-(run 12). The ECO works in up to two rounds. Each extracts the routed
-database, repairs it, and routes only the nets that the repairs changed and
-the nets of the cells within 2 um of a change, while every other net keeps
-its wires. Where that routing leaves violations
-every net is routed again, and the next round extracts and repairs the
-result. The database that the last round routed is extracted and timed once
-more before it is finished.
+(run 12). The ECO extracts the routed database, repairs it, and routes
+only the nets that the repairs changed, the nets of the cells within 2 um of
+a change and the nets whose wire ends at a pin with a patch under 36 nm,
+while every other net keeps its wires. Where that routing fails or leaves
+violations every net is routed again, and a second round then extracts and
+repairs the result. The database that the last round routed is extracted
+and timed once more before it is finished. The router's first pass sweeps
+the whole die however few nets it routes (19.5 minutes on eight threads in
+run 28, against 20.5 in a full route), so a round that routed only its
+changes is not followed by a second repair.
 
 12. RTL freeze
 ==============

@@ -52,8 +52,10 @@ the DEF finds), both stopping nets among them, and one clock tap net
 On ``5_4_eco_grt_r1.odb`` the wires of the 49 such nets that it holds were
 taken up as well, and ``detailed_route -no_pin_access -droute_end_iter 8``
 was run. The router passed the point where it had stopped twice in run 27,
-and was at 60% of its first pass with 7,019 violations when the change
-below was committed; how the route ended was not yet read then.
+and ended its first pass after 19.5 minutes with 12,323 violations (the
+full route of run 27: 20.5 minutes, 36,584 violations); its second pass was
+at 60% with 6,478 violations when the changes below were committed, and how
+the route ended was not yet read then.
 
 4. Change
 =========
@@ -65,3 +67,6 @@ below was committed; how the route ended was not yet read then.
   ``flow/eco.tcl`` found and stored after its legalization
   (``-no_pin_access``), and keeps its two retries around a stopping pin and
   its fallback to every net.
+- ``flow/flow.mk`` repairs in a second round only after a first round that
+  routed every net again. The first pass alone takes as long as a full
+  route's, so a second repair for a few ps would not fit the run's time.

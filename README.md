@@ -54,9 +54,9 @@ has yet run together, so the figures below still come from run 24 of commit
   databases the global-route estimate spread from the extraction by 11.4 ps
   from endpoint to endpoint. The estimates now use wire RC fitted per layer
   to the extraction (`flow/set_rc.tcl`), global route repairs setup with a
-  10 ps margin and repairs again after its own reroute, and the ECO works in
-  up to two rounds with 5 ps of setup and 3 ps of hold margin, routing only
-  the nets that it changed. In run 27, from run 24's floorplan, the routed database
+  10 ps margin and repairs again after its own reroute, and the ECO repairs
+  with 5 ps of setup and 3 ps of hold margin, routing only the nets that it
+  changed; a second repair round follows only a reroute of every net. In run 27, from run 24's floorplan, the routed database
   reached the ECO at -23.8 ps of setup on 8 endpoints (TNS -61.9 ps) and
   +0.3 ps of hold, against -24.8 ps on 100 endpoints (TNS -460.7 ps) and
   -2.0 ps in run 24, and the ECO changed 49 cells in place of 1,402.
