@@ -52,10 +52,26 @@ the DEF finds), both stopping nets among them, and one clock tap net
 On ``5_4_eco_grt_r1.odb`` the wires of the 49 such nets that it holds were
 taken up as well, and ``detailed_route -no_pin_access -droute_end_iter 8``
 was run. The router passed the point where it had stopped twice in run 27,
-and ended its first pass after 19.5 minutes with 12,323 violations (the
-full route of run 27: 20.5 minutes, 36,584 violations); its second pass was
-at 60% with 6,478 violations when the changes below were committed, and how
-the route ended was not yet read then.
+and routed clean in five passes and 44.3 minutes. From 09:47 the first
+ten threads of run 29 shared the machine, which slowed the second pass.
+
+=========== ======================== ==================================
+Pass        This trial (2,177 nets   Run 27's routing stage (every net)
+            without wires)
+=========== ======================== ==================================
+0           12,323 violations,       36,584, 20.5 min
+            19.5 min
+1           659, 19.2 min            5,142, 29.3 min
+2           307, 3.9 min             3,747, 22.8 min
+3           1, 1.6 min               83, 12.2 min
+4           0                        later passes to 0
+total       44.3 min                 94 min
+=========== ======================== ==================================
+
+Both databases were written as DEF again and each net's routing compared:
+of the 106,359 nets that kept their wires into the route, 106,082 came out
+unchanged and 277 were changed by the router around the new wires. The
+routed database was not extracted or timed.
 
 4. Change
 =========
@@ -70,3 +86,5 @@ the route ended was not yet read then.
 - ``flow/flow.mk`` repairs in a second round only after a first round that
   routed every net again. The first pass alone takes as long as a full
   route's, so a second repair for a few ps would not fit the run's time.
+
+Run 29 is the first full run with these changes.

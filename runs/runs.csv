@@ -74,3 +74,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 27_route,2026-12-27,816c955+,detailed route extracted at the ECO's first round (8 failing endpoints),-23.8,-62,0.3,,0,,,
 27_eco_r1,2026-12-27,816c955+,ECO first-round repairs (49 cells; routing of the changed nets stopped at DRT-1231),5.1,0,3.1,,,,,
 27_tree_f_grt,2026-12-27,816c955+,tree of run 26 F with the changes above on run 27's placement (insertion 314.9 ps skew 70.4 ps),10.1,0,11.9,0,,,,
+28_eco_route,2026-12-27,28eb306,ECO routing of 2177 nets on run 27 first-round repairs with the patched nets taken up (44.3 min; 277 of 106359 kept nets changed),,,,,0,,,
