@@ -76,3 +76,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 27_tree_f_grt,2026-12-27,816c955+,tree of run 26 F with the changes above on run 27's placement (insertion 314.9 ps skew 70.4 ps),10.1,0,11.9,0,,,,
 28_eco_route,2026-12-27,28eb306,ECO routing of 2177 nets on run 27 first-round repairs with the patched nets taken up (44.3 min; 277 of 106359 kept nets changed),,,,,0,,,
 30_tree_grt,2026-12-27,4c0ed2c+,taps split at macros between their sinks: global route stopped with congestion after the stock slew repair (GRT-0116 24 gcells),,,,,,,,
+30_tree_b_grt,2026-12-27,4c0ed2c+,sinks moved to the neighbouring region away from a macro (insertion 316.1 ps skew 72.7 ps; 3 tree pins over 60 ps up to 84.2 ps),,,,0,,,,
