@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. 29_release.rst : clean-checkout make signoff of commit b2bfdd6
+.. ===========================================================================
+
+==================================================
+Run 29: clean-checkout ``make signoff`` of b2bfdd6
+==================================================
+
+One ``make signoff`` from a clean clone of commit b2bfdd6, with an empty
+build folder, on ten threads, from 09:47 UTC on 2026-12-27. Against run 24
+(commit 6274202) the commit carries the three changes of runs 26 to 28: the
+wire RC fitted to run 24's extraction with a 10 ps setup margin and a second
+repair at global route (``runs/27_route_correlation.rst``), the clock tree
+of run 26's variant F (``runs/26_tree_grt.rst``), and an ECO that routes
+only its changes, the nets beside them and the nets with short patches at a
+pin (``runs/28_eco_patches.rst``). The RTL is the one frozen since run 16.
+
+This record was first written while the run was in its ECO stage, at 14:45
+UTC; the sections below give what had been read by then.
+
+Trials of run 30 (four threads, 10:14 to 12:25) and of run 28 (eight
+threads, to 10:02) and a dry run of the CI (10:03 to 10:27) shared the
+machine with it.
+
+1. Stages
+=========
+
+The times are those of the stage logs.
+
+=================== =========== ==============================================
+Stage               Time (min)  Result
+=================== =========== ==============================================
+synthesis           5           98,897 cells
+floorplan           5           222.48 x 139.05 um
+placement           20          WNS -52.6 ps, TNS -597 ps (run 27's figures)
+clock tree          9           200 taps, 1,632 register gates, 546 leaf
+                                buffers; 337.3 ps and 55.7 ps of skew on the
+                                placement estimate
+global route        41          no overflow; setup -11.0 ps after the stock
+                                reroute, +10.1 ps after the second repair,
+                                hold +11.9 ps; insertion 314.9 ps, skew
+                                70.4 ps, 3 tree pins over 60 ps
+detailed route      119         clean after 47 passes: 38,621, 5,286, 4,235,
+                                193 violations after the first four, 3 from
+                                the 18th pass to the 46th
+ECO                 running     see section 2
+=================== =========== ==============================================
+
+2. ECO
+======
+
+The first round read the routed database with its own extraction:
+
+=================================== ========= ========== ========= ======
+Step                                Setup ps  TNS ps     Hold ps   Slews
+=================================== ========= ========== ========= ======
+routed, extracted                   -21.5     -73.8      -15.2     61
+slew and capacitance repaired       -21.5     -62.6      -15.2     12
+setup repaired                      +5.5      0.0        -15.2     12
+hold repaired                       +5.5      0.0        +3.0      12
+=================================== ========= ========== ========= ======
+
+Global route had left +10.1 ps of setup and +11.9 ps of hold on its own
+estimate, so the routed database stood 31.6 ps lower in setup and 27.1 ps
+lower in hold (run 27, without the tree of run 26: 33.8 and 11.1 ps). The
+repairs inserted 25 buffers and resized 4 cells for slew and capacitance on
+35 nets, swapped 8 cells' threshold voltage and added 1 buffer for setup on
+18 endpoints, and added 75 hold buffers: 113 cells new, moved or resized
+(1,402 in run 24). With the 1,591 cells within 2 um of them and 91 nets with
+short patches at a pin, 3,729 nets lost their wires. The router's eight
+passes over them left 24,465, 1,907, 954, 135, 73, 36, 33 and 33
+violations, and its final check 14; the 6 nets at those were taken up and
+routed again.
