@@ -13,7 +13,7 @@ wire RC fitted to run 24's extraction with a 10 ps setup margin and a second
 repair at global route (``runs/27_route_correlation.rst``), the clock tree
 of run 26's variant F (``runs/26_tree_grt.rst``), and an ECO that routes
 only its changes, the nets beside them and the nets with short patches at a
-pin (``runs/28_eco_patches.rst``). The RTL is the one frozen since run 16.
+pin (``runs/28_eco_patches.rst``). The RTL is the one frozen at commit 378e826.
 
 This record was first written while the run was in its ECO stage, at 14:45
 UTC; the sections below give what had been read by then.
