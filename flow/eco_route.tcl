@@ -69,9 +69,13 @@ proc reroute_all {block} {
 # (runs/28_eco_patches.rst); flow/eco.tcl routes those nets again with the
 # changes. Should it still stop so, the nets of the named cell and of its
 # neighbours lose their wires, within a halo that grows by 2 um each time,
-# and the route starts again, up to twice. Where violations remain, the
-# nets named at them are routed again, up to three times. Only then is every
-# net routed again.
+# and the route starts again, up to twice. The router gets the routing
+# stage's 64 passes: every new call sweeps the whole die again in its first
+# two passes (13 and 12 minutes for 6 nets in run 29), while passes with a
+# few dozen violations take under a minute. Run 29's ECO stopped after 8
+# passes at 33 violations, and two calls for the 6 nets named at them left 26.
+# Where violations remain after 64 passes, the nets named at them are routed
+# again, up to three times. Only then is every net routed again.
 
 # Signal nets of a cell and of the cells within halo um of it in its row and
 # the rows above and below lose their wires.
@@ -101,7 +105,7 @@ proc take_up_around {block inst halo} {
 proc route_changes {block report route_args} {
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args -no_pin_access -droute_end_iter 8} message]
+        set failed [catch {detailed_route {*}$route_args -no_pin_access -droute_end_iter 64} message]
         set log [utl::teeStringEnd]
         if {!$failed} { return 1 }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
