@@ -15,8 +15,12 @@ of run 26's variant F (``runs/26_tree_grt.rst``), and an ECO that routes
 only its changes, the nets beside them and the nets with short patches at a
 pin (``runs/28_eco_patches.rst``). The RTL is the one frozen at commit 378e826.
 
-This record was first written while the run was in its ECO stage, at 14:45
-UTC; the sections below give what had been read by then.
+The run did not end. Its ECO took two further router calls for the few
+nets left at violations, each of which swept the whole die again, and at
+15:02 it was stopped in the second of them, because the rest of the run
+(the ECO's last timing, finishing, views, ``signoff run`` and the project's
+checks, about 80 minutes in run 24) could no longer end within the
+session. No sign-off ran, so this run gives no verdict.
 
 Trials of run 30 (four threads, 10:14 to 12:25) and of run 28 (eight
 threads, to 10:02) and a dry run of the CI (10:03 to 10:27) shared the
@@ -43,7 +47,10 @@ global route        41          no overflow; setup -11.0 ps after the stock
 detailed route      119         clean after 47 passes: 38,621, 5,286, 4,235,
                                 193 violations after the first four, 3 from
                                 the 18th pass to the 46th
-ECO                 running     see section 2
+ECO                 stopped     after 113 minutes (extraction 2,
+                                repairs and their global route 20, routing
+                                91 until the stop), in its third router
+                                call, see section 2
 =================== =========== ==============================================
 
 2. ECO
@@ -69,5 +76,39 @@ repairs inserted 25 buffers and resized 4 cells for slew and capacitance on
 (1,402 in run 24). With the 1,591 cells within 2 um of them and 91 nets with
 short patches at a pin, 3,729 nets lost their wires. The router's eight
 passes over them left 24,465, 1,907, 954, 135, 73, 36, 33 and 33
-violations, and its final check 14; the 6 nets at those were taken up and
-routed again.
+violations, and its final check 14, in 54.1 minutes. The 6 nets at those
+14 were then taken up and routed again in a new router call, whose passes
+left 321, 55, 39, 30, 29, 29, 26 and 26 violations in 29.2 minutes, and the
+6 nets at those were taken up for a third call, which was stopped in its
+first pass.
+
+The passes of a call took, in minutes:
+
+=========== ===== ===== ===== ===== ===== ===== ===== ===== ============
+Call        0     1     2     3     4     5     6     7     final check
+=========== ===== ===== ===== ===== ===== ===== ===== ===== ============
+first       18.5  17.7  6.9   4.1   0.8   0.8   0.3   0.3   4.6
+second      13.1  12.0  0.4   0.3   0.2   0.2   1.5   0.2   1.2
+=========== ===== ===== ===== ===== ===== ===== ===== ===== ============
+
+A new call sweeps the whole die in its first two passes, 25 minutes for 6
+nets, while a pass with a few dozen violations takes under a minute. The
+routing stage of the same run needed 47 passes, 3 violations standing from
+the 18th to the 46th. The ECO's eight passes a call therefore ended its
+first call too early and paid for each retry with a new sweep.
+
+3. Not done
+===========
+
+- No finishing, views, ``signoff run`` or project check ran, so no item of
+  signoff/pending changed and the README's figures stay those of run 24.
+- The ECO's routed result was not extracted or timed in this run; run 31
+  routes the same first-round database with the change below.
+
+4. Change
+=========
+
+``flow/eco_route.tcl`` gives the changed nets the routing stage's 64 passes
+in one router call (commit d0b1adf). Its retries for the nets at violations
+and its fallback to every net remain for a route that ends with violations
+after 64 passes.

@@ -77,3 +77,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 28_eco_route,2026-12-27,28eb306,ECO routing of 2177 nets on run 27 first-round repairs with the patched nets taken up (44.3 min; 277 of 106359 kept nets changed),,,,,0,,,
 30_tree_grt,2026-12-27,4c0ed2c+,taps split at macros between their sinks: global route stopped with congestion after the stock slew repair (GRT-0116 24 gcells),,,,,,,,
 30_tree_b_grt,2026-12-27,4c0ed2c+,sinks moved to the neighbouring region away from a macro (insertion 316.1 ps skew 72.7 ps; 3 tree pins over 60 ps up to 84.2 ps),,,,0,,,,
+29_grt,2026-12-27,b2bfdd6,global route of the release run (insertion 314.9 ps skew 70.4 ps; 3 tree pins over 60 ps),10.1,0,11.9,0,,,,
+29_route,2026-12-27,b2bfdd6,detailed route extracted at the ECO first round (47 passes),-21.5,-74,-15.2,,0,,,
+29_eco_r1,2026-12-27,b2bfdd6,ECO first-round repairs (113 cells; routing stopped in its third call),5.5,0,3.0,,,,,
