@@ -46,9 +46,27 @@ that remain open, each after at least three attempts, are:
 - the project's clock-slew check, 17 clock-network pins over 60 ps at SS, worst
   77.3 ps at a leaf-buffer input, after four attempts.
 
-Main now carries three changes made after run 24 that no `make signoff`
-has yet run together, so the figures below still come from run 24 of commit
-6274202 unless another source is named:
+Run 29 (`runs/29_release.rst`) was a clean-checkout `make signoff` of
+commit b2bfdd6, which carries the three changes below, on ten threads. It
+did not end: it was stopped in its ECO after 5 hours 15 minutes, so it gave
+no sign-off verdict, and the figures in the table below still come from run
+24 of commit 6274202 unless another source is named. Up to the ECO it read:
+
+- global route without overflow, +10.1 ps of setup and +11.9 ps of hold on
+  its estimate, 314.9 ps of clock insertion and 70.4 ps of skew, with three
+  leaf-buffer inputs over 60 ps (up to 100.9 ps) at the south edge;
+- detailed route clean after 47 passes in 119 minutes;
+- the routed database, extracted, at -21.5 ps of setup (TNS -73.8 ps) and
+  -15.2 ps of hold, which the ECO's first round repaired to +5.5 and
+  +3.0 ps on its estimate with 113 changed cells (1,402 in run 24).
+
+Its ECO then routed the 3,729 nets around those changes in eight passes,
+left 14 violations, and for each retry the router swept the whole die again
+(25 minutes for 6 nets). Main now gives that route the routing stage's 64
+passes in one call (d0b1adf); run 31 routes run 29's first-round database so.
+
+The changes that run 29 carried, and the ECO changes made during and after
+it, which no `make signoff` has yet run to the end:
 
 - Wire RC and margins (`runs/27_route_correlation.rst`). On run 24's
   databases the global-route estimate spread from the extraction by 11.4 ps
@@ -119,22 +137,26 @@ session, the ECO as a stage of `make signoff`, hold at every corner, the
 port budgets, IR drop, data slew at sign-off, the hand-off views with their
 read-back, and the pin order, BIST map and integration notes. Open:
 
-- setup at SS: run 24 missed by 5.2 ps after the ECO's reroute of every
-  net. The changed flow reaches the ECO with 8 failing endpoints and 49
-  changes (run 27), but its routing of the changed nets alone stops with
-  DRT-1231 at untouched pins, and the worst routed endpoint (`dc3_poison`, a port output)
-  lost at least 34 ps from global route to extraction;
+- setup and hold at SS and FF: run 24 missed setup by 5.2 ps after the
+  ECO's reroute of every net. Run 29 reached the ECO at -21.5 ps of setup
+  and -15.2 ps of hold on 113 cells' worth of repair, and its routing of
+  the changed nets did not end (see above); the worst routed endpoint of
+  run 27 (`dc3_poison`, a port output) lost at least 34 ps from global
+  route to extraction, which was not read;
 - clock insertion and skew: the changed tree meets both at global route
-  (runs 26 and 27) and has not been routed in detail. Twelve review
-  findings on it are open (design review, section 7);
+  (314.9 and 70.4 ps in run 29) and has not been extracted after detailed
+  routing. Twelve review findings on it are open (design review,
+  section 7);
 - clock slew: 17 tree pins over 60 ps at SS and one flop at TT in run 24.
-  The changed tree leaves one to three tree pins over 60 ps at global
-  route, at the root input in run 26 and at three leaf-buffer inputs on the
-  south edge in run 27.
+  The changed tree leaves three leaf-buffer inputs over 60 ps at global
+  route (run 29), on two taps that drive sinks on both sides of a register
+  file of `u_replay`. Splitting those taps at the macro overflowed global
+  route by one or two tracks, and moving the sinks to the next region
+  left three pins at up to 84.2 ps (`runs/30_tree_macro_split.rst`).
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement; a clean-clone run of commit f8f5da5 took 23 minutes on a
-machine shared with a routing trial.
+global placement; a clean-clone run of commit 4c0ed2c took 24 minutes on a
+machine shared with run 29.
 
 ## Tools
 
