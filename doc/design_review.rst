@@ -756,8 +756,9 @@ nodes BUFx24 and the taps BUFx16f, splits the register gates within 15 um
 and leads ``axi_clk`` by 55 ps on the placement estimate. Sections 9 and
 11.7 of the changed plan were reviewed against the requirements alone,
 without the RTL, the scripts or the run records. The state column gives what
-runs 26 and 27 measured at global route. None of these trees has yet been
-routed in detail.
+runs 26 and 27 measured at global route and, where it was read, what run 29
+measured on its routed database before the ECO; no run with this tree has
+reached sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -781,9 +782,9 @@ routed in detail.
        wire at its own layer and width, and set the routed-spread margin
        from measured gaps.
      - ``check-clock-tree`` on the extracted routed tree at SS
-     - Open: 316.7 ps and 48.3 ps of skew from the global routes (run 26,
-       variant F), against 330.1 ps on the placement estimate. Section 11.7
-       is not yet rewritten.
+     - Open: 314.9 ps and 70.4 ps of skew from the global routes, but
+       353.9 ps and 85.8 ps routed and extracted before the ECO (run 29).
+       Section 11.7 is not yet rewritten.
    * - CW-2
      - The plan's figures do not add up to 80 ps of skew with macro pins
      - A macro lead of up to 40 ps and a register spread of 46 ps give
@@ -792,8 +793,8 @@ routed in detail.
      - Fix the lead with a tolerance, derive the register window from it,
        and trim taps and nodes by load after placement.
      - ``check-clock-tree`` at SS and FF with lead and spread apart
-     - Open: 48.3 ps from the global routes (run 26, variant F), not yet
-       routed in detail
+     - Open: 85.8 ps routed and extracted before the ECO, the flops at
+       284.8 to 353.9 ps and the macro pins at 268.2 to 295.4 ps (run 29)
    * - CW-3
      - The quarter nets get no repeater and depend on the wide rule for
        their slew
@@ -803,9 +804,9 @@ routed in detail.
      - Place repeaters by the global-routed length of the whole net, and
        estimate each node's slew from the global routes.
      - ``check-clock-slew`` and sign-off clock slew at every corner
-     - Open: one tree pin over 60 ps from the global routes (the root
-       input, 78.8 ps, run 26 variant F), where a trunk net ran onto M2
-       and M3
+     - Open: three tree pins over 60 ps from the global routes, but 47
+       at SS routed and extracted (run 29), worst 122.2 ps at the last-node
+       inputs on the east quarter nets, whose wide wires ran on M4 and M5
    * - CW-4
      - The trunk rule widens one direction only, and nothing keeps tree
        nets on M4 to M7
@@ -862,8 +863,8 @@ routed in detail.
        SS and FF.
      - Sign-off setup at SS and hold at FF on every crossing, and the
        crossing offsets of ``check-clock-tree``
-     - Open: offsets -45.1 to 48.2 ps from the global routes (run 26,
-       variant F)
+     - Open: offsets -49.2 to 84.0 ps routed and extracted before the ECO
+       (run 29), over the check's 80 ps
    * - CW-9
      - Scan shift paths across branches are not covered
      - A chain of about 771 flops that links flops in both halves needs 45

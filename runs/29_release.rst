@@ -97,7 +97,51 @@ routing stage of the same run needed 47 passes, 3 violations standing from
 the 18th to the 46th. The ECO's eight passes a call therefore ended its
 first call too early and paid for each retry with a new sweep.
 
-3. Not done
+3. The routed tree
+==================
+
+After the run was stopped, ``check-clock-tree`` was run on its routed
+database before the ECO (``5_3_fillcell.odb``) with the ECO's first
+extraction of it (``5_4_eco_r1.spef``), at SS in ``func``:
+
+=============================== ============ ============ ============
+Figure (ps)                     Run 29,      Run 29,      Run 24,
+                                global       routed,      final
+                                routes       extracted
+=============================== ============ ============ ============
+insertion (limit 350)           314.9        353.9        392.8
+skew, macro pins in (limit 80)  70.4         85.8         90.6
+=============================== ============ ============ ============
+
+The flops arrive at 284.8 to 353.9 ps (mean 319.5), the 36 macro clock pins
+at 268.2 to 295.4 ps (mean 280.1) and the register gates at 238.5 to
+324.6 ps. The latest flop is ``u_bank2.entry_tag[148]``, the earliest macro
+pin ``u_cq1.u_rf_data2.u_macro/wclk``. ``axi_clk`` arrives at 259.0 to
+262.2 ps; its pairs with ``clk`` see offsets of -49.2 to -27.4 ps one way
+and 27.4 to 84.0 ps the other, over the check's 80 ps at
+``u_csr.drain_hwm[1]`` to ``u_drain.issue_owner[5]``. The routed tree thus
+arrives 39.0 ps after its figure from the global routes, where run 24's
+tree stood within 3 ps of its own (395.4 ps at global route, 392.8 ps
+final), and misses the insertion limit by 3.9 ps and the skew limit by
+5.8 ps. Where those 39 ps arise, by stage, was not read; the wide rules of
+this tree are its main difference from run 24's.
+
+``check-clock-slew`` on the same database and extraction, in ``func``
+only, found 47 clock-network pins over 60 ps at SS (worst 122.2 ps) and 44
+at FF (worst 130.8 ps), against three at global route (worst 100.9 ps). The
+worst ten at SS are the inputs of the last nodes and a macro tap on the
+east quarter nets: ``clk_node_0_4_6_0`` to ``_3`` at 121.5 to 122.2 ps,
+``clk_macro_tap_7`` at 108.7 ps, ``clk_node_0_4_4_0`` to ``_2`` at 106.2 to
+106.8 ps and ``clk_node_0_4_2_1`` and ``_2`` at 98.3 and 98.5 ps; global
+route had read those last-node inputs at 53 to 58 ps. The quarter net
+``clk_node_1_4_4_net`` (a BUFx24 at (165.0, 103.4) um with 15 loads over
+about 62 x 38 um) carries the wide rule and was routed with 79.5 um on M5,
+37.6 um on M4, 24.2 um on M6, none on M7 and 17.7 um on M2 and M3, as read
+from the routed DEF. This is the case of review finding CW-3: the quarter
+nets have no repeater and rely on the wide rule for their slew. Why the
+extracted slew is twice the global-route estimate was not read.
+
+4. Not done
 ===========
 
 - No finishing, views, ``signoff run`` or project check ran, so no item of
@@ -105,7 +149,7 @@ first call too early and paid for each retry with a new sweep.
 - The ECO's routed result was not extracted or timed in this run; run 31
   routes the same first-round database with the change below.
 
-4. Change
+5. Change
 =========
 
 ``flow/eco_route.tcl`` gives the changed nets the routing stage's 64 passes

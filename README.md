@@ -144,13 +144,16 @@ read-back, and the pin order, BIST map and integration notes. Open:
   run 27 (`dc3_poison`, a port output) lost at least 34 ps from global
   route to extraction, which was not read;
 - clock insertion and skew: the changed tree meets both at global route
-  (314.9 and 70.4 ps in run 29) and has not been extracted after detailed
-  routing. Twelve review findings on it are open (design review,
-  section 7);
+  (314.9 and 70.4 ps in run 29), but routed and extracted before the ECO
+  it reads 353.9 and 85.8 ps (run 29; 392.8 and 90.6 ps in run 24), 39 ps
+  later than its global routes. Twelve review findings on it are open
+  (design review, section 7);
 - clock slew: 17 tree pins over 60 ps at SS and one flop at TT in run 24.
-  The changed tree leaves three leaf-buffer inputs over 60 ps at global
-  route (run 29), on two taps that drive sinks on both sides of a register
-  file of `u_replay`. Splitting those taps at the macro overflowed global
+  Run 29's routed tree has 47 pins over 60 ps at SS, worst 122.2 ps at the
+  last-node inputs of the east quarter nets, which carry no repeater (review
+  finding CW-3). At global route it left three leaf-buffer inputs over
+  60 ps, on two taps that drive sinks on both sides of a register file of
+  `u_replay`. Splitting those taps at the macro overflowed global
   route by one or two tracks, and moving the sinks to the next region
   left three pins at up to 84.2 ps (`runs/30_tree_macro_split.rst`).
 
