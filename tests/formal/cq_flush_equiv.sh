@@ -13,7 +13,10 @@ fail() {
 
 variant=${1:-drawn}
 work=${FORMAL_WORK:-build/formal}/cq_flush_$variant
-timeout_seconds=${FORMAL_TIMEOUT:-900}
+# Unloaded the proof takes 5 to 8 minutes. A clean-clone run of the CI on a
+# machine shared with a 14-thread routing run reached no verdict within
+# 900 s, so the limit is 1800 s; a time-out still fails.
+timeout_seconds=${FORMAL_TIMEOUT:-1800}
 here=tests/formal
 
 case $variant in
