@@ -80,3 +80,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 29_grt,2026-12-27,b2bfdd6,global route of the release run (insertion 314.9 ps skew 70.4 ps; 3 tree pins over 60 ps),10.1,0,11.9,0,,,,
 29_route,2026-12-27,b2bfdd6,detailed route extracted at the ECO first round (47 passes),-21.5,-74,-15.2,,0,,,
 29_eco_r1,2026-12-27,b2bfdd6,ECO first-round repairs (113 cells; routing stopped in its third call),5.5,0,3.0,,,,,
+31_eco_route,2026-12-27,d0b1adf,run 29 ECO first-round database routed in one call of 64 passes (41.7 min; clean) then extracted,-314.6,-1820,-15.9,,0,,,

@@ -63,7 +63,13 @@ no sign-off verdict, and the figures in the table below still come from run
 Its ECO then routed the 3,729 nets around those changes in eight passes,
 left 14 violations, and for each retry the router swept the whole die again
 (25 minutes for 6 nets). Main now gives that route the routing stage's 64
-passes in one call (d0b1adf); run 31 routes run 29's first-round database so.
+passes in one call (d0b1adf). Run 31 routed run 29's first-round database
+so, clean in 41.7 minutes, but its extraction read -314.6 ps of setup and
+-15.9 ps of hold (`runs/31_eco_route.rst`): the worst path runs through an
+88 um net beside the changes that came out at 54.0 fF and 425.8 ps of
+slew. Routing only the ECO's changes therefore still has an open fault,
+whose cause was not read, and a release run with this ECO would not sign
+off.
 
 The changes that run 29 carried, and the ECO changes made during and after
 it, which no `make signoff` has yet run to the end:
