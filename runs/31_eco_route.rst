@@ -46,9 +46,11 @@ net ``_045577_`` drives four loads, one of them the buffer ``place16472``
 88 um west at (114.2, 99.9) um. The extraction gives that net 54.0 fF and
 425.8 ps of slew, and ``place16472`` then takes 558.1 ps. The net and its
 loads are the same in run 29's routed database, where the worst setup was
--21.5 ps. How the ECO's global route and router changed that net's wire,
-and why hold came back to its figure from before the repairs, was not read
-in this session.
+-21.5 ps, but the ECO took up its wire and routed it again: the wire's
+length, summed from the database, is 119.3 um there and 383.2 um here.
+Whether the ECO's global route or the router made that detour, how many
+other rerouted nets grew so, and why hold came back to its figure from
+before the repairs, was not read in this session.
 
 3. Result
 =========
