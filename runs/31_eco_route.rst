@@ -48,9 +48,15 @@ net ``_045577_`` drives four loads, one of them the buffer ``place16472``
 loads are the same in run 29's routed database, where the worst setup was
 -21.5 ps, but the ECO took up its wire and routed it again: the wire's
 length, summed from the database, is 119.3 um there and 383.2 um here.
-Whether the ECO's global route or the router made that detour, how many
-other rerouted nets grew so, and why hold came back to its figure from
-before the repairs, was not read in this session.
+The detour is already in the ECO's global route: summed over its guides,
+the net had about 119 um in run 29's global route (68.4 um of it on M6) and
+about 387 um in the ECO's (83.2 um on M2, 238.8 um on M3, 1.7 um on M6).
+The ECO's global route plans every net again on a database whose kept nets
+still hold their wires. That those wires also take up the upper layers'
+capacity, so that the nets to be routed fall to M2 and M3, is a reading of
+these figures and was not checked. How many other rerouted nets grew so,
+and why hold came back to its figure from before the repairs, was not read
+in this session.
 
 3. Result
 =========
