@@ -67,7 +67,9 @@ passes in one call (d0b1adf). Run 31 routed run 29's first-round database
 so, clean in 41.7 minutes, but its extraction read -314.6 ps of setup and
 -15.9 ps of hold (`runs/31_eco_route.rst`): the worst path runs through an
 88 um net that came out at 54.0 fF and 425.8 ps of
-slew, because the ECO routed it again at 383.2 um (119.3 um before).
+slew, because the ECO routed it again at 383.2 um (119.3 um before); the
+detour is already in the ECO's global route, which plans every net again
+while the kept nets hold their wires.
 Routing only the ECO's changes therefore still has an open fault,
 whose cause was not read, and a release run with this ECO would not sign
 off.
