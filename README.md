@@ -70,9 +70,9 @@ so, clean in 41.7 minutes, but its extraction read -314.6 ps of setup and
 slew, because the ECO routed it again at 383.2 um (119.3 um before); the
 detour is already in the ECO's global route, which plans every net again
 while the kept nets hold their wires.
-Routing only the ECO's changes therefore still has an open fault,
-whose cause was not read, and a release run with this ECO would not sign
-off.
+Why that global route moves such nets to M2 and M3 was not checked.
+Routing only the ECO's changes therefore still has an open fault, and a
+release run with this ECO would not sign off.
 
 The changes that run 29 carried, and the ECO changes made during and after
 it, which no `make signoff` has yet run to the end:
