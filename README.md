@@ -167,8 +167,8 @@ read-back, and the pin order, BIST map and integration notes. Open:
   left three pins at up to 84.2 ps (`runs/30_tree_macro_split.rst`).
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement; a clean-clone run of commit 4c0ed2c took 24 minutes on a
-machine shared with run 29.
+global placement; a clean-clone run of commit c35c884 took 16 minutes on a
+machine shared with the end of run 31.
 
 ## Tools
 
