@@ -4,7 +4,7 @@
 
 # The flow sources this hook inside a procedure, so what build_node shares
 # with it is declared global.
-global region_sinks region_width region_height core node_master quarter_master tap_master tap_size node_fanout branch_limit
+global macro_boxes region_sinks region_width region_height core node_master quarter_master tap_master tap_size node_fanout branch_limit
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -12,9 +12,7 @@ set dbu   [$block getDefUnits]
 
 source [file join [file dirname [info script]] set_rc.tcl]
 
-# Clock wires are estimated with M5. The placement estimate does not see the
-# wide rules of the upper tree (end of this file), so it comes out about 30 ps
-# later than the global routes (run 26).
+# Clock wires are estimated with M5, at its minimum width, as extracted.
 set_wire_rc -clock -layer M5
 
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
@@ -191,9 +189,9 @@ utl::info FLW 969 [format "%d register clock gates split into %d, %d leaf buffer
 # H-tree
 # -----------------------------------------------------------------------------
 # The core is cut into 8 x 8 tap regions of about 27 x 17 um. From the
-# middle of the core the root drives the middles of the west and east halves,
-# these the middles of their quarters, and each node below drives the
-# middles of the four quarters of its region, so every tap region lies at
+# middle of the core the root drives the middles of the four quadrants, and
+# each node below drives the middles of the four quarters of its region,
+# so every tap region lies at
 # the same wire distance from the root. Each tap drives the gates and leaf
 # buffers of its region, split over more taps where they are many, and
 # stands in the middle of its group; the last node is doubled where it would
@@ -205,10 +203,11 @@ utl::info FLW 969 [format "%d register clock gates split into %d, %d leaf buffer
 # net each of 109 and 108 um; routed around congestion to 269 and up to
 # 240 um, they reached 140 to 148 ps of slew and cost about 46 ps each. The
 # repeaters come at the same levels on every path, so the tree stays
-# balanced. On the wide wires of clk_wide the quarter nodes drive their 44 um
-# branches without repeaters, as BUFx24, which holds its slew under the
-# last nodes and macro taps of a quarter (up to about 50 fF). The root's
-# branches keep theirs, because they cross the crowded middle band.
+# balanced. Runs 26 to 29 left the quarter nodes' 44 um branches without
+# repeaters on wide wires; the extraction gives a wide wire the resistance
+# of a minimum-width one (below), and run 29's routed quarter nets reached
+# 122.2 ps of slew at the last nodes. With 40 um every branch below the root
+# and the quarter nodes has a repeater (run 32).
 
 set tap_size     16
 # Run 19's last nodes drove up to twelve taps over 54 x 34 um, and their tap
@@ -216,7 +215,7 @@ set tap_size     16
 # node and the wide wires below, run 20's trial left 9 tree pins over 60 ps
 # at global route instead of 58, and took skew from 104.0 to 88.4 ps.
 set node_fanout  6
-set branch_limit [expr {50.0 * $dbu}]
+set branch_limit [expr {40.0 * $dbu}]
 set columns     8
 set core [$block getCoreArea]
 set region_width  [expr {double([$core dx]) / $columns}]
@@ -229,6 +228,40 @@ foreach sink $top_sinks {
     set row    [expr {min($columns - 1, max(0, int(($y - [$core yMin]) / $region_height)))}]
     lappend region_sinks($column,$row) $sink
     $iterm disconnect
+}
+
+# A region's sinks split at every macro that stands between them, so that no
+# tap drives sinks on both sides of a macro. In run 27 a tap east of
+# u_replay.u_rf_record1 drove a leaf buffer west of it, and global routing
+# took that net 40 um north round the macro (guide 4.2 times the spanning
+# tree, 100.9 ps at the leaf's input). Run 30 tried this split with the wide
+# rules and global route overflowed near u_cq2's register files; on the
+# spaced minimum-width rules below it ended without overflow and left no
+# clock pin over 60 ps (run 32, variant D).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc macro_sides {sinks} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        set west {}
+        set east {}
+        set beside 0
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            if {$y >= $y0 && $y <= $y1 && $x < $x0} { set beside [expr {$beside | 1}] }
+            if {$y >= $y0 && $y <= $y1 && $x > $x1} { set beside [expr {$beside | 2}] }
+            if {$x < ($x0 + $x1) / 2} { lappend west $sink } else { lappend east $sink }
+        }
+        if {$beside == 3} {
+            return [concat [macro_sides $west] [macro_sides $east]]
+        }
+    }
+    return [list $sinks]
 }
 
 # Whether a tap region of the width by height from (column, row) has a sink.
@@ -246,7 +279,7 @@ proc region_has_sinks {column row width height} {
 # input_net. The cuts list the splits still to come, from x, y and xy. It
 # returns the number of taps below.
 proc build_node {column row width height cuts input_net} {
-    global region_sinks region_width region_height core node_master quarter_master tap_master tap_size node_fanout branch_limit
+    global macro_boxes region_sinks region_width region_height core node_master quarter_master tap_master tap_size node_fanout branch_limit
     if {![region_has_sinks $column $row $width $height]} { return 0 }
     set x [expr {[$core xMin] + ($column + $width / 2.0) * $region_width}]
     set y [expr {[$core yMin] + ($row + $height / 2.0) * $region_height}]
@@ -286,12 +319,13 @@ proc build_node {column row width height cuts input_net} {
             set tap_column [expr {$column + $dx}]
             set tap_row    [expr {$row + $dy}]
             if {![info exists region_sinks($tap_column,$tap_row)]} continue
-            set sinks $region_sinks($tap_column,$tap_row)
-            set count [expr {int(ceil([llength $sinks] / double($tap_size)))}]
             set index 0
-            foreach group [sink_groups $sinks [expr {int(ceil([llength $sinks] / double($count)))}] [expr {1 << 30}]] {
-                lappend taps [list $tap_column $tap_row $index $group]
-                incr index
+            foreach sinks [macro_sides $region_sinks($tap_column,$tap_row)] {
+                set count [expr {int(ceil([llength $sinks] / double($tap_size)))}]
+                foreach group [sink_groups $sinks [expr {int(ceil([llength $sinks] / double($count)))}] [expr {1 << 30}]] {
+                    lappend taps [list $tap_column $tap_row $index $group]
+                    incr index
+                }
             }
         }
     }
@@ -316,7 +350,13 @@ proc build_node {column row width height cuts input_net} {
 # -----------------------------------------------------------------------------
 # The clk pin sits at the southwest corner. Buffers at most 90 um apart carry
 # the clock to the middle of the core, where the root of the H-tree stands.
-# On the wide trunk rule below two stages are faster than three.
+#
+# The root drives the middles of the four quadrants, through a repeater
+# each, and those the middles of their quarters (cuts xy xy xy). With the
+# west and east halves as a level of their own (x y xy xy, runs 17 to 29)
+# the global routes gave 357.3 ps of insertion once estimated with the
+# extraction's resistance; without that level, 341.9 ps (run 32, variants A
+# and C).
 
 set trunk_step 90.0
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -333,7 +373,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     set y [expr {($pin_y + $share * ($root_y - $pin_y)) * $dbu}]
     set net [[[new_buffer $trunk_master clk_trunk_$stage $x $y $net] findITerm Y] getNet]
 }
-set taps [build_node 0 0 $columns $columns {x y xy xy} $net]
+set taps [build_node 0 0 $columns $columns {xy xy xy} $net]
 
 set placed 0
 foreach name [array names region_sinks] { incr placed [llength $region_sinks($name)] }
@@ -412,13 +452,20 @@ utl::info FLW 979 "[llength $macro_gates] macro clock gates on $macro_taps macro
 # or a *N multiple. The rule of runs 20 to 25 was written as M4:2X, which
 # create_ndr does not parse (ODB-1009), so those trees kept minimum-width
 # wires. The width tables of M4 to M7 allow 0.024 or 0.12 um and up on M4
-# and M5 and 0.032 or 0.16 um and up on M6 and M7, with 0.072 um spacing
-# beside a wide wire, so no 2X width exists. The trunk gets 0.288 um on M7,
-# the widest wire whose tracks still fit a routing cell of the global router
-# with room to spare, and the nodes and repeaters the narrowest wide wire.
-# The port net rides with the trunk.
-create_ndr -name clk_trunk -width {M4:M5 0.12 M6 0.16 M7 0.288} -spacing {M4:M7 0.072}
-create_ndr -name clk_wide  -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+# and M5 and 0.032 or 0.16 um and up on M6 and M7.
+#
+# Runs 26 to 29 routed the trunk at 0.288 um on M7 and the nodes and
+# repeaters at 0.12 and 0.16 um. The extraction rules of the kit (and of
+# sign-off) hold one width a layer, the minimum, and the extracted
+# resistance of a wire does not fall with its width: run 29's first trunk
+# net, routed at 0.12 um on M4 and M5, extracted at 2,051.8 ohm where the
+# global-route estimate, which divides by the width, gave 526.7 ohm. The
+# routed tree therefore arrived 39 ps after its global routes (353.9 against
+# 314.9 ps). The rules keep the minimum width, so that the estimates read
+# what sign-off reads, and the spacing of 0.072 um beside the wire, which
+# lowers its coupling (run 32). The port net rides with the trunk.
+create_ndr -name clk_trunk -width {M4:M5 0.024 M6:M7 0.032} -spacing {M4:M7 0.072}
+create_ndr -name clk_wide  -width {M4:M5 0.024 M6:M7 0.032} -spacing {M4:M7 0.072}
 
 set trunk_nets [list [$clock_net getName]]
 set wide_nets {}
