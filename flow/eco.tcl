@@ -147,9 +147,12 @@ check_placement -verbose
 # Reroute what changed
 # -----------------------------------------------------------------------------
 
+# Nets of new, moved or resized cells, and nets whose pins changed (replan),
+# and the nets taken up beside them are routed again.
 set changed_insts 0
 set changed {}
 array set reroute {}
+array set replan {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists inst_before($name)] && $inst_before($name) eq [inst_signature $inst]} continue
@@ -157,7 +160,10 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { set reroute([$net getName]) $net }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            set reroute([$net getName]) $net
+            set replan([$net getName]) 1
+        }
     }
 }
 
@@ -194,6 +200,7 @@ foreach net [routed_nets $block] {
     set name [$net getName]
     if {![info exists net_before($name)] || $net_before($name) ne [net_signature $net]} {
         set reroute($name) $net
+        set replan($name) 1
     }
 }
 
@@ -246,17 +253,46 @@ foreach net [patch_nets $block] {
         incr patched
     }
 }
+# Length of a net's wire in dbu, summed over its segments
+proc wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set previous {}
+    while 1 {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+        } else {
+            if {$op != $odb::dbWireDecoder_VIA && $op != $odb::dbWireDecoder_TECH_VIA} { set previous {} }
+            continue
+        }
+        if {[llength $previous]} {
+            incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+    }
+    return $length
+}
 set destroyed 0
+set clock_nets 0
+array set wire_before {}
 foreach name [array names reroute] {
-    set wire [$reroute($name) getWire]
+    set net $reroute($name)
+    if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
+        set wire_before($name) [expr {[wire_length $wire] / double($dbu)}]
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
 puts $report ""
 puts $report "Cells new, moved or resized: $changed_insts, with [array size beside] cells beside them"
-puts $report "Nets rerouted: [array size reroute] ($destroyed had wires), $patched of them for their short patches at a pin"
+puts $report "Nets rerouted: [array size reroute] ($destroyed had wires), $patched of them for their short patches at a pin, $clock_nets of them clock nets"
 
 # With nothing changed the routed database stands as it is.
 if {!$changed_insts && [array size reroute] == $patched} {
@@ -265,12 +301,95 @@ if {!$changed_insts && [array size reroute] == $patched} {
     exit
 }
 
-# Global routing, with the flow's layers and capacities, plans the nets that
-# lost their wires. Incremental global routing through the repairs stopped
-# with GRT-0703 on a resized cell (run 27).
+# Global routing plans only the nets whose guides do not cover their pins.
+# The others keep the guides that the flow's global route gave them. In run 31 the ECO planned every net without a wire again
+# (3,729), and the worst path then ran through such a net, untouched by the
+# repairs, that was planned at about 387 um, mostly on M2 and M3, where it
+# had been routed at 119.3 um, mostly on M6 (runs/31_eco_route.rst).
+#
+# The kept wires take their tracks out of the global router's capacity
+# (its resources on M6 fell from 741,040 to 408,474 in run 29's ECO), and the
+# flow's layer adjustments would take their share again from what is left,
+# down to routing cells of no capacity where run 29's global route had
+# filled a layer. The reserve that the adjustments keep for the detailed
+# router is spent in the kept wires, so the ECO plans on the free tracks
+# without adjustment. Incremental global routing through the repairs
+# stopped with GRT-0703 on a resized cell (run 27).
 source flow/global_route.tcl
+foreach layer {M2 M3 M4 M5 M6 M7} { set_global_routing_layer_adjustment $layer 0 }
+#
+# A net in replan keeps its guides too where they still cover each of its
+# pins, as for a cell swapped to another threshold voltage in place. In the
+# first trial of this ECO (run 32) the 241 nets in replan were planned
+# again, among them net14601 (40 loads), whose guides moved from M4 to M2
+# (M2 55.9 um, M4 2.3 um, against 22.8 and 32.5 um), and the path through
+# it lost 19.6 ps once routed.
+proc guides_cover_pins {net} {
+    set boxes {}
+    foreach guide [$net getGuides] { lappend boxes [$guide getBox] }
+    if {![llength $boxes]} { return 0 }
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { return 0 }
+        lappend points [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach point $points {
+        lassign $point x y
+        set inside 0
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1; break }
+        }
+        if {!$inside} { return 0 }
+    }
+    return 1
+}
+set planned_nets {}
+set kept_guides 0
+set kept_replan 0
+foreach name [array names reroute] {
+    if {![guides_cover_pins $reroute($name)]} {
+        lappend planned_nets $name
+    } else {
+        incr kept_guides
+        if {[info exists replan($name)]} { incr kept_replan }
+    }
+}
+puts $report "Nets planned by global routing: [llength $planned_nets]; nets routed on the flow's guides: $kept_guides ($kept_replan of them with changed cells)"
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_r$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+# An empty list would let the router plan every net without a wire.
+if {[llength $planned_nets]} {
+    set_nets_to_route [lsort $planned_nets]
+    global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion_r$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+# A net planned much longer than the wire it had is a detour: count them.
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set dx [$box dx]
+        set dy [$box dy]
+        set length [expr {$length + max($dx, $dy) - min($dx, $dy)}]
+    }
+    return $length
+}
+set detours {}
+foreach name [array names wire_before] {
+    set planned [expr {[guide_length $reroute($name)] / double($dbu)}]
+    if {$planned > 1.5 * $wire_before($name) + 10} {
+        lappend detours [list $name $wire_before($name) $planned]
+    }
+}
+puts $report "Rerouted nets planned over 1.5 times their former wire and 10 um: [llength $detours]"
+foreach detour [lrange [lsort -real -decreasing -index 2 $detours] 0 9] {
+    lassign $detour name before planned
+    puts $report [format "    %-28s wire %7.1f um, planned %7.1f um" $name $before $planned]
+}
 
 # Detailed routing runs in a session of its own (flow/eco_route.tcl): with
 # the extracted parasitics still loaded, the router outgrew the machine's
