@@ -131,10 +131,16 @@ foreach pin [concat [get_fanout -from $axi_outputs -endpoints_only -flat] [get_f
 set partner_pins [dict keys $partners]
 if {![llength $partner_pins]} { utl::error FLW 974 "no clk register exchanges data with axi_clk" }
 
-# On the global routes the wide upper tree of clk arrives about 30 ps before
-# its placement estimate and the narrow axi_clk tree about 25 ps after it
-# (run 26), so axi_clk is balanced 55 ps early on the estimate.
-set routed_shift 55.0
+# Runs 26 to 29 balanced axi_clk 55 ps early on the estimate, because the
+# wide upper tree of clk arrived about 30 ps before its placement estimate on
+# the global routes and the axi_clk tree about 25 ps after it (run 26). The
+# extraction does not see the wide rules, and run 29's routed crossings
+# then had axi_clk up to 84.0 ps early. On the spaced minimum-width rules
+# both trees came about 12 ps after their placement estimates on the global
+# routes (run 32, variant D: clk 326.5 to 339.3 ps, axi_clk 251.5 to
+# 263.5 ps), where the crossings had axi_clk 35.5 to 68.1 ps early with the
+# 55 ps lead. axi_clk is therefore balanced to the mean arrival itself.
+set routed_shift 0.0
 set clk_mean [mean_arrival $partner_pins]
 set axi_target [expr {$clk_mean - $routed_shift}]
 set axi_mean [mean_arrival $axi_clock_pins]
