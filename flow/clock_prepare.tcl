@@ -214,7 +214,11 @@ set tap_size     16
 # inputs were the worst clock pins (up to 81.8 ps of slew). With six taps a
 # node and the wide wires below, run 20's trial left 9 tree pins over 60 ps
 # at global route instead of 58, and took skew from 104.0 to 88.4 ps.
-set node_fanout  6
+# On the minimum-width rules, six taps a node left the worst tap input at
+# 59.4 ps from the global routes of run 32 (variant D), and at 71.2 ps in
+# run 33's global route after the flow's repairs; four taps a node gave
+# 41.5 ps (variant F).
+set node_fanout  4
 set branch_limit [expr {40.0 * $dbu}]
 set columns     8
 set core [$block getCoreArea]
