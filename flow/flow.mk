@@ -60,17 +60,11 @@ route:
 
 # Extraction (flow/eco_extract.tcl), repair on the extracted routed database
 # (flow/eco.tcl), then detailed routing of the changes (flow/eco_route.tcl),
-# in up to two rounds, each on the database that the one before routed. A
-# second round repairs only where the first had to route every net again;
-# after a round that routed only its changes, the next one only extracts and
-# times. The router's first pass sweeps the whole die however few nets it
-# routes (19.5 minutes on eight threads in runs/28_eco_patches.rst, against
-# 20.5 in a full route), so a second repair round for a few ps would not fit
-# the run's time. The database that the last round routed is
-# extracted and timed once more. Its result, 5_4_eco.odb, then stands in for
-# 5_route.odb. A round that finds every target met ends the ECO with the
-# database that it read. A kept stage still has its 5_4_eco.odb once the
-# stamps are checked.
+# in up to two rounds, each on the database that the one before routed. The
+# database that the last round routed is extracted and timed once more. Its
+# result, 5_4_eco.odb, then stands in for 5_route.odb. A round that finds
+# every target met ends the ECO with the database that it read. A kept stage
+# still has its 5_4_eco.odb once the stamps are checked.
 ECO_ROUNDS = 2
 
 eco:
@@ -84,9 +78,6 @@ eco-run:
 	@set -e; start=5_3_fillcell; \
 	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
 	    repair=$$([ $$round -le $(ECO_ROUNDS) ] && echo 1 || echo 0); \
-	    if [ $$round -gt 1 ] && ! grep -q "^Routing of round $$(($$round - 1)): every net" $(FLOW_REPORTS)/5_4_eco.rpt; then \
-	        repair=0; \
-	    fi; \
 	    COBAR_ECO_ODB=$$start COBAR_ECO_SPEF=5_4_eco_r$$round.spef \
 	        $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_r$$round; \
 	    test -f $(FLOW_RESULTS)/5_4_eco_r$$round.spef; \
