@@ -95,6 +95,30 @@ proc inst_signature {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The size and pin shapes of a master. The threshold-voltage flavours of a
+# cell share them, so a cell swapped to another flavour in place keeps its
+# wires.
+proc footprint {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend pins [list [$mterm getName] [lsort $shapes]]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins]]
+}
+
+proc swapped_in_place {before inst} {
+    lassign $before master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { return 0 }
+    set old [[ord::get_db] findMaster $master]
+    return [expr {$old ne "NULL" && [footprint $old] eq [footprint [$inst getMaster]]}]
+}
+
 proc routed_nets {block} {
     set nets {}
     foreach net [$block getNets] {
@@ -127,14 +151,14 @@ figures "hold repaired"
 # -----------------------------------------------------------------------------
 # Legalize the changes only
 # -----------------------------------------------------------------------------
-# Cells that kept their master and place are locked, so that only new and
-# resized cells move.
+# Cells that kept their master and place, or were swapped in place to a cell
+# of the same footprint, are locked, so that only new and resized cells move.
 
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists inst_before($name)] && $inst_before($name) eq [inst_signature $inst]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[info exists inst_before($name)] && ($inst_before($name) eq [inst_signature $inst]
+            || [swapped_in_place $inst_before($name) $inst]) && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -147,9 +171,19 @@ check_placement -verbose
 # Reroute what changed
 # -----------------------------------------------------------------------------
 
-# Nets of new, moved or resized cells, and nets whose pins changed (replan),
-# and the nets taken up beside them are routed again.
+# Nets of new, moved or resized cells, nets whose pins changed and the nets
+# taken up beside them are routed again. Nets with a new pin, a pin of a new
+# or moved cell, or no guides are planned again (replan); the others keep
+# the guides of the flow's global route, also where a cell on them was only
+# swapped in place.
+#
+# A cell swapped in place to a cell of the same footprint keeps its wires.
+# In the trials of run 32 the router gave the nets of such cells new
+# topologies: the worst path after the ECO ran through net14601 (40 loads),
+# which was taken up only because one of its loads had changed flavour, and
+# whose far load's input slew grew to 190.7 ps.
 set changed_insts 0
+set swapped 0
 set changed {}
 array set reroute {}
 array set replan {}
@@ -157,12 +191,18 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists inst_before($name)] && $inst_before($name) eq [inst_signature $inst]} continue
     incr changed_insts
+    if {[info exists inst_before($name)] && [swapped_in_place $inst_before($name) $inst]} {
+        incr swapped
+        continue
+    }
     lappend changed $inst
+    set moved [expr {![info exists inst_before($name)]
+                     || [lrange $inst_before($name) 1 2] ne [lrange [inst_signature $inst] 1 2]}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             set reroute([$net getName]) $net
-            set replan([$net getName]) 1
+            if {$moved} { set replan([$net getName]) 1 }
         }
     }
 }
@@ -246,8 +286,10 @@ proc patch_nets {block} {
     }
     return $nets
 }
+# Clock nets keep their wires, so that the tree's arrivals stay as extracted.
 set patched 0
 foreach net [patch_nets $block] {
+    if {[$net getSigType] eq "CLOCK"} continue
     if {![info exists reroute([$net getName])]} {
         set reroute([$net getName]) $net
         incr patched
@@ -291,7 +333,7 @@ foreach name [array names reroute] {
     }
 }
 puts $report ""
-puts $report "Cells new, moved or resized: $changed_insts, with [array size beside] cells beside them"
+puts $report "Cells new, moved or resized: $changed_insts, $swapped of them swapped in place, with [array size beside] cells beside the others"
 puts $report "Nets rerouted: [array size reroute] ($destroyed had wires), $patched of them for their short patches at a pin, $clock_nets of them clock nets"
 
 # With nothing changed the routed database stands as it is.
@@ -301,11 +343,12 @@ if {!$changed_insts && [array size reroute] == $patched} {
     exit
 }
 
-# Global routing plans only the nets whose guides do not cover their pins.
-# The others keep the guides that the flow's global route gave them. In run 31 the ECO planned every net without a wire again
-# (3,729), and the worst path then ran through such a net, untouched by the
-# repairs, that was planned at about 387 um, mostly on M2 and M3, where it
-# had been routed at 119.3 um, mostly on M6 (runs/31_eco_route.rst).
+# Global routing plans only the nets in replan. The others keep the guides
+# that the flow's global route gave them. In run 31 the ECO planned every
+# net without a wire again (3,729), and the worst path then ran through such
+# a net, untouched by the repairs, that was planned at about 387 um, mostly
+# on M2 and M3, where it had been routed at 119.3 um, mostly on M6
+# (runs/31_eco_route.rst).
 #
 # The kept wires take their tracks out of the global router's capacity
 # (its resources on M6 fell from 741,040 to 408,474 in run 29's ECO), and the
@@ -318,48 +361,20 @@ if {!$changed_insts && [array size reroute] == $patched} {
 source flow/global_route.tcl
 foreach layer {M2 M3 M4 M5 M6 M7} { set_global_routing_layer_adjustment $layer 0 }
 #
-# A net in replan keeps its guides too where they still cover each of its
-# pins, as for a cell swapped to another threshold voltage in place. In the
-# first trial of this ECO (run 32) the 241 nets in replan were planned
-# again, among them net14601 (40 loads), whose guides moved from M4 to M2
-# (M2 55.9 um, M4 2.3 um, against 22.8 and 32.5 um), and the path through
-# it lost 19.6 ps once routed.
-proc guides_cover_pins {net} {
-    set boxes {}
-    foreach guide [$net getGuides] { lappend boxes [$guide getBox] }
-    if {![llength $boxes]} { return 0 }
-    set points {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { return 0 }
-        lappend points [list $x $y]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    foreach point $points {
-        lassign $point x y
-        set inside 0
-        foreach box $boxes {
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1; break }
-        }
-        if {!$inside} { return 0 }
-    }
-    return 1
-}
+# In the first trial of this form (run 32, trial 2) every net of a changed
+# cell was planned again (241 nets), among them net14601 (40 loads), whose
+# guides moved from M4 to M2 (M2 55.9 um, M4 2.3 um, against 22.8 and
+# 32.5 um); the path through it lost 19.6 ps once routed.
 set planned_nets {}
 set kept_guides 0
-set kept_replan 0
 foreach name [array names reroute] {
-    if {![guides_cover_pins $reroute($name)]} {
+    if {[info exists replan($name)] || ![llength [$reroute($name) getGuides]]} {
         lappend planned_nets $name
     } else {
         incr kept_guides
-        if {[info exists replan($name)]} { incr kept_replan }
     }
 }
-puts $report "Nets planned by global routing: [llength $planned_nets]; nets routed on the flow's guides: $kept_guides ($kept_replan of them with changed cells)"
+puts $report "Nets planned by global routing: [llength $planned_nets]; nets routed on the flow's guides: $kept_guides"
 pin_access
 # An empty list would let the router plan every net without a wire.
 if {[llength $planned_nets]} {
