@@ -906,3 +906,149 @@ reached sign-off.
      - Met for the tree of run 24: 1.87%, 2,014 of 107,479 cells, with
        SLVT barred from repair (run 24). The block has about 99,000 cells
        (specification, section 11.2)
+
+8. Review of the minimum-width tree
+===================================
+
+The tree of run 32 (specification, section 9) drops the wide wires and the
+halves level: the root drives the four quadrants through repeaters, every
+branch over 40 um has a repeater, taps are split at macros, and
+``axi_clk`` is balanced to the mean ``clk`` arrival without a lead. Sections
+9 and 11.7 of the changed plan were reviewed against the requirements
+alone, without the RTL, the scripts or the run records. The state column
+gives what run 32 measured at global route on run 29's placement, and what
+the next full run measured where it was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 28 6 22 14 18
+
+   * - ID
+     - Fault
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - CX-1
+     - The insertion estimate leaves 10.7 ps for routing and none for
+       on-chip variation
+     - 339.3 ps against 350 ps; earlier trees came 39 ps later once
+       routed; with the 5% late derate the estimate reads 356.3 ps.
+     - high
+     - Measure the routed spread of this tree, and state whether the limit
+       holds with the derate.
+     - ``check-clock-tree`` on the extracted routed tree at SS
+     - Open: 339.3 ps from the global routes (run 32, D). The project's
+       check measures the insertion without derate
+   * - CX-2
+     - The trunk nets are about 87 um, and the plan gives no slew by stage
+     - 87 um of minimum-width M4 and M5 at 18.5 ohm/um may pass 60 ps at
+       the root's input; the root is a BUFx16f for four 44 um branches.
+     - high
+     - Give each stage's slew, and put the trunk on M6 and M7 or buffer
+       it again.
+     - ``check-clock-slew`` and sign-off clock slew at every corner
+     - Open: 52.4 and 54.1 ps at the second trunk buffer and the root from
+       the global routes (run 32, D); a BUFx24 root came 3.8 ps later on
+       the placement estimate (E)
+   * - CX-3
+     - ``axi_clk`` is matched to the mean ``clk`` arrival at one corner
+     - The ``axi_clk`` chain is mostly cell delay and the ``clk`` tree has
+       more wire, so at FF ``axi_clk`` may come early, and hold on its
+       crossings needs delay.
+     - high
+     - Tune on the routed arrivals and limit the crossing offset at every
+       corner.
+     - Crossing offsets of ``check-clock-tree``, sign-off hold at FF and
+       setup at SS on the crossings
+     - Open: offsets -23.4 to 27.4 ps at SS from the global routes of
+       variant F, which has the same balance
+   * - CX-4
+     - The macro branch has no budget row, and the macro taps load some
+       repeaters only
+     - A macro gate about 51 um from its quadrant repeater; the edge-side
+       repeaters carry the macro taps and their regions arrive later.
+     - high
+     - Give the macro branch a budget and a wire bound, and report skew
+       with and without the macro pins.
+     - ``check-clock-tree`` at SS, macro lead at SS and FF
+     - Open: macro pins lead their drivers by 16.5 to 32.5 ps on the
+       placement estimate (run 32, D), skew 60.7 ps with them
+   * - CX-5
+     - The macro lead is one stage and shrinks at FF, where hold is
+       signed off
+     - A lead of 20 to 40 ps at SS may fall to 10 to 20 ps at FF, so hold
+       buffers on the macro inputs cost setup at SS.
+     - medium
+     - Give the lead and the macro hold at SS and FF.
+     - Sign-off setup at SS and hold at FF on macro inputs,
+       ``check-macro-slack``
+     - Open for this tree
+   * - CX-6
+     - The router chooses the tree's layers, and the spacing's gain is not
+       shown
+     - The trunk ran on M4 and M5 (18 to 19 ohm/um) in run 29, not on M6
+       and M7 (12 ohm/um); each rule wire takes about three tracks.
+     - medium
+     - Keep the tree on M6 and M7, and show the extracted capacitance of
+       the rule.
+     - Routed length by layer of every tree net, global-route overflow
+     - Open: run 29's first trunk net extracted at 0.107 fF/um on its
+       wide spaced rule; the global router takes one layer range for all
+       clock nets, not one a net
+   * - CX-7
+     - The quadrant repeaters add a stage to branches of 44 um
+     - Without them the quadrant node would drive its four branches
+       directly and save about 20 ps.
+     - medium
+     - Remove them, or show that the node cannot drive its branches.
+     - ``make clock-stages`` with and without them
+     - Answered: without them (variant A) the last-node inputs reached
+       112.0 ps at SS from the global routes, 59 pins over 60 ps (run 32)
+   * - CX-8
+     - The plan places tree cells by geometry and says nothing of one that
+       falls on a macro
+     - A split tap region gets unequal loads and a detour round the macro;
+       a node moved by the legalizer unbalances its regions.
+     - medium
+     - Report each tree cell's displacement, balance split taps.
+     - Skew per region at SS and FF on the routed tree
+     - Open: not measured
+   * - CX-9
+     - The clone groups' enable paths and the mixed last stage are not
+       budgeted
+     - One enable spreads over 32 or more clones whose clock arrives a
+       stage early; ICGx5 and BUFx4f share a stage.
+     - medium
+     - Budget the enable timing and carry the gate against leaf
+       difference in the skew.
+     - Sign-off gating checks at SS and FF
+     - Open for this tree. The gating checks are repaired with the rest
+       of the flow
+   * - CX-10
+     - Scan shift clocking is not described
+     - A chain hop from an ``axi_clk`` flop to a ``clk`` flop at FF
+       without logic has only clock-to-output delay against the offset.
+     - medium
+     - Order chains by tap and keep each chain in one tree.
+     - Sign-off hold at FF in ``shift``, ``check-scan-shift``
+     - Chains are reordered by leaf after the tree, and the ``axi_clk``
+       flops form a chain of their own (specification, section 7.1). Open
+       for this tree
+   * - CX-11
+     - Figures in sections 9 and 11.7 disagree
+     - 158 um of H-tree wire against 88 + 44 + 35 um in the table; the
+       register spread of 45 against 40 ps.
+     - low
+     - Correct the figures.
+     - This table, ``make clock-stages``
+     - Open
+   * - CX-12
+     - No power figure for the tree, and no SLVT total for the block
+     - About 2,000 SLVT tree cells switching twice a cycle; the 2% share
+       covers the tree only.
+     - low
+     - Give the tree's power and the block's SLVT count.
+     - ``check-slvt`` on the routed netlist, sign-off IR drop
+     - Open for this tree

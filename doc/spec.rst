@@ -656,63 +656,58 @@ The tree has the following parts, from the pin to the registers.
 Part            Build                                 Cell
 =============== ===================================== =======================
 trunk           two buffers at most 90 um apart,      BUFx16f, SLVT
-                southwest pin to the core centre,
-                on the trunk rule
-H-tree          root at the centre, then the west and BUFx16f, SLVT; the
-                east halves, their quarters, and the  quarter nodes BUFx24,
-                16 regions of 54.5 x 34 um, on the    SLVT
-                wide rule
+                southwest pin to the core centre
+H-tree          root at the centre, then the four     BUFx16f, SLVT; the
+                quadrants, and the 16 regions of      quadrant nodes BUFx24,
+                54.5 x 34 um                          SLVT
 repeaters       half way along every H-tree branch    BUFx16f, SLVT
-                over 50 um, which are the root's two
+                over 40 um: the root's four and the
+                quadrant nodes' sixteen
 taps            one or more per region of 27 x 17 um  BUFx16f, SLVT
                 (8 x 8 over the core), at most 16
-                sinks each, in the middle of them
+                sinks each, in the middle of them;
+                sinks on both sides of a macro get
+                a tap on each side
 register gates  each synthesized clock gate cloned to ICGx5, SLVT
                 at most 12 flops within 15 um, placed
                 among its flops
 leaf buffers    free-running flops in groups of at    BUFx4f, SLVT
                 most 12 within 15 um
 macro taps      at most four macro clock gates within BUFx16f, SLVT
-                25 um, driven from the quarter node
-                of their quadrant
+                25 um, driven from the repeater of
+                their quadrant nearest to them
 macro gates     the wrapper clock gates               ICGx8DC, SLVT
 =============== ===================================== =======================
 
-The upper tree is routed on non-default rules, because its long nets cross
-the crowded band between the macro groups. The wide rule takes the narrowest
-wide wire of each layer's width table, and the trunk rule 0.288 um on M7,
-both with 0.072 um of spacing.
-
-========== ========== ========== ========== ===========================
-Rule       M4, M5     M6         M7         Nets
-           (um)       (um)       (um)
-========== ========== ========== ========== ===========================
-trunk      0.12       0.16       0.288      ``clk`` port and trunk
-wide       0.12       0.16       0.16       H-tree nodes and repeaters
-========== ========== ========== ========== ===========================
+The trunk and the H-tree are routed on non-default rules of minimum width
+with 0.072 um of spacing on M4 to M7 (``clk_trunk`` for the port net and the
+trunk, ``clk_wide`` for the nodes and repeaters), which lower their coupling.
+Wider wires gain nothing at sign-off: the kit's extraction rules hold one
+width a layer, and a wide wire extracts with the resistance of a
+minimum-width one. Runs 26 to 29 routed the upper tree wide, and its
+estimate, which divided the resistance by the width, came 39 ps early.
 
 Every register is thereby the same number of stages from the pin: the trunk,
-four H-tree levels with the root's repeaters, a tap, then a gate or a leaf
-buffer. The H-tree gives each tap region the same wire length from the root.
-The root's repeaters keep its nets within about 55 um: in run 17, without
-them, the root's net (109 um) and the quarter nodes' nets (108 um) were
-routed around congestion to up to 269 um and reached 148 ps of slew. On the
-wide rule a BUFx24 quarter node drives its 44 um branches without
-repeaters. ICGx5 loads its tap as ICGx3 does (2.2 fF) and drives its 12 flops
-faster, and the 15 um split keeps each flop's wire to its gate short. The
-macro gates hang two levels above the register taps, so each macro pin is
-clocked about 20 to 40 ps before the registers that drive it, which pays most
-of the macros' 50 ps hold and helps the wide read stage into e7. No macro load
-sits on a register tap. The global-route stage reports the tree nets whose
-guides run far beyond their pins and the insertion from the global routes, so
-that the tree is judged before detailed routing.
+the root, a repeater, the quadrant node, a repeater, the region's node, a
+tap, then a gate or a leaf buffer. The H-tree gives each tap region the same
+wire length from the root. The repeaters keep each branch within about
+45 um: in run 17, without them, the root's net (109 um) and the quarter
+nodes' nets (108 um) were routed around congestion to up to 269 um and
+reached 148 ps of slew, and in run 29 the quarter nets of about 122 um
+without repeaters reached 122.2 ps at SS. ICGx5 loads its tap as ICGx3 does
+(2.2 fF) and drives its 12 flops faster, and the 15 um split keeps each
+flop's wire to its gate short. The macro gates hang two levels above the
+register taps, so each macro pin is clocked about 20 to 40 ps before the
+registers that drive it, which pays most of the macros' 50 ps hold and helps
+the wide read stage into e7. No macro load sits on a register tap. The
+global-route stage reports the tree nets whose guides run far beyond their
+pins and the insertion from the global routes, so that the tree is judged
+before detailed routing.
 
 ``axi_clk`` gets a small tree from the stock builder, delayed at its root by a
-chain of buffers. The placement estimate does not see the wide rules, so on
-the global routes the ``clk`` tree arrives about 30 ps before its estimate and
-the ``axi_clk`` tree about 25 ps after it (run 26). The chain therefore
-balances ``axi_clk`` 55 ps ahead of the mean estimated arrival of the ``clk``
-registers that exchange data with it.
+chain of buffers to the mean estimated arrival of the ``clk`` registers that
+exchange data with it. On the minimum-width rules both trees arrive about
+12 ps after their placement estimates on the global routes (run 32).
 
 10. Power
 =========
@@ -1006,46 +1001,45 @@ The trunk runs about 176 um from the southwest pin to the centre of the core,
 and the H-tree wire reaches about 158 um further to the farthest tap. The tree
 clocks 12,334 ``clk`` flops and 36 macro clock pins of 25 fF.
 
-The stage budget below sums to 330 ps, 20 ps inside the limit for the spread
-of the routed wires. Beside it stands the estimate of the tree of section 9 on
-run 16's placement at SS, with placement-estimated wires on M5
-(``make clock-stages``). Delays count from the clock edge at the port, with
-the port's driving cell.
+The stage budget below sums to 340 ps, 10 ps inside the limit for the
+spread between the global routes and the routed wires. Beside it stands the
+estimate of the tree of section 9 from its global routes on run 29's
+placement at SS, with each wire's resistance at the minimum width as
+extracted (run 32, variant D; ``make clock-stages``). Delays count from the
+clock edge at the port, with the port's driving cell, to the latest input of
+each stage.
 
-============================ ========= ============ ==========
-Stage                        Wire (um) Budget (ps)  Estimate
-============================ ========= ============ ==========
-port to first trunk buffer   2         10           10
-trunk, three stages          174       100          118
-root to the halves           55        35           43
-halves to the quarters       34        30           35
-quarters to the 16 regions   46        35           43
-regions to the taps          23        40           51
-tap to gate or leaf buffer   12        45           50
-gate or leaf to the flop     10        35           34
-total to the farthest flop             330          385
-limit                                  350
-============================ ========= ============ ==========
+================================ ========= ============ ==========
+Stage                            Wire (um) Budget (ps)  Estimate
+================================ ========= ============ ==========
+port to first trunk buffer       2         10           10.6
+trunk, two stages                174       85           82.0
+root and repeater to quadrants   88        75           73.9
+quadrant node and repeater to    44        65           67.2
+the 16 regions
+region node to the taps          35        40           40.5
+tap to gate or leaf buffer       18        35           36.3
+gate or leaf to the flop         8         30           28.8
+total to the farthest flop                 340          339.3
+limit                                      350
+================================ ========= ============ ==========
 
-The trunk alone takes a third of the limit, because the pin sits at the
-southwest corner and the sinks are centred. The estimate misses the budget by
-55 ps, 18 ps of it in the trunk and the rest spread over the lower H-tree
-levels, where a region's taps load their node with up to 16 buffer inputs.
-The wire of the trunk and the H-tree (about 19 ohm/um in the estimate) is the
-largest single term, which wider wires on M6 and M7 or a pin nearer the centre
-would reduce. Because the macro pins arrive
-about 30 ps before the registers and the 80 ps skew includes them, the
-registers themselves must stay within about 50 ps of each other. The tree adds
-about 2,000 SLVT cells (buffers and split gates), about 2% of the cells, well
-inside the 25% SLVT limit.
+The trunk alone takes a quarter of the limit, because the pin sits at the
+southwest corner and the sinks are centred. Each buffer stage costs 21 to
+31 ps, and the wire of the trunk and the H-tree (18 to 19 ohm/um on M4 and
+M5, where the global router put it, against 12 ohm/um on M6 and M7) the
+rest. The macro pins arrive about 20 to 40 ps before the registers and the
+80 ps skew includes them, so the registers themselves must stay within
+about 45 ps of each other; the estimate gives 60.7 ps of skew with the macro
+pins. The tree adds about 2,000 SLVT cells (buffers and split gates), about
+2% of the cells, well inside the 25% SLVT limit.
 
-The repeaters of section 9 add two BUFx16f stages to every path, about 20 ps
-each on the placement estimate, which the table does not carry. They pay only
-where routing detours a branch. On the routed tree of run 18 the latest
-register arrived at 402.8 ps with 108.4 ps of skew (430.4 and 118.1 ps in run
-17). The placement estimate of the same tree on run 17's placement gave
-349.3 ps and a register spread of 46 ps (run 18 record, section 4). The difference comes from global routing, which ran
-tree nets through the crowded middle band up to 3.45 times their length.
+Runs 17 to 29 kept a level for the west and east halves and, up to run 25,
+three trunk stages. Their routed trees arrived at 353.9 to 430.4 ps, and their
+estimates came 39 ps (run 29, global routes) to 53.5 ps (run 18, placement) early, from
+detours through the crowded middle band (up to 3.45 times a net's length in
+run 17) and, in runs 26 to 29, from wide wires whose resistance the
+extraction does not lower (section 9).
 
 The figures measured on the routed trees are given in the integration notes,
 section 4, and in the run records.
