@@ -912,7 +912,8 @@ reached sign-off.
 
 The tree of run 32 (specification, section 9) drops the wide wires and the
 halves level: the root drives the four quadrants through repeaters, every
-branch over 40 um has a repeater, taps are split at macros, and
+branch over 40 um has a repeater, a last node drives four taps, taps are
+split at macros, and
 ``axi_clk`` is balanced to the mean ``clk`` arrival without a lead. Sections
 9 and 11.7 of the changed plan were reviewed against the requirements
 alone, without the RTL, the scripts or the run records. The state column
@@ -939,7 +940,7 @@ the next full run measured where it was read.
      - Measure the routed spread of this tree, and state whether the limit
        holds with the derate.
      - ``check-clock-tree`` on the extracted routed tree at SS
-     - Open: 339.3 ps from the global routes (run 32, D). The project's
+     - Open: 337.8 ps from the global routes (run 32, F). The project's
        check measures the insertion without derate
    * - CX-2
      - The trunk nets are about 87 um, and the plan gives no slew by stage
@@ -949,8 +950,8 @@ the next full run measured where it was read.
      - Give each stage's slew, and put the trunk on M6 and M7 or buffer
        it again.
      - ``check-clock-slew`` and sign-off clock slew at every corner
-     - Open: 52.4 and 54.1 ps at the second trunk buffer and the root from
-       the global routes (run 32, D); a BUFx24 root came 3.8 ps later on
+     - Open: 50.5 and 56.7 ps at the second trunk buffer and the root from
+       the global routes (run 32, F); a BUFx24 root came 3.8 ps later on
        the placement estimate (E)
    * - CX-3
      - ``axi_clk`` is matched to the mean ``clk`` arrival at one corner
@@ -973,8 +974,8 @@ the next full run measured where it was read.
      - Give the macro branch a budget and a wire bound, and report skew
        with and without the macro pins.
      - ``check-clock-tree`` at SS, macro lead at SS and FF
-     - Open: macro pins lead their drivers by 16.5 to 32.5 ps on the
-       placement estimate (run 32, D), skew 60.7 ps with them
+     - Open: macro pins lead their drivers by 14.1 to 30.7 ps on the
+       placement estimate (run 32, F), skew 58.6 ps with them
    * - CX-5
      - The macro lead is one stage and shrinks at FF, where hold is
        signed off

@@ -1005,7 +1005,7 @@ The stage budget below sums to 340 ps, 10 ps inside the limit for the
 spread between the global routes and the routed wires. Beside it stands the
 estimate of the tree of section 9 from its global routes on run 29's
 placement at SS, with each wire's resistance at the minimum width as
-extracted (run 32, variant D; ``make clock-stages``). Delays count from the
+extracted (run 32, variant F; ``make clock-stages``). Delays count from the
 clock edge at the port, with the port's driving cell, to the latest input of
 each stage.
 
@@ -1013,14 +1013,14 @@ each stage.
 Stage                            Wire (um) Budget (ps)  Estimate
 ================================ ========= ============ ==========
 port to first trunk buffer       2         10           10.6
-trunk, two stages                174       85           82.0
-root and repeater to quadrants   88        75           73.9
-quadrant node and repeater to    44        65           67.2
+trunk, two stages                174       85           82.1
+root and repeater to quadrants   88        75           77.3
+quadrant node and repeater to    44        65           65.1
 the 16 regions
-region node to the taps          35        40           40.5
-tap to gate or leaf buffer       18        35           36.3
-gate or leaf to the flop         8         30           28.8
-total to the farthest flop                 340          339.3
+region node to the taps          32        40           36.5
+tap to gate or leaf buffer       18        35           33.7
+gate or leaf to the flop         8         30           32.5
+total to the farthest flop                 340          337.8
 limit                                      350
 ================================ ========= ============ ==========
 
@@ -1030,7 +1030,7 @@ southwest corner and the sinks are centred. Each buffer stage costs 21 to
 M5, where the global router put it, against 12 ohm/um on M6 and M7) the
 rest. The macro pins arrive about 20 to 40 ps before the registers and the
 80 ps skew includes them, so the registers themselves must stay within
-about 45 ps of each other; the estimate gives 60.7 ps of skew with the macro
+about 45 ps of each other; the estimate gives 58.6 ps of skew with the macro
 pins. The tree adds about 2,000 SLVT cells (buffers and split gates), about
 2% of the cells, well inside the 25% SLVT limit.
 

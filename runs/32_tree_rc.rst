@@ -74,6 +74,8 @@ C   B, root to the four quadrants  325.7/51.2  341.9/63.4  3          68.2
 D   C, taps split at macros        326.5/52.0  339.3/60.7  0          68.1
     (run 30 variant A)
 E   D, root BUFx24                 330.3/52.0  not run     --         --
+F   D, four taps a last node, and  323.2/48.6  337.8/58.6  0          27.4
+    ``axi_clk`` without a lead
 === ============================== =========== =========== ========== =======
 
 Figures are insertion/skew of ``clk`` at SS with the macro pins. In A the
@@ -86,7 +88,7 @@ C are the south-edge leaves of runs 29 and 30 (``clk_leaf_273``, 275 and
 ``u_replay.u_rf_record1``; D splits those taps, and the global route,
 which overflowed with that split on the wide rules in run 30, ended without
 overflow after 14 extra iterations (A to C: 11 or 12). E was stopped after
-its tree stage, whose estimate was 3.8 ps later than D's. D is committed
+its tree stage, whose estimate was 3.8 ps later than D's. D was committed
 (a747b80).
 
 In D the last nodes' nets (53 nets, up to 59.2 um) bring the worst tap
@@ -95,7 +97,11 @@ offsets of D came with the 55 ps lead of runs 26 to 29: both trees moved
 about 12 ps from their placement estimates to the global routes (``clk``
 326.5 to 339.3 ps, ``axi_clk`` 251.5 to 263.5 ps), and the crossings had
 ``axi_clk`` 35.5 to 68.1 ps early. The lead made up for the wide rules'
-estimate and is dropped (aff960f).
+estimate and is dropped (aff960f). F, on that commit, gives each last node
+four taps (68 last nodes against 53): its worst tap input reads 41.5 ps,
+and the crossing offsets -23.4 to 27.4 ps. D and the dropped lead went into
+run 33, whose global route after the flow's repairs left three tap inputs
+at 68.5 to 71.2 ps, so F is committed (b362098).
 
 3. The ECO's global route
 =========================
