@@ -81,3 +81,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 29_route,2026-12-27,b2bfdd6,detailed route extracted at the ECO first round (47 passes),-21.5,-74,-15.2,,0,,,
 29_eco_r1,2026-12-27,b2bfdd6,ECO first-round repairs (113 cells; routing stopped in its third call),5.5,0,3.0,,,,,
 31_eco_route,2026-12-27,d0b1adf,run 29 ECO first-round database routed in one call of 64 passes (41.7 min; clean) then extracted,-314.6,-1820,-15.9,,0,,,
+32_tree_a,2026-12-27,e5da5df+,tree stage and global route without repair: spaced minimum-width rules (insertion 357.3 ps skew 75.2 ps; 59 clock pins over 60 ps),,,,0,,,,
+32_tree_b,2026-12-27,e5da5df+,A with a repeater on every branch over 40 um (insertion 363.3 ps skew 72.0 ps; 3 clock pins over 60 ps),,,,0,,,,
+32_tree_c,2026-12-27,e5da5df+,B with the root driving four quadrants (insertion 341.9 ps skew 63.4 ps; 3 clock pins over 60 ps),,,,0,,,,
+32_tree_d,2026-12-27,e5da5df+,C with taps split at macros (insertion 339.3 ps skew 60.7 ps; no clock pin over 60 ps),,,,0,,,,
+32_tree_f,2026-12-27,aff960f+,D with four taps a last node and axi_clk without lead (insertion 337.8 ps skew 58.6 ps; no clock pin over 60 ps),,,,0,,,,
+32_eco_t2,2026-12-27,e5da5df+,ECO on run 29 routed database planning 241 nets and routing the rest on the flow guides then extracted,-41.1,-118,-0.3,,0,,,
+32_eco_t4,2026-12-27,e5da5df+,ECO as t2 planning only nets with a new pin or a new or moved cell (203) then extracted,-30.0,-94,-1.5,,0,,,
+33_grt,2026-12-27,aff960f,global route of a clean-checkout make signoff on 14 threads (insertion 340.4 ps skew 62.2 ps; 3 tap inputs over 60 ps; stopped in detailed route),9.1,0,12.0,0,,,,
