@@ -7,6 +7,12 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(COBAR_ECO_ODB).odb 5_route.sdc
+
+# Fillers come out before the parasitics are set up. On a database that the
+# ECO had routed and filled (run 34), removing them after the placement
+# estimate stopped repair_design with EST-0104 (inconsistent parasitics
+# state); either step alone passed.
+remove_fillers
 source flow/set_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -128,7 +134,6 @@ proc routed_nets {block} {
     return $nets
 }
 
-remove_fillers
 array set net_before {}
 array set inst_before {}
 foreach net [routed_nets $block] { set net_before([$net getName]) [net_signature $net] }
