@@ -89,3 +89,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 32_eco_t2,2026-12-27,e5da5df+,ECO on run 29 routed database planning 241 nets and routing the rest on the flow guides then extracted,-41.1,-118,-0.3,,0,,,
 32_eco_t4,2026-12-27,e5da5df+,ECO as t2 planning only nets with a new pin or a new or moved cell (203) then extracted,-30.0,-94,-1.5,,0,,,
 33_grt,2026-12-27,aff960f,global route of a clean-checkout make signoff on 14 threads (insertion 340.4 ps skew 62.2 ps; 3 tap inputs over 60 ps; stopped in detailed route),9.1,0,12.0,0,,,,
+34_grt,2026-12-27,43fb3df,global route of make signoff on run 33 placement (insertion 337.0 ps skew 57.1 ps; no tree pin over 60 ps),10.1,0,6.7,0,,,,
+34_route,2026-12-27,43fb3df,detailed route (7 passes 48 min) extracted at the ECO first round,-12.9,-42,5.4,,0,,,
+34_eco_r1,2026-12-27,43fb3df,ECO first-round repairs (43 cells; 1765 nets rerouted; 60 planned) routed and extracted (11 data pins over 320 ps; second round stopped at EST-0104),3.4,0,5.5,,0,,,

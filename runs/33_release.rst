@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. 33_release.rst : make signoff runs 33 to 35 with the tree of run 32
+.. ===========================================================================
+
+===============================================================
+Runs 33 to 35: ``make signoff`` with the tree and ECO of run 32
+===============================================================
+
+Run 33 was a clean-checkout ``make signoff`` of commit aff960f, with an
+empty build folder, on fourteen threads (``SIGNOFF_THREADS=14``), from 17:55
+UTC on 2026-12-27. It carried the tree of run 32's variant D and the ECO of
+trial 3 (``runs/32_tree_rc.rst``). Its synthesis, floorplan and placement
+took 3, 2 and 15 minutes, and its placed database is byte for byte that of
+run 29 on ten threads (MD5 ``d790e154``), so placement repeats at either
+thread count. The tree stage gave 326.5 ps of insertion and 52.0 ps of skew
+on the placement estimate, and global route, after the flow's repairs,
++9.1 ps of setup and +12.0 ps of hold, 340.4 ps of insertion and 62.2 ps of
+skew, with three tap inputs over 60 ps:
+
+::
+
+    tree pins over 60 ps: 3 of 2499
+    clk_tap_4_7_0/A                        71.2
+    clk_tap_4_7_1/A                        70.3
+    clk_tap_4_6_1/A                        68.5
+
+Those taps hang on six-tap last nodes, which run 32's trial D had left at
+59.4 ps without the flow's repairs. The run was stopped at 18:53, two
+minutes into detailed routing, and four taps a last node were committed
+(b362098, run 32's variant F), with the ECO of trial 5 (43fb3df) and a
+second ECO repair round after any round that still fails (24e5d2a).
+
+Run 34 was ``make signoff`` of a clean checkout of 43fb3df on a copy of run
+33's build folder, on fourteen threads, from 19:07. The stamps kept
+synthesis, floorplan and placement, whose inputs those commits do not
+change, and the run redid every stage from the tree on. It is therefore
+not a release run: the stages it kept were built from an empty folder by
+run 33, not by this commit.
+
+1. Stages of run 34
+===================
+
+Times are those of the stage logs. A dry run of the CI shared the machine
+from 19:48 to 20:18.
+
+=================== =========== ==============================================
+Stage               Time (min)  Result
+=================== =========== ==============================================
+clock tree          5           205 taps, 68 last nodes, 20 repeaters;
+                                323.2 ps and 48.6 ps of skew on the placement
+                                estimate; ``axi_clk`` 307.2 ps against clk
+                                302.9 ps
+global route        29          no overflow; setup +10.1 ps, hold +6.7 ps;
+                                insertion 337.0 ps, skew 57.1 ps, no tree pin
+                                over 60 ps
+detailed route      48          clean after 7 passes (38,113 and 5,287
+                                violations after the first two; 47 passes in
+                                run 29)
+ECO, first round    23          see section 2
+ECO, second round   stopped     EST-0104 in repair_design, see section 2
+=================== =========== ==============================================
+
+2. ECO
+======
+
+The first round read the routed database with its own extraction:
+
+=================================== ========= ========== ========= ======
+Step                                Setup ps  TNS ps     Hold ps   Slews
+=================================== ========= ========== ========= ======
+routed, extracted                   -12.9     -41.9      +5.4      155
+slew and capacitance repaired       -12.9     -41.9      +5.4      9
+setup repaired                      +8.1      0.0        +5.4      9
+hold repaired                       +8.1      0.0        +5.4      9
+routed again, extracted             +3.4      0.0        +5.5      11
+=================================== ========= ========== ========= ======
+
+The repairs changed 43 cells (113 in run 29), 5 of them swapped in place to
+another threshold voltage, which kept their wires. With the 671 cells
+beside the others and 53 nets with short patches at a pin, 1,765 nets were
+routed again, 60 of them planned by the global router and 1,705 on the
+flow's guides; no clock net was taken up, and no net was planned over 1.5
+times its former wire. The router ended clean. Routed and extracted, the
+database meets setup at SS and hold at FF in the constraints of the flow,
+against -21.5 and -15.2 ps before run 29's ECO.
+
+Eleven data pins stay over the Liberty's 320 ps of transition at SS, on
+three nets: ``net16594`` (``place16595``, BUFx5, eight loads, up to
+378.4 ps), ``net3151`` (``_121845_``, INVx2, into the output buffer
+``output3152``) and ``_045099_`` (``_118071_``, INVx2, four loads).
+``repair_design`` counts them on the extraction but buffers none of them:
+it sizes its repairs on its own estimate of each net's wire, and in that
+estimate these nets pass.
+
+The second round then stopped in ``repair_design`` with EST-0104
+(inconsistent parasitics state), as in run 19. On the first round's routed
+database, four sessions cut after ``repair_design`` located it:
+
+==================================================== =================
+Session                                               repair_design
+==================================================== =================
+as ``flow/eco.tcl``                                   EST-0104
+without the placement estimate before the SPEF        passes
+with the placement estimate after the constraints     EST-0104
+without removing the fillers                          passes
+removing the fillers first (commit 84e90ae)           passes
+==================================================== =================
+
+The ECO's router ends each round with ``filler_placement`` and
+``global_connect``. Why removing those fillers after the estimate breaks it
+was not read. Commit 84e90ae removes the fillers before the estimate.
+
+3. Run 35
+=========
+
+Run 35 is ``make signoff`` of a clean checkout of 84e90ae on run 34's build
+folder, from 21:39, which keeps every stage up to detailed routing and
+redoes the ECO and what follows.

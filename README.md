@@ -46,70 +46,46 @@ that remain open, each after at least three attempts, are:
 - the project's clock-slew check, 17 clock-network pins over 60 ps at SS, worst
   77.3 ps at a leaf-buffer input, after four attempts.
 
-Run 29 (`runs/29_release.rst`) was a clean-checkout `make signoff` of
-commit b2bfdd6, which carries the three changes below, on ten threads. It
-did not end: it was stopped in its ECO after 5 hours 15 minutes, so it gave
-no sign-off verdict, and the figures in the table below still come from run
-24 of commit 6274202 unless another source is named. Up to the ECO it read:
+Release 1.1 has not been made. No `make signoff` since run 24 has reached
+sign-off, and the figures in the table below still come from run 24 of
+commit 6274202 unless another source is named. Since then:
 
-- global route without overflow, +10.1 ps of setup and +11.9 ps of hold on
-  its estimate, 314.9 ps of clock insertion and 70.4 ps of skew, with three
-  leaf-buffer inputs over 60 ps (up to 100.9 ps) at the south edge;
-- detailed route clean after 47 passes in 119 minutes;
-- the routed database, extracted, at -21.5 ps of setup (TNS -73.8 ps) and
-  -15.2 ps of hold, which the ECO's first round repaired to +5.5 and
-  +3.0 ps on its estimate with 113 changed cells (1,402 in run 24).
-
-Its ECO then routed the 3,729 nets around those changes in eight passes,
-left 14 violations, and for each retry the router swept the whole die again
-(25 minutes for 6 nets). Main now gives that route the routing stage's 64
-passes in one call (d0b1adf). Run 31 routed run 29's first-round database
-so, clean in 41.7 minutes, but its extraction read -314.6 ps of setup and
--15.9 ps of hold (`runs/31_eco_route.rst`): the worst path runs through an
-88 um net that came out at 54.0 fF and 425.8 ps of
-slew, because the ECO routed it again at 383.2 um (119.3 um before); the
-detour is already in the ECO's global route, which plans every net again
-while the kept nets hold their wires.
-Why that global route moves such nets to M2 and M3 was not checked.
-Routing only the ECO's changes therefore still has an open fault, and a
-release run with this ECO would not sign off.
-
-The changes that run 29 carried, and the ECO changes made during and after
-it, which no `make signoff` has yet run to the end:
-
-- Wire RC and margins (`runs/27_route_correlation.rst`). On run 24's
-  databases the global-route estimate spread from the extraction by 11.4 ps
-  from endpoint to endpoint. The estimates now use wire RC fitted per layer
-  to the extraction (`flow/set_rc.tcl`), global route repairs setup with a
-  10 ps margin and repairs again after its own reroute, and the ECO repairs
-  with 5 ps of setup and 3 ps of hold margin, routing only the nets that it
-  changed; a second repair round follows only a reroute of every net. In run 27, from run 24's floorplan, the routed database
-  reached the ECO at -23.8 ps of setup on 8 endpoints (TNS -61.9 ps) and
-  +0.3 ps of hold, against -24.8 ps on 100 endpoints (TNS -460.7 ps) and
-  -2.0 ps in run 24, and the ECO changed 49 cells in place of 1,402.
-  Routing only those nets stopped at pins of untouched nets (DRT-1231).
-  Both such nets end at their pin with a wire patch under 36 nm
-  (`runs/28_eco_patches.rst`); the ECO now routes the 50 nets with such a
-  patch again with its changes, and the router then routed the trial's
-  2,177 nets clean in 44.3 minutes, against 94 for every net, with 106,082
-  of the 106,359 kept nets unchanged. The ECO can still fall back to
-  routing every net. No trial of these changes has reached sign-off.
-- The clock tree (`runs/26_tree_grt.rst`). The upper tree's wide rule of
-  runs 20 to 25 never parsed (ODB-1009), so those trees ran at minimum
-  width. The tree now has real rules (0.288 um on M7 for the trunk), a
-  two-stage trunk, BUFx24 quarter nodes without repeaters, BUFx16f taps,
-  gate copies within 15 um and an `axi_clk` lead of 55 ps on the estimate.
-  At global route on run 24's placement it gave 316.7 ps of insertion and
-  48.3 ps of skew (395.4 and 88.4 ps in run 24), with one tree pin over
-  60 ps. With the changes above, on run 27's placement, it gave 314.9 ps,
-  70.4 ps and three leaf-buffer inputs over 60 ps (up to 100.9 ps) at the
-  south edge. A fresh review of the changed plan found twelve faults
-  (design review, section 7), which the next full run must answer.
-- Mutant 98 is proved inert by `make formal-flush` under eight stated
-  assumptions on the cluster queue's inputs (`runs/23_mutant_survivors.rst`).
-  One of them, that a cluster restarts at the flushed bundle or younger
-  after a flush, is read from the interface specification, sections 4.1 and
-  4.3, and is not stated there in words.
+- Run 29 (`runs/29_release.rst`), a clean-checkout `make signoff` of
+  b2bfdd6, was stopped in its ECO. Its routed tree arrived at 353.9 ps with
+  85.8 ps of skew, 39 ps after its global routes. Run 31 routed its ECO's
+  changes clean, at -314.6 ps of setup (`runs/31_eco_route.rst`).
+- Run 32 (`runs/32_tree_rc.rst`) read both causes. The kit's extraction
+  rules, which sign-off reads too, hold one width a layer, so a wide wire
+  extracts with the resistance of a minimum-width one, while the
+  global-route estimate divided it by the width (run 29's first trunk net:
+  2,051.8 ohm extracted, 526.7 ohm estimated). The ECO's global route
+  planned every taken-up net again on capacity that the kept wires and the
+  layer adjustments both reduced, which sent nets round the congestion
+  (119 um routed before, about 387 um planned).
+- The tree now uses spaced minimum-width rules, a root that drives the four
+  quadrants through repeaters, a repeater on every branch over 40 um, four
+  taps a last node and taps split at macros, and `axi_clk` is balanced to
+  the mean `clk` arrival without a lead (specification, sections 9 and
+  11.7). On run 29's placement its global routes give 337.8 ps of insertion
+  and 58.6 ps of skew with no clock pin over 60 ps, against 357.3 and
+  75.2 ps for run 29's tree estimated the same way. A fresh review of the
+  changed plan found twelve faults (design review, section 8).
+- The ECO keeps the flow's guides for every net it only takes up, plans
+  only nets with a new pin or a new or moved cell, keeps the wires of cells
+  swapped in place to another threshold voltage and of clock nets, and
+  repairs in a second round whatever the first round's routed result still
+  fails.
+- Run 34 (`runs/33_release.rst`), `make signoff` of 43fb3df on run 33's
+  placement, reached global route at +10.1 ps of setup, +6.7 ps of hold,
+  337.0 ps of insertion and 57.1 ps of skew with no tree pin over 60 ps,
+  routed clean in 7 passes and 48 minutes, and reached the ECO at
+  -12.9 ps of setup and +5.4 ps of hold. Its first round changed 43 cells,
+  and routed and extracted it met setup (+3.4 ps) and hold (+5.5 ps) in the
+  flow's constraints, with eleven data pins on three nets still over the
+  320 ps transition limit, which `repair_design` does not buffer. The
+  second round stopped with EST-0104, now fixed (84e90ae). Run 35 repeats
+  the ECO and the rest of `make signoff` on run 34's build folder; its
+  result is not recorded here.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -146,29 +122,20 @@ session, the ECO as a stage of `make signoff`, hold at every corner, the
 port budgets, IR drop, data slew at sign-off, the hand-off views with their
 read-back, and the pin order, BIST map and integration notes. Open:
 
-- setup and hold at SS and FF: run 24 missed setup by 5.2 ps after the
-  ECO's reroute of every net. Run 29 reached the ECO at -21.5 ps of setup
-  and -15.2 ps of hold on 113 cells' worth of repair, and its routing of
-  the changed nets did not end (see above); the worst routed endpoint of
-  run 27 (`dc3_poison`, a port output) lost at least 34 ps from global
-  route to extraction, which was not read;
-- clock insertion and skew: the changed tree meets both at global route
-  (314.9 and 70.4 ps in run 29), but routed and extracted before the ECO
-  it reads 353.9 and 85.8 ps (run 29; 392.8 and 90.6 ps in run 24), 39 ps
-  later than its global routes. Twelve review findings on it are open
-  (design review, section 7);
-- clock slew: 17 tree pins over 60 ps at SS and one flop at TT in run 24.
-  Run 29's routed tree has 47 pins over 60 ps at SS, worst 122.2 ps at the
-  last-node inputs of the east quarter nets, which carry no repeater (review
-  finding CW-3). At global route it left three leaf-buffer inputs over
-  60 ps, on two taps that drive sinks on both sides of a register file of
-  `u_replay`. Splitting those taps at the macro overflowed global
-  route by one or two tracks, and moving the sinks to the next region
-  left three pins at up to 84.2 ps (`runs/30_tree_macro_split.rst`).
+- sign-off of the changed tree and ECO: no `make signoff` with them has
+  reached `signoff run` (runs 33 and 34 were stopped, run 35 was not
+  recorded), so setup, hold, clock slew, the clock-tree check and the
+  hand-off views stand at run 24's figures in `signoff/pending`;
+- data slew after the ECO: in run 34, eleven pins on three nets stayed over
+  320 ps at SS (up to 378.4 ps), which the ECO's `repair_design` leaves
+  because its own wire estimate of those nets passes;
+- the routed spread of the new tree: its insertion estimate leaves 12 ps
+  under the 350 ps limit (review finding CX-1), and its routed and
+  extracted figures were not read.
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement; a clean-clone run of commit c35c884 took 16 minutes on a
-machine shared with the end of run 31.
+global placement; a clean-clone run of commit 6920ad6 passed in 30 minutes on a
+machine shared with run 34's detailed route.
 
 ## Tools
 
