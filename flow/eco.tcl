@@ -144,6 +144,53 @@ foreach inst [$block getInsts] { set inst_before([$inst getName]) [inst_signatur
 # -----------------------------------------------------------------------------
 
 repair_design -verbose -slew_margin $slew_margin
+
+# repair_design sizes its buffers on its own estimate of each wire, so it
+# leaves nets whose extracted wire is much longer: in run 34, eleven pins on
+# three nets at up to 378.4 ps.
+# Pins over their slew limit on the parasitics as read
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+
+# The driver of each net that repair_design leaves over the limit is sized
+# up in place, to the smallest equivalent cell with which the net passes.
+proc size_for_slew {dont_use} {
+    set sized {}
+    foreach pin [slew_violators] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [get_cells -of_objects $driver]
+        if {[lsearch -exact $sized [get_full_name $inst]] >= 0} continue
+        set cell [get_lib_cells -of_objects $inst]
+        set area [get_property $cell area]
+        set candidates {}
+        foreach candidate [sta::find_equiv_cells $cell] {
+            set name [$candidate name]
+            set barred [string match CK* $name]
+            foreach pattern $dont_use { if {[string match $pattern $name]} { set barred 1 } }
+            if {$barred || [get_property $candidate area] <= $area} continue
+            lappend candidates [list [get_property $candidate area] $candidate]
+        }
+        foreach candidate [lsort -real -index 0 $candidates] {
+            replace_cell $inst [lindex $candidate 1]
+            if {[lsearch -exact [slew_violators] $pin] < 0} break
+        }
+        lappend sized [get_full_name $inst]
+    }
+    return $sized
+}
+
+set sized [size_for_slew $::env(DONT_USE_CELLS)]
+puts $report "Drivers sized up for slew on their extracted wires: [llength $sized]"
 figures "slew and capacitance repaired"
 
 # The flow constraints already give every macro path its 40 ps margin.
