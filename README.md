@@ -128,7 +128,10 @@ read-back, and the pin order, BIST map and integration notes. Open:
   hand-off views stand at run 24's figures in `signoff/pending`;
 - data slew after the ECO: in run 34, eleven pins on three nets stayed over
   320 ps at SS (up to 378.4 ps), which the ECO's `repair_design` leaves
-  because its own wire estimate of those nets passes;
+  because its own wire estimate of those nets passes. The ECO now sizes
+  those drivers up in place (75b1908); on run 35's first-round routed
+  database that left no pin over the limit with setup and hold unchanged,
+  but no `make signoff` has run it yet;
 - the routed spread of the new tree: its insertion estimate leaves 12 ps
   under the 350 ps limit (review finding CX-1), and its routed and
   extracted figures were not read.
