@@ -90,7 +90,25 @@ three nets: ``net16594`` (``place16595``, BUFx5, eight loads, up to
 ``output3152``) and ``_045099_`` (``_118071_``, INVx2, four loads).
 ``repair_design`` counts them on the extraction but buffers none of them:
 it sizes its repairs on its own estimate of each net's wire, and in that
-estimate these nets pass.
+estimate these nets pass. A session on run 35's first-round routed
+database (equal in its report to run 34's) with that extraction sized each
+of the four drivers then over the limit to the smallest equivalent cell
+with which its net passes:
+
+::
+
+    slews before: 11
+    slews after repair_design: 11
+    sized place16595 asap7sc7p5t_INVBUF_LVT_SS_nldm_211120/BUFx16f_ASAP7_75t_L
+    sized _118071_ asap7sc7p5t_INVBUF_RVT_SS_nldm_211120/INVx3_ASAP7_75t_R
+    sized place15471 asap7sc7p5t_INVBUF_RVT_SS_nldm_211120/BUFx4_ASAP7_75t_R
+    sized _121845_ asap7sc7p5t_INVBUF_RVT_SS_nldm_211120/INVx3_ASAP7_75t_R
+    sized 4; slews after: 0
+    worst slack max 3.40
+    worst slack min 5.51
+
+The ECO does so after ``repair_design`` since commit 75b1908, which no
+``make signoff`` has run.
 
 The second round then stopped in ``repair_design`` with EST-0104
 (inconsistent parasitics state), as in run 19. On the first round's routed
