@@ -147,7 +147,7 @@ repair_design -verbose -slew_margin $slew_margin
 
 # repair_design sizes its buffers on its own estimate of each wire, so it
 # leaves nets whose extracted wire is much longer: in run 34, eleven pins on
-# three nets at up to 378.4 ps.
+# four nets at up to 378.4 ps.
 # Pins over their slew limit on the parasitics as read
 proc slew_violators {} {
     sta::redirect_string_begin

@@ -85,9 +85,10 @@ database meets setup at SS and hold at FF in the constraints of the flow,
 against -21.5 and -15.2 ps before run 29's ECO.
 
 Eleven data pins stay over the Liberty's 320 ps of transition at SS, on
-three nets: ``net16594`` (``place16595``, BUFx5, eight loads, up to
+four nets: ``net16594`` (``place16595``, BUFx5, eight loads, up to
 378.4 ps), ``net3151`` (``_121845_``, INVx2, into the output buffer
-``output3152``) and ``_045099_`` (``_118071_``, INVx2, four loads).
+``output3152``), ``_045099_`` (``_118071_``, INVx2, four loads) and the
+net of ``place15471`` (BUFx3) into ``_123086_``.
 ``repair_design`` counts them on the extraction but buffers none of them:
 it sizes its repairs on its own estimate of each net's wire, and in that
 estimate these nets pass. A session on run 35's first-round routed

@@ -81,7 +81,7 @@ commit 6274202 unless another source is named. Since then:
   routed clean in 7 passes and 48 minutes, and reached the ECO at
   -12.9 ps of setup and +5.4 ps of hold. Its first round changed 43 cells,
   and routed and extracted it met setup (+3.4 ps) and hold (+5.5 ps) in the
-  flow's constraints, with eleven data pins on three nets still over the
+  flow's constraints, with eleven data pins on four nets still over the
   320 ps transition limit, which `repair_design` does not buffer. The
   second round stopped with EST-0104, now fixed (84e90ae). Run 35 repeats
   the ECO and the rest of `make signoff` on run 34's build folder; its
@@ -126,7 +126,7 @@ read-back, and the pin order, BIST map and integration notes. Open:
   reached `signoff run` (runs 33 and 34 were stopped, run 35 was not
   recorded), so setup, hold, clock slew, the clock-tree check and the
   hand-off views stand at run 24's figures in `signoff/pending`;
-- data slew after the ECO: in run 34, eleven pins on three nets stayed over
+- data slew after the ECO: in run 34, eleven pins on four nets stayed over
   320 ps at SS (up to 378.4 ps), which the ECO's `repair_design` leaves
   because its own wire estimate of those nets passes. The ECO now sizes
   those drivers up in place (75b1908); on run 35's first-round routed
