@@ -124,19 +124,22 @@ axi_clk     2.222 ns (450 MHz)  ``clk`` divided by two outside the block
 =========== =================== ==========================================
 
 The ``clk`` tree is built by script (specification, section 9): a trunk of
-three SLVT buffers from the pin to the centre of the core, an H-tree to 145
-taps with a repeater on every branch over 40 um and at most six taps on each
-region node, wires of double width and spacing on M4 to M7 above the taps,
-register clock gates split
+two SLVT buffers from the pin to the centre of the core, an H-tree from the
+root to the four quadrants and their 16 regions with a repeater on every
+branch over 40 um, 205 taps with at most four on each region node, spaced
+minimum-width wires on M4 to M7 above the taps, register clock gates split
 to at most 12 flops, leaf buffers for the free-running flops, and macro taps
-on the quarter repeaters, so that each macro is clocked ahead of the
-registers that drive it (23.5 to 36.7 ps before routing). This lead counts in
-the skew. The ``axi_clk`` tree is delayed inside the block, by 221.4 ps with
-12 buffers in run 22, to meet ``clk`` at the registers that cross between
-them.
+on the quadrant repeaters, so that each macro is clocked ahead of the
+registers that drive it (14.1 to 30.7 ps on the placement estimate of run
+34). This lead counts in the skew. The ``axi_clk`` tree is delayed inside
+the block, by 202.9 ps with 11 buffers in run 34, to the mean ``clk``
+arrival at the registers that cross between them. From the global routes of
+run 34 the ``clk`` tree reads 337.0 ps of insertion and 57.1 ps of skew at
+SS; its routed figures have not been measured.
 
 The table gives the measured arrivals of the rising edge from the clock pins,
-in ps, on the routed database of run 22 with its SPEF. The SS figures are
+in ps, on the routed database of run 22 with its SPEF, for the tree of that
+run (three trunk buffers, a halves level and six taps a region node). The SS figures are
 ``check-clock-tree``; the TT and FF figures are the same script run with the
 TT and FF Liberty in place of SS. Port means and port skew are the sign-off
 figures of run 22.
