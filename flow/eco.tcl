@@ -13,6 +13,11 @@ load_design $::env(COBAR_ECO_ODB).odb 5_route.sdc
 # estimate stopped repair_design with EST-0104 (inconsistent parasitics
 # state); either step alone passed.
 remove_fillers
+
+# On such a database the repairs call into the global router, which
+# crashed (GlobalRouter::addDirtyNet, GlobalRouter::getPinGridPositions)
+# until it had read the guides (run 35).
+if {$::env(COBAR_ECO_ROUND) > 1} { grt::have_routes }
 source flow/set_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
