@@ -132,6 +132,50 @@ was not read. Commit 84e90ae removes the fillers before the estimate.
 3. Run 35
 =========
 
-Run 35 is ``make signoff`` of a clean checkout of 84e90ae on run 34's build
-folder, from 21:39, which keeps every stage up to detailed routing and
-redoes the ECO and what follows.
+Run 35 was ``make signoff`` of a clean checkout of 84e90ae on run 34's build
+folder, from 21:39. It kept every stage up to detailed routing and redid
+the ECO. Its first round repeated run 34's exactly (the same report, line
+for line). Its second round passed ``repair_design``, which found the
+eleven slew pins and left them, and then crashed in ``repair_timing``
+(signal 11):
+
+::
+
+    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+    ...
+    7# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+Sessions on its first round's routed database with that extraction:
+
+================================================== =====================
+Session                                            repair_timing -setup
+================================================== =====================
+as ``flow/eco.tcl``                                signal 11 (above)
+without buffer removal and buffering               signal 11 in
+                                                   ``GlobalRouter::
+                                                   addDirtyNet`` from a
+                                                   threshold-voltage swap
+every net's guides cleared first                   signal 11
+``grt::have_routes`` first, which reads the        passes, +7.7 ps
+guides into the global router
+================================================== =====================
+
+The repairs therefore call into a global router that has not read the
+guides on this database, which they do not do on the first round's input.
+Why the two databases differ there was not read. Since 9510d65 the ECO
+reads the guides from the second round on. The whole second round then ran
+on that database:
+
+=================================== ========= ========== ========= ======
+Step                                Setup ps  TNS ps     Hold ps   Slews
+=================================== ========= ========== ========= ======
+routed, extracted                   +3.4      0.0        +5.5      11
+slew repaired, 4 drivers sized      +3.4      0.0        +5.5      0
+setup repaired                      +7.7      0.0        +5.5      0
+hold repaired                       +7.7      0.0        +5.5      0
+=================================== ========= ========== ========= ======
+
+It changed 4 cells and took up 218 nets (3 planned by the global router,
+215 on the flow's guides). Its routing and the timing of its result are
+given below where they were read.

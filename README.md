@@ -83,9 +83,13 @@ commit 6274202 unless another source is named. Since then:
   and routed and extracted it met setup (+3.4 ps) and hold (+5.5 ps) in the
   flow's constraints, with eleven data pins on four nets still over the
   320 ps transition limit, which `repair_design` does not buffer. The
-  second round stopped with EST-0104, now fixed (84e90ae). Run 35 repeats
-  the ECO and the rest of `make signoff` on run 34's build folder; its
-  result is not recorded here.
+  second round stopped with EST-0104, now fixed (84e90ae). Run 35 repeated
+  the first round exactly on run 34's build folder, and its second round
+  crashed in `repair_timing` inside the global router, which had not read
+  the guides on that database; the ECO now reads them from the second round
+  on (9510d65). On run 35's first-round database that round then sized
+  four drivers for slew and repaired setup to +7.7 ps with hold at +5.5 ps
+  on its estimate.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -123,15 +127,15 @@ port budgets, IR drop, data slew at sign-off, the hand-off views with their
 read-back, and the pin order, BIST map and integration notes. Open:
 
 - sign-off of the changed tree and ECO: no `make signoff` with them has
-  reached `signoff run` (runs 33 and 34 were stopped, run 35 was not
-  recorded), so setup, hold, clock slew, the clock-tree check and the
-  hand-off views stand at run 24's figures in `signoff/pending`;
+  reached `signoff run` (runs 33 to 35 stopped before it), so setup, hold,
+  clock slew, the clock-tree check and the hand-off views stand at run
+  24's figures in `signoff/pending`, and the committed views are run 24's;
 - data slew after the ECO: in run 34, eleven pins on four nets stayed over
   320 ps at SS (up to 378.4 ps), which the ECO's `repair_design` leaves
   because its own wire estimate of those nets passes. The ECO now sizes
   those drivers up in place (75b1908); on run 35's first-round routed
-  database that left no pin over the limit with setup and hold unchanged,
-  but no `make signoff` has run it yet;
+  database that left no pin over the limit with setup and hold unchanged
+  on the extraction, but no `make signoff` has run it yet;
 - the routed spread of the new tree: its insertion estimate leaves 12 ps
   under the 350 ps limit (review finding CX-1), and its routed and
   extracted figures were not read.
