@@ -177,5 +177,32 @@ hold repaired                       +7.7      0.0        +5.5      0
 =================================== ========= ========== ========= ======
 
 It changed 4 cells and took up 218 nets (3 planned by the global router,
-215 on the flow's guides). Its routing and the timing of its result are
-given below where they were read.
+215 on the flow's guides). On fourteen threads the router ended clean in
+20 minutes, and the routed result, extracted, reads +7.7 ps of setup and
++5.5 ps of hold, with five pins over the transition limit, all on
+``net16594``, whose driver the round had sized from BUFx5 to BUFx16f:
+
+::
+
+    Round 3, 5_4_eco_r2.odb
+    routed, extracted                        7.7        0.0       5.5      5      0
+
+    _122983_/A1                           320.0  330.6  -10.6 (VIOLATED)
+    _122048_/A1                           320.0  330.5  -10.5 (VIOLATED)
+    _117911_/A2                           320.0  329.6   -9.6 (VIOLATED)
+    _119240_/A2                           320.0  325.8   -5.8 (VIOLATED)
+    _120989_/A1                           320.0  324.9   -4.9 (VIOLATED)
+
+On the wire before the round, the larger driver had brought those pins
+under 320 ps; on the net routed again it did not. Whether the driver was
+moved and its net planned again was not read. The ECO takes two repair
+rounds, so a ``make signoff`` from this database would end its ECO with
+these five pins over the limit.
+
+4. Not run
+==========
+
+No run of this session reached ``signoff run``, the views or the
+project's checks on the changed tree, and the routed tree's insertion,
+skew and slew were not read. The routed databases of runs 34 and 35 stay
+in the build cache.

@@ -92,3 +92,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 34_grt,2026-12-27,43fb3df,global route of make signoff on run 33 placement (insertion 337.0 ps skew 57.1 ps; no tree pin over 60 ps),10.1,0,6.7,0,,,,
 34_route,2026-12-27,43fb3df,detailed route (7 passes 48 min) extracted at the ECO first round,-12.9,-42,5.4,,0,,,
 34_eco_r1,2026-12-27,43fb3df,ECO first-round repairs (43 cells; 1765 nets rerouted; 60 planned) routed and extracted (11 data pins over 320 ps; second round stopped at EST-0104),3.4,0,5.5,,0,,,
+35_eco_r2,2026-12-27,9510d65,ECO second round on run 35 first-round database in a session (4 drivers sized; 218 nets rerouted; 3 planned),7.7,0,5.5,,,,,
+35_eco_route_r2,2026-12-27,9510d65,ECO second round routed on 14 threads (20 min) and extracted (5 pins over 320 ps on net16594),7.7,0,5.5,,0,,,
