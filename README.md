@@ -133,9 +133,11 @@ read-back, and the pin order, BIST map and integration notes. Open:
 - data slew after the ECO: in run 34, eleven pins on four nets stayed over
   320 ps at SS (up to 378.4 ps), which the ECO's `repair_design` leaves
   because its own wire estimate of those nets passes. The ECO now sizes
-  those drivers up in place (75b1908); on run 35's first-round routed
-  database that left no pin over the limit with setup and hold unchanged
-  on the extraction, but no `make signoff` has run it yet;
+  those drivers up in place (75b1908). On run 35's first-round routed
+  database that left no pin over the limit on the old wires, but once the
+  second round had routed its changes, five pins of `net16594` read up to
+  330.6 ps again (`runs/33_release.rst`), with setup at +7.7 ps and hold
+  at +5.5 ps;
 - the routed spread of the new tree: its insertion estimate leaves 12 ps
   under the 350 ps limit (review finding CX-1), and its routed and
   extracted figures were not read.
