@@ -143,8 +143,8 @@ read-back, and the pin order, BIST map and integration notes. Open:
   extracted figures were not read.
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement; a clean-clone run of commit 6920ad6 passed in 30 minutes on a
-machine shared with run 34's detailed route.
+global placement; a clean-clone run of commit fd336d0 passed in 14 minutes on an
+otherwise idle machine.
 
 ## Tools
 
