@@ -165,18 +165,58 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
-# The driver of each net that repair_design leaves over the limit is sized
-# up in place, to the smallest equivalent cell with which the net passes.
-proc size_for_slew {dont_use} {
+# Pins over a slew limit lowered by the margin. The data limit is the
+# library's (320 ps); the constraints set only the clock path's.
+proc slew_violators_within {limit} {
+    set_max_transition $limit [current_design]
+    set pins [slew_violators]
+    set_max_transition $::slew_limit [current_design]
+    return $pins
+}
+
+# Centre of a pin in dbu
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A net that repair_design leaves over the limit on its extracted wire is
+# mended in one of two ways. Its driver is sized up in place, to the smallest
+# equivalent cell with which every pin of the net passes a limit lowered by
+# the margin; or, where no size reaches that, a buffer is put halfway between
+# the driver and the centre of the failing loads, and drives every load
+# farther from the driver than itself.
+#
+# Sizing alone was tried first: in a session on run 35's first-round
+# database it fixed all eleven pins on their old wires, but once rerouted,
+# net16594 (BUFx5 sized to BUFx16f, 8 loads 91 to 196 um along x, 46 fF of
+# wire) read 330.6 ps on five pins. Its slew is the wire's: the largest
+# driver took it only from 378.4 to 330.6 ps.
+set ::slew_limit 320.0
+proc repair_slew_extracted {dont_use margin buffer_cell} {
+    set dbu $::dbu
+    set block [ord::get_db_block]
+    set within [expr {$::slew_limit * (1.0 - $margin / 100.0)}]
     set sized {}
+    set buffered {}
+    set done {}
     foreach pin [slew_violators] {
         set net [get_nets -of_objects [get_pins $pin]]
+        set net_name [get_full_name $net]
+        if {[lsearch -exact $done $net_name] >= 0} continue
+        lappend done $net_name
         set driver [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} continue
         set inst [get_cells -of_objects $driver]
-        if {[lsearch -exact $sized [get_full_name $inst]] >= 0} continue
         set cell [get_lib_cells -of_objects $inst]
         set area [get_property $cell area]
+        set failing {}
+        foreach other [slew_violators] {
+            if {[get_full_name [get_nets -of_objects [get_pins $other]]] eq $net_name} { lappend failing $other }
+        }
         set candidates {}
         foreach candidate [sta::find_equiv_cells $cell] {
             set name [$candidate name]
@@ -185,17 +225,71 @@ proc size_for_slew {dont_use} {
             if {$barred || [get_property $candidate area] <= $area} continue
             lappend candidates [list [get_property $candidate area] $candidate]
         }
+        set fixed 0
         foreach candidate [lsort -real -index 0 $candidates] {
             replace_cell $inst [lindex $candidate 1]
-            if {[lsearch -exact [slew_violators] $pin] < 0} break
+            set left 0
+            foreach other [slew_violators_within $within] {
+                if {[get_full_name [get_nets -of_objects [get_pins $other]]] eq $net_name} { set left 1 }
+            }
+            if {!$left} { set fixed 1; break }
         }
-        lappend sized [get_full_name $inst]
+        if {$fixed} {
+            lappend sized "[get_full_name $inst] [get_full_name [get_lib_cells -of_objects $inst]]"
+            continue
+        }
+        replace_cell $inst $cell
+
+        # Buffer halfway to the failing loads
+        set db_net [$block findNet $net_name]
+        set driver_xy {}
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver_xy [pin_xy $iterm]
+            } else {
+                lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [pin_xy $iterm]]
+            }
+        }
+        if {![llength $driver_xy] || ![llength $failing]} continue
+        set sx 0
+        set sy 0
+        set n 0
+        foreach load $loads {
+            if {[lsearch -exact $failing [lindex $load 0]] < 0} continue
+            lassign [lindex $load 1] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr n
+        }
+        if {!$n} {
+            utl::warn FLW 992 "slew repair: no load of $net_name matches its failing pins $failing"
+            continue
+        }
+        lassign $driver_xy dx dy
+        set bx [expr {($dx + $sx / double($n)) / 2.0}]
+        set by [expr {($dy + $sy / double($n)) / 2.0}]
+        set reach [distance $driver_xy [list $bx $by]]
+        set far {}
+        foreach load $loads {
+            if {[distance $driver_xy [lindex $load 1]] > $reach} { lappend far [lindex $load 0] }
+        }
+        if {![llength $far]} continue
+        set name slew_buffer_r${::round}_[llength $buffered]
+        insert_buffer -net $net_name -buffer_cell $buffer_cell -load_pins [get_pins $far] \
+            -location [list [expr {$bx / $dbu}] [expr {$by / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        lappend buffered [format "%s %s at (%.1f, %.1f) um, %d of %d loads, %d failing" $net_name $name \
+            [expr {$bx / $dbu}] [expr {$by / $dbu}] [llength $far] [llength $loads] $n]
     }
-    return $sized
+    return [list $sized $buffered]
 }
 
-set sized [size_for_slew $::env(DONT_USE_CELLS)]
-puts $report "Drivers sized up for slew on their extracted wires: [llength $sized]"
+lassign [repair_slew_extracted $::env(DONT_USE_CELLS) 10 BUFx4f_ASAP7_75t_R] sized buffered
+puts $report "Drivers sized up for slew on their extracted wires, to 10% under the limit: [llength $sized]"
+foreach line $sized { puts $report "    $line" }
+puts $report "Nets buffered for slew where no size reached that: [llength $buffered]"
+foreach line $buffered { puts $report "    $line" }
 figures "slew and capacitance repaired"
 
 # The flow constraints already give every macro path its 40 ps margin.
