@@ -73,6 +73,20 @@ set ::clock_tree_built 1
 source $::env(COBAR_SDC)
 set_propagated_clock [all_clocks]
 
+# The flow constraints give the register files' clock pins their 40 ps setup
+# margin as a setup uncertainty on those pins. OpenSTA then takes the pins'
+# own uncertainty for hold as well, which the constraints leave at zero, in
+# place of the clocks' 8 ps that sign-off's modes apply. In run 36 the ECO
+# read +7.0 ps of hold from cl1_req_data[90] into
+# u_cq1.u_rf_data1.u_macro/wdata_in[44] at FF, and sign-off -1.1 ps, with
+# the same arrival and the 8 ps as the whole difference; four macro inputs
+# missed. The ECO repairs hold with those pins' hold uncertainty restored.
+# The stages before it repair with the flow constraints as they stand.
+if {![info exists macro_clock_pins] || ![llength $macro_clock_pins]} {
+    utl::error FLW 991 "the flow constraints named no register-file clock pin"
+}
+set_clock_uncertainty -hold 8 $macro_clock_pins
+
 if {$round == 1} {
     puts $report "ECO on the routed database, parasitics extracted from it"
     puts $report [format "%-34s %9s %10s %9s %6s %6s" step "setup ps" "TNS ps" "hold ps" slews caps]
