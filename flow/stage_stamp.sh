@@ -69,8 +69,16 @@ stage_key() {
 }
 
 # The ECO's files (5_4_*) share the routing prefix but are the eco stage's.
+# Up to 9fee1bb the routing stage's exclusion of them applied to the eco
+# stage too, which then found no file of its own: a changed ECO hook left the
+# old 5_4_eco.odb in place, the next record stamped it with the new key, and
+# the eco stage was kept (first seen on run 36's build folder).
 stage_files() {
-    find "$results" "$logs" "$reports" -maxdepth 1 -type f -name "${prefix[$1]}_*" ! -name "5_4_*" 2>/dev/null || true
+    if [ "$1" = route ]; then
+        find "$results" "$logs" "$reports" -maxdepth 1 -type f -name "${prefix[$1]}_*" ! -name "5_4_*" 2>/dev/null || true
+    else
+        find "$results" "$logs" "$reports" -maxdepth 1 -type f -name "${prefix[$1]}_*" 2>/dev/null || true
+    fi
     if [ "$1" = synth ]; then
         find "$results" -maxdepth 1 -type f \( -name mem.json -o -name clock_period.txt \) 2>/dev/null || true
     fi
