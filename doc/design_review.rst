@@ -367,10 +367,10 @@ fixes adopt (sections 3.6 and 3.8).
 The clock structure changed after the RTL revision (specification, section
 9). The changed plan, sections 9 and 11.7, was reviewed against the
 requirements alone, without the RTL or the run records. The findings are
-listed below. The state column gives each finding at run 24, the latest
-complete run, a clean-checkout ``make signoff`` that rebuilt the databases and
-netlist of run 22 byte for byte. A figure read on run 22's routed tree
-therefore holds for run 24 and names the run that read it.
+listed below. The state column gives each finding at run 37, the release
+run (``runs/36_release.rst``), whose tree is that of section 8 and was built
+from an empty build folder by run 36. Each figure names the run that read
+it.
 
 .. list-table::
    :header-rows: 1
@@ -396,13 +396,12 @@ therefore holds for run 24 and names the run that read it.
        from that wire. State whether the limit is read with the derate.
      - ``make clock-stages`` at SS, then ``check-clock-tree`` on the routed
        tree, both under 350 ps
-     - Open: insertion is 392.8 ps at SS against 350 ps
-       (``check-clock-tree``, run 24), and the trunk from the southwest pin,
-       which the floorplan fixes, takes about 110 ps of it. The wide wires
-       are built since run 22 as the ``clk_wide`` rule, double width and
-       spacing on M4 to M7 for every net above the taps rather than M6 and
-       M7 alone, and the specification does not yet say whether the limit
-       is read with the derate.
+     - Met: insertion is 311.0 ps at SS (``check-clock-tree``, run 37;
+       392.8 ps in run 24), the trunk to the root 80.2 ps of it. Wide wires
+       were dropped: the extraction gives a wide wire the resistance of a
+       minimum-width one (run 32), and the tree uses spaced minimum-width
+       rules. The limit is read without derate (specification, section
+       11.7; review finding CX-1).
    * - CT-2
      - Clocking the macros early costs setup on every path into a macro
      - Every address, data, enable and BIST path into a macro is captured
@@ -417,11 +416,10 @@ therefore holds for run 24 and names the run that read it.
      - Sign-off setup at SS in ``func`` and ``bist`` with the 40 ps macro
        margin on every macro path (``check-macro-slack``), and the lead at
        each macro pin (``4_clock_finish.rpt``)
-     - Met: worst macro-path setup slack 57.0 ps in ``func`` and 62.4 ps
-       in ``bist`` at SS (``check-macro-slack``, run 24). On the routed tree
-       the macro pins arrive at 302.2 to 341.6 ps and the flops at 320.0 to
-       392.8 ps at SS (run 22), and the stage budget still has no macro
-       branch.
+     - Met: worst macro-path setup slack 51.3 ps in ``func`` and ``bist``
+       at SS (``check-macro-slack``, run 37). On the routed tree the macro
+       pins arrive at 254.4 to 273.5 ps and the flops at 264.2 to 311.0 ps
+       at SS (run 37), and the stage budget still has no macro branch.
    * - CT-3
      - The lead is said to pay the macro hold, but only at SS
      - At SS a 20 to 40 ps lead leaves 18 to 38 ps of the 50 ps macro hold
@@ -434,11 +432,12 @@ therefore holds for run 24 and names the run that read it.
        sized so that SS setup keeps its 40 ps.
      - Sign-off hold at FF in every mode on every macro pin, then setup at
        SS on the same paths
-     - Met: sign-off hold is met at every corner, worst +4.7 ps at FF on
-       ``cl0_req_valid`` into ``u_cq0.u_rf_data2``, and the macro paths
-       keep 57.0 ps of setup at SS (run 24). With the FF Liberty the routed
-       macro pins arrive at 208.3 to 243.0 ps and the flops at 221.5 to
-       281.5 ps (run 22).
+     - Met: sign-off hold is met at every corner, worst +3.1 ps at FF
+       (run 37). Run 36 missed it by 1.07 ps on four register-file inputs,
+       whose clock pins the flow constraints left without hold uncertainty
+       (``runs/36_release.rst``). The macro paths keep 51.3 ps of setup at
+       SS. With the FF Liberty the routed macro pins arrive at 177.1 to
+       193.9 ps and the flops at 185.1 to 225.2 ps (run 36).
    * - CT-4
      - The 80 ps skew split between macro lead and register spread does not
        add up
@@ -451,12 +450,9 @@ therefore holds for run 24 and names the run that read it.
        together stay under 80 ps at SS and FF.
      - ``check-clock-tree`` over all flops and macro pins on the routed
        tree
-     - Open: 90.6 ps at SS with the macro pins included
-       (``check-clock-tree``, run 24), from the earliest macro pin at
-       302.2 ps to the latest flop at 392.8 ps. The same script reads
-       73.2 ps with the FF Liberty (run 22), and the cause read is global
-       routing, which detours the tree's east-west nets through the band
-       between the macro groups.
+     - Met: 56.6 ps at SS with the macro pins included
+       (``check-clock-tree``, run 37; 90.6 ps in run 24), 50.4 ps at TT and
+       48.1 ps at FF (the same script with the TT and FF Liberty, run 36).
    * - CT-5
      - The H-tree matches wire lengths but not loads
      - A region node drives 4 to 16 tap inputs, a tap 1 to 16 sinks and a
@@ -468,11 +464,10 @@ therefore holds for run 24 and names the run that read it.
        gate and leaf stages at SS and FF. Read each branch's delay after
        placement and correct it.
      - Arrivals by tree level at SS and FF (``make clock-stages``)
-     - Open: on the global routes of run 20's variant B, the tree that run
-       22 built, a register gate takes 54.7 ps to its flops and a leaf
-       buffer 22 ps at SS. Region nodes drive at most six taps since run
-       22, and no run has given arrivals by level at FF, which ``make
-       clock-stages`` with the FF Liberty would.
+     - Open at FF: on run 36's routed tree at SS a tap reaches its gates
+       and leaf buffers at up to 281.9 ps and they their flops within
+       29.1 ps more (``make clock-stages``); last nodes drive four taps. No
+       run has given arrivals by level at FF.
    * - CT-6
      - OCV on branches that paths do not share is in no budget
      - A path between the west and east halves shares only the port and the
@@ -483,10 +478,11 @@ therefore holds for run 24 and names the run that read it.
      - Add the OCV term for each path class to the loop and port budgets, and
        keep the unshared delay short, as in CT-1.
      - Sign-off setup at SS and hold at FF with 5% OCV and pessimism removal
-     - Open: sign-off misses setup by 5.2 ps at SS on one endpoint inside
-       ``u_bank3``, which the ECO's reroute of every net moved 29 ps below
-       its repair, and meets hold by 4.7 ps at FF (run 24). The loop and
-       port budgets carry no OCV term by path class.
+     - Open: sign-off misses setup by 8.9 ps at SS on one endpoint in
+       ``u_drain``, which the ECO's last round moved from -3.4 ps with a
+       buffer that its estimate credited with 11.0 ps, and meets hold by
+       3.1 ps at FF (run 37). The loop and port budgets carry no OCV term
+       by path class.
    * - CT-7
      - ``axi_clk`` shares no clock path with ``clk`` and is matched to an
        average at one corner
@@ -501,12 +497,12 @@ therefore holds for run 24 and names the run that read it.
        together.
      - Sign-off setup at SS and hold at FF on crossings in both directions,
        and the crossing offsets of ``check-clock-tree``
-     - Met: sign-off meets setup at SS on every crossing, its one miss
-       lying inside ``u_bank3``, and hold at every corner (run 24), and
-       ``check-clock-tree`` reads crossing offsets of -48.7 to 52.7 ps at
-       SS against its 80 ps (run 22). The fix was not built, and
-       ``axi_clk`` still has a stock tree delayed by 12 buffers (221.4 ps,
-       run 22).
+     - Met: sign-off meets setup at SS on every crossing and hold at every
+       corner (run 37), and ``check-clock-tree`` reads crossing offsets of
+       -26.4 to 33.0 ps at SS (run 37) and -40.8 to 47.7 ps with the FF
+       Liberty (run 36), against its 80 ps. The fix was not built:
+       ``axi_clk`` has a stock tree delayed by 11 buffers (302.8 ps at SS,
+       run 37).
    * - CT-8
      - The 60 ps clock transition limit is not planned for every pin, corner
        and mode
@@ -519,11 +515,11 @@ therefore holds for run 24 and names the run that read it.
        in every mode.
      - ``check-clock-slew`` on the routed database, shown failing on a 1 ps
        limit (``selftest-checks``)
-     - Open: ``check-clock-slew`` finds 17 clock-network pins at SS and 5
-       at FF over 60 ps in each mode, worst 77.3 ps at ``clk_leaf_288/A``,
-       and sign-off reads 62.2 ps at TT on ``u_bank0.entry_store[14]``,
-       26.5 um from its register gate (run 24). The 60 ps limit is in the
-       constraints of every mode.
+     - Met: ``check-clock-slew`` finds no clock-network pin over 60 ps in
+       any mode, 48.3 ps at worst at SS and 44.2 ps at FF, and sign-off
+       finds every clock pin within 60 ps at SS, TT and FF (run 37; run 24:
+       17 pins at SS, 77.3 ps, and 62.2 ps at TT). The 60 ps limit is in
+       the constraints of every mode.
    * - CT-9
      - Scan for the cloned clock gates and the free leaves
      - Every clone's test enable must follow scan enable, or its flops will
@@ -536,9 +532,9 @@ therefore holds for run 24 and names the run that read it.
        (``check-scan-shift``), sign-off hold in ``shift``
      - Met: ``check-scan-shift`` shifts all 16 chains (12,397 flops)
        through the final netlist, and sign-off hold, ``shift`` included, is
-       met at every corner (run 24). Clones take the original's enable and
-       test enable, and the chains are reordered by leaf after the tree,
-       since run 17.
+       met at every corner, +3.1 ps at FF (run 37). Clones take the
+       original's enable and test enable, and the chains are reordered by
+       leaf after the tree, since run 17.
    * - CT-10
      - The clock-gate enables have less time than the plan assumes
      - A register gate's clock arrives one gate stage (34 ps) before its
@@ -551,7 +547,7 @@ therefore holds for run 24 and names the run that read it.
      - Sign-off clock-gating setup and hold at SS and FF on every gate
      - Met: sign-off times the gating checks with every other endpoint,
        meets hold at every corner and misses setup only at one register in
-       ``u_bank3`` (run 24). No run reports the gating slacks apart.
+       ``u_drain`` (run 37). No run reports the gating slacks apart.
    * - CT-11
      - The SLVT share is counted on a different cell count
      - Against about 50,000 cells the tree's 2,000 SLVT cells would be 4%.
@@ -559,8 +555,8 @@ therefore holds for run 24 and names the run that read it.
      - low
      - Give one SLVT budget for the block on the synthesized cell count.
      - ``check-slvt`` on the routed netlist
-     - Met: ``check-slvt`` counts 2,014 SLVT cells of 107,479 (1.87%), all
-       in the clock tree, against the block's 25% (run 24). The flow bars
+     - Met: ``check-slvt`` counts 2,514 SLVT cells of 107,263 (2.34%), all
+       in the clock tree, against the block's 25% (run 37). The flow bars
        SLVT from data paths.
    * - CT-12
      - Figures and references in the text disagree
@@ -570,9 +566,9 @@ therefore holds for run 24 and names the run that read it.
      - low
      - Correct the length and cite the run records.
      - This table
-     - Met: the specification gives about 158 um of H-tree wire (section
-       11.7) and cites run records 12 and 13 for the stock-builder trees
-       (section 9).
+     - Met: the specification gives about 164 um of H-tree wire by stage
+       (section 11.7) and cites run records 12 and 13 for the stock-builder
+       trees (section 9).
 
 6. Review of the tree repeaters
 ===============================
@@ -755,10 +751,11 @@ H-tree on non-default rules, drops the quarter repeaters, makes the quarter
 nodes BUFx24 and the taps BUFx16f, splits the register gates within 15 um
 and leads ``axi_clk`` by 55 ps on the placement estimate. Sections 9 and
 11.7 of the changed plan were reviewed against the requirements alone,
-without the RTL, the scripts or the run records. The state column gives what
-runs 26 and 27 measured at global route and, where it was read, what run 29
-measured on its routed database before the ECO; no run with this tree has
-reached sign-off.
+without the RTL, the scripts or the run records. This tree never reached
+sign-off: run 32 replaced it by the minimum-width tree of section 8. The
+state column gives what runs 26 to 29 measured for it, and where the finding
+carries over, its state at run 37, the release run of the tree that
+replaced it (``runs/36_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +781,9 @@ reached sign-off.
      - ``check-clock-tree`` on the extracted routed tree at SS
      - Open: 314.9 ps and 70.4 ps of skew from the global routes, but
        353.9 ps and 85.8 ps routed and extracted before the ECO (run 29).
-       Section 11.7 is not yet rewritten.
+       Superseded: section 11.7 gives the stage budget and estimate of the
+       tree that replaced it, which routed reads 311.0 ps and 56.6 ps
+       (run 37)
    * - CW-2
      - The plan's figures do not add up to 80 ps of skew with macro pins
      - A macro lead of up to 40 ps and a register spread of 46 ps give
@@ -793,8 +792,9 @@ reached sign-off.
      - Fix the lead with a tolerance, derive the register window from it,
        and trim taps and nodes by load after placement.
      - ``check-clock-tree`` at SS and FF with lead and spread apart
-     - Open: 85.8 ps routed and extracted before the ECO, the flops at
-       284.8 to 353.9 ps and the macro pins at 268.2 to 295.4 ps (run 29)
+     - Open for this tree: 85.8 ps routed and extracted before the ECO
+       (run 29). Superseded: the tree that replaced it has no lead target
+       and reads 56.6 ps of skew with the macro pins (run 37)
    * - CW-3
      - The quarter nets get no repeater and depend on the wide rule for
        their slew
@@ -806,7 +806,9 @@ reached sign-off.
      - ``check-clock-slew`` and sign-off clock slew at every corner
      - Open: three tree pins over 60 ps from the global routes, but 47
        at SS routed and extracted (run 29), worst 122.2 ps at the last-node
-       inputs on the east quarter nets, whose wide wires ran on M4 and M5
+       inputs on the east quarter nets, whose wide wires ran on M4 and M5.
+       Superseded: the tree that replaced it has a repeater on every
+       branch over 40 um (review finding CX-7)
    * - CW-4
      - The trunk rule widens one direction only, and nothing keeps tree
        nets on M4 to M7
@@ -817,8 +819,10 @@ reached sign-off.
      - Keep clock nets on M4 to M7 and state the layer that each rule's
        gain assumes.
      - Routed length by layer and width of every tree net
-     - Open: variant F's second trunk net had 16 guide segments on M2 and
-       M3 (run 26)
+     - Open for this tree: variant F's second trunk net had 16 guide
+       segments on M2 and M3 (run 26). Superseded: no wide rule remains,
+       and the layers of the routed tree were not read (review finding
+       CX-6)
    * - CW-5
      - Wide rules take tracks in the crowded band, and their vias and pin
        wires are not sized for current
@@ -829,9 +833,10 @@ reached sign-off.
      - Route the wide nets first on fixed guides, check congestion after
        signal routing, and check the node nets against current limits.
      - Global-route overflow, detailed-route DRC, a current-density check
-     - Open: no overflow at global route (runs 26 and 27). The kit's
-       technology file gives no current limits, and no current check is
-       run
+     - Open: no overflow at global route (runs 26 and 27, and run 36 for
+       the tree that replaced it), and detailed routing clean (run 36). The
+       kit's technology file gives no current limits, and no current check
+       is run
    * - CW-6
      - The macro lead is sized at SS for hold, which is checked at FF
      - A 20 to 40 ps lead at SS shrinks to about 10 to 20 ps at FF. Hold
@@ -841,8 +846,10 @@ reached sign-off.
      - Derive the lead from input and output slacks at both corners.
      - Sign-off setup at SS and hold at FF on every macro pin, and
        ``check-macro-slack``
-     - Open for the new tree. The lead on the placement estimate is 14.9
-       to 33.7 ps (run 27 with the tree of run 26)
+     - Superseded: the lead went with this tree (run 32). For the tree
+       that replaced it, sign-off meets hold at FF on every macro input
+       (+3.1 ps at worst) and ``check-macro-slack`` reads 51.3 ps at SS
+       (run 37)
    * - CW-7
      - OCV on the unshared tree is not in the budget
      - West-east paths share about 130 to 150 ps of the tree, so 5% on the
@@ -852,7 +859,9 @@ reached sign-off.
        the shared trunk.
      - Sign-off setup at SS and hold at FF with 5% OCV and pessimism
        removal
-     - Open: sign-off of the new tree not yet run
+     - Open: sign-off of the tree that replaced it meets hold at FF and
+       misses setup at SS by 8.9 ps on one endpoint (run 37); the budget
+       carries no OCV term
    * - CW-8
      - The ``axi_clk`` lead rests on the offsets of one run and one corner
      - The 55 ps lead assumes the routed ``clk`` tree 30 ps early and
@@ -863,8 +872,10 @@ reached sign-off.
        SS and FF.
      - Sign-off setup at SS and hold at FF on every crossing, and the
        crossing offsets of ``check-clock-tree``
-     - Open: offsets -49.2 to 84.0 ps routed and extracted before the ECO
-       (run 29), over the check's 80 ps
+     - Superseded: the lead was dropped (run 32). For the tree that
+       replaced it, the routed offsets are -26.4 to 33.0 ps at SS
+       (run 37) and -40.8 to 47.7 ps at FF (run 36), and sign-off meets
+       setup and hold on every crossing (run 37)
    * - CW-9
      - Scan shift paths across branches are not covered
      - A chain of about 771 flops that links flops in both halves needs 45
@@ -873,8 +884,10 @@ reached sign-off.
      - Reorder the chains by tap after the tree and keep each clone's test
        enable.
      - Sign-off hold at FF in ``shift``, ``check-scan-shift``
-     - Chains are reordered by leaf after the tree (since run 17). Open for
-       the new tree
+     - Chains are reordered by leaf after the tree (since run 17).
+       For the tree that replaced it, sign-off hold in ``shift`` is met
+       at FF (+3.1 ps) and ``check-scan-shift`` shifts all 16 chains
+       (run 37)
    * - CW-10
      - The gating checks of the cloned and macro gates are not budgeted
      - A register gate's clock pin leads its enable's launch by about
@@ -883,8 +896,8 @@ reached sign-off.
      - Budget both enable paths and buffer the enable fan-out to its
        clones.
      - Sign-off gating checks at SS and FF
-     - Open for the new tree. The gating checks are repaired with the rest
-       of the flow
+     - Met for the tree that replaced it: sign-off times the gating
+       checks with every other endpoint and meets them (run 37)
    * - CW-11
      - Sections 9 and 11.7 describe different trees
      - Section 11.7 lists three trunk stages and two repeater stages on
@@ -894,8 +907,8 @@ reached sign-off.
      - Rewrite section 11.7 for the tree of section 9 and repair the
        table.
      - This table, ``make clock-stages``
-     - The rule table is repaired. Section 11.7 is rewritten with the
-       figures of the next full run
+     - Met: the rule table is repaired, and section 11.7 describes the
+       tree of section 9 with the routed figures of run 36
    * - CW-12
      - The SLVT share is stated on the wrong cell count
      - 2,000 cells of about 50,000 would be 4%, and timing repair draws on
@@ -903,8 +916,8 @@ reached sign-off.
      - low
      - Count the share on the whole netlist after repair.
      - ``check-slvt`` on the routed netlist
-     - Met for the tree of run 24: 1.87%, 2,014 of 107,479 cells, with
-       SLVT barred from repair (run 24). The block has about 99,000 cells
+     - Met: 2.34%, 2,514 of 107,263 cells, with SLVT barred from repair
+       (``check-slvt``, run 37). The block has about 99,000 cells
        (specification, section 11.2)
 
 8. Review of the minimum-width tree
@@ -917,8 +930,10 @@ split at macros, and
 ``axi_clk`` is balanced to the mean ``clk`` arrival without a lead. Sections
 9 and 11.7 of the changed plan were reviewed against the requirements
 alone, without the RTL, the scripts or the run records. The state column
-gives what run 32 measured at global route on run 29's placement, and what
-the next full run measured where it was read.
+gives each finding at run 37, the release run of this tree (commit
+bac9c0f on the databases that run 36 built from an empty build folder up to
+routing; ``runs/36_release.rst``). Tree figures are the same in both runs,
+since the ECO takes up no clock net.
 
 .. list-table::
    :header-rows: 1
@@ -940,8 +955,11 @@ the next full run measured where it was read.
      - Measure the routed spread of this tree, and state whether the limit
        holds with the derate.
      - ``check-clock-tree`` on the extracted routed tree at SS
-     - Open: 337.8 ps from the global routes (run 32, F). The project's
-       check measures the insertion without derate
+     - Met: 311.0 ps routed and extracted at SS, 26.8 ps inside the
+       estimate of 337.8 ps (run 32, F), and 56.6 ps of skew
+       (``check-clock-tree``, run 37). With a 5% late derate the insertion
+       would read 326.6 ps. The project's check and the limit are read
+       without derate
    * - CX-2
      - The trunk nets are about 87 um, and the plan gives no slew by stage
      - 87 um of minimum-width M4 and M5 at 18.5 ohm/um may pass 60 ps at
@@ -950,9 +968,11 @@ the next full run measured where it was read.
      - Give each stage's slew, and put the trunk on M6 and M7 or buffer
        it again.
      - ``check-clock-slew`` and sign-off clock slew at every corner
-     - Open: 50.5 and 56.7 ps at the second trunk buffer and the root from
-       the global routes (run 32, F); a BUFx24 root came 3.8 ps later on
-       the placement estimate (E)
+     - Met: routed and extracted, 38.5 and 44.2 ps at the second trunk
+       buffer and the root, 48.3 ps at worst on the tap outputs' nets
+       (``make clock-stages`` at SS, run 36); every clock pin within 60 ps at every corner at sign-off, and
+       ``check-clock-slew`` reads 48.3 ps at worst at SS and 44.2 ps at FF
+       over 17,398 ``clk`` pins in each mode (run 37)
    * - CX-3
      - ``axi_clk`` is matched to the mean ``clk`` arrival at one corner
      - The ``axi_clk`` chain is mostly cell delay and the ``clk`` tree has
@@ -963,8 +983,13 @@ the next full run measured where it was read.
        corner.
      - Crossing offsets of ``check-clock-tree``, sign-off hold at FF and
        setup at SS on the crossings
-     - Open: offsets -23.4 to 27.4 ps at SS from the global routes of
-       variant F, which has the same balance
+     - Met at sign-off: setup at SS and hold at FF pass on every crossing
+       (run 37). The routed offsets move with the corner as the finding
+       says: 9.9 to 33.0 ps (``clk`` to ``axi_clk``) and -26.4 to 0.8 ps
+       (``axi_clk`` to ``clk``) at SS, and -40.8 to -19.8 ps (``clk`` to
+       ``axi_clk``) and 28.1 to 47.7 ps (``axi_clk`` to ``clk``) at FF
+       (``check-clock-tree`` with the FF Liberty, run 36), inside the
+       check's 80 ps
    * - CX-4
      - The macro branch has no budget row, and the macro taps load some
        repeaters only
@@ -974,8 +999,9 @@ the next full run measured where it was read.
      - Give the macro branch a budget and a wire bound, and report skew
        with and without the macro pins.
      - ``check-clock-tree`` at SS, macro lead at SS and FF
-     - Open: macro pins lead their drivers by 14.1 to 30.7 ps on the
-       placement estimate (run 32, F), skew 58.6 ps with them
+     - Met: routed, the macro pins arrive at 254.4 to 273.5 ps and the
+       flops at 264.2 to 311.0 ps at SS, 56.6 ps of skew with them
+       (``check-clock-tree``, run 37). The budget still has no macro row
    * - CX-5
      - The macro lead is one stage and shrinks at FF, where hold is
        signed off
@@ -985,7 +1011,12 @@ the next full run measured where it was read.
      - Give the lead and the macro hold at SS and FF.
      - Sign-off setup at SS and hold at FF on macro inputs,
        ``check-macro-slack``
-     - Open for this tree
+     - Met: sign-off hold at FF is met on every macro input, +3.1 ps
+       at worst, after the ECO repaired it with the pins' hold uncertainty
+       restored (run 37; run 36 missed four inputs by up to 1.07 ps), and
+       ``check-macro-slack`` reads 51.3 ps at SS. The macro pins arrive at
+       254.4 to 273.5 ps at SS (run 37) and 177.1 to 193.9 ps at FF (run
+       36), the flops at 264.2 to 311.0 and 185.1 to 225.2 ps
    * - CX-6
      - The router chooses the tree's layers, and the spacing's gain is not
        shown
@@ -995,8 +1026,9 @@ the next full run measured where it was read.
      - Keep the tree on M6 and M7, and show the extracted capacitance of
        the rule.
      - Routed length by layer of every tree net, global-route overflow
-     - Open: run 29's first trunk net extracted at 0.107 fF/um on its
-       wide spaced rule; the global router takes one layer range for all
+     - Open: the routed length by layer of the tree nets was not read.
+       The routed stages come in under their estimate (specification,
+       section 11.7), and the global router takes one layer range for all
        clock nets, not one a net
    * - CX-7
      - The quadrant repeaters add a stage to branches of 44 um
@@ -1015,7 +1047,7 @@ the next full run measured where it was read.
      - medium
      - Report each tree cell's displacement, balance split taps.
      - Skew per region at SS and FF on the routed tree
-     - Open: not measured
+     - Open: not measured on the routed tree
    * - CX-9
      - The clone groups' enable paths and the mixed last stage are not
        budgeted
@@ -1025,8 +1057,9 @@ the next full run measured where it was read.
      - Budget the enable timing and carry the gate against leaf
        difference in the skew.
      - Sign-off gating checks at SS and FF
-     - Open for this tree. The gating checks are repaired with the rest
-       of the flow
+     - Met at sign-off: the gating checks are timed with every other
+       endpoint at SS and FF and pass (run 37). The enable timing is not
+       budgeted apart
    * - CX-10
      - Scan shift clocking is not described
      - A chain hop from an ``axi_clk`` flop to a ``clk`` flop at FF
@@ -1035,8 +1068,10 @@ the next full run measured where it was read.
      - Order chains by tap and keep each chain in one tree.
      - Sign-off hold at FF in ``shift``, ``check-scan-shift``
      - Chains are reordered by leaf after the tree, and the ``axi_clk``
-       flops form a chain of their own (specification, section 7.1). Open
-       for this tree
+       flops form a chain of their own (specification, section 7.1).
+       Met: sign-off hold in ``shift`` is met at FF (+3.1 ps), and
+       ``check-scan-shift`` shifts all 16 chains through the final netlist
+       (run 37)
    * - CX-11
      - Figures in sections 9 and 11.7 disagree
      - 158 um of H-tree wire against 88 + 44 + 35 um in the table; the
@@ -1044,7 +1079,9 @@ the next full run measured where it was read.
      - low
      - Correct the figures.
      - This table, ``make clock-stages``
-     - Open
+     - Met: section 11.7 gives about 164 um of H-tree wire, 88, 44 and
+       32 um by stage as in its table, and the register spread of 45 ps is
+       the one figure used
    * - CX-12
      - No power figure for the tree, and no SLVT total for the block
      - About 2,000 SLVT tree cells switching twice a cycle; the 2% share
@@ -1052,4 +1089,6 @@ the next full run measured where it was read.
      - low
      - Give the tree's power and the block's SLVT count.
      - ``check-slvt`` on the routed netlist, sign-off IR drop
-     - Open for this tree
+     - Met for the SLVT count: 2,514 of 107,263 cells, 2.34%
+       (``check-slvt``, run 37). Sign-off puts 11.13 mW of the 99.71 mW at
+       TT in ``func`` in the clock network (run 37, an estimate)

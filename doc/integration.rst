@@ -15,12 +15,11 @@ AXI4-Lite. Every link is valid/ready. The ports and registers are defined in
 the interface specification, and these notes give what the core's top level
 must provide around them.
 
-Layout figures come from run 22, which took the frozen RTL (commit 378e826)
-from a clean checkout of commit 442778a to GDS and through sign-off, on the
-frozen outline below. Run 22 places the block exactly as release 1.0
-(commit 02070bb, run 18) and differs from it in the clock tree and the ECO.
-Run 24, a clean-checkout run of commit 6274202, rebuilt run 22's databases
-and netlist byte for byte, so its figures are the same. Pin and macro positions were first
+Clock, timing and power figures come from run 37 (release 1.1), which took
+the frozen RTL (commit 378e826) through the ECO and sign-off on the
+databases that run 36 built from a clean checkout with an empty build
+folder, on the frozen outline below. Figures that the section names from
+run 22 are of the earlier tree and grid and are said so. Pin and macro positions were first
 given from the floorplan of run 16, which the pin and macro scripts repeat
 exactly. Each figure names its run. The block is not signed off (section 14).
 
@@ -130,47 +129,45 @@ branch over 40 um, 205 taps with at most four on each region node, spaced
 minimum-width wires on M4 to M7 above the taps, register clock gates split
 to at most 12 flops, leaf buffers for the free-running flops, and macro taps
 on the quadrant repeaters, so that each macro is clocked ahead of the
-registers that drive it (14.1 to 30.7 ps on the placement estimate of run
-34). This lead counts in the skew. The ``axi_clk`` tree is delayed inside
-the block, by 202.9 ps with 11 buffers in run 34, to the mean ``clk``
-arrival at the registers that cross between them. From the global routes of
-run 34 the ``clk`` tree reads 337.0 ps of insertion and 57.1 ps of skew at
-SS; its routed figures have not been measured.
+registers that drive it. This lead counts in the skew. The ``axi_clk`` tree
+is delayed inside the block, by a chain of 11 buffers, to the mean ``clk``
+arrival at the registers that cross between them.
 
 The table gives the measured arrivals of the rising edge from the clock pins,
-in ps, on the routed database of run 22 with its SPEF, for the tree of that
-run (three trunk buffers, a halves level and six taps a region node). The SS figures are
-``check-clock-tree``; the TT and FF figures are the same script run with the
-TT and FF Liberty in place of SS. Port means and port skew are the sign-off
-figures of run 22.
+in ps, on the final database of the release run with its SPEF. The tree was
+built by run 36 and is unchanged in run 37, whose ECO takes up no clock net.
+The SS figures are ``check-clock-tree`` of run 37; the TT and FF figures are
+the same script run with the TT and FF Liberty in place of SS on run 36's
+final database. Port means and port skew are the sign-off figures of run
+37.
 
 ===================================== ======================= ======================= =======================
 Figure (ps)                           SS                      TT                      FF
 ===================================== ======================= ======================= =======================
-``clk`` at flops, min, mean, max      320.0, 350.6, 392.8     255.4, 280.9, 319.3     221.5, 244.9, 281.5
-``clk`` at macro clock pins           302.2, 319.4, 341.6     240.4, 256.1, 277.0     208.3, 223.0, 243.0
-``clk`` at register clock gates       272.8, 324.1, 357.9     219.1, 261.6, 293.3     191.5, 229.6, 260.5
-``clk`` skew, macro pins included     90.6                    78.9                    73.2
-``axi_clk`` at flops, min, max        315.8, 317.8            227.0, 229.0            174.7, 176.8
-``clk`` mean at port registers        325.4                   261.2                   228.0
-``clk`` port skew                     30.5                    27.5                    26.0
+``clk`` at flops, min, mean, max      264.2, 293.6, 311.0     211.9, 237.1, 253.8     185.1, 208.3, 225.2
+``clk`` at macro clock pins           254.4, 267.5, 273.5     203.5, 215.0, 220.9     177.1, 187.9, 193.9
+``clk`` at register clock gates       224.1, 268.8, 282.0     181.3, 218.7, 231.7     159.5, 193.6, 207.0
+``clk`` skew, macro pins included     56.6                    50.4                    48.1
+``axi_clk`` at flops, min, max        299.4, 302.8            214.7, 218.3            164.9, 168.7
+``clk`` mean at port registers        271.5                   219.4                   193.0
+``clk`` port skew, worst corner       25.9
 ===================================== ======================= ======================= =======================
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS.
-Run 22 misses both on ``clk``, by 42.8 ps and 10.6 ps. Global routing
-detoured some of the tree's east-west nets through the crowded band between
-the macro groups, up to 3.61 times their pins' spread. The core's top level
-balances the clusters, the cache banks and the sequencer against the block's
-mean arrival at its port registers, because every port budget counts from it
-(section 5).
+Run 37 keeps both on ``clk``, with 39.0 ps and 23.4 ps to spare. The core's
+top level balances the clusters, the cache banks and the sequencer against
+the block's mean arrival at its port registers, because every port budget
+counts from it (section 5).
 
 The core's divider must keep every rising edge of ``axi_clk`` aligned with a
 rising edge of ``clk`` at the block's pins. The block times every path
 between the two clocks as synchronous and has no synchronizer between them,
 so any phase error between the two pins is lost from the setup slack of the
 paths in one direction and from the hold slack of those in the other. In run
-22 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
--48.7 to -4.0 ps, and the 97 pairs the other way 4.2 to 52.7 ps. In the core's own
+37 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
+9.9 to 33.0 ps, and the 97 pairs the other way -26.4 to 0.8 ps; at FF they
+are -40.8 to -19.8 ps and 28.1 to 47.7 ps (run 36), because the ``axi_clk``
+delay chain is cell delay and the ``clk`` tree has more wire. In the core's own
 constraints, ``axi_clk`` is a clock generated from ``clk`` by division by
 two, and the ``s_axi_`` ports and ``irq`` are timed against it. In the shift
 mode both clocks run at 10 ns (100 MHz).
@@ -280,14 +277,15 @@ M9       mesh and supply pins           1.6         10.8
 The M5 straps over the macros cross the macros' M4 supply bars every 2.7 um.
 The M7 links are narrow and leave about 90% of the M7 tracks to signals.
 
-The power of each mode is given below, at TT from the routed run 22.
+The power of each mode is given below, at TT from sign-off of run 37.
 
 ====== ============ ========================================================
 Mode   Power (mW)   Basis
 ====== ============ ========================================================
-func   97.9         the testbench's workload run at 4 operations a cycle,
-                    macros included (estimate); run 12 gave 94.5, of which
-                    the macros 65.3
+func   99.7         the testbench's workload run at 4 operations a cycle,
+                    macros included (estimate), 11.1 of it in the clock
+                    network; run 22 gave 97.9, run 12 94.5, of which the
+                    macros 65.3
 bist   not measured every macro is clocked on about five cycles in six while
                     its controller runs, against about half the cycles in
                     the workload, so the macros draw more than in ``func``
@@ -299,7 +297,8 @@ the workload's activity, plus the specification's 1.5 mW for each 32x46 macro
 and 2.5 mW for each 64x64 macro. It is therefore an estimate.
 
 Static IR drop was checked on the routed grid of run 22 with the ``func``
-power, from ideal supplies at the M9 pins, as follows.
+power, from ideal supplies at the M9 pins, as follows. The grid is
+unchanged since, and sign-off of run 37 reads 15.2 mV (2.17%) at worst.
 
 ====== ============== ======== ===================================
 Rail   Drop           Limit    Worst point
@@ -578,18 +577,16 @@ Liberty model that passes through a macro is an estimate.
 14. Not run and estimates
 =========================
 
-The block is not signed off. Run 24, the clean-checkout run of commit
-6274202, rebuilt run 22's block byte for byte and ended SIGNOFF OPEN: setup
-at SS (-5.2 ps on one endpoint inside ``u_bank3``) and one flop clock pin at
-62.2 ps at TT stand under pending rows. The project's checks fail on clock
-insertion (392.8 ps), skew (90.6 ps) and clock slew at leaf and tap inputs
-(77.3 ps at SS); every register-file pin keeps its 40 ps margin (57.0 ps at
-worst). Hold at every corner, routing, the port budgets, data slew and IR
-drop were met. The following rest on that state:
+The block is not signed off. Run 37 (release 1.1) misses setup at SS by
+8.9 ps on one endpoint inside ``u_drain``, which stands under a pending row.
+Hold at every corner, clock insertion (311.0 ps), skew (56.6 ps), clock
+slew, routing, the port budgets, data slew and IR drop were met, every
+register-file pin keeps its 40 ps margin (51.3 ps at worst), and the
+project's checks pass. The following rest on that state:
 
 * The TT and FF clock figures of section 4 come from the project's clock
   tree script with the TT and FF Liberty and the one extracted SPEF of run
-  22, not from a check.
+  36's final database, not from a check.
 * Power was measured in ``func`` only, and IR drop with that power only. The
   ``bist`` and ``shift`` modes were not measured.
 * Every figure through a macro rests on the kit's typical-only macro view,

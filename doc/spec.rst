@@ -998,31 +998,39 @@ database from -42.9 ps.
 --------------------
 
 The trunk runs about 176 um from the southwest pin to the centre of the core,
-and the H-tree wire reaches about 158 um further to the farthest tap. The tree
-clocks 12,334 ``clk`` flops and 36 macro clock pins of 25 fF.
+and the H-tree wire reaches about 164 um further to the farthest tap (88, 44
+and 32 um by stage in the table below). The tree clocks 12,334 ``clk`` flops
+and 36 macro clock pins of 25 fF.
 
 The stage budget below sums to 340 ps, 10 ps inside the limit for the
-spread between the global routes and the routed wires. Beside it stands the
+spread between the global routes and the routed wires. Beside it stand the
 estimate of the tree of section 9 from its global routes on run 29's
 placement at SS, with each wire's resistance at the minimum width as
-extracted (run 32, variant F; ``make clock-stages``). Delays count from the
+extracted (run 32, variant F), and the routed tree of run 36, extracted, at
+SS (``make clock-stages`` on run 36's final database). Delays count from the
 clock edge at the port, with the port's driving cell, to the latest input of
 each stage.
 
-================================ ========= ============ ==========
-Stage                            Wire (um) Budget (ps)  Estimate
-================================ ========= ============ ==========
-port to first trunk buffer       2         10           10.6
-trunk, two stages                174       85           82.1
-root and repeater to quadrants   88        75           77.3
-quadrant node and repeater to    44        65           65.1
+================================ ========= ============ ========== ==========
+Stage                            Wire (um) Budget (ps)  Estimate   Routed
+================================ ========= ============ ========== ==========
+port to first trunk buffer       2         10           10.6       9.6
+trunk, two stages                174       85           82.1       70.6
+root and repeater to quadrants   88        75           77.3       70.8
+quadrant node and repeater to    44        65           65.1       62.4
 the 16 regions
-region node to the taps          32        40           36.5
-tap to gate or leaf buffer       18        35           33.7
-gate or leaf to the flop         8         30           32.5
-total to the farthest flop                 340          337.8
+region node to the taps          32        40           36.5       36.2
+tap to gate or leaf buffer       18        35           33.7       32.3
+gate or leaf to the flop         8         30           32.5       29.1
+total to the farthest flop                 340          337.8      311.0
 limit                                      350
-================================ ========= ============ ==========
+================================ ========= ============ ========== ==========
+
+Routed, the tree arrives 26.8 ps inside its estimate, 11.5 ps of it on the
+trunk and 6.5 ps on the root's branches; why the global-route estimate is
+pessimistic for this tree was not read. Earlier trees came up to 39 ps
+late. Its skew is 56.6 ps with the macro pins (``check-clock-tree``, run
+37), against 58.6 ps estimated.
 
 The trunk alone takes a quarter of the limit, because the pin sits at the
 southwest corner and the sinks are centred. Each buffer stage costs 21 to
@@ -1031,7 +1039,8 @@ M5, where the global router put it, against 12 ohm/um on M6 and M7) the
 rest. The macro pins arrive about 20 to 40 ps before the registers and the
 80 ps skew includes them, so the registers themselves must stay within
 about 45 ps of each other; the estimate gives 58.6 ps of skew with the macro
-pins. The tree adds about 2,000 SLVT cells (buffers and split gates), about
+pins, and the routed tree of run 37 56.6 ps, with the flops within 46.8 ps
+of each other. The tree adds about 2,000 SLVT cells (buffers and split gates), about
 2% of the cells, well inside the 25% SLVT limit.
 
 Runs 17 to 29 kept a level for the west and east halves and, up to run 25,

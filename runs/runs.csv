@@ -94,3 +94,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 34_eco_r1,2026-12-27,43fb3df,ECO first-round repairs (43 cells; 1765 nets rerouted; 60 planned) routed and extracted (11 data pins over 320 ps; second round stopped at EST-0104),3.4,0,5.5,,0,,,
 35_eco_r2,2026-12-27,9510d65,ECO second round on run 35 first-round database in a session (4 drivers sized; 218 nets rerouted; 3 planned),7.7,0,5.5,,,,,
 35_eco_route_r2,2026-12-27,9510d65,ECO second round routed on 14 threads (20 min) and extracted (5 pins over 320 ps on net16594),7.7,0,5.5,,0,,,
+36_trial,2026-12-28,9cef590,ECO of 9cef590 on run 34 routed database in a session: round 1 (45 cells; 1841 nets) and round 2 (2 cells; 154 nets) routed and extracted,7.5,0,5.5,,0,,,
+36_route,2026-12-28,9cef590,detailed route of a clean-checkout make signoff on 14 threads (byte for byte run 34) extracted at the ECO first round,-12.9,-42,5.4,,0,,,
+36_signoff,2026-12-28,9cef590,sign-off of the clean-checkout make signoff (SIGNOFF FAIL: hold at FF on 4 register-file inputs; views; 2 stale rows),7.5,0,-1.1,,0,14737.8,57.1,107238
+37_eco_r1,2026-12-28,bac9c0f,ECO first round with the register-file hold uncertainty restored (67 cells; 2209 nets) routed and extracted,-3.4,-3,3.1,,0,,,
+37_signoff,2026-12-28,bac9c0f,sign-off of make signoff on run 36 databases through routing after the second ECO round (4 cells; 225 nets) (SIGNOFF FAIL: views; stale TT row; setup open),-8.9,-9,3.1,,0,14740.3,57.1,107263
