@@ -23,8 +23,9 @@ Before run 36, the ECO of commit 9cef590 ran in a session on a copy of run
 34's routed and filled database (``5_3_fillcell.odb``) with run 34's
 extraction of it, on fourteen threads, round by round as ``make eco`` runs
 them. Run 36 later rebuilt that database byte for byte (section 2), so the
-trial ran run 36's ECO ahead of it, and run 36's ECO report equals the
-trial's line for line.
+trial ran run 36's ECO ahead of it: run 36's ECO report equals the
+trial's line for line, but for a timing-only pass that the trial ran
+between its first and second rounds.
 
 Commit 9cef590 changes the ECO's slew repair. A net that ``repair_design``
 leaves over the limit on its extracted wire is sized up in place only where
@@ -192,9 +193,9 @@ round 3, routed, extracted          -8.9      -8.9       +3.2      0
 =================================== ========= ========== ========= ======
 
 With the register files' hold uncertainty restored, round 1 read hold at
--1.0 ps and put 22 hold buffers on the macro inputs, beside the slew repair
-of the trial (one buffer on ``net16594``, two drivers sized) and 30 buffers
-of ``repair_design``. It changed 67 cells (5 swapped in place) and routed
+-1.0 ps and put 22 hold buffers on its 22 failing endpoints, beside the
+slew repair of the trial (one buffer on ``net16594``, two drivers sized)
+and 30 buffers of ``repair_design``. It changed 67 cells (5 swapped in place) and routed
 2,209 nets again, 108 of them planned, clean after five passes (8,875, 393,
 201, 1 and 0 violations) in 22 minutes. Routed and extracted, one endpoint
 missed setup by 3.4 ps, ``u_drain.dc_addr[94]``, at the end of the fan-out
@@ -209,9 +210,8 @@ setup read +7.6 ps. It changed 4 cells and routed 225 nets (4 planned) clean
 after four passes in 20 minutes. Routed and extracted, the same endpoint
 reads -8.9 ps: from ``load_slew24236`` to ``place19804`` the path takes
 217.2 ps against 211.8 ps after round 1, and 5.6 ps more in all, where the
-round's estimate had it 11.0 ps faster. That
-round is the ECO's last repair round (``ECO_ROUNDS = 2``), so its result
-stands.
+round's estimate had it 11.0 ps faster. That round is the ECO's last
+repair round (``ECO_ROUNDS = 2``), so its result stands.
 
 ``signoff run`` of ``make signoff`` ended::
 
@@ -260,8 +260,15 @@ After the run, its views and ``runs/signoff.csv`` were committed, and
 69d387e and 2c38fe3).
 
 ``signoff run --release`` of a clone of 2c38fe3 on run 37's results, with
-its own output folder and fourteen jobs, had not ended when this record was
-written.
+its own output folder and fourteen jobs, 26 minutes beside a CI dry run,
+ended::
+
+    SIGNOFF FAIL cobar_mob (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
+
+With the views and rows of run 37 committed, rebuilt passed 5 of 5, record
+17 of 17 against ``runs/signoff.csv`` as run 37 wrote it, and clocks 25 of
+25. Slack failed on the setup row alone, at the same -8.9 ps in ``func``
+and ``bist``: the release bars allow no open row.
 
 5. Against run 24
 =================

@@ -35,9 +35,10 @@ is **not signed off**: one setup endpoint misses by 8.9 ps at SS.
   every corner. The project's seven checks pass: clock
   tree, clock slew, macro slack (51.3 ps), SLVT (2.34%), reset X, floorplan
   and scan shift.
-- `signoff run --release` of commit 2c38fe3 on run 37's results, with its
-  own output folder, had not ended when this was written; the release bars
-  leave nothing open, so the setup row fails it.
+- `signoff run --release` of a clone of commit 2c38fe3 on run 37's
+  results, with its own output folder, ended **SIGNOFF FAIL**: 29 checks
+  pass, among them rebuilt (5 of 5), record (17 of 17) and clocks; the
+  release bars leave nothing open, so the setup row fails slack.
 
 Against run 24, the tree of run 32 (spaced minimum-width rules, quadrant
 repeaters, a repeater on every branch over 40 um, four taps a last node)
@@ -104,8 +105,8 @@ sign-off, the hand-off views with their
 read-back, and the pin order, BIST map and integration notes.
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement; a clean-clone run of commit fd336d0 passed in 14 minutes on an
-otherwise idle machine.
+global placement; a clean-clone run of commit 6f870de with an empty HOME
+passed in 15 minutes, beside a `signoff run` on fourteen jobs.
 
 ## Tools
 
