@@ -320,7 +320,7 @@ in ``bist``.
 The sequencer drives commit and flush, and reads the acknowledgements, the
 replay report and the oldest held bundle. It must keep the rules below.
 
-* Bundle numbers start at 0 after ``rst_n``. No bundle may be issued 64 or
+* Bundle numbers start at 0 after ``rst_n``. No bundle may be issued 63 or
   more bundles ahead of ``sq_oldest_bundle``, so that bundle numbers never
   alias.
 * Each bit of ``sq_ack`` pulses once per acknowledged operation of its
@@ -351,7 +351,8 @@ responses on its response port. It must keep the rules below.
 
 * Operations are presented in bundle order, at most one of each bundle, and
   ``req_be`` is never all zero. A presented request stays unchanged until
-  ``req_ready`` takes it.
+  ``req_ready`` takes it, except that a request of a flushed bundle that is
+  not taken by the end of the flush cycle is withdrawn.
 * For a load, the cluster reads the data cache in the cycle in which the
   block accepts the load, and keeps that data until the load's response.
 * A forward response carries the data of the enabled bytes in ``rsp_data``. A
@@ -362,8 +363,8 @@ responses on its response port. It must keep the rules below.
   response for the cluster is dropped and its bundle replayed, so holding
   ``rsp_ready`` low costs throughput but never correctness.
 * A held response of a flushed bundle is withdrawn, and ``rsp_valid`` falls in
-  the cycle after the flush cycle. This is the one exception to the
-  valid/ready rule.
+  the cycle after the flush cycle. This and the withdrawn request above are
+  the two exceptions to the valid/ready rule.
 * No operation of a flushed bundle is presented from the cycle after the flush
   until ``sq_flush_done`` (section 8).
 
@@ -375,8 +376,9 @@ equal ``b``, oldest first, on its ``dc<b>_`` port. It must keep the rules
 below.
 
 * A write must be visible to reads from the cycle after its handshake. The
-  block keeps a drained store visible to loads until every load that read the
-  cache before that cycle has searched its bank, and relies on this timing.
+  block keeps a drained store visible to every load that read the cache
+  before that cycle until the load has searched its bank, or answers the load
+  replay (interface specification, section 4.6), and relies on this timing.
 * Writes are applied in handshake order, because stores of one bank arrive in
   the order in which they must land.
 * A write with ``dc<b>_poison`` set carries data that failed its parity check

@@ -12,8 +12,9 @@ Cobar-MOB interface specification
 Every link is valid/ready. A transfer takes place on a rising edge of its
 clock when valid and ready are both high in the cycle before that edge. A
 valid, once high, stays high with its payload unchanged until the transfer,
-with one exception: a held load response of a flushed bundle is withdrawn
-(section 4.4). Ready may depend on valid.
+with two exceptions: a held load response of a flushed bundle is withdrawn
+(section 4.4), and a request of a flushed bundle that is not taken by the end
+of the flush cycle is withdrawn (section 4.3). Ready may depend on valid.
 
 Bundle numbers are 6 bits and wrap at 64. The age of a bundle is its distance
 from the oldest held bundle, ``(bundle - sq_oldest_bundle) mod 64``. Operations
@@ -216,7 +217,9 @@ A cluster sends at most one operation per cycle and presents its operations
 in bundle order, at most one operation of each bundle. ``req_ready`` is low
 while the cluster's input register holds an operation that cannot enter its
 match bank or take a queue slot in that cycle, so a cluster queue issues in
-order and stops taking requests while its head waits.
+order and stops taking requests while its head waits. ``req_ready`` is high
+when the input register is empty or its operation issues on that edge, and a
+load that waits k cycles there is answered k cycles later.
 
 Every accepted load gets exactly one response on its own cluster's response
 port, unless its bundle is flushed first or the response is dropped (section
@@ -235,8 +238,9 @@ no-match     No older store still held in the block overlaps the load. The
              accepted.
 replay       The load must be reissued: a partial overlap, a lost read-port
              arbitration, a parity error on the forward read or the payload
-             read, or no match-bank entry free for it. The load is recorded
-             for replay.
+             read, no match-bank entry free for it, or a drained store given
+             up while the load waited for a queue slot (section 4.6). The
+             load is recorded for replay.
 ============ ================================================================
 
 The cluster reads the data cache for a load in the cycle in which the block
@@ -263,16 +267,21 @@ STATUS.COMMIT_ERROR. A load leaves the block at commit. A committed store
 stays until it has drained.
 
 ``sq_oldest_bundle`` is the older of the next bundle to commit and the oldest
-bundle with a store still anywhere in the block, drained or not. At most 64
+bundle with a store still anywhere in the block, drained or not. At most 63
 bundles from ``sq_oldest_bundle`` on may be outstanding, so bundle numbers never
-alias. After ``rst_n`` the first bundle is 0.
+alias and ``sq_oldest_bundle`` is never 64 bundles behind. After ``rst_n`` the
+first bundle is 0.
 
 4.3 Replay and flush
 --------------------
 
 Every replay response, dropped response and violation records its bundle.
 ``sq_replay_bundle`` shows the oldest recorded bundle. It reflects a violation
-no later than the cycle in which the store that found it is acknowledged.
+no later than the cycle in which the store that found it is acknowledged. A
+replay found at the search or the read-port arbitration shows on
+``sq_replay_bundle`` from the cycle before its response enters the output
+register, and a parity replay, or a dropped forward or no-match response,
+three cycles later.
 
 A flush of bundle ``f`` removes every uncommitted operation whose bundle is
 ``f`` or younger, wherever it is: input registers, match banks, pipelines,
@@ -302,14 +311,20 @@ one enabled byte. Committed stores are older than every uncommitted
 operation. Among stores of one bundle the highest cluster counts as
 youngest. A store searches the loads of strictly younger bundles already in
 its bank with overlapping bytes. Each one found is a violation, and the
-oldest such bundle is recorded for replay.
+oldest such bundle is recorded for replay. Whether a store finds a load that
+was already answered replay is free.
 
 4.6 Drain
 ---------
 
 Committed stores drain to their cache bank oldest first; stores of one bundle
 drain in cluster order. A drained store stays visible to loads accepted no
-later than its handshake cycle until each of them has searched its bank.
+later than its handshake cycle until each of them has searched its bank. The
+exception is a load of the store's line that waits in its input register for
+a queue slot, either while the store is held for it or in the cycle after the
+store's handshake. Such a load gives up the store and is answered replay
+(cause 6 in REPLAY_RECORD), which loses no data and keeps a full queue from
+deadlocking.
 
 4.7 Parity
 ----------
@@ -324,8 +339,15 @@ STATUS.DRAIN_POISON.
 ============
 
 Registers are 32 bits wide at word-aligned byte addresses. Unlisted addresses
-answer SLVERR, reads then return 0 and writes do nothing. Writes to read-only
-fields are ignored, and byte strobes apply to RW fields.
+answer SLVERR, reads then return 0 and writes do nothing. An address that is
+not word-aligned is unlisted. Bits outside the listed fields read as 0, and
+writes to them are ignored. Writes to read-only fields are ignored. Byte
+strobes apply to RW fields, and writes to STATUS and BIST_CONTROL ignore
+them.
+
+A read returns the values held before the edge on which its address is
+transferred. It sees a write whose ``s_axi_bvalid`` rose on an earlier edge,
+and not one whose ``s_axi_bvalid`` rises on the same edge.
 
 ======= ================ ===== ====== ===============================================
 Offset  Name             Type  Domain Fields
@@ -350,12 +372,16 @@ Offset  Name             Type  Domain Fields
 ======= ================ ===== ====== ===============================================
 
 ``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
-Counters wrap. A write of START while BUSY is set, or while ``mbist_mode`` is
-low, is ignored. REPLAY_RECORD is valid from the fourth ``axi_clk`` cycle
-after the write of REPLAY_SELECT. It is a diagnostic: the record macros are
-not reset, so a field is meaningful only for a bundle that is currently
-flagged and for the event that wrote it. DRAIN_HWM must be set below
-``BANK_DEPTH``.
+Counters wrap. An event of an operation that a flush removes within six
+cycles of it, and a violation whose loads are all removed within two cycles
+of it, may or may not be counted. A write of START while BUSY is set, or
+while ``mbist_mode`` is low, is ignored. A read whose address is transferred
+two or more ``axi_clk`` edges after the edge on which ``s_axi_bvalid`` of the
+REPLAY_SELECT write rises sees the selected record. REPLAY_RECORD is a
+diagnostic: the record macros are not reset, so a field is meaningful only
+for a bundle that is currently flagged and for the event that wrote it. With
+DRAIN_HWM at ``BANK_DEPTH`` or above, the drain never takes the read port
+first.
 
 6. Memory BIST
 ==============
@@ -418,11 +444,13 @@ Edge     Event
          follows.
 2        BUSY set, DONE, FAIL and BIST_FAIL cleared, BIST_CYCLES set to 1.
          A read whose address transfer follows the write response sees BUSY.
+2 to 393 BIST_CYCLES counts up by one each cycle.
 201      ``mbist0`` to ``mbist3`` done.
 393      ``mbist4`` done. BUSY clears and DONE is set, and BIST_CYCLES holds
          392, the number of cycles from edge 1 to edge 393.
-394      STATUS.BIST_DONE is set. A read whose address is transferred on this
-         edge or later sees DONE.
+394      STATUS.BIST_DONE is set. A read of BIST_STATUS whose address is
+         transferred on this edge or later sees DONE, and a read of STATUS
+         from edge 396 sees BIST_DONE.
 ======== =====================================================================
 
 ``irq`` rises one ``axi_clk`` cycle after STATUS.BIST_DONE when IRQ_ENABLE
@@ -470,12 +498,14 @@ Flush against a held response               A flushed bundle's held response is 
 Flush against operations in flight          Every flushed operation is removed; no response.
 New response against a held response        The new response is dropped and recorded.
 Drain handshake against a waiting load      The drained store stays until the waiting load has
-                                            searched its bank.
+                                            searched its bank. A load waiting for a queue slot
+                                            gives it up and replies replay (section 4.6).
 Store arriving at a full bank               Waits in its input register.
 Load arriving at a bank with no entry       Replies replay without taking an entry.
 for it
-AXI4-Lite write and read to one register    Independent channels; a read completing in the
-in one cycle                                cycle of the write returns the old value.
+AXI4-Lite write and read to one register    Independent channels. A read sees the write only if
+in one cycle                                ``s_axi_bvalid`` rose on an edge before the read's
+                                            address transfer (section 5).
 AXI4-Lite write address and data            Either order; the write happens when both are held.
 START while BUSY                            Ignored.
 =========================================== =====================================================

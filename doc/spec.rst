@@ -26,7 +26,7 @@ Core clock               900 MHz (``clk``, 1.111 ns)
 AXI4-Lite clock          450 MHz (``axi_clk``, ``clk`` divided by two)
 Sustained rate           4 operations per cycle without bank conflicts
 Load to response         8 cycles without contention
-Window                   4 x ``BANK_DEPTH`` operations, 64 bundles
+Window                   4 x ``BANK_DEPTH`` operations, 63 bundles
 Macros                   16 ``fakeregfile_32x46``, 2 ``fakeregfile_64x64``
 Cells                    about 99,000 at synthesis (section 11.2)
 Scan                     16 chains of at most 1,000 flops
@@ -205,9 +205,10 @@ byte of the older store that the younger one has already replaced in the
 cache. A load accepted no later than ``T`` is either comparing at ``T`` or
 waiting in its input register, so it sees the store. Loads are never held for
 an entry (section 3.4). A load that waits in its input register for a queue
-slot gives up its hold, and if it held a drained store it is answered replay
-with cause 6, because that store may hold the slot the load waits for. So
-retention always ends.
+slot gives up its hold. If it held a drained store, or waits in the settle
+cycle of a drained store of its line, it is answered replay with cause 6,
+because that store may hold the slot the load waits for. So retention always
+ends.
 
 A retained entry whose wait bits are all clear takes no further part in the
 compare. Every load that compares from then on was accepted after the cache
@@ -346,7 +347,8 @@ flushed bundles, and a commit clears the flag of the committed bundle.
 
 Each bundle has a 128-bit record in the two 64x64 macros (word = bundle), with
 32 bits per cluster. Macro 0 holds clusters 0 and 1, and macro 1 holds
-clusters 2 and 3. A field is written with the write mask of its cluster.
+clusters 2 and 3. A field is written with the write mask of its cluster. A
+violation is written in the field of the load's cluster.
 
 A record field is laid out as follows.
 
@@ -942,7 +944,7 @@ D     Window (ops)      Entry margin Slot margin   Margin
 
 By this estimate D = 20 is the least depth that sustains the rate, with no
 margin. At one bundle a cycle, ``sq_oldest_bundle`` trails the newest bundle
-by about 20 bundles, so the 64-bundle limit does not bind at full rate.
+by about 20 bundles, so the 63-bundle limit does not bind at full rate.
 
 The workload run of the testbench measures the rate itself, and the estimate
 proved optimistic. With the RTL pipelined as frozen, the run gives 4.000
