@@ -93,17 +93,19 @@ The first review found the faults below.
        from the cycle after its handshake, and a drained store is retained
        until every load accepted by then has compared.
      - ``test=directed_drain`` (drain race with a held load), ``model/mob_bank.m``
-     - bench passes (commit aa23ce8); model finding F2 open (section 4)
+     - bench passes (commit aa23ce8); model finding F2 fixed in the revised
+       RTL (section 4)
    * - DR-6
      - A held response survives a flush
      - The response of a load of bundle 7 waits with ``rsp_ready`` low. A flush
        from bundle 5 reissues bundle 7 under the same number, and the cluster
        takes the stale response for the new one.
      - high
-     - A flush withdraws the held response of a flushed bundle, the one
+     - A flush withdraws the held response of a flushed bundle, an
        exception to the valid/ready rule.
      - ``test=directed_flush`` (flush against a held response)
-     - bench passes (commit aa23ce8); model finding F3 open (section 4)
+     - bench passes (commit aa23ce8); model finding F3 fixed in the revised
+       RTL (section 4)
    * - DR-7
      - A drain-read parity error has no action
      - A committed store fails parity on its drain read. Replay cannot help a
@@ -261,22 +263,23 @@ It found the faults below, each of which held for the plan as written.
        reissued operations. The core sends no operation of a flushed bundle,
        and no second flush, until it.
      - ``test=directed_flush`` (acknowledgements around flush done), ``model/mob_messages.m``
-     - bench passes (commit aa23ce8); model finding F4 open (section 4)
+     - bench passes (commit aa23ce8); model finding F4 passes on the RTL,
+       its design text still proposed (section 4)
 
 4. Later findings
 =================
 
 The derivation of the margins and the two ordering models found the faults
-below after the second review. The models' proposed text is in the ordering
-models document, section 8. Each model counterexample was then driven at the
-block's ports as a directed case of the testbench (``make probe``, test
-``probe_models``, one run for each finding), outside the twelve runs of the
-bench. On the first frozen RTL (commit f57a7bf), F2 and F3 failed. F1, F4,
-F5 and F6 passed, and each of those cases was seen to fail on a copy of the
-RTL with the fault planted. The RTL revision of specification section 12
-fixes F2 and F3, and F7, which was found by working through the F2 fix, and
-all seven cases pass on it. The specification states each rule that the
-fixes adopt (sections 3.6 and 3.8).
+below after the second review. The ordering models document, section 8, gives
+the text that closes each finding and where the specifications hold it. Each
+model counterexample was then driven at the block's ports as a directed case
+of the testbench (``make probe``, test ``probe_models``, one run for each
+finding), outside the twelve runs of the bench. On the first frozen RTL
+(commit f57a7bf), F2 and F3 failed. F1, F4, F5 and F6 passed, and each of
+those cases was seen to fail on a copy of the RTL with the fault planted. The
+RTL revision of specification section 12 fixes F2 and F3, and F7, which was
+found by working through the F2 fix, and all seven cases pass on it. The
+specification states each rule that the fixes adopt (sections 3.6 and 3.8).
 
 .. list-table::
    :header-rows: 1
@@ -302,9 +305,8 @@ fixes adopt (sections 3.6 and 3.8).
        committed store of bundle n. Their drain keys tie, the younger store
        drains first and the cache keeps the older value.
      - high
-     - RTL passes at a window of 63 (``make probe``, case F1); the
-       interface text still allows 64, and with 64 bundles held
-       ``sq_oldest_bundle`` is ambiguous modulo 64
+     - RTL passes at a window of 63 (``make probe``, case F1), the window
+       that the interface specification, section 4.2, allows
    * - F2
      - Drained stores must leave in drain order
      - Store S1 (bytes 0, 1) is retained for a waiting load of byte 1. The
@@ -331,7 +333,8 @@ fixes adopt (sections 3.6 and 3.8).
        operation the flush removes, is seen in the ``sq_flush_done`` cycle.
      - high
      - RTL passes (case F4): no acknowledgement from the ``sq_flush_done``
-       cycle on, for flushes 1 to 12 cycles after acceptance
+       cycle on, for flushes 1 to 12 cycles after acceptance. The rule is
+       not in the specification
    * - F5
      - Drain read issued on the discard edge
      - A drain read returns to a busy write register and is discarded on the
@@ -340,7 +343,8 @@ fixes adopt (sections 3.6 and 3.8).
      - high
      - RTL passes (case F5): the drain issues only into an empty write
        register; write order, data and the final cache are checked at the
-       ports over 1,280 ready patterns
+       ports over 1,280 ready patterns. The rule is not in the
+       specification
    * - F6
      - A load that gives up its hold in the settle cycle
      - A load taken on the handshake edge of an overlapping store gives up its
@@ -348,7 +352,7 @@ fixes adopt (sections 3.6 and 3.8).
        no-match with the stale line.
      - high
      - RTL passes (case F6): a load taken on the handshake edge is
-       answered replay with cause 6
+       answered replay with cause 6 (specification, section 3.6)
    * - F7
      - Retained stores freed out of drain order
      - With the F2 fix, an older store S1 and a younger store S2 of one line

@@ -26,9 +26,9 @@ cluster order. They check ownership of queue slots, entries, responses and
 acknowledgements, the order of responses, acknowledgements and cache writes,
 deadlock, and progress where the state space allows it.
 
-The models as run carry the changes proposed in section 8, because the
-specification as written fails in the cases of section 7. Each finding run
-restores one rule of the specification and shows the failure again.
+The models carry the rules of section 8, which close the findings of
+section 7. Each finding run restores the rule that failed and shows the
+failure again.
 
 ``make -C model`` runs every configuration of section 5 and fails on any
 error, on a configuration that gives no result within 300 s, and on a tool
@@ -65,8 +65,8 @@ Slot release delay          4 cycles      not modelled  4 cycles
 DRAIN_HWM                   24            not modelled  1
 =========================== ============= ============= =================
 
-Note 1: the interface specification allows 64. Finding F1 shows that 63 is
-the limit.
+Note 1: finding F1 shows that 63 is the limit, which the interface
+specification, section 4.2, gives.
 
 The reserve is scaled to one entry per cluster, because the oldest bundle
 has at most one operation per cluster and so at most that many in one bank.
@@ -310,11 +310,12 @@ Acknowledgements in flight across a flush      message runs, bank    acknowledge
 7. Findings
 ===========
 
-A finding (F) is a case in which the current specification fails or is
-silent. A confirmation (C) is a rule of the specification that the models
-show to be needed, because the design fails without it. The constant named
-in each item restores the failing rule, and ``make -C model findings`` shows
-that the model still finds it. The proposed text is in section 8.
+A finding (F) is a case in which the specification failed or was silent when
+the models were written. A confirmation (C) is a rule of the specification
+that the models show to be needed, because the design fails without it. The
+constant named in each item restores the failing rule, and
+``make -C model findings`` shows that the model still finds it. Section 8
+gives the text that closes each finding and where the specifications hold it.
 
 7.1 F1, window of 64 bundles aliases
 ------------------------------------
@@ -335,18 +336,18 @@ port unambiguous.
 The interface specification, section 4.6, only says how long a drained store
 stays. If an older drained store stays after a younger drained store to the
 same bytes has left (``FREE_IN_ORDER=false`` in the message model), a load
-accepted after both writes forwards the older data. The settle-cycle rule of
-the design specification, section 3.6, allows exactly this, because a wait
-bit needs a common byte. With four clusters, store S1 (bytes 0 and 1)
-drains while a load L of byte 1 waits in its input register, so S1 is
-retained. The younger store S2 (byte 0) drains and, with no waiting load on
-byte 0, leaves after its settle cycle. A load of byte 0 accepted after S2's
-write then compares while S1 is still held and forwards S1's byte. The bank
-pipeline model cannot hold L that long with two clusters, because a load
-that waits for a slot gives up its hold, so it passes with the rule as
-written (``WAIT_ANY_LOAD=false``). Decision: a wait bit is taken for every
-input register load to the drained line, whatever its bytes, which keeps the
-wait sets of one bank nested and frees its drained stores in drain order.
+accepted after both writes forwards the older data. The settle-cycle rule that
+the design specification, section 3.6, gave when the models were written
+allowed exactly this, because a wait bit needed a common byte. With four
+clusters, store S1 (bytes 0 and 1) drains while a load L of byte 1 waits in
+its input register, so S1 is retained. The younger store S2 (byte 0) drains
+and, with no waiting load on byte 0, leaves after its settle cycle. A load of
+byte 0 accepted after S2's write then compares while S1 is still held and
+forwards S1's byte. The bank pipeline model cannot hold L that long with two
+clusters, because a load that waits for a slot gives up its hold, so it passes
+with that rule (``WAIT_ANY_LOAD=false``). Decision: a wait bit is taken for
+every input register load to the drained line, whatever its bytes, which keeps
+the wait sets of one bank nested and frees its drained stores in drain order.
 
 7.3 F3, a held response of a committed load is withdrawn
 ---------------------------------------------------------
@@ -389,11 +390,12 @@ cycle in which a returning read is discarded.
 
 A load taken into its input register on the handshake edge of an overlapping
 store read the cache before the write. If its queue has no free slot in the
-settle cycle, it gives up its hold before it has a wait bit, so the rule
-"if it held a drained store it is answered replay" does not reach it
-(``SETTLE_GIVE_UP=false``). The store leaves, and the load later answers
-no-match with the stale cache data. Decision: a load that gives up its hold
-in the settle cycle of an overlapping drained store is also answered replay.
+settle cycle, it gives up its hold before it has a wait bit, so the rule that
+the design specification then gave, "if it held a drained store it is answered
+replay", does not reach it (``SETTLE_GIVE_UP=false``). The store leaves, and
+the load later answers no-match with the stale cache data. Decision: a load
+that gives up its hold in the settle cycle of an overlapping drained store is
+also answered replay.
 
 7.7 Confirmations
 -----------------
@@ -426,12 +428,12 @@ memory as it was before the bundle.
 -------------------------------------------
 
 The following points were settled to write the models, found no
-counterexample, and are proposed as text in section 8.
+counterexample, and are given as text in section 8.
 
-* The interface specification, section 1, keeps a valid high until the
-  transfer, while section 4.3 forbids presenting a flushed bundle in the
-  cycle after the flush cycle. The models withdraw a request of a flushed
-  bundle that is still waiting at the end of the flush cycle.
+* The models withdraw a request of a flushed bundle that is still waiting at
+  the end of the flush cycle, because the interface specification, section
+  4.3, forbids presenting a flushed bundle in the cycle after the flush
+  cycle.
 * A store that cannot take an entry does not take part in bank arbitration,
   so it cannot keep a load of another cluster from its bank.
 * The replay report register is loaded from the replay flags as they are
@@ -494,48 +496,102 @@ C3   A store drains with no load waiting, a younger load      The load returns t
      allowed.
 ==== ======================================================== ====================================================
 
-8. Proposed specification changes
-=================================
+8. Specification text for the findings
+======================================
 
-The changes below close the findings. The specifications themselves are not
-changed by the model work.
+The text below closes the findings. The state column gives where the
+specifications hold it.
 
-==== ============================== ================================================================
-Item Place                          Text
-==== ============================== ================================================================
-F1   Interface 4.2, window, and     "At most 63 bundles from ``sq_oldest_bundle`` on may be
-     design 1, window               outstanding, so bundle numbers never alias and
-                                    ``sq_oldest_bundle`` is never 64 bundles behind." Design table:
-                                    "63 bundles".
-F2   Interface 4.6 and design 3.6   Interface, after the second sentence: "Drained stores of one
-                                    bank leave it in drain order." Design: "... one wait bit for
-                                    each cluster whose input register holds a load to the same
-                                    line, and is freed when all of them are clear."
-F3   Interface 4.4 and design 3.8   Interface: "A flush of a bundle withdraws that bundle's held
-                                    response unless the bundle has committed." Design: "The output
-                                    register keeps a committed bit, set by the commit of its
-                                    response's bundle, and withdraws only an uncommitted response."
-F4   Design 3.7, second paragraph   "No acknowledgement is given on the edge that applies a flush
-                                    for an operation that the flush removes."
-F5   Design 3.6, first paragraph    "... are discarded and picked again, and the bank issues no
-                                    drain read in the cycle of the discard."
-F6   Design 3.6, second paragraph   "A load that waits in its input register for a queue slot gives
-                                    up its hold, and if it held a drained store, or overlaps one in
-                                    its settle cycle, it is answered replay with cause 6."
-7.8  Interface 1                    "... with two exceptions: a held load response of a flushed
-                                    bundle is withdrawn (section 4.4), and a request of a flushed
-                                    bundle not taken by the end of the flush cycle is withdrawn."
-7.8  Design 3.4                     "A store that cannot take an entry does not request its bank."
-7.8  Design 4.7                     "The report register is loaded from the flags as they are after
-                                    the edge."
-7.8  Design 3.6                     "A wait bit clears when that cluster's input register issues or
-                                    its load is removed by a flush. A load that issues on the edge
-                                    that ends the settle cycle takes no wait bit, and the store is
-                                    freed one edge later."
-7.8  Design 3.8                     "The output register compares the flush input of the flush
-                                    cycle itself, and neither holds nor takes a response of a
-                                    flushed bundle from the next cycle on."
-==== ============================== ================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 44 34
+
+   * - Item
+     - Place
+     - Text
+     - State
+   * - F1
+     - Interface 4.2, window, and design 1, window
+     - "At most 63 bundles from ``sq_oldest_bundle`` on may be outstanding,
+       so bundle numbers never alias and ``sq_oldest_bundle`` is never 64
+       bundles behind." Design table: "63 bundles".
+     - In the interface specification, section 4.2, and the design
+       specification, section 1.
+   * - F2
+     - Interface 4.6 and design 3.6
+     - Interface, after the second sentence: "Drained stores of one bank
+       leave it in drain order." Design: "... one wait bit for each cluster
+       whose input register holds a load to the same line, and is freed
+       when all of them are clear."
+     - The design text is in the design specification, section 3.6, as the
+       F7 fix changed it: an entry whose wait bits are clear leaves the
+       compare, and retained entries are freed lowest entry first. The
+       interface sentence is not in the interface specification and would
+       not hold as written, because entries are not freed in drain order.
+   * - F3
+     - Interface 4.4 and design 3.8
+     - Interface: "A flush of a bundle withdraws that bundle's held response
+       unless the bundle has committed." Design: "The output register keeps
+       a committed bit, set by the commit of its response's bundle, and
+       withdraws only an uncommitted response."
+     - The design text is in the design specification, section 3.8. The
+       interface sentence is not in section 4.4, and section 4.3 of the
+       interface specification already limits a flush to uncommitted
+       operations, held responses included.
+   * - F4
+     - Design 3.7, second paragraph
+     - "No acknowledgement is given on the edge that applies a flush for an
+       operation that the flush removes."
+     - Not in the design specification. The design gives no
+       acknowledgement at all on that edge.
+   * - F5
+     - Design 3.6, first paragraph
+     - "... are discarded and picked again, and the bank issues no drain
+       read in the cycle of the discard."
+     - Not in the design specification. The design issues a drain read
+       only while the bank's write register is empty, so none issues in the
+       cycle of a discard.
+   * - F6
+     - Design 3.6, second paragraph
+     - "A load that waits in its input register for a queue slot gives up
+       its hold, and if it held a drained store, or overlaps one in its
+       settle cycle, it is answered replay with cause 6."
+     - In the design specification, section 3.6, for a drained store of
+       the load's line, and in the interface specification, section 4.6.
+   * - 7.8
+     - Interface 1
+     - "... with two exceptions: a held load response of a flushed bundle is
+       withdrawn (section 4.4), and a request of a flushed bundle not taken
+       by the end of the flush cycle is withdrawn."
+     - In the interface specification, section 1.
+   * - 7.8
+     - Design 3.4
+     - "A store that cannot take an entry does not request its bank."
+     - Not in the design specification.
+   * - 7.8
+     - Design 4.7
+     - "The report register is loaded from the flags as they are after the
+       edge."
+     - Not in the design specification. The design leaves out of the
+       report the flags that the same edge clears.
+   * - 7.8
+     - Design 3.6
+     - "A wait bit clears when that cluster's input register issues or its
+       load is removed by a flush. A load that issues on the edge that ends
+       the settle cycle takes no wait bit, and the store is freed one edge
+       later."
+     - In part. The design specification, section 3.6, clears a wait bit
+       on the edge after its load issues, a load that issues in the settle
+       cycle included. Clearing by a flush is not stated.
+   * - 7.8
+     - Design 3.8
+     - "The output register compares the flush input of the flush cycle
+       itself, and neither holds nor takes a response of a flushed bundle
+       from the next cycle on."
+     - Not in the design specification. The design takes a response on
+       the edge after the flush cycle and withdraws it in the next cycle,
+       so ``rsp_valid`` stays low as the interface specification, section
+       4.4, requires.
 
 9. What was not checked
 =======================
