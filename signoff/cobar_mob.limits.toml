@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size corrected to about 99,000 cells at BANK_DEPTH 24, the
-# smallest depth that sustains four operations per cycle; a ceiling at twice that
+# planned size corrected to about 99,000 cells at BANK_DEPTH 24; a ceiling at
+# twice that
 cells = 200000
 
 [limits]
@@ -74,7 +74,7 @@ output_ns = [0.0, 1.1]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
-# sustained rate without bank conflicts, from the workload run
+# sustained rate without bank conflicts, for any mix of loads and stores
 [[goal]]
 figure = "bench_ops_per_cycle"
 min    = 4.0
