@@ -285,6 +285,10 @@ module cobar_mob #(
   logic [3:0][4:0]    pick_entry;
   logic [3:0][1:0]    pick_owner;
   logic [3:0][4:0]    pick_slot;
+  logic [3:0]         next_valid;
+  logic [3:0][4:0]    next_entry;
+  logic [3:0][1:0]    next_owner;
+  logic [3:0][4:0]    next_slot;
   logic [3:0]         drain_request;
   logic [3:0][1:0]    drain_request_owner;
   logic [3:0][4:0]    drain_request_slot;
@@ -794,6 +798,10 @@ module cobar_mob #(
     .drain_entry             (pick_entry[0]),
     .drain_owner             (pick_owner[0]),
     .drain_slot              (pick_slot[0]),
+    .drain_next_valid        (next_valid[0]),
+    .drain_next_entry        (next_entry[0]),
+    .drain_next_owner        (next_owner[0]),
+    .drain_next_slot         (next_slot[0]),
     .drain_issue             (drain_issue[0]),
     .drain_issue_entry       (drain_issue_entry[0]),
     .drain_discard           (drain_discard[0]),
@@ -851,6 +859,10 @@ module cobar_mob #(
     .drain_entry             (pick_entry[1]),
     .drain_owner             (pick_owner[1]),
     .drain_slot              (pick_slot[1]),
+    .drain_next_valid        (next_valid[1]),
+    .drain_next_entry        (next_entry[1]),
+    .drain_next_owner        (next_owner[1]),
+    .drain_next_slot         (next_slot[1]),
     .drain_issue             (drain_issue[1]),
     .drain_issue_entry       (drain_issue_entry[1]),
     .drain_discard           (drain_discard[1]),
@@ -908,6 +920,10 @@ module cobar_mob #(
     .drain_entry             (pick_entry[2]),
     .drain_owner             (pick_owner[2]),
     .drain_slot              (pick_slot[2]),
+    .drain_next_valid        (next_valid[2]),
+    .drain_next_entry        (next_entry[2]),
+    .drain_next_owner        (next_owner[2]),
+    .drain_next_slot         (next_slot[2]),
     .drain_issue             (drain_issue[2]),
     .drain_issue_entry       (drain_issue_entry[2]),
     .drain_discard           (drain_discard[2]),
@@ -965,6 +981,10 @@ module cobar_mob #(
     .drain_entry             (pick_entry[3]),
     .drain_owner             (pick_owner[3]),
     .drain_slot              (pick_slot[3]),
+    .drain_next_valid        (next_valid[3]),
+    .drain_next_entry        (next_entry[3]),
+    .drain_next_owner        (next_owner[3]),
+    .drain_next_slot         (next_slot[3]),
     .drain_issue             (drain_issue[3]),
     .drain_issue_entry       (drain_issue_entry[3]),
     .drain_discard           (drain_discard[3]),
@@ -1025,6 +1045,10 @@ module cobar_mob #(
     .pick_entry      (pick_entry),
     .pick_owner      (pick_owner),
     .pick_slot       (pick_slot),
+    .next_valid      (next_valid),
+    .next_entry      (next_entry),
+    .next_owner      (next_owner),
+    .next_slot       (next_slot),
     .request         (drain_request),
     .request_owner   (drain_request_owner),
     .request_slot    (drain_request_slot),

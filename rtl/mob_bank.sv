@@ -53,6 +53,10 @@ module mob_bank #(
   output logic [4:0]  drain_entry,
   output logic [1:0]  drain_owner,
   output logic [4:0]  drain_slot,
+  output logic        drain_next_valid,
+  output logic [4:0]  drain_next_entry,
+  output logic [1:0]  drain_next_owner,
+  output logic [4:0]  drain_next_slot,
   input  logic        drain_issue,
   input  logic [4:0]  drain_issue_entry,
   input  logic        drain_discard,
@@ -155,9 +159,9 @@ module mob_bank #(
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle}, which order like
   // (bundle - origin) mod 64 without a subtraction. The origin is a local copy
-  // of the oldest held bundle, one cycle old, and the flush key is taken from
-  // the port against the same origin. The commit is checked here too, against
-  // the local count of the next bundle to commit.
+  // of the oldest held bundle, one cycle old, which is the value that
+  // sq_oldest_bundle shows. The commit is checked here too, against the local
+  // count of the next bundle to commit.
   // Synthesis keeps these registers, because each unit's copy has to stay
   // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
@@ -192,16 +196,26 @@ module mob_bank #(
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (sq_flush_valid) begin
-      flush_key <= {sq_flush_bundle < oldest, sq_flush_bundle};
-    end
-  end
-
   function automatic logic [6:0] age_key(input logic [5:0] value, input logic [5:0] reference);
     return {value < reference, value};
   endfunction
+
+  // The flushed bundle is measured from the origin that the port shows in the
+  // flush cycle and raised to the next bundle to commit. The key is then
+  // taken against the origin of the next cycle, in which the flush applies.
+  // Measured from that later origin, a named bundle that it has passed would
+  // wrap to the youngest age and remove nothing.
+  logic [5:0] flush_bundle;
+
+  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next[5:0], origin))
+                      ? next_commit_next[5:0] : sq_flush_bundle;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (sq_flush_valid) begin
+      flush_key <= age_key(flush_bundle, oldest);
+    end
+  end
 
   function automatic logic flushed_by(input logic apply, input logic [6:0] key, input logic [6:0] threshold);
     return apply && (key >= threshold);
@@ -867,7 +881,7 @@ module mob_bank #(
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
-      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(sq_flush_bundle, oldest));
+      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(flush_bundle, oldest));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -911,12 +925,13 @@ module mob_bank #(
   // drain bundle 64 behind is not taken for the next bundle to commit.
   //
   // The pick takes two cycles: the first names the bundle and owner of the
-  // oldest waiting store, the second finds its entry. A pick is held until
-  // the drain reports it issued, one cycle after the issue. Neither the held
-  // store nor a named store being taken counts as waiting, so the next pick
-  // is ready by the time the issue is reported. A discarded read sends the
-  // drain bundle back to the discarded store's bundle and drops the held pick
-  // and the named store.
+  // oldest waiting store, the second finds its entry. Up to two picks are
+  // held in order, so the drain can issue the second in the cycle after the
+  // first, before the bank is told of that issue. A held pick leaves when the
+  // drain reports it issued, one cycle after the issue. Neither a held store
+  // nor a named store being taken counts as waiting, so a new pick is named
+  // every cycle. A discarded read sends the drain bundle back to the
+  // discarded store's bundle and drops the held picks and the named store.
   logic [6:0]              drain_bundle;
   logic [6:0]              drain_bundle_next;
   logic [ENTRIES-1:0]      drain_waiting;
@@ -936,13 +951,14 @@ module mob_bank #(
 
   assign drain_bundle_next = drain_bundle + 7'd1;
 
-  assign named_taking = named_valid && (!drain_valid || drain_issue);
+  assign named_taking = named_valid && (!drain_next_valid || drain_issue);
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       drain_waiting[entry] = valid[entry] && store[entry] && (committed[entry] || commit_hit[entry])
                           && (drain_state[entry] == DRAIN_WAITING)
-                          && !(drain_valid && drain_entry == 5'(entry));
+                          && !(drain_valid && drain_entry == 5'(entry))
+                          && !(drain_next_valid && drain_next_entry == 5'(entry));
       named_match[entry]   = (bundle[entry] == named_bundle) && (owner[entry] == named_owner);
       drain_ready[entry]   = drain_waiting[entry] && !(named_taking && named_match[entry]);
     end
@@ -1017,21 +1033,43 @@ module mob_bank #(
     end
   end
 
+  // Held picks
+  logic first_load;
+  logic second_load;
+
+  assign first_load  = !drain_valid || drain_issue;
+  assign second_load = drain_valid && (!drain_next_valid || drain_issue);
+
   always_ff @(posedge clk) begin
-    if (!unit_rst_n) begin
-      drain_valid <= 1'b0;
-    end else if (drain_discard) begin
-      drain_valid <= 1'b0;
-    end else if (!drain_valid || drain_issue) begin
-      drain_valid <= pick_drain_found;
+    if (!unit_rst_n || drain_discard) begin
+      drain_valid      <= 1'b0;
+      drain_next_valid <= 1'b0;
+    end else if (drain_issue) begin
+      drain_valid      <= drain_next_valid || pick_drain_found;
+      drain_next_valid <= drain_next_valid && pick_drain_found;
+    end else if (!drain_valid) begin
+      drain_valid      <= pick_drain_found;
+    end else if (!drain_next_valid) begin
+      drain_next_valid <= pick_drain_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!drain_valid || drain_issue) begin
-      drain_entry <= pick_drain_entry;
-      drain_owner <= named_owner;
-      drain_slot  <= pick_drain_slot;
+    if (first_load) begin
+      if (drain_issue && drain_next_valid) begin
+        drain_entry <= drain_next_entry;
+        drain_owner <= drain_next_owner;
+        drain_slot  <= drain_next_slot;
+      end else begin
+        drain_entry <= pick_drain_entry;
+        drain_owner <= named_owner;
+        drain_slot  <= pick_drain_slot;
+      end
+    end
+    if (second_load) begin
+      drain_next_entry <= pick_drain_entry;
+      drain_next_owner <= named_owner;
+      drain_next_slot  <= pick_drain_slot;
     end
   end
 

@@ -187,9 +187,9 @@ module mob_cq #(
   // Ordering state
   // ---------------------------------------------------------------------------
   // Ages are 7-bit keys {bundle < origin, bundle} from a local copy of the
-  // oldest held bundle, and the flush key is taken from the port against the
-  // same origin. The commit is checked here too, against the local count of
-  // the next bundle to commit.
+  // oldest held bundle, one cycle old, which is the value that
+  // sq_oldest_bundle shows. The commit is checked here too, against the local
+  // count of the next bundle to commit.
   // Synthesis keeps these registers, because each unit's copy has to stay
   // beside its unit instead of merging with the copies of the others.
   logic [5:0] origin;
@@ -226,16 +226,26 @@ module mob_cq #(
     end
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (sq_flush_valid) begin
-      flush_key <= {sq_flush_bundle < oldest, sq_flush_bundle};
-    end
-  end
-
   function automatic logic [6:0] age_key(input logic [5:0] value, input logic [5:0] reference);
     return {value < reference, value};
   endfunction
+
+  // The flushed bundle is measured from the origin that the port shows in the
+  // flush cycle and raised to the next bundle to commit. The key is then
+  // taken against the origin of the next cycle, in which the flush applies.
+  // Measured from that later origin, a named bundle that it has passed would
+  // wrap to the youngest age and remove nothing.
+  logic [5:0] flush_bundle;
+
+  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next, origin))
+                      ? next_commit_next : sq_flush_bundle;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (sq_flush_valid) begin
+      flush_key <= age_key(flush_bundle, oldest);
+    end
+  end
 
   function automatic logic flushed(input logic [5:0] value);
     return flush_valid && (age_key(value, origin) >= flush_key);

@@ -11,6 +11,10 @@ module mob_drain (
   input  logic [3:0][4:0]       pick_entry,
   input  logic [3:0][1:0]       pick_owner,
   input  logic [3:0][4:0]       pick_slot,
+  input  logic [3:0]            next_valid,
+  input  logic [3:0][4:0]       next_entry,
+  input  logic [3:0][1:0]       next_owner,
+  input  logic [3:0][4:0]       next_slot,
 
   // read-port arbitration
   output logic [3:0]            request,
@@ -63,9 +67,19 @@ module mob_drain (
   // ---------------------------------------------------------------------------
   // The read is issued into the owner read register, the macro samples it
   // on the next edge and the data lands in the write register on the edge
-  // after. A bank issues only while its write register is empty and not in
-  // the cycle right after an issue. The bank is told of an issue a cycle
-  // late, from issue_valid, which keeps the grant off its entries.
+  // after. A bank can issue every cycle. The bank is told of an issue a cycle
+  // late, from issue_valid, which keeps the grant off its entries, so in the
+  // cycle after an issue the bank's second held pick is offered.
+  //
+  // A read that returns while the write register is full and not taken by
+  // the cache is discarded, and so is every later read in flight for the
+  // bank: the one in issue_valid is never reported to the bank and the one
+  // granted in that cycle never starts. Their stores go back to waiting for
+  // a new pick, so the stores of one bank reach the cache in pick order. A
+  // bank whose write register was refused on the last edge does not issue.
+  logic [3:0]      offer_valid;
+  logic [3:0][4:0] offer_entry;
+  logic [3:0][1:0] offer_owner;
   logic [3:0]      granted;
   logic [3:0]      issue_valid;
   logic [3:0][1:0] issue_owner;
@@ -73,22 +87,28 @@ module mob_drain (
   logic [3:0]      read_valid;
   logic [3:0][1:0] read_owner;
   logic [3:0]      write_valid;
+  logic [3:0]      write_refused;
   logic [3:0][4:0] write_entry;
   logic [3:0][1:0] write_owner;
   logic [3:0]      write_poison;
   logic [3:0]      handshake;
+  logic [3:0]      capture;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      request[bank]       = pick_valid[bank] && !issue_valid[bank] && !write_valid[bank];
-      request_owner[bank] = pick_owner[bank];
-      request_slot[bank]  = pick_slot[bank];
+      offer_valid[bank]   = issue_valid[bank] ? next_valid[bank] : pick_valid[bank];
+      offer_entry[bank]   = issue_valid[bank] ? next_entry[bank] : pick_entry[bank];
+      offer_owner[bank]   = issue_valid[bank] ? next_owner[bank] : pick_owner[bank];
+      request[bank]       = offer_valid[bank] && !write_refused[bank];
+      request_owner[bank] = offer_owner[bank];
+      request_slot[bank]  = issue_valid[bank] ? next_slot[bank] : pick_slot[bank];
       granted[bank]       = request[bank] && grant[bank];
-      issue[bank]         = issue_valid[bank];
-      issue_entry[bank]   = issued_entry[bank];
       handshake[bank]     = write_valid[bank] && dc_ready[bank];
-      discard[bank]       = read_valid[bank] && write_valid[bank];
+      capture[bank]       = read_valid[bank] && (!write_valid[bank] || dc_ready[bank]);
+      discard[bank]       = read_valid[bank] && write_valid[bank] && !dc_ready[bank];
       discard_entry[bank] = read_entry[bank];
+      issue[bank]         = issue_valid[bank] && !discard[bank];
+      issue_entry[bank]   = issued_entry[bank];
       done[bank]          = handshake[bank];
       done_entry[bank]    = write_entry[bank];
     end
@@ -99,16 +119,16 @@ module mob_drain (
       issue_valid <= 4'd0;
       read_valid  <= 4'd0;
     end else begin
-      issue_valid <= granted;
-      read_valid  <= issue_valid;
+      issue_valid <= granted & ~discard;
+      read_valid  <= issue_valid & ~discard;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (granted[bank]) begin
-        issue_owner[bank]  <= pick_owner[bank];
-        issued_entry[bank] <= pick_entry[bank];
+        issue_owner[bank]  <= offer_owner[bank];
+        issued_entry[bank] <= offer_entry[bank];
       end
       if (issue_valid[bank]) begin
         read_owner[bank] <= issue_owner[bank];
@@ -120,18 +140,6 @@ module mob_drain (
   // ---------------------------------------------------------------------------
   // Write registers
   // ---------------------------------------------------------------------------
-  // A read that returns while the write register is still full, even in its
-  // handshake cycle, is discarded, and its store goes back to waiting for a
-  // new pick. The register therefore keeps the drained line for the cycle
-  // after the handshake, when the retention search needs it.
-  logic [3:0] capture;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      capture[bank] = read_valid[bank] && !write_valid[bank];
-    end
-  end
-
   // The write register valid drives dc*_valid and resets on rst_n itself,
   // which keeps the reset port off the path to the cache ports. In the first
   // cycle of rst_n the unit still runs, so a write offered then is a
@@ -148,6 +156,10 @@ module mob_drain (
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_refused <= write_valid & ~dc_ready;
   end
 
   // The parity is checked on the returned data, so the poison port leaves a
@@ -190,15 +202,15 @@ module mob_drain (
 
   // The queues count their undrained stores from this registered copy of the
   // handshakes, which keeps the cache ready inputs off the counters.
+  // The write register may take the next store on the handshake edge, so the
+  // line and owner of the drained store are kept for its settle cycle.
   always_ff @(posedge clk) begin
     drained_owner <= write_owner;
+    for (int bank = 0; bank < 4; bank++) begin
+      settle_tag[bank] <= dc_addr[bank][27:2];
+    end
   end
 
   assign drained_valid = settle_valid;
-
-  // Loads still to search the drained store are found by its line
-  for (genvar bank = 0; bank < 4; bank++) begin : g_settle
-    assign settle_tag[bank] = dc_addr[bank][27:2];
-  end
 
 endmodule
