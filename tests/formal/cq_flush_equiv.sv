@@ -186,8 +186,10 @@ module cq_flush_equiv #(
   wire       commit_taken = sq_commit_valid && sq_commit_bundle == next_commit;
   wire [5:0] commit_after = next_commit + {5'd0, commit_taken};
 
-  // A flush of a committed bundle removes every uncommitted operation
-  wire [5:0] flush_clamped = (key(sq_flush_bundle, oldest) >= key(next_commit, oldest))
+  // The flushed bundle is measured from the oldest bundle that the port
+  // shows in the flush cycle, and a flush of a committed bundle removes every
+  // uncommitted operation
+  wire [5:0] flush_clamped = (key(sq_flush_bundle, oldest_previous) >= key(next_commit, oldest_previous))
                            ? sq_flush_bundle : next_commit;
 
   reg        last_valid_next;
@@ -206,11 +208,11 @@ module cq_flush_equiv #(
       floor_valid_next = 1'b0;
     end
     if (sq_flush_valid
-        && ((last_valid_next && key(last_next, oldest) >= key(sq_flush_bundle, oldest))
-         || (floor_valid_next && key(floor_next, oldest) > key(sq_flush_bundle, oldest)))) begin
+        && ((last_valid_next && key(last_next, oldest) >= key(flush_clamped, oldest))
+         || (floor_valid_next && key(floor_next, oldest) > key(flush_clamped, oldest)))) begin
       last_valid_next  = 1'b0;
-      floor_valid_next = key(sq_flush_bundle, oldest) >= key(commit_after, oldest);
-      floor_next       = sq_flush_bundle;
+      floor_valid_next = key(flush_clamped, oldest) >= key(commit_after, oldest);
+      floor_next       = flush_clamped;
     end
   end
 
@@ -228,7 +230,7 @@ module cq_flush_equiv #(
       floor_valid     <= floor_valid_next;
       floor           <= floor_next;
       flush_seen      <= sq_flush_valid;
-      flush_bundle    <= sq_flush_bundle;
+      flush_bundle    <= flush_clamped;
       flush_reference <= oldest;
       flush_limit     <= flush_clamped;
       oldest_previous <= oldest;
