@@ -311,7 +311,9 @@ module cobar_mob_tb;
   bit          force_commit;
   bit [5:0]    force_commit_bundle = '0;
   bit          force_flush;
+  bit          force_flush_oldest;
   int          force_flush_bundle = 0;
+  int          committed_flush_percent;
   bit          drove_commit = 1'b0;
   bit          drove_commit_legal = 1'b0;
   bit          drove_flush = 1'b0;
@@ -781,6 +783,11 @@ module cobar_mob_tb;
     end
   endfunction
 
+  // Oldest held bundle as the port shows it in this cycle
+  function automatic int shown_oldest();
+    return oldest_abs + modulo64(int'(sq_oldest_bundle) - oldest_abs);
+  endfunction
+
   function automatic void drive_sequencer();
     bit flush_allowed;
 
@@ -797,8 +804,9 @@ module cobar_mob_tb;
         sq_commit_valid = 1'(rand32());
         sq_flush_valid  = 1'(rand32());
       end
-      force_commit = 1'b0;
-      force_flush  = 1'b0;
+      force_commit       = 1'b0;
+      force_flush        = 1'b0;
+      force_flush_oldest = 1'b0;
       return;
     end
 
@@ -820,8 +828,9 @@ module cobar_mob_tb;
     flush_allowed = cycle >= last_flush_cycle + 2;
     if (force_flush) begin
       drove_flush        = 1'b1;
-      drove_flush_bundle = force_flush_bundle;
+      drove_flush_bundle = force_flush_oldest ? shown_oldest() : force_flush_bundle;
       force_flush        = 1'b0;
+      force_flush_oldest = 1'b0;
     end else if (auto_flush && replay_seen && replay_seen_cycle >= last_flush_cycle + 3) begin
       drove_flush        = 1'b1;
       drove_flush_bundle = replay_seen_abs;
@@ -830,7 +839,11 @@ module cobar_mob_tb;
       int highest;
       lowest  = next_commit + (drove_commit ? 1 : 0);
       highest = gen_next - 1 < oldest_abs + WINDOW - 1 ? gen_next - 1 : oldest_abs + WINDOW - 1;
-      if (lowest <= highest) begin
+      // some mispredicts name the committed bundle that the port still shows
+      if (shown_oldest() < next_commit && chance(committed_flush_percent)) begin
+        drove_flush        = 1'b1;
+        drove_flush_bundle = shown_oldest();
+      end else if (lowest <= highest) begin
         drove_flush        = 1'b1;
         drove_flush_bundle = urange(lowest, highest);
       end
@@ -1012,6 +1025,7 @@ module cobar_mob_tb;
     last_flush_bundle    = 0;
     force_commit         = 1'b0;
     force_flush          = 1'b0;
+    force_flush_oldest   = 1'b0;
     forwards_seen        = 0;
     replays_seen         = 0;
     drops_seen           = 0;
@@ -1330,10 +1344,11 @@ module cobar_mob_tb;
     if (!drove_flush) begin
       return;
     end
-    flush_bundle = drove_flush_bundle;
-    if (flush_bundle < next_commit) begin
-      fail($sformatf("bench flushed committed bundle %0d", flush_bundle));
+    if (drove_flush_bundle < oldest_abs) begin
+      fail($sformatf("bench flushed bundle %0d, older than the oldest held bundle %0d", drove_flush_bundle,
+                     oldest_abs));
     end
+    flush_bundle = mob_ref::flush_start(drove_flush_bundle, next_commit);
     last_flush_cycle  = cycle;
     last_flush_bundle = flush_bundle;
     flushes++;
@@ -1829,16 +1844,17 @@ module cobar_mob_tb;
         dc_pattern_left[i]   = 0;
         cluster_hold[i]      = 1'b0;
       end
-      dc_burst_permille     = 0;
-      gen_mode              = GEN_NONE;
-      gen_limit             = 0;
-      auto_commit           = 1'b1;
-      auto_flush            = 1'b1;
-      auto_reissue          = 1'b1;
-      commit_limit          = 1 << 30;
-      random_flush_permille = 0;
-      reset_garbage         = 1'b0;
-      stall_limit           = 3000;
+      dc_burst_permille       = 0;
+      gen_mode                = GEN_NONE;
+      gen_limit               = 0;
+      auto_commit             = 1'b1;
+      auto_flush              = 1'b1;
+      auto_reissue            = 1'b1;
+      commit_limit            = 1 << 30;
+      random_flush_permille   = 0;
+      committed_flush_percent = 20;
+      reset_garbage           = 1'b0;
+      stall_limit             = 3000;
     endfunction
 
     // Let every operation finish, then check the block has nothing left.
@@ -3422,7 +3438,96 @@ module cobar_mob_tb;
       settle("record violation");
     endtask
 
+    // The sequencer flushes the committed bundle that sq_oldest_bundle shows
+    // while that bundle's store drains, so the port moves on around the
+    // flush. The store of bundle b is held at cache bank 0 with b+1 and b+2
+    // committed. Bundles b+3 to b+7 enter in the five cycles before the
+    // flush, cluster 3 on each and cluster 1 on two, and must all be
+    // removed. The drain write is granted in cycle grant and the flush sent
+    // in cycle grant + offset. Moved tells whether the port had passed b.
+    task automatic case_flush_oldest(int offset, bit stores, output bit moved);
+      int        b;
+      int        tag;
+      int        grant;
+      int        flush;
+      mob_op     held;
+      mob_op     flushed [$];
+      bit [27:0] lines [$];
+
+      b   = gen_next;
+      tag = 7000 + 16 * (2 * (offset + 4) + stores);
+      dc_hold[0]   = 1'b1;
+      dc_grant[0]  = 0;
+      commit_limit = b + 3;
+      held = add_store(b, 0, line_addr(tag, 0), 16'hFFFF, rand128());
+      void'(add_load(b + 1, 1, line_addr(tag + 1, 1), 16'hFFFF));
+      void'(add_load(b + 2, 2, line_addr(tag + 2, 2), 16'hFFFF));
+      wait_committed(b + 2);
+      wait_dc_valid(0);
+
+      // flushed bundles, held back until their cycles
+      cluster_hold[1] = 1'b1;
+      cluster_hold[3] = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        bit store;
+        store = stores && i % 2 == 1;
+        flushed.push_back(add_op(b + 3 + i, 3, store, line_addr(tag + 3 + i, (i + 1) % 4), 16'hFFFF, rand128()));
+        if (store) begin
+          lines.push_back(line_addr(tag + 3 + i, (i + 1) % 4));
+        end
+        if (i == 1 || i == 3) begin
+          flushed.push_back(add_op(b + 3 + i, 1, stores, line_addr(tag + 9 + i, (i + 2) % 4), 16'hFFFF, rand128()));
+          if (stores) begin
+            lines.push_back(line_addr(tag + 9 + i, (i + 2) % 4));
+          end
+        end
+      end
+
+      grant = cycle + 8 + (offset < 0 ? -offset : 0);
+      flush = grant + offset;
+      while (cycle < flush || cycle < grant) begin
+        if (cycle == grant - 1) begin
+          dc_grant[0] = 1;
+        end
+        if (cycle == flush - 6) begin
+          cluster_hold[1] = 1'b0;
+          cluster_hold[3] = 1'b0;
+        end
+        if (cycle == flush - 1) begin
+          force_flush        = 1'b1;
+          force_flush_oldest = 1'b1;
+        end
+        tick();
+      end
+      moved = drove_flush_bundle > b;
+      if (!held.drained || held.drain_cycle != grant || last_flush_cycle != flush) begin
+        fail($sformatf("flush of the oldest bundle: drain at cycle %0d, flush at %0d, planned %0d and %0d",
+                       held.drain_cycle, last_flush_cycle, grant, flush));
+      end
+      foreach (flushed[i]) begin
+        if (!flushed[i].flushed) begin
+          fail($sformatf("flush of bundle %0d at cycle %0d kept %s", last_flush_bundle, flush, flushed[i].describe()));
+        end
+      end
+      dc_hold[0]   = 1'b0;
+      commit_limit = 1 << 30;
+      settle("flush of the oldest bundle");
+
+      // a flushed store left behind would still forward to a younger load
+      b = gen_next;
+      foreach (lines[i]) begin
+        mob_op probe;
+        probe = add_load(b + i, 2, lines[i], 16'hFFFF);
+        probe.expect_status = STATUS_NO_MATCH;
+      end
+      settle("loads behind a flushed store");
+    endtask
+
     task automatic test_directed_flush();
+      int offset;
+      int after;
+      bit moved;
+
       note("case flush held");
       case_flush_held();
       note("case dropped");
@@ -3451,6 +3556,20 @@ module cobar_mob_tb;
         for (int c = 0; c < 4; c++) begin
           note($sformatf("case record violation bank %0d cluster %0d", bank, c));
           case_record_violation(bank, c);
+        end
+      end
+
+      // from before the drain to three flushes after the port moves
+      offset = -3;
+      after  = 0;
+      while (after < 3) begin
+        note($sformatf("case flush oldest, offset %0d", offset));
+        case_flush_oldest(offset, 1'b0, moved);
+        case_flush_oldest(offset, 1'b1, moved);
+        after  = moved ? after + 1 : 0;
+        offset = offset + 1;
+        if (offset > 40) begin
+          fail("flush of the oldest bundle: sq_oldest_bundle never moved past the drained store");
         end
       end
 

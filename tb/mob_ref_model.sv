@@ -257,6 +257,17 @@ package mob_ref_model;
       return "";
     endfunction
 
+    // -----------------------------------------------------------------------
+    // First bundle a flush removes
+    // -----------------------------------------------------------------------
+    // The sequencer may name any bundle from the oldest held one on. The
+    // block clamps it to the next bundle to commit, so a flush of a committed
+    // bundle that still has a store to drain removes every uncommitted
+    // operation and nothing committed.
+    static function int flush_start(int named, int next_commit);
+      return named < next_commit ? next_commit : named;
+    endfunction
+
     function int undrained();
       return drain_queue[0].size() + drain_queue[1].size() + drain_queue[2].size() + drain_queue[3].size();
     endfunction
