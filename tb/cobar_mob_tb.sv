@@ -41,6 +41,7 @@ module cobar_mob_tb;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_CONFLICT = 2;
   localparam int GEN_RANDOM   = 3;
+  localparam int GEN_RATE     = 4;
 
   // Bundles the bench keeps outstanding from the oldest held bundle. One
   // short of the 64 allowed, so the 6-bit report never aliases. Case F1
@@ -300,6 +301,7 @@ module cobar_mob_tb;
   bit [63:0]   dc_pattern         [4];
   int          dc_pattern_left    [4];
   bit          cluster_hold       [4];
+  bit          lockstep;
   bit          reset_garbage;
 
   // sequencer
@@ -654,6 +656,28 @@ module cobar_mob_tb;
     end
   endfunction
 
+  // Rate: one bundle a cycle, cluster c on bank (first + c) mod 4, every
+  // line used once, each operation a store with a fixed chance.
+  int rate_store_percent = 0;
+
+  function automatic void generate_rate(int bundle);
+    int first;
+    first = urange(0, 3);
+    for (int c = 0; c < 4; c++) begin
+      bit        store;
+      bit [15:0] be;
+      bit [27:0] addr;
+      store = chance(rate_store_percent);
+      be    = 16'(rand32());
+      if (be == '0) begin
+        be = 16'h0001 << urange(0, 15);
+      end
+      addr = line_addr(gen_tag, (first + c) % 4);
+      gen_tag++;
+      void'(add_op(bundle, c, store, addr, be, rand128()));
+    end
+  endfunction
+
   function automatic void generate_traffic();
     while (gen_mode != GEN_NONE && gen_next < gen_limit && gen_next < next_commit + 80) begin
       int bundle;
@@ -661,6 +685,7 @@ module cobar_mob_tb;
       case (gen_mode)
         GEN_WORKLOAD: generate_workload(bundle, 1'b0);
         GEN_CONFLICT: generate_workload(bundle, 1'b1);
+        GEN_RATE:     generate_rate(bundle);
         default:      generate_random(bundle);
       endcase
       if (gen_next <= bundle) begin
@@ -682,6 +707,15 @@ module cobar_mob_tb;
     // no operation of a flushed bundle in the cycle after the flush
     if (cycle <= last_flush_cycle + 1 && op.bundle >= last_flush_bundle) begin
       return 1'b0;
+    end
+    // lockstep: every operation of the older bundles accepted first
+    if (lockstep) begin
+      for (int d = 0; d < 4; d++) begin
+        if ((presented[d] != null && presented[d].bundle < op.bundle) ||
+            (pending[d].size() != 0 && pending[d][0].bundle < op.bundle)) begin
+          return 1'b0;
+        end
+      end
     end
     return 1'b1;
   endfunction
@@ -1846,6 +1880,7 @@ module cobar_mob_tb;
       end
       dc_burst_permille       = 0;
       gen_mode                = GEN_NONE;
+      lockstep                = 1'b0;
       gen_limit               = 0;
       auto_commit             = 1'b1;
       auto_flush              = 1'b1;
@@ -1983,13 +2018,51 @@ module cobar_mob_tb;
       rate = real'(committed_ops - start_ops) / real'(cycle - start_cycle);
     endtask
 
-    task automatic test_workload();
-      real       rate;
-      bit [31:0] value;
+    // Sustained rate from an empty block: a warm-up, then the operations
+    // accepted and those committed over the window, whichever is fewer.
+    localparam int RATE_WARMUP = 100;
+    localparam int RATE_WINDOW = 3000;
 
+    task automatic rate_phase(int store_percent, output int operations);
+      int accepted_start;
+      int committed_start;
+
+      rate_store_percent = store_percent;
+      lockstep           = 1'b1;
+      gen_mode           = GEN_RATE;
+      gen_limit          = 1 << 30;
+      run(RATE_WARMUP);
+      accepted_start  = accepted_ops;
+      committed_start = committed_ops;
+      run(RATE_WINDOW);
+      operations = accepted_ops - accepted_start;
+      if (committed_ops - committed_start < operations) begin
+        operations = committed_ops - committed_start;
+      end
+
+      gen_limit = gen_next;
+      settle($sformatf("rate with %0d%% stores", store_percent));
+      gen_mode = GEN_NONE;
+      lockstep = 1'b0;
+    endtask
+
+    task automatic test_workload();
+      real    rate;
+      longint shaped_start;
+      longint shaped_end;
+      int     percents [4] = '{0, 25, 50, 100};
+      int     operations;
+      real    least;
+      bit     below;
+      string  summary;
+
+      // shaped traffic, the activity for power
       gen_mode  = GEN_WORKLOAD;
       gen_limit = 3300;
+      wait_committed(299);
+      shaped_start = $time;
       measure_rate(299, 3199, rate);
+      shaped_end = $time;
       settle("workload");
 
       // nothing overlaps and every port is ready, so nothing forwards,
@@ -1997,12 +2070,38 @@ module cobar_mob_tb;
       reg_expect(REG_FORWARD_COUNT, 0, "workload");
       reg_expect(REG_VIOLATION_COUNT, 0, "workload");
       reg_expect(REG_REPLAY_COUNT, 0, "workload");
-      $display("FIGURE ops_per_cycle %0.3f", rate);
+      $display("FIGURE shaped_ops_per_cycle %0.3f", rate);
+      $display("FIGURE shaped_start_ns %0d", shaped_start);
+      $display("FIGURE shaped_end_ns %0d", shaped_end);
       if (replays_seen != 0 || drops_seen != 0 || flushes != 0) begin
         fail($sformatf("workload: %0d replays, %0d drops, %0d flushes", replays_seen, drops_seen, flushes));
       end
       if (rate < 3.999) begin
         fail($sformatf("workload sustains %0.3f operations per cycle, 4 expected", rate));
+      end
+
+      // sustained rate at each store share
+      least   = 4.0;
+      below   = 1'b0;
+      summary = "";
+      foreach (percents[i]) begin
+        rate_phase(percents[i], operations);
+        rate = real'(operations) / real'(RATE_WINDOW);
+        $display("FIGURE ops_per_cycle_stores_%0d %0.3f", percents[i], rate);
+        if (i != 0) begin
+          summary = {summary, ", "};
+        end
+        summary = {summary, $sformatf("%0d%% stores %0.3f", percents[i], rate)};
+        if (rate < least) begin
+          least = rate;
+        end
+        if (operations < 4 * RATE_WINDOW) begin
+          below = 1'b1;
+        end
+      end
+      $display("FIGURE ops_per_cycle %0.3f", least);
+      if (below) begin
+        fail($sformatf("sustained rate below 4 operations per cycle: %s", summary));
       end
     endtask
 
@@ -4855,7 +4954,8 @@ module cobar_mob_tb;
 
     // watchdog, about three times what each run needs
     case (test_name)
-      "workload", "bist_fault":   cycle_limit = 12000;
+      "workload":                 cycle_limit = 50000;
+      "bist_fault":               cycle_limit = 12000;
       "random", "directed_flush": cycle_limit = 60000;
       "probe_models":             cycle_limit = 240000;
       default:                    cycle_limit = 25000;
