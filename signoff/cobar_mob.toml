@@ -172,3 +172,14 @@ built     = "build/views/$variant/*.lib"
 [[rebuilt]]
 committed = "views/cobar_mob_pins.csv"
 built     = "build/views/$variant/cobar_mob_pins.csv"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The workload run ends with the rate phases, so the activity for power is
+# taken over its shaped traffic alone.
+
+[power]
+workload = "test=workload"
+from_ns  = "shaped_start_ns"
+to_ns    = "shaped_end_ns"
