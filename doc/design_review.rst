@@ -341,10 +341,10 @@ specification states each rule that the fixes adopt (sections 3.6 and 3.8).
        edge that issues the next younger store's read, which then reaches the
        cache first.
      - high
-     - RTL passes (case F5): the drain issues only into an empty write
-       register; write order, data and the final cache are checked at the
-       ports over 1,280 ready patterns. The rule is not in the
-       specification
+     - RTL passes (case F5): the read granted in the cycle of a discard is
+       discarded with the reads in flight; write order, data and the final
+       cache are checked at the ports over 1,280 ready patterns. The rule is
+       in the design specification, section 3.6
    * - F6
      - A load that gives up its hold in the settle cycle
      - A load taken on the handshake edge of an overlapping store gives up its

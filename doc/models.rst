@@ -548,9 +548,9 @@ specifications hold it.
      - Design 3.6, first paragraph
      - "... are discarded and picked again, and the bank issues no drain
        read in the cycle of the discard."
-     - Not in the design specification. The design issues a drain read
-       only while the bank's write register is empty, so none issues in the
-       cycle of a discard.
+     - In the design specification, section 3.6: the read granted in the
+       cycle of a discard is discarded with the reads in flight, so it never
+       reaches the write register.
    * - F6
      - Design 3.6, second paragraph
      - "A load that waits in its input register for a queue slot gives up

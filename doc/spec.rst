@@ -186,11 +186,16 @@ drops the response.
 Each bank picks its oldest committed store whose drain read has not been
 issued (key ``{age, owner}``, smallest first) and issues its drain read to the
 owner's read port. The read returns at the e7-equivalent edge into the drain
-write register, with the tag and byte enables from the entry. If the write
-register is still busy when the data returns, that read and every later read
-in flight for the bank are discarded and picked again, so the stores of one
-bank reach the cache in pick order. A bank issues at most one drain read every
-two cycles.
+write register, with the tag and byte enables from the entry. A bank holds up
+to two picks in order and issues a drain read every cycle, because the drain
+offers the second pick in the cycle after an issue, before the bank has been
+told of it. The write register takes the next store on its handshake edge, so
+each bank writes one store a cycle to its cache bank while ``dc*_ready`` stays
+high. If the write register is full and not taken when the data returns, that
+read and every later read in flight for the bank, the one granted in that
+cycle included, are discarded and picked again, so the stores of one bank
+reach the cache in pick order. A bank whose write register was refused on the
+last edge issues no drain read.
 
 On the handshake edge ``T`` the entry enters a settle cycle, in which the
 drain unit compares the drained line with every cluster's input register. The

@@ -165,7 +165,6 @@ var
 
   -- Drain
   drain_write : array [bank_t] of write_t;
-  drain_rest  : array [bank_t] of boolean;
   cache       : array [bank_t] of data_t;
 
 -- ===========================================================================
@@ -807,7 +806,7 @@ begin
     endif;
   endfor;
 
-  -- drain pick, one read every two cycles per bank; no pick in a cycle in
+  -- drain pick, one read a cycle per bank; no pick in a cycle in
   -- which a returning read is discarded
   for b: bank_t do
     drain_go[b] := false;
@@ -819,7 +818,7 @@ begin
     want[b] := false;
     drain_c[b] := 0;
     drain_i[b] := 0;
-    if !drain_rest[b] & !(DRAIN_CANCEL & discarding) then
+    if !(DRAIN_CANCEL & discarding) then
       found := false;
       for c: cluster_t do
         for i: word_t do
@@ -1046,7 +1045,6 @@ begin
   for b: bank_t do
     shake[b] := false;
     shake_i[b] := 0;
-    drain_rest[b] := false;
     if pre_write[b].valid & ready[b] then
       for j: word_t do
         if j < pre_fill[pre_write[b].owner] then
@@ -1118,7 +1116,6 @@ begin
     if drain_go[b] then
       queue[drain_c[b]][drain_i[b]].drain := READING;
       queue[drain_c[b]][drain_i[b]].timer := 2;
-      drain_rest[b] := true;
     endif;
   endfor;
 
@@ -1506,7 +1503,6 @@ begin
     endfor;
     undefine drain_write[b];
     drain_write[b].valid := false;
-    drain_rest[b] := false;
   endfor;
   commit_reg := false;
   undefine commit_at;
