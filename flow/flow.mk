@@ -60,12 +60,15 @@ route:
 
 # Extraction (flow/eco_extract.tcl), repair on the extracted routed database
 # (flow/eco.tcl), then detailed routing of the changes (flow/eco_route.tcl),
-# in up to two rounds, each on the database that the one before routed. The
+# in up to three rounds, each on the database that the one before routed. The
 # database that the last round routed is extracted and timed once more. Its
 # result, 5_4_eco.odb, then stands in for 5_route.odb. A round that finds
 # every target met ends the ECO with the database that it read. A kept stage
 # still has its 5_4_eco.odb once the stamps are checked.
-ECO_ROUNDS = 2
+# A round's repair is timed on placement estimates of the nets that it
+# changes, so its routed result can miss again (run 37: +7.6 ps estimated,
+# -8.9 ps routed after the second round); a third round repairs that.
+ECO_ROUNDS = 3
 
 eco:
 	$(STAMP) prepare $(FLOW_VARIANT)
