@@ -7,7 +7,7 @@ THREADS      ?= 4
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all test lint bench probe mode-pins-bad formal-replay formal-replay-bad formal-flush formal-flush-bad docs model signoff-quick clean help
+.PHONY: all test lint bench probe rate-depths mode-pins-bad formal-replay formal-replay-bad formal-flush formal-flush-bad docs model signoff-quick clean help
 
 all: test
 
@@ -39,6 +39,17 @@ PROBE_CASES  := F1 F2 F3 F4 F5 F6 F7
 probe:
 	tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS) \
 	    $(foreach case,$(PROBE_CASES),-run "+test=probe_models +case=$(case)")
+
+# The workload run at other bank depths, for the rate table of the design
+# specification (section 11.5); kept out of design.json and make test
+RATE_DEPTHS ?= 20 21 22 23 24 28 32
+
+rate-depths:
+	@for depth in $(RATE_DEPTHS); do \
+	    echo "BANK_DEPTH $$depth"; \
+	    tclsh scripts/run_bench.tcl -threads $(THREADS) -extra $(KIT_CELLS) -depth $$depth -run "+test=workload +rate_only" \
+	        | grep "FIGURE ops_per_cycle\|^PASS\|^FAIL"; \
+	done; true
 
 # The mode-pin assertion must fire when mbist_mode or scan_enable changes
 # while rst_n is high. The case is kept out of design.json.

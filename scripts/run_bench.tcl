@@ -4,7 +4,7 @@
 # ===========================================================================
 #
 # Usage: tclsh scripts/run_bench.tcl ?-threads N? ?-only NAME? ?-extra FILE ...?
-#                                    ?-run PLUSARGS ...?
+#                                    ?-run PLUSARGS ...? ?-depth D?
 
 package require json
 
@@ -12,6 +12,7 @@ set threads 4
 set only    ""
 set extra   {}
 set runs    {}
+set depth   ""
 set index   0
 while {$index < [llength $argv]} {
     set option [lindex $argv $index]
@@ -21,6 +22,7 @@ while {$index < [llength $argv]} {
         -only    { set only $value }
         -extra   { lappend extra $value }
         -run     { lappend runs $value }
+        -depth   { set depth $value }
         default  { puts stderr "run_bench: unknown option $option"; exit 2 }
     }
     incr index 2
@@ -39,6 +41,27 @@ set models   [lsort [glob -nocomplain tb/models/*.sv]]
 set sources  [concat [dict get $design files] $models $extra [dict get $bench files]]
 set folder   build/bench
 file mkdir $folder
+
+# Another BANK_DEPTH builds from a copy of the top with that default, in a
+# folder of its own, because the bench instantiates the top without
+# parameters.
+if {$depth ne ""} {
+    set folder build/bench_depth$depth
+    file mkdir $folder
+    set top [lsearch -inline [dict get $design files] *rtl/cobar_mob.sv]
+    set handle [open $top r]
+    set text [read $handle]
+    close $handle
+    set count [regsub {parameter int BANK_DEPTH = [0-9]+} $text "parameter int BANK_DEPTH = $depth" text]
+    if {$count != 1} {
+        puts stderr "run_bench: no BANK_DEPTH default in $top"
+        exit 2
+    }
+    set handle [open $folder/cobar_mob.sv w]
+    puts -nonewline $handle $text
+    close $handle
+    set sources [lreplace $sources [lsearch $sources $top] [lsearch $sources $top] $folder/cobar_mob.sv]
+}
 
 # ---------------------------------------------------------------------------
 # Build

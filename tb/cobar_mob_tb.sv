@@ -2056,28 +2056,31 @@ module cobar_mob_tb;
       bit     below;
       string  summary;
 
-      // shaped traffic, the activity for power
-      gen_mode  = GEN_WORKLOAD;
-      gen_limit = 3300;
-      wait_committed(299);
-      shaped_start = $time;
-      measure_rate(299, 3199, rate);
-      shaped_end = $time;
-      settle("workload");
+      // shaped traffic, the activity for power; +rate_only leaves it out
+      // for the depth table, whose smaller depths fail it
+      if (!$test$plusargs("rate_only")) begin
+        gen_mode  = GEN_WORKLOAD;
+        gen_limit = 3300;
+        wait_committed(299);
+        shaped_start = $time;
+        measure_rate(299, 3199, rate);
+        shaped_end = $time;
+        settle("workload");
 
-      // nothing overlaps and every port is ready, so nothing forwards,
-      // violates or replays, and the rate is the specification's four
-      reg_expect(REG_FORWARD_COUNT, 0, "workload");
-      reg_expect(REG_VIOLATION_COUNT, 0, "workload");
-      reg_expect(REG_REPLAY_COUNT, 0, "workload");
-      $display("FIGURE shaped_ops_per_cycle %0.3f", rate);
-      $display("FIGURE shaped_start_ns %0d", shaped_start);
-      $display("FIGURE shaped_end_ns %0d", shaped_end);
-      if (replays_seen != 0 || drops_seen != 0 || flushes != 0) begin
-        fail($sformatf("workload: %0d replays, %0d drops, %0d flushes", replays_seen, drops_seen, flushes));
-      end
-      if (rate < 3.999) begin
-        fail($sformatf("workload sustains %0.3f operations per cycle, 4 expected", rate));
+        // nothing overlaps and every port is ready, so nothing forwards,
+        // violates or replays, and the rate is the specification's four
+        reg_expect(REG_FORWARD_COUNT, 0, "workload");
+        reg_expect(REG_VIOLATION_COUNT, 0, "workload");
+        reg_expect(REG_REPLAY_COUNT, 0, "workload");
+        $display("FIGURE shaped_ops_per_cycle %0.3f", rate);
+        $display("FIGURE shaped_start_ns %0d", shaped_start);
+        $display("FIGURE shaped_end_ns %0d", shaped_end);
+        if (replays_seen != 0 || drops_seen != 0 || flushes != 0) begin
+          fail($sformatf("workload: %0d replays, %0d drops, %0d flushes", replays_seen, drops_seen, flushes));
+        end
+        if (rate < 3.999) begin
+          fail($sformatf("workload sustains %0.3f operations per cycle, 4 expected", rate));
+        end
       end
 
       // sustained rate at each store share
