@@ -35,8 +35,8 @@ Memory BIST              March C- on all 18 macros in one pass
 
 The sizing parameter is ``BANK_DEPTH`` (D, 20 to 32). It sets the entries of
 each match bank and the slots of each cluster queue, so the window holds
-``4*D`` operations. D is 24, the smallest depth that sustains four
-operations per cycle (section 11.5). The plan started from 32 and an early
+``4*D`` operations. D is 24, two above D = 22, the least depth that sustains
+four operations per cycle at every measured share of stores (section 11.5). The plan started from 32 and an early
 estimate of 50,000 cells, which section 11.2 corrects.
 
 2. Units
@@ -819,8 +819,8 @@ nearly three times the plan's figure for them. In that run the stock speed
 script of ABC added about 20,000 cells, mostly buffers and inverters, to what
 plain mapping gives. With clock gating,
 the count grows by about 2,800 cells for each entry of D, from 89,289 at
-D = 20 to 122,734 at D = 32 (run 01). The depth is therefore the smallest
-that sustains the rate, which is D = 24 (section 11.5).
+D = 20 to 122,734 at D = 32 (run 01). The depth is therefore kept near the
+least that sustains the rate: D = 24 (section 11.5).
 
 At D = 24 the revised RTL has 98,897 cells after synthesis and 106,056
 instances after placement, with tap cells and repair buffers (run 16). The
@@ -920,43 +920,42 @@ the core and the replay pair a further 791 um2.
 At four operations a cycle spread over the four banks, each bank takes one
 operation a cycle. A bank therefore needs, beyond its 4 reserved entries, as
 many entries as an entry lives in cycles, and a queue as many slots as a slot
-lives. The lifetimes below assume a sequencer that commits in the cycle after
-the last acknowledgement of a bundle, and cache banks that keep ready high.
+lives. A load holds its entry and its slot until its commit is applied. A
+store holds its bank entry until the entry is freed after retention, and its
+queue slot until 4 cycles after that (section 3.7).
+A queue's slots are reused in order, so a store that stays long holds up
+every slot behind it. Each cycle of sequencer or cache delay lengthens every
+lifetime by one cycle.
 
-======================= ====================================== ================
-Holder                  From and to                            Cycles (est.)
-======================= ====================================== ================
-load, entry and slot    e1 to the commit applied               10
-store, bank entry       e1 to the entry freed after retention  15
-store, queue slot       e1 to the slot released                20
-======================= ====================================== ================
+The workload run of the testbench measures the rate in four phases, one for
+each share of stores: in every cycle one bundle of four operations, one from
+each cluster, on four different banks, every line used once, each operation
+a store with the given probability. The cache banks and the response ports
+are always ready, and each bundle commits in the cycle after its last
+acknowledgement. A phase counts accepted and committed operations over 3,000
+cycles after 100 cycles of start, and its rate is the smaller of the two
+counts over 3,000. ``make rate-depths`` runs the phases at other depths
+(commit 24b066e, RTL of commit c6f1393):
 
-A store is acknowledged near e6, committed by e9, read for the drain from
-e10, handed to its cache bank at about e14 and freed two cycles later. Its slot
-follows 5 cycles after that.
+===== ============ ======= ======= ======= =======
+D     Window (ops) None    25%     50%     All
+===== ============ ======= ======= ======= =======
+20    80           4.000   3.623   3.547   4.000
+21    84           4.000   3.769   3.775   4.000
+22    88           4.000   4.000   4.000   4.000
+23    92           4.000   4.000   4.000   4.000
+24    96           4.000   4.000   4.000   4.000
+28    112          4.000   4.000   4.000   4.000
+32    128          4.000   4.000   4.000   4.000
+===== ============ ======= ======= ======= =======
 
-The table gives the margin, in cycles of extra sequencer or cache delay, at
-full rate with stores only.
-
-===== ================= ============ ============= ============
-D     Window (ops)      Entry margin Slot margin   Margin
-===== ================= ============ ============= ============
-20    80                1            0             0
-24    96                5            4             4
-28    112               9            8             8
-32    128               13           12            12
-===== ================= ============ ============= ============
-
-By this estimate D = 20 is the least depth that sustains the rate, with no
-margin. At one bundle a cycle, ``sq_oldest_bundle`` trails the newest bundle
-by about 20 bundles, so the 63-bundle limit does not bind at full rate.
-
-The workload run of the testbench measures the rate itself, and the estimate
-proved optimistic. With the RTL pipelined as frozen, the run gives 4.000
-operations per cycle at D = 24 and 3.611 at D = 23. Before that pipelining,
-D = 22 gave 3.744 and D = 20 gave 3.395. These figures are recorded with
-commit aa23ce8. D = 24 is therefore the smallest depth that sustains the
-rate, and the RTL is built at that depth, with a window of 96 operations.
+Loads alone and stores alone reach the rate at D = 20; the mixed shares need
+more depth, and the phases do not show which holder binds. D = 22 is the least depth that sustains four operations a cycle at every
+share measured. The RTL is built at D = 24, with a window of 96 operations,
+which leaves two entries a bank and two slots a queue for the sequencer and
+cache delays that the phases do not have; the delay that it covers has not
+been measured. At one bundle a cycle the window holds fewer than 63 bundles,
+so the 63-bundle limit does not bind at full rate.
 
 11.6 Forwarding loop timing
 ---------------------------
@@ -1141,7 +1140,15 @@ for three reasons: the ordering findings F2 and F3 failed their directed cases
 fix, and placement missed the aim of 5% of the period on the reset's fanout
 and on the cache-port valid outputs. The revision pipelines the bank entry and
 the commit check, gives each unit a registered copy of ``rst_n``, drives
-``dc*_valid`` from registers and fixes F2, F3 and F7. The RTL is frozen again
-at the commit that lands this revision. A later RTL change needs a reason from
-a sign-off report, a review finding or a failing test, and names it in its
-commit.
+``dc*_valid`` from registers and fixes F2, F3 and F7.
+
+It was revised a second time, at commit c6f1393, for two failing tests of the
+testbench: ``directed_flush``, in which a flush names the committed bundle that
+``sq_oldest_bundle`` shows while the block still holds it, and the workload
+run's rate phases, in which stores at 25%, 50% and all of the operations held
+the rate below four operations a cycle. The revision measures the flush key in
+each unit from the oldest bundle that the port shows and raises it to the next
+bundle to commit (section 3.8), and lets a bank issue a drain read every cycle
+(section 3.6). The RTL is frozen at commit c6f1393. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and names
+it in its commit.
