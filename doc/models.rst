@@ -226,27 +226,27 @@ time limit even at two operations. Progress is checked as deadlock only.
 5. Runs
 =======
 
-The figures below are from the runs of ``make -C model`` on this revision,
-with Rumur 2025.02.02 on four threads of a shared machine. The time is the
-checker's own and leaves out generation and compilation. The message target
-took 2 min 28 s and the bank target 3 min 35 s of wall time.
+The figures below are from the runs of ``make -C model THREADS=2`` on the
+models of commit 62dffcd, whose drain issues a read every cycle, with Rumur
+2025.02.02 on two threads of a machine shared with a layout run. The time is
+the checker's own and leaves out generation and compilation.
 
 =============== ============== ===================================== ========== ====== ======
 Run             Model          Program shape                         States     Rules  Time
                                                                                 (M)    (s)
 =============== ============== ===================================== ========== ====== ======
-messages_pairs  mob_messages   2 operations, 2 banks, free flushes,  909,276    3.01   58
+messages_pairs  mob_messages   2 operations, 2 banks, free flushes,  909,276    3.01   74
                                progress
-messages_three  mob_messages   3 operations, 1 bank                  5,847,576  17.46  73
-bank_pairs      mob_bank       2 operations, 2 banks, cluster 0      903,320    2.01   42
+messages_three  mob_messages   3 operations, 1 bank                  5,847,576  17.46  144
+bank_pairs      mob_bank       2 operations, 2 banks, cluster 0      903,320    2.01   90
                                stores, cluster 1 loads
-bank_three      mob_bank       3 operations, 1 bank, cluster 0       1,188,632  2.92   59
+bank_three      mob_bank       3 operations, 1 bank, cluster 0       1,188,632  2.92   122
                                stores, cluster 1 loads
-bank_mixed      mob_bank       2 operations, 1 bank, loads and       458,760    1.47   27
+bank_mixed      mob_bank       2 operations, 1 bank, loads and       458,760    1.47   53
                                stores in both clusters
-bank_queue      mob_bank       3 operations, 1 bank, cluster 0       528,144    1.26   24
+bank_queue      mob_bank       3 operations, 1 bank, cluster 0       528,824    1.26   46
                                only, one reserved entry
-bank_drain      mob_bank       3 stores of cluster 0, 1 bank,        36,083     0.05   1
+bank_drain      mob_bank       3 stores of cluster 0, 1 bank,        37,117     0.05   3
                                4 entries and slots
 =============== ============== ===================================== ========== ====== ======
 
@@ -258,7 +258,8 @@ other bank needs two stores of one owner in two banks and two loads, four
 operations in all.
 
 ``make -C model findings`` runs each finding of section 7 on one thread, so
-that its counterexample repeats exactly, and took 5 min 35 s.
+that its counterexample repeats exactly; each of the eleven runs stopped on
+its error, in 1 to 104 s of the checker's time.
 ``make -C model broken`` stops after 69,277 states with "committed load
 differs from sequential execution".
 
