@@ -205,15 +205,24 @@ module mob_bank #(
   // taken against the origin of the next cycle, in which the flush applies.
   // Measured from that later origin, a named bundle that it has passed would
   // wrap to the youngest age and remove nothing.
-  logic [5:0] flush_bundle;
+  // The port's bundle arrives late in the cycle, so both keys are formed
+  // beside the comparison that chooses between them.
+  function automatic logic key_less(input logic [6:0] left, input logic [6:0] right);
+    return (left[6] == right[6]) ? (left[5:0] < right[5:0]) : right[6];
+  endfunction
 
-  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next[5:0], origin))
-                      ? next_commit_next[5:0] : sq_flush_bundle;
+  logic       flush_raised;
+  logic [6:0] flush_key_named;
+  logic [6:0] flush_key_commit;
+
+  assign flush_raised     = key_less(age_key(sq_flush_bundle, origin), age_key(next_commit_next[5:0], origin));
+  assign flush_key_named  = age_key(sq_flush_bundle, oldest);
+  assign flush_key_commit = age_key(next_commit_next[5:0], oldest);
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_key <= age_key(flush_bundle, oldest);
+      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
     end
   end
 
@@ -881,7 +890,8 @@ module mob_bank #(
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
-      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(flush_bundle, oldest));
+      e4_flushed   <= sq_flush_valid && !(flush_raised ? key_less(age_key(e3_bundle, oldest), flush_key_commit)
+                                                        : key_less(age_key(e3_bundle, oldest), flush_key_named));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -937,10 +947,8 @@ module mob_bank #(
   logic [ENTRIES-1:0]      drain_waiting;
   logic [ENTRIES-1:0]      named_match;
   logic                    named_taking;
-  logic [ENTRIES-1:0]      drain_ready;
-  logic [7:0]              class_any;
-  logic [7:0]              class_first;
-  logic [1:0]              first_owner;
+  logic [7:0]              class_kept;
+  logic [7:0]              class_taken;
   logic                    named_valid;
   logic [5:0]              named_bundle;
   logic [1:0]              named_owner;
@@ -951,6 +959,10 @@ module mob_bank #(
 
   assign drain_bundle_next = drain_bundle + 7'd1;
 
+  // named_taking follows the cache's ready of this cycle through the drain's
+  // issue report, so the classes are found for both of its values and every
+  // register that they feed selects between the two last. class_taken leaves
+  // out the named store, which is being taken.
   assign named_taking = named_valid && (!drain_next_valid || drain_issue);
 
   always_comb begin
@@ -960,41 +972,47 @@ module mob_bank #(
                           && !(drain_valid && drain_entry == 5'(entry))
                           && !(drain_next_valid && drain_next_entry == 5'(entry));
       named_match[entry]   = (bundle[entry] == named_bundle) && (owner[entry] == named_owner);
-      drain_ready[entry]   = drain_waiting[entry] && !(named_taking && named_match[entry]);
     end
     for (int class_index = 0; class_index < 8; class_index++) begin
-      class_any[class_index] = 1'b0;
+      class_kept[class_index]  = 1'b0;
+      class_taken[class_index] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (drain_ready[entry]
+        if (drain_waiting[entry]
             && (bundle[entry] == (class_index < 4 ? drain_bundle[5:0] : drain_bundle_next[5:0]))
             && (owner[entry] == 2'(class_index % 4))) begin
-          class_any[class_index] = 1'b1;
+          class_kept[class_index] = 1'b1;
+          if (!named_match[entry]) begin
+            class_taken[class_index] = 1'b1;
+          end
         end
       end
-    end
-    first_owner = 2'd0;
-    for (int class_index = 0; class_index < 8; class_index++) begin
-      class_first[class_index] = class_any[class_index];
-      for (int earlier = 0; earlier < class_index; earlier++) begin
-        if (class_any[earlier]) begin
-          class_first[class_index] = 1'b0;
-        end
-      end
-      first_owner = first_owner | (2'(class_index % 4) & {2{class_first[class_index]}});
     end
   end
+
+  // The owner of the first class that holds a store
+  function automatic logic [1:0] first_owner_of(input logic [7:0] classes);
+    logic [1:0] owner_found;
+    owner_found = 2'd0;
+    for (int class_index = 7; class_index >= 0; class_index--) begin
+      if (classes[class_index]) begin
+        owner_found = 2'(class_index % 4);
+      end
+    end
+    return owner_found;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       named_valid <= 1'b0;
     end else begin
-      named_valid <= (class_any != 8'd0) && !drain_discard;
+      named_valid <= (named_taking ? (class_taken != 8'd0) : (class_kept != 8'd0)) && !drain_discard;
     end
   end
 
   always_ff @(posedge clk) begin
-    named_bundle <= (class_any[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0];
-    named_owner  <= first_owner;
+    named_bundle <= (named_taking ? (class_taken[3:0] != 4'd0) : (class_kept[3:0] != 4'd0))
+                  ? drain_bundle[5:0] : drain_bundle_next[5:0];
+    named_owner  <= named_taking ? first_owner_of(class_taken) : first_owner_of(class_kept);
   end
 
   always_comb begin
@@ -1010,26 +1028,38 @@ module mob_bank #(
 
   // A bundle is passed once it is committed and holds no waiting store.
   // Stores committing in this cycle take part.
-  logic first_committed;
-  logic second_committed;
-  logic first_passed;
-  logic second_passed;
+  logic       first_committed;
+  logic       second_committed;
+  logic [6:0] advance_kept;
+  logic [6:0] advance_taken;
 
   assign first_committed  = (drain_bundle != next_commit) || commit_apply;
   assign second_committed = (drain_bundle != next_commit)
                          && ((drain_bundle_next != next_commit) || commit_apply);
-  assign first_passed     = first_committed && (class_any[3:0] == 4'd0);
-  assign second_passed    = first_passed && second_committed && (class_any[7:4] == 4'd0);
+
+  // The drain bundle after the bundles passed, for each value of named_taking
+  function automatic logic [6:0] advance(input logic [7:0] classes, input logic [6:0] current,
+                                         input logic first_done, input logic second_done);
+    logic first_passed;
+    first_passed = first_done && (classes[3:0] == 4'd0);
+    if (first_passed && second_done && (classes[7:4] == 4'd0)) begin
+      return current + 7'd2;
+    end else if (first_passed) begin
+      return current + 7'd1;
+    end
+    return current;
+  endfunction
+
+  assign advance_kept  = advance(class_kept, drain_bundle, first_committed, second_committed);
+  assign advance_taken = advance(class_taken, drain_bundle, first_committed, second_committed);
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       drain_bundle <= 7'd0;
     end else if (drain_discard) begin
       drain_bundle <= drain_bundle - 7'((drain_bundle[5:0] - bundle[drain_discard_entry]) & 6'h3F);
-    end else if (second_passed) begin
-      drain_bundle <= drain_bundle + 7'd2;
-    end else if (first_passed) begin
-      drain_bundle <= drain_bundle_next;
+    end else begin
+      drain_bundle <= named_taking ? advance_taken : advance_kept;
     end
   end
 

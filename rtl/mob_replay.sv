@@ -116,15 +116,24 @@ module mob_replay (
   // taken against the origin of the next cycle, in which the flush applies.
   // Measured from that later origin, a named bundle that it has passed would
   // wrap to the youngest age and remove nothing.
-  logic [5:0] flush_bundle;
+  // The port's bundle arrives late in the cycle, so both keys are formed
+  // beside the comparison that chooses between them.
+  function automatic logic key_less(input logic [6:0] left, input logic [6:0] right);
+    return (left[6] == right[6]) ? (left[5:0] < right[5:0]) : right[6];
+  endfunction
 
-  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next, origin))
-                      ? next_commit_next : sq_flush_bundle;
+  logic       flush_raised;
+  logic [6:0] flush_key_named;
+  logic [6:0] flush_key_commit;
+
+  assign flush_raised     = key_less(age_key(sq_flush_bundle, origin), age_key(next_commit_next, origin));
+  assign flush_key_named  = age_key(sq_flush_bundle, oldest);
+  assign flush_key_commit = age_key(next_commit_next, oldest);
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_key <= age_key(flush_bundle, oldest);
+      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
     end
   end
 
