@@ -1149,6 +1149,11 @@ run's rate phases, in which stores at 25%, 50% and all of the operations held
 the rate below four operations a cycle. The revision measures the flush key in
 each unit from the oldest bundle that the port shows and raises it to the next
 bundle to commit (section 3.8), and lets a bank issue a drain read every cycle
-(section 3.6). The RTL is frozen at commit c6f1393. A later RTL change needs a
-reason from a sign-off report, a review finding or a failing test, and names
-it in its commit.
+(section 3.6). Placed, that RTL missed setup by 212 ps on paths from
+``dc*_ready`` and ``sq_flush_bundle``, because the cache's ready reached the
+drain pick ahead of its search of the bank's entries and the named flush
+bundle was compared twice in series. Commit bc17349 forms those values for
+both outcomes of the late input and selects between them last, with no change
+of register or behaviour. The RTL is frozen at commit bc17349. A later RTL
+change needs a reason from a sign-off report, a review finding or a failing
+test, and names it in its commit.
