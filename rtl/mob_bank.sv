@@ -205,18 +205,29 @@ module mob_bank #(
   // taken against the origin of the next cycle, in which the flush applies.
   // Measured from that later origin, a named bundle that it has passed would
   // wrap to the youngest age and remove nothing.
-  // The port's bundle arrives late in the cycle, so both keys are formed
-  // beside the comparison that chooses between them.
+  // The port's bundle arrives late in the cycle. Whether each of the 64
+  // bundle numbers would be raised, and whether it lies below the oldest
+  // bundle, is found from registers alone, and the port's bundle only
+  // selects its entry of those tables.
   function automatic logic key_less(input logic [6:0] left, input logic [6:0] right);
     return (left[6] == right[6]) ? (left[5:0] < right[5:0]) : right[6];
   endfunction
 
+  (* keep *) logic [63:0] raise_table;
+  (* keep *) logic [63:0] wrap_table;
   logic       flush_raised;
   logic [6:0] flush_key_named;
   logic [6:0] flush_key_commit;
 
-  assign flush_raised     = key_less(age_key(sq_flush_bundle, origin), age_key(next_commit_next[5:0], origin));
-  assign flush_key_named  = age_key(sq_flush_bundle, oldest);
+  always_comb begin
+    for (int number = 0; number < 64; number++) begin
+      raise_table[number] = key_less(age_key(6'(number), origin), age_key(next_commit_next[5:0], origin));
+      wrap_table[number]  = 6'(number) < oldest;
+    end
+  end
+
+  assign flush_raised     = raise_table[sq_flush_bundle];
+  assign flush_key_named  = {wrap_table[sq_flush_bundle], sq_flush_bundle};
   assign flush_key_commit = age_key(next_commit_next[5:0], oldest);
 
   (* keep *)
@@ -883,6 +894,18 @@ module mob_bank #(
   logic [5:0]  e4_bundle;
   logic        e4_violation;
 
+  // Whether a flush naming each bundle number would remove e3, from
+  // registers alone, so that the port's bundle only selects an entry
+  (* keep *) logic [63:0] e3_flush_table;
+
+  always_comb begin
+    for (int number = 0; number < 64; number++) begin
+      e3_flush_table[number] = !(raise_table[number]
+                                 ? key_less(age_key(e3_bundle, oldest), flush_key_commit)
+                                 : key_less(age_key(e3_bundle, oldest), {wrap_table[number], 6'(number)}));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       e4_valid     <= 1'b0;
@@ -890,8 +913,7 @@ module mob_bank #(
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
-      e4_flushed   <= sq_flush_valid && !(flush_raised ? key_less(age_key(e3_bundle, oldest), flush_key_commit)
-                                                        : key_less(age_key(e3_bundle, oldest), flush_key_named));
+      e4_flushed   <= sq_flush_valid && e3_flush_table[sq_flush_bundle];
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -947,8 +969,8 @@ module mob_bank #(
   logic [ENTRIES-1:0]      drain_waiting;
   logic [ENTRIES-1:0]      named_match;
   logic                    named_taking;
-  logic [7:0]              class_kept;
-  logic [7:0]              class_taken;
+  (* keep *) logic [7:0]   class_kept;
+  (* keep *) logic [7:0]   class_taken;
   logic                    named_valid;
   logic [5:0]              named_bundle;
   logic [1:0]              named_owner;
@@ -1001,18 +1023,28 @@ module mob_bank #(
     return owner_found;
   endfunction
 
+  // The next name for each value of named_taking: valid, bundle and owner
+  (* keep *) logic [8:0] name_kept;
+  (* keep *) logic [8:0] name_taken;
+
+  assign name_kept  = {class_kept != 8'd0,
+                       (class_kept[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0],
+                       first_owner_of(class_kept)};
+  assign name_taken = {class_taken != 8'd0,
+                       (class_taken[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0],
+                       first_owner_of(class_taken)};
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       named_valid <= 1'b0;
     end else begin
-      named_valid <= (named_taking ? (class_taken != 8'd0) : (class_kept != 8'd0)) && !drain_discard;
+      named_valid <= (named_taking ? name_taken[8] : name_kept[8]) && !drain_discard;
     end
   end
 
   always_ff @(posedge clk) begin
-    named_bundle <= (named_taking ? (class_taken[3:0] != 4'd0) : (class_kept[3:0] != 4'd0))
-                  ? drain_bundle[5:0] : drain_bundle_next[5:0];
-    named_owner  <= named_taking ? first_owner_of(class_taken) : first_owner_of(class_kept);
+    named_bundle <= named_taking ? name_taken[7:2] : name_kept[7:2];
+    named_owner  <= named_taking ? name_taken[1:0] : name_kept[1:0];
   end
 
   always_comb begin
@@ -1030,8 +1062,8 @@ module mob_bank #(
   // Stores committing in this cycle take part.
   logic       first_committed;
   logic       second_committed;
-  logic [6:0] advance_kept;
-  logic [6:0] advance_taken;
+  (* keep *) logic [6:0] advance_kept;
+  (* keep *) logic [6:0] advance_taken;
 
   assign first_committed  = (drain_bundle != next_commit) || commit_apply;
   assign second_committed = (drain_bundle != next_commit)
