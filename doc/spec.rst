@@ -1152,8 +1152,10 @@ bundle to commit (section 3.8), and lets a bank issue a drain read every cycle
 (section 3.6). Placed, that RTL missed setup by 212 ps on paths from
 ``dc*_ready`` and ``sq_flush_bundle``, because the cache's ready reached the
 drain pick ahead of its search of the bank's entries and the named flush
-bundle was compared twice in series. Commit bc17349 forms those values for
-both outcomes of the late input and selects between them last, with no change
-of register or behaviour. The RTL is frozen at commit bc17349. A later RTL
-change needs a reason from a sign-off report, a review finding or a failing
-test, and names it in its commit.
+bundle was compared twice in series. Commits bc17349 and 85a19e0 form the
+drain pick's next values for both outcomes of the cache's ready and select
+between them last, and find from registers alone, for each of the 64 bundle
+numbers, how a flush naming it applies, so that the port's bundle only
+selects an entry. Neither changes a register or the behaviour. The RTL is
+frozen at commit 85a19e0. A later RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and names it in its commit.

@@ -99,3 +99,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 36_signoff,2026-12-28,9cef590,sign-off of the clean-checkout make signoff (SIGNOFF FAIL: hold at FF on 4 register-file inputs; views; 2 stale rows),7.5,0,-1.1,,0,14737.8,57.1,107238
 37_eco_r1,2026-12-28,bac9c0f,ECO first round with the register-file hold uncertainty restored (67 cells; 2209 nets) routed and extracted,-3.4,-3,3.1,,0,,,
 37_signoff,2026-12-28,bac9c0f,sign-off of make signoff on run 36 databases through routing after the second ECO round (4 cells; 225 nets) (SIGNOFF FAIL: views; stale TT row; setup open),-8.9,-9,3.1,,0,14740.3,57.1,107263
+38_synth,2026-12-28,62dffcd,synthesis of a clean-checkout make signoff on 12 threads,,,,,,,,98745
+38_place,2026-12-28,62dffcd,placement with placement parasitics (dc*_ready and sq_flush_bundle paths of 13 to 19 levels),-212.3,-22212,-2.8,,,,,
+38_cts,2026-12-28,62dffcd,repair after the clock tree stopped at iteration 1140 and the run ended,-203.9,-44052,,,,,,
+39_synth,2026-12-28,bc17349,synthesis of a clean-checkout make signoff on 12 threads,,,,,,,,101512
+39_place,2026-12-28,bc17349,placement with placement parasitics (sq_flush_bundle and dc*_ready paths),-150.5,-19232,-3.1,,,,,
+39_cts,2026-12-28,bc17349,repair after the clock tree stopped at iteration 880 and the run ended,-87.8,-38123,,,,,,

@@ -47,7 +47,7 @@ CHECK_OPENROAD = FLOW_HOME=$(FLOW_HOME) COBAR_ODB=$(CHECK_ODB) COBAR_SPEF=$(CHEC
                  COBAR_CLOCKS=$(CHECK_CLOCKS) \
                  $(CHECK_TIMEOUT) openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: checks clock-stages check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x selftest-checks
+.PHONY: checks clock-stages clock-offset check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x selftest-checks
 
 checks: check-clock-tree check-macro-slack check-slvt check-clock-slew check-reset-x
 
@@ -69,6 +69,21 @@ clock-stages:
 	COBAR_REPORT=$(CHECK_WORK)/clock_stages.txt \
 	    $(CHECK_OPENROAD) scripts/clock_stages.tcl 2>&1 | tee $(CHECK_WORK)/clock_stages.log; \
 	exit $${PIPESTATUS[0]}
+
+# A report, not a check: the axi_clk offset at the pins that the crossing
+# paths allow, at each corner in a run of its own, on the inputs that the
+# sign-off run in OFFSET_SIGNOFF read in func mode
+OFFSET_SIGNOFF ?= build/signoff/$(CHECK_VARIANT)
+
+clock-offset:
+	@mkdir -p $(CHECK_WORK)
+	@status=0; \
+	for corner in SS FF; do \
+	    COBAR_STA=$(OFFSET_SIGNOFF)/timing/func/$$corner/sta.tcl COBAR_CORNER=$$corner \
+	        $(CHECK_OPENROAD) scripts/clock_offset.tcl 2>&1 | tee $(CHECK_WORK)/clock_offset_$$corner.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 check-macro-slack:
 	@mkdir -p $(CHECK_WORK)
