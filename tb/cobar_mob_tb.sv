@@ -325,6 +325,7 @@ module cobar_mob_tb;
   int          last_flush_cycle;
   int          last_flush_bundle;
   int          flushes = 0;
+  mob_op       flushed_last [$];
   mob_op       bundle_ops [int][$];
   mob_op       templates  [int][$];
   int unsigned next_id;
@@ -395,11 +396,13 @@ module cobar_mob_tb;
   // =========================================================================
   // Reporting
   // =========================================================================
-  bit failed = 1'b0;
+  bit    failed = 1'b0;
+  string case_name = "";
 
   function automatic void fail(string message);
     if (!failed) begin
-      $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
+      $display("BENCH FAIL cycle %0d (%s%s): %s", cycle, test_name, case_name == "" ? "" : {", ", case_name},
+               message);
     end
     failed = 1'b1;
     $finish;
@@ -1046,6 +1049,7 @@ module cobar_mob_tb;
     end
     bundle_ops.delete();
     templates.delete();
+    flushed_last.delete();
     violation_checks.delete();
     replay_expect.delete();
     replay_deadline.delete();
@@ -1285,6 +1289,12 @@ module cobar_mob_tb;
           fail($sformatf("%s answered %b, expected %b", due.describe(), due.status, 2'(due.expect_status)));
         end
       end else if (rsp_valid[c]) begin
+        foreach (flushed_last[i]) begin
+          if (!flushed_last[i].store && flushed_last[i].payload == rsp_payload[c]) begin
+            fail($sformatf("cluster %0d response of %s, removed by the flush at cycle %0d", c,
+                           flushed_last[i].describe(), flushed_last[i].flush_cycle));
+          end
+        end
         fail($sformatf("cluster %0d response (payload %011h) with no load due", c, rsp_payload[c]));
       end
 
@@ -1359,6 +1369,7 @@ module cobar_mob_tb;
   function automatic void flush_op(mob_op op);
     op.flushed     = 1'b1;
     op.flush_cycle = cycle;
+    flushed_last.push_back(op);
     drop_from(pending[op.cluster], op);
     drop_from(ackq[op.cluster], op);
     drop_from(bank_loads[op.bank()], op);
@@ -1383,6 +1394,7 @@ module cobar_mob_tb;
                      oldest_abs));
     end
     flush_bundle = mob_ref::flush_start(drove_flush_bundle, next_commit);
+    flushed_last.delete();
     last_flush_cycle  = cycle;
     last_flush_bundle = flush_bundle;
     flushes++;
@@ -1430,6 +1442,19 @@ module cobar_mob_tb;
   // -------------------------------------------------------------------------
   // Acknowledgements
   // -------------------------------------------------------------------------
+  // An acknowledgement carries no identity, so a stray one is reported
+  // against the oldest operation of the cluster that the last flush removed
+  // before it was acknowledged.
+  function automatic string removed_unacked(int cluster);
+    foreach (flushed_last[i]) begin
+      if (flushed_last[i].cluster == cluster && flushed_last[i].accepted && !flushed_last[i].acked) begin
+        return $sformatf(", oldest unacknowledged operation removed by the flush at cycle %0d is %s",
+                         flushed_last[i].flush_cycle, flushed_last[i].describe());
+      end
+    end
+    return "";
+  endfunction
+
   function automatic void sample_acks();
     for (int c = 0; c < 4; c++) begin
       mob_op op;
@@ -1441,7 +1466,7 @@ module cobar_mob_tb;
         if (cycle <= last_flush_cycle + 1) begin
           continue;
         end
-        fail($sformatf("cluster %0d acknowledgement with no operation outstanding", c));
+        fail($sformatf("cluster %0d acknowledgement with no operation outstanding%s", c, removed_unacked(c)));
       end
       op = ackq[c][0];
       if (op.store) begin
@@ -3689,6 +3714,298 @@ module cobar_mob_tb;
     endtask
 
     // =========================================================================
+    // Directed cases: flush across the bundle-number wrap
+    // =========================================================================
+    // Each case starts at bundle 60 with every cache bank held, so the stores
+    // of bundle 60 keep sq_oldest_bundle at 60 once committed. Cluster c of
+    // bundle offset i (from 60) goes to bank (i + c + rotation) mod 4. A load
+    // reads the line stored at the offset that wrap_source gives, in its own
+    // bank, so the loads of one bundle forward from different owners and
+    // never meet on a read port. A source of -1 marks a bundle of stores.
+    // Layout 0 is case A (60 to 2), layout 1 cases B and C (60 to 5).
+    // Every uncommitted bundle also holds a store to a line of its own,
+    // because a load that was already answered and acknowledged shows
+    // nothing at the ports when it is removed, while a store must drain.
+    string wrap_names   [3]     = '{"A", "B", "C"};
+    int    wrap_source  [2][10] = '{'{-1, 0, -1, 2, 0, 2, 0, 0, 0, 0},
+                                    '{-1, 0, 0, -1, 3, 0, -1, 6, 3, 6}};
+    int    wrap_delay   [8]     = '{-1, 0, 3, 6, 7, 8, 10, 16};
+    int    wrap_named_c [8]     = '{2, 0, 3, 4, 5, 1, 2, 0};
+
+    // operations of each case by group, cluster and bank
+    string wrap_groups [3] = '{"kept", "committed stores held", "removed"};
+    int    wrap_count  [3][3][4][4];
+
+    function automatic mob_op wrap_op(int first, int layout, int offset, int committed, int cluster, int rotation,
+                                      int tag);
+      int        bank;
+      int        source;
+      bit [15:0] be;
+      mob_op     op;
+
+      bank   = (offset + cluster + rotation) % 4;
+      source = wrap_source[layout][offset];
+      if (source < 0 || (offset >= committed && (offset + cluster) % 4 == 1)) begin
+        return add_store(first + offset, cluster, line_addr(tag + 16 * offset + cluster, bank), 16'hFFFF,
+                         rand128());
+      end
+      be = (offset + cluster) % 2 == 0 ? 16'hFFFF : 16'h0FF0;
+      if ((offset + cluster) % 4 == 3) begin
+        op = add_load(first + offset, cluster, line_addr(tag + 16 * offset + 8 + cluster, bank), be);
+        op.expect_status = STATUS_NO_MATCH;
+      end else begin
+        op = add_load(first + offset, cluster,
+                      line_addr(tag + 16 * source + (cluster + offset - source) % 4, bank), be);
+        op.expect_status = STATUS_FORWARD;
+      end
+      templates[op.bundle][templates[op.bundle].size() - 1].expect_status = op.expect_status;
+      return op;
+    endfunction
+
+    function automatic string progress(mob_op op);
+      if (op.flushed) begin
+        return $sformatf("removed by the flush at cycle %0d", op.flush_cycle);
+      end else if (!op.accepted) begin
+        return "never accepted";
+      end else if (!op.store && op.dropped) begin
+        return "response dropped";
+      end else if (!op.store && !op.responded) begin
+        return "never answered";
+      end else if (!op.store && op.status == STATUS_REPLAY) begin
+        return "answered replay";
+      end else if (!op.acked) begin
+        return "never acknowledged";
+      end else if (!op.committed) begin
+        return "never committed";
+      end
+      return "never drained";
+    endfunction
+
+    function automatic string kind(mob_op op);
+      return op.store ? "store" : "load";
+    endfunction
+
+    function automatic bit reached(mob_op op, int stage);
+      case (stage)
+        0:       return op.accepted;
+        1:       return op.committed;
+        default: return op.drained;
+      endcase
+    endfunction
+
+    // Wait until every listed operation is accepted (stage 0), committed (1)
+    // or drained (2), and name the first one still short of it after the limit.
+    task automatic wait_ops(mob_op ops [$], int stage, int limit);
+      int start;
+      start = cycle;
+      foreach (ops[i]) begin
+        while (!reached(ops[i], stage)) begin
+          if (cycle > start + limit) begin
+            fail($sformatf("cluster %0d bundle %0d: %s %s after %0d cycles", ops[i].cluster, ops[i].bundle % 64,
+                           kind(ops[i]), progress(ops[i]), limit));
+          end
+          tick();
+        end
+      end
+    endtask
+
+    // Case A keeps 62 to 0 and removes 1 and 2 (flush of 1). Cases B and C
+    // hold 2 to 5 uncommitted behind the committed 60 to 1. B flushes 4 and
+    // keeps 2 and 3, and C names a committed bundle and removes 2 to 5. The
+    // removed bundles are reissued, and the cache banks are released only
+    // once everything has committed, so every load forwards or misses as
+    // planned.
+    task automatic case_flush_wrap(int scenario, int pass);
+      string name;
+      int    layout;
+      int    committed;
+      int    bundles;
+      int    named;
+      int    first_removed;
+      int    rotation;
+      int    tag;
+      int    first;
+      int    kept_in    [2][4];
+      int    removed_in [2][4];
+      mob_op older   [$];
+      mob_op held    [$];
+      mob_op kept    [$];
+      mob_op removed [$];
+      mob_op reissued [$];
+      mob_op stores   [$];
+
+      name          = wrap_names[scenario];
+      layout        = scenario == 0 ? 0 : 1;
+      committed     = scenario == 0 ? 2 : 6;
+      bundles       = scenario == 0 ? 7 : 10;
+      named         = scenario == 0 ? 5 : (scenario == 1 ? 8 : wrap_named_c[pass]);
+      first_removed = scenario == 0 ? 5 : (scenario == 1 ? 8 : 6);
+      rotation      = pass % 4;
+      tag           = 9000 + 256 * (8 * scenario + pass);
+      first         = bundle_at(60);
+      gen_next      = first;
+      case_name     = $sformatf("case %s pass %0d", name, pass);
+      note($sformatf("case %s: flush of bundle %0d at last acceptance + %0d, banks rotated by %0d", name,
+                     (60 + named) % 64, wrap_delay[pass] + 1, rotation));
+
+      for (int b = 0; b < 4; b++) begin
+        dc_hold[b]  = 1'b1;
+        dc_grant[b] = 0;
+      end
+      auto_flush   = 1'b0;
+      lockstep     = 1'b1;
+      commit_limit = first + committed;
+
+      // committed bundles
+      for (int i = 0; i < committed; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          mob_op op;
+          op = wrap_op(first, layout, i, committed, c, rotation, tag);
+          older.push_back(op);
+          if (op.store) begin
+            held.push_back(op);
+            stores.push_back(op);
+          end
+        end
+      end
+      wait_ops(older, 1, 200);
+
+      // uncommitted bundles
+      for (int i = committed; i < bundles; i++) begin
+        for (int c = 0; c < 4; c++) begin
+          mob_op op;
+          op = wrap_op(first, layout, i, committed, c, rotation, tag);
+          if (i < first_removed) begin
+            kept.push_back(op);
+            if (op.store) begin
+              stores.push_back(op);
+            end
+          end else begin
+            removed.push_back(op);
+          end
+        end
+      end
+      // a delay of -1 sends the flush in the cycle the last bundle is accepted
+      if (wrap_delay[pass] < 0) begin
+        wait_ops(removed[0:removed.size() - 5], 0, 200);
+      end else begin
+        wait_ops(removed, 0, 200);
+        run(wrap_delay[pass]);
+      end
+
+      // state at the flush
+      if (sq_oldest_bundle != 6'd60 || next_commit != first + committed) begin
+        fail($sformatf("before the flush sq_oldest_bundle is %0d and the next bundle to commit %0d, expected 60 and %0d",
+                       sq_oldest_bundle, next_commit % 64, (60 + committed) % 64));
+      end
+      foreach (held[i]) begin
+        if (held[i].drained) begin
+          fail($sformatf("cluster %0d bundle %0d: committed store drained with its cache bank held",
+                         held[i].cluster, held[i].bundle % 64));
+        end
+      end
+
+      flush_now(first + named);
+      if (wrap_delay[pass] < 0) begin
+        for (int i = removed.size() - 4; i < removed.size(); i++) begin
+          if (!removed[i].accepted || removed[i].accept_cycle != last_flush_cycle) begin
+            fail($sformatf("cluster %0d bundle %0d: %s not accepted in the flush cycle", removed[i].cluster,
+                           removed[i].bundle % 64, kind(removed[i])));
+          end
+        end
+      end
+      if (last_flush_bundle != first + first_removed) begin
+        fail($sformatf("flush of bundle %0d starts at bundle %0d, expected %0d", (60 + named) % 64,
+                       last_flush_bundle % 64, (60 + first_removed) % 64));
+      end
+      foreach (kept[i]) begin
+        if (kept[i].flushed) begin
+          fail($sformatf("cluster %0d bundle %0d: surviving %s taken as flushed", kept[i].cluster,
+                         kept[i].bundle % 64, kind(kept[i])));
+        end
+      end
+      foreach (removed[i]) begin
+        if (!removed[i].flushed) begin
+          fail($sformatf("cluster %0d bundle %0d: %s not taken as flushed", removed[i].cluster,
+                         removed[i].bundle % 64, kind(removed[i])));
+        end
+        reissued.push_back(live_op(removed[i].bundle, removed[i].cluster));
+        if (removed[i].store) begin
+          stores.push_back(reissued[$]);
+        end
+      end
+
+      // every cluster and bank holds kept and removed operations
+      for (int j = 0; j < 4; j++) begin
+        for (int k = 0; k < 2; k++) begin
+          kept_in[k][j]    = 0;
+          removed_in[k][j] = 0;
+        end
+      end
+      foreach (kept[i]) begin
+        wrap_count[scenario][0][kept[i].cluster][kept[i].bank()]++;
+        kept_in[0][kept[i].cluster]++;
+        kept_in[1][kept[i].bank()]++;
+      end
+      foreach (held[i]) begin
+        wrap_count[scenario][1][held[i].cluster][held[i].bank()]++;
+        if (scenario == 2) begin
+          kept_in[0][held[i].cluster]++;
+          kept_in[1][held[i].bank()]++;
+        end
+      end
+      foreach (removed[i]) begin
+        wrap_count[scenario][2][removed[i].cluster][removed[i].bank()]++;
+        removed_in[0][removed[i].cluster]++;
+        removed_in[1][removed[i].bank()]++;
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (kept_in[0][j] == 0 || removed_in[0][j] == 0 || kept_in[1][j] == 0 || removed_in[1][j] == 0) begin
+          fail($sformatf("cluster or bank %0d holds no kept or no removed operation", j));
+        end
+      end
+
+      // survivors and reissued bundles commit, then the stores drain
+      commit_limit = 1 << 30;
+      wait_ops(kept, 1, 300);
+      wait_ops(reissued, 1, 300);
+      for (int b = 0; b < 4; b++) begin
+        dc_hold[b] = 1'b0;
+      end
+      wait_ops(stores, 2, 200);
+      settle($sformatf("flush across the wrap, case %s", name));
+      lockstep   = 1'b0;
+      auto_flush = 1'b1;
+      case_name  = "";
+    endtask
+
+    task automatic test_directed_flush_wrap();
+      for (int scenario = 0; scenario < 3; scenario++) begin
+        for (int pass = 0; pass < 8; pass++) begin
+          case_flush_wrap(scenario, pass);
+        end
+      end
+
+      // operations per cluster, by bank
+      for (int scenario = 0; scenario < 3; scenario++) begin
+        for (int c = 0; c < 4; c++) begin
+          string line;
+          string separator;
+          line      = $sformatf("case %s cluster %0d, banks 0 to 3:", wrap_names[scenario], c);
+          separator = " ";
+          for (int group = 0; group < 3; group++) begin
+            line = {line, separator, $sformatf("%s %0d %0d %0d %0d", wrap_groups[group],
+                                               wrap_count[scenario][group][c][0], wrap_count[scenario][group][c][1],
+                                               wrap_count[scenario][group][c][2], wrap_count[scenario][group][c][3])};
+            separator = ", ";
+          end
+          note(line);
+        end
+      end
+      check_counters("directed flush wrap");
+    endtask
+
+    // =========================================================================
     // Resets
     // =========================================================================
     // rst_n alone, mid-traffic, then an operation on every cluster in the
@@ -4959,25 +5276,27 @@ module cobar_mob_tb;
     case (test_name)
       "workload":                 cycle_limit = 50000;
       "bist_fault":               cycle_limit = 12000;
+      "directed_flush_wrap":      cycle_limit = 10000;
       "random", "directed_flush": cycle_limit = 60000;
       "probe_models":             cycle_limit = 240000;
       default:                    cycle_limit = 25000;
     endcase
 
     case (test_name)
-      "workload":       tests.test_workload();
-      "conflict":       tests.test_conflict();
-      "directed_order": tests.test_directed_order();
-      "directed_drain": tests.test_directed_drain();
-      "directed_flush": tests.test_directed_flush();
-      "random":         tests.test_random();
-      "resets":         tests.test_resets();
-      "axi":            tests.test_axi();
-      "bist":           tests.test_bist();
-      "bist_fault":     tests.test_bist_fault();
-      "probe_models":   tests.test_probe_models();
-      "mode_pins":      tests.test_mode_pins();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "workload":            tests.test_workload();
+      "conflict":            tests.test_conflict();
+      "directed_order":      tests.test_directed_order();
+      "directed_drain":      tests.test_directed_drain();
+      "directed_flush":      tests.test_directed_flush();
+      "directed_flush_wrap": tests.test_directed_flush_wrap();
+      "random":              tests.test_random();
+      "resets":              tests.test_resets();
+      "axi":                 tests.test_axi();
+      "bist":                tests.test_bist();
+      "bist_fault":          tests.test_bist_fault();
+      "probe_models":        tests.test_probe_models();
+      "mode_pins":           tests.test_mode_pins();
+      default:               fail($sformatf("unknown test %s", test_name));
     endcase
 
     note($sformatf("%0d operations accepted, %0d committed, %0d flushes, %0d loads checked against bundle order",

@@ -107,8 +107,10 @@ package mob_ref_model;
     endfunction
 
     function string describe();
-      return $sformatf("%s #%0d cluster %0d bundle %0d addr %07h be %04h",
-                       store ? "store" : "load", id, cluster, bundle, addr, be);
+      string kind;
+      kind = store ? "store" : "load";
+      return $sformatf("%s #%0d cluster %0d bundle %0d (%0d on the port) addr %07h be %04h",
+                       kind, id, cluster, bundle, bundle % 64, addr, be);
     endfunction
 
     // Bytes the core uses: forwarded bytes, else the cache read at acceptance.
