@@ -274,7 +274,7 @@ below after the second review. The ordering models document, section 8, gives
 the text that closes each finding and where the specifications hold it. Each
 model counterexample was then driven at the block's ports as a directed case
 of the testbench (``make probe``, test ``probe_models``, one run for each
-finding), outside the twelve runs of the bench. On the first frozen RTL
+finding), outside the runs of the bench. On the first frozen RTL
 (commit f57a7bf), F2 and F3 failed. F1, F4, F5 and F6 passed, and each of
 those cases was seen to fail on a copy of the RTL with the fault planted. The
 RTL revision of specification section 12 fixes F2 and F3, and F7, which was
