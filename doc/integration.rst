@@ -16,7 +16,8 @@ the interface specification, and these notes give what the core's top level
 must provide around them.
 
 Clock, timing and power figures come from run 37 (release 1.1), which took
-the frozen RTL (commit 378e826) through the ECO and sign-off on the
+the RTL of commit 378e826, before the second revision of the design
+specification's section 12, through the ECO and sign-off on the
 databases that run 36 built from a clean checkout with an empty build
 folder, on the frozen outline below. Figures that the section names from
 run 22 are of the earlier tree and grid and are said so. Pin and macro positions were first
@@ -579,13 +580,19 @@ Liberty model that passes through a macro is an estimate.
 14. Not run and estimates
 =========================
 
-The block is not signed off. Run 37 (release 1.1) misses setup at SS by
+The block is not signed off. No layout of the RTL as frozen (commit
+85a19e0) has reached sign-off, so no figure here is of that RTL. Run 37
+(release 1.1) misses setup at SS by
 8.9 ps on one endpoint inside ``u_drain``, which stands under a pending row.
 Hold at every corner, clock insertion (311.0 ps), skew (56.6 ps), clock
 slew, routing, the port budgets, data slew and IR drop were met, every
 register-file pin keeps its 40 ps margin (51.3 ps at worst), and the
 project's checks pass. The following rest on that state:
 
+* Section 4 gives no allowed offset of ``axi_clk`` against ``clk`` at the
+  pins. It is the least sign-off slack of the paths between the two clocks
+  at SS and at FF, which needs a full sign-off run of the frozen RTL
+  (``make clock-offset``).
 * The TT and FF clock figures of section 4 come from the project's clock
   tree script with the TT and FF Liberty and the one extracted SPEF of run
   36's final database, not from a check.

@@ -13,7 +13,7 @@ Cobar-MOB is the memory-order buffer of one media core. It takes one load or
 store per cycle from each of four clusters, orders them by bundle, forwards
 store data to younger loads, detects loads that ran ahead of an older store to
 the same bytes, and drains committed stores to four data-cache banks. It is one
-flat ASAP7 block of about 99,000 cells with 18 register-file macros, a 900 MHz
+flat ASAP7 block of about 107,000 cells with 18 register-file macros, a 900 MHz
 core clock, at-speed memory BIST and full scan. The ports, registers and the
 outcomes seen at the ports are given in the interface specification.
 
@@ -28,7 +28,7 @@ Sustained rate           4 operations per cycle without bank conflicts
 Load to response         8 cycles without contention
 Window                   4 x ``BANK_DEPTH`` operations, 63 bundles
 Macros                   16 ``fakeregfile_32x46``, 2 ``fakeregfile_64x64``
-Cells                    about 99,000 at synthesis (section 11.2)
+Cells                    about 107,000 at synthesis (section 11.2)
 Scan                     16 chains of at most 1,000 flops
 Memory BIST              March C- on all 18 macros in one pass
 ======================== ==================================================
@@ -789,8 +789,8 @@ D     ``clk``      Margin
 
 D = 32 was therefore not expected to fit. Synthesis counted fewer flops than
 the estimate: 14,347 ``clk`` flops at D = 32 and 11,947 at D = 24 on the first
-complete RTL (run 01), and 12,334 at D = 24 on the revised RTL (run 16), which
-is 2,366 under the budget. The flop budget therefore binds at no depth in the
+complete RTL (run 01), and 12,494 at D = 24 on the RTL of commit 85a19e0
+(run 40), which is 2,206 under the budget. The flop budget therefore binds at no depth in the
 range, and D is set by the rate (section 11.5). The 63 ``axi_clk`` flops form
 chain 15.
 
@@ -822,10 +822,13 @@ the count grows by about 2,800 cells for each entry of D, from 89,289 at
 D = 20 to 122,734 at D = 32 (run 01). The depth is therefore kept near the
 least that sustains the rate: D = 24 (section 11.5).
 
-At D = 24 the revised RTL has 98,897 cells after synthesis and 106,056
-instances after placement, with tap cells and repair buffers (run 16). The
-block's size is therefore about 99,000 cells, and the limits allow at most
-200,000.
+At D = 24 the first revised RTL had 98,897 cells after synthesis and 106,056
+instances after placement, with tap cells and repair buffers (run 16). The RTL
+of commit 85a19e0 has 106,882 cells after synthesis (run 40). Of the 8,137
+cells that it adds to the 98,745 of commit c6f1393 (run 38), 2,767 are the
+second class search of each bank and 5,370 the flush tables (section 12).
+The block's size is therefore about 107,000 cells, and the limits allow at
+most 200,000.
 
 The core is sized from the netlist with scan flops, because the scan swap
 enlarges every flop. The synthesized netlist of run 16 gives the outline
@@ -1005,7 +1008,7 @@ database from -42.9 ps.
 
 The trunk runs about 176 um from the southwest pin to the centre of the core,
 and the H-tree wire reaches about 164 um further to the farthest tap (88, 44
-and 32 um by stage in the table below). The tree clocks 12,334 ``clk`` flops
+and 32 um by stage in the table below). The tree clocks 12,494 ``clk`` flops
 and 36 macro clock pins of 25 fF.
 
 The stage budget below sums to 340 ps, 10 ps inside the limit for the

@@ -105,3 +105,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 39_synth,2026-12-28,bc17349,synthesis of a clean-checkout make signoff on 12 threads,,,,,,,,101512
 39_place,2026-12-28,bc17349,placement with placement parasitics (sq_flush_bundle and dc*_ready paths),-150.5,-19232,-3.1,,,,,
 39_cts,2026-12-28,bc17349,repair after the clock tree stopped at iteration 880 and the run ended,-87.8,-38123,,,,,,
+40_synth,2026-12-28,85a19e0,synthesis of a clean-checkout make signoff on 12 threads,,,,,,,,106882
+40_place,2026-12-28,85a19e0,placement with placement parasitics (sq_flush_bundle paths),-149.8,-7580,-3.0,,,,,
+40_cts,2026-12-28,85a19e0,repair after the clock tree,-3.6,,,,,,,
+40_grt,2026-12-28,85a19e0,repair on the global routes; the incremental route after it stopped with GRT-0116 (one track over in one cell),-30.8,-36981,-10.8,1,,,,

@@ -14,65 +14,51 @@ The picture is made by `make route-image` from the final database of run 37.
 
 ## State
 
-Release 1.1 is commit 2c38fe3: the flow of commit bac9c0f, with the
-views, figures and pending row of run 37 (`runs/36_release.rst`). The block
-is **not signed off**: one setup endpoint misses by 8.9 ps at SS.
+The RTL is frozen at commit 85a19e0 (design specification, section 12). Its
+second revision makes a flush that names a committed bundle still held by
+the block remove the uncommitted operations from the next bundle to commit
+on, and lets each bank drain a store every cycle, so the block sustains four
+operations a cycle at every share of stores. Commits bc17349 and 85a19e0 then
+restructure the paths from `dc*_ready` and `sq_flush_bundle` for timing,
+with no change of register or behaviour (proved equal to c6f1393 with Yosys's
+`equiv_induct`).
 
-- Run 36, one `make signoff` from a clean checkout of commit 9cef590 with
-  an empty build folder, on fourteen threads, rebuilt the block to GDS in
-  3 hours 29 minutes and ended **SIGNOFF FAIL**: hold missed by 1.07 ps at
-  FF on four register-file inputs. The flow constraints give the register
-  files' clock pins their 40 ps setup margin as a pin uncertainty, which
-  leaves those pins without the 8 ps hold uncertainty in OpenSTA, so every
-  repair timed hold into a register file 8 ps short. The ECO restores it
-  (9fee1bb); the constraints, a synthesis input, are unchanged.
-- Run 37, `make signoff` of commit bac9c0f on run 36's build folder, kept
-  synthesis to routing from run 36 through the stage stamps and redid the
-  ECO and every step after it, so it is not itself a run from an empty
-  folder. `signoff run` ended **SIGNOFF FAIL** only on the views committed
-  before it (rebuilt) and a pending row that it closed (clock slew at TT);
-  setup at SS is open at -8.9 ps on `u_drain.dc_addr[94]`; hold is met at
-  every corner. The project's seven checks pass: clock
-  tree, clock slew, macro slack (51.3 ps), SLVT (2.34%), reset X, floorplan
-  and scan shift.
-- `signoff run --release` of a clone of commit 2c38fe3 on run 37's
-  results, with its own output folder, ended **SIGNOFF FAIL**: 29 checks
-  pass, among them rebuilt (5 of 5), record (17 of 17) and clocks; the
-  release bars leave nothing open, so the setup row fails slack.
+The function checks pass on that RTL: the twelve testbench runs, the seven
+ordering-finding cases (`make probe`), the two Murphi models and their eleven
+findings (`make model`), coverage, and the mutant bars of `signoff run`.
 
-Against run 24, the tree of run 32 (spaced minimum-width rules, quadrant
-repeaters, a repeater on every branch over 40 um, four taps a last node)
-closes the clock targets: 311.0 ps of insertion and 56.6 ps of skew at SS
-(392.8 and 90.6 ps), every clock pin within 60 ps. The ECO now routes only
-what it changed, keeps the flow's guides for the other nets it takes up,
-repairs in a second round what the first round's routed result still
-fails, and buffers or sizes the nets whose extracted wire breaks the slew
-limit; its changes fell from 1,402 cells to 67 and 4.
+The layout of that RTL is **not signed off**. Runs 38 and 39 (commits
+62dffcd and 5381ffe) were stopped after the clock tree, because their
+placement missed setup by 212 and 150 ps on the two late port inputs. Run 40
+(commit 85a19e0) reached -3.6 ps after the repair that follows the clock
+tree and -30.8 ps after the repair on the global routes, then stopped with
+GRT-0116: the route after timing repair overflowed by one track in one cell
+of bank 0 (`runs/38_release.rst`). The last layout taken to sign-off,
+release 1.1 (run 37), is of the RTL before this revision and missed setup at
+SS by 8.9 ps on one endpoint. The rows below marked run 37 describe that
+layout.
 
-The setup miss has this cause: the ECO's second and last round split a
-74-load net on the path with a BUFx24, read +7.6 ps on its placement
-estimate of the two new nets, and the routed result reads -8.9 ps. The
-ECO times that routed and extracted result, as sign-off does, but has no
-repair round left after it. Open:
+Open:
 
-- setup at SS, -8.9 ps on 1 endpoint in `func` and `bist`
-  (`u_drain.discard_entry[16]` to `u_drain.dc_addr[94]`), the one row of
-  `signoff/pending`; the next step is a last repair round that changes
-  only what keeps each net's wire (in-place sizing), or one more round
-  after any round whose routed result fails;
+- the layout and sign-off in `func`, `bist` and `shift` of the frozen RTL;
+- from run 37's layout: setup at SS, -8.9 ps on 1 endpoint in `func` and
+  `bist` (`u_drain.discard_entry[16]` to `u_drain.dc_addr[94]`), the one row
+  of `signoff/pending`;
 - the flow constraints' missing hold uncertainty on the register-file clock
   pins, mended in the ECO only: fixing it in the constraints redoes every
   stage, which no run has done;
 - `repair_design` in the ECO sizes drivers on its own wire estimate, and
   the ECO's slew step then reads those nets on that estimate, so such a net
-  is caught only by the next round's extraction (two pins in runs 36 and
-  37, fixed in the second round).
+  is caught only by the next round's extraction;
+- the allowed offset of `axi_clk` against `clk` at the pins (integration
+  notes, section 4) needs the sign-off slacks of a full run of the frozen
+  RTL; `make clock-offset` computes it from such a run.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
 | `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -8.9 ps in `func` and `bist`, 1 endpoint (run 24: -5.2 ps) | run 37 |
 | hold 8 ps uncertainty, at every corner | +3.1 ps at FF (run 36: -1.07 ps on four register-file inputs) | run 37 |
-| placement within about 5% of the period (-55 ps) | WNS -52.6 ps with the 40 ps macro margin in the constraints | run 36 |
+| placement within about 5% of the period (-55 ps) | WNS -149.8 ps, from `sq_flush_bundle` to the flush keys (missed); -3.6 ps after the repair that follows the clock tree | run 40 |
 | AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met, port skew 25.9 ps | run 37 |
 | insertion at most 350 ps, skew 80 ps (with macro pins) | 311.0 ps and 56.6 ps at SS (`check-clock-tree`; run 24: 392.8 and 90.6 ps) | run 37 |
 | clock slew at most 60 ps | every clock pin within 60 ps at every corner (sign-off); no clock-network pin over 60 ps, worst 48.3 ps at SS (`check-clock-slew`) | run 37 |
@@ -87,26 +73,33 @@ repair round left after it. Open:
 | power at the workload | 99.71 mW at TT in `func`, 11.13 mW of it in the clock network (estimate) | run 37 |
 | 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist (`check-scan-shift`) | run 37 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
-| 4 operations per cycle, no bank conflicts | 4.000 | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 25 and 98 proved inert (`make formal-replay`, `make formal-flush`) | run 37, run 23 |
-| line and branch coverage 90% | 100% and 100% | run 37 |
-| at most 200,000 cells | 98,897 after synthesis at `BANK_DEPTH` 24 | run 36 |
-| `clk` flops at most 14,700 | 12,334 | run 36 |
+| 4 operations per cycle, no bank conflicts, any mix of loads and stores | 4.000 at 0, 25, 50 and 100% stores (the least of the four); 4.000 on the shaped power workload | bench |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 27 of 30, 19 of 20 on 85a19e0; the record-address and flush-search survivors are proved inert (`make formal-replay`, `make formal-flush`); two flush-table survivors are listed under Function below | `signoff run` of dc94110 |
+| line and branch coverage 90% | 100% and 100% | `signoff run` of dc94110 |
+| at most 200,000 cells | 106,882 after synthesis at `BANK_DEPTH` 24 | run 40 |
+| `clk` flops at most 14,700 | 12,494 | run 40 |
 
-Closed: the specification, interface, integration and review documents, the
-two ordering models and their seven directed cases, the RTL with its
-twelve-run testbench (mutants 29 of 30 and 19 of 20; survivor 25 is proved
-inert by `make formal-replay`, and survivor 98 by `make formal-flush` under
-the legal inputs of its queue, `runs/23_mutant_survivors.rst`), scan stitching and
-reordering, a scripted clock tree with repeaters, routing that fits a
-session, the ECO as a stage of `make signoff`, the clock tree's insertion,
-skew and slew, hold at every corner, the port budgets, IR drop, data slew at
-sign-off, the hand-off views with their
-read-back, and the pin order, BIST map and integration notes.
+Function. The testbench runs twelve simulations (`make test`), among them
+the flush cases of the second revision (`directed_flush`, with flushes while
+the 6-bit bundle numbers wrap) and the rate phases of the workload run. The
+sign-off mutant draw on commit dc94110 leaves four survivors: the
+record-address mutant of the replay unit and the flush-search mutant of a
+cluster queue, each proved to change no output (`make formal-replay`,
+`make formal-flush`, `runs/23_mutant_survivors.rst`), and two mutants of the
+flush tables of commit 85a19e0 (`u_cq1.raise_table`, `u_bank1.raise_table`),
+each of which changes the raise decision for one bundle number only and
+which the wrap cases do not reach. Both are open.
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement; a clean-clone run of commit 6f870de with an empty HOME
-passed in 15 minutes, beside a `signoff run` on fourteen jobs.
+global placement. A clean-clone run of commit 0ebc9d6 with an empty HOME
+passed in 32 minutes, on a machine shared with a layout run.
+
+Trial patches of earlier runs stay under `runs/` and are outside the build
+and CI. Each applies with `patch -p1` on its own commit:
+`13_clock_tree_d24.patch` on cb27e3d, `14_place_pipelining_patch.patch` on
+f57a7bf, `20_tree_trials.patch` on 5625628, `21_eco_incremental.patch` on
+d98b756, `25_gate_split.patch` on 6274202, `26_tree_grt.patch` on 816c955
+and `30_tree_macro_split.patch` on 4c0ed2c.
 
 ## Tools
 
@@ -122,6 +115,7 @@ Debian package `rumur` and a C compiler.
 |---|---|
 | `make test` | the project's test command: lint and every testbench run |
 | `make probe` | the directed cases of the ordering findings F1 to F7, outside the bench |
+| `make rate-depths` | the workload run's rate phases at `BANK_DEPTH` 20 to 32 (design specification, section 11.5) |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make synth`, `make floorplan`, `make place` | flow stages under `build/flow` |
 | `make flow-ci` | the flow through global placement with its checks, as CI runs it |
@@ -129,6 +123,7 @@ Debian package `rumur` and a C compiler.
 | `make eco` | the ECO stage alone on a routed variant (part of `make signoff`) |
 | `make views` | the hand-off views of a routed variant, each read back (`make views-bad` shows seven damaged views failing) |
 | `make clock-stages` | the clk tree level by level: delay, slew and arrival |
+| `make clock-offset` | the `axi_clk` offset at the pins that the crossing paths allow at SS and FF, on a sign-off run's inputs |
 | `make route-image` | the layout picture from a routed database |
 | `make mode-pins-bad` | the mode-pin assertion, seen to fire on both pins |
 | `make formal-replay` | proof that surviving mutant 25 changes no output of the replay unit (`make formal-replay-bad` shows it failing on an observable change) |
