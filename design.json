@@ -56,7 +56,6 @@
       "+test=directed_order",
       "+test=directed_drain +rf_fault=u_cq3.u_rf_data0 +rf_fault_word=0 +rf_fault_bit=0",
       "+test=directed_flush",
-      "+test=directed_flush_wrap",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -847,14 +847,15 @@ module cobar_mob_tb;
       return;
     end
 
-    // commit
+    // commit, within the window. An empty bundle has no operation for the
+    // window to hold back, so the check is made here as well.
     if (force_commit) begin
       drove_commit       = 1'b1;
       drove_commit_legal = force_commit_bundle == next_commit[5:0];
       sq_commit_bundle   = force_commit_bundle;
       force_commit       = 1'b0;
-    end else if (auto_commit && next_commit < commit_limit && bundle_complete(next_commit) &&
-                 !bundle_flagged(next_commit)) begin
+    end else if (auto_commit && next_commit < commit_limit && next_commit <= oldest_abs + WINDOW - 1 &&
+                 bundle_complete(next_commit) && !bundle_flagged(next_commit)) begin
       drove_commit       = 1'b1;
       drove_commit_legal = 1'b1;
       sq_commit_bundle   = next_commit[5:0];
@@ -3711,6 +3712,10 @@ module cobar_mob_tb;
       wait_committed(gen_limit - 1);
       settle("flush with wrap");
       check_counters("directed flush");
+
+      // directed cases across the wrap
+      traffic_defaults();
+      test_directed_flush_wrap();
     endtask
 
     // =========================================================================
@@ -3979,12 +3984,212 @@ module cobar_mob_tb;
       case_name  = "";
     endtask
 
+    // =========================================================================
+    // Directed cases: every flushed bundle number below the oldest held one
+    // =========================================================================
+    // Each queue and bank finds for each of the 64 bundle numbers whether a
+    // flush naming it is raised to the next bundle to commit, so one wrong
+    // entry removes the survivors of that unit alone. Every number k below the
+    // oldest held bundle H inside the window is flushed once. In sweep 1 the next bundle to commit n has wrapped as well
+    // (H 63, n 0, k 1 to 61). In sweep 2 it has not (H 60, n 62, k 0 to 58,
+    // and for k 59 to 61 H is k + 2 and n the larger of 62 and H). Numbers 62
+    // and 63 are never below H within 63 bundles of it.
+    //
+    // A committed store of bundle H is held at its cache bank. Bundle n holds
+    // a store on every cluster, and bundle k - 1 a load on every cluster that
+    // forwards from the store of bundle n in its bank. The flush comes before
+    // those loads are answered, so a unit that removes them leaves a response
+    // missing, and one that removes the stores leaves a forward or a drain
+    // missing. Bundle k holds a store or a load on every cluster and is
+    // removed and reissued. For k = n + 1 the even clusters keep the stores
+    // and the odd clusters loads that miss.
+    int sweep_delay [4] = '{-1, 0, 1, 3};
+
+    function automatic mob_op sweep_load(int bundle, int cluster, bit [27:0] addr, bit [1:0] status);
+      mob_op op;
+      op = add_load(bundle, cluster, addr, 16'hFFFF);
+      op.expect_status = status;
+      templates[bundle][templates[bundle].size() - 1].expect_status = status;
+      return op;
+    endfunction
+
+    task automatic case_flush_sweep(int sweep, int named);
+      int    oldest;
+      int    next_bundle;
+      int    first;
+      int    next_abs;
+      int    named_abs;
+      int    rotation;
+      int    delay;
+      int    tag;
+      bit    apart;
+      int    kept_in  [2][4];
+      mob_op anchor;
+      mob_op stores   [$];
+      mob_op kept     [$];
+      mob_op loads    [$];
+      mob_op removed  [$];
+      mob_op reissued [$];
+
+      oldest      = sweep == 1 ? 63 : (named + 2 > 60 ? named + 2 : 60);
+      next_bundle = sweep == 1 ? 0 : (oldest > 62 ? oldest : 62);
+      rotation    = named % 4;
+      delay       = sweep_delay[(named / 4) % 4];
+      tag         = 20000 + 16 * (64 * sweep + named);
+      first       = bundle_at(oldest);
+      next_abs    = first + modulo64(next_bundle - oldest);
+      named_abs   = first + modulo64(named - oldest);
+      apart       = named_abs - 1 > next_abs;
+      gen_next    = first;
+      case_name   = $sformatf("sweep %0d, flush of %0d", sweep, named);
+      note($sformatf("sweep %0d: flush of bundle %0d with %0d held and %0d next to commit, at last acceptance + %0d",
+                     sweep, named, oldest, next_bundle, delay + 1));
+
+      for (int b = 0; b < 4; b++) begin
+        dc_hold[b]  = 1'b1;
+        dc_grant[b] = 0;
+      end
+      auto_flush   = 1'b0;
+      lockstep     = 1'b1;
+      commit_limit = next_abs;
+
+      // committed store that holds the oldest bundle
+      anchor = null;
+      if (next_abs > first) begin
+        anchor = add_store(first, rotation, line_addr(tag, rotation), 16'hFFFF, rand128());
+        stores.push_back(anchor);
+      end
+      gen_next = next_abs;
+      wait_committed(next_abs - 1);
+      run(3);
+
+      // survivors
+      for (int c = 0; c < 4; c++) begin
+        if (apart || c % 2 == 0) begin
+          mob_op op;
+          op = add_store(next_abs, c, line_addr(tag + 1 + c, (c + rotation) % 4), 16'hFFFF, rand128());
+          kept.push_back(op);
+          stores.push_back(op);
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        mob_op op;
+        if (apart) begin
+          op = sweep_load(named_abs - 1, c, line_addr(tag + 1 + (c + 2) % 4, (c + rotation + 2) % 4),
+                          STATUS_FORWARD);
+        end else if (c % 2 == 1) begin
+          op = sweep_load(next_abs, c, line_addr(tag + 5 + c, (c + rotation + 2) % 4), STATUS_NO_MATCH);
+        end else begin
+          continue;
+        end
+        kept.push_back(op);
+        loads.push_back(op);
+      end
+
+      // removed bundle
+      for (int c = 0; c < 4; c++) begin
+        bit [27:0] addr;
+        addr = line_addr(tag + 9 + c, (c + rotation + 1) % 4);
+        if (c % 2 == 0) begin
+          removed.push_back(add_store(named_abs, c, addr, 16'hFFFF, rand128()));
+        end else begin
+          removed.push_back(sweep_load(named_abs, c, addr, STATUS_NO_MATCH));
+        end
+      end
+
+      // a delay of -1 sends the flush in the cycle the removed bundle is accepted
+      wait_ops(kept, 0, 200);
+      if (delay >= 0) begin
+        wait_ops(removed, 0, 200);
+        run(delay);
+      end
+
+      // state at the flush
+      if (sq_oldest_bundle != 6'(oldest) || next_commit != next_abs) begin
+        fail($sformatf("before the flush sq_oldest_bundle is %0d and the next bundle to commit %0d, expected %0d and %0d",
+                       sq_oldest_bundle, next_commit % 64, oldest, next_bundle));
+      end
+      if (anchor != null && anchor.drained) begin
+        fail("committed store of the oldest bundle drained with its cache bank held");
+      end
+      foreach (loads[i]) begin
+        if (loads[i].responded) begin
+          fail($sformatf("cluster %0d bundle %0d: surviving load answered before the flush", loads[i].cluster,
+                         loads[i].bundle % 64));
+        end
+      end
+
+      flush_now(named_abs);
+      if (delay < 0) begin
+        foreach (removed[i]) begin
+          if (!removed[i].accepted || removed[i].accept_cycle != last_flush_cycle) begin
+            fail($sformatf("cluster %0d bundle %0d: %s not accepted in the flush cycle", removed[i].cluster,
+                           named, kind(removed[i])));
+          end
+        end
+      end
+      if (last_flush_bundle != named_abs) begin
+        fail($sformatf("flush of bundle %0d starts at bundle %0d", named, last_flush_bundle % 64));
+      end
+      foreach (kept[i]) begin
+        if (kept[i].flushed) begin
+          fail($sformatf("cluster %0d bundle %0d: surviving %s taken as flushed", kept[i].cluster,
+                         kept[i].bundle % 64, kind(kept[i])));
+        end
+      end
+      foreach (removed[i]) begin
+        if (!removed[i].flushed) begin
+          fail($sformatf("cluster %0d bundle %0d: %s not taken as flushed", removed[i].cluster, named,
+                         kind(removed[i])));
+        end
+        reissued.push_back(live_op(removed[i].bundle, removed[i].cluster));
+        if (removed[i].store) begin
+          stores.push_back(reissued[$]);
+        end
+      end
+
+      // a survivor in every cluster and bank
+      for (int j = 0; j < 4; j++) begin
+        kept_in[0][j] = 0;
+        kept_in[1][j] = 0;
+      end
+      foreach (kept[i]) begin
+        kept_in[0][kept[i].cluster]++;
+        kept_in[1][kept[i].bank()]++;
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (kept_in[0][j] == 0 || kept_in[1][j] == 0) begin
+          fail($sformatf("cluster or bank %0d holds no surviving operation", j));
+        end
+      end
+
+      // survivors and the reissued bundle commit, then the stores drain
+      commit_limit = 1 << 30;
+      wait_ops(kept, 1, 300);
+      wait_ops(reissued, 1, 300);
+      for (int b = 0; b < 4; b++) begin
+        dc_hold[b] = 1'b0;
+      end
+      wait_ops(stores, 2, 200);
+      lockstep   = 1'b0;
+      auto_flush = 1'b1;
+      case_name  = "";
+    endtask
+
     task automatic test_directed_flush_wrap();
       for (int scenario = 0; scenario < 3; scenario++) begin
         for (int pass = 0; pass < 8; pass++) begin
           case_flush_wrap(scenario, pass);
         end
       end
+      for (int named = 1; named <= 61; named++) begin
+        case_flush_sweep(1, named);
+      end
+      settle("flush sweep 1");
+      for (int named = 0; named <= 61; named++) begin
+        case_flush_sweep(2, named);
+      end
+      settle("flush sweep 2");
 
       // operations per cluster, by bank
       for (int scenario = 0; scenario < 3; scenario++) begin
@@ -5274,29 +5479,28 @@ module cobar_mob_tb;
 
     // watchdog, about three times what each run needs
     case (test_name)
-      "workload":                 cycle_limit = 50000;
-      "bist_fault":               cycle_limit = 12000;
-      "directed_flush_wrap":      cycle_limit = 10000;
-      "random", "directed_flush": cycle_limit = 60000;
-      "probe_models":             cycle_limit = 240000;
-      default:                    cycle_limit = 25000;
+      "workload":       cycle_limit = 50000;
+      "bist_fault":     cycle_limit = 12000;
+      "random":         cycle_limit = 60000;
+      "directed_flush": cycle_limit = 90000;
+      "probe_models":   cycle_limit = 240000;
+      default:          cycle_limit = 25000;
     endcase
 
     case (test_name)
-      "workload":            tests.test_workload();
-      "conflict":            tests.test_conflict();
-      "directed_order":      tests.test_directed_order();
-      "directed_drain":      tests.test_directed_drain();
-      "directed_flush":      tests.test_directed_flush();
-      "directed_flush_wrap": tests.test_directed_flush_wrap();
-      "random":              tests.test_random();
-      "resets":              tests.test_resets();
-      "axi":                 tests.test_axi();
-      "bist":                tests.test_bist();
-      "bist_fault":          tests.test_bist_fault();
-      "probe_models":        tests.test_probe_models();
-      "mode_pins":           tests.test_mode_pins();
-      default:               fail($sformatf("unknown test %s", test_name));
+      "workload":       tests.test_workload();
+      "conflict":       tests.test_conflict();
+      "directed_order": tests.test_directed_order();
+      "directed_drain": tests.test_directed_drain();
+      "directed_flush": tests.test_directed_flush();
+      "random":         tests.test_random();
+      "resets":         tests.test_resets();
+      "axi":            tests.test_axi();
+      "bist":           tests.test_bist();
+      "bist_fault":     tests.test_bist_fault();
+      "probe_models":   tests.test_probe_models();
+      "mode_pins":      tests.test_mode_pins();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     note($sformatf("%0d operations accepted, %0d committed, %0d flushes, %0d loads checked against bundle order",
