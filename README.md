@@ -74,21 +74,22 @@ Open:
 | 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist (`check-scan-shift`) | run 37 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts, any mix of loads and stores | 4.000 at 0, 25, 50 and 100% stores (the least of the four); 4.000 on the shaped power workload | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 27 of 30, 19 of 20 on 85a19e0; the record-address and flush-search survivors are proved inert (`make formal-replay`, `make formal-flush`); two flush-table survivors are listed under Function below | `signoff run` of dc94110 |
-| line and branch coverage 90% | 100% and 100% | `signoff run` of dc94110 |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 28 of 30, 19 of 20 on 85a19e0; the record-address and flush-search survivors are proved inert (`make formal-replay`, `make formal-flush`); one flush-table survivor is open (Function, below) | `signoff run` of 202f81a |
+| line and branch coverage 90% | 100% and 100% | `signoff run` of 202f81a |
 | at most 200,000 cells | 106,882 after synthesis at `BANK_DEPTH` 24 | run 40 |
 | `clk` flops at most 14,700 | 12,494 | run 40 |
 
 Function. The testbench runs twelve simulations (`make test`), among them
-the flush cases of the second revision (`directed_flush`, with flushes while
-the 6-bit bundle numbers wrap) and the rate phases of the workload run. The
-sign-off mutant draw on commit dc94110 leaves four survivors: the
-record-address mutant of the replay unit and the flush-search mutant of a
-cluster queue, each proved to change no output (`make formal-replay`,
-`make formal-flush`, `runs/23_mutant_survivors.rst`), and two mutants of the
-flush tables of commit 85a19e0 (`u_cq1.raise_table`, `u_bank1.raise_table`),
-each of which changes the raise decision for one bundle number only and
-which the wrap cases do not reach. Both are open.
+the flush cases of the second revision (`directed_flush`, which also sweeps
+every flushed bundle number that the 63-bundle window allows while the 6-bit
+numbers wrap) and the rate phases of the workload run. The sign-off mutant
+draw on commit 202f81a leaves three survivors. The record-address mutant of
+the replay unit and the flush-search mutant of a cluster queue are each
+proved to change no output (`make formal-replay`, `make formal-flush`,
+`runs/23_mutant_survivors.rst`). The third, in `u_bank1.raise_table`
+(commit 85a19e0), is open: the wrap sweep reaches flushed bundles 0 to 61
+below the oldest held one and does not kill it, and no proof has shown
+whether it changes an output under legal inputs.
 
 CI runs the function checks and the two mutant proofs beside the flow through
 global placement. A clean-clone run of commit 0ebc9d6 with an empty HOME
