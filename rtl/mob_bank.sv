@@ -205,35 +205,15 @@ module mob_bank #(
   // taken against the origin of the next cycle, in which the flush applies.
   // Measured from that later origin, a named bundle that it has passed would
   // wrap to the youngest age and remove nothing.
-  // The port's bundle arrives late in the cycle. Whether each of the 64
-  // bundle numbers would be raised, and whether it lies below the oldest
-  // bundle, is found from registers alone, and the port's bundle only
-  // selects its entry of those tables.
-  function automatic logic key_less(input logic [6:0] left, input logic [6:0] right);
-    return (left[6] == right[6]) ? (left[5:0] < right[5:0]) : right[6];
-  endfunction
+  logic [5:0] flush_bundle;
 
-  (* keep *) logic [63:0] raise_table;
-  (* keep *) logic [63:0] wrap_table;
-  logic       flush_raised;
-  logic [6:0] flush_key_named;
-  logic [6:0] flush_key_commit;
-
-  always_comb begin
-    for (int number = 0; number < 64; number++) begin
-      raise_table[number] = key_less(age_key(6'(number), origin), age_key(next_commit_next[5:0], origin));
-      wrap_table[number]  = 6'(number) < oldest;
-    end
-  end
-
-  assign flush_raised     = raise_table[sq_flush_bundle];
-  assign flush_key_named  = {wrap_table[sq_flush_bundle], sq_flush_bundle};
-  assign flush_key_commit = age_key(next_commit_next[5:0], oldest);
+  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next[5:0], origin))
+                      ? next_commit_next[5:0] : sq_flush_bundle;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
+      flush_key <= age_key(flush_bundle, oldest);
     end
   end
 
@@ -894,18 +874,6 @@ module mob_bank #(
   logic [5:0]  e4_bundle;
   logic        e4_violation;
 
-  // Whether a flush naming each bundle number would remove e3, from
-  // registers alone, so that the port's bundle only selects an entry
-  (* keep *) logic [63:0] e3_flush_table;
-
-  always_comb begin
-    for (int number = 0; number < 64; number++) begin
-      e3_flush_table[number] = !(raise_table[number]
-                                 ? key_less(age_key(e3_bundle, oldest), flush_key_commit)
-                                 : key_less(age_key(e3_bundle, oldest), {wrap_table[number], 6'(number)}));
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       e4_valid     <= 1'b0;
@@ -913,7 +881,7 @@ module mob_bank #(
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
-      e4_flushed   <= sq_flush_valid && e3_flush_table[sq_flush_bundle];
+      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(flush_bundle, oldest));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -969,8 +937,10 @@ module mob_bank #(
   logic [ENTRIES-1:0]      drain_waiting;
   logic [ENTRIES-1:0]      named_match;
   logic                    named_taking;
-  (* keep *) logic [7:0]   class_kept;
-  (* keep *) logic [7:0]   class_taken;
+  logic [ENTRIES-1:0]      drain_ready;
+  logic [7:0]              class_any;
+  logic [7:0]              class_first;
+  logic [1:0]              first_owner;
   logic                    named_valid;
   logic [5:0]              named_bundle;
   logic [1:0]              named_owner;
@@ -981,10 +951,6 @@ module mob_bank #(
 
   assign drain_bundle_next = drain_bundle + 7'd1;
 
-  // named_taking follows the cache's ready of this cycle through the drain's
-  // issue report, so the classes are found for both of its values and every
-  // register that they feed selects between the two last. class_taken leaves
-  // out the named store, which is being taken.
   assign named_taking = named_valid && (!drain_next_valid || drain_issue);
 
   always_comb begin
@@ -994,57 +960,41 @@ module mob_bank #(
                           && !(drain_valid && drain_entry == 5'(entry))
                           && !(drain_next_valid && drain_next_entry == 5'(entry));
       named_match[entry]   = (bundle[entry] == named_bundle) && (owner[entry] == named_owner);
+      drain_ready[entry]   = drain_waiting[entry] && !(named_taking && named_match[entry]);
     end
     for (int class_index = 0; class_index < 8; class_index++) begin
-      class_kept[class_index]  = 1'b0;
-      class_taken[class_index] = 1'b0;
+      class_any[class_index] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (drain_waiting[entry]
+        if (drain_ready[entry]
             && (bundle[entry] == (class_index < 4 ? drain_bundle[5:0] : drain_bundle_next[5:0]))
             && (owner[entry] == 2'(class_index % 4))) begin
-          class_kept[class_index] = 1'b1;
-          if (!named_match[entry]) begin
-            class_taken[class_index] = 1'b1;
-          end
+          class_any[class_index] = 1'b1;
         end
       end
     end
-  end
-
-  // The owner of the first class that holds a store
-  function automatic logic [1:0] first_owner_of(input logic [7:0] classes);
-    logic [1:0] owner_found;
-    owner_found = 2'd0;
-    for (int class_index = 7; class_index >= 0; class_index--) begin
-      if (classes[class_index]) begin
-        owner_found = 2'(class_index % 4);
+    first_owner = 2'd0;
+    for (int class_index = 0; class_index < 8; class_index++) begin
+      class_first[class_index] = class_any[class_index];
+      for (int earlier = 0; earlier < class_index; earlier++) begin
+        if (class_any[earlier]) begin
+          class_first[class_index] = 1'b0;
+        end
       end
+      first_owner = first_owner | (2'(class_index % 4) & {2{class_first[class_index]}});
     end
-    return owner_found;
-  endfunction
-
-  // The next name for each value of named_taking: valid, bundle and owner
-  (* keep *) logic [8:0] name_kept;
-  (* keep *) logic [8:0] name_taken;
-
-  assign name_kept  = {class_kept != 8'd0,
-                       (class_kept[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0],
-                       first_owner_of(class_kept)};
-  assign name_taken = {class_taken != 8'd0,
-                       (class_taken[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0],
-                       first_owner_of(class_taken)};
+  end
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       named_valid <= 1'b0;
     end else begin
-      named_valid <= (named_taking ? name_taken[8] : name_kept[8]) && !drain_discard;
+      named_valid <= (class_any != 8'd0) && !drain_discard;
     end
   end
 
   always_ff @(posedge clk) begin
-    named_bundle <= named_taking ? name_taken[7:2] : name_kept[7:2];
-    named_owner  <= named_taking ? name_taken[1:0] : name_kept[1:0];
+    named_bundle <= (class_any[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0];
+    named_owner  <= first_owner;
   end
 
   always_comb begin
@@ -1060,38 +1010,26 @@ module mob_bank #(
 
   // A bundle is passed once it is committed and holds no waiting store.
   // Stores committing in this cycle take part.
-  logic       first_committed;
-  logic       second_committed;
-  (* keep *) logic [6:0] advance_kept;
-  (* keep *) logic [6:0] advance_taken;
+  logic first_committed;
+  logic second_committed;
+  logic first_passed;
+  logic second_passed;
 
   assign first_committed  = (drain_bundle != next_commit) || commit_apply;
   assign second_committed = (drain_bundle != next_commit)
                          && ((drain_bundle_next != next_commit) || commit_apply);
-
-  // The drain bundle after the bundles passed, for each value of named_taking
-  function automatic logic [6:0] advance(input logic [7:0] classes, input logic [6:0] current,
-                                         input logic first_done, input logic second_done);
-    logic first_passed;
-    first_passed = first_done && (classes[3:0] == 4'd0);
-    if (first_passed && second_done && (classes[7:4] == 4'd0)) begin
-      return current + 7'd2;
-    end else if (first_passed) begin
-      return current + 7'd1;
-    end
-    return current;
-  endfunction
-
-  assign advance_kept  = advance(class_kept, drain_bundle, first_committed, second_committed);
-  assign advance_taken = advance(class_taken, drain_bundle, first_committed, second_committed);
+  assign first_passed     = first_committed && (class_any[3:0] == 4'd0);
+  assign second_passed    = first_passed && second_committed && (class_any[7:4] == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       drain_bundle <= 7'd0;
     end else if (drain_discard) begin
       drain_bundle <= drain_bundle - 7'((drain_bundle[5:0] - bundle[drain_discard_entry]) & 6'h3F);
-    end else begin
-      drain_bundle <= named_taking ? advance_taken : advance_kept;
+    end else if (second_passed) begin
+      drain_bundle <= drain_bundle + 7'd2;
+    end else if (first_passed) begin
+      drain_bundle <= drain_bundle_next;
     end
   end
 

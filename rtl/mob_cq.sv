@@ -235,35 +235,15 @@ module mob_cq #(
   // taken against the origin of the next cycle, in which the flush applies.
   // Measured from that later origin, a named bundle that it has passed would
   // wrap to the youngest age and remove nothing.
-  // The port's bundle arrives late in the cycle. Whether each of the 64
-  // bundle numbers would be raised, and whether it lies below the oldest
-  // bundle, is found from registers alone, and the port's bundle only
-  // selects its entry of those tables.
-  function automatic logic key_less(input logic [6:0] left, input logic [6:0] right);
-    return (left[6] == right[6]) ? (left[5:0] < right[5:0]) : right[6];
-  endfunction
+  logic [5:0] flush_bundle;
 
-  (* keep *) logic [63:0] raise_table;
-  (* keep *) logic [63:0] wrap_table;
-  logic       flush_raised;
-  logic [6:0] flush_key_named;
-  logic [6:0] flush_key_commit;
-
-  always_comb begin
-    for (int number = 0; number < 64; number++) begin
-      raise_table[number] = key_less(age_key(6'(number), origin), age_key(next_commit_next, origin));
-      wrap_table[number]  = 6'(number) < oldest;
-    end
-  end
-
-  assign flush_raised     = raise_table[sq_flush_bundle];
-  assign flush_key_named  = {wrap_table[sq_flush_bundle], sq_flush_bundle};
-  assign flush_key_commit = age_key(next_commit_next, oldest);
+  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next, origin))
+                      ? next_commit_next : sq_flush_bundle;
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
+      flush_key <= age_key(flush_bundle, oldest);
     end
   end
 
