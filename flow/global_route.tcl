@@ -20,12 +20,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Run 12's global route filled M2 to 65%, M3 to 55% and M4 to 53%, and left
 # M7 at 3%. The detailed router's first pass then found 42,487 violations,
 # nine in ten of them on M2 and M3, and took 3.6 hours. More of M2 to M4 is
-# kept back and less of M5 to M7, so that long nets climb. M4 keeps back
-# 0.30: at 0.35, run 40's route after timing repair overflowed by one track
-# in one horizontal cell of bank 0 (GRT-0116), where the flush tables' nets
-# meet, with M4 the busiest horizontal layer after M2 (68%).
+# kept back and less of M5 to M7, so that long nets climb.
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M4 0.35
 set_global_routing_layer_adjustment M5-M6 0.20
 set_global_routing_layer_adjustment M7 0.10
