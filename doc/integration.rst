@@ -581,7 +581,7 @@ Liberty model that passes through a macro is an estimate.
 =========================
 
 The block is not signed off. No layout of the RTL as frozen (commit
-85a19e0) has reached sign-off, so no figure here is of that RTL. Run 37
+c6f1393) has reached sign-off, so no figure here is of that RTL. Run 37
 (release 1.1) misses setup at SS by
 8.9 ps on one endpoint inside ``u_drain``, which stands under a pending row.
 Hold at every corner, clock insertion (311.0 ps), skew (56.6 ps), clock

@@ -13,7 +13,7 @@ Cobar-MOB is the memory-order buffer of one media core. It takes one load or
 store per cycle from each of four clusters, orders them by bundle, forwards
 store data to younger loads, detects loads that ran ahead of an older store to
 the same bytes, and drains committed stores to four data-cache banks. It is one
-flat ASAP7 block of about 107,000 cells with 18 register-file macros, a 900 MHz
+flat ASAP7 block of about 99,000 cells with 18 register-file macros, a 900 MHz
 core clock, at-speed memory BIST and full scan. The ports, registers and the
 outcomes seen at the ports are given in the interface specification.
 
@@ -28,7 +28,7 @@ Sustained rate           4 operations per cycle without bank conflicts
 Load to response         8 cycles without contention
 Window                   4 x ``BANK_DEPTH`` operations, 63 bundles
 Macros                   16 ``fakeregfile_32x46``, 2 ``fakeregfile_64x64``
-Cells                    about 107,000 at synthesis (section 11.2)
+Cells                    about 99,000 at synthesis (section 11.2)
 Scan                     16 chains of at most 1,000 flops
 Memory BIST              March C- on all 18 macros in one pass
 ======================== ==================================================
@@ -789,8 +789,8 @@ D     ``clk``      Margin
 
 D = 32 was therefore not expected to fit. Synthesis counted fewer flops than
 the estimate: 14,347 ``clk`` flops at D = 32 and 11,947 at D = 24 on the first
-complete RTL (run 01), and 12,494 at D = 24 on the RTL of commit 85a19e0
-(run 40), which is 2,206 under the budget. The flop budget therefore binds at no depth in the
+complete RTL (run 01), and 12,494 at D = 24 on the RTL of commit c6f1393
+(run 38), which is 2,206 under the budget. The flop budget therefore binds at no depth in the
 range, and D is set by the rate (section 11.5). The 63 ``axi_clk`` flops form
 chain 15.
 
@@ -824,11 +824,8 @@ least that sustains the rate: D = 24 (section 11.5).
 
 At D = 24 the first revised RTL had 98,897 cells after synthesis and 106,056
 instances after placement, with tap cells and repair buffers (run 16). The RTL
-of commit 85a19e0 has 106,882 cells after synthesis (run 40). Of the 8,137
-cells that it adds to the 98,745 of commit c6f1393 (run 38), 2,767 are the
-second class search of each bank and 5,370 the flush tables (section 12).
-The block's size is therefore about 107,000 cells, and the limits allow at
-most 200,000.
+of commit c6f1393 has 98,745 cells after synthesis (run 38). The block's size
+is therefore about 99,000 cells, and the limits allow at most 200,000.
 
 The core is sized from the netlist with scan flops, because the scan swap
 enlarges every flop. The synthesized netlist of run 16 gives the outline
@@ -1152,13 +1149,15 @@ run's rate phases, in which stores at 25%, 50% and all of the operations held
 the rate below four operations a cycle. The revision measures the flush key in
 each unit from the oldest bundle that the port shows and raises it to the next
 bundle to commit (section 3.8), and lets a bank issue a drain read every cycle
-(section 3.6). Placed, that RTL missed setup by 212 ps on paths from
-``dc*_ready`` and ``sq_flush_bundle``, because the cache's ready reached the
-drain pick ahead of its search of the bank's entries and the named flush
-bundle was compared twice in series. Commits bc17349 and 85a19e0 form the
-drain pick's next values for both outcomes of the cache's ready and select
-between them last, and find from registers alone, for each of the 64 bundle
-numbers, how a flush naming it applies, so that the port's bundle only
-selects an entry. Neither changes a register or the behaviour. The RTL is
-frozen at commit 85a19e0. A later RTL change needs a reason from a sign-off
-report, a review finding or a failing test, and names it in its commit.
+(section 3.6). The RTL is frozen at the content of commit c6f1393. A later
+RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and names it in its commit.
+
+Placed, that RTL misses setup by up to 212 ps on paths from ``dc*_ready`` to
+each bank's drain pick and from ``sq_flush_bundle`` to the flush keys (run
+38). Forming those values for both outcomes of the late input, and the flush
+decisions in tables of the 64 bundle numbers, brought placement to -150 ps
+and the repair after the clock tree to -3.6 ps, but added 750 um2 of cells,
+and the starting utilization of the fixed outline rose from 52.2% to 54.7%
+against the 52% target. Those changes were taken back, and the timing of
+those paths is open.

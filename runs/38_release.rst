@@ -13,7 +13,9 @@ one ``make signoff`` from a clean clone with an empty build folder, on twelve
 threads (``SIGNOFF_THREADS=12``). Runs 38 and 39 were stopped after the
 clock-tree stage, because their placement missed setup by far more than the
 flow's repairs recover, and each led to a change of the RTL's structure that
-keeps every register and the behaviour.
+keeps every register and the behaviour. Run 40 stopped at global route, run
+41 continued it, and the restructure was then taken back because it broke
+the starting utilization (section 4).
 
 1. Run 38, commit 62dffcd
 =========================
@@ -120,17 +122,47 @@ inputs. The incremental route after that repair then stopped the stage::
 
 One horizontal cell in bank 0, where the nets of a flush table meet, was one
 track over. M4, the busiest horizontal layer after M2, keeps back 0.30 of its
-capacity from commit 8bec9c5 (0.35 before), and ``make signoff`` of that
-commit on run 40's build folder, which keeps synthesis to the clock tree,
-started at 23:28.
+capacity from commit 8bec9c5 (0.35 before), which was taken back with the
+restructure, since the RTL of c6f1393 has no flush tables.
 
-4. Not run
+4. Run 41 and the utilization
+=============================
+
+Run 41 was ``make signoff`` of 8bec9c5 on run 40's build folder, which kept
+synthesis to the clock tree. Its global route had no overflow (M2 to M7 at
+49.8% in all), the repair on the global routes ended at -47.8 ps of setup on
+``u_bank1.flush_key``, and detailed routing had started when the run was
+stopped at 00:18.
+
+A CI dry run of f23dce2 (the RTL of 85a19e0) failed the floorplan check::
+
+    FAIL  starting utilization 54.7%, target 52.0%
+
+The check counts the synthesized cells as their scan twins, with the macros,
+over the fixed core of 29,746 um2. The restructure raised the synthesized
+area by 750 um2:
+
+========= ========== ============== ===========================
+Run       Commit     Cells          Synthesized area (um2)
+========= ========== ============== ===========================
+38        62dffcd    98,745         14,273.1
+39        5381ffe    101,512        14,582.8
+40        85a19e0    106,882        15,023.4
+========= ========== ============== ===========================
+
+The target allows 0.5% above 52%, about 100 um2 over run 38's area, and the
+die (30,936 um2) is 64 um2 under the 31,000 um2 limit, so the core cannot
+grow. Commit e3fb5a4 takes bc17349 and 85a19e0 back, and the RTL is again
+that of c6f1393. The timing of the paths from ``dc*_ready`` and
+``sq_flush_bundle`` is open on it.
+
+5. Not run
 ==========
 
-- No stage after global routing of the frozen RTL ran to its end in these
-  runs, so the routed timing, DRC, LVS, power, IR drop and the sign-off
-  checks of the layout of 85a19e0 are not known.
-- The flush tables' lookup is built by synthesis as AND-OR chains of seven
-  levels; a mux tree of three levels was not tried.
+- No layout of the frozen RTL went past the clock tree, so its routed
+  timing, DRC, LVS, power, IR drop and sign-off checks are not known.
+- A restructure of the two late paths that costs under about 100 um2 was not
+  tried. The flush tables' lookup was built by synthesis as AND-OR chains of
+  seven levels; a mux tree of three levels was not tried either.
 - ``flow/flow.mk`` is not an input of the stage stamps, so a change of
   ``ECO_ROUNDS`` alone keeps an ECO stage built with the old count.

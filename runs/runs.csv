@@ -109,3 +109,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 40_place,2026-12-28,85a19e0,placement with placement parasitics (sq_flush_bundle paths),-149.8,-7580,-3.0,,,,,
 40_cts,2026-12-28,85a19e0,repair after the clock tree,-3.6,,,,,,,
 40_grt,2026-12-28,85a19e0,repair on the global routes; the incremental route after it stopped with GRT-0116 (one track over in one cell),-30.8,-36981,-10.8,1,,,,
+41_grt,2026-12-28,8bec9c5,make signoff on run 40 databases through the clock tree: repair on the global routes with M4 at 0.30; stopped in detailed route,-47.8,-37017,12.0,0,,,,

@@ -14,33 +14,35 @@ The picture is made by `make route-image` from the final database of run 37.
 
 ## State
 
-The RTL is frozen at commit 85a19e0 (design specification, section 12). Its
-second revision makes a flush that names a committed bundle still held by
-the block remove the uncommitted operations from the next bundle to commit
-on, and lets each bank drain a store every cycle, so the block sustains four
-operations a cycle at every share of stores. Commits bc17349 and 85a19e0 then
-restructure the paths from `dc*_ready` and `sq_flush_bundle` for timing,
-with no change of register or behaviour (proved equal to c6f1393 with Yosys's
-`equiv_induct`).
+The RTL is frozen at the content of commit c6f1393 (design specification,
+section 12). Its second revision makes a flush that names a committed bundle
+still held by the block remove the uncommitted operations from the next
+bundle to commit on, and lets each bank drain a store every cycle, so the
+block sustains four operations a cycle at every share of stores.
 
 The function checks pass on that RTL: the twelve testbench runs, the seven
 ordering-finding cases (`make probe`), the two Murphi models and their eleven
 findings (`make model`), coverage, and the mutant bars of `signoff run`.
 
-The layout of that RTL is **not signed off**. Runs 38 and 39 (commits
-62dffcd and 5381ffe) were stopped after the clock tree, because their
-placement missed setup by 212 and 150 ps on the two late port inputs. Run 40
-(commit 85a19e0) reached -3.6 ps after the repair that follows the clock
-tree and -30.8 ps after the repair on the global routes, then stopped with
-GRT-0116: the route after timing repair overflowed by one track in one cell
-of bank 0 (`runs/38_release.rst`). The last layout taken to sign-off,
-release 1.1 (run 37), is of the RTL before this revision and missed setup at
-SS by 8.9 ps on one endpoint. The rows below marked run 37 describe that
-layout.
+The layout of that RTL is **not signed off**, and its timing is open. Run 38
+placed it with setup at -212.3 ps on paths from `dc*_ready` to each bank's
+drain pick and from `sq_flush_bundle` to the flush keys, and the repair
+after the clock tree stayed at -203.9 ps. Restructuring those paths with no
+change of behaviour (commits bc17349 and 85a19e0, proved equal with Yosys's
+`equiv_induct`) brought run 40 to -3.6 ps after the clock tree and run 41 to
+-47.8 ps after the repair on the global routes, with no overflow, but added
+750 um2 of cells: the starting utilization of the fixed outline rose to
+54.7% against the 52% target (tolerance 0.5%), which the floorplan check of
+CI fails, and the die is 64 um2 under its limit. The restructure was taken
+back (`runs/38_release.rst`). The last layout taken to sign-off, release 1.1
+(run 37), is of the RTL before this revision and missed setup at SS by
+8.9 ps on one endpoint. The rows below marked run 37 describe that layout.
 
 Open:
 
-- the layout and sign-off in `func`, `bist` and `shift` of the frozen RTL;
+- setup from `dc*_ready` and `sq_flush_bundle` on the frozen RTL, which
+  needs a restructure of those paths that costs under about 100 um2 of
+  cells, and then the layout and sign-off in `func`, `bist` and `shift`;
 - from run 37's layout: setup at SS, -8.9 ps on 1 endpoint in `func` and
   `bist` (`u_drain.discard_entry[16]` to `u_drain.dc_addr[94]`), the one row
   of `signoff/pending`;
@@ -58,7 +60,7 @@ Open:
 |---|---|---|
 | `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -8.9 ps in `func` and `bist`, 1 endpoint (run 24: -5.2 ps) | run 37 |
 | hold 8 ps uncertainty, at every corner | +3.1 ps at FF (run 36: -1.07 ps on four register-file inputs) | run 37 |
-| placement within about 5% of the period (-55 ps) | WNS -149.8 ps, from `sq_flush_bundle` to the flush keys (missed); -3.6 ps after the repair that follows the clock tree | run 40 |
+| placement within about 5% of the period (-55 ps) | WNS -212.3 ps, from `dc3_ready` to `u_bank3.drain_bundle` (missed) | run 38 |
 | AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met, port skew 25.9 ps | run 37 |
 | insertion at most 350 ps, skew 80 ps (with macro pins) | 311.0 ps and 56.6 ps at SS (`check-clock-tree`; run 24: 392.8 and 90.6 ps) | run 37 |
 | clock slew at most 60 ps | every clock pin within 60 ps at every corner (sign-off); no clock-network pin over 60 ps, worst 48.3 ps at SS (`check-clock-slew`) | run 37 |
@@ -76,8 +78,8 @@ Open:
 | 4 operations per cycle, no bank conflicts, any mix of loads and stores | 4.000 at 0, 25, 50 and 100% stores (the least of the four); 4.000 on the shaped power workload | bench |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | 28 of 30, 19 of 20 on 85a19e0; the record-address and flush-search survivors are proved inert (`make formal-replay`, `make formal-flush`); one flush-table survivor is open (Function, below) | `signoff run` of 202f81a |
 | line and branch coverage 90% | 100% and 100% | `signoff run` of 202f81a |
-| at most 200,000 cells | 106,882 after synthesis at `BANK_DEPTH` 24 | run 40 |
-| `clk` flops at most 14,700 | 12,494 | run 40 |
+| at most 200,000 cells | 98,745 after synthesis at `BANK_DEPTH` 24 | run 38 |
+| `clk` flops at most 14,700 | 12,494 | run 38 |
 
 Function. The testbench runs twelve simulations (`make test`), among them
 the flush cases of the second revision (`directed_flush`, which also sweeps
