@@ -65,7 +65,7 @@ Open:
 | insertion at most 350 ps, skew 80 ps (with macro pins) | 311.0 ps and 56.6 ps at SS (`check-clock-tree`; run 24: 392.8 and 90.6 ps) | run 37 |
 | clock slew at most 60 ps | every clock pin within 60 ps at every corner (sign-off); no clock-network pin over 60 ps, worst 48.3 ps at SS (`check-clock-slew`) | run 37 |
 | data slew within Liberty's 320 ps | no pin over (sign-off) | run 37 |
-| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2), 52.0% start | run 37 |
+| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2); starting utilization 52.2% with scan flops (`check-floorplan`) | CI of e3fb5a4 |
 | pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 37 |
 | signals M2-M7, M8/M9 power | detailed route and both ECO rounds' routes clean; sign-off finds no violation | run 37 |
 | DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 37 |
@@ -76,8 +76,8 @@ Open:
 | 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist (`check-scan-shift`) | run 37 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts, any mix of loads and stores | 4.000 at 0, 25, 50 and 100% stores (the least of the four); 4.000 on the shaped power workload | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 28 of 30, 19 of 20 on 85a19e0; the record-address and flush-search survivors are proved inert (`make formal-replay`, `make formal-flush`); one flush-table survivor is open (Function, below) | `signoff run` of 202f81a |
-| line and branch coverage 90% | 100% and 100% | `signoff run` of 202f81a |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 26 (record address) and 98 (flush search) proved inert (`make formal-replay`, `make formal-flush`) | CI of e3fb5a4 |
+| line and branch coverage 90% | 100% and 100% | CI of e3fb5a4 |
 | at most 200,000 cells | 98,745 after synthesis at `BANK_DEPTH` 24 | run 38 |
 | `clk` flops at most 14,700 | 12,494 | run 38 |
 
@@ -85,17 +85,14 @@ Function. The testbench runs twelve simulations (`make test`), among them
 the flush cases of the second revision (`directed_flush`, which also sweeps
 every flushed bundle number that the 63-bundle window allows while the 6-bit
 numbers wrap) and the rate phases of the workload run. The sign-off mutant
-draw on commit 202f81a leaves three survivors. The record-address mutant of
-the replay unit and the flush-search mutant of a cluster queue are each
-proved to change no output (`make formal-replay`, `make formal-flush`,
-`runs/23_mutant_survivors.rst`). The third, in `u_bank1.raise_table`
-(commit 85a19e0), is open: the wrap sweep reaches flushed bundles 0 to 61
-below the oldest held one and does not kill it, and no proof has shown
-whether it changes an output under legal inputs.
+draw leaves two survivors, the record-address mutant of the replay unit (26)
+and the flush-search mutant of a cluster queue (98), each proved to change
+no output (`make formal-replay`, `make formal-flush`,
+`runs/23_mutant_survivors.rst`).
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement. A clean-clone run of commit 0ebc9d6 with an empty HOME
-passed in 32 minutes, on a machine shared with a layout run.
+global placement. A clean-clone run of commit e3fb5a4 with an empty HOME
+passed in 19 minutes.
 
 Trial patches of earlier runs stay under `runs/` and are outside the build
 and CI. Each applies with `patch -p1` on its own commit:
