@@ -205,15 +205,42 @@ module mob_bank #(
   // taken against the origin of the next cycle, in which the flush applies.
   // Measured from that later origin, a named bundle that it has passed would
   // wrap to the youngest age and remove nothing.
-  logic [5:0] flush_bundle;
+  // The port's bundle arrives late, so the key of the named bundle and the
+  // key of the next bundle to commit are formed beside the test that chooses
+  // between them, from comparisons written as flat logic.
+  function automatic logic below(input logic [5:0] left, input logic [5:0] right);
+    logic result;
+    logic equal;
+    result = 1'b0;
+    equal  = 1'b1;
+    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
+      result = result | (equal & !left[bit_index] & right[bit_index]);
+      equal  = equal & (left[bit_index] == right[bit_index]);
+    end
+    return result;
+  endfunction
 
-  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next[5:0], origin))
-                      ? next_commit_next[5:0] : sq_flush_bundle;
+  function automatic logic key_less(input logic left_wrap, input logic right_wrap, input logic value_below);
+    return (left_wrap == right_wrap) ? value_below : right_wrap;
+  endfunction
+
+  logic       named_before_origin;
+  logic       commit_before_origin;
+  logic       flush_raised;
+  logic [6:0] flush_key_named;
+  logic [6:0] flush_key_commit;
+
+  assign named_before_origin  = below(sq_flush_bundle, origin);
+  assign commit_before_origin = below(next_commit_next[5:0], origin);
+  assign flush_raised         = key_less(named_before_origin, commit_before_origin,
+                                         below(sq_flush_bundle, next_commit_next[5:0]));
+  assign flush_key_named      = {below(sq_flush_bundle, oldest), sq_flush_bundle};
+  assign flush_key_commit     = age_key(next_commit_next[5:0], oldest);
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_key <= age_key(flush_bundle, oldest);
+      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
     end
   end
 
@@ -881,7 +908,9 @@ module mob_bank #(
       e4_violation <= 1'b0;
     end else begin
       e4_valid     <= e3_live;
-      e4_flushed   <= sq_flush_valid && (age_key(e3_bundle, oldest) >= age_key(flush_bundle, oldest));
+      e4_flushed   <= sq_flush_valid && !(flush_raised ? (age_key(e3_bundle, oldest) < flush_key_commit)
+                                                        : key_less(below(e3_bundle, oldest), flush_key_named[6],
+                                                                   below(e3_bundle, sq_flush_bundle)));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end
@@ -937,10 +966,12 @@ module mob_bank #(
   logic [ENTRIES-1:0]      drain_waiting;
   logic [ENTRIES-1:0]      named_match;
   logic                    named_taking;
-  logic [ENTRIES-1:0]      drain_ready;
-  logic [7:0]              class_any;
-  logic [7:0]              class_first;
-  logic [1:0]              first_owner;
+  logic [ENTRIES-1:0]      drain_other;
+  (* keep *) logic [7:0]   class_other;
+  (* keep *) logic         named_waiting;
+  logic [7:0]              named_class;
+  logic [7:0]              class_kept;
+  logic [7:0]              class_taken;
   logic                    named_valid;
   logic [5:0]              named_bundle;
   logic [1:0]              named_owner;
@@ -951,6 +982,11 @@ module mob_bank #(
 
   assign drain_bundle_next = drain_bundle + 7'd1;
 
+  // named_taking follows the cache's ready of this cycle through the drain's
+  // issue report, so every register that the classes feed is formed for both
+  // of its values and selects between the two last. The classes are searched
+  // without the named store, which joins its own class only while it is not
+  // being taken.
   assign named_taking = named_valid && (!drain_next_valid || drain_issue);
 
   always_comb begin
@@ -960,41 +996,59 @@ module mob_bank #(
                           && !(drain_valid && drain_entry == 5'(entry))
                           && !(drain_next_valid && drain_next_entry == 5'(entry));
       named_match[entry]   = (bundle[entry] == named_bundle) && (owner[entry] == named_owner);
-      drain_ready[entry]   = drain_waiting[entry] && !(named_taking && named_match[entry]);
+      drain_other[entry]   = drain_waiting[entry] && !named_match[entry];
     end
     for (int class_index = 0; class_index < 8; class_index++) begin
-      class_any[class_index] = 1'b0;
+      class_other[class_index] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (drain_ready[entry]
+        if (drain_other[entry]
             && (bundle[entry] == (class_index < 4 ? drain_bundle[5:0] : drain_bundle_next[5:0]))
             && (owner[entry] == 2'(class_index % 4))) begin
-          class_any[class_index] = 1'b1;
+          class_other[class_index] = 1'b1;
         end
       end
+      named_class[class_index] = (named_bundle == (class_index < 4 ? drain_bundle[5:0] : drain_bundle_next[5:0]))
+                              && (named_owner == 2'(class_index % 4));
     end
-    first_owner = 2'd0;
-    for (int class_index = 0; class_index < 8; class_index++) begin
-      class_first[class_index] = class_any[class_index];
-      for (int earlier = 0; earlier < class_index; earlier++) begin
-        if (class_any[earlier]) begin
-          class_first[class_index] = 1'b0;
-        end
-      end
-      first_owner = first_owner | (2'(class_index % 4) & {2{class_first[class_index]}});
-    end
+    named_waiting = (drain_waiting & named_match) != '0;
+    class_kept    = class_other | (named_class & {8{named_waiting}});
+    class_taken   = class_other;
   end
+
+  // The owner of the first class that holds a store
+  function automatic logic [1:0] first_owner_of(input logic [7:0] classes);
+    logic [1:0] owner_found;
+    owner_found = 2'd0;
+    for (int class_index = 7; class_index >= 0; class_index--) begin
+      if (classes[class_index]) begin
+        owner_found = 2'(class_index % 4);
+      end
+    end
+    return owner_found;
+  endfunction
+
+  // The next name for each value of named_taking: valid, bundle and owner
+  (* keep *) logic [8:0] name_kept;
+  (* keep *) logic [8:0] name_taken;
+
+  assign name_kept  = {class_kept != 8'd0,
+                       (class_kept[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0],
+                       first_owner_of(class_kept)};
+  assign name_taken = {class_taken != 8'd0,
+                       (class_taken[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0],
+                       first_owner_of(class_taken)};
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       named_valid <= 1'b0;
     end else begin
-      named_valid <= (class_any != 8'd0) && !drain_discard;
+      named_valid <= (named_taking ? name_taken[8] : name_kept[8]) && !drain_discard;
     end
   end
 
   always_ff @(posedge clk) begin
-    named_bundle <= (class_any[3:0] != 4'd0) ? drain_bundle[5:0] : drain_bundle_next[5:0];
-    named_owner  <= first_owner;
+    named_bundle <= named_taking ? name_taken[7:2] : name_kept[7:2];
+    named_owner  <= named_taking ? name_taken[1:0] : name_kept[1:0];
   end
 
   always_comb begin
@@ -1005,31 +1059,43 @@ module mob_bank #(
       pick_drain_entry    = pick_drain_entry | (5'(entry) & {5{drain_select[entry]}});
       pick_drain_slot     = pick_drain_slot | (slot[entry] & {5{drain_select[entry]}});
     end
-    pick_drain_found = drain_select != '0;
+    pick_drain_found = named_valid && named_waiting;
   end
 
   // A bundle is passed once it is committed and holds no waiting store.
   // Stores committing in this cycle take part.
-  logic first_committed;
-  logic second_committed;
-  logic first_passed;
-  logic second_passed;
+  logic       first_committed;
+  logic       second_committed;
+  (* keep *) logic [6:0] advance_kept;
+  (* keep *) logic [6:0] advance_taken;
 
   assign first_committed  = (drain_bundle != next_commit) || commit_apply;
   assign second_committed = (drain_bundle != next_commit)
                          && ((drain_bundle_next != next_commit) || commit_apply);
-  assign first_passed     = first_committed && (class_any[3:0] == 4'd0);
-  assign second_passed    = first_passed && second_committed && (class_any[7:4] == 4'd0);
+
+  // The drain bundle after the bundles passed, for each value of named_taking
+  function automatic logic [6:0] advance(input logic [7:0] classes, input logic [6:0] current,
+                                         input logic first_done, input logic second_done);
+    logic first_passed;
+    first_passed = first_done && (classes[3:0] == 4'd0);
+    if (first_passed && second_done && (classes[7:4] == 4'd0)) begin
+      return current + 7'd2;
+    end else if (first_passed) begin
+      return current + 7'd1;
+    end
+    return current;
+  endfunction
+
+  assign advance_kept  = advance(class_kept, drain_bundle, first_committed, second_committed);
+  assign advance_taken = advance(class_taken, drain_bundle, first_committed, second_committed);
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       drain_bundle <= 7'd0;
     end else if (drain_discard) begin
       drain_bundle <= drain_bundle - 7'((drain_bundle[5:0] - bundle[drain_discard_entry]) & 6'h3F);
-    end else if (second_passed) begin
-      drain_bundle <= drain_bundle + 7'd2;
-    end else if (first_passed) begin
-      drain_bundle <= drain_bundle_next;
+    end else begin
+      drain_bundle <= named_taking ? advance_taken : advance_kept;
     end
   end
 

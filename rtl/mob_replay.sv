@@ -116,15 +116,38 @@ module mob_replay (
   // taken against the origin of the next cycle, in which the flush applies.
   // Measured from that later origin, a named bundle that it has passed would
   // wrap to the youngest age and remove nothing.
-  logic [5:0] flush_bundle;
+  // The port's bundle arrives late, so the key of the named bundle and the
+  // key of the next bundle to commit are formed beside the test that chooses
+  // between them, from comparisons written as flat logic.
+  function automatic logic below(input logic [5:0] left, input logic [5:0] right);
+    logic result;
+    logic equal;
+    result = 1'b0;
+    equal  = 1'b1;
+    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
+      result = result | (equal & !left[bit_index] & right[bit_index]);
+      equal  = equal & (left[bit_index] == right[bit_index]);
+    end
+    return result;
+  endfunction
 
-  assign flush_bundle = (age_key(sq_flush_bundle, origin) < age_key(next_commit_next, origin))
-                      ? next_commit_next : sq_flush_bundle;
+  logic       named_before_origin;
+  logic       commit_before_origin;
+  logic       flush_raised;
+  logic [6:0] flush_key_named;
+  logic [6:0] flush_key_commit;
+
+  assign named_before_origin  = below(sq_flush_bundle, origin);
+  assign commit_before_origin = below(next_commit_next, origin);
+  assign flush_raised         = (named_before_origin == commit_before_origin)
+                              ? below(sq_flush_bundle, next_commit_next) : commit_before_origin;
+  assign flush_key_named      = {below(sq_flush_bundle, oldest), sq_flush_bundle};
+  assign flush_key_commit     = age_key(next_commit_next, oldest);
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (sq_flush_valid) begin
-      flush_key <= age_key(flush_bundle, oldest);
+      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
     end
   end
 
