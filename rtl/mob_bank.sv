@@ -207,41 +207,51 @@ module mob_bank #(
   // wrap to the youngest age and remove nothing.
   // The port's bundle arrives late, so the key of the named bundle and the
   // key of the next bundle to commit are formed beside the test that chooses
-  // between them, from comparisons written as flat logic.
-  function automatic logic below(input logic [5:0] left, input logic [5:0] right);
-    logic result;
-    logic equal;
-    result = 1'b0;
-    equal  = 1'b1;
-    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
-      result = result | (equal & !left[bit_index] & right[bit_index]);
-      equal  = equal & (left[bit_index] == right[bit_index]);
+  // between them. Synthesis sees no input delay and builds a comparison as a
+  // ripple chain, so the comparisons with the port's bundle keep their
+  // two-bit groups (less than, equal) as wires.
+  function automatic logic [4:0] compare_groups(input logic [5:0] left, input logic [5:0] right);
+    logic [2:0] less;
+    logic [2:1] equal;
+    for (int group = 0; group < 3; group++) begin
+      less[group] = (!left[2*group+1] && right[2*group+1])
+                 || ((left[2*group+1] == right[2*group+1]) && !left[2*group] && right[2*group]);
     end
-    return result;
+    for (int group = 1; group < 3; group++) begin
+      equal[group] = left[2*group+1 -: 2] == right[2*group+1 -: 2];
+    end
+    return {less, equal};
+  endfunction
+
+  function automatic logic groups_below(input logic [4:0] groups);
+    return groups[4] || (groups[1] && (groups[3] || (groups[0] && groups[2])));
   endfunction
 
   function automatic logic key_less(input logic left_wrap, input logic right_wrap, input logic value_below);
     return (left_wrap == right_wrap) ? value_below : right_wrap;
   endfunction
 
-  logic       named_before_origin;
-  logic       commit_before_origin;
+  (* keep *) logic [4:0] named_origin_groups;
+  (* keep *) logic [4:0] named_commit_groups;
+  (* keep *) logic [4:0] named_oldest_groups;
   logic       flush_raised;
   logic [6:0] flush_key_named;
   logic [6:0] flush_key_commit;
 
-  assign named_before_origin  = below(sq_flush_bundle, origin);
-  assign commit_before_origin = below(next_commit_next[5:0], origin);
-  assign flush_raised         = key_less(named_before_origin, commit_before_origin,
-                                         below(sq_flush_bundle, next_commit_next[5:0]));
-  assign flush_key_named      = {below(sq_flush_bundle, oldest), sq_flush_bundle};
-  assign flush_key_commit     = age_key(next_commit_next[5:0], oldest);
+  assign named_origin_groups = compare_groups(sq_flush_bundle, origin);
+  assign named_commit_groups = compare_groups(sq_flush_bundle, next_commit_next[5:0]);
+  assign named_oldest_groups = compare_groups(sq_flush_bundle, oldest);
+  assign flush_raised        = key_less(groups_below(named_origin_groups), next_commit_next[5:0] < origin,
+                                        groups_below(named_commit_groups));
+  assign flush_key_named     = {groups_below(named_oldest_groups), sq_flush_bundle};
+  assign flush_key_commit    = age_key(next_commit_next[5:0], oldest);
 
+  // The key is loaded in every cycle, which keeps an enable off this late
+  // path. Every use of it is qualified by flush_valid, so only the key of a
+  // flush cycle is ever read.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (sq_flush_valid) begin
-      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
-    end
+    flush_key <= flush_raised ? flush_key_commit : flush_key_named;
   end
 
   function automatic logic flushed_by(input logic apply, input logic [6:0] key, input logic [6:0] threshold);
@@ -897,6 +907,9 @@ module mob_bank #(
   // next cycle will use.
   logic        e4_valid;
   logic        e4_flushed;
+  (* keep *) logic [4:0] e3_named_groups;
+
+  assign e3_named_groups = compare_groups(e3_bundle, sq_flush_bundle);
   logic        e4_store;
   logic [5:0]  e4_bundle;
   logic        e4_violation;
@@ -909,8 +922,8 @@ module mob_bank #(
     end else begin
       e4_valid     <= e3_live;
       e4_flushed   <= sq_flush_valid && !(flush_raised ? (age_key(e3_bundle, oldest) < flush_key_commit)
-                                                        : key_less(below(e3_bundle, oldest), flush_key_named[6],
-                                                                   below(e3_bundle, sq_flush_bundle)));
+                                                        : key_less(e3_bundle < oldest, flush_key_named[6],
+                                                                   groups_below(e3_named_groups)));
       e4_violation <= e3_live && e3_store && pick_found;
     end
   end

@@ -118,37 +118,51 @@ module mob_replay (
   // wrap to the youngest age and remove nothing.
   // The port's bundle arrives late, so the key of the named bundle and the
   // key of the next bundle to commit are formed beside the test that chooses
-  // between them, from comparisons written as flat logic.
-  function automatic logic below(input logic [5:0] left, input logic [5:0] right);
-    logic result;
-    logic equal;
-    result = 1'b0;
-    equal  = 1'b1;
-    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
-      result = result | (equal & !left[bit_index] & right[bit_index]);
-      equal  = equal & (left[bit_index] == right[bit_index]);
+  // between them. Synthesis sees no input delay and builds a comparison as a
+  // ripple chain, so the comparisons with the port's bundle keep their
+  // two-bit groups (less than, equal) as wires.
+  function automatic logic [4:0] compare_groups(input logic [5:0] left, input logic [5:0] right);
+    logic [2:0] less;
+    logic [2:1] equal;
+    for (int group = 0; group < 3; group++) begin
+      less[group] = (!left[2*group+1] && right[2*group+1])
+                 || ((left[2*group+1] == right[2*group+1]) && !left[2*group] && right[2*group]);
     end
-    return result;
+    for (int group = 1; group < 3; group++) begin
+      equal[group] = left[2*group+1 -: 2] == right[2*group+1 -: 2];
+    end
+    return {less, equal};
   endfunction
 
+  function automatic logic groups_below(input logic [4:0] groups);
+    return groups[4] || (groups[1] && (groups[3] || (groups[0] && groups[2])));
+  endfunction
+
+  (* keep *) logic [4:0] named_origin_groups;
+  (* keep *) logic [4:0] named_commit_groups;
+  (* keep *) logic [4:0] named_oldest_groups;
   logic       named_before_origin;
   logic       commit_before_origin;
   logic       flush_raised;
   logic [6:0] flush_key_named;
   logic [6:0] flush_key_commit;
 
-  assign named_before_origin  = below(sq_flush_bundle, origin);
-  assign commit_before_origin = below(next_commit_next, origin);
+  assign named_origin_groups  = compare_groups(sq_flush_bundle, origin);
+  assign named_commit_groups  = compare_groups(sq_flush_bundle, next_commit_next);
+  assign named_oldest_groups  = compare_groups(sq_flush_bundle, oldest);
+  assign named_before_origin  = groups_below(named_origin_groups);
+  assign commit_before_origin = next_commit_next < origin;
   assign flush_raised         = (named_before_origin == commit_before_origin)
-                              ? below(sq_flush_bundle, next_commit_next) : commit_before_origin;
-  assign flush_key_named      = {below(sq_flush_bundle, oldest), sq_flush_bundle};
+                              ? groups_below(named_commit_groups) : commit_before_origin;
+  assign flush_key_named      = {groups_below(named_oldest_groups), sq_flush_bundle};
   assign flush_key_commit     = age_key(next_commit_next, oldest);
 
+  // The key is loaded in every cycle, which keeps an enable off this late
+  // path. Every use of it is qualified by flush_valid, so only the key of a
+  // flush cycle is ever read.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (sq_flush_valid) begin
-      flush_key <= flush_raised ? flush_key_commit : flush_key_named;
-    end
+    flush_key <= flush_raised ? flush_key_commit : flush_key_named;
   end
 
   function automatic logic [5:0] lowest_set(input logic [31:0] vector);
