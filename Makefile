@@ -66,13 +66,14 @@ mode-pins-bad:
 # The sign-off mutant that clears bit 3 of record_bundle in cycles without a
 # pick only moves the record macro's write address while it does not write.
 # The proof shows that the replay unit's outputs and the macro's pins in
-# write cycles stay the same, with the macros cut out.
+# write cycles stay the same, with the macros cut out. The draw puts it on
+# record macro 1.
 formal-replay:
-	tests/formal/replay_record_equiv.sh hold
+	tests/formal/replay_record_equiv.sh hold 1
 
 formal-replay-bad:
 	@mkdir -p build/formal
-	@! tests/formal/replay_record_equiv.sh load > build/formal/replay_record_load.log 2>&1 \
+	@! tests/formal/replay_record_equiv.sh load 1 > build/formal/replay_record_load.log 2>&1 \
 	    || { echo "formal-replay-bad: the observable change was proved equal"; exit 1; }
 	@grep -q "Assert failed in replay_record_equiv" build/formal/replay_record_load.log \
 	    || { echo "formal-replay-bad: the proof failed without a counterexample"; exit 1; }

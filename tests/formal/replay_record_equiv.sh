@@ -2,7 +2,7 @@
 # =============================================================================
 # replay_record_equiv.sh : prove a record-address mutant of mob_replay inert
 # =============================================================================
-# Usage: tests/formal/replay_record_equiv.sh [hold|load]
+# Usage: tests/formal/replay_record_equiv.sh [hold|load] [macro]
 
 set -u -o pipefail
 
@@ -12,7 +12,9 @@ fail() {
 }
 
 variant=${1:-hold}
-work=${FORMAL_WORK:-build/formal}/replay_record_$variant
+macro=${2:-1}
+[[ $macro =~ ^[0-9]+$ ]] || fail "macro $macro is not a number"
+work=${FORMAL_WORK:-build/formal}/replay_record_${variant}_$macro
 # Unloaded the proof takes 5 to 8 minutes. A clean-clone run of the CI on a
 # machine shared with a 14-thread routing run reached no verdict within
 # 900 s, so the limit is 1800 s; a time-out still fails.
@@ -27,13 +29,13 @@ mkdir -p "$work" || fail "cannot create $work"
 # -----------------------------------------------------------------------------
 # Mutant
 # -----------------------------------------------------------------------------
-# hold is the drawn mutant: bit 3 of record_bundle for macro 0 falls to 0 in
-# every cycle without a pick. load clears the same bit when a pick is taken,
-# which changes the written address, and the proof must fail on it.
-python3 - "$variant" rtl/mob_replay.sv "$work/mob_replay_mutant.sv" <<'PYTHON' || fail "could not write the mutant"
+# hold is the drawn mutant: bit 3 of record_bundle for one macro falls to 0
+# in every cycle without a pick. load clears the same bit when a pick is
+# taken, which changes the written address, and the proof must fail on it.
+python3 - "$variant" "$macro" rtl/mob_replay.sv "$work/mob_replay_mutant.sv" <<'PYTHON' || fail "could not write the mutant"
 import sys
 
-variant, source, target = sys.argv[1:]
+variant, macro, source, target = sys.argv[1:]
 text = open(source).read()
 hold = """      if (pick_found) begin
         record_bundle[macro] <= pick_bundle;
@@ -42,10 +44,10 @@ hold = """      if (pick_found) begin
       end
 """
 edits = {
-    "hold": (hold, hold.rstrip("\n") + " else if (macro == 0) begin\n"
+    "hold": (hold, hold.rstrip("\n") + f" else if (macro == {macro}) begin\n"
                    "        record_bundle[macro][3] <= 1'b0;\n      end\n"),
     "load": ("        record_bundle[macro] <= pick_bundle;\n",
-             "        record_bundle[macro] <= (macro == 0) ? (pick_bundle & 6'b110111) : pick_bundle;\n"),
+             f"        record_bundle[macro] <= (macro == {macro}) ? (pick_bundle & 6'b110111) : pick_bundle;\n"),
 }
 if variant not in edits:
     sys.exit(f"unknown variant {variant}")
@@ -100,4 +102,4 @@ verdict=$(cat "$work/equiv/status" 2>/dev/null | awk '{print $1}')
 grep -E "summary|Assert failed|DONE" "$work/sby.log" | sed 's/^.*\] //' | tail -n 8
 [ $status -ne 124 ] && [ "$verdict" != TIMEOUT ] || fail "no verdict within $timeout_seconds s"
 [ "$verdict" = PASS ] || fail "verdict ${verdict:-none} for variant $variant, see $work/sby.log"
-echo "replay_record_equiv: variant $variant gives the same outputs as mob_replay"
+echo "replay_record_equiv: variant $variant on macro $macro gives the same outputs as mob_replay"
