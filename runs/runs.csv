@@ -110,3 +110,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 40_cts,2026-12-28,85a19e0,repair after the clock tree,-3.6,,,,,,,
 40_grt,2026-12-28,85a19e0,repair on the global routes; the incremental route after it stopped with GRT-0116 (one track over in one cell),-30.8,-36981,-10.8,1,,,,
 41_grt,2026-12-28,8bec9c5,make signoff on run 40 databases through the clock tree: repair on the global routes with M4 at 0.30; stopped in detailed route,-47.8,-37017,12.0,0,,,,
+42_synth,2026-12-29,1c6035e,synthesis of a clean-checkout make signoff on 12 threads,,,,,,14373,52.49,100110
+42_place,2026-12-29,1c6035e,placement with placement parasitics (sq_flush_bundle paths); stopped,-141.6,-10587,,,,,,
+43_synth,2026-12-29,1c6035e+,synthesis with kept two-bit comparison groups and the key enable; stopped for its area,,,,,,14552,,101664
+44_synth,2026-12-29,aa15ed8,synthesis of the third of three variants on 12 threads,,,,,,14346,52.40,99735
+44_place,2026-12-29,aa15ed8,placement with placement parasitics (sq_flush_bundle paths),-167.1,-9044,,,,,,
+44_cts,2026-12-29,aa15ed8,repair after the clock tree,-28.8,-38.7,12.0,,,,,
+44_grt,2026-12-29,aa15ed8,second repair on the global routes (first route without overflow); its incremental route stopped with GRT-0116,-54.2,-700.3,12.0,,,,,

@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. 42_release.rst : make signoff runs 42 to 44 of the restructured RTL
+.. ===========================================================================
+
+================================================================
+Runs 42 to 44: ``make signoff`` of the restructured late paths
+================================================================
+
+The RTL of c6f1393 missed setup after placement by up to 212 ps on paths from
+``dc*_ready`` to each bank's drain pick and from ``sq_flush_bundle`` to the
+flush keys (run 38, ``runs/38_release.rst``). The restructure that met them
+after the clock tree added 750 um2 and broke the starting utilization, so
+these runs look for one that keeps the area. Each run was ``make signoff``
+from a clean clone with an empty build folder, on twelve threads
+(``SIGNOFF_THREADS=12``), on 2026-12-29.
+
+1. Run 42, commit 1c6035e
+=========================
+
+Commit 1c6035e searches the eight drain classes once, without the named
+store, and adds the named store to its own class only while it is not being
+taken. The named store belongs to exactly one class, which a decode of the
+named bundle and owner gives from registers, so the 24-entry search is not
+repeated (the earlier restructure repeated it). The next name and the drain
+bundle's advance are formed for both values of ``named_taking`` and selected
+last. The flush keys are chosen between the key of the named bundle and the
+key of the next bundle to commit, with the comparisons of the port's bundle
+written as flat logic.
+
+Synthesis gave 100,110 cells and 14,373.3 um2, a starting utilization of
+52.49%. Placement read -141.6 ps and -10.6 ns of TNS:
+
+::
+
+    slack ps  ends   levels  start                end group
+      -141.6      7     14  sq_flush_bundle[*]   u_cq2.flush_key[*]
+      -140.4      7     15  sq_flush_bundle[*]   u_bank2.flush_key[*]
+      -116.3      1     15  sq_flush_bundle[*]   u_bank2.e4_flushed
+       -57.7      2     10  cl0_rsp_ready        u_cq0.rsp_status[*]
+       -44.5      6     11  dc2_ready            u_bank2.drain_bundle[*]
+
+The paths from ``dc*_ready`` came within 45 ps. Each worst flush path still
+held an OR2 and four MAJ cells in a chain (240 ps): synthesis sees no input
+delay, so it folds a flat comparison back into the cheapest ripple chain.
+Two more gates ahead of the flop (80 ps) were the key's load enable. The run
+was stopped after placement.
+
+2. Run 43 and the synthesis variants
+====================================
+
+Run 43 kept each comparison with the port's bundle as three two-bit
+less-than groups and two equal groups on kept wires, joined in two levels.
+Synthesis gave 101,664 cells and 14,552.5 um2, 180 um2 more than run 42,
+where a count of the groups' gates gives about 300 cells, some 30 um2.
+Comparing the two cell lists showed
+the difference spread over most cell types (689 fewer MAJ cells and 577 more
+XOR cells, for example): a small change of the netlist moves the mapping of
+the whole flat block. The run was stopped after synthesis.
+
+Every use of the flush key is qualified by ``flush_valid``, so the key can
+load in every cycle. Three variants of 1c6035e with that change were
+synthesized side by side:
+
+====================================== ============= =========== =============
+Variant                                Area (um2)    Cells       Start
+====================================== ============= =========== =============
+no enable                              14,444.7
+no enable, groups on e3's comparison   14,449.2
+no enable, groups on every comparison  14,346.3      99,735      52.40%
+with the port's bundle
+====================================== ============= =========== =============
+
+The last is both the smallest and the shortest, and is commit aa15ed8. A
+scratch Yosys script, not committed, proved ``mob_bank``, ``mob_cq`` and
+``mob_replay`` of aa15ed8 equal to those of c6f1393 at every output
+(``equiv_make`` with ``flush_key`` left unmatched, ``equiv_simple``,
+``equiv_induct``), and failed with 29 unproven points when ``flush_raised``
+of ``mob_cq`` was inverted.
+
+3. Run 44, commit aa15ed8
+=========================
+
+Run 44 started at 02:14 UTC from the build folder of the third variant,
+whose synthesis the stage stamps kept. Placement read -167.1 ps and -9.0 ns
+of TNS:
+
+::
+
+    slack ps  ends   levels  start                end group
+      -167.1      7     12  sq_flush_bundle[*]   u_cq0.flush_key[*]
+      -151.0      1     13  sq_flush_bundle[*]   u_bank3.e4_flushed
+      -106.9      7     11  sq_flush_bundle[*]   u_cq2.flush_key[*]
+       -51.0      7     10  dc2_ready            u_bank2.drain_bundle[*]
+
+The logic is shorter than in run 42 (nine gates, 357 ps, on the worst path),
+but the port's bundle took 364 ps to reach its first gate, through an input
+buffer and three placement buffers, one of which (a BUFx3 driving 15.7 fF)
+took 161 ps. The repair after the clock tree brought setup to -28.8 ps on
+6 endpoints, all ``e4_flushed`` of ``u_bank3``, with an endpoint TNS of
+-38.7 ps.
+
+The first global route had no overflow (M2 67.2%, M4 63.4%, M3 56.6%, 46.6%
+in all). The stock repair on the global routes ended at -55.5 ps on 22
+endpoints, again ``u_bank3.e4_flushed`` first, whose capturing flop is
+clocked 46 ps ahead of the port register that the input budget counts from.
+The project's second repair (``flow/global_route_repair.tcl``) resized 39
+cells and ended at -54.2 ps, and its incremental route then stopped the
+stage::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: global_route.tcl, 121 GRT-0116
+
+``make signoff`` went on to report every later step as not run. Commit
+69a3a3d lets that incremental route keep its overflow, writes its congestion
+report and leaves the overflow to detailed routing, whose result sign-off's
+routing and DRC checks judge.
+
+4. Run 45, commit 69a3a3d on run 44's build folder
+==================================================
+
+Run 45 was ``make signoff SIGNOFF_THREADS=12 ECO_ROUNDS=1`` of 69a3a3d on
+run 44's build folder from 03:45, so the stage stamps kept synthesis to the
+clock tree. The ECO was given one round, where the flow sets three, which
+shortens the run by about 45 minutes.

@@ -65,7 +65,7 @@ Open:
 | insertion at most 350 ps, skew 80 ps (with macro pins) | 311.0 ps and 56.6 ps at SS (`check-clock-tree`; run 24: 392.8 and 90.6 ps) | run 37 |
 | clock slew at most 60 ps | every clock pin within 60 ps at every corner (sign-off); no clock-network pin over 60 ps, worst 48.3 ps at SS (`check-clock-slew`) | run 37 |
 | data slew within Liberty's 320 ps | no pin over (sign-off) | run 37 |
-| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2); starting utilization 52.2% with scan flops (`check-floorplan`) | CI of e3fb5a4 |
+| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2); starting utilization 52.4% with scan flops (`check-floorplan`) | CI of 9d1173c |
 | pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 37 |
 | signals M2-M7, M8/M9 power | detailed route and both ECO rounds' routes clean; sign-off finds no violation | run 37 |
 | DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 37 |
@@ -76,23 +76,23 @@ Open:
 | 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist (`check-scan-shift`) | run 37 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts, any mix of loads and stores | 4.000 at 0, 25, 50 and 100% stores (the least of the four); 4.000 on the shaped power workload | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 26 (record address) and 98 (flush search) proved inert (`make formal-replay`, `make formal-flush`) | CI of e3fb5a4 |
-| line and branch coverage 90% | 100% and 100% | CI of e3fb5a4 |
-| at most 200,000 cells | 98,745 after synthesis at `BANK_DEPTH` 24 | run 38 |
-| `clk` flops at most 14,700 | 12,494 | run 38 |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 29 (record address) and 98 (flush search) proved inert (`make formal-replay`, `make formal-flush`) | CI of 9d1173c |
+| line and branch coverage 90% | 100% and 100% | CI of 9d1173c |
+| at most 200,000 cells | 99,735 after synthesis at `BANK_DEPTH` 24 | run 44 |
+| `clk` flops at most 14,700 | 12,494 | run 44 |
 
 Function. The testbench runs twelve simulations (`make test`), among them
 the flush cases of the second revision (`directed_flush`, which also sweeps
 every flushed bundle number that the 63-bundle window allows while the 6-bit
 numbers wrap) and the rate phases of the workload run. The sign-off mutant
-draw leaves two survivors, the record-address mutant of the replay unit (26)
+draw leaves two survivors, the record-address mutant of the replay unit (29)
 and the flush-search mutant of a cluster queue (98), each proved to change
 no output (`make formal-replay`, `make formal-flush`,
 `runs/23_mutant_survivors.rst`).
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement. A clean-clone run of commit e3fb5a4 with an empty HOME
-passed in 19 minutes.
+global placement. A clean-clone run of commit 9d1173c with an empty HOME
+passed in 18 minutes.
 
 Trial patches of earlier runs stay under `runs/` and are outside the build
 and CI. Each applies with `patch -p1` on its own commit:
@@ -126,7 +126,7 @@ Debian package `rumur` and a C compiler.
 | `make clock-offset` | the `axi_clk` offset at the pins that the crossing paths allow at SS and FF, on a sign-off run's inputs |
 | `make route-image` | the layout picture from a routed database |
 | `make mode-pins-bad` | the mode-pin assertion, seen to fire on both pins |
-| `make formal-replay` | proof that surviving mutant 25 changes no output of the replay unit (`make formal-replay-bad` shows it failing on an observable change) |
+| `make formal-replay` | proof that surviving mutant 29 changes no output of the replay unit (`make formal-replay-bad` shows it failing on an observable change) |
 | `make formal-flush` | proof that surviving mutant 98 changes no output of a cluster queue under its legal inputs (`make formal-flush-bad` shows it failing on a reachable mutation and without the release rule) |
 | `bash .ci/run` | the landing checks |
 
