@@ -580,14 +580,17 @@ Liberty model that passes through a macro is an estimate.
 14. Not run and estimates
 =========================
 
-The block is not signed off. No layout of the RTL as frozen (commit
-c6f1393) has reached sign-off, so no figure here is of that RTL. Run 37
-(release 1.1) misses setup at SS by
-8.9 ps on one endpoint inside ``u_drain``, which stands under a pending row.
-Hold at every corner, clock insertion (311.0 ps), skew (56.6 ps), clock
-slew, routing, the port budgets, data slew and IR drop were met, every
-register-file pin keeps its 40 ps margin (51.3 ps at worst), and the
-project's checks pass. The following rest on that state:
+The block is not signed off. Run 45 took the frozen RTL (commit aa15ed8)
+to a routed layout with one ECO round, in which setup at SS reads -16.5 ps
+on 9 endpoints after routing. No sign-off run of that layout is recorded.
+Release 1.1 (run 37), of the earlier RTL, misses setup at SS by 8.9 ps on
+one endpoint inside ``u_drain``, which stands under a pending row, and met
+hold at every corner, clock insertion (311.0 ps), skew (56.6 ps), clock
+slew, routing, the port budgets, data slew and IR drop, with every
+register-file pin keeping its 40 ps margin (51.3 ps at worst). The clock,
+port and power figures of these notes that name run 37 or run 36 describe
+that layout, whose clock tree script, floorplan and constraints run 45
+shares. The following rest on that state:
 
 * Section 4 gives no allowed offset of ``axi_clk`` against ``clk`` at the
   pins. It is the least sign-off slack of the paths between the two clocks

@@ -789,8 +789,8 @@ D     ``clk``      Margin
 
 D = 32 was therefore not expected to fit. Synthesis counted fewer flops than
 the estimate: 14,347 ``clk`` flops at D = 32 and 11,947 at D = 24 on the first
-complete RTL (run 01), and 12,494 at D = 24 on the RTL of commit c6f1393
-(run 38), which is 2,206 under the budget. The flop budget therefore binds at no depth in the
+complete RTL (run 01), and 12,494 at D = 24 on the frozen RTL of commit
+aa15ed8 (run 44), which is 2,206 under the budget. The flop budget therefore binds at no depth in the
 range, and D is set by the rate (section 11.5). The 63 ``axi_clk`` flops form
 chain 15.
 
@@ -823,8 +823,8 @@ D = 20 to 122,734 at D = 32 (run 01). The depth is therefore kept near the
 least that sustains the rate: D = 24 (section 11.5).
 
 At D = 24 the first revised RTL had 98,897 cells after synthesis and 106,056
-instances after placement, with tap cells and repair buffers (run 16). The RTL
-of commit c6f1393 has 98,745 cells after synthesis (run 38). The block's size
+instances after placement, with tap cells and repair buffers (run 16). The
+frozen RTL (commit aa15ed8) has 99,735 cells after synthesis (run 44). The block's size
 is therefore about 99,000 cells, and the limits allow at most 200,000.
 
 The core is sized from the netlist with scan flops, because the scan swap
@@ -855,8 +855,9 @@ The macro columns with their 2 um halos block 3,823 um2 of the core (379 um2
 for each cluster column and 396 um2 for each replay macro), so the cells with
 scan flops fill 51.6% of the placeable rows at synthesis. After placement the
 cells and macros take 53.3% of the core (run 16). The clock tree, hold
-buffers and repair come on top, and brought the frozen RTL to 56.5% after
-routing and the ECO (run 18).
+buffers and repair come on top, and brought the first frozen RTL to 56.5%
+after routing and the ECO (run 18). The frozen RTL of commit aa15ed8 starts
+at 52.40% of the core with scan flops and macros (run 44).
 
 11.3 Pins per edge
 ------------------
@@ -1149,15 +1150,26 @@ run's rate phases, in which stores at 25%, 50% and all of the operations held
 the rate below four operations a cycle. The revision measures the flush key in
 each unit from the oldest bundle that the port shows and raises it to the next
 bundle to commit (section 3.8), and lets a bank issue a drain read every cycle
-(section 3.6). The RTL is frozen at the content of commit c6f1393. A later
-RTL change needs a reason from a sign-off report, a review finding or a
-failing test, and names it in its commit.
+(section 3.6).
 
-Placed, that RTL misses setup by up to 212 ps on paths from ``dc*_ready`` to
-each bank's drain pick and from ``sq_flush_bundle`` to the flush keys (run
-38). Forming those values for both outcomes of the late input, and the flush
-decisions in tables of the 64 bundle numbers, brought placement to -150 ps
-and the repair after the clock tree to -3.6 ps, but added 750 um2 of cells,
-and the starting utilization of the fixed outline rose from 52.2% to 54.7%
-against the 52% target. Those changes were taken back, and the timing of
-those paths is open.
+Placed, that revision missed setup by up to 212 ps on paths from
+``dc*_ready`` to each bank's drain pick and from ``sq_flush_bundle`` to the
+flush keys (run 38). Commits 1c6035e and aa15ed8 change the structure of
+those paths and nothing else, and are proved equal to c6f1393 at every
+output. The eight drain classes are searched without the named store, which
+joins its own class only while it is not being taken, and every register
+that the classes feed selects on ``named_taking`` last. Each flush key is
+chosen between the key of the named bundle and the key of the next bundle to
+commit, both formed beside the test that chooses, and loads in every cycle.
+The comparisons with the port's bundle keep their two-bit groups as wires,
+because synthesis, which sees no input delay, builds them otherwise as
+ripple chains. The change adds 73 um2 to the synthesized cells, and the
+starting utilization is 52.40% (section 11.2). The RTL is frozen at the
+content of commit aa15ed8. A later RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and names it in its commit.
+
+Run 44 placed that RTL with setup at -167 ps on paths from
+``sq_flush_bundle``, now mostly in the buffering from the port to the nine
+units, and the repair after the clock tree reached -28.8 ps. Routed and
+extracted (run 45), setup at SS is -16.5 ps on 9 endpoints, the worst into
+``e4_flushed`` of bank 3. The timing of those paths is open.

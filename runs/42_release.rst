@@ -122,3 +122,15 @@ Run 45 was ``make signoff SIGNOFF_THREADS=12 ECO_ROUNDS=1`` of 69a3a3d on
 run 44's build folder from 03:45, so the stage stamps kept synthesis to the
 clock tree. The ECO was given one round, where the flow sets three, which
 shortens the run by about 45 minutes.
+
+The global-route stage repeated run 44's repairs exactly, and the second
+repair's incremental route now ended with a warning (GRT-0115) in place of
+the error. On its routes the stage read -30.8 ps of setup, -124.5 ps of TNS
+and +12.0 ps of hold. Detailed routing took 67 minutes on twelve threads and
+ended with no violation (989,582 um of wire, 1,311,335 vias).
+
+On the routed and extracted database, the ECO's round found setup at
+-16.5 ps on 9 endpoints (TNS -23.8 ps), the worst on
+``u_bank3.e4_flushed``, and its repair ended at -16.9 ps without a move that
+helped. It repaired 12 slew violations and 2 hold endpoints (hold +3.4 ps
+after the repair).

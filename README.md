@@ -14,47 +14,53 @@ The picture is made by `make route-image` from the final database of run 37.
 
 ## State
 
-The RTL is frozen at the content of commit c6f1393 (design specification,
-section 12). Its second revision makes a flush that names a committed bundle
-still held by the block remove the uncommitted operations from the next
-bundle to commit on, and lets each bank drain a store every cycle, so the
-block sustains four operations a cycle at every share of stores.
+The RTL is frozen at the content of commit aa15ed8 (design specification,
+section 12). Its second revision (c6f1393) makes a flush that names a
+committed bundle still held by the block remove the uncommitted operations
+from the next bundle to commit on, and lets each bank drain a store every
+cycle, so the block sustains four operations a cycle at every share of
+stores. Commits 1c6035e and aa15ed8 then restructure the late paths from
+`dc*_ready` and `sq_flush_bundle` with no change of behaviour (proved equal
+with Yosys's `equiv_induct`), for 73 um2 of cells: the starting utilization
+is 52.4%.
 
 The function checks pass on that RTL: the twelve testbench runs, the seven
 ordering-finding cases (`make probe`), the two Murphi models and their eleven
 findings (`make model`), coverage, and the mutant bars of `signoff run`.
 
-The layout of that RTL is **not signed off**, and its timing is open. Run 38
-placed it with setup at -212.3 ps on paths from `dc*_ready` to each bank's
-drain pick and from `sq_flush_bundle` to the flush keys, and the repair
-after the clock tree stayed at -203.9 ps. Restructuring those paths with no
-change of behaviour (commits bc17349 and 85a19e0, proved equal with Yosys's
-`equiv_induct`) brought run 40 to -3.6 ps after the clock tree and run 41 to
--47.8 ps after the repair on the global routes, with no overflow, but added
-750 um2 of cells: the starting utilization of the fixed outline rose to
-54.7% against the 52% target (tolerance 0.5%), which the floorplan check of
-CI fails, and the die is 64 um2 under its limit. The restructure was taken
-back (`runs/38_release.rst`). The last layout taken to sign-off, release 1.1
-(run 37), is of the RTL before this revision and missed setup at SS by
-8.9 ps on one endpoint. The rows below marked run 37 describe that layout.
+The layout of that RTL is **not signed off**. Run 44 (`make signoff` of
+aa15ed8) placed it with setup at -167.1 ps on the paths from
+`sq_flush_bundle`, reached -28.8 ps after the clock tree, and stopped in
+global route with GRT-0116 after its second timing repair. Run 45 continued
+it with that route's overflow left to detailed routing (commit 69a3a3d) and
+one ECO round: detailed routing ended with no violation, and on the
+extracted routed database setup at SS reads -16.5 ps on 9 endpoints, the
+worst from `sq_flush_bundle` to `u_bank3.e4_flushed`, which the ECO's repair
+did not improve. No sign-off run of that layout is recorded
+(`runs/42_release.rst`). The last layout taken to sign-off, release 1.1
+(run 37), is of the RTL before the second revision and missed setup at SS
+by 8.9 ps on one endpoint. The rows below marked run 37 describe that
+layout.
 
 Open:
 
-- setup from `dc*_ready` and `sq_flush_bundle` on the frozen RTL, which
-  needs a restructure of those paths that costs under about 100 um2 of
-  cells, and then the layout and sign-off in `func`, `bist` and `shift`;
+- setup at SS on the frozen RTL's layout, -16.5 ps after routing on paths
+  from `sq_flush_bundle` to `e4_flushed` and the flush keys of the banks,
+  whose capturing flops are clocked up to 46 ps ahead of the port register
+  that the input budget counts from; then the sign-off of that layout in
+  `func`, `bist` and `shift`;
 - from run 37's layout: setup at SS, -8.9 ps on 1 endpoint in `func` and
   `bist` (`u_drain.discard_entry[16]` to `u_drain.dc_addr[94]`), the one row
   of `signoff/pending`;
+- the allowed offset of `axi_clk` against `clk` at the pins (integration
+  notes, section 4) needs the sign-off slacks of a full run of the frozen
+  RTL; `make clock-offset` computes it from such a run;
 - the flow constraints' missing hold uncertainty on the register-file clock
   pins, mended in the ECO only: fixing it in the constraints redoes every
   stage, which no run has done;
 - `repair_design` in the ECO sizes drivers on its own wire estimate, and
   the ECO's slew step then reads those nets on that estimate, so such a net
-  is caught only by the next round's extraction;
-- the allowed offset of `axi_clk` against `clk` at the pins (integration
-  notes, section 4) needs the sign-off slacks of a full run of the frozen
-  RTL; `make clock-offset` computes it from such a run.
+  is caught only by the next round's extraction.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
