@@ -173,6 +173,29 @@ constraints, ``axi_clk`` is a clock generated from ``clk`` by division by
 two, and the ``s_axi_`` ports and ``irq`` are timed against it. In the shift
 mode both clocks run at 10 ns (100 MHz).
 
+The core's divider must hold the offset of the ``axi_clk`` pin's rising edge
+against that of ``clk`` within the limits below. They are the sign-off
+slacks of the paths between the two clocks in ``func`` mode of run 45, the
+latest full sign-off run, with its extracted parasitics (``make
+clock-offset``). A late ``axi_clk`` edge takes from the hold slack of the
+paths from ``clk`` and from the setup slack of the paths to ``clk``, and an
+early one from the other two.
+
+=============================== ============= =============
+Figure (ps)                     SS            FF
+=============================== ============= =============
+``clk`` to ``axi_clk``, setup   303.6         551.5
+``clk`` to ``axi_clk``, hold    54.5          54.7
+``axi_clk`` to ``clk``, setup   91.9          606.0
+``axi_clk`` to ``clk``, hold    124.7         14.4
+``axi_clk`` late by at most     54.5          54.7
+``axi_clk`` early by at most    124.7         14.4
+=============================== ============= =============
+
+The offset allowed at the pins is therefore 54.5 ps late and 14.4 ps early
+over both corners. Run 45 misses setup elsewhere in ``clk`` (section 14), so
+these limits hold for the crossing paths of that layout only.
+
 5. Port timing
 ==============
 
@@ -581,10 +604,10 @@ Liberty model that passes through a macro is an estimate.
 =========================
 
 The block is not signed off. Run 45 took the frozen RTL (commit aa15ed8)
-to a routed layout with one ECO round, in which setup at SS reads -16.5 ps
-on 9 endpoints after routing. No sign-off run of that layout is recorded.
+to a routed layout with one ECO round, whose sign-off run misses setup at
+SS by 16.9 ps on 6 endpoints, all from ``sq_flush_bundle`` into bank 3.
 Release 1.1 (run 37), of the earlier RTL, misses setup at SS by 8.9 ps on
-one endpoint inside ``u_drain``, which stands under a pending row, and met
+one endpoint inside ``u_drain``, and met
 hold at every corner, clock insertion (311.0 ps), skew (56.6 ps), clock
 slew, routing, the port budgets, data slew and IR drop, with every
 register-file pin keeping its 40 ps margin (51.3 ps at worst). The clock,
@@ -592,10 +615,6 @@ port and power figures of these notes that name run 37 or run 36 describe
 that layout, whose clock tree script, floorplan and constraints run 45
 shares. The following rest on that state:
 
-* Section 4 gives no allowed offset of ``axi_clk`` against ``clk`` at the
-  pins. It is the least sign-off slack of the paths between the two clocks
-  at SS and at FF, which needs a full sign-off run of the frozen RTL
-  (``make clock-offset``).
 * The TT and FF clock figures of section 4 come from the project's clock
   tree script with the TT and FF Liberty and the one extracted SPEF of run
   36's final database, not from a check.

@@ -1171,5 +1171,5 @@ report, a review finding or a failing test, and names it in its commit.
 Run 44 placed that RTL with setup at -167 ps on paths from
 ``sq_flush_bundle``, now mostly in the buffering from the port to the nine
 units, and the repair after the clock tree reached -28.8 ps. Routed and
-extracted (run 45), setup at SS is -16.5 ps on 9 endpoints, the worst into
-``e4_flushed`` of bank 3. The timing of those paths is open.
+extracted (run 45), sign-off reads setup at SS of -16.9 ps on 6 endpoints,
+the worst into ``e4_flushed`` of bank 3. The timing of those paths is open.

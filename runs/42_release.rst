@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 42_release.rst : make signoff runs 42 to 44 of the restructured RTL
+.. 42_release.rst : make signoff runs 42 to 45 of the restructured RTL
 .. ===========================================================================
 
 ================================================================
-Runs 42 to 44: ``make signoff`` of the restructured late paths
+Runs 42 to 45: ``make signoff`` of the restructured late paths
 ================================================================
 
 The RTL of c6f1393 missed setup after placement by up to 212 ps on paths from
@@ -134,3 +134,39 @@ On the routed and extracted database, the ECO's round found setup at
 ``u_bank3.e4_flushed``, and its repair ended at -16.9 ps without a move that
 helped. It repaired 12 slew violations and 2 hold endpoints (hold +3.4 ps
 after the repair).
+
+The ECO's second round, which only times, read -16.7 ps (TNS -24.6 ps) on
+the routed result. The final report of the flow read setup -16.0 ps
+(TNS -20.3 ps) and hold +13.5 ps at SS, and setup +227.2 ps and hold
++4.1 ps at FF.
+
+``make signoff`` was stopped once the flow had finished; ``signoff run``,
+the views and the project's checks were then started by hand with the same
+arguments that ``make signoff`` gives them, the views beside the sign-off
+run. The verdict::
+
+    SIGNOFF FAIL cobar_mob (not signed off): 27 passed; failed: rebuilt; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+* ``slack``: setup at SS in ``func`` and ``bist`` -16.9 ps,
+  ``sq_flush_bundle[1]`` to ``u_bank3.e4_flushed``; 6 of 28,055 endpoints,
+  25.3 ps in all, the other five the flush key registers of bank 3. Hold
+  +14.0 ps at SS and +3.3 ps at FF.
+* ``rebuilt``: the committed views are run 37's, and the views of run 45
+  were built beside the sign-off run, not kept.
+* Every other check passed: drc (65 of 322 windows), lvs, routing, ir
+  (2.20%), power (102.69 mW at the workload), gatesim, rtl, equiv, mutants,
+  crossings, electrical, clocks (port skew 27.8 ps at SS), sdc, goals.
+
+The project's checks all passed on the final database: ``check-clock-tree``
+(clk insertion 309.9 ps, skew 57.9 ps; axi_clk 292.9 ps and 1.6 ps),
+``check-macro-slack``, ``check-slvt``, ``check-clock-slew``,
+``check-reset-x``, ``check-floorplan`` and ``check-scan-shift``.
+
+The worst path, read on the final database with its extracted parasitics:
+its last gate, an OAI21x1 beside the flush key logic of bank 3, drove
+47.5 um of wire (14.4 fF, 180.8 ps of slew) to the AND3 beside
+``e4_flushed``, which then took 52.5 ps, and the flop's clock arrived
+44.6 ps before that of the register that the port budgets count from
+(245.8 against 290.4 ps with the early derate). The five flush key
+registers missed by 0.9 to 3.0 ps at the end of the key comparison, with
+66 ps or more of slack on every path that they start.

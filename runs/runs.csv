@@ -117,3 +117,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 44_place,2026-12-29,aa15ed8,placement with placement parasitics (sq_flush_bundle paths),-167.1,-9044,,,,,,
 44_cts,2026-12-29,aa15ed8,repair after the clock tree,-28.8,-38.7,12.0,,,,,
 44_grt,2026-12-29,aa15ed8,second repair on the global routes (first route without overflow); its incremental route stopped with GRT-0116,-54.2,-700.3,12.0,,,,,
+45_grt,2026-12-29,69a3a3d,global-route stage on run 44's folder; second repair's incremental route ended with GRT-0115,-30.8,-124.5,12.0,,,,,
+45_route,2026-12-29,69a3a3d,detailed route on 12 threads (67 min),,,,,0,,,
+45_eco,2026-12-29,69a3a3d,one ECO round on the extracted routed database; routed result timed,-16.7,-24.6,3.4,,0,,,
+45_final,2026-12-29,69a3a3d,final report with extracted parasitics (SS setup and hold),-16.0,-20.3,13.5,,,,,
+45_signoff,2026-12-29,69a3a3d,signoff run: FAIL (rebuilt; slack open at SS setup),-16.9,-25.3,3.3,,0,14850,,108287

@@ -36,25 +36,20 @@ it with that route's overflow left to detailed routing (commit 69a3a3d) and
 one ECO round: detailed routing ended with no violation, and on the
 extracted routed database setup at SS reads -16.5 ps on 9 endpoints, the
 worst from `sq_flush_bundle` to `u_bank3.e4_flushed`, which the ECO's repair
-did not improve. No sign-off run of that layout is recorded
-(`runs/42_release.rst`). The last layout taken to sign-off, release 1.1
-(run 37), is of the RTL before the second revision and missed setup at SS
-by 8.9 ps on one endpoint. The rows below marked run 37 describe that
-layout.
+did not improve. Its sign-off run failed: setup at SS in `func` and `bist`
+is -16.9 ps on 6 endpoints, all from `sq_flush_bundle` into bank 3 (the one
+row of `signoff/pending`), and the committed views, of run 37, differ from
+run 45's; every other check passed (`runs/42_release.rst`). The rows below
+marked run 37 describe release 1.1, the last layout signed off with only a
+pending setup row, of the RTL before the second revision.
 
 Open:
 
-- setup at SS on the frozen RTL's layout, -16.5 ps after routing on paths
-  from `sq_flush_bundle` to `e4_flushed` and the flush keys of the banks,
+- setup at SS on the frozen RTL's layout, -16.9 ps at sign-off (run 45) on
+  paths from `sq_flush_bundle` to `e4_flushed` and the flush keys of bank 3,
   whose capturing flops are clocked up to 46 ps ahead of the port register
   that the input budget counts from; then the sign-off of that layout in
   `func`, `bist` and `shift`;
-- from run 37's layout: setup at SS, -8.9 ps on 1 endpoint in `func` and
-  `bist` (`u_drain.discard_entry[16]` to `u_drain.dc_addr[94]`), the one row
-  of `signoff/pending`;
-- the allowed offset of `axi_clk` against `clk` at the pins (integration
-  notes, section 4) needs the sign-off slacks of a full run of the frozen
-  RTL; `make clock-offset` computes it from such a run;
 - the flow constraints' missing hold uncertainty on the register-file clock
   pins, mended in the ECO only: fixing it in the constraints redoes every
   stage, which no run has done;
