@@ -29,7 +29,8 @@ set report [open $::env(REPORTS_DIR)/5_4_eco.rpt [expr {$round == 1 ? "w" : "a"}
 
 # The clock tree is left as routed: a buffer added under a tap would move its
 # branch a stage later and spread the skew that the tree script balanced.
-# Clock slew is fixed in the tree script.
+# Clock slew is fixed in the tree script. The one exception is the delay
+# buffer that flow/eco_paths.tcl puts ahead of a port capture register.
 
 # Margins over the extracted timing, in ps, and over the slew limits, in
 # percent. Nets that the repairs change are estimated from placement until
@@ -309,6 +310,18 @@ figures "slew and capacitance repaired"
 # The flow constraints already give every macro path its 40 ps margin.
 repair_timing -setup -setup_margin $setup_margin -verbose
 figures "setup repaired"
+
+# What repair_timing leaves: long single-load wires on the failing paths,
+# then a later clock for port captures (flow/eco_paths.tcl).
+source flow/eco_paths.tcl
+set wires [buffer_long_wires $setup_margin 20 100 BUFx4f_ASAP7_75t_L]
+puts $report "Long single-load wires buffered on paths under the margin: [llength $wires]"
+foreach line $wires { puts $report "    $line" }
+figures "long wires buffered"
+set delays [delay_port_captures $setup_margin 20 BUFx2_ASAP7_75t_L]
+puts $report "Port capture registers clocked later: [llength $delays] entries"
+foreach line $delays { puts $report "    $line" }
+figures "port captures delayed"
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 figures "hold repaired"

@@ -37,7 +37,7 @@ declare -A hooks=(
     [place]="flow/set_rc.tcl flow/scan_stitch.tcl flow/place.tcl flow/place_report.tcl flow/path_summary.tcl"
     [cts]="flow/clock_prepare.tcl flow/clock_finish.tcl flow/clock_arrival.tcl flow/scan_reorder.tcl"
     [route]="flow/global_route.tcl flow/global_route_repair.tcl flow/global_route_report.tcl flow/detail_route.tcl"
-    [eco]="flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl"
+    [eco]="flow/eco_extract.tcl flow/eco.tcl flow/eco_paths.tcl flow/eco_route.tcl"
     [finish]="flow/final_prepare.tcl flow/final_timing.tcl"
 )
 
