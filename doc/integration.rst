@@ -15,14 +15,15 @@ AXI4-Lite. Every link is valid/ready. The ports and registers are defined in
 the interface specification, and these notes give what the core's top level
 must provide around them.
 
-Clock, timing and power figures come from run 37 (release 1.1), which took
-the RTL of commit 378e826, before the second revision of the design
-specification's section 12, through the ECO and sign-off on the
-databases that run 36 built from a clean checkout with an empty build
-folder, on the frozen outline below. Figures that the section names from
-run 22 are of the earlier tree and grid and are said so. Pin and macro positions were first
-given from the floorplan of run 16, which the pin and macro scripts repeat
-exactly. Each figure names its run. The block is not signed off (section 14).
+Timing, power and the SS clock figures come from run 46, the sign-off run
+of the frozen RTL (commit aa15ed8), whose ECO was that of commit 216bed5 and
+whose stages up to detailed routing runs 44 and 45 built, on the frozen
+outline below. Figures that name run 22, 36 or 37 are of earlier layouts,
+of the RTL before the design specification's second revision, with the same
+clock tree script, floorplan and grid, and are said so. Pin and macro
+positions were first given from the floorplan of run 16, which the pin and
+macro scripts repeat exactly. Each figure names its run. The block is
+signed off (section 14).
 
 2. Outline and keep-outs
 ========================
@@ -135,27 +136,27 @@ is delayed inside the block, by a chain of 11 buffers, to the mean ``clk``
 arrival at the registers that cross between them.
 
 The table gives the measured arrivals of the rising edge from the clock pins,
-in ps, on the final database of the release run with its SPEF. The tree was
-built by run 36 and is unchanged in run 37, whose ECO takes up no clock net.
-The SS figures are ``check-clock-tree`` of run 37; the TT and FF figures are
-the same script run with the TT and FF Liberty in place of SS on run 36's
-final database. Port means and port skew are the sign-off figures of run
-37.
+in ps, on the final database of run 46 with its SPEF. The SS figures are
+``check-clock-tree`` of run 46; the TT and FF figures are the same script
+run with the TT and FF Liberty in place of SS on that database. Port means
+and port skew are the sign-off figures of run 46. The latest flop at every
+corner is ``u_bank3.e4_flushed``, which the ECO clocks later (design
+specification, section 11.7).
 
 ===================================== ======================= ======================= =======================
 Figure (ps)                           SS                      TT                      FF
 ===================================== ======================= ======================= =======================
-``clk`` at flops, min, mean, max      264.2, 293.6, 311.0     211.9, 237.1, 253.8     185.1, 208.3, 225.2
-``clk`` at macro clock pins           254.4, 267.5, 273.5     203.5, 215.0, 220.9     177.1, 187.9, 193.9
-``clk`` at register clock gates       224.1, 268.8, 282.0     181.3, 218.7, 231.7     159.5, 193.6, 207.0
-``clk`` skew, macro pins included     56.6                    50.4                    48.1
-``axi_clk`` at flops, min, max        299.4, 302.8            214.7, 218.3            164.9, 168.7
-``clk`` mean at port registers        271.5                   219.4                   193.0
-``clk`` port skew, worst corner       25.9
+``clk`` at flops, min, mean, max      258.5, 290.3, 313.8     206.9, 233.7, 250.6     180.5, 205.0, 220.9
+``clk`` at macro clock pins           252.0, 263.6, 271.1     201.3, 211.0, 218.0     174.9, 183.9, 190.6
+``clk`` at register clock gates       221.7, 265.8, 278.5     179.1, 215.6, 227.2     157.3, 190.5, 201.8
+``clk`` skew, macro pins included     61.8                    49.3                    46.0
+``axi_clk`` at flops, min, max        291.3, 292.9            209.9, 211.4            161.7, 163.3
+``clk`` mean at port registers        268.4                   216.3                   190.0
+``clk`` port skew, worst corner       27.8
 ===================================== ======================= ======================= =======================
 
 The specification allows at most 350 ps of insertion and 80 ps of skew at SS.
-Run 37 keeps both on ``clk``, with 39.0 ps and 23.4 ps to spare. The core's
+Run 46 keeps both on ``clk``, with 36.2 ps and 18.2 ps to spare. The core's
 top level balances the clusters, the cache banks and the sequencer against
 the block's mean arrival at its port registers, because every port budget
 counts from it (section 5).
@@ -165,9 +166,9 @@ rising edge of ``clk`` at the block's pins. The block times every path
 between the two clocks as synchronous and has no synchronizer between them,
 so any phase error between the two pins is lost from the setup slack of the
 paths in one direction and from the hold slack of those in the other. In run
-37 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
-9.9 to 33.0 ps, and the 97 pairs the other way -26.4 to 0.8 ps; at FF they
-are -40.8 to -19.8 ps and 28.1 to 47.7 ps (run 36), because the ``axi_clk``
+46 at SS the 33 ``clk`` to ``axi_clk`` register pairs saw clock offsets of
+0.5 to 32.9 ps, and the 97 pairs the other way -20.7 to 3.9 ps; at FF they
+are -42.3 to -18.7 ps and 28.2 to 46.7 ps, because the ``axi_clk``
 delay chain is cell delay and the ``clk`` tree has more wire. In the core's own
 constraints, ``axi_clk`` is a clock generated from ``clk`` by division by
 two, and the ``s_axi_`` ports and ``irq`` are timed against it. In the shift
@@ -175,7 +176,7 @@ mode both clocks run at 10 ns (100 MHz).
 
 The core's divider must hold the offset of the ``axi_clk`` pin's rising edge
 against that of ``clk`` within the limits below. They are the sign-off
-slacks of the paths between the two clocks in ``func`` mode of run 45, the
+slacks of the paths between the two clocks in ``func`` mode of run 46, the
 latest full sign-off run, with its extracted parasitics (``make
 clock-offset``). A late ``axi_clk`` edge takes from the hold slack of the
 paths from ``clk`` and from the setup slack of the paths to ``clk``, and an
@@ -184,7 +185,7 @@ early one from the other two.
 =============================== ============= =============
 Figure (ps)                     SS            FF
 =============================== ============= =============
-``clk`` to ``axi_clk``, setup   303.6         551.5
+``clk`` to ``axi_clk``, setup   303.4         551.6
 ``clk`` to ``axi_clk``, hold    54.5          54.7
 ``axi_clk`` to ``clk``, setup   91.9          606.0
 ``axi_clk`` to ``clk``, hold    124.7         14.4
@@ -193,8 +194,7 @@ Figure (ps)                     SS            FF
 =============================== ============= =============
 
 The offset allowed at the pins is therefore 54.5 ps late and 14.4 ps early
-over both corners. Run 45 misses setup elsewhere in ``clk`` (section 14), so
-these limits hold for the crossing paths of that layout only.
+over both corners.
 
 5. Port timing
 ==============
@@ -228,8 +228,8 @@ the core's paths to and from the block have no delay. The inputs are timed
 with a ``BUFx2`` driver and the outputs with a 5 fF load.
 
 Every register on a port path clocks within 5% of the period (55.6 ps) of the
-mean arrival. Run 18 measured 37.2 ps at SS, 31.7 ps at TT and 29.8 ps at FF
-on ``clk``, and under 1 ps on ``axi_clk``.
+mean arrival. Sign-off of run 46 measured 27.8 ps at SS, 23.6 ps at TT and
+21.6 ps at FF on ``clk``, and under 1 ps on ``axi_clk``.
 
 6. Resets
 =========
@@ -301,15 +301,15 @@ M9       mesh and supply pins           1.6         10.8
 The M5 straps over the macros cross the macros' M4 supply bars every 2.7 um.
 The M7 links are narrow and leave about 90% of the M7 tracks to signals.
 
-The power of each mode is given below, at TT from sign-off of run 37.
+The power of each mode is given below, at TT from sign-off of run 46.
 
 ====== ============ ========================================================
 Mode   Power (mW)   Basis
 ====== ============ ========================================================
-func   99.7         the testbench's workload run at 4 operations a cycle,
-                    macros included (estimate), 11.1 of it in the clock
-                    network; run 22 gave 97.9, run 12 94.5, of which the
-                    macros 65.3
+func   102.7        the testbench's workload run at 4 operations a cycle,
+                    macros included (estimate), 11.5 of it in the clock
+                    network and 66.0 in the macros; run 37, of the RTL
+                    before the second revision, gave 99.7
 bist   not measured every macro is clocked on about five cycles in six while
                     its controller runs, against about half the cycles in
                     the workload, so the macros draw more than in ``func``
@@ -322,20 +322,20 @@ and 2.5 mW for each 64x64 macro. It is therefore an estimate.
 
 Static IR drop was checked on the routed grid of run 22 with the ``func``
 power, from ideal supplies at the M9 pins, as follows. The grid is
-unchanged since, and sign-off of run 37 reads 15.2 mV (2.17%) at worst.
+unchanged since, and sign-off of run 46 reads 15.4 mV (2.20%) at worst.
 
 ====== ============== ======== ===================================
 Rail   Drop           Limit    Worst point
 ====== ============== ======== ===================================
-VDD    15.2 mV, 2.17% 3%       ``u_cq0.u_rf_payload.u_macro``
-VSS    11.8 mV, 1.69% 3%       ``u_cq2.u_rf_payload.u_macro``
+VDD    15.4 mV, 2.20% 3%       ``u_cq0.u_rf_payload.u_macro``
+VSS    12.1 mV, 1.72% 3%       ``u_cq2.u_rf_payload.u_macro``
 ====== ============== ======== ===================================
 
 Run 17, with M7 links every 10.8 um and 0.12 um straps over the macros,
 dropped 27.1 mV (3.87%). The 3% limit of the specification (21 mV at
 0.70 V) is the block's share, counted from its pins. The drop in the core's
 grid up to those pins adds to it, so the core must budget its own part on
-top of the 15.2 mV that the block takes. The drop rests on the estimated macro power and was not checked
+top of the 15.4 mV that the block takes. The drop rests on the estimated macro power and was not checked
 in ``bist``.
 
 8. Sequencer
@@ -603,21 +603,14 @@ Liberty model that passes through a macro is an estimate.
 14. Not run and estimates
 =========================
 
-The block is not signed off. Run 45 took the frozen RTL (commit aa15ed8)
-to a routed layout with one ECO round, whose sign-off run misses setup at
-SS by 16.9 ps on 6 endpoints, all from ``sq_flush_bundle`` into bank 3.
-Release 1.1 (run 37), of the earlier RTL, misses setup at SS by 8.9 ps on
-one endpoint inside ``u_drain``, and met
-hold at every corner, clock insertion (311.0 ps), skew (56.6 ps), clock
-slew, routing, the port budgets, data slew and IR drop, with every
-register-file pin keeping its 40 ps margin (51.3 ps at worst). The clock,
-port and power figures of these notes that name run 37 or run 36 describe
-that layout, whose clock tree script, floorplan and constraints run 45
-shares. The following rest on that state:
+The block is signed off. Run 46 took the frozen RTL (commit aa15ed8) to
+``SIGNOFF PASS`` in ``func``, ``bist`` and ``shift``, with setup at SS met by
+0.3 ps and hold at FF by 3.4 ps, and with every register-file pin keeping
+its 40 ps margin (62.8 ps at worst). The following rest on that state:
 
 * The TT and FF clock figures of section 4 come from the project's clock
   tree script with the TT and FF Liberty and the one extracted SPEF of run
-  36's final database, not from a check.
+  46's final database, not from a check.
 * Power was measured in ``func`` only, and IR drop with that power only. The
   ``bist`` and ``shift`` modes were not measured.
 * Every figure through a macro rests on the kit's typical-only macro view,

@@ -1057,6 +1057,15 @@ detours through the crowded middle band (up to 3.45 times a net's length in
 run 17) and, in runs 26 to 29, from wide wires whose resistance the
 extraction does not lower (section 9).
 
+After routing, the ECO may clock a register later whose failing setup path
+starts at an input port, by a ``BUFx2`` ahead of its clock pin, where every
+path that the register starts keeps 20 ps beyond the delay
+(``flow/eco_paths.tcl``). Such a register clocks nearer the mean arrival
+that the port budgets count from. In run 46 four such buffers delay
+``e4_flushed`` and the seven flush key registers of bank 3, and
+``e4_flushed`` becomes the latest flop at 313.8 ps, which sets the skew of
+61.8 ps with the macro pins (``check-clock-tree``).
+
 The figures measured on the routed trees are given in the integration notes,
 section 4, and in the run records.
 
@@ -1168,8 +1177,9 @@ starting utilization is 52.40% (section 11.2). The RTL is frozen at the
 content of commit aa15ed8. A later RTL change needs a reason from a sign-off
 report, a review finding or a failing test, and names it in its commit.
 
-Run 44 placed that RTL with setup at -167 ps on paths from
-``sq_flush_bundle``, now mostly in the buffering from the port to the nine
-units, and the repair after the clock tree reached -28.8 ps. Routed and
-extracted (run 45), sign-off reads setup at SS of -16.9 ps on 6 endpoints,
-the worst into ``e4_flushed`` of bank 3. The timing of those paths is open.
+The layout of that RTL is run 46, signed off in ``func``, ``bist`` and
+``shift``: setup at SS is met by 0.3 ps and hold at FF by 3.4 ps. The paths
+from ``sq_flush_bundle`` into bank 3 meet timing there through the ECO's
+edits after routing (section 11.7): one buffer on a 47.5 um wire ahead of
+``e4_flushed``, and a later clock for that register and the bank's flush
+key registers.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 42_release.rst : make signoff runs 42 to 45 of the restructured RTL
+.. 42_release.rst : make signoff runs 42 to 46 of the restructured RTL
 .. ===========================================================================
 
 ================================================================
-Runs 42 to 45: ``make signoff`` of the restructured late paths
+Runs 42 to 46: ``make signoff`` of the restructured late paths
 ================================================================
 
 The RTL of c6f1393 missed setup after placement by up to 212 ps on paths from
@@ -170,3 +170,77 @@ its last gate, an OAI21x1 beside the flush key logic of bank 3, drove
 (245.8 against 290.4 ps with the early derate). The five flush key
 registers missed by 0.9 to 3.0 ps at the end of the key comparison, with
 66 ps or more of slack on every path that they start.
+
+5. Run 46, commit 216bed5 on run 45's build folder
+==================================================
+
+Commit 216bed5 adds two edits to the ECO (``flow/eco_paths.tcl``), after its
+timing repair: a buffer near the driver of a long single-load wire on a
+failing path, and a delay buffer on the clock pin of failing port capture
+registers whose own paths have slack to give. Run 46 took a copy of run 45's
+build folder, so the stamps kept synthesis to detailed routing, and ran the
+ECO stage with the flow's three rounds, then the final stage, the views
+(kept in ``views/`` by ``make views-keep``) and ``make signoff
+SIGNOFF_THREADS=12``, on twelve threads, from 16:00.
+
+The ECO's first round, from ``build/flow/reports/.../5_4_eco.rpt``::
+
+    step                                setup ps     TNS ps   hold ps  slews   caps
+    routed, extracted                      -16.5      -23.8       2.7      7      0
+    setup repaired                         -16.9      -29.0       2.7      0      0
+    long wires buffered                     -4.5      -16.6       2.7      0      0
+    port captures delayed                    5.7        0.0       2.7      0      0
+    hold repaired                            5.7        0.0       3.4      0      0
+
+It buffered the 47.5 um wire ahead of ``u_bank3.e4_flushed`` with a BUFx4f
+and put a BUFx2 on four clock leaves, ahead of ``e4_flushed`` and of the
+flush key registers 0 to 6 of bank 3, which were 3.1 to 9.5 ps short of the
+5 ps margin. The router took 31 minutes for the 734 changed and adjoining
+nets and ended with no violation. The second round read setup +0.3 ps and
+hold +3.4 ps on the routed and extracted result, and changed nothing, so the
+third did not run. Its worst path, ``u_drain.discard_entry[11]`` to
+``u_drain.dc_be[45]``, was not edited; it read +4.1 ps in run 45's final
+report and +0.3 ps here, and the cause of the 3.8 ps was not looked for.
+
+The first sign-off run, with run 45's row still in ``signoff/pending``,
+passed every check and every slack item and failed only on that row (a row
+under which nothing fails must go). With the row removed, ``make signoff``
+was run again on the same build folder.
+
+The second ``make signoff`` ran from 18:10 to 19:17. Its ECO stage was kept,
+but the stage's copy of its result to ``5_route.odb`` gave that file a new
+date, so the final stage ran again; it rebuilt the same GDS, and the views
+equalled those kept from the first pass byte for byte. The verdict::
+
+    SIGNOFF PASS cobar_mob: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+====================================== ==========================================
+Figure                                 Run 46
+====================================== ==========================================
+setup at SS, ``func`` and ``bist``     +0.3 ps, ``u_drain.discard_entry[11]`` to
+                                       ``u_drain.dc_be[45]``
+setup at TT and FF                     +151.4 ps and +226.4 ps
+hold at FF, SS                         +3.4 ps (``cl1_req_data[33]`` into a
+                                       register file), +13.8 ps
+``shift`` at SS                        setup +8,150.6 ps, hold +13.8 ps
+port skew at SS                        27.8 ps (at most 55.6)
+cells, cell area                       108,292, 14,850.6 um2
+wire, vias                             989,325 um, 1,311,418
+power at TT in ``func``                102.69 mW, 11.52 mW in the clock network
+IR drop                                2.20% (15.4 mV) on VDD
+DRC                                    no violation (65 of 322 windows)
+====================================== ==========================================
+
+The project's checks all passed: ``check-clock-tree`` (clk insertion
+313.8 ps and skew 61.8 ps, both set by the delayed ``u_bank3.e4_flushed``;
+axi_clk 292.9 ps and 1.6 ps), ``check-macro-slack`` (62.8 ps),
+``check-slvt`` (2.41%), ``check-clock-slew`` (48.3 ps at SS),
+``check-reset-x``, ``check-floorplan`` and ``check-scan-shift`` (15 chains of
+832 or 833 flops and one of 63). ``make clock-offset`` on the sign-off
+inputs gives the offset of the integration notes, section 4: ``axi_clk``
+may come 54.5 ps late (SS) or 14.4 ps early (FF) at its pin.
+
+Setup at SS is met by 0.3 ps only. The ECO stops once its own extraction
+meets every target, with no margin asked of the routed result, so the next
+change to the layout may miss again by a few ps; the ECO's further rounds
+are there for that.

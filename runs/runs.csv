@@ -122,3 +122,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pc
 45_eco,2026-12-29,69a3a3d,one ECO round on the extracted routed database; routed result timed,-16.7,-24.6,3.4,,0,,,
 45_final,2026-12-29,69a3a3d,final report with extracted parasitics (SS setup and hold),-16.0,-20.3,13.5,,,,,
 45_signoff,2026-12-29,69a3a3d,signoff run: FAIL (rebuilt; slack open at SS setup),-16.9,-25.3,3.3,,0,14850,,108287
+46_eco,2026-12-29,216bed5,ECO with long-wire buffers and port-capture clock delays; routed result timed in round 2,0.3,0.0,3.4,,0,,,
+46_final,2026-12-29,216bed5,final report with extracted parasitics (SS setup and hold),0.3,0.0,13.5,,,,,
+46_signoff,2026-12-29,216bed5,make signoff with signoff/pending empty: SIGNOFF PASS in func bist and shift,0.3,0.0,3.4,,0,14851,,108292

@@ -8,9 +8,9 @@ ASAP7 block with 18 register-file macros, a 900 MHz core clock, a 450 MHz
 AXI4-Lite configuration port, at-speed memory BIST and scan, built with
 OpenROAD-flow-scripts.
 
-![Run 37: register files, unit regions, clock trunk and H-tree, M8/M9 grid](doc/images/layout.png)
+![Run 46: register files, unit regions, clock trunk and H-tree, M8/M9 grid](doc/images/layout.png)
 
-The picture is made by `make route-image` from the final database of run 37.
+The picture is made by `make route-image FLOW_VARIANT=signoff ROUTED=6_final` from the final database of run 46.
 
 ## State
 
@@ -28,53 +28,51 @@ The function checks pass on that RTL: the twelve testbench runs, the seven
 ordering-finding cases (`make probe`), the two Murphi models and their eleven
 findings (`make model`), coverage, and the mutant bars of `signoff run`.
 
-The layout of that RTL is **not signed off**. Run 44 (`make signoff` of
-aa15ed8) placed it with setup at -167.1 ps on the paths from
-`sq_flush_bundle`, reached -28.8 ps after the clock tree, and stopped in
-global route with GRT-0116 after its second timing repair. Run 45 continued
-it with that route's overflow left to detailed routing (commit 69a3a3d) and
-one ECO round: detailed routing ended with no violation, and on the
-extracted routed database setup at SS reads -16.5 ps on 9 endpoints, the
-worst from `sq_flush_bundle` to `u_bank3.e4_flushed`, which the ECO's repair
-did not improve. Its sign-off run failed: setup at SS in `func` and `bist`
-is -16.9 ps on 6 endpoints, all from `sq_flush_bundle` into bank 3 (the one
-row of `signoff/pending`), and the committed views, of run 37, differ from
-run 45's; every other check passed (`runs/42_release.rst`). The rows below
-marked run 37 describe release 1.1, the last layout signed off with only a
-pending setup row, of the RTL before the second revision.
+The layout of that RTL, run 46, is **signed off**: `make signoff` ends with
+`SIGNOFF PASS cobar_mob: 29 passed` in `func`, `bist` and `shift`, and the
+project's own checks pass on its final database (`runs/42_release.rst`).
+Setup at SS is met by 0.3 ps and hold at FF by 3.4 ps, so the layout has
+no timing margin beyond the sign-off uncertainties. Run 46 is runs 44 and
+45 from synthesis to detailed routing, then the ECO of commit 216bed5,
+which buffered one long wire on the worst path from `sq_flush_bundle` and
+clocked eight port capture registers of bank 3 later with four delay
+buffers (`flow/eco_paths.tcl`). `signoff/pending` is empty. Every stage of
+run 46 was built with twelve threads and the files of this tree, so
+`make signoff SIGNOFF_THREADS=12` from an empty `build/` runs the same
+stages; such a run from an empty folder has not been made for this layout.
 
 Open:
 
-- setup at SS on the frozen RTL's layout, -16.9 ps at sign-off (run 45) on
-  paths from `sq_flush_bundle` to `e4_flushed` and the flush keys of bank 3,
-  whose capturing flops are clocked up to 46 ps ahead of the port register
-  that the input budget counts from; then the sign-off of that layout in
-  `func`, `bist` and `shift`;
 - the flow constraints' missing hold uncertainty on the register-file clock
   pins, mended in the ECO only: fixing it in the constraints redoes every
   stage, which no run has done;
 - `repair_design` in the ECO sizes drivers on its own wire estimate, and
   the ECO's slew step then reads those nets on that estimate, so such a net
-  is caught only by the next round's extraction.
+  is caught only by the next round's extraction;
+- the ECO stage's copy of its result to `5_route.odb` gives that file a new
+  date, so the flow's final stage runs again after a kept ECO stage (seen in
+  run 46's second `make signoff`, which rebuilt the same GDS and views);
+- `ECO_ROUNDS` is not part of the stage stamps, so a changed round count
+  does not redo a kept ECO stage.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS -8.9 ps in `func` and `bist`, 1 endpoint (run 24: -5.2 ps) | run 37 |
-| hold 8 ps uncertainty, at every corner | +3.1 ps at FF (run 36: -1.07 ps on four register-file inputs) | run 37 |
-| placement within about 5% of the period (-55 ps) | WNS -212.3 ps, from `dc3_ready` to `u_bank3.drain_bundle` (missed) | run 38 |
-| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met, port skew 25.9 ps | run 37 |
-| insertion at most 350 ps, skew 80 ps (with macro pins) | 311.0 ps and 56.6 ps at SS (`check-clock-tree`; run 24: 392.8 and 90.6 ps) | run 37 |
-| clock slew at most 60 ps | every clock pin within 60 ps at every corner (sign-off); no clock-network pin over 60 ps, worst 48.3 ps at SS (`check-clock-slew`) | run 37 |
-| data slew within Liberty's 320 ps | no pin over (sign-off) | run 37 |
+| `clk` 900 MHz at SS 0.63 V 100 C, 5% OCV, extracted | WNS +0.3 ps in `func` and `bist` (`u_drain.discard_entry[11]` to `u_drain.dc_be[45]`); +151.4 ps at TT, +226.4 ps at FF | run 46 |
+| hold 8 ps uncertainty, at every corner | +3.4 ps at FF (`cl1_req_data[33]` into a register file), +8.6 ps at TT, +13.8 ps at SS, in every mode | run 46 |
+| placement within about 5% of the period (-55 ps) | WNS -167.1 ps, from `sq_flush_bundle` (missed) | run 44 |
+| AXI4-Lite 450 MHz, port budgets 445/555/500/1100 ps | every port met, port skew 27.8 ps at SS (at most 55.6) | run 46 |
+| insertion at most 350 ps, skew 80 ps (with macro pins) | 313.8 ps and 61.8 ps at SS, both at a delayed port capture register (`check-clock-tree`) | run 46 |
+| clock slew at most 60 ps | every clock pin within 60 ps at every corner (sign-off); no clock-network pin over 60 ps, worst 48.3 ps at SS (`check-clock-slew`) | run 46 |
+| data slew within Liberty's 320 ps | no pin over, worst 293.5 ps at SS (sign-off) | run 46 |
 | die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2); starting utilization 52.4% with scan flops (`check-floorplan`) | CI of 9d1173c |
-| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 37 |
-| signals M2-M7, M8/M9 power | detailed route and both ECO rounds' routes clean; sign-off finds no violation | run 37 |
-| DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 37 |
-| SLVT at most 25% | 2.34% (2,514 of 107,263 cells), the clock tree only (`check-slvt`) | run 37 |
-| 40 ps setup slack on macro paths | worst 51.3 ps in `func` and `bist` (`check-macro-slack`) | run 37 |
-| static IR drop 3% | 2.17% (15.2 mV), static, with ideal supplies at the M9 pins (estimate) | run 37 |
-| power at the workload | 99.71 mW at TT in `func`, 11.13 mW of it in the clock network (estimate) | run 37 |
-| 16 scan chains, at most 1,000 flops | 15 chains of 822 or 823 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist (`check-scan-shift`) | run 37 |
+| pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 46 |
+| signals M2-M7, M8/M9 power | detailed route and the ECO's route clean; sign-off finds no violation | run 46 |
+| DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 46 |
+| SLVT at most 25% | 2.41% (2,612 of 108,292 cells), the clock tree only (`check-slvt`) | run 46 |
+| 40 ps setup slack on macro paths | worst 62.8 ps in `func` and `bist` (`check-macro-slack`) | run 46 |
+| static IR drop 3% | 2.20% (15.4 mV), static, with ideal supplies at the M9 pins (estimate) | run 46 |
+| power at the workload | 102.69 mW at TT in `func`, 11.52 mW of it in the clock network (estimate) | run 46 |
+| 16 scan chains, at most 1,000 flops | 15 chains of 832 or 833 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist (`check-scan-shift`) | run 46 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts, any mix of loads and stores | 4.000 at 0, 25, 50 and 100% stores (the least of the four); 4.000 on the shaped power workload | bench |
 | testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 29 (record address) and 98 (flush search) proved inert (`make formal-replay`, `make formal-flush`) | CI of 9d1173c |
