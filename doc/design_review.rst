@@ -482,11 +482,10 @@ it.
      - Add the OCV term for each path class to the loop and port budgets, and
        keep the unshared delay short, as in CT-1.
      - Sign-off setup at SS and hold at FF with 5% OCV and pessimism removal
-     - Open: sign-off misses setup by 8.9 ps at SS on one endpoint in
-       ``u_drain``, which the ECO's last round moved from -3.4 ps with a
-       buffer that its estimate credited with 11.0 ps, and meets hold by
-       3.1 ps at FF (run 37). The loop and port budgets carry no OCV term
-       by path class.
+     - Sign-off of run 46 meets setup at SS by 0.3 ps and hold at FF by
+       3.4 ps, after the ECO's edits on the paths from ``sq_flush_bundle``
+       into bank 3 (design specification, section 11.7). Open: the loop and
+       port budgets carry no OCV term by path class.
    * - CT-7
      - ``axi_clk`` shares no clock path with ``clk`` and is matched to an
        average at one corner
