@@ -64,7 +64,7 @@ Open:
 | insertion at most 350 ps, skew 80 ps (with macro pins) | 313.8 ps and 61.8 ps at SS, both at a delayed port capture register (`check-clock-tree`) | run 46 |
 | clock slew at most 60 ps | every clock pin within 60 ps at every corner (sign-off); no clock-network pin over 60 ps, worst 48.3 ps at SS (`check-clock-slew`) | run 46 |
 | data slew within Liberty's 320 ps | no pin over, worst 293.5 ps at SS (sign-off) | run 46 |
-| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2); starting utilization 52.4% with scan flops (`check-floorplan`) | CI of 9d1173c |
+| die at most 31,000 um2, 1.6:1, 52% start | 222.48 x 139.05 um (30,936 um2); starting utilization 52.4% with scan flops (`check-floorplan`) | CI of 441e072, run 46 |
 | pins by edge, macros in facing columns, 2 um halos | held by `scripts/check_floorplan.tcl` | CI, run 46 |
 | signals M2-M7, M8/M9 power | detailed route and the ECO's route clean; sign-off finds no violation | run 46 |
 | DRC and LVS clean | no DRC violation beyond the stock markers (65 of 322 windows), LVS passes | run 46 |
@@ -75,8 +75,8 @@ Open:
 | 16 scan chains, at most 1,000 flops | 15 chains of 832 or 833 `clk` flops and one of 63 `axi_clk` flops, all shifted through the final netlist (`check-scan-shift`) | run 46 |
 | BIST pass over 18 macros within 20,000 cycles | 392 cycles, each macro reported, a corrupted macro caught | bench |
 | 4 operations per cycle, no bank conflicts, any mix of loads and stores | 4.000 at 0, 25, 50 and 100% stores (the least of the four); 4.000 on the shaped power workload | bench |
-| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 29 (record address) and 98 (flush search) proved inert (`make formal-replay`, `make formal-flush`) | CI of 9d1173c |
-| line and branch coverage 90% | 100% and 100% | CI of 9d1173c |
+| testbench catches mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20; survivors 29 (record address) and 98 (flush search) proved inert (`make formal-replay`, `make formal-flush`) | CI of 441e072, run 46 |
+| line and branch coverage 90% | 100% and 100% | CI of 441e072, run 46 |
 | at most 200,000 cells | 99,735 after synthesis at `BANK_DEPTH` 24 | run 44 |
 | `clk` flops at most 14,700 | 12,494 | run 44 |
 
@@ -90,8 +90,8 @@ no output (`make formal-replay`, `make formal-flush`,
 `runs/23_mutant_survivors.rst`).
 
 CI runs the function checks and the two mutant proofs beside the flow through
-global placement. A clean-clone run of commit 9d1173c with an empty HOME
-passed in 18 minutes.
+global placement. A clean-clone run of commit 441e072 with an empty HOME
+passed in 24 minutes.
 
 Trial patches of earlier runs stay under `runs/` and are outside the build
 and CI. Each applies with `patch -p1` on its own commit:
